@@ -1,0 +1,203 @@
+// -----------------------------------------------------------------------------
+// acq_metric.sv
+// Divider-free timing metric for four lags
+// -----------------------------------------------------------------------------
+
+module acq_metric #(
+  parameter  int CORR_BITS    = 6,
+  localparam int SHIFT        = (2 * CORR_BITS > 14) ? 2 * CORR_BITS - 14 : 0,
+  localparam int SUM_WIDTH    = 2 * CORR_BITS + 9 - SHIFT,
+  localparam int ENERGY_WIDTH = 2 * CORR_BITS + 8 - SHIFT
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      advance,
+  input  logic [4*SUM_WIDTH-1:0]    sum_re,
+  input  logic [4*SUM_WIDTH-1:0]    sum_im,
+  input  logic [4*ENERGY_WIDTH-1:0] sum_energy,
+  input  logic                      window_in,
+  input  logic                      first_in,
+  input  logic                      last_in,
+  output logic [63:0]               metric,
+  output logic [4*SUM_WIDTH-1:0]    metric_re,
+  output logic [4*SUM_WIDTH-1:0]    metric_im,
+  output logic                      window_out,
+  output logic                      first_out,
+  output logic                      last_out
+);
+
+  localparam int ABS_WIDTH = SUM_WIDTH - 1;
+  localparam int LOG_WIDTH = 15;
+
+  // Leading one and the ten bits below it, as 1024 * index + fraction
+  function automatic logic [LOG_WIDTH-1:0] log_code(input logic [31:0] value);
+    logic [4:0] index;
+    logic [9:0] fraction;
+    index = '0;
+    for (int b = 0; b < 32; b++) begin
+      if (value[b]) begin
+        index = 5'(b);
+      end
+    end
+    fraction = 10'((value << (5'd31 - index)) >> 21);
+    return {index, fraction};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Magnitudes and energy logarithm
+  // ---------------------------------------------------------------------------
+
+  logic [ABS_WIDTH-1:0]       larger [4];
+  logic [ABS_WIDTH-1:0]       smaller [4];
+  logic [LOG_WIDTH-1:0]       log_energy_abs [4];
+  logic [SUM_WIDTH-1:0]       stage1_re [4];
+  logic [SUM_WIDTH-1:0]       stage1_im [4];
+  logic [2:0]                 tags1;
+
+  for (genvar s = 0; s < 4; s++) begin : g_stage1
+    logic signed [SUM_WIDTH-1:0] value_re;
+    logic signed [SUM_WIDTH-1:0] value_im;
+    logic [ABS_WIDTH-1:0]        abs_re;
+    logic [ABS_WIDTH-1:0]        abs_im;
+    logic [ENERGY_WIDTH-1:0]     energy;
+
+    assign value_re = sum_re[s*SUM_WIDTH +: SUM_WIDTH];
+    assign value_im = sum_im[s*SUM_WIDTH +: SUM_WIDTH];
+    assign energy   = sum_energy[s*ENERGY_WIDTH +: ENERGY_WIDTH];
+    assign abs_re   = ABS_WIDTH'(value_re[SUM_WIDTH-1] ? -value_re : value_re);
+    assign abs_im   = ABS_WIDTH'(value_im[SUM_WIDTH-1] ? -value_im : value_im);
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        larger[s]         <= (abs_re >= abs_im) ? abs_re : abs_im;
+        smaller[s]        <= (abs_re >= abs_im) ? abs_im : abs_re;
+        log_energy_abs[s] <= log_code(32'(energy));
+        stage1_re[s]      <= value_re;
+        stage1_im[s]      <= value_im;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tags1 <= '0;
+    end else if (advance) begin
+      tags1 <= {window_in, first_in, last_in};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Magnitude estimate
+  // ---------------------------------------------------------------------------
+
+  logic [SUM_WIDTH-1:0] magnitude [4];
+  logic [LOG_WIDTH-1:0] log_energy [4];
+  logic [SUM_WIDTH-1:0] stage2_re [4];
+  logic [SUM_WIDTH-1:0] stage2_im [4];
+  logic [2:0]           tags2;
+
+  for (genvar s = 0; s < 4; s++) begin : g_stage2
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        magnitude[s]  <= SUM_WIDTH'(larger[s]) + SUM_WIDTH'(smaller[s] >> 2) + SUM_WIDTH'(smaller[s] >> 3);
+        log_energy[s] <= log_energy_abs[s];
+        stage2_re[s]  <= stage1_re[s];
+        stage2_im[s]  <= stage1_im[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tags2 <= '0;
+    end else if (advance) begin
+      tags2 <= tags1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Magnitude logarithm
+  // ---------------------------------------------------------------------------
+
+  // The energy is zero only when the correlation is, so testing the magnitude
+  // alone covers both zero cases.
+  logic [LOG_WIDTH-1:0] log_magnitude [4];
+  logic [LOG_WIDTH-1:0] log_energy3 [4];
+  logic [3:0]           magnitude_zero;
+  logic [SUM_WIDTH-1:0] stage3_re [4];
+  logic [SUM_WIDTH-1:0] stage3_im [4];
+  logic [2:0]           tags3;
+
+  for (genvar s = 0; s < 4; s++) begin : g_stage3
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        log_magnitude[s]  <= log_code(32'(magnitude[s]));
+        log_energy3[s]    <= log_energy[s];
+        magnitude_zero[s] <= (magnitude[s] == '0);
+        stage3_re[s]      <= stage2_re[s];
+        stage3_im[s]      <= stage2_im[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tags3 <= '0;
+    end else if (advance) begin
+      tags3 <= tags2;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Antilogarithm of the ratio
+  // ---------------------------------------------------------------------------
+
+  localparam logic signed [16:0] LOG_OFFSET = 17'sd15360;
+
+  logic [15:0]          ratio [4];
+  logic [SUM_WIDTH-1:0] stage4_re [4];
+  logic [SUM_WIDTH-1:0] stage4_im [4];
+  logic [2:0]           tags4;
+
+  for (genvar s = 0; s < 4; s++) begin : g_stage4
+    logic signed [16:0] difference;
+    logic [15:0]        value;
+
+    assign difference = 17'(log_magnitude[s]) - 17'(log_energy3[s]) + LOG_OFFSET;
+    assign value      = 16'((26'({1'b1, difference[9:0]}) << difference[13:10]) >> 10);
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        if (magnitude_zero[s] || difference[16]) begin
+          ratio[s] <= '0;
+        end else if (difference[15] || difference[14]) begin
+          ratio[s] <= 16'hFFFF;
+        end else begin
+          ratio[s] <= value;
+        end
+        stage4_re[s] <= stage3_re[s];
+        stage4_im[s] <= stage3_im[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tags4 <= '0;
+    end else if (advance) begin
+      tags4 <= tags3;
+    end
+  end
+
+  // Outputs
+  for (genvar s = 0; s < 4; s++) begin : g_output
+    assign metric[16*s +: 16]                   = ratio[s];
+    assign metric_re[s*SUM_WIDTH +: SUM_WIDTH]  = stage4_re[s];
+    assign metric_im[s*SUM_WIDTH +: SUM_WIDTH]  = stage4_im[s];
+  end
+
+  assign window_out = tags4[2];
+  assign first_out  = tags4[1];
+  assign last_out   = tags4[0];
+
+endmodule
