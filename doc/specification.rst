@@ -1,0 +1,849 @@
+.. ===========================================================================
+.. specification.rst
+.. Furling-ACQ design specification and implementation plan
+.. ===========================================================================
+
+=========================
+Furling-ACQ Specification
+=========================
+
+1 Design
+========
+
+Furling-ACQ is the subcarrier acquisition subsystem of a 200G coherent DSP
+receiver. It is built in ASAP7 and runs at 1.0625 GHz (period 941.176 ps).
+The receiver carries eight 4.25 GBd DP-16QAM subcarriers. Every superframe of
+a subcarrier is 8,192 symbols long, which is 2,048 core cycles at 4 symbols a
+cycle, and opens with a 256-symbol training pattern that is sent twice.
+
+Each subcarrier has its own hardened partition. The partition correlates its
+subcarrier at a lag of 256 symbols, finds the peak of the timing metric in a
+1,024-lag search window, refines the peak to a fraction of a symbol, takes the
+phase of the correlation at the peak and reports once per superframe. The
+spine fits the eight reported delays against subcarrier frequency by
+metric-weighted least squares. The slope gives the accumulated dispersion and
+the weighted mean phase gives the residual frequency offset. Both leave on the
+south edge together with eight deskew offsets, and one acquisition completes
+per superframe while the input runs continuously. The spine also holds the
+register port, the clock and reset logic, and the clocking team's deskew PLL.
+
+The levels and units are listed below. Their names are used by the sign-off
+configurations and the flow scripts.
+
+====================  ======================  ===========================  ==============================================
+Level or unit         Module                  Instances                    Implementation
+====================  ======================  ===========================  ==============================================
+Top level             ``furling_acq``         1                            signed off on its own
+Partition             ``acq_subcarrier``      8 (``u_sc0`` to ``u_sc7``)   hardened, signed off on its own
+Spine                 ``acq_spine``           1 (``u_spine``)              flat inside the top level
+Deskew PLL            ``deskew_pll``          1 (``u_pll``)                black box with LEF, Liberty and model written by the project
+====================  ======================  ===========================  ==============================================
+
+The ports of both levels, the register map and the register handshake are
+specified in the Furling-ACQ Interface Description.
+
+
+2 Partition Pipeline
+====================
+
+2.1 Data Flow
+-------------
+
+The partition datapath is a fixed pipeline that advances on every cycle in
+which ``sc_valid`` is high. A cycle with ``sc_valid`` low holds every state of
+the sample pipeline. During such a stall the SRAM writes stop and each read
+port reads its held address again, so the read data stays valid without
+relying on an SRAM output that the views leave undefined. A marker
+(``sc_sof``) that arrives with ``sc_valid`` low is ignored.
+
+The units are listed below in data-flow order.
+
+========================  ==========================================================================
+Unit                      Function
+========================  ==========================================================================
+``acq_input``             Registers the input word, quantizes the samples, counts valid cycles from the marker and copies ``cfg_window_start`` at each accepted marker.
+``acq_delay_line``        Delays the samples by 256 symbols (64 valid cycles) in two 1R1W 64x64 SRAMs.
+``acq_correlator``        Forms the lag-256 products and the energies of the new and the delayed samples, and rounds them.
+``acq_product_history``   Delays the rounded products by 64 valid cycles in two 1R1W 64x64 SRAMs.
+``acq_running_sum``       Keeps the correlation P and the energy R for 4 lags per cycle as running sums over 256 symbols.
+``acq_metric``            Forms a 16-bit timing metric per lag from P and R without a divider.
+``acq_peak``              Runs the search window, tracks the peak and writes the metric trace into the 256x64 SRAM.
+``acq_refine``            Interpolates the fractional delay from the trace and takes the phase of P at the peak.
+``acq_report``            Registers the report on the spine-facing edge.
+========================  ==========================================================================
+
+Every value below is a function of the accepted samples alone. Let n count the
+accepted symbols since the end of the last core reset. Symbol s (0 to 3) of
+the v-th accepted word has n = 4v + s. A stall changes the cycle in which a
+value appears, never the value. C stands for the sizing parameter
+``CORR_BITS`` (section 12.2).
+
+2.2 Quantization
+----------------
+
+Each 8-bit I or Q value x (two's complement, lane layout in the Interface
+Description, section 2) is rounded to C bits and saturated symmetrically, with
+k = 8 − C:
+
+::
+
+    q = (x + 2^(k-1)) >> k          if k > 0, else q = x
+    q = clamp(q, -(2^(C-1) - 1), 2^(C-1) - 1)
+
+The shift is arithmetic. The symmetric clamp removes the most negative code,
+so the product bound in section 2.3 holds for every input.
+
+2.3 Correlator and Product Rounding
+-----------------------------------
+
+The delayed sample of each lane is r_old(n) = r(n − 256), or zero while n is
+below 256 (section 2.5). For every symbol the correlator sums over both
+polarizations p:
+
+::
+
+    c_re(n)  = sum_p ( I(n,p) * Iold(n,p) + Q(n,p) * Qold(n,p) )
+    c_im(n)  = sum_p ( Q(n,p) * Iold(n,p) - I(n,p) * Qold(n,p) )
+    e_new(n) = sum_p ( I(n,p)^2 + Q(n,p)^2 )
+    e_old(n) = sum_p ( Iold(n,p)^2 + Qold(n,p)^2 )
+
+Each of the four results is then rounded by a right shift of
+s = max(0, 2C − 14):
+
+::
+
+    rs(x) = (x + 2^(s-1)) >> s      if s > 0, else rs(x) = x
+
+Each sum has four terms of at most (2^(C−1) − 1)², so its magnitude is below
+2^(2C). The product history holds four complex products in 128 bits, which is
+16 bits for each component. At C = 8 a component reaches 4 x 127² = 64,516 and
+would wrap a signed 16-bit field, which cancels the training peak. The shift
+of 2C − 14 brings every rounded term below 2^14, so it fits 16 bits with a bit
+to spare and a sum of 256 terms stays below 2^22 inside the 24-bit running
+sums. The shift for each accepted width is given below.
+
+========  ======  =====================================
+C         s       Largest term after rounding
+========  ======  =====================================
+5         0       900
+6         0       3,844
+7         0       15,876
+8         2       16,129
+========  ======  =====================================
+
+The rounded product is both added to the running sum and stored in the
+product history, so the value subtracted 256 symbols later is exactly the one
+that was added and the sums never drift. The energies take the same shift.
+The energy e_old is formed from the delay-line output, so the product history
+holds products only.
+
+2.4 Running Sums
+----------------
+
+P (24-bit signed real and imaginary parts) and R (24-bit unsigned) start at
+zero after every core reset and are updated once per symbol:
+
+::
+
+    P(n) = P(n-1) + c(n) - c_old(n)
+    R(n) = R(n-1) + e_new(n) - e_old(n)
+
+Here c_old(n) is the rounded product of symbol n − 256 read from the product
+history. P(n) is then the sum of c over the 256 symbols ending at n, and R(n)
+the sum of e_new, with terms from before the reset counted as zero. Each lag's
+update is a one-cycle loop that handles four lags per cycle.
+
+2.5 Fill After Reset
+--------------------
+
+The SRAMs have no reset and keep old words through a core reset. The read
+data of both 1R1W pairs is therefore forced to zero until 64 valid words have
+been written since the reset. Without this, the sums would subtract 256
+products and energies that were never added and carry a permanent offset. The
+partition counts as primed once these 64 words have been written. A window
+opens only on a primed word (section 2.7), so the first report after a reset
+rests on a whole window of valid data. The reference model applies the same
+rule.
+
+2.6 Metric
+----------
+
+The metric estimates 2^15 · ``|P|`` / R as an unsigned 16-bit value (Q1.15)
+without a divider. The magnitude is approximated from the larger and smaller
+parts, and the quotient is taken in a piecewise-linear base-2 logarithm:
+
+::
+
+    a = |P_re|,  b = |P_im|,  mx = max(a, b),  mn = min(a, b)
+    mag = mx + (mn >> 2) + (mn >> 3)
+    metric = 0                                  if mag = 0 or R = 0
+    L(x) = 1024 * e + f                         e: index of the leading one of x (0 to 24)
+                                                f = ((x << (24 - e)) >> 14) & 1023
+    D = L(mag) - L(R) + 15 * 1024
+    metric = 0                                  if D < 0
+    metric = min(((1024 + (D & 1023)) << (D >> 10)) >> 10, 65535)   otherwise
+
+2.7 Superframe Control and Search Window
+----------------------------------------
+
+The partition counts valid cycles from the accepted marker. An accepted marker
+(``sc_sof`` with ``sc_valid`` high) sets the count of its own word to zero,
+copies ``cfg_window_start`` into the shadow value W, arms the window and
+abandons an open window, which then gives no report. The window opens on the
+word whose count equals W, once per marker, and only if that word is primed.
+It covers the 256 words with counts W to W + 255, which are the 1,024 lags
+
+::
+
+    lag i = metric of symbol n_marker + 4W + i,     i = 0 to 1023
+
+where n_marker is the symbol index of symbol 0 of the marker word. A window
+cannot open on any of the three accepted words that follow the last word of a
+completed window, because the refinement still reads the trace then. A marker
+that arrives while the refinement of a completed window is running does not
+disturb it, and that window still reports.
+
+A window that starts late enough to reach past the next marker is abandoned
+by that marker. With markers every 2,048 words, a window therefore reports
+only if W is at most 1,792.
+
+2.8 Peak and Trace
+------------------
+
+The peak is the first lag (lowest i) with the largest metric in the window.
+Its index, its metric and its P are kept. The metrics are written into the
+single-port 256x64 trace SRAM at word address i >> 2, with lag 4a + s of word
+a in bits [16s+15:16s]. The trace is written only inside the window and read
+only after it.
+
+2.9 Refinement
+--------------
+
+After the window closes, the refinement runs on the free-running clock and
+does not stall. It reads the neighbours of the peak from the trace and
+interpolates a parabola through them with one sequential divider. With m0 the
+peak metric, a the metric of lag i − 1 and b that of lag i + 1:
+
+::
+
+    d = a - 2*m0 + b
+    frac = 0                                    if i = 0, i = 1023 or d >= 0
+    q = floor(|b - a| * 256 / (2 * |d|))        otherwise (0 to 128)
+    frac = q if b >= a, else -q
+    rpt_delay = (4*W + i) * 256 + frac
+
+Because m0 is the largest metric, ``|b - a|`` never exceeds ``|d|`` and q never
+exceeds 128. A peak on the first or last lag has only one neighbour, and a
+denominator that is not negative has no maximum, so both give a fraction of
+zero. The delay counts symbols from symbol 0 of the marker word in units of
+1/256 symbol.
+
+The phase is the angle of P at the peak, found by an iterative CORDIC in
+vectoring mode with 14 exact integer iterations. The working values are wide
+enough (27 bits) that nothing overflows, and every shift is arithmetic:
+
+::
+
+    z = 0
+    if x < 0:  x = -x, y = -y, z = -32768
+    for i = 0 to 13:
+        if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + T[i]
+        else:       x, y, z = x - (y >> i), y + (x >> i), z - T[i]
+    rpt_phase = z wrapped to signed 16 bits
+
+with (x, y) = (P_re, P_im) at the peak. The angle table holds
+round(atan(2^−i) · 65536 / 2π), with 65,536 standing for 2π.
+
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+i           0       1       2       3       4       5       6       7       8       9       10      11      12      13
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+T[i]        8192    4836    2555    1297    651     326     163     81      41      20      10      5       3       1
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+A peak with P = 0 gives 18,181, the sum of the table. Its metric is zero, so
+the spine gives it no weight.
+
+2.10 Report Timing
+------------------
+
+The report carries ``rpt_delay``, ``rpt_phase`` and ``rpt_metric`` (the peak
+metric m0). ``rpt_valid`` is a one-cycle pulse on the free-running clock, and
+the report fields hold their value until the next report. The report latency
+is set by the pipeline depth below.
+
+=============================  =======  ==================================================================
+Quantity                       Value    Definition
+=============================  =======  ==================================================================
+Pipeline depth                 12       accepted words after the window's last word before the refinement starts
+Refinement latency             18       cycles from accepting that twelfth word to ``rpt_valid``
+Report latency                 30       cycles from the window's last word to ``rpt_valid`` with continuous input
+=============================  =======  ==================================================================
+
+A stall before the twelfth word delays the report by its length. A stall
+after it changes nothing, and a stall never repeats or stretches
+``rpt_valid``.
+
+
+3 Spine
+=======
+
+3.1 Units
+---------
+
+The spine units are listed below.
+
+==================  ==========================================================================
+Unit                Function
+==================  ==========================================================================
+``spine_capture``   Captures the reports into double-buffered sets with a collection window.
+``spine_fit``       Statically scheduled floating-point datapath that runs the fit from fixed microcode.
+``spine_output``    Converts the fit to fixed point and registers the results on the south edge.
+``spine_regs``      Register port in the ``reg_clk`` domain, its crossing into the core domain, and the registers.
+``spine_clock``     Clock selection, feedback tap, reset synchronizers and test control.
+==================  ==========================================================================
+
+3.2 Report Transport and Capture
+--------------------------------
+
+Each partition's report passes one transport register in the channel
+(``acq_report_stage`` in the top level) and is captured by ``spine_capture``.
+A report whose ``rpt_valid`` is high in cycle t is at the capture input in
+cycle t + 1 and in the capture register from cycle t + 2. The transport is the
+same 2 cycles for every partition, so the reports keep their relative timing.
+The requirement allows 4 cycles at most.
+
+A collection window opens in the cycle o in which a report reaches the capture
+input while no set is open and no ignore period runs. Reports that reach the
+input in cycles o to o + 127 join the set. The set closes in the cycle that
+brings its eighth distinct report, or in cycle o + 127, whichever comes first.
+A second report from a subcarrier that is already in the open set is
+discarded. A subcarrier with no report in the set gets weight zero and its
+status bit, so one lost marker costs one subcarrier for one superframe and
+never mixes two superframes.
+
+After a set closes, every report that reaches the capture input up to cycle
+o + 1,791 is discarded, and a report in cycle o + 1,792 (2,048 − 256 cycles
+after the opening) or later opens the next set. This ignore period stops a
+subcarrier that lags by more than the collection window from opening a second,
+false set in the same superframe. A subcarrier that leads the others by more
+than 256 cycles is discarded in the same way. A discarded report sets the
+late-report status bit of a later result (Interface Description, section 3).
+
+The closed set is handed to the fit in its own buffer, and new reports fill
+the other buffer, so a report can never change the inputs of a running fit.
+
+3.3 Floating-Point Format and Operators
+---------------------------------------
+
+The fit uses the binary32 layout (1 sign bit, 8 exponent bits with a bias of
+127, 23 fraction bits) with pipelined add, multiply and divide operators. The
+format follows the one described in "Holoso: a simple Python-to-Verilog
+synthesizer for numeric kernels, control systems, and DSP" (project
+description, section "Floating point"), which has no NaN and no subnormals.
+The rules are listed below.
+
+=====================================  ============================================================
+Case                                   Result
+=====================================  ============================================================
+Finite operands                        exact result rounded to nearest, ties to even
+Rounded magnitude below 2^−126         +0
+Rounded magnitude of 2^128 or more     ±infinity
+Zero results and zero operands         always +0, negative zero is never produced
++infinity + −infinity                  +0
+0 x ±infinity                          +0
+0 / 0 and ±infinity / ±infinity        +0
+x / 0 for x not zero                   infinity with the sign of x
+finite / ±infinity                     +0
+=====================================  ============================================================
+
+The range is checked after rounding. Note that the reference document rounds
+magnitudes from 2^−127 up to 2^−126 to the smallest normal number, where this
+design gives +0. Subtraction x − y is x + (−y) with an exact change of sign.
+
+3.4 Fit
+-------
+
+The inputs for subcarrier k are the weight w_k (the reported metric, or zero
+for a missing report), the frequency f_k (register FREQk, signed 16 bits), the
+delay t_k = ``rpt_delay`` / 256 in symbols and the phase. All are converted
+exactly. The fit takes the frequency table as it stands in the cycle in which
+the set closes, so a register write reaches either this fit or the next one,
+and never half of one.
+
+The phase reference r is the subcarrier with the largest weight, the lowest
+index on equal weights. Each phase is unwrapped against it in integers,
+dphi_k = signed16(phase_k − phase_r), before the average is taken.
+
+The operations run in the order below, k ascending, with every sum starting
+from +0 and adding one term at a time. A different order gives different
+rounding, so the RTL and the model must keep it.
+
+::
+
+    wf_k = w_k * f_k
+    S   += w_k
+    Sf  += wf_k
+    Sff += wf_k * f_k
+    St  += w_k * t_k
+    Sft += wf_k * t_k
+    Sp  += w_k * dphi_k
+
+    det = S*Sff - Sf*Sf
+    b   = (S*Sft - Sf*St) / det
+    a   = (Sff*St - Sf*Sft) / det
+    m   = Sp / S
+    deskew_k = a + b * f_k
+
+The guards below are decided by integer tests on the weights and frequencies,
+and by the sign of det, before the floating-point results are used.
+
+==============================================================================  ==================================================================
+Condition                                                                       Result
+==============================================================================  ==================================================================
+No two subcarriers with nonzero weight have different frequencies, or det <= 0  a = b = 0, so every deskew offset is 0, and the degenerate status bit
+Total weight zero (S = 0)                                                       the above, a frequency offset of 0, and the zero-weight status bit
+==============================================================================  ==================================================================
+
+A guarded result still drives ``south_valid``.
+
+3.5 Output Conversion
+---------------------
+
+The results are converted to fixed point as shown below. rne rounds to the
+nearest integer with ties to even, and sat24 saturates to a signed 24-bit
+value, an infinite value included.
+
+::
+
+    south_dispersion = sat24(rne(b * 2^16))
+    south_deskew_k   = sat24(rne(deskew_k * 2^8))
+    south_freq_offset = (phase_r + rne(m)) wrapped to signed 16 bits, or 0 if S = 0
+
+The RTL outputs must match the reference model within one output LSB. The
+model is bit-exact for the operators, so in practice they match exactly.
+
+3.6 Latency and Throughput
+--------------------------
+
+The collection window and the fit together must stay within 320 cycles, so
+the results leave at most 320 cycles after the last report that joined the
+set. The spine latencies are listed below.
+
+========================  ============  ==============================================================
+Quantity                  Cycles        Definition
+========================  ============  ==============================================================
+Transport                 2             ``rpt_valid`` to the capture register
+Collection window         128           reports reaching the capture input in cycles o to o + 127 join
+Fit latency               136           cycle in which the set closes to ``south_valid``
+Report to result          264 at most   ``rpt_valid`` of the last joining report to ``south_valid``
+========================  ============  ==============================================================
+
+The worst case is a set that times out with its only report in the opening
+cycle: 1 + 127 + 136 = 264 cycles. One acquisition completes per 2,048-cycle
+superframe.
+
+
+4 Memories
+==========
+
+Each partition holds five SRAMs from the kit, behind wrappers, as listed
+below. The design holds 40 SRAMs in all.
+
+======================  ==========================  =====  ===========================================================
+Use                     Macro                       Count  Access
+======================  ==========================  =====  ===========================================================
+Delay line              ``fakeregfile_64x64`` 1R1W  2      write address n and read address n + 1 in the same cycle
+Product history         ``fakeregfile_64x64`` 1R1W  2      write address n and read address n + 1 in the same cycle
+Metric trace            ``fakeram_256x64`` 1 port   1      written only inside the window, read only after it
+======================  ==========================  =====  ===========================================================
+
+Both read and write clocks of a 1R1W macro are tied to the core clock, and the
+write mask is all ones. Because a pair writes address n and reads address
+n + 1, a read never meets a write on one word, and with the one-cycle read
+latency the delay is exactly 64 valid cycles. During a stall neither pair
+writes and each repeats its last read. The read data is forced to zero after
+a reset as section 2.5 describes.
+
+
+5 Clocks
+========
+
+The clocks are defined under the names below. Every clock has a setup
+uncertainty of 28 ps, which covers the PLL jitter, and a hold uncertainty of
+10 ps.
+
+==============  ============================================================  ===========  ====================
+Clock           Source                                                        Period       Modes
+==============  ============================================================  ===========  ====================
+``core_clk``    PLL output in func, port ``ref_clk`` in bypass,               941.176 ps   func, bypass
+                partition port ``clk``
+``ref_clk``     port ``ref_clk``, clocking only the PLL reference pin         941.176 ps   func
+``reg_clk``     port ``reg_clk``, asynchronous to ``core_clk``                4 ns         func, bypass
+``scan_clk``    port ``scan_clk``, selected into every tree by ``scan_mode``  10 ns        shift
+==============  ============================================================  ===========  ====================
+
+The core clock is ``scan_clk`` when ``scan_mode`` is high, else ``ref_clk``
+when ``pll_bypass`` is high, else the PLL output. The register clock is
+``scan_clk`` when ``scan_mode`` is high, else ``reg_clk``. Both selections are
+made by clock multiplexer wrappers whose select is static. The only crossings
+between clocks are the register handshake and the reset synchronizers.
+
+
+6 Modes
+=======
+
+The top level has three modes, listed below. The partition has func, which
+also stands for bypass because the partition sees the same clock, and shift.
+
+========  =============================  ======================================================
+Mode      Pins                           Operation
+========  =============================  ======================================================
+func      ``pll_bypass`` = 0,            the PLL locks to ``ref_clk`` with feedback from a tap of
+          ``scan_mode`` = 0              the top-level tree, which cancels the tree's insertion
+bypass    ``pll_bypass`` = 1,            ``ref_clk`` drives the core tree directly and the
+          ``scan_mode`` = 0              insertion delay is not removed
+shift     ``scan_mode`` = 1              every tree runs from ``scan_clk``, the synchronized resets
+                                         are held inactive, and ``scan_en`` shifts the 36 chains
+========  =============================  ======================================================
+
+The mode pins are static. They may change only while both ``core_rst_n`` and
+``reg_rst_n`` are asserted.
+
+
+7 Resets
+========
+
+7.1 Structure
+-------------
+
+Both resets are asserted asynchronously at the pins and released through
+2-flop synchronizers in each domain. Internal resets are synchronous, so every
+functional flop can be a scan flop. The core reset that reaches the partitions
+and the spine is ``core_rst_n`` AND (``pll_bypass`` OR lock), so in func the
+core domain stays in reset until the PLL reports lock. It is synchronized
+separately in each partition and in the spine. ``reg_rst_n`` resets only the
+register side of the register port. In shift mode ``scan_mode`` holds every
+synchronized reset inactive.
+
+No port accepts a transfer while the logic behind it is in reset. The
+partition accepts no input word in the cycle in which its ``rst_n`` is low or
+in the two cycles after it rises. A report already registered when the reset
+begins still appears for its one cycle. The register port acknowledges no
+access while either side is in reset.
+
+7.2 Minimum Length of ``core_rst_n``
+------------------------------------
+
+``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles while the
+clock runs. In func, cycles before the PLL reports lock do not count. The
+length must cover every pipeline and handshake that the reset clears, as
+derived below.
+
+=====================  ============================================================================  ======
+Item                   Requirement                                                                   Cycles
+=====================  ============================================================================  ======
+Reset synchronizers    the synchronous resets behind every synchronizer see an active edge           2
+Report transport       a report in flight leaves the report, transport and capture registers         3
+PLL lock gating        in func the count starts at lock, because lock holds the domain in reset      0
+Register handshake     an access that the host has already seen acknowledged must not run again      15
+=====================  ============================================================================  ======
+
+The register handshake governs. The core acknowledge falls at most one core
+cycle after the pin (0.94 ns). Up to two acknowledge values are still in the
+reg_clk synchronizer, so a host that answers on its next edge lowers
+``reg_req`` at most three ``reg_clk`` periods later (12 ns), and the port
+budget adds 1.8 ns. The core's request synchronizer first samples on the third
+edge after the pin rises, which is 1.88 ns after the release. The pin must
+therefore stay low for 0.94 + 12 + 1.8 − 1.88 = 12.86 ns, or 14 cycles, plus
+one edge that the release can lose to the recovery window, which is 15. The
+specification rounds this up to 16.
+
+7.3 Minimum Length of ``reg_rst_n``
+-----------------------------------
+
+``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles, as derived
+below.
+
+=====================================  ==========================================================================  ======
+Item                                   Requirement                                                                 Cycles
+=====================================  ==========================================================================  ======
+Reset synchronizer                     the synchronous resets behind it see an active edge                         1
+Request withdrawal                     the cleared request passes the core's synchronizer and the core drops its   1
+                                       acknowledge (4 core cycles, 3.8 ns)
+Acknowledge synchronizer               the low acknowledge fills both stages of the reg_clk synchronizer           2
+=====================================  ==========================================================================  ======
+
+After a shorter or mistimed reset the register side still accepts no request
+until the synchronized core acknowledge is low, so the length sets only how
+soon the first access can run.
+
+7.4 Reset of One Domain Alone
+-----------------------------
+
+The effect of each reset on the other domain is listed below. The outcome for
+accesses that meet a reset is given in the Interface Description, section 6.
+
+=====================  ==========================================================================================
+Reset                  Effect
+=====================  ==========================================================================================
+``core_rst_n`` alone   The partitions and the spine return to their reset state: sums, windows, sets, fit and
+                       outputs are cleared, ``south_valid`` is low, the registers return to their reset values and
+                       the SRAM fill rule of section 2.5 starts again. The register side is untouched, and a
+                       request pending through the reset is performed after it and then acknowledged.
+``reg_rst_n`` alone    The register side is cleared and ``reg_ack`` is low. The core domain, its registers and the
+                       acquisition run on. No new request is accepted until the synchronized core acknowledge is low.
+Both                   Both of the above. The first access runs once both domains have left reset.
+=====================  ==========================================================================================
+
+
+8 Floorplan
+===========
+
+8.1 Arrangement
+---------------
+
+The strip lies between the demultiplexer to the north and the equalizer to the
+south, with its height fixed by both, at about 6:1. The partitions stand in
+one row. From west to east the strip holds P0 to P3 in R0, the spine, and P4
+to P7 in MY, so each mirrored pair (P3 and P4, P2 and P5, P1 and P6, P0 and P7)
+is symmetric about the spine axis. Partition k is instance ``u_sc<k>``.
+Channels between partitions, and between the partitions and the spine, are at
+most 12 um wide and carry the top-level repeaters, the clock trunk buffers and
+the report transport registers. A north channel carries the input port
+buffers, and a west channel the register port and scan buffers.
+
+Inside a partition the four 64x64 SRAMs stand in one column against the outer
+edge, pins facing inward, with the delay line at the north end and the product
+history below it. The 256x64 trace SRAM is placed at the south end of the
+spine-facing edge with its pins facing inward. The sample inputs enter across
+the north edge. The report, configuration, clock, reset and scan pins sit on
+the spine-facing edge above the span of the trace SRAM.
+
+The PLL (20 x 18 um, pins on its south side) is placed at the north end of the
+spine under the ``ref_clk`` pin. Its 4 um halo holds no cells and no signal
+routing of other nets on any layer. The PLL's own nets cross the southern band
+of the halo straight, on one named layer, and the reference and feedback
+stubs across it are drawn to equal length. The report and result buses are
+routed around the halo, and the reference and feedback routes are matched so
+that their delays cancel at the PLL.
+
+8.2 Routing Layers
+------------------
+
+The layers are assigned as below.
+
+===================  ==================================================================
+Region               Layers
+===================  ==================================================================
+Partition            signals on M2 to M5, supply pins on M5
+Spine and channels   signals on M2 to M7
+Over partitions      top-level signals on M6 and M7 only
+Whole die            M8 and M9 carry power only
+===================  ==================================================================
+
+8.3 Sizes
+---------
+
+Utilization is measured on the routed layout, where scan, the clock tree and
+repair add roughly 20 to 35% to the synthesized cell area. Each partition
+core is therefore sized from the routed cell area at 52% utilization, using
+the growth measured on the first routed run, and the strip height is then
+chosen to keep the strip near 6:1. The estimate below assumes 0.14 um² per
+synthesized cell and 25% growth, and is replaced by the measured figures.
+
+=====================================  ==============================================================
+Item                                   Estimate
+=====================================  ==============================================================
+Partition SRAM area                    4 x 8.36 x 28 + 16.72 x 42 = 1,638 um²
+Partition routed cell area             25,000 x 0.14 x 1.25 = 4,375 um²
+Partition core at 52%                  (4,375 + 1,638) / 0.52 = 11,560 um², about 86 x 135 um
+Spine                                  14,000 cells give 4,710 um² at 52%, and with the PLL and its
+                                       halo (28 x 26 um) about 50 x 135 um
+Channels                               8 channels of 8 um, a west channel of 8 um, a north channel of 5 um
+Die                                    8 x 86 + 50 + 8 x 8 + 8 = 810 um wide, 135 + 5 + 2 = 142 um high,
+                                       5.7:1
+=====================================  ==============================================================
+
+The measured growth and the resulting sizes are entered below after the first
+routed partition.
+
+=====================================  ======================  =========================
+Item                                   Estimate                Measured
+=====================================  ======================  =========================
+Growth from synthesis to routing       25%                     first routed run
+Partition core                         86 x 135 um             first routed run
+Die                                    810 x 142 um            first routed top
+=====================================  ======================  =========================
+
+8.4 Report Bus Crossing
+-----------------------
+
+The outer partitions' reports cross up to three partitions on M6 and M7 and
+are repeated only in the channels. M6 runs east to west at a pitch of
+0.064 um, so a 135 um partition offers about 2,100 M6 tracks. The demand over
+P3, the most crowded partition, is counted below. P4 carries fewer nets,
+because the register port and scan enter from the west.
+
+==============================================  ======
+Nets crossing P3                                Wires
+==============================================  ======
+Reports of P0, P1 and P2 (55 bits each)         165
+Register port from the west edge                77
+Configuration bus                               11
+Scan chains of P3 to P7 and of the spine        48
+Scan clock, enable and mode, reset, bypass      5
+Partition reset and clock trunk                 2
+Total                                           308
+==============================================  ======
+
+The crossing needs about 15% of the M6 tracks. M7 runs north to south and is
+left for short stubs and for the via stacks down to the partitions' supply
+straps.
+
+
+9 Clock Tree
+============
+
+The top-level tree runs from the PLL (or from the bypass and scan selection)
+along the strip axis on M6, with its buffers in the channels, and drops to the
+clock pin of each partition. Mirrored partitions get mirrored branches. The
+feedback tap is a branch whose delay equals the trunk to a partition pin plus
+the partition's own insertion, so the tap sits at the mean register arrival
+and the PLL aligns that mean with ``ref_clk``.
+
+The tree targets are listed below. Because the tap sits at the mean register
+arrival, the 100 ps skew window leaves a register at most 50 ps early or late
+against it.
+
+===============================================  ==========
+Target                                           Limit
+===============================================  ==========
+Skew over all partition registers and the tap    100 ps
+Earliness or lateness of a register to the tap   50 ps
+Insertion from the clock source                  600 ps
+===============================================  ==========
+
+SRAM clock pins are clocked early by a planned offset, instead of padding the
+SRAM inputs with hold buffers. The offset is set by the partition's clock tree
+settings and entered here after the first routed partition.
+
+
+10 Power
+========
+
+The core rail (``VDD`` and ``VSS``) is fed from bumps through an M8 and M9
+mesh, with stacked vias down to the partitions' M5 straps and to the spine's
+grid. The PLL has its own rail, ``VDD_PLL`` at 0.7 V, from dedicated bumps,
+and shares ``VSS``. The static IR limits and the fixed power figures are
+listed below.
+
+=====================================  =================================================
+Item                                   Value
+=====================================  =================================================
+Core rail static IR drop               3% in total, 1% inside a partition, 2% at the top
+PLL rail static IR drop                2% (14 mV), at the top level
+SRAM power                             2.0 mW per 64x64, 2.5 mW per 256x64
+SRAM power per partition               10.5 mW
+SRAM power in all                      84 mW
+PLL power                              5 mW (7.1 mA on ``VDD_PLL``)
+=====================================  =================================================
+
+The two levels' drops add, so the 3% core limit is shared between them.
+
+
+11 Timing Budgets
+=================
+
+11.1 Top Level
+--------------
+
+North inputs arrive 376 ps after the mean clock edge, and south outputs must
+be stable 424 ps before it. Both leave about 500 ps inside the chip, so each
+port goes straight to or from a register. The register port has a budget of
+1.8 ns in and out against ``reg_clk``, which leaves 2.2 ns for the wire across
+half the strip. Port budgets are counted from the mean clock arrival at the
+port registers, in every mode.
+
+11.2 Partition
+--------------
+
+The partition's port budgets are derived from the top-level budgets and the
+clock tree targets. In func the PLL aligns the feedback tap with ``ref_clk``,
+so the tap is the time base of the neighbouring blocks. A partition register
+that is clocked early against the tap loses that much of the north input
+budget for setup, and one that is clocked late loses it for hold. The setup
+budget therefore adds the largest earliness (50 ps) and the hold budget
+subtracts the largest lateness (50 ps).
+
+==========================  ===========================================================  ===========
+Port group and check        Terms                                                        Budget
+==========================  ===========================================================  ===========
+``sc_*`` input, setup       376 top budget + 40 port buffer and north channel + 50       466 ps
+                            earliness
+``sc_*`` input, hold        0 top budget − 50 lateness                                   −50 ps
+``cfg_*`` input, setup      50 spine clock to output + 220 repeated wire across three    370 ps
+                            partitions + 100 skew between the two ends
+``cfg_*`` input, hold       15 spine clock to output at the fast corner − 100 skew       −85 ps
+``rpt_*`` output, setup     220 repeated wire + 25 setup of the transport register       350 ps
+                            + 100 skew between the two ends
+``rpt_*`` output, hold      15 top port buffer at the fast corner − 10 hold of the       −95 ps
+                            transport register − 100 skew
+==========================  ===========================================================  ===========
+
+The report path runs from the partition's report register through the
+transport register in the channel to the spine's capture register, one cycle
+for each hop and 2 cycles in all. The path of the farthest partition is about
+400 um long, so each hop covers about 200 um of repeated M6 and M7 wire within
+one cycle.
+
+
+12 Size
+=======
+
+12.1 Targets
+------------
+
+The planned size is listed below.
+
+=====================================  ==========================
+Item                                   Plan
+=====================================  ==========================
+Partition                              about 25,000 cells
+Spine and top-level logic              about 14,000 cells
+Total as placed                        about 214,000 cells
+SRAMs                                  40
+Black boxes                            1 (the deskew PLL)
+SLVT share                             at most 28% of the cells
+=====================================  ==========================
+
+12.2 Selection of ``CORR_BITS``
+-------------------------------
+
+The correlator sample width C moves the size most, while the throughput stays
+the same. It is planned at 6 and accepted from 5 to 8. The model, the RTL and
+the testbenches work at every accepted value. It is set once, after the first
+synthesis of the partition, to the value that brings the partition nearest
+25,000 cells, and it is not changed afterwards. The first partition synthesis
+at each width fills the table below, which is also recorded in the runs table.
+
+=====  =====================  ===========
+C      Synthesized cells      Selected
+=====  =====================  ===========
+5      first synthesis run
+6      first synthesis run
+7      first synthesis run
+8      first synthesis run
+=====  =====================  ===========
+
+
+13 Verification
+===============
+
+The Python reference model is bit-exact and cycle-accurate at the partition
+ports and at ``south_valid``. The partition has its own testbench, and the
+top-level testbench is written from this specification and the Interface
+Description by an engineer who did not write the RTL. The top-level workload
+runs at least four superframes of continuous input and prints
+``FIGURE acquisition_cycles N``, the measured cycles per completed
+acquisition, which must not exceed 2,048. The design review findings and the
+tests that cover them are listed in the Furling-ACQ Design Review.
