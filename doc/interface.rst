@@ -1,0 +1,298 @@
+.. ===========================================================================
+.. interface.rst
+.. Furling-ACQ ports, registers and event outcomes
+.. ===========================================================================
+
+=================================
+Furling-ACQ Interface Description
+=================================
+
+1 Top-Level Ports
+=================
+
+Furling-ACQ (module ``furling_acq``) takes eight subcarriers from the
+demultiplexer on its north edge and drives the acquisition results to the
+equalizer on its south edge. The register port, scan and the control pins are
+on the west edge. The function behind the ports is given in the Furling-ACQ
+Specification.
+
+The top-level ports are listed below. k runs from 0 to 7. A port clocked by
+``core_clk`` is timed against ``ref_clk`` at the pins, because the PLL aligns
+the core clock with it.
+
+==============================  =====  =====  ============  ==================================================================
+Name                            Dir    Width  Clock         Meaning
+==============================  =====  =====  ============  ==================================================================
+``north_sc<k>_data``            in     128    core_clk      four symbols of both polarizations of subcarrier k (section 2)
+``north_sc<k>_valid``           in     1      core_clk      the word is accepted when high
+``north_sc<k>_sof``             in     1      core_clk      superframe marker, taken only with valid high
+``ref_clk``                     in     1      (clock)       1.0625 GHz reference from the demultiplexer
+``south_valid``                 out    1      core_clk      one-cycle pulse per result
+``south_dispersion``            out    24     core_clk      fitted slope (section 3)
+``south_freq_offset``           out    16     core_clk      weighted mean phase (section 3)
+``south_deskew``                out    192    core_clk      eight deskew offsets (section 3)
+``south_status``                out    11     core_clk      status of the result (section 3)
+``reg_clk``                     in     1      (clock)       250 MHz register port clock, asynchronous to ``core_clk``
+``reg_rst_n``                   in     1      async         register side reset, active low
+``reg_req``                     in     1      reg_clk       request level
+``reg_write``                   in     1      reg_clk       1 for a write, 0 for a read
+``reg_addr``                    in     8      reg_clk       word address
+``reg_wdata``                   in     32     reg_clk       write data
+``reg_ack``                     out    1      reg_clk       acknowledge level
+``reg_rdata``                   out    32     reg_clk       read data, valid while ``reg_ack`` is high after a read
+``scan_clk``                    in     1      (clock)       100 MHz scan shift clock
+``scan_mode``                   in     1      static        selects shift mode
+``scan_en``                     in     1      scan_clk      shift enable
+``scan_in``                     in     36     scan_clk      chain inputs, chain 4k + c is chain c of partition k, 32 to 35 the spine's
+``scan_out``                    out    36     scan_clk      chain outputs, numbered as ``scan_in``
+``core_rst_n``                  in     1      async         core reset, active low
+``pll_bypass``                  in     1      static        clocks the core from ``ref_clk`` directly
+==============================  =====  =====  ============  ==================================================================
+
+Every output is driven from a register and holds its value until the next
+update. ``south_*`` are zero while the core is in reset and hold the last
+result otherwise.
+
+
+2 Partition Ports
+=================
+
+The ports of ``acq_subcarrier`` are listed below. The spine-facing edge is
+east for P0 to P3 and west for the mirrored P4 to P7.
+
+======================  =====  =====  ============  ===================================================================
+Name                    Dir    Width  Clock         Meaning
+======================  =====  =====  ============  ===================================================================
+``clk``                 in     1      (clock)       ``core_clk``, or ``scan_clk`` in shift mode, selected at the top
+``rst_n``               in     1      async         core reset, released by the partition's own synchronizer
+``sc_data``             in     128    core_clk      sample word, layout below
+``sc_valid``            in     1      core_clk      the word is accepted when high, every state holds when low
+``sc_sof``              in     1      core_clk      superframe marker on the word that holds symbol 0, taken only with valid high
+``cfg_window_start``    in     11     core_clk      search window start in valid cycles after the marker (0 to 2,047)
+``rpt_valid``           out    1      core_clk      one-cycle pulse per report
+``rpt_delay``           out    22     core_clk      unsigned, 1/256 symbol, from symbol 0 of the marker word to the refined peak
+``rpt_phase``           out    16     core_clk      signed angle of P at the peak, 65,536 = 2π
+``rpt_metric``          out    16     core_clk      peak metric, unsigned Q1.15
+``scan_in``             in     4      scan_clk      chain inputs, stitched by the flow
+``scan_out``            out    4      scan_clk      chain outputs, tied low in the RTL and stitched by the flow
+``scan_en``             in     1      scan_clk      shift enable, read only by the stitched scan flops
+``scan_mode``           in     1      static        holds the reset synchronizer output inactive
+======================  =====  =====  ============  ===================================================================
+
+A sample word holds 4 symbols of both polarizations in 8 lanes. Lane j = 2s +
+p occupies bits [16j+15:16j], with I in bits [16j+7:16j] and Q in bits
+[16j+15:16j+8], both two's complement. s is the symbol (0 to 3, 0 is the
+earliest) and p the polarization (0 is X, 1 is Y). The top-level data ports
+carry the same layout.
+
+``cfg_window_start`` is static between markers and is copied into the
+partition at each accepted marker. The report outputs are registered and hold
+their value until the next report.
+
+
+3 Results
+=========
+
+The result fields are listed below. They are registered together and change
+only in the cycle in which ``south_valid`` is high.
+
+======================  ================================================================================
+Field                   Format
+======================  ================================================================================
+``south_dispersion``    signed, slope of delay against frequency in units of 2^−16 symbol per frequency LSB
+``south_freq_offset``   signed angle, 65,536 = 2π, the phase advance over 256 symbols
+``south_deskew``        8 x 24 bits, subcarrier k in bits [24k+23:24k], signed symbols with 8 fraction bits
+``south_status``        bits below
+======================  ================================================================================
+
+The status bits are listed below. The frequency unit is that of the FREQk
+registers.
+
+==========  ===============================================================================================
+Bit         Set when
+==========  ===============================================================================================
+[7:0]       bit k: subcarrier k had no report in the set, so its weight was zero
+[8]         the slope and intercept were forced to zero: no two subcarriers with nonzero weight have
+            different frequencies, or det <= 0
+[9]         the total weight was zero, so the frequency offset was forced to zero (bit 8 is then also set)
+[10]        at least one report was discarded at the spine since the previous result
+==========  ===============================================================================================
+
+Bit 10 of a result covers the reports discarded at the capture input from the
+cycle before the previous ``south_valid`` up to two cycles before this one. A
+report discarded in the cycle just before ``south_valid`` counts toward the
+next result.
+
+
+4 Register Port
+===============
+
+4.1 Handshake
+-------------
+
+The register port is a four-phase level handshake in the ``reg_clk`` domain.
+The registers themselves live in the core domain. The host follows the steps
+below.
+
+#. With ``reg_ack`` low, drive ``reg_write``, ``reg_addr`` and ``reg_wdata``
+   and raise ``reg_req``.
+#. Hold all four until ``reg_ack`` is high. For a read, take ``reg_rdata``
+   while ``reg_ack`` is high.
+#. Lower ``reg_req`` in the next ``reg_clk`` cycle after ``reg_ack`` is seen
+   high.
+#. Wait for ``reg_ack`` to fall before the next request.
+
+The request level crosses into the core domain through a 2-flop synchronizer.
+The core performs the access once for each rising request level and raises its
+acknowledge level, which crosses back through a 2-flop synchronizer. The core
+lowers its acknowledge when it sees the request low. Writes are performed in
+the core domain, and the write data and address are held stable by the
+handshake while they cross.
+
+4.2 Timing
+----------
+
+The timing at the pins is listed below. The input and output delays are
+counted from the mean arrival of ``reg_clk`` at the port registers.
+
+====================================  ============================  ==============================================
+Quantity                              Value                         Note
+====================================  ============================  ==============================================
+Input delay of ``reg_*`` inputs       1.8 ns at most                after the ``reg_clk`` edge
+Output delay of ``reg_ack``,          1.8 ns                        required before the ``reg_clk`` edge
+``reg_rdata``
+Request to acknowledge                set by the register port RTL  ``reg_clk`` edges from ``reg_req`` high to ``reg_ack`` high
+Request low to acknowledge low        set by the register port RTL  ``reg_clk`` edges from ``reg_req`` low to ``reg_ack`` low
+Write effect in the core              set by the register port RTL  the first core cycle that sees the written value
+====================================  ============================  ==============================================
+
+4.3 Register Map
+----------------
+
+The registers are 32-bit words at word addresses, as listed below. Every
+access is acknowledged. Unlisted addresses read as zero and ignore writes,
+and writes to read-only registers are ignored.
+
+=============  =================  ======  ===========  ===========================================================
+Address        Name               Access  Reset        Fields
+=============  =================  ======  ===========  ===========================================================
+0x00           ``ID``             RO      0x46410001   constant
+0x01           ``WINDOW_START``   RW      0            [10:0] ``cfg_window_start`` to all partitions
+0x02           ``STATUS``         RO      0            [10:0] ``south_status`` of the last result
+0x03           ``RESULT_COUNT``   RO      0            [15:0] results since the core reset, wrapping
+0x04           ``DISPERSION``     RO      0            [23:0] last ``south_dispersion``, sign-extended to 32 bits
+0x05           ``FREQ_OFFSET``    RO      0            [15:0] last ``south_freq_offset``, sign-extended to 32 bits
+0x08 to 0x0F   ``FREQ0`` to       RW      0            [15:0] signed frequency of subcarrier k at address 0x08 + k
+               ``FREQ7``
+=============  =================  ======  ===========  ===========================================================
+
+Unused bits of a read-write register read as zero, so ``FREQk`` reads back
+bits [15:0] with bits [31:16] zero. The core registers, read-only and
+read-write alike, return to their reset values on a core reset only.
+
+
+5 Markers and Reports
+=====================
+
+The outcome of each irregular input event at a partition or at the spine is
+listed below. Every outcome holds for each accepted width of the correlator.
+
+=====================================================  ==========================================================================================
+Event                                                  Outcome
+=====================================================  ==========================================================================================
+Marker with ``sc_valid`` low                           ignored, the word is not accepted
+Stall (``sc_valid`` low) anywhere                      every value is unchanged, only later (Specification, section 2.1)
+Missing marker                                         no window opens in that superframe, so the partition sends no report and the spine
+                                                       sets the subcarrier's status bit
+Early or duplicated marker while a window is open      the open window is abandoned without a report, and the window restarts at
+                                                       ``cfg_window_start`` valid cycles after the new marker
+Marker while a completed window is being refined       the refinement continues and reports
+Marker within three words after a window ends          a window due on one of those three words does not open, so that superframe has no report
+Late marker                                            the window opens ``cfg_window_start`` valid cycles after it, so the report is late by
+                                                       as much
+``cfg_window_start`` above 1,792                       the next marker abandons the window, so no report is sent
+One-cycle stall just after a report                    the report is not repeated: ``rpt_valid`` is a one-cycle pulse on the free-running clock
+Reports of several partitions in one cycle             all are captured, their order is free
+Second report of a subcarrier in the open set          discarded, status bit 10 of the next result
+Report after its set closed (lagging subcarrier)       discarded until 1,792 cycles after the opening, status bit 10, and the subcarrier is
+                                                       missing from its set (Specification, section 3.2)
+Report more than 256 cycles early                      discarded during the ignore period of the previous set, status bit 10
+No report from any partition                           no set opens and no result is sent
+Only reports with zero metric                          the set is fitted with zero weights: status bits 8 and 9 are set and every output is zero
+All nonzero weights on one frequency, or det <= 0      slope, intercept and deskew offsets are zero, status bit 8, the frequency offset is still fitted
+=====================================================  ==========================================================================================
+
+
+6 Accesses, Updates and Resets
+==============================
+
+6.1 Shared Registers
+--------------------
+
+The outcome wherever a register access meets a hardware update, or two
+requests meet on one resource, is listed below.
+
+=====================================================  ==========================================================================================
+Case                                                   Outcome
+=====================================================  ==========================================================================================
+Write to ``WINDOW_START`` while a window is open       the open window keeps its start, and each partition takes the new value at its next
+                                                       accepted marker
+Write to ``WINDOW_START`` in the cycle of a marker     a partition takes either the old or the new value, and its report is correct for the
+                                                       value taken, because ``rpt_delay`` counts from the marker
+Write to ``FREQk`` while a fit runs                    the running fit keeps the table it took when its set closed, and the write reaches the
+                                                       next fit
+Write to ``FREQk`` in the cycle the set closes         the fit takes the value that stood in that cycle, so a write that lands at its end
+                                                       reaches the next fit
+Read of a result register while a result updates       returns the old or the new word, each word atomic
+Read of several result words                           not atomic across words: read ``RESULT_COUNT`` before and after, and repeat if it changed
+New set while a fit runs                               cannot close before the fit ends, because the ignore period (1,792 cycles) outlasts the
+                                                       fit (136 cycles), and the sets are double-buffered in any case
+Trace write and trace read                             never meet: the window writes, the refinement reads after it, and a new window cannot
+                                                       open on the three words that follow
+Delay line and product history                         never meet on one word: each pair writes address n and reads n + 1
+=====================================================  ==========================================================================================
+
+6.2 Resets
+----------
+
+The outcome of each reset for the ports is listed below. The minimum reset
+lengths are derived in the Specification, section 7.
+
+=====================================================  ==========================================================================================
+Case                                                   Outcome
+=====================================================  ==========================================================================================
+Input words during a core reset                        not accepted, in the cycle in which ``rst_n`` is low and in the two cycles after it rises
+Report during a core reset                             a report already registered appears for its one cycle, and no later one is sent
+Results during a core reset                            ``south_valid`` low and ``south_*`` zero, the open set and the fit are dropped
+Access during a core reset alone                       not performed and not acknowledged while the core is in reset, then performed once
+                                                       after it, on the reset registers, and acknowledged
+Access in the first cycle after a core reset           performed once the core's request synchronizer has seen it, then acknowledged
+Core reset after the host has seen ``reg_ack``         the access is not performed again, provided that the reset lasts its minimum length
+                                                       and the host lowers ``reg_req`` in the next cycle
+Write acknowledged before a core reset                 lost, because the register returns to its reset value
+Access during a ``reg_rst_n`` reset alone              not accepted, ``reg_ack`` low
+Access in the first cycle after ``reg_rst_n`` alone    accepted once the register side has left reset and the synchronized core acknowledge
+                                                       is low, then performed and acknowledged
+``reg_rst_n`` during an access                         the core may already have performed it, and no acknowledge reaches the host, which
+                                                       repeats it. A repeated write leaves the same value.
+Both resets                                            as a core reset, and the first access runs once both sides have left reset
+=====================================================  ==========================================================================================
+
+
+7 Partition Port Budgets
+========================
+
+The partition's port budgets are listed below. They are counted from the mean
+clock arrival at the partition's port registers and derived in the
+Specification, section 11.2. ``rst_n`` is asynchronous and has only a bound
+of one period to the reset synchronizer.
+
+======================================  =============  =============  ===========================
+Ports                                   Setup (max)    Hold (min)     Mode
+======================================  =============  =============  ===========================
+``sc_data``, ``sc_valid``, ``sc_sof``   466 ps input   −50 ps input   func
+``cfg_window_start``                    370 ps input   −85 ps input   func
+``rpt_*``                               350 ps output  −95 ps output  func
+``scan_in``                             466 ps input   −50 ps input   func, idle
+``scan_out``                            350 ps output  −95 ps output  func, idle
+======================================  =============  =============  ===========================
