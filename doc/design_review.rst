@@ -1,0 +1,174 @@
+.. ===========================================================================
+.. design_review.rst
+.. Furling-ACQ plan review findings and their coverage
+.. ===========================================================================
+
+=========================
+Furling-ACQ Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through the plan and recomputed its budgets. Each
+fault they could show is listed below with its failing case, its severity, the
+fix now in the plan and the test or run that covers it. Rows DR-01 to DR-10
+come from the first review and rows R2-1 to R2-6 from a second reading of the
+fixed plan. "Not yet run" means that the covering test has no passing
+result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - After a core reset (power-up, mid-traffic, or the end of scan shift)
+       the SRAMs still hold old words. For 64 valid cycles the sums subtract
+       products and energies that were never added, and P and R keep an
+       offset as large as the training peak. In four-state simulation every
+       report is unknown.
+     - high
+     - The read data of both 1R1W pairs is forced to zero until 64 valid
+       words have been written since the reset, and no window opens before
+       that. The model follows the same rule.
+     - not yet run
+   * - DR-02
+     - At ``CORR_BITS`` = 8 a product component reaches 64,516, which needs
+       17 bits, but the product history stores 16 bits a component. The field
+       wraps and the training peak cancels.
+     - medium
+     - Each product is rounded once by a right shift of
+       s = max(0, 2·CORR_BITS − 14) before it is both added and stored. The
+       energies take the same shift.
+     - not yet run
+   * - DR-03
+     - ``sc_valid`` drops for one cycle after an SRAM read. With the read
+       enable low the macro output is undefined, so the pipeline resumes with
+       a bad delayed sample and a bad leaving product, which stay in the sums.
+     - high
+     - A stall stops the writes and repeats the last read address. The
+       project's own SRAM models give an unknown output without a read.
+     - not yet run
+   * - DR-04
+     - One subcarrier loses its marker. The spine waits for eight reports and
+       sends nothing that superframe, then completes the set with seven stale
+       reports, so the fit mixes two superframes while late reports overwrite
+       its inputs.
+     - high
+     - A collection window opens at the first report and closes at the eighth
+       or after 128 cycles. A missing report gets weight zero and a status
+       bit, and the sets are double-buffered.
+     - not yet run
+   * - DR-05
+     - ``cfg_window_start`` is written while the window is open, which closes
+       the window early on a half-written trace and sends a second report. A
+       frequency written during the fit gives the sums and the deskew offsets
+       different values.
+     - medium
+     - The partition copies ``cfg_window_start`` at each accepted marker, and
+       the fit takes the frequency table when its set closes. A write takes
+       effect from the next superframe.
+     - not yet run
+   * - DR-06
+     - Constant input puts the peak on lag 0 or lag 1,023 and zeroes the
+       interpolation denominator. All-zero input makes every weight zero and
+       the fit divides 0 by 0. Neither has a defined result for the one-LSB
+       comparison.
+     - medium
+     - A peak on an end lag, or a denominator that is not negative, gives a
+       fraction of zero. A degenerate fit gives zero slope and intercept with
+       a status bit and still drives ``south_valid``. Equal largest metrics
+       take the lowest index as phase reference.
+     - not yet run
+   * - DR-07
+     - Sizing the partition core at 52% of the synthesized area leaves no
+       room for scan, the clock tree and repair, which add 20 to 35%. The
+       routed utilization comes out at 60 to 66%, and holding 52% stretches
+       the strip to 7:1.
+     - high
+     - The core is sized from the routed cell area at 52%, with the growth
+       measured on the first routed run, and the height keeps the strip near
+       6:1.
+     - not yet run
+   * - DR-08
+     - The 4 um PLL halo forbids signal routing on every layer, but the PLL's
+       pins lie on its south edge, so no net reaches them and func mode has no
+       core clock.
+     - medium
+     - The halo excludes cells and other nets. The PLL's own nets cross its
+       southern band straight on one named layer, with reference and feedback
+       stubs of equal length.
+     - not yet run
+   * - DR-09
+     - The plan put the partition's ``clk`` and ``rst_n`` on the north edge in
+       one place and on the spine-facing edge in another. The LEF can match
+       only one, and a north pin adds about 60 um to every clock branch and to
+       the feedback tap.
+     - medium
+     - ``clk`` and ``rst_n`` are on the spine-facing edge above the span of
+       the trace SRAM.
+     - not yet run
+   * - DR-10
+     - The plan added the partition's lateness to the north setup budget,
+       although only earliness against the tap costs setup. The path has about
+       400 ps of slack, so nothing fails.
+     - low
+     - The setup budget adds the largest earliness and the hold budget
+       subtracts the largest lateness.
+     - derivation in the Specification, section 11.2. Flat timing not yet
+       run.
+   * - R2-1
+     - A one-cycle input stall right after a report held the report valid for
+       two cycles. The spine opened a second collection window and sent a
+       false all-zero result.
+     - high
+     - ``rpt_valid`` is a one-cycle pulse on the free-running clock and is
+       never repeated by a stall.
+     - not yet run
+   * - R2-2
+     - Functional port timing counted from the port registers' own mean
+       arrival hides their skew against the PLL feedback tap, which is the
+       time base of the neighbouring blocks.
+     - medium
+     - In func the north and south budgets are referenced to the feedback
+       tap.
+     - open
+   * - R2-3
+     - In PLL bypass nothing removes the clock insertion, so the neighbours'
+       clock and the port registers' clock differ by the insertion delay, up
+       to 600 ps.
+     - medium
+     - None in the plan, which has no forwarded clock. In bypass the budgets
+       are met only against the mean register arrival, which is how the
+       locked limits define them.
+     - open
+   * - R2-4
+     - A subcarrier that lags 320 cycles behind the others opened a second,
+       false acquisition in every superframe.
+     - high
+     - After a set closes, reports are discarded and flagged in a status bit
+       until 1,792 cycles after the opening of the closed set.
+     - not yet run
+   * - R2-5
+     - A core reset during a register access could hang the host or perform
+       a write twice.
+     - high
+     - The port uses a four-phase level handshake. A request pending through
+       a core reset is performed after it and acknowledged. After
+       ``reg_rst_n`` alone no request is accepted until the synchronized core
+       acknowledge is low.
+     - not yet run
+   * - R2-6
+     - The fit guard still allowed 0/0 in the mean phase, and a zero or
+       rounding-residue determinant when all frequencies were equal.
+     - medium
+     - The mean phase is zero when the total weight is zero. Slope and
+       intercept are zero with a status bit unless two subcarriers with
+       nonzero weight have different frequencies and det is positive.
+     - not yet run
