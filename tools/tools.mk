@@ -19,7 +19,7 @@ POPPY   := poppy
 # Set per target: SYNTH_TOP, SYNTH_FILES, SYNTH_BLACKBOXES, SYNTH_LIBS (standard
 # cells, then macros), SYNTH_SDC, SYNTH_PARAMS (NAME=VALUE words) and SYNTH_DIR.
 # The netlist is $(SYNTH_DIR)/synth.v.
-SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+SYNTH_DONT_USE ?= $(DONT_USE_CELLS)
 SYNTH_SDC_DIRS ?= /opt/signoff
 
 define run_synthesis
