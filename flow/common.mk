@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------------------
+# common.mk
+# Flow settings shared by the levels, by stage
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Platform
+# ==============================================================================
+
+export PLATFORM     = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# The first threshold gives the flops and the clock buffers.
+export ASAP7_USE_VT = RVT LVT
+
+vt_tag = $(patsubst %VT,%,$(1))
+
+export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF   = $(foreach vt,$(ASAP7_USE_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+export ADDITIONAL_LEFS = $(LEF_DIR)/fakeregfile_64x64.lef \
+                         $(LEF_DIR)/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_64x64.lib \
+                         $(LIB_DIR)/fakeram_256x64.lib
+
+# $(call corner_libs,SS|FF)
+corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(strip $(call corner_libs,SS))
+export FAST_LIB_FILES = $(strip $(call corner_libs,FF))
+
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# Cells that congest the rows, and DFFHQx4, which has no scan twin
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+export SYNTH_HIERARCHICAL = 0
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+export PLACE_SITE       = asap7sc7p5t
+export CORE_UTILIZATION = 52
+export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_R
+
+export MACRO_PLACE_HALO  = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export OR_SEED                = 1
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100

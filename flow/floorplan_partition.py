@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# floorplan_partition.py
+# Partition core size, macro slots and pin places
+# ------------------------------------------------------------------------------
+
+import argparse
+import math
+import re
+import sys
+
+ROW_HEIGHT = 0.270
+SITE_WIDTH = 0.054
+M3_PITCH = 0.036
+M4_PITCH = 0.048
+M4_OFFSET = 0.012
+
+
+def read_lef_macros(paths):
+    """Size and signal-pin side of each block macro."""
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        power_pin = False
+        pin_x = []
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macros[name] = {"width": 0.0, "height": 0.0, "block": False}
+                    pin_x = []
+                elif name and words[0] == "CLASS" and words[1] == "BLOCK":
+                    macros[name]["block"] = True
+                elif name and words[0] == "SIZE":
+                    macros[name]["width"] = float(words[1])
+                    macros[name]["height"] = float(words[3])
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                    power_pin = False
+                elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    power_pin = True
+                elif pin and words[0] == "RECT" and not power_pin:
+                    pin_x.append((float(words[1]) + float(words[3])) / 2)
+                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    width = macros[name]["width"]
+                    mean_x = sum(pin_x) / len(pin_x) if pin_x else width / 2
+                    macros[name]["pins_on_left"] = mean_x < width / 2
+                    name = None
+    return {key: value for key, value in macros.items() if value["block"]}
+
+
+def read_cell_report(path, macros):
+    """Total synthesized area and cells, and the count of each macro."""
+    total_area = None
+    total_cells = None
+    macro_count = {}
+    macro_area = 0.0
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if len(words) == 3 and words[2] == "cells" and total_area is None:
+                total_cells = int(words[0])
+                total_area = float(words[1])
+            elif len(words) == 3 and words[2] in macros:
+                macro_count[words[2]] = int(words[0])
+                macro_area += float(words[1])
+    if total_area is None:
+        sys.exit(f"no cell total in {path}")
+    return total_cells, total_area, macro_area, macro_count
+
+
+def read_ports(path, top):
+    """Port names of the top module, bit by bit, in declaration order."""
+    with open(path) as netlist:
+        text = netlist.read()
+    module = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule", text, re.S)
+    if not module:
+        sys.exit(f"module {top} not found in {path}")
+    ports = []
+    for match in re.finditer(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", module.group(1), re.M):
+        direction, _, msb, lsb, name = match.groups()
+        if msb is None:
+            ports.append((name, direction))
+        else:
+            step = 1 if int(lsb) <= int(msb) else -1
+            for bit in range(int(lsb), int(msb) + step, step):
+                ports.append((f"{name}[{bit}]", direction))
+    return ports
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def spread(count, low, high):
+    if count == 1:
+        return [(low + high) / 2]
+    step = (high - low) / (count - 1)
+    return [low + index * step for index in range(count)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--cell-report", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--utilization", type=float, default=52.0)
+    parser.add_argument("--growth", type=float, default=1.25)
+    parser.add_argument("--partitions", type=int, default=8)
+    parser.add_argument("--strip-aspect", type=float, default=6.0)
+    parser.add_argument("--strip-extra-width", type=float, default=122.0)
+    parser.add_argument("--strip-extra-height", type=float, default=5.0)
+    parser.add_argument("--column-macro", default="fakeregfile_64x64")
+    parser.add_argument("--edge-macro", default="fakeram_256x64")
+    parser.add_argument("--macro-gap", type=float, default=1.08)
+    parser.add_argument("--pin-keepout", type=float, default=3.0)
+    parser.add_argument("--below-column", type=float, default=5.4)
+    args = parser.parse_args()
+
+    macros = read_lef_macros(args.lef)
+    cells, area, macro_liberty_area, macro_count = read_cell_report(args.cell_report, macros)
+    for name in (args.column_macro, args.edge_macro):
+        if name not in macros:
+            sys.exit(f"no LEF for {name}")
+
+    # Core area
+    # Utilization counts cells, taps and macros over the core, so the macros'
+    # footprint joins the routed cell area before the division.
+    cell_area = area - macro_liberty_area
+    routed_area = cell_area * args.growth
+    macro_area = sum(macros[name]["width"] * macros[name]["height"] * count
+                     for name, count in macro_count.items())
+    core_area = (routed_area + macro_area) / (args.utilization / 100)
+
+    # Strip of partitions, spine and channels near the aspect ratio
+    # N * W + extra_w = aspect * (H + extra_h) and W * H = core_area give a
+    # quadratic in H.
+    n = args.partitions
+    a = args.strip_aspect
+    b_term = a * args.strip_extra_height - args.strip_extra_width
+    height = (-b_term + math.sqrt(b_term ** 2 + 4 * a * n * core_area)) / (2 * a)
+
+    column = macros[args.column_macro]
+    edge = macros[args.edge_macro]
+    column_count = macro_count.get(args.column_macro, 0)
+    column_height = column_count * column["height"] + (column_count - 1) * args.macro_gap
+    # Rows must remain below the column, where its M5 straps meet the core grid
+    height = max(height, column_height + args.below_column)
+
+    rows = math.ceil(height / ROW_HEIGHT - 1e-9)
+    height = rows * ROW_HEIGHT
+    sites = math.ceil(core_area / height / SITE_WIDTH - 1e-9)
+    width = sites * SITE_WIDTH
+    strip_width = n * width + args.strip_extra_width
+    strip_height = height + args.strip_extra_height
+
+    # Register file column against the west edge, pins facing east
+    column_orient = "MY" if column["pins_on_left"] else "R0"
+    column_slots = []
+    top = snap_down(height - column["height"], M4_PITCH)
+    for index in range(column_count):
+        y = snap_down(top - index * (column["height"] + args.macro_gap), M4_PITCH)
+        column_slots.append((0.0, y, column_orient))
+
+    # Trace SRAM at the south end of the east edge, pins facing west
+    edge_orient = "R0" if edge["pins_on_left"] else "MY"
+    edge_slot = (round(width - edge["width"], 3), 0.0, edge_orient)
+
+    # North pins over the width that the column leaves free
+    ports = read_ports(args.netlist, args.top)
+    north = [name for name, _ in ports if name.startswith("sc_")]
+    east = [name for name, _ in ports if not name.startswith("sc_")]
+    north_data = [name for name in north if name.startswith("sc_data")]
+    north_control = [name for name in north if not name.startswith("sc_data")]
+    middle = len(north_data) // 2
+    north = north_data[:middle] + north_control + north_data[middle:]
+    north_low = column["width"] + args.pin_keepout
+    north_high = width - args.pin_keepout
+    pins = []
+    for name, x in zip(north, spread(len(north), north_low, north_high)):
+        pins.append((name, "M3", round(snap_down(x, M3_PITCH), 3), round(height, 3)))
+
+    # East pins above the trace SRAM, clock in the middle
+    east_low = edge["height"] + args.pin_keepout
+    east_high = height - args.pin_keepout
+    clock = [name for name in east if name == "clk"]
+    others = [name for name in east if name != "clk"]
+    half = len(others) // 2
+    east = others[:half] + clock + others[half:]
+    for name, y in zip(east, spread(len(east), east_low, east_high)):
+        y = snap_down(y - M4_OFFSET, M4_PITCH) + M4_OFFSET
+        pins.append((name, "M4", round(width, 3), round(y, 3)))
+
+    utilization = (routed_area + macro_area) / (width * height) * 100
+    summary = [
+        f"synthesized cells        {cells}",
+        f"synthesized area         {area:.1f} um2 (macros {macro_liberty_area:.1f})",
+        f"routed cell estimate     {routed_area:.1f} um2 (x {args.growth})",
+        f"macro footprint          {macro_area:.1f} um2",
+        f"core                     {width:.3f} x {height:.3f} um ({sites} sites, {rows} rows)",
+        f"estimated utilization    {utilization:.1f} %",
+        f"strip                    {strip_width:.1f} x {strip_height:.1f} um, {strip_width / strip_height:.2f}:1",
+    ]
+
+    with open(args.output, "w") as tcl:
+        tcl.write("# generated by flow/floorplan_partition.py\n")
+        for line in summary:
+            tcl.write(f"# {line}\n")
+        tcl.write("\n")
+        tcl.write(f"set footprint(rows)  {rows}\n")
+        tcl.write(f"set footprint(sites) {sites}\n")
+        tcl.write(f"set footprint(width)  {width:.3f}\n")
+        tcl.write(f"set footprint(height) {height:.3f}\n\n")
+        tcl.write(f"set footprint(column_macro) {args.column_macro}\n")
+        tcl.write("set footprint(column_slots) {\n")
+        for x, y, orient in column_slots:
+            tcl.write(f"    {{{x:.3f} {y:.3f} {orient}}}\n")
+        tcl.write("}\n\n")
+        tcl.write(f"set footprint(edge_macro) {args.edge_macro}\n")
+        tcl.write(f"set footprint(edge_slot) {{{edge_slot[0]:.3f} {edge_slot[1]:.3f} {edge_slot[2]}}}\n\n")
+        tcl.write("set footprint(pins) {\n")
+        for name, layer, x, y in pins:
+            tcl.write(f"    {{{name} {layer} {x:.3f} {y:.3f}}}\n")
+        tcl.write("}\n")
+
+    print("\n".join(summary))
+
+
+if __name__ == "__main__":
+    main()

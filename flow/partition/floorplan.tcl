@@ -1,0 +1,122 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl
+# Partition die, macros, taps, pins and scan flops
+# ------------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_verilog $::env(RESULTS_DIR)/synth/synth.v
+link_design $::env(DESIGN_NAME)
+read_constraints
+
+source $::env(FOOTPRINT_TCL)
+
+# ==============================================================================
+# Die and rows
+# ==============================================================================
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+    -rows $footprint(rows) -sites $footprint(sites) -core_space 0
+
+# Tracks on the cells' grid
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Delay line first, so that it takes the north end of the column
+proc column_order {inst} {
+    set name [$inst getName]
+    list [expr {[regexp -nocase {delay} $name] ? 0 : 1}] $name
+}
+
+set column [instances_of $footprint(column_macro)]
+set column [lsort -index 0 -command {apply {{a b} {
+    string compare [column_order $a] [column_order $b]
+}}} $column]
+if {[llength $column] != [llength $footprint(column_slots)]} {
+    error "[llength $column] $footprint(column_macro) for [llength $footprint(column_slots)] slots"
+}
+foreach inst $column slot $footprint(column_slots) {
+    lassign $slot x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+set edge [instances_of $footprint(edge_macro)]
+if {[llength $edge] != 1} {
+    error "[llength $edge] $footprint(edge_macro) for one slot"
+}
+lassign $footprint(edge_slot) x y orient
+place_macro -macro_name [[lindex $edge 0] getName] -location [list $x $y] -orientation $orient -exact
+
+foreach inst [concat $column $edge] {
+    $inst setPlacementStatus FIRM
+}
+
+# Half density along each macro's pin face, so that the buffers that its
+# inputs need for hold leave the router room to reach the pins. The strip
+# starts past the row halo and the end caps, with a few sites to spare.
+set pin_face 3.0
+set face_start [expr {$::env(MACRO_ROWS_HALO_X) + 0.432}]
+foreach inst [concat $column $edge] {
+    set box [$inst getBBox]
+    set llx [ord::dbu_to_microns [$box xMin]]
+    set lly [ord::dbu_to_microns [$box yMin]]
+    set urx [ord::dbu_to_microns [$box xMax]]
+    set ury [ord::dbu_to_microns [$box yMax]]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [expr {$urx + $face_start}]
+        create_blockage -region [list $x0 $lly [expr {$x0 + $pin_face}] $ury] -max_density 50
+    } else {
+        set x1 [expr {$llx - $face_start}]
+        create_blockage -region [list [expr {$x1 - $pin_face}] $lly $x1 $ury] -max_density 50
+    }
+}
+
+# ==============================================================================
+# Taps
+# ==============================================================================
+
+tapcell -distance 25 \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+    -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+
+foreach pin $footprint(pins) {
+    lassign $pin name layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+# ==============================================================================
+# Scan flops
+# ==============================================================================
+
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+save_stage floorplan
