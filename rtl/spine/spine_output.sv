@@ -1,0 +1,117 @@
+// ============================================================================
+//  spine_output.sv
+//  Fixed-point conversion and south result registers
+// ============================================================================
+
+module spine_output (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              out_valid,
+  input  logic [3:0]        out_slot,
+  input  logic [31:0]       out_value,
+  input  logic [15:0]       phase_reference,
+  input  logic              publish,
+  input  logic              degenerate,
+  input  logic              zero_weight,
+  input  logic [7:0]        missing,
+  input  logic              late,
+  output logic              south_valid,
+  output logic [23:0]       south_dispersion,
+  output logic [15:0]       south_freq_offset,
+  output logic [7:0][23:0]  south_deskew,
+  output logic [10:0]       south_status
+);
+
+  localparam logic [3:0] SLOT_DISPERSION  = 4'd8;
+  localparam logic [3:0] SLOT_FREQ_OFFSET = 4'd9;
+
+  // --------------------------------------------------------------------------
+  //  Conversion
+  // --------------------------------------------------------------------------
+
+  logic [4:0]  fraction_bits;
+  logic [15:0] offset;
+  logic [23:0] fixed_value;
+
+  always_comb begin
+    fraction_bits = 5'd8;
+    offset        = 16'd0;
+    if (out_slot == SLOT_DISPERSION) begin
+      fraction_bits = 5'd16;
+    end
+    if (out_slot == SLOT_FREQ_OFFSET) begin
+      fraction_bits = 5'd0;
+      offset        = phase_reference;
+    end
+  end
+
+  spine_ftoi u_ftoi (
+    .clk           (clk),
+    .value         (out_value),
+    .fraction_bits (fraction_bits),
+    .offset        (offset),
+    .result        (fixed_value)
+  );
+
+  logic [2:0]      tag_valid;
+  logic [2:0][3:0] tag_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= 3'd0;
+    end else begin
+      tag_valid <= {tag_valid[1:0], out_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_slot <= {tag_slot[1:0], out_slot};
+  end
+
+  // --------------------------------------------------------------------------
+  //  Staging, so that every south output changes in one cycle
+  // --------------------------------------------------------------------------
+
+  logic [23:0]      staged_dispersion;
+  logic [15:0]      staged_freq_offset;
+  logic [7:0][23:0] staged_deskew;
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[2]) begin
+      if (tag_slot[2] == SLOT_DISPERSION) begin
+        staged_dispersion <= fixed_value;
+      end
+      if (tag_slot[2] == SLOT_FREQ_OFFSET) begin
+        staged_freq_offset <= fixed_value[15:0];
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (tag_slot[2] == 4'(k)) begin
+          staged_deskew[k] <= fixed_value;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  //  South registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      south_valid       <= 1'b0;
+      south_dispersion  <= 24'd0;
+      south_freq_offset <= 16'd0;
+      south_deskew      <= '0;
+      south_status      <= 11'd0;
+    end else begin
+      south_valid <= publish;
+      if (publish) begin
+        south_dispersion  <= degenerate ? 24'd0 : staged_dispersion;
+        south_freq_offset <= zero_weight ? 16'd0 : staged_freq_offset;
+        south_deskew      <= degenerate ? '0 : staged_deskew;
+        south_status      <= {late, zero_weight, degenerate, missing};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,159 @@
+// ============================================================================
+//  spine_regs.sv
+//  Register port handshake and register map
+// ============================================================================
+
+module spine_regs (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             reg_clk,
+  input  logic             reg_rst_n,
+  input  logic             reg_req,
+  input  logic             reg_write,
+  input  logic [7:0]       reg_addr,
+  input  logic [15:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+  input  logic             south_valid,
+  input  logic [23:0]      south_dispersion,
+  input  logic [15:0]      south_freq_offset,
+  input  logic [10:0]      south_status,
+  output logic [10:0]      window_start,
+  output logic [7:0][15:0] freq
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h46410001;
+
+  // ==========================================================================
+  //  Register clock side
+  // ==========================================================================
+
+  logic request;
+  logic core_ack;
+  logic ack_seen;
+  logic [31:0] read_data;
+
+  // The acknowledge synchronizer is left out of reg_rst_n, so that after a
+  // reset of this side alone an acknowledge still high in the core holds off
+  // the next request.
+  sync_bit u_ack_sync (
+    .clk   (reg_clk),
+    .rst_n (1'b1),
+    .d     (core_ack),
+    .q     (ack_seen)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (request) begin
+        request <= reg_req || !reg_ack;
+      end else begin
+        request <= reg_req && !ack_seen && !reg_ack;
+      end
+      reg_ack <= ack_seen && (request || reg_ack);
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (request && ack_seen && !reg_ack) begin
+      reg_rdata <= read_data;
+    end
+  end
+
+  // ==========================================================================
+  //  Core clock side
+  // ==========================================================================
+
+  logic request_seen;
+  logic access;
+
+  sync_bit u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  assign access = request_seen && !core_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ack <= 1'b0;
+    end else begin
+      core_ack <= request_seen;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  //  Writable registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_start <= 11'd0;
+      freq         <= '0;
+    end else if (access && reg_write) begin
+      if (reg_addr == 8'h01) begin
+        window_start <= reg_wdata[10:0];
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (reg_addr == 8'h08 + 8'(k)) begin
+          freq[k] <= reg_wdata[15:0];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  //  Result counter
+  // --------------------------------------------------------------------------
+
+  logic [15:0] result_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_count <= 16'd0;
+    end else if (south_valid) begin
+      result_count <= result_count + 16'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  //  Read data, held until the next access
+  // --------------------------------------------------------------------------
+
+  logic [31:0] selected;
+
+  always_comb begin
+    selected = 32'd0;
+    case (reg_addr)
+      8'h00: selected = ID_VALUE;
+      8'h01: selected = {21'd0, window_start};
+      8'h02: selected = {21'd0, south_status};
+      8'h03: selected = {16'd0, result_count};
+      8'h04: selected = {{8{south_dispersion[23]}}, south_dispersion};
+      8'h05: selected = {{16{south_freq_offset[15]}}, south_freq_offset};
+      8'h08: selected = {16'd0, freq[0]};
+      8'h09: selected = {16'd0, freq[1]};
+      8'h0A: selected = {16'd0, freq[2]};
+      8'h0B: selected = {16'd0, freq[3]};
+      8'h0C: selected = {16'd0, freq[4]};
+      8'h0D: selected = {16'd0, freq[5]};
+      8'h0E: selected = {16'd0, freq[6]};
+      8'h0F: selected = {16'd0, freq[7]};
+      default: selected = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_data <= 32'd0;
+    end else if (access && !reg_write) begin
+      read_data <= selected;
+    end
+  end
+
+endmodule
