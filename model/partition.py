@@ -10,10 +10,10 @@ on ``rpt_delay``, ``rpt_phase`` and ``rpt_metric`` in a cycle where
 ``rpt_valid`` is high, and None in every other cycle.
 
 Report timing.  Let word v0 be the accepted word that closes a search window
-(window word 255).  The report leaves when the twelfth accepted word after it,
-word v0 + 12, has been accepted: ``rpt_valid`` is high exactly
-``REPORT_DELAY`` (18) cycles after the cycle in which word v0 + 12 is sampled.
-Stalls before word v0 + 12 delay the report; stalls after it do not.
+(window word 255).  The report leaves when the thirteenth accepted word after it,
+word v0 + 13, has been accepted: ``rpt_valid`` is high exactly
+``REPORT_DELAY`` (18) cycles after the cycle in which word v0 + 13 is sampled.
+Stalls before word v0 + 13 delay the report; stalls after it do not.
 
 Reset.  ``step(..., rst_n=0)`` follows the partition pin through its
 two-flop synchronizer: the cycle with rst_n low and the two cycles after it
@@ -31,7 +31,7 @@ CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 WINDOW_WORDS = 256
 WINDOW_LAGS = 4 * WINDOW_WORDS
 HISTORY_WORDS = 64
-PIPELINE_WORDS = 12
+PIPELINE_WORDS = 13
 REPORT_DELAY = 18
 GUARD_WORDS = 3
 

@@ -22,7 +22,8 @@ module acq_correlator #(
   input  logic                     last_in,
   output logic [4*C_WIDTH-1:0]     correlation_re,
   output logic [4*C_WIDTH-1:0]     correlation_im,
-  output logic [4*(E_WIDTH+1)-1:0] energy_delta,
+  output logic [4*E_WIDTH-1:0]     energy_new,
+  output logic [4*E_WIDTH-1:0]     energy_old,
   output logic                     live_out,
   output logic                     primed_out,
   output logic                     window_out,
@@ -35,50 +36,51 @@ module acq_correlator #(
   localparam logic [PW:0] ROUND = (PW + 1)'((1 << SHIFT) >> 1);
 
   // ---------------------------------------------------------------------------
-  // Products per polarization
+  // Products
   // ---------------------------------------------------------------------------
 
-  logic signed [PW-1:0] part_re [8];
-  logic signed [PW-1:0] part_im [8];
-  logic [PW-2:0]        part_new [8];
-  logic [PW-2:0]        part_old [8];
-  logic [4:0]           tags_part;
+  // Each product is registered alone, since a product and a sum together do
+  // not fit the slow corner at eight bits.
+  logic signed [PW-2:0] product_ii [8];
+  logic signed [PW-2:0] product_qq [8];
+  logic signed [PW-2:0] product_qi [8];
+  logic signed [PW-2:0] product_iq [8];
+  logic [PW-3:0]        square_i_new [8];
+  logic [PW-3:0]        square_q_new [8];
+  logic [PW-3:0]        square_i_old [8];
+  logic [PW-3:0]        square_q_old [8];
+  logic [4:0]           tags_product;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_part
+  for (genvar lane = 0; lane < 8; lane++) begin : g_product
     logic signed [C-1:0] i_new;
     logic signed [C-1:0] q_new;
     logic signed [C-1:0] i_old;
     logic signed [C-1:0] q_old;
-    logic signed [PW-1:0] re;
-    logic signed [PW-1:0] im;
-    logic [PW-2:0]        energy_new;
-    logic [PW-2:0]        energy_old;
 
     assign i_new = sample_new[C*(2*lane) +: C];
     assign q_new = sample_new[C*(2*lane+1) +: C];
     assign i_old = sample_old[C*(2*lane) +: C];
     assign q_old = sample_old[C*(2*lane+1) +: C];
 
-    assign re         = i_new * i_old + q_new * q_old;
-    assign im         = q_new * i_old - i_new * q_old;
-    assign energy_new = i_new * i_new + q_new * q_new;
-    assign energy_old = i_old * i_old + q_old * q_old;
-
     always_ff @(posedge clk) begin
       if (advance) begin
-        part_re[lane]  <= re;
-        part_im[lane]  <= im;
-        part_new[lane] <= energy_new;
-        part_old[lane] <= energy_old;
+        product_ii[lane]   <= i_new * i_old;
+        product_qq[lane]   <= q_new * q_old;
+        product_qi[lane]   <= q_new * i_old;
+        product_iq[lane]   <= i_new * q_old;
+        square_i_new[lane] <= i_new * i_new;
+        square_q_new[lane] <= q_new * q_new;
+        square_i_old[lane] <= i_old * i_old;
+        square_q_old[lane] <= q_old * q_old;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tags_part <= '0;
+      tags_product <= '0;
     end else if (advance) begin
-      tags_part <= {live_in, primed_in, window_in, first_in, last_in};
+      tags_product <= {live_in, primed_in, window_in, first_in, last_in};
     end
   end
 
@@ -89,25 +91,29 @@ module acq_correlator #(
   logic [4:0] tags_sum;
 
   for (genvar s = 0; s < 4; s++) begin : g_sum
+    localparam int X = 2 * s;
+    localparam int Y = 2 * s + 1;
+
     logic signed [PW:0] re;
     logic signed [PW:0] im;
-    logic [PW-1:0]      energy_new;
-    logic [PW-1:0]      energy_old;
-    logic [E_WIDTH-1:0] scaled_new;
-    logic [E_WIDTH-1:0] scaled_old;
+    logic [PW-1:0]      energy_new_sum;
+    logic [PW-1:0]      energy_old_sum;
 
-    assign re         = (PW + 1)'(part_re[2*s]) + (PW + 1)'(part_re[2*s+1]) + signed'(ROUND);
-    assign im         = (PW + 1)'(part_im[2*s]) + (PW + 1)'(part_im[2*s+1]) + signed'(ROUND);
-    assign energy_new = PW'(part_new[2*s]) + PW'(part_new[2*s+1]) + PW'(ROUND);
-    assign energy_old = PW'(part_old[2*s]) + PW'(part_old[2*s+1]) + PW'(ROUND);
-    assign scaled_new = E_WIDTH'(energy_new >> SHIFT);
-    assign scaled_old = E_WIDTH'(energy_old >> SHIFT);
+    assign re = (PW + 1)'(product_ii[X]) + (PW + 1)'(product_qq[X])
+              + (PW + 1)'(product_ii[Y]) + (PW + 1)'(product_qq[Y]) + signed'(ROUND);
+    assign im = (PW + 1)'(product_qi[X]) - (PW + 1)'(product_iq[X])
+              + (PW + 1)'(product_qi[Y]) - (PW + 1)'(product_iq[Y]) + signed'(ROUND);
+    assign energy_new_sum = PW'(square_i_new[X]) + PW'(square_q_new[X])
+                          + PW'(square_i_new[Y]) + PW'(square_q_new[Y]) + PW'(ROUND);
+    assign energy_old_sum = PW'(square_i_old[X]) + PW'(square_q_old[X])
+                          + PW'(square_i_old[Y]) + PW'(square_q_old[Y]) + PW'(ROUND);
 
     always_ff @(posedge clk) begin
       if (advance) begin
-        correlation_re[s*C_WIDTH +: C_WIDTH]       <= C_WIDTH'(re >>> SHIFT);
-        correlation_im[s*C_WIDTH +: C_WIDTH]       <= C_WIDTH'(im >>> SHIFT);
-        energy_delta[s*(E_WIDTH+1) +: E_WIDTH+1] <= (E_WIDTH + 1)'(scaled_new) - (E_WIDTH + 1)'(scaled_old);
+        correlation_re[s*C_WIDTH +: C_WIDTH] <= C_WIDTH'(re >>> SHIFT);
+        correlation_im[s*C_WIDTH +: C_WIDTH] <= C_WIDTH'(im >>> SHIFT);
+        energy_new[s*E_WIDTH +: E_WIDTH]     <= E_WIDTH'(energy_new_sum >> SHIFT);
+        energy_old[s*E_WIDTH +: E_WIDTH]     <= E_WIDTH'(energy_old_sum >> SHIFT);
       end
     end
   end
@@ -116,7 +122,7 @@ module acq_correlator #(
     if (!rst_n) begin
       tags_sum <= '0;
     end else if (advance) begin
-      tags_sum <= tags_part;
+      tags_sum <= tags_product;
     end
   end
 

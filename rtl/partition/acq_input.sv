@@ -42,11 +42,11 @@ module acq_input #(
     end
   end
 
+  // Only a word taken with sc_valid high moves on, so these registers load
+  // every cycle and sc_valid drives no enables.
   always_ff @(posedge clk) begin
-    if (sc_valid) begin
-      data_port   <= sc_data;
-      marker_port <= sc_sof;
-    end
+    data_port   <= sc_data;
+    marker_port <= sc_sof;
   end
 
   always_ff @(posedge clk) begin

@@ -44,36 +44,32 @@ module acq_metric #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Magnitudes and energy logarithm
+  // Absolute values and energy logarithm
   // ---------------------------------------------------------------------------
 
-  logic [ABS_WIDTH-1:0]       larger [4];
-  logic [ABS_WIDTH-1:0]       smaller [4];
-  logic [LOG_WIDTH-1:0]       log_energy_abs [4];
-  logic [SUM_WIDTH-1:0]       stage1_re [4];
-  logic [SUM_WIDTH-1:0]       stage1_im [4];
-  logic [2:0]                 tags1;
+  logic [ABS_WIDTH-1:0] abs_re [4];
+  logic [ABS_WIDTH-1:0] abs_im [4];
+  logic [LOG_WIDTH-1:0] log_energy [4];
+  logic [SUM_WIDTH-1:0] stage1_re [4];
+  logic [SUM_WIDTH-1:0] stage1_im [4];
+  logic [2:0]           tags1;
 
   for (genvar s = 0; s < 4; s++) begin : g_stage1
     logic signed [SUM_WIDTH-1:0] value_re;
     logic signed [SUM_WIDTH-1:0] value_im;
-    logic [ABS_WIDTH-1:0]        abs_re;
-    logic [ABS_WIDTH-1:0]        abs_im;
     logic [ENERGY_WIDTH-1:0]     energy;
 
     assign value_re = sum_re[s*SUM_WIDTH +: SUM_WIDTH];
     assign value_im = sum_im[s*SUM_WIDTH +: SUM_WIDTH];
     assign energy   = sum_energy[s*ENERGY_WIDTH +: ENERGY_WIDTH];
-    assign abs_re   = ABS_WIDTH'(value_re[SUM_WIDTH-1] ? -value_re : value_re);
-    assign abs_im   = ABS_WIDTH'(value_im[SUM_WIDTH-1] ? -value_im : value_im);
 
     always_ff @(posedge clk) begin
       if (advance) begin
-        larger[s]         <= (abs_re >= abs_im) ? abs_re : abs_im;
-        smaller[s]        <= (abs_re >= abs_im) ? abs_im : abs_re;
-        log_energy_abs[s] <= log_code(32'(energy));
-        stage1_re[s]      <= value_re;
-        stage1_im[s]      <= value_im;
+        abs_re[s]     <= ABS_WIDTH'(value_re[SUM_WIDTH-1] ? -value_re : value_re);
+        abs_im[s]     <= ABS_WIDTH'(value_im[SUM_WIDTH-1] ? -value_im : value_im);
+        log_energy[s] <= log_code(32'(energy));
+        stage1_re[s]  <= value_re;
+        stage1_im[s]  <= value_im;
       end
     end
   end
@@ -87,22 +83,35 @@ module acq_metric #(
   end
 
   // ---------------------------------------------------------------------------
-  // Magnitude estimate
+  // Larger and scaled smaller component
   // ---------------------------------------------------------------------------
 
-  logic [SUM_WIDTH-1:0] magnitude [4];
-  logic [LOG_WIDTH-1:0] log_energy [4];
-  logic [SUM_WIDTH-1:0] stage2_re [4];
-  logic [SUM_WIDTH-1:0] stage2_im [4];
-  logic [2:0]           tags2;
+  localparam logic signed [16:0] LOG_OFFSET = 17'sd15360;
+
+  logic [ABS_WIDTH-1:0]    larger [4];
+  logic [ABS_WIDTH-2:0]    smaller_part [4];
+  logic signed [16:0]      energy_offset [4];
+  logic [SUM_WIDTH-1:0]    stage2_re [4];
+  logic [SUM_WIDTH-1:0]    stage2_im [4];
+  logic [2:0]              tags2;
 
   for (genvar s = 0; s < 4; s++) begin : g_stage2
+    logic                 re_larger;
+    logic [ABS_WIDTH-2:0] part_re;
+    logic [ABS_WIDTH-2:0] part_im;
+
+    // Both scaled parts are formed while the comparison settles
+    assign re_larger = abs_re[s] >= abs_im[s];
+    assign part_re   = (ABS_WIDTH - 1)'(abs_re[s] >> 2) + (ABS_WIDTH - 1)'(abs_re[s] >> 3);
+    assign part_im   = (ABS_WIDTH - 1)'(abs_im[s] >> 2) + (ABS_WIDTH - 1)'(abs_im[s] >> 3);
+
     always_ff @(posedge clk) begin
       if (advance) begin
-        magnitude[s]  <= SUM_WIDTH'(larger[s]) + SUM_WIDTH'(smaller[s] >> 2) + SUM_WIDTH'(smaller[s] >> 3);
-        log_energy[s] <= log_energy_abs[s];
-        stage2_re[s]  <= stage1_re[s];
-        stage2_im[s]  <= stage1_im[s];
+        larger[s]        <= re_larger ? abs_re[s] : abs_im[s];
+        smaller_part[s]  <= re_larger ? part_im : part_re;
+        energy_offset[s] <= LOG_OFFSET - signed'(17'(log_energy[s]));
+        stage2_re[s]     <= stage1_re[s];
+        stage2_im[s]     <= stage1_im[s];
       end
     end
   end
@@ -116,24 +125,20 @@ module acq_metric #(
   end
 
   // ---------------------------------------------------------------------------
-  // Magnitude logarithm
+  // Magnitude estimate
   // ---------------------------------------------------------------------------
 
-  // The energy is zero only when the correlation is, so testing the magnitude
-  // alone covers both zero cases.
-  logic [LOG_WIDTH-1:0] log_magnitude [4];
-  logic [LOG_WIDTH-1:0] log_energy3 [4];
-  logic [3:0]           magnitude_zero;
-  logic [SUM_WIDTH-1:0] stage3_re [4];
-  logic [SUM_WIDTH-1:0] stage3_im [4];
-  logic [2:0]           tags3;
+  logic [SUM_WIDTH-1:0]    magnitude [4];
+  logic signed [16:0]      energy_offset3 [4];
+  logic [SUM_WIDTH-1:0]    stage3_re [4];
+  logic [SUM_WIDTH-1:0]    stage3_im [4];
+  logic [2:0]              tags3;
 
   for (genvar s = 0; s < 4; s++) begin : g_stage3
     always_ff @(posedge clk) begin
       if (advance) begin
-        log_magnitude[s]  <= log_code(32'(magnitude[s]));
-        log_energy3[s]    <= log_energy[s];
-        magnitude_zero[s] <= (magnitude[s] == '0);
+        magnitude[s]      <= SUM_WIDTH'(larger[s]) + SUM_WIDTH'(smaller_part[s]);
+        energy_offset3[s] <= energy_offset[s];
         stage3_re[s]      <= stage2_re[s];
         stage3_im[s]      <= stage2_im[s];
       end
@@ -149,34 +154,26 @@ module acq_metric #(
   end
 
   // ---------------------------------------------------------------------------
-  // Antilogarithm of the ratio
+  // Magnitude logarithm
   // ---------------------------------------------------------------------------
 
-  localparam logic signed [16:0] LOG_OFFSET = 17'sd15360;
-
-  logic [15:0]          ratio [4];
-  logic [SUM_WIDTH-1:0] stage4_re [4];
-  logic [SUM_WIDTH-1:0] stage4_im [4];
-  logic [2:0]           tags4;
+  // The energy is zero only when the correlation is, so testing the magnitude
+  // alone covers both zero cases.
+  logic [LOG_WIDTH-1:0]    log_magnitude [4];
+  logic signed [16:0]      energy_offset4 [4];
+  logic [3:0]              magnitude_zero;
+  logic [SUM_WIDTH-1:0]    stage4_re [4];
+  logic [SUM_WIDTH-1:0]    stage4_im [4];
+  logic [2:0]              tags4;
 
   for (genvar s = 0; s < 4; s++) begin : g_stage4
-    logic signed [16:0] difference;
-    logic [15:0]        value;
-
-    assign difference = 17'(log_magnitude[s]) - 17'(log_energy3[s]) + LOG_OFFSET;
-    assign value      = 16'((26'({1'b1, difference[9:0]}) << difference[13:10]) >> 10);
-
     always_ff @(posedge clk) begin
       if (advance) begin
-        if (magnitude_zero[s] || difference[16]) begin
-          ratio[s] <= '0;
-        end else if (difference[15] || difference[14]) begin
-          ratio[s] <= 16'hFFFF;
-        end else begin
-          ratio[s] <= value;
-        end
-        stage4_re[s] <= stage3_re[s];
-        stage4_im[s] <= stage3_im[s];
+        log_magnitude[s]  <= log_code(32'(magnitude[s]));
+        energy_offset4[s] <= energy_offset3[s];
+        magnitude_zero[s] <= (magnitude[s] == '0);
+        stage4_re[s]      <= stage3_re[s];
+        stage4_im[s]      <= stage3_im[s];
       end
     end
   end
@@ -189,15 +186,54 @@ module acq_metric #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Antilogarithm of the ratio
+  // ---------------------------------------------------------------------------
+
+  logic [15:0]          ratio [4];
+  logic [SUM_WIDTH-1:0] stage5_re [4];
+  logic [SUM_WIDTH-1:0] stage5_im [4];
+  logic [2:0]           tags5;
+
+  for (genvar s = 0; s < 4; s++) begin : g_stage5
+    logic signed [16:0] difference;
+    logic [15:0]        value;
+
+    assign difference = signed'(17'(log_magnitude[s])) + energy_offset4[s];
+    assign value      = 16'((26'({1'b1, difference[9:0]}) << difference[13:10]) >> 10);
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        if (magnitude_zero[s] || difference[16]) begin
+          ratio[s] <= '0;
+        end else if (difference[15] || difference[14]) begin
+          ratio[s] <= 16'hFFFF;
+        end else begin
+          ratio[s] <= value;
+        end
+        stage5_re[s] <= stage4_re[s];
+        stage5_im[s] <= stage4_im[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tags5 <= '0;
+    end else if (advance) begin
+      tags5 <= tags4;
+    end
+  end
+
   // Outputs
   for (genvar s = 0; s < 4; s++) begin : g_output
     assign metric[16*s +: 16]                   = ratio[s];
-    assign metric_re[s*SUM_WIDTH +: SUM_WIDTH]  = stage4_re[s];
-    assign metric_im[s*SUM_WIDTH +: SUM_WIDTH]  = stage4_im[s];
+    assign metric_re[s*SUM_WIDTH +: SUM_WIDTH]  = stage5_re[s];
+    assign metric_im[s*SUM_WIDTH +: SUM_WIDTH]  = stage5_im[s];
   end
 
-  assign window_out = tags4[2];
-  assign first_out  = tags4[1];
-  assign last_out   = tags4[0];
+  assign window_out = tags5[2];
+  assign first_out  = tags5[1];
+  assign last_out   = tags5[0];
 
 endmodule

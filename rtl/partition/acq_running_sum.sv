@@ -18,7 +18,8 @@ module acq_running_sum #(
   input  logic [4*C_WIDTH-1:0]      entering_im,
   input  logic [4*C_WIDTH-1:0]      leaving_re,
   input  logic [4*C_WIDTH-1:0]      leaving_im,
-  input  logic [4*(E_WIDTH+1)-1:0]  energy_delta,
+  input  logic [4*E_WIDTH-1:0]      energy_new,
+  input  logic [4*E_WIDTH-1:0]      energy_old,
   input  logic                      live_in,
   input  logic                      window_in,
   input  logic                      first_in,
@@ -48,17 +49,21 @@ module acq_running_sum #(
     logic signed [C_WIDTH-1:0] new_im;
     logic signed [C_WIDTH-1:0] old_re;
     logic signed [C_WIDTH-1:0] old_im;
+    logic [E_WIDTH-1:0]        entering_energy;
+    logic [E_WIDTH-1:0]        leaving_energy;
 
-    assign new_re = entering_re[s*C_WIDTH +: C_WIDTH];
-    assign new_im = entering_im[s*C_WIDTH +: C_WIDTH];
-    assign old_re = leaving_re[s*C_WIDTH +: C_WIDTH];
-    assign old_im = leaving_im[s*C_WIDTH +: C_WIDTH];
+    assign new_re          = entering_re[s*C_WIDTH +: C_WIDTH];
+    assign new_im          = entering_im[s*C_WIDTH +: C_WIDTH];
+    assign old_re          = leaving_re[s*C_WIDTH +: C_WIDTH];
+    assign old_im          = leaving_im[s*C_WIDTH +: C_WIDTH];
+    assign entering_energy = energy_new[s*E_WIDTH +: E_WIDTH];
+    assign leaving_energy  = energy_old[s*E_WIDTH +: E_WIDTH];
 
     always_ff @(posedge clk) begin
       if (advance) begin
         delta_re[s]     <= D_WIDTH'(new_re) - D_WIDTH'(old_re);
         delta_im[s]     <= D_WIDTH'(new_im) - D_WIDTH'(old_im);
-        delta_energy[s] <= energy_delta[s*F_WIDTH +: F_WIDTH];
+        delta_energy[s] <= F_WIDTH'(entering_energy) - F_WIDTH'(leaving_energy);
       end
     end
   end

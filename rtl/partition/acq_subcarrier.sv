@@ -114,7 +114,8 @@ module acq_subcarrier #(
 
   logic [4*C_WIDTH-1:0]     correlation_re;
   logic [4*C_WIDTH-1:0]     correlation_im;
-  logic [4*(E_WIDTH+1)-1:0] energy_delta;
+  logic [4*E_WIDTH-1:0]     energy_new;
+  logic [4*E_WIDTH-1:0]     energy_old;
   logic                     live4;
   logic                     primed4;
   logic                     window4;
@@ -136,7 +137,8 @@ module acq_subcarrier #(
     .last_in        (last2),
     .correlation_re (correlation_re),
     .correlation_im (correlation_im),
-    .energy_delta   (energy_delta),
+    .energy_new     (energy_new),
+    .energy_old     (energy_old),
     .live_out       (live4),
     .primed_out     (primed4),
     .window_out     (window4),
@@ -178,7 +180,8 @@ module acq_subcarrier #(
     .entering_im  (correlation_im),
     .leaving_re   (leaving_re),
     .leaving_im   (leaving_im),
-    .energy_delta (energy_delta),
+    .energy_new   (energy_new),
+    .energy_old   (energy_old),
     .live_in      (live4),
     .window_in    (window4),
     .first_in     (first4),
