@@ -47,3 +47,40 @@ define run_layout
 	$(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+# Set per target: EQ_TOP, EQ_FILES (RTL), EQ_NETLIST, EQ_STAGES (the folder of
+# synthesis stages), EQ_LIBS, EQ_CLOCKS, EQ_CONSTANTS (NAME=VALUE words),
+# EQ_REMOVE_PORTS and EQ_DIR. The checker refuses paths through symbolic
+# links, so EQ_DIR must be a real path, and it wants its inputs one folder
+# below the job.
+quote_list = $(subst $(eval) ,$(comma),$(foreach word,$(1),'$(word)'))
+comma := ,
+
+define run_eqcheck
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
+	$(GATESYN) ref --top $(EQ_TOP) $(addprefix --lib ,$(EQ_LIBS)) \
+	    $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
+	    --findings $(EQ_DIR)/inputs/ref.findings -o $(EQ_DIR)/inputs/ref.v $(EQ_FILES) \
+	    > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 $(TOOLS_DIR)/eqcheck_netlist.py $(EQ_NETLIST) $(EQ_DIR)/inputs/net.v \
+	    $(addprefix --remove-port ,$(EQ_REMOVE_PORTS))
+	cp -r $(EQ_STAGES) $(EQ_DIR)/inputs/stages
+	@golden_x=free; \
+	if grep -qE '^(x|z|undriven|full_case|parallel_case)\b' $(EQ_DIR)/inputs/ref.findings; then \
+	    golden_x=dont_care; echo "reference holds unknown values: golden_x dont_care"; fi; \
+	sed -e '/^#/d' \
+	    -e "s|@TOP@|$(EQ_TOP)|g" \
+	    -e "s|@LIBS@|$(call quote_list,$(EQ_LIBS))|" \
+	    -e "s|@CLOCKS@|$(call quote_list,$(EQ_CLOCKS))|" \
+	    -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(eval) ,$(comma) ,$(EQ_CONSTANTS)))|" \
+	    -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e "s|@THREADS@|$(THREADS)|" \
+	    $(TOOLS_DIR)/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { grep -h "Verdict\|error" eqcheck.log | tail -5; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/eqcheck.log | sed 's/.*Verdict/Verdict/' | cut -c1-120
+endef
