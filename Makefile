@@ -11,7 +11,7 @@ include flow/common.mk
 include tools/tools.mk
 -include flow/top.mk
 
-.PHONY: FORCE synth floorplan pdn place abstract eqcheck ci-flow
+.PHONY: FORCE synth floorplan pdn place abstract eqcheck ci-flow partition-script
 
 FORCE:
 
@@ -22,11 +22,11 @@ FORCE:
 # A stage is remade when the content of its inputs changes, never for a date
 # alone. Each stage has a key file holding the sum of its inputs and of the
 # previous stage's key, and the file is rewritten only when the sum moves.
-# $(call stage_key,KEY,FILES,WORDS)
+# $(call stage_key,KEY,FILES,WORDS,PREVIOUS_KEY)
 define stage_key
-$(1): FORCE
+$(1): FORCE $(4)
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(3)'; } | md5sum > $$@.new
+	@{ md5sum $(2) $(4); echo '$(3)'; } | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -58,8 +58,8 @@ PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  FOOTPRINT_TCL=$(PARTITION_DIR)/footprint.tcl
 
 # Synthesis
-$(eval $(call stage_key,$(SYNTH_RUN_DIR)/synth.key,$(PARTITION_FILES) $(PARTITION_SDC) \
-    tools/synth.tcl tools/tools.mk flow/common.mk,$(SLOW_LIB_FILES) $(CORR_BITS)))
+SYNTH_SETTINGS = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(CORR_BITS)
+$(eval $(call stage_key,$(SYNTH_RUN_DIR)/synth.key,$(PARTITION_FILES) $(PARTITION_SDC) tools/synth.tcl,$(SYNTH_SETTINGS)))
 
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_TOP    = $(PARTITION)
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_FILES  = $(PARTITION_FILES)
@@ -74,9 +74,11 @@ $(SYNTH_RUN_DIR)/synth.v: $(SYNTH_RUN_DIR)/synth.key
 synth: $(SYNTH_RUN_DIR)/synth.v
 
 # Floorplan
-FLOORPLAN_INPUTS := flow/floorplan_partition.py flow/partition/floorplan.tcl flow/partition/load.tcl \
-                    flow/scan_swap.tcl flow/common.mk $(PARTITION_SDC) $(PARTITION_DIR)/synth/synth.key
-$(eval $(call stage_key,$(PARTITION_DIR)/floorplan.key,$(FLOORPLAN_INPUTS),))
+FLOORPLAN_INPUTS   = flow/floorplan_partition.py flow/partition/floorplan.tcl flow/partition/load.tcl \
+                     flow/scan_swap.tcl
+FLOORPLAN_SETTINGS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(FAST_LIB_FILES) $(PLACE_SITE) \
+                     $(CORE_UTILIZATION) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+$(eval $(call stage_key,$(PARTITION_DIR)/floorplan.key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS),$(PARTITION_DIR)/synth/synth.key))
 
 $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/synth/synth.v
 	python3 flow/floorplan_partition.py --top $(PARTITION) \
@@ -90,7 +92,7 @@ $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/
 floorplan: $(PARTITION_DIR)/floorplan.odb
 
 # Power grid
-$(eval $(call stage_key,$(PARTITION_DIR)/pdn.key,flow/partition/pdn.tcl $(PARTITION_DIR)/floorplan.key,))
+$(eval $(call stage_key,$(PARTITION_DIR)/pdn.key,flow/partition/pdn.tcl,,$(PARTITION_DIR)/floorplan.key))
 
 $(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/pdn.key $(PARTITION_DIR)/floorplan.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/pdn.tcl,$(PARTITION_DIR)/pdn.log)
@@ -98,11 +100,57 @@ $(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/pdn.key $(PARTITION_DIR)/floorplan.od
 pdn: $(PARTITION_DIR)/pdn.odb
 
 # Placement
+PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) \
+                 $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 $(eval $(call stage_key,$(PARTITION_DIR)/place.key,flow/partition/place.tcl flow/scan_stitch.tcl \
-    flow/checks.tcl $(PARTITION_DIR)/pdn.key,))
+    flow/checks.tcl,$(PLACE_SETTINGS),$(PARTITION_DIR)/pdn.key))
 
 $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.key $(PARTITION_DIR)/pdn.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/place.tcl,$(PARTITION_DIR)/place.log)
 	@grep -h "^worst slack\|^tns\|^Design area" $(PARTITION_DIR)/place.log
 
 place: $(PARTITION_DIR)/place.odb
+
+# Abstract of the placed partition for the top level
+# The timing views come from the constraints without their driving cell,
+# which would otherwise count into every arc of the view.
+$(eval $(call stage_key,$(PARTITION_DIR)/abstract.key,flow/partition/abstract.tcl,,$(PARTITION_DIR)/place.key))
+
+$(PARTITION_DIR)/views/$(PARTITION).lef: $(PARTITION_DIR)/abstract.key $(PARTITION_DIR)/place.odb
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(PARTITION_SDC) > $(@D)/$(PARTITION)_abstract.sdc
+	$(PARTITION_ENV) CORNERS=fast ABSTRACT_SDC=$(@D)/$(PARTITION)_abstract.sdc \
+	    $(call run_layout,flow/partition/abstract.tcl,$(PARTITION_DIR)/abstract_fast.log)
+	$(PARTITION_ENV) CORNERS=slow ABSTRACT_SDC=$(@D)/$(PARTITION)_abstract.sdc \
+	    $(call run_layout,flow/partition/abstract.tcl,$(PARTITION_DIR)/abstract_slow.log)
+
+abstract: $(PARTITION_DIR)/views/$(PARTITION).lef
+
+# Equivalence of the placed netlist with the RTL, scan held off
+$(eval $(call stage_key,$(PARTITION_DIR)/eqcheck.key,$(PARTITION_FILES) tools/eqcheck_job.yaml \
+    tools/eqcheck_netlist.py,,$(PARTITION_DIR)/place.key))
+
+$(PARTITION_DIR)/eqcheck.pass: EQ_TOP          = $(PARTITION)
+$(PARTITION_DIR)/eqcheck.pass: EQ_FILES        = $(PARTITION_FILES)
+$(PARTITION_DIR)/eqcheck.pass: EQ_NETLIST      = $(PARTITION_DIR)/place.v
+$(PARTITION_DIR)/eqcheck.pass: EQ_STAGES       = $(PARTITION_DIR)/synth/stages
+$(PARTITION_DIR)/eqcheck.pass: EQ_LIBS         = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
+$(PARTITION_DIR)/eqcheck.pass: EQ_CLOCKS       = clk
+$(PARTITION_DIR)/eqcheck.pass: EQ_CONSTANTS    = scan_en=0
+$(PARTITION_DIR)/eqcheck.pass: EQ_REMOVE_PORTS = scan_out
+$(PARTITION_DIR)/eqcheck.pass: EQ_DIR          = $(shell readlink -m $(PARTITION_DIR))/eqcheck
+$(PARTITION_DIR)/eqcheck.pass: $(PARTITION_DIR)/eqcheck.key $(PARTITION_DIR)/place.odb
+	$(run_eqcheck)
+	@touch $@
+
+eqcheck: $(PARTITION_DIR)/eqcheck.pass
+
+# One script of one's own in the partition's stage settings, for inspection
+partition-script:
+	$(PARTITION_ENV) $(call run_layout,$(SCRIPT),$(PARTITION_DIR)/$(notdir $(basename $(SCRIPT))).log)
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+ci-flow: place eqcheck

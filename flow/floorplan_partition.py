@@ -127,6 +127,7 @@ def main():
     parser.add_argument("--macro-gap", type=float, default=1.08)
     parser.add_argument("--pin-keepout", type=float, default=3.0)
     parser.add_argument("--below-column", type=float, default=5.4)
+    parser.add_argument("--core-space", type=float, default=0.27)
     args = parser.parse_args()
 
     macros = read_lef_macros(args.lef)
@@ -163,8 +164,10 @@ def main():
     height = rows * ROW_HEIGHT
     sites = math.ceil(core_area / height / SITE_WIDTH - 1e-9)
     width = sites * SITE_WIDTH
-    strip_width = n * width + args.strip_extra_width
-    strip_height = height + args.strip_extra_height
+    die_width = width + 2 * args.core_space
+    die_height = height + 2 * args.core_space
+    strip_width = n * die_width + args.strip_extra_width
+    strip_height = die_height + args.strip_extra_height
 
     # Register file column against the west edge, pins facing east
     column_orient = "MY" if column["pins_on_left"] else "R0"
@@ -210,6 +213,7 @@ def main():
         f"routed cell estimate     {routed_area:.1f} um2 (x {args.growth})",
         f"macro footprint          {macro_area:.1f} um2",
         f"core                     {width:.3f} x {height:.3f} um ({sites} sites, {rows} rows)",
+        f"die                      {die_width:.3f} x {die_height:.3f} um",
         f"estimated utilization    {utilization:.1f} %",
         f"strip                    {strip_width:.1f} x {strip_height:.1f} um, {strip_width / strip_height:.2f}:1",
     ]
@@ -222,7 +226,8 @@ def main():
         tcl.write(f"set footprint(rows)  {rows}\n")
         tcl.write(f"set footprint(sites) {sites}\n")
         tcl.write(f"set footprint(width)  {width:.3f}\n")
-        tcl.write(f"set footprint(height) {height:.3f}\n\n")
+        tcl.write(f"set footprint(height) {height:.3f}\n")
+        tcl.write(f"set footprint(core_space) {args.core_space:.3f}\n\n")
         tcl.write(f"set footprint(column_macro) {args.column_macro}\n")
         tcl.write("set footprint(column_slots) {\n")
         for x, y, orient in column_slots:

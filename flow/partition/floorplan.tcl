@@ -20,7 +20,12 @@ source $::env(FOOTPRINT_TCL)
 # ==============================================================================
 
 initialize_floorplan -site $::env(PLACE_SITE) \
-    -rows $footprint(rows) -sites $footprint(sites) -core_space 0
+    -rows $footprint(rows) -sites $footprint(sites) -core_space $footprint(core_space)
+
+# Slots and pins are given from the core's corner
+set core_area [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core_area xMin]]
+set core_y [ord::dbu_to_microns [$core_area yMin]]
 
 # Tracks on the cells' grid
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
@@ -60,7 +65,8 @@ if {[llength $column] != [llength $footprint(column_slots)]} {
 }
 foreach inst $column slot $footprint(column_slots) {
     lassign $slot x y orient
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+        -orientation $orient -exact
 }
 
 set edge [instances_of $footprint(edge_macro)]
@@ -68,7 +74,8 @@ if {[llength $edge] != 1} {
     error "[llength $edge] $footprint(edge_macro) for one slot"
 }
 lassign $footprint(edge_slot) x y orient
-place_macro -macro_name [[lindex $edge 0] getName] -location [list $x $y] -orientation $orient -exact
+place_macro -macro_name [[lindex $edge 0] getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+    -orientation $orient -exact
 
 foreach inst [concat $column $edge] {
     $inst setPlacementStatus FIRM
@@ -110,7 +117,8 @@ tapcell -distance 25 \
 
 foreach pin $footprint(pins) {
     lassign $pin name layer x y
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+        -force_to_die_boundary
 }
 
 # ==============================================================================

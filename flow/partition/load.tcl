@@ -6,11 +6,11 @@
 define_corners {*}$::env(CORNERS)
 
 # The first library sets the units, so the macros' views come last.
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner fast $lib
+foreach corner $::env(CORNERS) {
+    set corner_libs $::env([string toupper $corner]_LIB_FILES)
+    foreach lib [concat $corner_libs $::env(ADDITIONAL_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 proc read_constraints {} {
