@@ -86,8 +86,8 @@ earliest) and p the polarization (0 is X, 1 is Y). The top-level data ports
 carry the same layout.
 
 ``cfg_window_start`` is static between markers and is copied into the
-partition at each accepted marker. The report outputs are registered and hold
-their value until the next report.
+partition at each accepted marker. The report outputs are registered, are zero
+after a core reset and hold their value until the next report.
 
 
 3 Results
@@ -136,8 +136,8 @@ below.
 
 #. With ``reg_ack`` low, drive ``reg_write``, ``reg_addr`` and ``reg_wdata``
    and raise ``reg_req``.
-#. Hold all four until ``reg_ack`` is high. For a read, take ``reg_rdata``
-   while ``reg_ack`` is high.
+#. Hold ``reg_req`` until ``reg_ack`` is high. For a read, take
+   ``reg_rdata`` while ``reg_ack`` is high.
 #. Lower ``reg_req`` in the next ``reg_clk`` cycle after ``reg_ack`` is seen
    high.
 #. Wait for ``reg_ack`` to fall before the next request.
@@ -152,19 +152,28 @@ handshake while they cross.
 4.2 Timing
 ----------
 
-The timing at the pins is listed below. The input and output delays are
-counted from the mean arrival of ``reg_clk`` at the port registers.
+The timing of the handshake is listed below. Edges are counted from the
+``reg_clk`` edge that first samples the new level of ``reg_req``. Each
+synchronizer can take one cycle more when its first stage resolves late.
 
-====================================  ============================  ==============================================
-Quantity                              Value                         Note
-====================================  ============================  ==============================================
-Input delay of ``reg_*`` inputs       1.8 ns at most                after the ``reg_clk`` edge
-Output delay of ``reg_ack``,          1.8 ns                        required before the ``reg_clk`` edge
+=====================================  ==================================  ==========================================
+Quantity                               Value                               Note
+=====================================  ==================================  ==========================================
+Input delay of ``reg_*`` inputs        1.8 ns at most                      after the ``reg_clk`` edge
+Output delay of ``reg_ack``,           1.8 ns                              required before the ``reg_clk`` edge
 ``reg_rdata``
-Request to acknowledge                set by the register port RTL  ``reg_clk`` edges from ``reg_req`` high to ``reg_ack`` high
-Request low to acknowledge low        set by the register port RTL  ``reg_clk`` edges from ``reg_req`` low to ``reg_ack`` low
-Write effect in the core              set by the register port RTL  the first core cycle that sees the written value
-====================================  ============================  ==============================================
+``reg_req`` high to ``reg_ack`` high   3 ``reg_clk`` edges, 4 at most
+``reg_req`` low to ``reg_ack`` low     3 ``reg_clk`` edges, 4 at most
+Access in the core                     3rd ``core_clk`` edge, 4th at most  a write takes effect, a read samples
+                                                                           the register
+``reg_rdata``                          loaded as ``reg_ack`` rises         held until the next acknowledge, and after
+                                                                           a write it repeats the last read data
+Shortest access                        9 ``reg_clk`` cycles                for a host that answers on its next edge
+=====================================  ==================================  ==========================================
+
+Only bits [15:0] of ``reg_wdata`` are used. The address, write flag and write
+data are sampled in the core domain, so they must stay stable from the edge
+that raises ``reg_req`` until ``reg_ack`` has fallen.
 
 4.3 Register Map
 ----------------
@@ -267,9 +276,12 @@ Results during a core reset                            ``south_valid`` low and `
 Access during a core reset alone                       not performed and not acknowledged while the core is in reset, then performed once
                                                        after it, on the reset registers, and acknowledged
 Access in the first cycle after a core reset           performed once the core's request synchronizer has seen it, then acknowledged
-Core reset after the host has seen ``reg_ack``         the access is not performed again, provided that the reset lasts its minimum length
-                                                       and the host lowers ``reg_req`` in the next cycle
+Core reset after the host has seen ``reg_ack``         the access is not performed again, and the next request is performed once and
+                                                       acknowledged
+Acknowledge in flight when a core reset begins         it can still reach the host after the access was made, and the access is then lost
+                                                       as below
 Write acknowledged before a core reset                 lost, because the register returns to its reset value
+``reg_ack`` during a core reset                        low for at least one ``reg_clk`` cycle during every core reset of the minimum length
 Access during a ``reg_rst_n`` reset alone              not accepted, ``reg_ack`` low
 Access in the first cycle after ``reg_rst_n`` alone    accepted once the register side has left reset and the synchronized core acknowledge
                                                        is low, then performed and acknowledged

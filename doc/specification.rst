@@ -274,12 +274,12 @@ is set by the pipeline depth below.
 =============================  =======  ==================================================================
 Quantity                       Value    Definition
 =============================  =======  ==================================================================
-Pipeline depth                 12       accepted words after the window's last word before the refinement starts
-Refinement latency             18       cycles from accepting that twelfth word to ``rpt_valid``
-Report latency                 30       cycles from the window's last word to ``rpt_valid`` with continuous input
+Pipeline depth                 13       accepted words after the window's last word before the refinement starts
+Refinement latency             18       cycles from accepting that thirteenth word to ``rpt_valid``
+Report latency                 31       cycles from the window's last word to ``rpt_valid`` with continuous input
 =============================  =======  ==================================================================
 
-A stall before the twelfth word delays the report by its length. A stall
+A stall before the thirteenth word delays the report by its length. A stall
 after it changes nothing, and a stall never repeats or stretches
 ``rpt_valid``.
 
@@ -528,35 +528,37 @@ synchronized reset inactive.
 No port accepts a transfer while the logic behind it is in reset. The
 partition accepts no input word in the cycle in which its ``rst_n`` is low or
 in the two cycles after it rises. A report already registered when the reset
-begins still appears for its one cycle. The register port acknowledges no
-access while either side is in reset.
+begins still appears for its one cycle. The register port performs no access
+while the core is in reset, and ``reg_ack`` is held low while the register
+side is in reset.
 
 7.2 Minimum Length of ``core_rst_n``
 ------------------------------------
 
 ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles while the
 clock runs. In func, cycles before the PLL reports lock do not count. The
-length must cover every pipeline and handshake that the reset clears, as
-derived below.
+items that the reset must clear are listed below with the length that each
+needs.
 
 =====================  ============================================================================  ======
 Item                   Requirement                                                                   Cycles
 =====================  ============================================================================  ======
-Reset synchronizers    the synchronous resets behind every synchronizer see an active edge           2
-Report transport       a report in flight leaves the report, transport and capture registers         3
+Reset synchronizers    the output asserts at once, and the synchronous resets act on the next edge   1
+Report transport       the report, transport and capture valid flags clear on that edge              1
 PLL lock gating        in func the count starts at lock, because lock holds the domain in reset      0
-Register handshake     an access that the host has already seen acknowledged must not run again      15
+Register handshake     the core acknowledge stays low long enough to show at ``reg_ack``             15
 =====================  ============================================================================  ======
 
-The register handshake governs. The core acknowledge falls at most one core
-cycle after the pin (0.94 ns). Up to two acknowledge values are still in the
-reg_clk synchronizer, so a host that answers on its next edge lowers
-``reg_req`` at most three ``reg_clk`` periods later (12 ns), and the port
-budget adds 1.8 ns. The core's request synchronizer first samples on the third
-edge after the pin rises, which is 1.88 ns after the release. The pin must
-therefore stay low for 0.94 + 12 + 1.8 − 1.88 = 12.86 ns, or 14 cycles, plus
-one edge that the release can lose to the recovery window, which is 15. The
-specification rounds this up to 16.
+The register handshake governs. The register side sees the core only through
+the acknowledge level, and every core reset must show there as a low
+``reg_ack``, so that an acknowledge given after the reset is never joined to
+one given before it. The acknowledge clears at the first core edge after the
+pin falls (0.94 ns). The 2-flop synchronizer in the ``reg_clk`` domain is
+certain to pass a level that lasts two periods, and one more period covers
+the phase between the clocks, so the acknowledge must stay low for 12 ns.
+That is 12.94 ns from the pin, or 14 cycles, and one more edge can be lost to
+the recovery window at the release, which gives 15. The specification rounds
+this up to 16.
 
 7.3 Minimum Length of ``reg_rst_n``
 -----------------------------------
@@ -570,7 +572,8 @@ Item                                   Requirement                              
 Reset synchronizer                     the synchronous resets behind it see an active edge                         1
 Request withdrawal                     the cleared request passes the core's synchronizer and the core drops its   1
                                        acknowledge (4 core cycles, 3.8 ns)
-Acknowledge synchronizer               the low acknowledge fills both stages of the reg_clk synchronizer           2
+Acknowledge synchronizer               the low acknowledge fills both stages of the reg_clk synchronizer, which    2
+                                       ``reg_rst_n`` leaves running
 =====================================  ==========================================================================  ======
 
 After a shorter or mistimed reset the register side still accepts no request
