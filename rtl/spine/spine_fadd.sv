@@ -86,7 +86,7 @@ module spine_fadd (
     end
   end
 
-  logic [26:0] s2_big;
+  logic [23:0] s2_big;
   logic [26:0] s2_small;
   logic [7:0]  s2_exp;
   logic        s2_sign;
@@ -95,7 +95,7 @@ module spine_fadd (
   logic        s2_cancel;
 
   always_ff @(posedge clk) begin
-    s2_big      <= {s1_sig_big, 3'b000};
+    s2_big      <= s1_sig_big;
     s2_small    <= {small_shifted[26:1], small_shifted[0] | small_lost};
     s2_exp      <= s1_exp_big;
     s2_sign     <= s1_sign;
@@ -116,9 +116,9 @@ module spine_fadd (
 
   always_ff @(posedge clk) begin
     if (s2_subtract) begin
-      s3_sum <= {1'b0, s2_big} - {1'b0, s2_small};
+      s3_sum <= {1'b0, s2_big, 3'b000} - {1'b0, s2_small};
     end else begin
-      s3_sum <= {1'b0, s2_big} + {1'b0, s2_small};
+      s3_sum <= {1'b0, s2_big, 3'b000} + {1'b0, s2_small};
     end
     s3_exp    <= s2_exp;
     s3_sign   <= s2_sign;

@@ -22,6 +22,8 @@ module spine_fit (
 );
 
   localparam logic [3:0] DET_ENTRY = 4'd12;
+  localparam logic [3:0] MUL_BASE  = 4'd5;
+  localparam logic [3:0] ADD_BASE  = 4'd10;
 
   // --------------------------------------------------------------------------
   //  Microcode
@@ -32,7 +34,7 @@ module spine_fit (
   logic       conv_issue;
   logic [1:0] conv_kind;
   logic [2:0] conv_index;
-  logic [3:0] conv_dst;
+  logic [2:0] conv_dst;
   logic       mul_issue;
   logic [3:0] mul_a;
   logic [3:0] mul_b;
@@ -226,13 +228,15 @@ module spine_fit (
     .result    (div_result)
   );
 
+  // Tags hold the entry within the class of the result, which keeps them
+  // to three bits.
   logic [1:0]      conv_tag_valid;
-  logic [1:0][3:0] conv_tag_dst;
+  logic [1:0][2:0] conv_tag_dst;
   logic [3:0]      mul_tag_valid;
-  logic [3:0][3:0] mul_tag_dst;
+  logic [3:0][2:0] mul_tag_dst;
   logic [4:0]      add_tag_valid;
-  logic [4:0][3:0] add_tag_dst;
-  logic [3:0]      div_tag_dst;
+  logic [4:0][2:0] add_tag_dst;
+  logic [2:0]      div_tag_dst;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,10 +252,10 @@ module spine_fit (
 
   always_ff @(posedge clk) begin
     conv_tag_dst <= {conv_tag_dst[0], conv_dst};
-    mul_tag_dst  <= {mul_tag_dst[2:0], mul_dst};
-    add_tag_dst  <= {add_tag_dst[3:0], add_dst};
+    mul_tag_dst  <= {mul_tag_dst[2:0], 3'(mul_dst - MUL_BASE)};
+    add_tag_dst  <= {add_tag_dst[3:0], 3'(add_dst - ADD_BASE)};
     if (div_issue) begin
-      div_tag_dst <= div_dst;
+      div_tag_dst <= 3'(div_dst - MUL_BASE);
     end
   end
 
@@ -263,21 +267,21 @@ module spine_fit (
   // 10 to 15 sums, so no entry needs more than two write sources.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
-      if (conv_tag_valid[1] && (conv_tag_dst[1] == 4'(i))) begin
+      if (conv_tag_valid[1] && (conv_tag_dst[1] == 3'(i))) begin
         register_file[i] <= conv_result;
       end
     end
     for (int i = 5; i < 10; i++) begin
-      if (mul_tag_valid[3] && (mul_tag_dst[3] == 4'(i))) begin
+      if (mul_tag_valid[3] && (mul_tag_dst[3] == 3'(i - 5))) begin
         register_file[i] <= mul_result;
-      end else if (div_done && (div_tag_dst == 4'(i))) begin
+      end else if (div_done && (div_tag_dst == 3'(i - 5))) begin
         register_file[i] <= div_result;
       end
     end
     for (int i = 10; i < 16; i++) begin
       if (start) begin
         register_file[i] <= 32'd0;
-      end else if (add_tag_valid[4] && (add_tag_dst[4] == 4'(i))) begin
+      end else if (add_tag_valid[4] && (add_tag_dst[4] == 3'(i - 10))) begin
         register_file[i] <= add_result;
       end
     end

@@ -6,7 +6,7 @@
 module spine_ftoi (
   input  logic        clk,
   input  logic [31:0] value,
-  input  logic [4:0]  fraction_bits,
+  input  logic [1:0]  fraction_bytes,
   input  logic [15:0] offset,
   output logic [23:0] result
 );
@@ -16,13 +16,13 @@ module spine_ftoi (
   // --------------------------------------------------------------------------
 
   logic [31:0] value_q;
-  logic [4:0]  fraction_bits_q;
+  logic [1:0]  fraction_bytes_q;
   logic [15:0] offset_q;
 
   always_ff @(posedge clk) begin
-    value_q         <= value;
-    fraction_bits_q <= fraction_bits;
-    offset_q        <= offset;
+    value_q          <= value;
+    fraction_bytes_q <= fraction_bytes;
+    offset_q         <= offset;
   end
 
   // --------------------------------------------------------------------------
@@ -34,7 +34,7 @@ module spine_ftoi (
   logic              saturate;
   logic              below_half;
 
-  assign shift      = 10'sd150 - $signed({2'b00, value_q[30:23]}) - $signed({5'd0, fraction_bits_q});
+  assign shift      = 10'sd150 - $signed({2'b00, value_q[30:23]}) - $signed({5'd0, fraction_bytes_q, 3'b000});
   assign saturate   = shift <= 10'sd0;
   assign below_half = (shift >= 10'sd25) || (value_q[30:23] == 8'd0);
   assign shifted    = {1'b1, value_q[22:0], 25'd0} >> shift[4:0];

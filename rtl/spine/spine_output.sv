@@ -29,28 +29,28 @@ module spine_output (
   //  Conversion
   // --------------------------------------------------------------------------
 
-  logic [4:0]  fraction_bits;
+  logic [1:0]  fraction_bytes;
   logic [15:0] offset;
   logic [23:0] fixed_value;
 
   always_comb begin
-    fraction_bits = 5'd8;
-    offset        = 16'd0;
+    fraction_bytes = 2'd1;
+    offset         = 16'd0;
     if (out_slot == SLOT_DISPERSION) begin
-      fraction_bits = 5'd16;
+      fraction_bytes = 2'd2;
     end
     if (out_slot == SLOT_FREQ_OFFSET) begin
-      fraction_bits = 5'd0;
-      offset        = phase_reference;
+      fraction_bytes = 2'd0;
+      offset         = phase_reference;
     end
   end
 
   spine_ftoi u_ftoi (
-    .clk           (clk),
-    .value         (out_value),
-    .fraction_bits (fraction_bits),
-    .offset        (offset),
-    .result        (fixed_value)
+    .clk            (clk),
+    .value          (out_value),
+    .fraction_bytes (fraction_bytes),
+    .offset         (offset),
+    .result         (fixed_value)
   );
 
   logic [2:0]      tag_valid;

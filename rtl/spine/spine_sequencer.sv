@@ -12,7 +12,7 @@ module spine_sequencer (
   output logic       conv_issue,
   output logic [1:0] conv_kind,
   output logic [2:0] conv_index,
-  output logic [3:0] conv_dst,
+  output logic [2:0] conv_dst,
   output logic       mul_issue,
   output logic [3:0] mul_a,
   output logic [3:0] mul_b,
@@ -161,7 +161,7 @@ module spine_sequencer (
     conv_issue = 1'b0;
     conv_kind  = KIND_WEIGHT;
     conv_index = index0;
-    conv_dst   = W;
+    conv_dst   = W[2:0];
     mul_issue  = 1'b0;
     mul_a      = W;
     mul_b      = W;
@@ -184,7 +184,7 @@ module spine_sequencer (
         3'd0: begin
           conv_issue = stage0;
           conv_kind  = KIND_WEIGHT;
-          conv_dst   = W;
+          conv_dst   = W[2:0];
           mul_issue  = stage1;
           mul_a      = W;
           mul_b      = T;
@@ -197,7 +197,7 @@ module spine_sequencer (
         3'd1: begin
           conv_issue = stage0;
           conv_kind  = KIND_FREQ;
-          conv_dst   = freq0;
+          conv_dst   = freq0[2:0];
           mul_issue  = stage1;
           mul_a      = W;
           mul_b      = P;
@@ -210,7 +210,7 @@ module spine_sequencer (
         3'd2: begin
           conv_issue = stage0;
           conv_kind  = KIND_DELAY;
-          conv_dst   = T;
+          conv_dst   = T[2:0];
           add_issue  = stage2;
           add_a      = SFT;
           add_b      = WFT;
@@ -219,7 +219,7 @@ module spine_sequencer (
         3'd3: begin
           conv_issue = stage0;
           conv_kind  = KIND_PHASE;
-          conv_dst   = P;
+          conv_dst   = P[2:0];
           mul_issue  = stage1;
           mul_a      = WF;
           mul_b      = T;
@@ -258,7 +258,7 @@ module spine_sequencer (
           div_issue = 1'b1;
           mul_a     = SP;
           mul_b     = S;
-          div_dst   = WF;
+          div_dst   = WFF;
         end
         8'd1: begin
           mul_issue = 1'b1;
@@ -319,7 +319,7 @@ module spine_sequencer (
         end
         8'd16: begin
           out_issue = 1'b1;
-          out_src   = WF;
+          out_src   = WFF;
           out_slot  = SLOT_FREQ_OFFSET;
         end
         8'd17: begin
@@ -347,7 +347,7 @@ module spine_sequencer (
         conv_issue = 1'b1;
         conv_kind  = KIND_FREQ;
         conv_index = convert_index;
-        conv_dst   = F0 + {3'd0, convert_index[0]};
+        conv_dst   = F0[2:0] + {2'd0, convert_index[0]};
       end
       if ((final_step >= 8'd47) && (final_step <= 8'd54)) begin
         mul_issue = 1'b1;
