@@ -302,9 +302,14 @@ of one period to the reset synchronizer.
 ======================================  =============  =============  ===========================
 Ports                                   Setup (max)    Hold (min)     Mode
 ======================================  =============  =============  ===========================
-``sc_data``, ``sc_valid``, ``sc_sof``   466 ps input   −50 ps input   func
-``cfg_window_start``                    370 ps input   −85 ps input   func
-``rpt_*``                               350 ps output  −95 ps output  func
+``sc_data``, ``sc_valid``, ``sc_sof``   466 ps input   −50 ps input   func and shift
+``cfg_window_start``                    370 ps input   −85 ps input   func and shift
+``rpt_*``                               350 ps output  −95 ps output  func and shift
 ``scan_in``                             466 ps input   −50 ps input   func, idle
 ``scan_out``                            350 ps output  −95 ps output  func, idle
+``scan_in``                             5 ns input     −50 ps input   shift
+``scan_out``                            5 ns output    −95 ps output  shift
 ======================================  =============  =============  ===========================
+
+In shift mode the functional ports are idle but keep their functional budgets
+against ``scan_clk``, so that every flop pin stays constrained.

@@ -764,8 +764,9 @@ North inputs arrive 376 ps after the mean clock edge, and south outputs must
 be stable 424 ps before it. Both leave about 500 ps inside the chip, so each
 port goes straight to or from a register. The register port has a budget of
 1.8 ns in and out against ``reg_clk``, which leaves 2.2 ns for the wire across
-half the strip. Port budgets are counted from the mean clock arrival at the
-port registers, in every mode.
+half the strip. In shift mode the scan ports have 3 ns in and out against
+``scan_clk``. Port budgets are counted from the mean clock arrival at the port
+registers, in every mode.
 
 11.2 Partition
 --------------
