@@ -16,7 +16,8 @@ fault they could show is listed below with its failing case, its severity, the
 fix now in the plan and the test or run that covers it. Rows DR-01 to DR-10
 come from the first review and rows R2-1 to R2-6 from a second reading of the
 fixed plan. "Not yet run" means that the covering test has no passing
-result so far.
+result so far. The partition runs named below pass in the simulator at the
+default correlator width.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,8 @@ result so far.
      - The read data of both 1R1W pairs is forced to zero until 64 valid
        words have been written since the reset, and no window opens before
        that. The model follows the same rule.
-     - not yet run
+     - ``acq_subcarrier_tb +test=reset`` passes. Gate-level runs from random
+       starts and the four-state run not yet run.
    * - DR-02
      - At ``CORR_BITS`` = 8 a product component reaches 64,516, which needs
        17 bits, but the product history stores 16 bits a component. The field
@@ -46,7 +48,8 @@ result so far.
      - Each product is rounded once by a right shift of
        s = max(0, 2·CORR_BITS − 14) before it is both added and stored. The
        energies take the same shift.
-     - not yet run
+     - model tests ``test_products_fit_sixteen_bits`` and
+       ``test_training_peak_is_found`` pass. RTL at 8 bits not yet run.
    * - DR-03
      - ``sc_valid`` drops for one cycle after an SRAM read. With the read
        enable low the macro output is undefined, so the pipeline resumes with
@@ -54,7 +57,7 @@ result so far.
      - high
      - A stall stops the writes and repeats the last read address. The
        project's own SRAM models give an unknown output without a read.
-     - not yet run
+     - ``acq_subcarrier_tb +test=gaps`` passes.
    * - DR-04
      - One subcarrier loses its marker. The spine waits for eight reports and
        sends nothing that superframe, then completes the set with seven stale
@@ -64,7 +67,8 @@ result so far.
      - A collection window opens at the first report and closes at the eighth
        or after 128 cycles. A missing report gets weight zero and a status
        bit, and the sets are double-buffered.
-     - not yet run
+     - ``acq_subcarrier_tb +test=markers`` passes for the partition. The
+       top-level runs not yet run.
    * - DR-05
      - ``cfg_window_start`` is written while the window is open, which closes
        the window early on a half-written trace and sends a second report. A
@@ -74,7 +78,8 @@ result so far.
      - The partition copies ``cfg_window_start`` at each accepted marker, and
        the fit takes the frequency table when its set closes. A write takes
        effect from the next superframe.
-     - not yet run
+     - ``acq_subcarrier_tb +test=window`` passes. Frequency writes during a
+       fit not yet run.
    * - DR-06
      - Constant input puts the peak on lag 0 or lag 1,023 and zeroes the
        interpolation denominator. All-zero input makes every weight zero and
@@ -85,7 +90,8 @@ result so far.
        fraction of zero. A degenerate fit gives zero slope and intercept with
        a status bit and still drives ``south_valid``. Equal largest metrics
        take the lowest index as phase reference.
-     - not yet run
+     - ``acq_subcarrier_tb +test=edges``, ``+test=constant`` and
+       ``+test=zero`` pass. The fit guards not yet run.
    * - DR-07
      - Sizing the partition core at 52% of the synthesized area leaves no
        room for scan, the clock tree and repair, which add 20 to 35%. The
@@ -130,7 +136,7 @@ result so far.
      - high
      - ``rpt_valid`` is a one-cycle pulse on the free-running clock and is
        never repeated by a stall.
-     - not yet run
+     - ``acq_subcarrier_tb +test=gaps`` (a gap after every report) passes.
    * - R2-2
      - Functional port timing counted from the port registers' own mean
        arrival hides their skew against the PLL feedback tap, which is the
