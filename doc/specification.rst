@@ -321,13 +321,16 @@ discarded. A subcarrier with no report in the set gets weight zero and its
 status bit, so one lost marker costs one subcarrier for one superframe and
 never mixes two superframes.
 
-After a set closes, every report that reaches the capture input up to cycle
-o + 1,791 is discarded, and a report in cycle o + 1,792 (2,048 − 256 cycles
-after the opening) or later opens the next set. This ignore period stops a
-subcarrier that lags by more than the collection window from opening a second,
-false set in the same superframe. A subcarrier that leads the others by more
-than 256 cycles is discarded in the same way. A discarded report sets the
-late-report status bit of a later result (Interface Description, section 3).
+The reports of one superframe must therefore reach the spine within 128
+cycles of the first, which bounds the skew between the subcarriers, stalls
+included. After a set closes, every report that reaches the capture input up
+to cycle o + 1,791 is discarded, and a report in cycle o + 1,792
+(2,048 − 256 cycles after the opening) or later opens the next set. This
+ignore period stops a subcarrier that lags by more than the collection window
+from opening a second, false set in the same superframe. A report that comes
+more than 256 cycles ahead of the superframe rhythm falls into the same period
+and is discarded too. A discarded report sets the late-report status bit of a
+later result (Interface Description, section 3).
 
 The closed set is handed to the fit in its own buffer, and new reports fill
 the other buffer, so a report can never change the inputs of a running fit.
