@@ -225,7 +225,7 @@ Reports of several partitions in one cycle             all are captured, their o
 Second report of a subcarrier in the open set          discarded, status bit 10 of the next result
 Report after its set closed (lagging subcarrier)       discarded until 1,792 cycles after the opening, status bit 10, and the subcarrier is
                                                        missing from its set (Specification, section 3.2)
-Report more than 256 cycles ahead of the rhythm       discarded during the ignore period of the previous set, status bit 10
+Report more than 256 cycles ahead of the rhythm        discarded during the ignore period of the previous set, status bit 10
 Subcarrier skew of more than 127 cycles                the reports after the first 128 cycles of the set are discarded as late
 No report from any partition                           no set opens and no result is sent
 Only reports with zero metric                          the set is fitted with zero weights: status bits 8 and 9 are set and every output is zero
