@@ -151,7 +151,7 @@ def cordic(x, y):
 class Subcarrier:
     """One partition, stepped once per core cycle."""
 
-    def __init__(self, corr_bits=6):
+    def __init__(self, corr_bits=8):
         if not 5 <= corr_bits <= 8:
             raise ValueError("corr_bits must be 5 to 8")
         self.corr_bits = corr_bits

@@ -41,7 +41,7 @@ class System:
     does. Completed reads are appended to read_log as (address, data).
     """
 
-    def __init__(self, corr_bits=6):
+    def __init__(self, corr_bits=8):
         self.partitions = [Subcarrier(corr_bits) for _ in range(SUBCARRIERS)]
         self.spine = Spine()
         self.queue = deque()

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module acq_subcarrier #(
-  parameter int CORR_BITS = 6
+  parameter int CORR_BITS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
