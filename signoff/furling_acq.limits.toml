@@ -1,0 +1,65 @@
+# furling_acq: the subcarrier acquisition subsystem, top level
+
+kind = "block"
+kit = "asap7"
+cells = 28000                       # ceiling basis: twice the planned 14,000 cells of the top level's own logic
+
+[limits]
+ir_drop_pct = 2.0                   # the top level's share of the 3% core-rail limit, and the PLL rail's whole limit
+
+[routing]
+top_layer = "M7"                    # M8 and M9 carry power only
+top_supply_layer = "M9"
+
+[power]
+macro_mw.deskew_pll = 5.0
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func", "bypass"]
+period_ns = 0.941176                # 1.0625 GHz
+uncertainty_ns = [0.010, 0.028]     # hold, setup; setup covers PLL jitter
+
+[[timing.clock]]
+name = ["ref_clk"]
+modes = ["func", "bypass"]
+period_ns = 0.941176
+uncertainty_ns = [0.010, 0.028]
+optional = true                     # in func it clocks only the PLL reference pin
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func", "bypass"]
+period_ns = 4.0                     # 250 MHz, asynchronous to core_clk
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["north_*"]
+modes = ["func", "bypass"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["south_*"]
+modes = ["func", "bypass"]
+output_ns = [0.0, 0.424]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func", "bypass"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[goal]]
+figure = "bench_acquisition_cycles"  # from the workload's line FIGURE acquisition_cycles N
+max = 2048

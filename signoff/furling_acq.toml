@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------------------
+# furling_acq.toml
+# Sign-off configuration of the top level
+# ------------------------------------------------------------------------------
+
+include  = "signoff/furling_acq.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/furling_acq/synth.v"
+def   = "build/furling_acq/final.def"
+gds   = "build/furling_acq/final.gds"
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+[[macro]]
+name = "acq_subcarrier"
+lef  = "build/acq_subcarrier/views/acq_subcarrier.lef"
+gds  = "build/acq_subcarrier/final.gds"
+lib  = { slow = "build/acq_subcarrier/views/acq_subcarrier_ss.lib", typical = "build/acq_subcarrier/views/acq_subcarrier_tt.lib", fast = "build/acq_subcarrier/views/acq_subcarrier_ff.lib" }
+
+[[macro]]
+name  = "deskew_pll"
+lef   = "views/deskew_pll.lef"
+lib   = { slow = "views/deskew_pll_ss.lib", typical = "views/deskew_pll_tt.lib", fast = "views/deskew_pll_ff.lib" }
+model = ["tb/models/deskew_pll_model.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/furling_acq_func.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc  = ["constraints/furling_acq_bypass.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/furling_acq_shift.sdc"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func", "bypass"]
+reason = "asserted asynchronously at the pins and released by a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode holds every synchronized reset inactive during shift"
+
+[[crossing]]
+scheme = "static"
+from   = ["pll_bypass", "scan_mode"]
+reason = "mode pins change only while both resets are asserted"
