@@ -41,6 +41,11 @@ foreach sdc $env(SYNTH_SDC) {
     read_sdc {*}$sdc_dir_options $sdc
 }
 
+# Synthesis aims 5% past the layout's late derate, which its wire estimate
+# otherwise leaves a few picoseconds short on the adder trees.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 synthesize -stages $out_dir/stages
 
 # Reports
