@@ -70,6 +70,10 @@ $(SYNTH_RUN_DIR)/synth.v: SYNTH_DIR    = $(SYNTH_RUN_DIR)
 $(SYNTH_RUN_DIR)/synth.v: $(SYNTH_RUN_DIR)/synth.key
 	$(run_synthesis)
 	@grep -h "FLOW-040" $(SYNTH_RUN_DIR)/synth.log
+	@awk '$$3 ~ /_ASAP7_75t_/ { n = split($$3, part, "_"); count[part[n]] += $$1; total += $$1 } \
+	    END { for (vt in count) printf "threshold %-2s %6d cells %5.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
+	    $(SYNTH_RUN_DIR)/synth_cells.txt | sort | tee $(SYNTH_RUN_DIR)/threshold_share.txt
+	$(if $(CORR_BITS),,@cp $@ $(PARTITION_DIR)/synth.v)
 
 synth: $(SYNTH_RUN_DIR)/synth.v
 
@@ -110,6 +114,17 @@ $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.key $(PARTITION_DIR)/pdn.odb
 	@grep -h "^worst slack\|^tns\|^Design area" $(PARTITION_DIR)/place.log
 
 place: $(PARTITION_DIR)/place.odb
+
+# The same checks in shift mode
+PARTITION_SHIFT_SDC ?= constraints/$(PARTITION)_shift.sdc
+$(eval $(call stage_key,$(PARTITION_DIR)/shift_checks.key,flow/partition/check_mode.tcl flow/checks.tcl \
+    $(PARTITION_SHIFT_SDC),,$(PARTITION_DIR)/place.key))
+
+$(PARTITION_DIR)/shift_checks.pass: $(PARTITION_DIR)/shift_checks.key $(PARTITION_DIR)/place.odb
+	$(PARTITION_ENV) SDC_FILE=$(PARTITION_SHIFT_SDC) \
+	    $(call run_layout,flow/partition/check_mode.tcl,$(PARTITION_DIR)/shift_checks.log)
+	@grep -h "^checks:" $(PARTITION_DIR)/shift_checks.log
+	@touch $@
 
 # Abstract of the placed partition for the top level
 # The timing views come from the constraints without their driving cell,
@@ -153,4 +168,4 @@ partition-script:
 # Continuous integration
 # ==============================================================================
 
-ci-flow: place eqcheck
+ci-flow: place $(PARTITION_DIR)/shift_checks.pass eqcheck

@@ -24,26 +24,47 @@ set setup_report $::env(RESULTS_DIR)/reports/check_setup.txt
 file mkdir [file dirname $setup_report]
 check_setup -verbose > $setup_report
 set stream [open $setup_report]
-set setup_text [string trim [read $stream]]
+set gaps [lsearch -all -inline -regexp [split [read $stream] "\n"] {^Warning: }]
 close $stream
-if {$setup_text ne ""} {
-    checks::fail "check_setup reports constraint gaps ($setup_report)"
+foreach gap $gaps {
+    checks::fail "check_setup: [string range $gap 9 end]"
 }
 
 # ==============================================================================
 # SDC commands that match nothing
 # ==============================================================================
 
-# The constraints are read again with each query wrapped, so that a pattern
-# which finds no object is named. Queries with -quiet may come back empty.
+# The constraints are read again with each query wrapped, so that every
+# pattern which finds no object is named, also beside patterns that do.
+# Queries with -quiet may come back empty.
+proc checks::query {query arguments} {
+    set options {}
+    set patterns {}
+    for {set i 0} {$i < [llength $arguments]} {incr i} {
+        set word [lindex $arguments $i]
+        if {$word in {-of_objects -filter}} {
+            lappend options $word [lindex $arguments [incr i]]
+        } elseif {[string match -* $word]} {
+            lappend options $word
+        } else {
+            lappend patterns {*}$word
+        }
+    }
+    if {"-quiet" in $options || "-of_objects" in $options} {
+        return
+    }
+    foreach pattern $patterns {
+        if {[llength [::checks::plain_$query -quiet {*}$options $pattern]] == 0} {
+            ::checks::fail "SDC pattern matches nothing: $query $pattern"
+        }
+    }
+}
+
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::$query ::checks::plain_$query
     proc ::$query {args} [string map [list QUERY $query] {
-        set found [uplevel 1 [list ::checks::plain_QUERY {*}$args]]
-        if {[llength $found] == 0 && "-quiet" ni $args} {
-            ::checks::fail "SDC query matches nothing: QUERY $args"
-        }
-        return $found
+        ::checks::query QUERY $args
+        uplevel 1 [list ::checks::plain_QUERY {*}$args]
     }]
 }
 read_sdc $::env(SDC_FILE)

@@ -41,7 +41,7 @@ export FAST_LIB_FILES = $(strip $(call corner_libs,FF))
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
 # Cells that congest the rows, and DFFHQx4, which has no scan twin
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* FAx1_ASAP7*
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 # ==============================================================================
 # Synthesis
