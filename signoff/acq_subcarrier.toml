@@ -48,18 +48,15 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name     = ["sc_*"]
-modes    = ["func"]
+name     = ["sc_*", "scan_in*"]
 input_ns = [-0.050, 0.466]
 
 [[timing.port]]
 name     = ["cfg_*"]
-modes    = ["func"]
 input_ns = [-0.085, 0.370]
 
 [[timing.port]]
-name      = ["rpt_*"]
-modes     = ["func"]
+name      = ["rpt_*", "scan_out*"]
 output_ns = [-0.095, 0.350]
 
 # ==============================================================================
