@@ -6,6 +6,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
 
 include flow/common.mk
 include tools/tools.mk

@@ -12,6 +12,7 @@ import sys
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
 M3_PITCH = 0.036
+M3_OFFSET = 0.009
 M4_PITCH = 0.048
 M4_OFFSET = 0.012
 
@@ -169,17 +170,22 @@ def main():
     strip_width = n * die_width + args.strip_extra_width
     strip_height = die_height + args.strip_extra_height
 
+    # Positions from here on are in die coordinates, where the tracks start.
+    margin = args.core_space
+
     # Register file column against the west edge, pins facing east
+    # Macro pins sit 0.012 above a multiple of 0.048 from the macro's corner,
+    # so a macro corner on that multiple puts every pin on an M4 track.
     column_orient = "MY" if column["pins_on_left"] else "R0"
     column_slots = []
-    top = snap_down(height - column["height"], M4_PITCH)
+    top = snap_down(margin + height - column["height"], M4_PITCH)
     for index in range(column_count):
         y = snap_down(top - index * (column["height"] + args.macro_gap), M4_PITCH)
-        column_slots.append((0.0, y, column_orient))
+        column_slots.append((margin, y, column_orient))
 
     # Trace SRAM at the south end of the east edge, pins facing west
     edge_orient = "R0" if edge["pins_on_left"] else "MY"
-    edge_slot = (round(width - edge["width"], 3), 0.0, edge_orient)
+    edge_slot = (round(margin + width - edge["width"], 3), snap_up(margin, M4_PITCH), edge_orient)
 
     # North pins over the width that the column leaves free
     ports = read_ports(args.netlist, args.top)
@@ -189,22 +195,23 @@ def main():
     north_control = [name for name in north if not name.startswith("sc_data")]
     middle = len(north_data) // 2
     north = north_data[:middle] + north_control + north_data[middle:]
-    north_low = column["width"] + args.pin_keepout
-    north_high = width - args.pin_keepout
+    north_low = margin + column["width"] + args.pin_keepout
+    north_high = margin + width - args.pin_keepout
     pins = []
     for name, x in zip(north, spread(len(north), north_low, north_high)):
-        pins.append((name, "M3", round(snap_down(x, M3_PITCH), 3), round(height, 3)))
+        x = snap_down(x - M3_OFFSET, M3_PITCH) + M3_OFFSET
+        pins.append((name, "M3", x, die_height))
 
     # East pins above the trace SRAM, clock in the middle
-    east_low = edge["height"] + args.pin_keepout
-    east_high = height - args.pin_keepout
+    east_low = edge_slot[1] + edge["height"] + args.pin_keepout
+    east_high = margin + height - args.pin_keepout
     clock = [name for name in east if name == "clk"]
     others = [name for name in east if name != "clk"]
     half = len(others) // 2
     east = others[:half] + clock + others[half:]
     for name, y in zip(east, spread(len(east), east_low, east_high)):
         y = snap_down(y - M4_OFFSET, M4_PITCH) + M4_OFFSET
-        pins.append((name, "M4", round(width, 3), round(y, 3)))
+        pins.append((name, "M4", die_width, y))
 
     utilization = (routed_area + macro_area) / (width * height) * 100
     summary = [

@@ -22,11 +22,6 @@ source $::env(FOOTPRINT_TCL)
 initialize_floorplan -site $::env(PLACE_SITE) \
     -rows $footprint(rows) -sites $footprint(sites) -core_space $footprint(core_space)
 
-# Slots and pins are given from the core's corner
-set core_area [[ord::get_db_block] getCoreArea]
-set core_x [ord::dbu_to_microns [$core_area xMin]]
-set core_y [ord::dbu_to_microns [$core_area yMin]]
-
 # Tracks on the cells' grid
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
 foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
@@ -50,23 +45,19 @@ proc instances_of {master_name} {
     return $found
 }
 
-# Delay line first, so that it takes the north end of the column
-proc column_order {inst} {
+# Delay line at the north end of the column, product history below it
+set keyed {}
+foreach inst [instances_of $footprint(column_macro)] {
     set name [$inst getName]
-    list [expr {[regexp -nocase {delay} $name] ? 0 : 1}] $name
+    lappend keyed [list [expr {[string match -nocase *delay* $name] ? 0 : 1}] $name $inst]
 }
-
-set column [instances_of $footprint(column_macro)]
-set column [lsort -index 0 -command {apply {{a b} {
-    string compare [column_order $a] [column_order $b]
-}}} $column]
+set column [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
 if {[llength $column] != [llength $footprint(column_slots)]} {
     error "[llength $column] $footprint(column_macro) for [llength $footprint(column_slots)] slots"
 }
 foreach inst $column slot $footprint(column_slots) {
     lassign $slot x y orient
-    place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
-        -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
 set edge [instances_of $footprint(edge_macro)]
@@ -74,8 +65,7 @@ if {[llength $edge] != 1} {
     error "[llength $edge] $footprint(edge_macro) for one slot"
 }
 lassign $footprint(edge_slot) x y orient
-place_macro -macro_name [[lindex $edge 0] getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
-    -orientation $orient -exact
+place_macro -macro_name [[lindex $edge 0] getName] -location [list $x $y] -orientation $orient -exact
 
 foreach inst [concat $column $edge] {
     $inst setPlacementStatus FIRM
@@ -117,8 +107,7 @@ tapcell -distance 25 \
 
 foreach pin $footprint(pins) {
     lassign $pin name layer x y
-    place_pin -pin_name $name -layer $layer -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
-        -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
 # ==============================================================================
