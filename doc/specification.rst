@@ -670,16 +670,18 @@ Die                                    8 x 86 + 50 + 8 x 8 + 8 = 810 um wide, 13
                                        5.7:1
 =====================================  ==============================================================
 
-The measured growth and the resulting sizes are entered below after the first
-routed partition.
+The first synthesis at C = 8 gave 25,687 cells and 5,248 um² with the
+macros, and the floorplan script sized the partition from it with the
+estimated growth. The growth measured on the first routed partition replaces
+the estimate, as listed below.
 
-=====================================  ======================  =========================
-Item                                   Estimate                Measured
-=====================================  ======================  =========================
-Growth from synthesis to routing       25%                     first routed run
-Partition core                         86 x 135 um             first routed run
-Die                                    810 x 142 um            first routed top
-=====================================  ======================  =========================
+=====================================  ======================  ==========================  =========================
+Item                                   Plan estimate           From the first synthesis    Routed
+=====================================  ======================  ==========================  =========================
+Growth from synthesis to routing       25%                     25% (estimate)              first routed partition
+Partition core                         86 x 135 um             88.9 x 133.9 um             first routed partition
+Strip                                  810 x 142 um, 5.7:1     837.8 x 139.5 um, 6.0:1     first routed top
+=====================================  ======================  ==========================  =========================
 
 8.4 Report Bus Crossing
 -----------------------
@@ -827,20 +829,23 @@ SLVT share                             at most 28% of the cells
 -------------------------------
 
 The correlator sample width C moves the size most, while the throughput stays
-the same. It is planned at 6 and accepted from 5 to 8. The model, the RTL and
-the testbenches work at every accepted value. It is set once, after the first
-synthesis of the partition, to the value that brings the partition nearest
-25,000 cells, and it is not changed afterwards. The first partition synthesis
-at each width fills the table below, which is also recorded in the runs table.
+the same. It was planned at 6 and is accepted from 5 to 8. The model, the RTL
+and the testbenches work at every accepted value. It was set once, after the
+sizing trials of the first partition synthesis at the slow corner, to the
+value that brings the partition nearest 25,000 cells, and it is not changed
+afterwards. The trials are listed below.
 
 =====  =====================  ===========
 C      Synthesized cells      Selected
 =====  =====================  ===========
-5      first synthesis run
-6      first synthesis run
-7      first synthesis run
-8      first synthesis run
+5      17,006
+6      19,886
+7      22,921
+8      25,195                 yes
 =====  =====================  ===========
+
+The design therefore runs at C = 8, where the product rounding shift of
+section 2.3 is 2.
 
 
 13 Verification
