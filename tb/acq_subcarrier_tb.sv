@@ -108,6 +108,7 @@ module acq_subcarrier_tb;
   int          source      = 0;
   logic [10:0] window      = '0;
   int          quiet       = 0;
+  int          in_reset    = 0;
 
   task automatic apply_cycle();
     logic         sof_forced;
@@ -161,6 +162,7 @@ module acq_subcarrier_tb;
     sc_sof           = sof_forced ? sof_value : (valid && pointer == mark);
     sc_data          = valid ? word : ~word;
     quiet            = rst_n ? quiet + 1 : 0;
+    in_reset         = rst_n ? 0 : in_reset + 1;
 
     if (valid) begin
       pointer = (pointer + 1 >= wrap) ? 0 : pointer + 1;
@@ -194,6 +196,9 @@ module acq_subcarrier_tb;
 
     if (quiet >= 4 && $isunknown(rpt_valid)) begin
       report_error("rpt_valid is unknown");
+    end
+    if (in_reset >= 3 && (rpt_valid !== 1'b0 || {rpt_delay, rpt_phase, rpt_metric} !== '0)) begin
+      report_error("report outputs not zero in core reset");
     end
     if (rpt_valid === 1'b1 && last_valid === 1'b1) begin
       report_error("rpt_valid high for more than one cycle");
