@@ -1,0 +1,884 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# check_floorplan.py
+# Placed layout held to the floorplan and scan plan
+# ------------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+# ==============================================================================
+# Plan targets
+# ==============================================================================
+
+UTILIZATION_LIMIT = 52.0
+CHANNEL_LIMIT = 12.0
+PLL_HALO = 4.0
+PARTITION_CHAINS = 4
+TOP_CHAINS = 36
+
+# The plan gives no figure for chain balance or for how far north the PLL must
+# sit, so these two limits are the check's own.
+CHAIN_BALANCE = 1.05
+PLL_NORTH_LIMIT = 10.0
+
+SIGNAL_LAYERS = {"partition": ("M2", "M5"), "top": ("M2", "M7")}
+POWER_ONLY_LAYERS = ("M8", "M9")
+
+PARTITION_MASTER = "acq_subcarrier"
+PLL_MASTER = "deskew_pll"
+COLUMN_MASTER = "fakeregfile_64x64"
+COLUMN_COUNT = 4
+TRACE_MASTER = "fakeram_256x64"
+
+# Distances in um. A pin is on an edge when its centre lies this close to it,
+# and a macro stands against an edge within the row halo and a site or two.
+PIN_EDGE_TOLERANCE = 0.5
+MACRO_EDGE_TOLERANCE = 2.0
+SYMMETRY_TOLERANCE = 0.06
+
+SCAN_FLOP = re.compile(r"^SDF")
+STORAGE = re.compile(r"^(DFF|DHL|DLL|ASYNC_DFF|SDF)")
+ASYNC_FLOP = re.compile(r"^(DFFASRHQN|ASYNC_DFF)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+
+
+class ReadError(Exception):
+    pass
+
+
+# ==============================================================================
+# Report
+# ==============================================================================
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+        self.items = 0
+
+    def line(self, status, item, text):
+        print(f"{status:<4}  {item:<22}  {text}")
+        sys.stdout.flush()
+
+    def check(self, passed, item, text):
+        self.items += 1
+        self.line("PASS" if passed else "FAIL", item, text)
+        if not passed:
+            self.failures += 1
+
+    def info(self, item, text):
+        self.line("INFO", item, text)
+
+
+def listed(names, limit=4):
+    names = sorted(names)
+    text = ", ".join(names[:limit])
+    if len(names) > limit:
+        text += f" and {len(names) - limit} more"
+    return text
+
+
+# ==============================================================================
+# LEF
+# ==============================================================================
+
+def read_lefs(paths):
+    sites = {}
+    macros = {}
+    for path in paths:
+        try:
+            lef = open(path)
+        except OSError as error:
+            raise ReadError(f"cannot open LEF {path}: {error.strerror}")
+        macro = None
+        pin = None
+        site = None
+        in_port = False
+        with lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                key = words[0]
+                if key == "SITE" and macro is None and len(words) > 1:
+                    site = words[1]
+                elif key == "MACRO":
+                    macro = {"width": 0.0, "height": 0.0, "class": "", "pins": {}}
+                    macros[words[1]] = macro
+                    macro_name = words[1]
+                elif key == "SIZE" and len(words) >= 4:
+                    size = (float(words[1]), float(words[3]))
+                    if macro is not None and pin is None:
+                        macro["width"], macro["height"] = size
+                    elif site is not None:
+                        sites[site] = size
+                elif macro is None:
+                    if key == "END" and site is not None and words[1:2] == [site]:
+                        site = None
+                elif key == "CLASS" and pin is None:
+                    macro["class"] = " ".join(words[1:])
+                elif key == "PIN":
+                    pin = {"direction": "", "use": "SIGNAL", "rects": []}
+                    macro["pins"][words[1]] = pin
+                    pin_name = words[1]
+                elif pin is not None and key == "DIRECTION":
+                    pin["direction"] = words[1]
+                elif pin is not None and key == "USE":
+                    pin["use"] = words[1]
+                elif pin is not None and key == "PORT":
+                    in_port = True
+                elif pin is not None and key == "RECT" and in_port:
+                    pin["rects"].append(tuple(float(value) for value in words[1:5]))
+                elif key == "END":
+                    if pin is not None and words[1:2] == [pin_name]:
+                        pin = None
+                        in_port = False
+                    elif pin is not None and len(words) == 1:
+                        in_port = False
+                    elif pin is None and words[1:2] == [macro_name]:
+                        macro = None
+                elif key == "OBS":
+                    pin = None
+    return sites, macros
+
+
+# ==============================================================================
+# DEF
+# ==============================================================================
+
+def statements(lines):
+    text = []
+    for line in lines:
+        text.append(line)
+        if line.rstrip().endswith(";"):
+            yield " ".join(text)
+            text = []
+
+
+def read_def(path):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise ReadError(f"cannot open DEF {path}: {error.strerror}")
+    design = {"path": path, "units": None, "die": None, "rows": [], "components": {},
+              "pins": {}, "nets": {}, "scanchains": False}
+    section = None
+    body = []
+    with handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section:
+                if words[0] == "END" and words[1:2] == [section]:
+                    parse_section(design, section, body)
+                    section = None
+                    body = []
+                elif section != "SPECIALNETS":
+                    body.append(line)
+                continue
+            key = words[0]
+            if key == "UNITS":
+                design["units"] = float(words[3])
+            elif key == "DIEAREA":
+                numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
+                if len(numbers) < 4:
+                    raise ReadError(f"{path}: DIEAREA is not a rectangle")
+                design["die_raw"] = numbers[:4]
+            elif key == "ROW":
+                design["rows"].append(words)
+            elif key in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "SCANCHAINS"):
+                section = key
+                if key == "SCANCHAINS":
+                    design["scanchains"] = True
+    if section:
+        raise ReadError(f"{path}: {section} section is not closed")
+    if design["units"] is None or "die_raw" not in design:
+        raise ReadError(f"{path}: no UNITS or DIEAREA, not a DEF")
+
+    scale = design["units"]
+    x1, y1, x2, y2 = design.pop("die_raw")
+    design["die"] = (min(x1, x2) / scale, min(y1, y2) / scale, max(x1, x2) / scale, max(y1, y2) / scale)
+    for component in design["components"].values():
+        if component["location"]:
+            component["location"] = tuple(value / scale for value in component["location"])
+    for pin in design["pins"].values():
+        if pin["location"]:
+            pin["location"] = tuple(value / scale for value in pin["location"])
+        pin["rects"] = [tuple(value / scale for value in rect) for rect in pin["rects"]]
+    return design
+
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+PIN_LAYER = re.compile(r"\+\s*LAYER\s+(\S+)(?:\s+\S+\s+\d+)?\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+ROUTE_LAYER = re.compile(r"(?:ROUTED|FIXED|COVER|NEW)\s+(M\d+)\b")
+
+
+def parse_section(design, section, lines):
+    if section == "COMPONENTS":
+        for statement in statements(lines):
+            match = COMPONENT.match(statement)
+            if not match:
+                continue
+            placement = PLACEMENT.search(statement)
+            design["components"][match.group(1)] = {
+                "master": match.group(2),
+                "location": (int(placement.group(2)), int(placement.group(3))) if placement else None,
+                "orient": placement.group(4) if placement else None,
+            }
+    elif section == "PINS":
+        for statement in statements(lines):
+            match = re.match(r"^\s*-\s+(\S+)", statement)
+            if not match:
+                continue
+            placement = PLACEMENT.search(statement)
+            use = re.search(r"\+\s*USE\s+(\S+)", statement)
+            design["pins"][match.group(1)] = {
+                "use": use.group(1) if use else "SIGNAL",
+                "special": "+ SPECIAL" in statement,
+                "layers": [layer.group(1) for layer in PIN_LAYER.finditer(statement)],
+                "rects": [tuple(int(value) for value in layer.groups()[1:]) for layer in PIN_LAYER.finditer(statement)],
+                "location": (int(placement.group(2)), int(placement.group(3))) if placement else None,
+                "orient": placement.group(4) if placement else "N",
+            }
+    elif section == "NETS":
+        for statement in statements(lines):
+            match = re.match(r"^\s*-\s+(\S+)", statement)
+            if not match:
+                continue
+            rest = statement[match.end():]
+            head, _, tail = rest.partition(" + ")
+            use = re.search(r"\+\s*USE\s+(\S+)", statement)
+            design["nets"][match.group(1)] = {
+                "connections": CONNECTION.findall(head),
+                "use": use.group(1) if use else "SIGNAL",
+                "layers": set(ROUTE_LAYER.findall(tail)),
+            }
+
+
+# ==============================================================================
+# Geometry
+# ==============================================================================
+
+ROTATED = ("E", "W", "FE", "FW")
+
+
+def placed_size(width, height, orient):
+    return (height, width) if orient in ROTATED else (width, height)
+
+
+def transform(x, y, width, height, orient):
+    """A point of a cell in its own frame, seen in the placed frame."""
+    return {
+        "N": (x, y),
+        "S": (width - x, height - y),
+        "FN": (width - x, y),
+        "FS": (x, height - y),
+        "W": (height - y, x),
+        "E": (y, width - x),
+        "FE": (height - y, width - x),
+        "FW": (y, x),
+    }[orient]
+
+
+def component_box(component, macros):
+    master = macros.get(component["master"])
+    if master is None:
+        raise ReadError(f"no LEF for master {component['master']}")
+    if component["location"] is None:
+        return None
+    width, height = placed_size(master["width"], master["height"], component["orient"])
+    x, y = component["location"]
+    return (x, y, x + width, y + height)
+
+
+def nearest_side(x, y, box):
+    distances = {
+        "west": x - box[0],
+        "east": box[2] - x,
+        "south": y - box[1],
+        "north": box[3] - y,
+    }
+    side = min(distances, key=distances.get)
+    return side, distances[side]
+
+
+def pin_side(component, macros):
+    """The side of a placed macro that its signal pins face."""
+    master = macros[component["master"]]
+    points = []
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND") or not pin["rects"]:
+            continue
+        x1, y1, x2, y2 = pin["rects"][0]
+        points.append(transform((x1 + x2) / 2, (y1 + y2) / 2, master["width"], master["height"],
+                                component["orient"]))
+    if not points:
+        raise ReadError(f"LEF of {component['master']} has no signal pin shapes")
+    width, height = placed_size(master["width"], master["height"], component["orient"])
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    return nearest_side(x, y, (0.0, 0.0, width, height))[0]
+
+
+def pin_centre(pin):
+    if pin["location"] is None or not pin["rects"]:
+        return None
+    x1, y1, x2, y2 = pin["rects"][0]
+    cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
+    dx, dy = {
+        "N": (cx, cy), "S": (-cx, -cy), "FN": (-cx, cy), "FS": (cx, -cy),
+        "W": (-cy, cx), "E": (cy, -cx), "FE": (-cy, -cx), "FW": (cy, cx),
+    }[pin["orient"]]
+    return pin["location"][0] + dx, pin["location"][1] + dy
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def core_box(design, sites):
+    boxes = []
+    for words in design["rows"]:
+        site = sites.get(words[2])
+        if site is None:
+            raise ReadError(f"no LEF for site {words[2]}")
+        x, y = float(words[3]) / design["units"], float(words[4]) / design["units"]
+        count_x, count_y = int(words[7]), int(words[9])
+        step_x = float(words[11]) / design["units"] if len(words) > 11 else 0.0
+        step_y = float(words[12]) / design["units"] if len(words) > 12 else 0.0
+        width = max(step_x * (count_x - 1), 0.0) + site[0]
+        height = max(step_y * (count_y - 1), 0.0) + site[1]
+        boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        raise ReadError(f"{design['path']}: no ROW statements, the core is unknown")
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else None
+
+
+# ==============================================================================
+# Checks shared by both levels
+# ==============================================================================
+
+def check_routing_layers(report, level, design, settings):
+    low, high = SIGNAL_LAYERS[level]
+    problems = []
+    setting_low = settings.get("MIN_ROUTING_LAYER")
+    setting_high = settings.get("MAX_ROUTING_LAYER")
+    if setting_low is None or setting_high is None:
+        problems.append("MIN_ROUTING_LAYER or MAX_ROUTING_LAYER not given")
+    elif (setting_low, setting_high) != (low, high):
+        problems.append(f"settings route signals on {setting_low}..{setting_high}")
+
+    pin_layers = set()
+    for pin in design["pins"].values():
+        if not pin["special"] and pin["use"] not in ("POWER", "GROUND"):
+            pin_layers.update(pin["layers"])
+    wire_layers = set()
+    for net in design["nets"].values():
+        if net["use"] not in ("POWER", "GROUND"):
+            wire_layers.update(net["layers"])
+    for kind, layers in (("pins", pin_layers), ("wires", wire_layers)):
+        outside = [layer for layer in layers
+                   if layer_number(layer) is None
+                   or not layer_number(low) <= layer_number(layer) <= layer_number(high)]
+        if outside:
+            problems.append(f"signal {kind} on {' '.join(sorted(outside))}")
+    if level == "top":
+        power_signal = sorted((pin_layers | wire_layers) & set(POWER_ONLY_LAYERS))
+        if power_signal:
+            problems.append(f"signals on power layers {' '.join(power_signal)}")
+
+    wires = " ".join(sorted(wire_layers, key=layer_number)) if wire_layers else "none routed yet"
+    text = (f"signals {low}..{high} (settings {setting_low}..{setting_high}), "
+            f"pins {' '.join(sorted(pin_layers, key=layer_number))}, wires {wires}")
+    if problems:
+        text += "; " + "; ".join(problems)
+    report.check(not problems, "routing layers", text)
+
+
+def check_scan_flops(report, design):
+    scan = 0
+    unswapped = []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if not STORAGE.match(master):
+            continue
+        if SCAN_FLOP.match(master):
+            scan += 1
+        elif ASYNC_FLOP.match(master) and "sync_stage" in name:
+            continue
+        else:
+            unswapped.append(name)
+    if scan == 0 and not unswapped:
+        report.check(False, "scan flops", "no flops found")
+        return
+    text = f"{scan} scan flops, {len(unswapped)} functional flops without scan"
+    if unswapped:
+        text += f" ({listed(unswapped)})"
+    report.check(not unswapped, "scan flops", text)
+
+
+def trace_chains(design, macros, chain_count, partition_chains=None):
+    """Follow each chain from scan_in[c] to scan_out[c] through the nets.
+
+    Returns one entry per chain: (flops, end, problem). Buffers and inverters
+    on the way are passed through, and at the top a partition's scan_in[c]
+    continues at its scan_out[c] with the partition's own chain length.
+    """
+    net_of = {}
+    for net_name, net in design["nets"].items():
+        for connection in net["connections"]:
+            net_of[connection] = net_name
+    components = design["components"]
+
+    def is_input(instance, pin):
+        component = components.get(instance)
+        if component is None:
+            return False
+        master = macros.get(component["master"], {"pins": {}})
+        lef_pin = master["pins"].get(pin)
+        if lef_pin is not None:
+            return lef_pin["direction"] == "INPUT"
+        return component["master"] == PARTITION_MASTER and pin.startswith("scan_in")
+
+    def output_of(instance):
+        master = macros[components[instance]["master"]]
+        for pin_name, pin in master["pins"].items():
+            if pin["direction"] == "OUTPUT" and pin["use"] not in ("POWER", "GROUND"):
+                return pin_name
+        return None
+
+    def next_elements(net_name):
+        found = []
+        seen = set()
+        queue = [net_name]
+        while queue:
+            current = queue.pop(0)
+            if current in seen or current not in design["nets"]:
+                continue
+            seen.add(current)
+            for instance, pin in design["nets"][current]["connections"]:
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("end", pin))
+                    continue
+                if not is_input(instance, pin):
+                    continue
+                master = components[instance]["master"]
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    found.append(("flop", instance))
+                elif master == PARTITION_MASTER and pin.startswith("scan_in"):
+                    found.append(("partition", (instance, pin)))
+                elif PASS_THROUGH.match(master):
+                    output = output_of(instance)
+                    if output and (instance, output) in net_of:
+                        queue.append(net_of[(instance, output)])
+        return found
+
+    chains = []
+    on_chain = set()
+    for chain in range(chain_count):
+        start = f"scan_in[{chain}]"
+        net_name = net_of.get(("PIN", start))
+        flops = 0
+        problem = None
+        end = None
+        steps = 0
+        while problem is None and end is None:
+            if net_name is None:
+                problem = f"{start} has no net" if steps == 0 else f"chain {chain} stops after {flops} flops"
+                break
+            found = next_elements(net_name)
+            if not found:
+                problem = (f"{start} reaches no scan flop, so the chains are not stitched"
+                           if steps == 0 else f"chain {chain} stops at net {net_name} after {flops} flops")
+            elif len(found) > 1:
+                problem = f"chain {chain} forks at net {net_name}"
+            else:
+                kind, element = found[0]
+                if kind == "end":
+                    end = element
+                elif kind == "flop":
+                    if element in on_chain:
+                        problem = f"chain {chain} meets {element} a second time"
+                        break
+                    on_chain.add(element)
+                    flops += 1
+                    qn = macros[components[element]["master"]]["pins"]
+                    output = "QN" if "QN" in qn else "Q"
+                    net_name = net_of.get((element, output))
+                else:
+                    instance, pin = element
+                    index = int(re.search(r"\[(\d+)\]", pin).group(1))
+                    if partition_chains is None:
+                        problem = f"chain {chain} enters {instance} without its chain lengths"
+                        break
+                    flops += partition_chains[index]
+                    net_name = net_of.get((instance, f"scan_out[{index}]"))
+            steps += 1
+        if end is not None and end != f"scan_out[{chain}]":
+            problem = f"chain {chain} ends at {end}"
+        chains.append((flops, end, problem))
+    return chains, on_chain
+
+
+def chain_lengths(design, macros, expected, partition_chains=None):
+    """Flop count of each chain, or None and the reason."""
+    ports = [name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)]
+    if len(ports) != expected:
+        return None, f"{len(ports)} scan_in ports, the plan has {expected} chains"
+    chains, on_chain = trace_chains(design, macros, expected, partition_chains)
+    problems = [problem for _, _, problem in chains if problem]
+    if problems:
+        text = problems[0]
+        if not design["scanchains"]:
+            text = "no SCANCHAINS section and " + text
+        if len(problems) > 1:
+            text += f" ({len(problems) - 1} more chains fail)"
+        return None, text
+    scan_flops = [name for name, component in design["components"].items()
+                  if SCAN_FLOP.match(component["master"])]
+    left_out = [name for name in scan_flops if name not in on_chain]
+    if left_out:
+        return None, f"{len(left_out)} scan flops on no chain ({listed(left_out)})"
+    return [flops for flops, _, _ in chains], None
+
+
+def check_scan_chains(report, design, macros, expected, partition_chains=None):
+    lengths, problem = chain_lengths(design, macros, expected, partition_chains)
+    if lengths is None:
+        report.check(False, "scan chains", problem)
+        return None
+
+    # The shift takes as many cycles as the longest chain. At the top the
+    # partition chains are fixed, so the best case is the longer of the
+    # longest partition chain and an even share of all flops.
+    even_share = -(-sum(lengths) // len(lengths))
+    best = max([even_share] + list(partition_chains or []))
+    balance = max(lengths) / best if best else float("inf")
+    text = (f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
+            f"longest {balance:.3f} x the best case of {best} (limit {CHAIN_BALANCE})")
+    report.check(balance <= CHAIN_BALANCE, "scan chains", text)
+    return lengths
+
+
+# ==============================================================================
+# Partition
+# ==============================================================================
+
+def check_partition(report, design, sites, macros, settings):
+    core = core_box(design, sites)
+    die = design["die"]
+    components = design["components"]
+    boxes = {name: component_box(component, macros) for name, component in components.items()}
+    unplaced = [name for name, box in boxes.items() if box is None]
+    if unplaced:
+        report.check(False, "placement", f"{len(unplaced)} instances unplaced ({listed(unplaced)})")
+
+    # Utilization
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(macros[component["master"]]["width"] * macros[component["master"]]["height"]
+               for component in components.values())
+    utilization = 100.0 * used / core_area
+    limit = UTILIZATION_LIMIT
+    setting = settings.get("CORE_UTILIZATION")
+    text = (f"{utilization:.1f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
+            f"(limit {limit:g} %, setting {setting})")
+    passed = utilization <= limit
+    if setting is None or float(setting) > limit:
+        passed = False
+        text += ", setting above the plan or not given"
+    report.check(passed, "utilization", text)
+
+    # Register file column against the west edge
+    column = sorted((name for name, component in components.items() if component["master"] == COLUMN_MASTER),
+                    key=lambda name: -boxes[name][1] if boxes[name] else 0)
+    problems = []
+    if len(column) != COLUMN_COUNT:
+        problems.append(f"{len(column)} {COLUMN_MASTER}, the plan has {COLUMN_COUNT}")
+    placed = [name for name in column if boxes[name]]
+    if len({round(boxes[name][0], 3) for name in placed}) > 1:
+        problems.append("not in one column")
+    for name in placed:
+        box = boxes[name]
+        if box[0] - core[0] > MACRO_EDGE_TOLERANCE:
+            problems.append(f"{name} {box[0] - core[0]:.2f} um from the west edge")
+        side = pin_side(components[name], macros)
+        if side != "east":
+            problems.append(f"{name} ({components[name]['orient']}) has its pins facing {side}")
+    delay = [name for name in placed if re.search("delay", name)]
+    if len(delay) != 2 or set(delay) != set(placed[:2]):
+        problems.append("the delay line is not at the north end of the column")
+    orients = " ".join(sorted({components[name]["orient"] for name in placed}))
+    text = f"{len(placed)} {COLUMN_MASTER} in {orients} against the west edge, delay line north, pins east"
+    if problems:
+        text = "; ".join(problems)
+    report.check(not problems, "register file column", text)
+
+    # Trace SRAM at the south end of the east edge
+    trace = [name for name, component in components.items() if component["master"] == TRACE_MASTER]
+    trace_top = None
+    if len(trace) != 1 or boxes[trace[0]] is None:
+        report.check(False, "trace SRAM", f"{len(trace)} placed {TRACE_MASTER}, the plan has one")
+    else:
+        name = trace[0]
+        box = boxes[name]
+        trace_top = box[3]
+        side = pin_side(components[name], macros)
+        problems = []
+        if core[2] - box[2] > MACRO_EDGE_TOLERANCE:
+            problems.append(f"{core[2] - box[2]:.2f} um from the east edge")
+        if box[1] - core[1] > MACRO_EDGE_TOLERANCE:
+            problems.append(f"{box[1] - core[1]:.2f} um above the south edge")
+        if side != "west":
+            problems.append(f"pins facing {side} in {components[name]['orient']}")
+        text = f"{name} at ({box[0]:.3f}, {box[1]:.3f}) in {components[name]['orient']}, pins west"
+        if problems:
+            text = f"{name} " + "; ".join(problems)
+        report.check(not problems, "trace SRAM", text)
+
+    # Pin sides
+    wrong = []
+    counted = 0
+    for name, pin in design["pins"].items():
+        if pin["special"] or pin["use"] in ("POWER", "GROUND"):
+            continue
+        centre = pin_centre(pin)
+        if centre is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        side, distance = nearest_side(centre[0], centre[1], die)
+        if distance > PIN_EDGE_TOLERANCE:
+            side = "inside"
+        counted += 1
+        if name.startswith("sc_"):
+            if side != "north":
+                wrong.append(f"{name} {side}")
+        elif re.match(r"(clk|rst_n|rpt_|cfg_|scan_)", name):
+            if side != "east":
+                wrong.append(f"{name} {side}")
+            elif trace_top is not None and centre[1] < trace_top:
+                wrong.append(f"{name} beside the trace SRAM")
+        else:
+            wrong.append(f"{name} has no edge in the plan")
+    text = f"{counted} pins, sc_* north, the rest east above the trace SRAM"
+    if wrong:
+        text = f"{len(wrong)} of {counted} pins misplaced: {listed(wrong)}"
+    report.check(not wrong, "pin sides", text)
+
+    check_routing_layers(report, "partition", design, settings)
+    check_scan_flops(report, design)
+    return check_scan_chains(report, design, macros, PARTITION_CHAINS)
+
+
+# ==============================================================================
+# Top level
+# ==============================================================================
+
+def check_top(report, design, sites, macros, settings, partition_design):
+    if PARTITION_MASTER not in macros:
+        x1, y1, x2, y2 = partition_design["die"]
+        macros[PARTITION_MASTER] = {"width": x2 - x1, "height": y2 - y1, "class": "BLOCK", "pins": {}}
+    core = core_box(design, sites)
+    die = design["die"]
+    components = design["components"]
+    boxes = {name: component_box(component, macros) for name, component in components.items()}
+
+    # Partitions and their orientation
+    partitions = {}
+    for name, component in components.items():
+        match = re.fullmatch(r"u_sc(\d+)", name)
+        if component["master"] == PARTITION_MASTER and match and boxes[name]:
+            partitions[int(match.group(1))] = name
+    if sorted(partitions) != list(range(8)):
+        report.check(False, "partitions", f"placed {PARTITION_MASTER} instances {sorted(partitions)}, "
+                     "the plan has u_sc0 to u_sc7")
+        return
+    wrong = []
+    for index, name in partitions.items():
+        expected = ("N",) if index < 4 else ("FN",)
+        if components[name]["orient"] not in expected:
+            wrong.append(f"{name} {components[name]['orient']}")
+    report.check(not wrong, "partition orientation",
+                 "u_sc0..u_sc3 R0, u_sc4..u_sc7 MY" if not wrong else f"expected R0 west and MY east: {listed(wrong)}")
+
+    # Mirror symmetry about the spine axis
+    box = {index: boxes[name] for index, name in partitions.items()}
+    spine = (box[3][2], box[4][0])
+    axis = (spine[0] + spine[1]) / 2
+    errors = []
+    for index in range(4):
+        west, east = box[index], box[7 - index]
+        centre = ((west[0] + west[2]) / 2 + (east[0] + east[2]) / 2) / 2
+        errors.append(max(abs(centre - axis), abs(west[1] - east[1])))
+    order_ok = all(box[index][2] <= box[index + 1][0] for index in range(7))
+    text = f"pairs within {max(errors):.3f} um of the axis at x {axis:.3f} um"
+    if not order_ok:
+        text = "partitions not in index order from west to east"
+    report.check(order_ok and max(errors) <= SYMMETRY_TOLERANCE, "mirror symmetry", text)
+
+    # Channels
+    widths = {"west": box[0][0] - core[0], "east": core[2] - box[7][2]}
+    for index in list(range(3)) + list(range(4, 7)):
+        widths[f"{index}-{index + 1}"] = box[index + 1][0] - box[index][2]
+    widths["north"] = core[3] - max(item[3] for item in box.values())
+    widths["south"] = min(item[1] for item in box.values()) - core[1]
+    wide = [f"{name} {width:.2f}" for name, width in widths.items() if width > CHANNEL_LIMIT]
+    for key in ("TOP_CHANNEL", "TOP_WEST_CHANNEL", "TOP_NORTH_CHANNEL"):
+        if key not in settings or float(settings[key]) > CHANNEL_LIMIT:
+            wide.append(f"{key} {settings.get(key, 'not given')}")
+    text = (f"widest {max(widths.values()):.2f} um (limit {CHANNEL_LIMIT:g}), spine with its channels "
+            f"{spine[1] - spine[0]:.2f} um")
+    if wide:
+        text = "too wide: " + listed(wide, 8)
+    report.check(not wide, "channels", text)
+
+    # PLL
+    plls = [name for name, component in components.items() if component["master"] == PLL_MASTER and boxes[name]]
+    pll_box = None
+    if len(plls) != 1:
+        report.check(False, "PLL position", f"{len(plls)} placed {PLL_MASTER}, the plan has one")
+    else:
+        pll = plls[0]
+        pll_box = boxes[pll]
+        problems = []
+        if not (spine[0] <= pll_box[0] and pll_box[2] <= spine[1]):
+            problems.append("outside the spine")
+        north_gap = die[3] - pll_box[3]
+        if north_gap > PLL_NORTH_LIMIT:
+            problems.append(f"{north_gap:.2f} um below the north edge (limit {PLL_NORTH_LIMIT:g})")
+        side = pin_side(components[pll], macros)
+        if side != "south":
+            problems.append(f"pins facing {side}")
+        ref_clk = design["pins"].get("ref_clk")
+        centre = pin_centre(ref_clk) if ref_clk else None
+        if centre is None or not pll_box[0] <= centre[0] <= pll_box[2]:
+            problems.append("ref_clk pin not above it")
+        text = f"{pll} {north_gap:.2f} um below the north edge, under ref_clk, pins south"
+        if problems:
+            text = f"{pll} " + "; ".join(problems)
+        report.check(not problems, "PLL position", text)
+
+    # PLL halo
+    if pll_box:
+        halo = PLL_HALO
+        halo_box = (pll_box[0] - halo, pll_box[1] - halo, pll_box[2] + halo, pll_box[3] + halo)
+        inside = [name for name, cell_box in boxes.items()
+                  if cell_box and name != plls[0] and overlaps(cell_box, halo_box)]
+        setting = settings.get("TOP_PLL_HALO")
+        text = f"no cell within {halo:g} um of the PLL (setting {setting})"
+        passed = not inside and setting is not None and float(setting) >= halo
+        if inside:
+            text = f"{len(inside)} cells in the {halo:g} um halo: {listed(inside)}"
+        elif not passed:
+            text += ", setting below the plan or not given"
+        report.check(passed, "PLL halo", text)
+
+    # Port sides
+    wrong = []
+    counted = 0
+    for name, pin in design["pins"].items():
+        if pin["special"] or pin["use"] in ("POWER", "GROUND"):
+            continue
+        centre = pin_centre(pin)
+        if centre is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        side, distance = nearest_side(centre[0], centre[1], die)
+        if distance > PIN_EDGE_TOLERANCE:
+            side = "inside"
+        counted += 1
+        north = re.match(r"north_sc(\d+)_", name)
+        if north:
+            span = box.get(int(north.group(1)))
+            if side != "north" or span is None or not span[0] <= centre[0] <= span[2]:
+                wrong.append(f"{name} {side} at x {centre[0]:.2f}")
+        elif name == "ref_clk":
+            if side != "north":
+                wrong.append(f"{name} {side}")
+        elif name.startswith("south_"):
+            if side != "south" or not spine[0] <= centre[0] <= spine[1]:
+                wrong.append(f"{name} {side} at x {centre[0]:.2f}")
+        elif re.match(r"(reg_|scan_|core_rst_n$|pll_bypass$)", name):
+            if side != "west":
+                wrong.append(f"{name} {side}")
+        else:
+            wrong.append(f"{name} has no edge in the plan")
+    text = f"{counted} ports, north_sc<k>_* above partition k, south_* at the spine, control west"
+    if wrong:
+        text = f"{len(wrong)} of {counted} ports misplaced: {listed(wrong)}"
+    report.check(not wrong, "port sides", text)
+
+    check_routing_layers(report, "top", design, settings)
+    check_scan_flops(report, design)
+
+    partition_chains, problem = chain_lengths(partition_design, macros, PARTITION_CHAINS)
+    if partition_chains is None:
+        report.check(False, "scan chains", f"partition chains do not trace: {problem}")
+    else:
+        check_scan_chains(report, design, macros, TOP_CHAINS, partition_chains)
+
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.info("aspect ratio", f"{width / height:.2f}:1, die {width:.3f} x {height:.3f} um")
+
+
+# ==============================================================================
+# Main
+# ==============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan plan.")
+    parser.add_argument("--level", choices=("partition", "top"), required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--partition-def", help="the partition's DEF, for its size and chains (top)")
+    parser.add_argument("--lef", nargs="+", default=[], help="technology, cell and macro LEFs")
+    parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
+                        help="a flow setting held to the plan")
+    args = parser.parse_args()
+
+    settings = {}
+    for setting in args.setting:
+        name, _, value = setting.partition("=")
+        if value.strip():
+            settings[name.strip()] = value.strip()
+
+    report = Report()
+    print(f"{args.level} {args.def_path}")
+    try:
+        if not os.path.exists(args.def_path):
+            raise ReadError(f"{args.def_path} does not exist, the {args.level} is not placed")
+        sites, macros = read_lefs(args.lef)
+        design = read_def(args.def_path)
+        if args.level == "partition":
+            check_partition(report, design, sites, macros, settings)
+        else:
+            if not args.partition_def:
+                raise ReadError("the top check needs --partition-def")
+            partition_design = read_def(args.partition_def)
+            check_top(report, design, sites, macros, settings, partition_design)
+    except ReadError as error:
+        report.check(False, "read", str(error))
+        return 2
+    except (ValueError, KeyError, IndexError) as error:
+        report.check(False, "read", f"unexpected content in {args.def_path}: {error!r}")
+        return 2
+
+    if report.failures:
+        print(f"{args.level}: {report.failures} of {report.items} items failed")
+    else:
+        print(f"{args.level}: all {report.items} items passed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

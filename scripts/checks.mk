@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------------------
+# checks.mk
+# Own checks of floorplan, scan, unknowns and SLVT share
+# ------------------------------------------------------------------------------
+
+include tools/simulation.mk
+
+.PHONY: checks check-floorplan check-floorplan-partition check-floorplan-top xcheck check-vt test-checks
+
+CHECKS_DIR ?= build/checks
+
+CHECK_PARTITION_DEF     ?= build/acq_subcarrier/place.def
+CHECK_PARTITION_NETLIST ?= build/acq_subcarrier/place.v
+CHECK_TOP_DEF           ?= build/furling_acq/place.def
+CHECK_TOP_NETLIST       ?= build/furling_acq/place.v
+
+checks: check-floorplan xcheck check-vt test-checks
+
+# ==============================================================================
+# Floorplan and scan
+# ==============================================================================
+
+CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# The top's layers fall back to the shared settings, which the check then
+# holds to the top's own range.
+CHECK_TOP_MIN_LAYER = $(or $(TOP_MIN_ROUTING_LAYER),$(MIN_ROUTING_LAYER))
+CHECK_TOP_MAX_LAYER = $(or $(TOP_MAX_ROUTING_LAYER),$(MAX_ROUTING_LAYER))
+
+check-floorplan: check-floorplan-partition $(if $(wildcard $(CHECK_TOP_DEF)),check-floorplan-top)
+	$(if $(wildcard $(CHECK_TOP_DEF)),,@echo "INFO  top not placed yet ($(CHECK_TOP_DEF)), top items not checked")
+
+check-floorplan-partition:
+	python3 scripts/check_floorplan.py --level partition --def $(CHECK_PARTITION_DEF) \
+	    --lef $(CHECK_LEFS) \
+	    --setting CORE_UTILIZATION=$(CORE_UTILIZATION) \
+	    --setting MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	    --setting MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+
+check-floorplan-top:
+	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP_DEF) \
+	    --partition-def $(CHECK_PARTITION_DEF) \
+	    --lef $(CHECK_LEFS) $(sort $(wildcard $(TOP_MACRO_LEFS)) views/deskew_pll.lef) \
+	    --setting MIN_ROUTING_LAYER=$(CHECK_TOP_MIN_LAYER) \
+	    --setting MAX_ROUTING_LAYER=$(CHECK_TOP_MAX_LAYER) \
+	    --setting TOP_CHANNEL=$(TOP_CHANNEL) \
+	    --setting TOP_WEST_CHANNEL=$(TOP_WEST_CHANNEL) \
+	    --setting TOP_NORTH_CHANNEL=$(TOP_NORTH_CHANNEL) \
+	    --setting TOP_PLL_HALO=$(TOP_PLL_HALO)
+
+# ==============================================================================
+# Four-state simulation
+# ==============================================================================
+
+# The PLL's behavioural model stands in for its port stub.
+XCHECK_FILES = $(sort $(wildcard rtl/common/*.sv)) \
+               $(sort $(wildcard rtl/partition/*.sv)) \
+               $(sort $(wildcard rtl/spine/*.sv)) \
+               $(filter-out rtl/top/deskew_pll.sv,$(sort $(wildcard rtl/top/*.sv))) \
+               tb/models/deskew_pll_model.sv tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv \
+               tb/furling_acq_xcheck_tb.sv
+XCHECK_SEED ?= 1
+
+$(CHECKS_DIR)/xcheck.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(XCHECK_FILES) > $@
+
+# A run passes only on its closing line, so a bench that stops early fails.
+xcheck: $(CHECKS_DIR)/xcheck.f
+	@for bypass in 0 1; do \
+	    log=$(CHECKS_DIR)/xcheck_bypass$$bypass.log; \
+	    echo "pll_bypass $$bypass"; \
+	    status=0; \
+	    $(call four_state_simulation,$<,furling_acq_xcheck_tb,$(XCHECK_SEED),+pll_bypass=$$bypass,$$log) || status=$$?; \
+	    grep -h "^PASS\|^FAIL" $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^xcheck: all items passed" $$log; then \
+	        echo "xcheck failed with pll_bypass $$bypass, see $$log"; exit 1; \
+	    fi; \
+	done
+
+# ==============================================================================
+# SLVT share
+# ==============================================================================
+
+check-vt:
+	python3 scripts/check_vt_share.py $(CHECK_PARTITION_NETLIST)
+	$(if $(wildcard $(CHECK_TOP_NETLIST)),python3 scripts/check_vt_share.py --top furling_acq \
+	    $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),@echo "INFO  top netlist not built yet, whole design not counted")
+
+# ==============================================================================
+# The checks seen to fail
+# ==============================================================================
+
+# Each check must fail on a bad input: damaged copies of the layouts, a
+# simulation without reset, and a netlist with its RVT cells renamed to SLVT.
+test-checks: $(CHECKS_DIR)/xcheck.f
+	python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
+	@log=$(CHECKS_DIR)/xcheck_no_reset.log; \
+	if $(call four_state_simulation,$<,furling_acq_xcheck_tb,$(XCHECK_SEED),+no_reset +pll_bypass=1,$$log); then \
+	    echo "FAIL  xcheck passed without reset, see $$log"; exit 1; \
+	fi; \
+	grep -q "^FAIL south_status" $$log || { echo "FAIL  xcheck without reset stopped early, see $$log"; exit 1; }; \
+	echo "PASS  xcheck fails without reset"
+	@sed -E 's/(_ASAP7_75t_)R\b/\1SL/g' $(CHECK_PARTITION_NETLIST) > $(CHECKS_DIR)/slvt_netlist.v
+	@if python3 scripts/check_vt_share.py $(CHECKS_DIR)/slvt_netlist.v; then \
+	    echo "FAIL  SLVT check passed a netlist of mostly SLVT cells"; exit 1; \
+	fi; \
+	python3 scripts/check_vt_share.py --limit 80 $(CHECKS_DIR)/slvt_netlist.v > /dev/null \
+	    || { echo "FAIL  SLVT check ignores its limit"; exit 1; }; \
+	echo "PASS  SLVT check fails above its limit"

@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# test_check_floorplan.py
+# Floorplan check against damaged copies of layouts
+# ------------------------------------------------------------------------------
+
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
+PARTITION_DEF = os.environ.get("CHECK_PARTITION_DEF", os.path.join(ROOT, "build/acq_subcarrier/place.def"))
+TOP_DEF = os.environ.get("CHECK_TOP_DEF", os.path.join(ROOT, "build/furling_acq/place.def"))
+PLL_LEF = os.path.join(ROOT, "views/deskew_pll.lef")
+
+PARTITION_SETTINGS = ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M5"]
+TOP_SETTINGS = ["MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M7", "TOP_CHANNEL=8.1",
+                "TOP_WEST_CHANNEL=8.1", "TOP_NORTH_CHANNEL=5.13", "TOP_PLL_HALO=4.0"]
+
+SCRATCH_DIRECTORY = tempfile.TemporaryDirectory(prefix="check_floorplan_")
+SCRATCH = SCRATCH_DIRECTORY.name
+
+
+def lef_files():
+    flow_home = os.environ.get("FLOW_HOME")
+    assert flow_home, "FLOW_HOME is not set, the kit's LEFs cannot be found"
+    lef_dir = os.path.join(flow_home, "platforms/asap7/lef")
+    names = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef", "fakeram_256x64.lef"]
+    return [os.path.join(lef_dir, name) for name in names] + [PLL_LEF]
+
+
+def partition_text():
+    assert os.path.exists(PARTITION_DEF), f"{PARTITION_DEF} is missing, place the partition first"
+    with open(PARTITION_DEF) as handle:
+        return handle.read()
+
+
+# ==============================================================================
+# Running the check
+# ==============================================================================
+
+def run(level, text, settings=None, partition=None):
+    path = os.path.join(SCRATCH, f"{level}.def")
+    with open(path, "w") as handle:
+        handle.write(text)
+    command = [sys.executable, CHECK, "--level", level, "--def", path, "--lef"] + lef_files()
+    if level == "top":
+        command += ["--partition-def", partition or PARTITION_DEF]
+    for setting in settings or (PARTITION_SETTINGS if level == "partition" else TOP_SETTINGS):
+        command += ["--setting", setting]
+    result = subprocess.run(command, capture_output=True, text=True)
+    items = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"^(PASS|FAIL|INFO)  (\S.*?)\s{2,}(.*)$", line)
+        if match:
+            items[match.group(2)] = (match.group(1), match.group(3))
+    return result.returncode, items, result.stdout
+
+
+def assert_fails(level, original, damaged, item, damaged_settings=None, placed=False):
+    """The item passes on the original and fails on the damaged copy.
+
+    On a placed top an item that fails already shows nothing, so the test is
+    skipped there and the built top still covers it.
+    """
+    code, items, output = run(level, original)
+    if placed and items.get(item, ("",))[0] != "PASS":
+        pytest.skip(f"{item} fails on the placed top already")
+    assert items.get(item, ("",))[0] == "PASS", f"{item} does not pass on the original:\n{output}"
+    code, items, output = run(level, damaged, damaged_settings)
+    assert code != 0, f"exit 0 on a damaged {level}:\n{output}"
+    assert items.get(item, ("",))[0] == "FAIL", f"{item} did not fail:\n{output}"
+
+
+def replace_once(pattern, replacement, text, flags=re.M):
+    changed, count = re.subn(pattern, replacement, text, count=1, flags=flags)
+    assert count == 1, f"no match for {pattern}"
+    return changed
+
+
+def component_pattern(master):
+    return rf"(^\s*-\s+\S+\s+{master}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(\S+)"
+
+
+def move_pin(text, name, x, y):
+    pattern = rf"(^\s*-\s+{re.escape(name)}\s+\+\s+NET[^;]*?\+\s+(?:FIXED|PLACED)\s+\()\s*-?\d+\s+-?\d+\s*(\))"
+    return replace_once(pattern, rf"\g<1> {x} {y} \g<2>", text, flags=re.M | re.S)
+
+
+def die_of(text):
+    numbers = [int(value) for value in re.search(r"DIEAREA([^;]*);", text).group(1).split() if value.lstrip("-").isdigit()]
+    return numbers[:4]
+
+
+# ==============================================================================
+# Partition
+# ==============================================================================
+
+def test_partition_passes():
+    code, items, output = run("partition", partition_text())
+    failed = [item for item, (status, _) in items.items() if status == "FAIL"]
+    assert code == 0 and not failed, f"the placed partition fails {failed}:\n{output}"
+
+
+def test_trace_sram_mirrored():
+    original = partition_text()
+    damaged = replace_once(component_pattern("fakeram_256x64"), r"\g<1>FN", original)
+    assert_fails("partition", original, damaged, "trace SRAM")
+
+
+def test_register_file_unmirrored():
+    original = partition_text()
+    damaged = replace_once(component_pattern("fakeregfile_64x64"), r"\g<1>N", original)
+    assert_fails("partition", original, damaged, "register file column")
+
+
+def test_clock_pin_on_west_edge():
+    original = partition_text()
+    x1, y1, x2, y2 = die_of(original)
+    damaged = move_pin(original, "clk", x1 + 42, (y1 + y2) // 2)
+    assert_fails("partition", original, damaged, "pin sides")
+
+
+def test_input_pin_on_east_edge():
+    original = partition_text()
+    x1, y1, x2, y2 = die_of(original)
+    damaged = move_pin(original, "sc_valid", x2 - 42, y2 - 2000)
+    assert_fails("partition", original, damaged, "pin sides")
+
+
+def test_core_too_small():
+    original = partition_text()
+    rows = re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*$", original, re.M)
+    half = sorted(int(y) for y in rows)[len(rows) // 2]
+    damaged = "\n".join(line for line in original.split("\n")
+                        if not (line.startswith("ROW ") and int(line.split()[4]) > half))
+    assert_fails("partition", original, damaged, "utilization")
+
+
+def test_routing_layer_setting():
+    original = partition_text()
+    settings = ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M6"]
+    assert_fails("partition", original, original, "routing layers", settings)
+
+
+def test_flop_without_scan():
+    original = partition_text()
+    damaged = replace_once(r"^(\s*-\s+\S+\s+)SDFHx1_ASAP7_75t_R(\s)", r"\g<1>DFFHQNx1_ASAP7_75t_R\g<2>", original)
+    assert_fails("partition", original, damaged, "scan flops")
+
+
+def test_chain_broken():
+    original = partition_text()
+    damaged = replace_once(r"\(\s*\S+\s+SI\s*\)", "", original)
+    assert_fails("partition", original, damaged, "scan chains")
+
+
+def test_chains_not_stitched():
+    original = partition_text()
+    damaged = re.sub(r"\(\s*\S+\s+SI\s*\)", "", original)
+    code, items, output = run("partition", damaged)
+    assert code != 0 and items["scan chains"][0] == "FAIL", output
+    assert "not stitched" in items["scan chains"][1], output
+
+
+def test_unreadable_inputs():
+    code, items, output = run("partition", "VERSION 5.8 ;\nDESIGN acq_subcarrier ;\n")
+    assert code == 2 and items["read"][0] == "FAIL", output
+    truncated = partition_text()
+    truncated = truncated[:truncated.index("END COMPONENTS")]
+    code, items, output = run("partition", truncated)
+    assert code == 2, output
+    result = subprocess.run([sys.executable, CHECK, "--level", "top", "--def", os.path.join(SCRATCH, "absent.def"),
+                             "--partition-def", PARTITION_DEF], capture_output=True, text=True)
+    assert result.returncode != 0 and "FAIL" in result.stdout, result.stdout
+
+
+# ==============================================================================
+# Top level
+# ==============================================================================
+
+def built_top():
+    """A top-level layout in the plan's floorplan, used until the top is placed.
+
+    It holds the eight partitions, the PLL, a few spine scan flops on the
+    spine chains, and a sample of the ports of every group.
+    """
+    x1, y1, x2, y2 = die_of(partition_text())
+    width, height = x2 - x1, y2 - y1
+    channel, west, north, spine, edge = 8100, 8100, 5400, 50004, 270
+    pll_width, pll_height, halo = 20000, 18000, 4000
+    core_width = west + 8 * width + 8 * channel + spine
+    core_height = height + north
+    die = (core_width + 2 * edge, core_height + 2 * edge)
+    slots = [edge + west + index * (width + channel) for index in range(4)]
+    spine_x = edge + west + 4 * (width + channel)
+    slots += [spine_x + spine + channel + index * (width + channel) for index in range(4)]
+    axis = spine_x + spine // 2
+    pll_x = axis - pll_width // 2
+    pll_y = edge + core_height - halo - pll_height
+
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN furling_acq ;",
+             "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;"]
+    sites = core_width // 54
+    lines.append(f"ROW ROW_0 asap7sc7p5t {edge} {edge} FS DO {sites} BY 1 STEP 54 0 ;")
+    lines.append(f"ROW ROW_1 asap7sc7p5t {edge} {edge + core_height - 270} N DO {sites} BY 1 STEP 54 0 ;")
+
+    components = []
+    for index, x in enumerate(slots):
+        orient = "N" if index < 4 else "FN"
+        components.append(f"- u_sc{index} acq_subcarrier + FIXED ( {x} {edge} ) {orient} ;")
+    components.append(f"- u_pll deskew_pll + FIXED ( {pll_x} {pll_y} ) N ;")
+    spine_flops = []
+    for chain in range(4):
+        for link in range(3):
+            name = f"u_spine.flop_{chain}_{link}"
+            spine_flops.append(name)
+            components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED "
+                              f"( {spine_x + 10000 + 2000 * link} {edge + 10000 + 2160 * chain} ) N ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += ["    " + component for component in components]
+    lines.append("END COMPONENTS")
+
+    pins = []
+
+    def pin(name, direction, layer, x, y):
+        pins.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + PORT "
+                    f"+ LAYER {layer} ( -12 -42 ) ( 12 42 ) + FIXED ( {x} {y} ) N ;")
+
+    for index, x in enumerate(slots):
+        for offset, suffix in enumerate(("data[0]", "data[127]", "valid", "sof")):
+            pin(f"north_sc{index}_{suffix}", "INPUT", "M5", x + 20000 + 1000 * offset, die[1] - 42)
+    pin("ref_clk", "INPUT", "M5", axis, die[1] - 42)
+    for offset, name in enumerate(("south_valid", "south_status[0]", "south_deskew[191]")):
+        pin(name, "OUTPUT", "M5", spine_x + 2000 + 1000 * offset, 42)
+    west_names = ["reg_clk", "reg_ack", "scan_en", "core_rst_n", "pll_bypass"]
+    west_names += [f"scan_in[{chain}]" for chain in range(36)] + [f"scan_out[{chain}]" for chain in range(36)]
+    for offset, name in enumerate(west_names):
+        pin(name, "OUTPUT" if name.startswith(("scan_out", "reg_ack")) else "INPUT", "M4", 42, 2000 + 1000 * offset)
+    lines.append(f"PINS {len(pins)} ;")
+    lines += ["    " + item for item in pins]
+    lines.append("END PINS")
+
+    nets = []
+    for chain in range(32):
+        partition, inner = divmod(chain, 4)
+        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( u_sc{partition} scan_in[{inner}] ) + USE SIGNAL ;")
+        nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( u_sc{partition} scan_out[{inner}] ) "
+                    "+ USE SIGNAL ;")
+    for chain in range(4):
+        port = 32 + chain
+        previous = f"( PIN scan_in[{port}] )"
+        previous_name = f"scan_in[{port}]"
+        for link in range(3):
+            flop = f"u_spine.flop_{chain}_{link}"
+            nets.append(f"- {previous_name} {previous} ( {flop} SI ) + USE SIGNAL ;")
+            previous = f"( {flop} QN )"
+            previous_name = f"{flop}_qn"
+        nets.append(f"- scan_out[{port}] ( PIN scan_out[{port}] ) {previous} + USE SIGNAL ;")
+    lines.append(f"NETS {len(nets)} ;")
+    lines += ["    " + net for net in nets]
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    return "\n".join(lines) + "\n"
+
+
+TOP_SOURCES = ["built"] + (["placed"] if os.path.exists(TOP_DEF) else [])
+
+
+@pytest.fixture(params=TOP_SOURCES)
+def top(request):
+    if request.param == "placed":
+        with open(TOP_DEF) as handle:
+            return handle.read(), True
+    return built_top(), False
+
+
+def pll_origin(text):
+    match = re.search(r"^\s*-\s+\S+\s+deskew_pll\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    assert match, "no deskew_pll in the top layout"
+    return int(match.group(1)), int(match.group(2))
+
+
+def test_built_top_passes():
+    code, items, output = run("top", built_top())
+    failed = [item for item, (status, _) in items.items() if status == "FAIL"]
+    assert code == 0 and not failed, f"the built top fails {failed}:\n{output}"
+
+
+def test_partition_not_mirrored(top):
+    original, placed = top
+    damaged = replace_once(r"(^\s*-\s+u_sc5\s+acq_subcarrier\s+\+\s+(?:FIXED|PLACED)\s+\([^)]*\)\s+)FN", r"\g<1>N",
+                           original)
+    assert_fails("top", original, damaged, "partition orientation", placed=placed)
+
+
+def test_partition_off_axis(top):
+    original, placed = top
+    damaged = replace_once(r"(^\s*-\s+u_sc6\s+acq_subcarrier\s+\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)",
+                           lambda match: f"{match.group(1)}{int(match.group(2)) + 540}", original)
+    assert_fails("top", original, damaged, "mirror symmetry", placed=placed)
+
+
+def test_cell_in_pll_halo(top):
+    original, placed = top
+    x, y = pll_origin(original)
+    damaged = replace_once(r"(^\s*-\s+\S+\s+\S+\s+\+\s+)PLACED\s+\([^)]*\)",
+                           rf"\g<1>PLACED ( {x + 2000} {y - 2160} )", original)
+    assert_fails("top", original, damaged, "PLL halo", placed=placed)
+
+
+def test_input_port_on_west_edge(top):
+    original, placed = top
+    damaged = move_pin(original, "north_sc2_valid", 42, 20000)
+    assert_fails("top", original, damaged, "port sides", placed=placed)
+
+
+def test_result_port_off_spine(top):
+    original, placed = top
+    damaged = move_pin(original, "south_valid", 30000, 42)
+    assert_fails("top", original, damaged, "port sides", placed=placed)
+
+
+def test_top_signal_on_power_layer(top):
+    original, placed = top
+    settings = TOP_SETTINGS[:1] + ["MAX_ROUTING_LAYER=M9"] + TOP_SETTINGS[2:]
+    assert_fails("top", original, original, "routing layers", settings, placed=placed)
+
+
+def test_top_chain_broken(top):
+    original, placed = top
+    damaged = replace_once(r"\(\s*u_sc3\s+scan_in\[2\]\s*\)", "", original)
+    assert_fails("top", original, damaged, "scan chains", placed=placed)
+
+
+if __name__ == "__main__":
+    sys.exit(pytest.main(["-q", "-p", "no:cacheprovider", __file__]))
