@@ -11,6 +11,7 @@ SHELL := /bin/bash
 include flow/common.mk
 include tools/tools.mk
 -include flow/top.mk
+-include scripts/checks.mk
 
 .PHONY: FORCE synth floorplan pdn place abstract eqcheck ci-flow partition-script
 
@@ -170,3 +171,14 @@ partition-script:
 # ==============================================================================
 
 ci-flow: place $(PARTITION_DIR)/shift_checks.pass eqcheck
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+.PHONY: ci
+
+# Benches and mutants at both levels, the partition flow through placement
+# with its equivalence proof, early sign-off and the floorplan checks
+ci:
+	scripts/ci.sh

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# ci.sh
+# Landing checks, one line per step
+# ------------------------------------------------------------------------------
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=()
+
+# step NAME COMMAND...: runs COMMAND, keeps its log, and counts the outcome
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -15 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# signoff_step NAME CONFIG ARGS...: a sign-off run whose verdict line is shown
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff run "$@"
+    grep -h "^SIGNOFF\|^FAIL\|^PASS\|^  *fail" "$log_dir/$name.log" | sed 's/^/    /'
+}
+
+# ==============================================================================
+# Reference model
+# ==============================================================================
+
+step model-tests python3 -m pytest -q model scripts
+
+# ==============================================================================
+# Sources, benches and mutants
+# ==============================================================================
+
+step lock signoff lock
+signoff_step partition-bench signoff/acq_subcarrier.toml --only lock,design,bench,mutants \
+    --out build/signoff/acq_subcarrier.bench
+signoff_step top-bench signoff/furling_acq.toml --only lock,design,bench,mutants \
+    --out build/signoff/furling_acq.bench
+
+# ==============================================================================
+# Partition flow through global placement, and equivalence
+# ==============================================================================
+
+step partition-flow make ci-flow
+
+# ==============================================================================
+# Early sign-off of every level
+# ==============================================================================
+
+signoff_step partition-early signoff/acq_subcarrier.toml --early build/acq_subcarrier/global_place.def
+step top-synthesis make synth-top
+signoff_step top-early signoff/furling_acq.toml --early build/furling_acq/synth.v
+
+# ==============================================================================
+# Floorplan, scan and threshold-voltage targets
+# ==============================================================================
+
+step floorplan make check-floorplan
+step vt-share make check-vt
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
