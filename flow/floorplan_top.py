@@ -1,0 +1,299 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# floorplan_top.py
+# Strip, partition and PLL slots and port places
+# ------------------------------------------------------------------------------
+
+import argparse
+import math
+import re
+import sys
+
+ROW_HEIGHT = 0.270
+SITE_WIDTH = 0.054
+M4_PITCH = 0.048
+M4_OFFSET = 0.012
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
+# Least common multiple of the site width and the M5 pitch
+SITE_AND_M5 = 0.432
+
+
+def read_lef(path):
+    """Size of each macro and the centre of each of its signal pins."""
+    macros = {}
+    name = None
+    pin = None
+    supply = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"width": 0.0, "height": 0.0, "pins": {}, "obstructed": set()}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE":
+                macros[name]["width"] = float(words[1])
+                macros[name]["height"] = float(words[3])
+            elif words[0] == "PIN":
+                pin = words[1]
+                supply = False
+            elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                supply = True
+            elif pin and words[0] == "RECT" and not supply and pin not in macros[name]["pins"]:
+                x1, y1, x2, y2 = map(float, words[1:5])
+                macros[name]["pins"][pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
+            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "OBS":
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return macros
+
+
+def read_cell_area(path, skip):
+    """Standard cell area of a synthesis cell report, macros left out."""
+    total = None
+    macro_area = 0.0
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if len(words) == 3 and words[2] == "cells" and total is None:
+                total = float(words[1])
+            elif len(words) == 3 and words[2] in skip:
+                macro_area += float(words[1])
+    if total is None:
+        sys.exit(f"no cell total in {path}")
+    return total - macro_area
+
+
+def read_ports(path, top):
+    """Port names of the top module, bit by bit, in declaration order."""
+    with open(path) as netlist:
+        text = netlist.read()
+    module = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule", text, re.S)
+    if not module:
+        sys.exit(f"module {top} not found in {path}")
+    ports = []
+    for match in re.finditer(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", module.group(1), re.M):
+        direction, _, msb, lsb, name = match.groups()
+        if msb is None:
+            ports.append(name)
+        else:
+            step = 1 if int(lsb) <= int(msb) else -1
+            ports.extend(f"{name}[{bit}]" for bit in range(int(lsb), int(msb) + step, step))
+    return ports
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_track(value, pitch, offset):
+    return round((value - offset) / pitch) * pitch + offset
+
+
+def spread(count, low, high):
+    if count == 1:
+        return [(low + high) / 2]
+    step = (high - low) / (count - 1)
+    return [low + index * step for index in range(count)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="furling_acq")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--cell-report", required=True)
+    parser.add_argument("--partition-lef", required=True)
+    parser.add_argument("--pll-lef", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--partition", default="acq_subcarrier")
+    parser.add_argument("--pll", default="deskew_pll")
+    parser.add_argument("--partitions", type=int, default=8)
+    parser.add_argument("--channel", type=float, default=8.1)
+    parser.add_argument("--west-channel", type=float, default=8.1)
+    parser.add_argument("--north-channel", type=float, default=5.13)
+    parser.add_argument("--core-space", type=float, default=0.27)
+    parser.add_argument("--pll-halo", type=float, default=4.0)
+    parser.add_argument("--beside-pll", type=float, default=5.4)
+    parser.add_argument("--spine-utilization", type=float, default=50.0)
+    parser.add_argument("--growth", type=float, default=1.25)
+    parser.add_argument("--pin-margin", type=float, default=1.08)
+    args = parser.parse_args()
+
+    partition_macros = read_lef(args.partition_lef)
+    pll_macros = read_lef(args.pll_lef)
+    if args.partition not in partition_macros:
+        sys.exit(f"no LEF for {args.partition} in {args.partition_lef}")
+    if args.pll not in pll_macros:
+        sys.exit(f"no LEF for {args.pll} in {args.pll_lef}")
+    partition = partition_macros[args.partition]
+    pll = pll_macros[args.pll]
+    width_p = partition["width"]
+    height_p = partition["height"]
+    for value, grid, what in ((width_p, SITE_WIDTH, "width"), (height_p, ROW_HEIGHT, "height")):
+        if abs(value / grid - round(value / grid)) > 1e-6:
+            sys.exit(f"partition {what} {value} is off the {grid} um grid")
+
+    # ==========================================================================
+    # Strip
+    # ==========================================================================
+
+    channel = snap_up(args.channel, SITE_WIDTH)
+    west = snap_up(args.west_channel, SITE_WIDTH)
+    north = snap_up(args.north_channel, ROW_HEIGHT)
+    if channel > 12.0:
+        sys.exit(f"channel of {channel:.3f} um is wider than 12 um")
+
+    core_height = height_p + north
+
+    # The spine holds the top level's own cells at their routed size and the
+    # PLL with its halo, over the full core height.
+    cell_area = read_cell_area(args.cell_report, {args.partition, args.pll})
+    block_width = pll["width"] + 2 * args.pll_halo
+    block_height = pll["height"] + 2 * args.pll_halo
+    spine_need = cell_area * args.growth / (args.spine_utilization / 100) + block_width * block_height
+    spine = snap_up(max(spine_need / core_height, block_width + 2 * args.beside_pll), SITE_WIDTH)
+
+    half = args.partitions // 2
+    core_width = west + args.partitions * width_p + args.partitions * channel + spine
+    die_width = core_width + 2 * args.core_space
+    die_height = core_height + 2 * args.core_space
+    edge = args.core_space
+
+    # ==========================================================================
+    # Partition and spine slots
+    # ==========================================================================
+
+    # West of the spine the partitions face east in R0, east of it they are
+    # mirrored (MY), so each pair stands symmetric about the spine axis.
+    slots = []
+    for index in range(half):
+        slots.append((west + index * (width_p + channel), 0.0, "R0"))
+    spine_x = west + half * (width_p + channel)
+    for index in range(half):
+        slots.append((spine_x + spine + channel + index * (width_p + channel), 0.0, "MY"))
+    axis = edge + spine_x + spine / 2
+
+    # ==========================================================================
+    # PLL
+    # ==========================================================================
+
+    # At the north end of the spine, its halo against the core's north edge.
+    # The origin sits on the site grid and on an M5 track, so its pins, one
+    # track wide, land on tracks.
+    pll_x = round(snap_track(axis - pll["width"] / 2, SITE_AND_M5, 0.0), 3)
+    pll_y = edge + snap_down(core_height - args.pll_halo - pll["height"], ROW_HEIGHT)
+
+    # ==========================================================================
+    # Ports
+    # ==========================================================================
+
+    ports = read_ports(args.netlist, args.top)
+    pins = []
+    placed = set()
+
+    # Subcarrier inputs above their partition pins
+    for index, (x0, _, orient) in enumerate(slots):
+        prefix = f"north_sc{index}_"
+        for name in [port for port in ports if port.startswith(prefix)]:
+            inner = "sc_" + name[len(prefix):]
+            if inner not in partition["pins"]:
+                sys.exit(f"{name}: partition has no pin {inner}")
+            local_x = partition["pins"][inner][0]
+            if orient == "MY":
+                local_x = width_p - local_x
+            x = snap_track(edge + x0 + local_x, M5_PITCH, M5_OFFSET)
+            pins.append((name, "M5", x, die_height))
+            placed.add(name)
+
+    # Reference clock above the PLL
+    pins.append(("ref_clk", "M5", snap_track(axis, M5_PITCH, M5_OFFSET), die_height))
+    placed.add("ref_clk")
+
+    # Results along the spine's south edge
+    south = [port for port in ports if port.startswith("south_")]
+    low = edge + spine_x + args.pin_margin
+    high = edge + spine_x + spine - args.pin_margin
+    if (high - low) / max(1, len(south) - 1) < 2 * M5_PITCH:
+        sys.exit(f"{len(south)} south ports do not fit the spine at two M5 pitches")
+    for name, x in zip(south, spread(len(south), low, high)):
+        pins.append((name, "M5", snap_track(x, M5_PITCH, M5_OFFSET), 0.0))
+        placed.add(name)
+
+    # Register port, test and control on the west edge, north to south
+    west_ports = [port for port in ports if port not in placed]
+    unknown = [port for port in west_ports if not re.match(r"(reg_|scan_|core_rst_n|pll_bypass)", port)]
+    if unknown:
+        sys.exit(f"ports without an edge: {' '.join(unknown)}")
+    low = edge + args.pin_margin
+    high = die_height - edge - args.pin_margin
+    for name, y in zip(west_ports, reversed(spread(len(west_ports), low, high))):
+        pins.append((name, "M4", 0.0, snap_track(y, M4_PITCH, M4_OFFSET)))
+
+    # ==========================================================================
+    # Channels
+    # ==========================================================================
+
+    channels = [("west", edge, edge, edge + west, edge + height_p)]
+    for index in range(args.partitions - 1):
+        x1 = edge + slots[index][0] + width_p
+        x2 = edge + slots[index + 1][0]
+        if index == half - 1:
+            channels.append(("spine_west", x1, edge, x1 + channel, edge + height_p))
+            channels.append(("spine_east", x2 - channel, edge, x2, edge + height_p))
+        else:
+            channels.append((f"between_{index}_{index + 1}", x1, edge, x2, edge + height_p))
+    channels.append(("north", edge, edge + height_p, edge + core_width, edge + core_height))
+
+    # ==========================================================================
+    # Output
+    # ==========================================================================
+
+    aspect = die_width / die_height
+    with open(args.output, "w") as out:
+        out.write("# Generated by flow/floorplan_top.py\n")
+        out.write(f"# partition                {width_p:.3f} x {height_p:.3f} um\n")
+        out.write(f"# top cell area            {cell_area:.1f} um2, {cell_area * args.growth:.1f} routed\n")
+        out.write(f"# spine                    {spine:.3f} x {core_height:.3f} um at "
+                  f"{args.spine_utilization:.0f} % with the PLL block\n")
+        out.write(f"# channels                 {channel:.3f} um, west {west:.3f} um, north {north:.3f} um\n")
+        out.write(f"# die                      {die_width:.3f} x {die_height:.3f} um, {aspect:.2f}:1\n\n")
+
+        out.write(f"set footprint(die)        {{0 0 {die_width:.3f} {die_height:.3f}}}\n")
+        out.write(f"set footprint(core)       {{{edge:.3f} {edge:.3f} {edge + core_width:.3f} "
+                  f"{edge + core_height:.3f}}}\n")
+        out.write(f"set footprint(spine)      {{{edge + spine_x:.3f} {edge:.3f} {edge + spine_x + spine:.3f} "
+                  f"{edge + core_height:.3f}}}\n")
+        out.write(f"set footprint(axis)       {axis:.3f}\n")
+        out.write(f"set footprint(pll)        {{{pll_x:.3f} {pll_y:.3f}}}\n")
+        out.write(f"set footprint(pll_halo)   {args.pll_halo:.3f}\n")
+        out.write(f"set footprint(aspect)     {aspect:.3f}\n\n")
+
+        out.write("set footprint(partition_slots) {\n")
+        for x, y, orient in slots:
+            out.write(f"    {{{edge + x:.3f} {edge + y:.3f} {orient}}}\n")
+        out.write("}\n\n")
+
+        out.write("set footprint(channels) {\n")
+        for name, x1, y1, x2, y2 in channels:
+            out.write(f"    {{{name:<16} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}}}\n")
+        out.write("}\n\n")
+
+        out.write("set footprint(pins) {\n")
+        for name, layer, x, y in pins:
+            out.write(f"    {{{name} {layer} {x:.3f} {y:.3f}}}\n")
+        out.write("}\n")
+
+
+if __name__ == "__main__":
+    main()

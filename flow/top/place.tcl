@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------------------
+# place.tcl
+# Top-level placement of the spine logic and repair
+# ------------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+
+read_db $::env(RESULTS_DIR)/pdn.odb
+read_constraints
+
+# Over the partitions their abstract blocks M1 to M5, so only M6 and M7 pass.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+
+# ==============================================================================
+# Global placement
+# ==============================================================================
+
+set placement_options [list -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+    lappend placement_options -timing_driven
+}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+    lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
+
+save_stage global_place
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ==============================================================================
+# Ports and electrical repair
+# ==============================================================================
+
+estimate_parasitics -placement
+
+buffer_ports
+
+# Ports held by case analysis and the clock inputs, which buffer_ports skips,
+# still get a buffer of their own, each as near its pin as the rows allow.
+foreach port {pll_bypass scan_mode scan_en ref_clk reg_clk scan_clk} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+repair_design -case_ports
+
+# ==============================================================================
+# Detailed placement
+# ==============================================================================
+
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
+    -digits 1 > $reports/place_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/place_hold_fast.txt
+report_design_area > $reports/place_area.txt
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+set die [[ord::get_db_block] getDieArea]
+set width  [microns [$die dx]]
+set height [microns [$die dy]]
+puts [format "strip %.3f x %.3f um, %.2f:1" $width $height [expr {$width / $height}]]
+
+save_stage place
+write_verilog $::env(RESULTS_DIR)/place.v
+
+source $::env(FLOW_DIR)/checks.tcl
