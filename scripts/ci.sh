@@ -41,7 +41,7 @@ signoff_step() {
 # Reference model
 # ==============================================================================
 
-step model-tests python3 -m pytest -q model scripts
+step model-tests python3 -m pytest -q model
 
 # ==============================================================================
 # Sources, benches and mutants
@@ -73,6 +73,8 @@ signoff_step top-early signoff/furling_acq.toml --early build/furling_acq/synth.
 
 step floorplan make check-floorplan
 step vt-share make check-vt
+step four-state make xcheck
+step checks-fail-on-bad-input make test-checks
 
 echo
 if [ "$failed" -gt 0 ]; then
