@@ -34,7 +34,7 @@ DELAY_BASE = 232.0
 DELAY_SLOPE = 0.0117
 DELAY_SCATTER = [0.31, -0.55, 0.12, 0.74, -0.18, 0.47, -0.66, 0.05]
 AMPLITUDES = [22.0, 18.0, 25.0, 16.0, 20.0, 24.0, 19.0, 21.0]
-ROTATION_TURNS = [3, 3, 4, 3, 2, 3, 4, 3]
+ROTATION_TURNS = [3.37, 2.81, 4.56, 3.12, 2.29, 3.94, 18.43, 3.68]
 NOISE_SIGMA = 1.5
 
 # Constant word of the directed cases: every lane I = 40, Q = -24
@@ -539,7 +539,7 @@ class TopCase:
         self.stimulus = Stimulus()
         self.writes = []
         self.reads = []
-        self.last_access = -ACCESS_SPACING
+        self.accesses = []
         self.stimulus.core_reset(0, TOP_RESET)
         self.stimulus.reg_reset(0, 4)
         self.stimulus.bypass(0, bypass)
@@ -549,17 +549,19 @@ class TopCase:
         self.stimulus.pointer(0, ALL, SUPERFRAME_WORDS - lead)
         self.stimulus.run(TOP_RESET, mask)
 
+    def space(self, cycle, checked):
+        """Keep accesses apart, so that each finds the host idle."""
+        if checked and any(abs(cycle - other) < ACCESS_SPACING for other in self.accesses):
+            raise SystemExit("%s: access at %d too close to another" % (self.name, cycle))
+        self.accesses.append(cycle)
+
     def write(self, cycle, addr, data, checked=True):
-        if checked and cycle - self.last_access < ACCESS_SPACING:
-            raise SystemExit("%s: access at %d too close to the one before" % (self.name, cycle))
-        self.last_access = max(self.last_access, cycle)
+        self.space(cycle, checked)
         self.writes.append((cycle, addr, data, checked))
         self.stimulus.write_access(cycle, addr, data)
 
     def read(self, cycle, addr, span=24):
-        if cycle - self.last_access < ACCESS_SPACING:
-            raise SystemExit("%s: access at %d too close to the one before" % (self.name, cycle))
-        self.last_access = max(self.last_access, cycle)
+        self.space(cycle, True)
         self.reads.append((cycle, addr, span))
 
     def program_frequencies(self, first, frequencies=FREQUENCIES, lanes=range(SUBCARRIERS)):
@@ -681,24 +683,28 @@ def top_reset_core(superframe):
     case = TopCase("reset_core")
     case.start_traffic()
     case.program_frequencies(TOP_RESET + 4)
-    trial = run_system(case, superframe, 5000)
-    marker = lane_markers(trial, 0)
+    trial = run_system(case, superframe, 1000)
 
-    # core reset alone in a window, with an access in the first cycle after it
-    start = marker[1] + 100
+    # Core reset alone inside the ignore period of the first set, with a write
+    # in the first cycle after it. The input restarts its superframe during
+    # the reset, so the next set must open before the old ignore period ends.
+    start = trial.results[0][0] + 200
     case.stimulus.core_reset(start, 24)
+    case.stimulus.pointer(start, ALL, SUPERFRAME_WORDS - 500)
     case.write(start + 24, ADDR_WINDOW_START, 8)
+    case.program_frequencies(start + 24 + ACCESS_SPACING)
+    trial = run_system(case, superframe, start + 1200)
 
     # core reset while a request waits, then the rest of the table
-    pending = marker[1] + 400
+    pending = trial.results[1][0] + 300
     case.stimulus.core_reset(pending, 40)
     case.write(pending + 4, ADDR_FREQ0, FREQUENCIES[0] & 0xFFFF)
     cycle = case.program_frequencies(pending + 4 + 2 * ACCESS_SPACING, lanes=range(1, SUBCARRIERS))
     case.read(cycle, ADDR_FREQ0)
     case.read(cycle + ACCESS_SPACING, ADDR_WINDOW_START)
     case.read(cycle + 2 * ACCESS_SPACING, ADDR_RESULT_COUNT)
-    trial = run_system(case, superframe, 5200)
-    return finish_top(case, superframe, trial.results[-1][0] + 40, 2)
+    trial = run_system(case, superframe, pending + 3000)
+    return finish_top(case, superframe, trial.results[2][0] + 40, 3)
 
 
 def top_reset_reg(superframe):
@@ -794,28 +800,44 @@ def top_registers(superframe):
     trial = run_system(case, superframe, 7000)
     marker = lane_markers(trial, 0)
 
-    # offsets from the marker of lane 0: before the marker, window, end of window,
-    # collection window (lane 6 reports 60 cycles after the others), fit, after
-    # the result, payload and shortly before the next marker
-    plan = [
-        (-70, ADDR_WINDOW_START), (30, ADDR_FREQ0 + 1), (150, ADDR_WINDOW_START),
-        (250, ADDR_FREQ0 + 2), (300, ADDR_FREQ0 + 4), (390, ADDR_FREQ0 + 5),
-        (520, ADDR_WINDOW_START), (1200, ADDR_FREQ0 + 7), (1900, ADDR_FREQ0 + 0),
-    ]
-    starts = [12, 20, 4, 36, 0, 9, 100, 2]
+    # Window starts of the three superframes, each written in the payload of
+    # the one before. 300 reaches bit 8 of the start, and the following 100
+    # keeps the next reports clear of the ignore period.
+    starts = [12, 300, 100]
+    case.write(marker[0] - 70, ADDR_WINDOW_START, starts[0])
+    for frame in range(2):
+        case.write(marker[frame] + 1200, ADDR_WINDOW_START, starts[frame + 1])
+    trial = run_system(case, superframe, 7000)
+
+    # Lane 6 runs 60 cycles behind, so each collection window lasts 61 cycles.
+    def freq(k, frame, step):
+        return (FREQUENCIES[k] + 97 * (frame + 1) + 13 * step) & 0xFFFF
+
     for frame in range(3):
-        for step, (offset, addr) in enumerate(plan):
-            if addr == ADDR_WINDOW_START:
-                value = starts[(3 * frame + step) % len(starts)]
-            else:
-                k = addr - ADDR_FREQ0
-                value = (FREQUENCIES[k] + 97 * (frame + 1) * (1 if k % 2 else -1)) & 0xFFFF
-            if frame == 2 and offset > 400:
-                continue
-            case.write(marker[frame] + offset, addr, value)
-    case.read(marker[2] + 600, ADDR_WINDOW_START)
-    case.read(marker[2] + 600 + ACCESS_SPACING, ADDR_FREQ0 + 5)
-    return finish_top(case, superframe, marker[2] + 600 + 2 * ACCESS_SPACING + 40, 3)
+        first = min(cycle for cycle, _, _ in trial.reports if cycle > marker[frame])
+        close = trial.closes[frame]
+        result = trial.results[frame][0]
+        window = marker[frame] + starts[frame] + 120
+        writes = [
+            (marker[frame] + 30, ADDR_FREQ0 + 1, freq(1, frame, 0)),
+            (window, ADDR_WINDOW_START, 1000 + frame),
+            (first - 40, ADDR_FREQ0 + 2, freq(2, frame, 1)),
+            (first + 20, ADDR_FREQ0 + 4, freq(4, frame, 2)),
+            (close + 50, ADDR_FREQ0 + 5, freq(5, frame, 3)),
+            (result + 60, ADDR_WINDOW_START, 5),
+        ]
+        if frame < 2:
+            writes += [
+                (result + 110, ADDR_FREQ0 + 7, freq(7, frame, 4)),
+                (marker[frame] + 1300, ADDR_FREQ0 + 3, freq(3, frame, 5)),
+                (marker[frame + 1] - 60, ADDR_FREQ0 + 0, freq(0, frame, 6)),
+            ]
+        for cycle, addr, value in writes:
+            case.write(cycle, addr, value)
+    last = trial.results[2][0]
+    case.read(last + 120, ADDR_WINDOW_START)
+    case.read(last + 120 + ACCESS_SPACING, ADDR_FREQ0 + 5)
+    return finish_top(case, superframe, last + 120 + 2 * ACCESS_SPACING + 40, 3)
 
 
 def top_markers(superframe):
