@@ -50,9 +50,13 @@ foreach port {pll_bypass scan_mode scan_en ref_clk reg_clk scan_clk} {
 repair_design -case_ports
 
 # ==============================================================================
-# Detailed placement
+# Detailed placement and setup repair
 # ==============================================================================
 
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup
 detailed_placement
 check_placement
 
