@@ -628,8 +628,8 @@ the spine-facing edge above the span of the trace SRAM.
 The PLL (20 x 18 um, pins on its south side) is placed at the north end of the
 spine under the ``ref_clk`` pin. Its 4 um halo holds no cells and no signal
 routing of other nets on any layer. The PLL's own nets cross the southern band
-of the halo straight, on one named layer, and the reference and feedback
-stubs across it are drawn to equal length. The report and result buses are
+of the halo straight on M5, the layer of its pins, in one lane for each pin,
+and the reference and feedback stubs across it are drawn to equal length. The report and result buses are
 routed around the halo, and the reference and feedback routes are matched so
 that their delays cancel at the PLL.
 
@@ -670,17 +670,20 @@ Die                                    8 x 86 + 50 + 8 x 8 + 8 = 810 um wide, 13
                                        5.7:1
 =====================================  ==============================================================
 
-The first synthesis at C = 8 gave 25,687 cells and 5,248 um² with the
-macros, and the floorplan script sized the partition from it with the
-estimated growth. The growth measured on the first routed partition replaces
-the estimate, as listed below.
+The first synthesis at C = 8 gave 25,687 partition cells and 5,248 um² with
+the macros, and 14,705 cells (2,200 um²) of top-level logic. The floorplan
+scripts sized the partition and the strip from these with the estimated
+growth, and the growth measured on the first routed partition replaces the
+estimate. The sizes are listed below.
 
 =====================================  ======================  ==========================  =========================
 Item                                   Plan estimate           From the first synthesis    Routed
 =====================================  ======================  ==========================  =========================
 Growth from synthesis to routing       25%                     25% (estimate)              first routed partition
 Partition core                         86 x 135 um             88.9 x 133.9 um             first routed partition
-Strip                                  810 x 142 um, 5.7:1     837.8 x 139.5 um, 6.0:1     first routed top
+Spine                                  50 x 135 um             44.7 x 139.6 um at 50%      first routed top
+Channels                               8, 8 and 5 um           8.1, 8.1 and 5.1 um
+Die                                    810 x 142 um, 5.7:1     833.9 x 140.1 um, 5.95:1    first routed top
 =====================================  ======================  ==========================  =========================
 
 8.4 Report Bus Crossing
