@@ -16,8 +16,8 @@ fault they could show is listed below with its failing case, its severity, the
 fix now in the plan and the test or run that covers it. Rows DR-01 to DR-10
 come from the first review and rows R2-1 to R2-6 from a second reading of the
 fixed plan. "Not yet run" means that the covering test has no passing
-result so far. The partition runs named below pass in the simulator at the
-default correlator width.
+result so far. Every run named below passes in the simulator on the RTL at
+its chosen correlator width of 8 bits.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +38,9 @@ default correlator width.
      - The read data of both 1R1W pairs is forced to zero until 64 valid
        words have been written since the reset, and no window opens before
        that. The model follows the same rule.
-     - ``acq_subcarrier_tb +test=reset`` passes. Gate-level runs from random
-       starts and the four-state run not yet run.
+     - ``acq_subcarrier_tb +test=reset``, ``furling_acq_tb +test=reset_core``
+       and the four-state run (``make xcheck``) pass. Gate-level runs from
+       random starts not yet run.
    * - DR-02
      - At ``CORR_BITS`` = 8 a product component reaches 64,516, which needs
        17 bits, but the product history stores 16 bits a component. The field
@@ -49,7 +50,8 @@ default correlator width.
        s = max(0, 2·CORR_BITS − 14) before it is both added and stored. The
        energies take the same shift.
      - model tests ``test_products_fit_sixteen_bits`` and
-       ``test_training_peak_is_found`` pass. RTL at 8 bits not yet run.
+       ``test_training_peak_is_found``, and every testbench run at the chosen
+       8 bits.
    * - DR-03
      - ``sc_valid`` drops for one cycle after an SRAM read. With the read
        enable low the macro output is undefined, so the pipeline resumes with
@@ -57,7 +59,8 @@ default correlator width.
      - high
      - A stall stops the writes and repeats the last read address. The
        project's own SRAM models give an unknown output without a read.
-     - ``acq_subcarrier_tb +test=gaps`` passes.
+     - ``acq_subcarrier_tb +test=gaps`` and ``furling_acq_tb +test=gaps``
+       pass.
    * - DR-04
      - One subcarrier loses its marker. The spine waits for eight reports and
        sends nothing that superframe, then completes the set with seven stale
@@ -67,8 +70,8 @@ default correlator width.
      - A collection window opens at the first report and closes at the eighth
        or after 128 cycles. A missing report gets weight zero and a status
        bit, and the sets are double-buffered.
-     - ``acq_subcarrier_tb +test=markers`` passes for the partition. The
-       top-level runs not yet run.
+     - ``acq_subcarrier_tb +test=markers`` and
+       ``furling_acq_tb +test=markers`` pass.
    * - DR-05
      - ``cfg_window_start`` is written while the window is open, which closes
        the window early on a half-written trace and sends a second report. A
@@ -78,8 +81,8 @@ default correlator width.
      - The partition copies ``cfg_window_start`` at each accepted marker, and
        the fit takes the frequency table when its set closes. A write takes
        effect from the next superframe.
-     - ``acq_subcarrier_tb +test=window`` passes. Frequency writes during a
-       fit not yet run.
+     - ``acq_subcarrier_tb +test=window`` and
+       ``furling_acq_tb +test=registers`` pass.
    * - DR-06
      - Constant input puts the peak on lag 0 or lag 1,023 and zeroes the
        interpolation denominator. All-zero input makes every weight zero and
@@ -90,8 +93,9 @@ default correlator width.
        fraction of zero. A degenerate fit gives zero slope and intercept with
        a status bit and still drives ``south_valid``. Equal largest metrics
        take the lowest index as phase reference.
-     - ``acq_subcarrier_tb +test=edges``, ``+test=constant`` and
-       ``+test=zero`` pass. The fit guards not yet run.
+     - ``acq_subcarrier_tb +test=edges``, ``+test=constant``, ``+test=zero``,
+       and ``furling_acq_tb +test=levels``, ``+test=single`` and
+       ``+test=edges`` pass.
    * - DR-07
      - Sizing the partition core at 52% of the synthesized area leaves no
        room for scan, the clock tree and repair, which add 20 to 35%. The
@@ -101,7 +105,8 @@ default correlator width.
      - The core is sized from the routed cell area at 52%, with the growth
        measured on the first routed run, and the height keeps the strip near
        6:1.
-     - not yet run
+     - ``make check-floorplan`` passes on the placed partition (48.6%).
+       Routed utilization not yet run.
    * - DR-08
      - The 4 um PLL halo forbids signal routing on every layer, but the PLL's
        pins lie on its south edge, so no net reaches them and func mode has no
@@ -110,7 +115,8 @@ default correlator width.
      - The halo excludes cells and other nets. The PLL's own nets cross its
        southern band straight on one named layer, with reference and feedback
        stubs of equal length.
-     - not yet run
+     - ``make check-floorplan`` passes (no cell in the halo). Routing and
+       flat timing through the PLL model not yet run.
    * - DR-09
      - The plan put the partition's ``clk`` and ``rst_n`` on the north edge in
        one place and on the spine-facing edge in another. The LEF can match
@@ -119,7 +125,8 @@ default correlator width.
      - medium
      - ``clk`` and ``rst_n`` are on the spine-facing edge above the span of
        the trace SRAM.
-     - not yet run
+     - ``make check-floorplan`` (pin sides) passes on the placed
+       partition.
    * - DR-10
      - The plan added the partition's lateness to the north setup budget,
        although only earliness against the tap costs setup. The path has about
@@ -136,7 +143,8 @@ default correlator width.
      - high
      - ``rpt_valid`` is a one-cycle pulse on the free-running clock and is
        never repeated by a stall.
-     - ``acq_subcarrier_tb +test=gaps`` (a gap after every report) passes.
+     - ``acq_subcarrier_tb +test=gaps`` and ``furling_acq_tb +test=gaps``
+       (a gap after every report) pass.
    * - R2-2
      - Functional port timing counted from the port registers' own mean
        arrival hides their skew against the PLL feedback tap, which is the
@@ -160,7 +168,7 @@ default correlator width.
      - high
      - After a set closes, reports are discarded and flagged in a status bit
        until 1,792 cycles after the opening of the closed set.
-     - not yet run
+     - ``furling_acq_tb +test=late`` and ``+test=markers`` pass.
    * - R2-5
      - A core reset during a register access could hang the host or perform
        a write twice.
@@ -169,7 +177,9 @@ default correlator width.
        a core reset is performed after it and acknowledged. After
        ``reg_rst_n`` alone no request is accepted until the synchronized core
        acknowledge is low.
-     - not yet run
+     - ``furling_acq_tb +test=reset_core``, ``+test=reset_reg`` and
+       ``+test=reset_sweep`` pass. A core reset just after the host has seen
+       ``reg_ack``, followed by a new request, is not yet covered.
    * - R2-6
      - The fit guard still allowed 0/0 in the mean phase, and a zero or
        rounding-residue determinant when all frequencies were equal.
@@ -177,4 +187,4 @@ default correlator width.
      - The mean phase is zero when the total weight is zero. Slope and
        intercept are zero with a status bit unless two subcarriers with
        nonzero weight have different frequencies and det is positive.
-     - not yet run
+     - ``furling_acq_tb +test=levels`` and ``+test=single`` pass.
