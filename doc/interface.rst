@@ -17,8 +17,8 @@ on the west edge. The function behind the ports is given in the Furling-ACQ
 Specification.
 
 The top-level ports are listed below. k runs from 0 to 7. A port clocked by
-``core_clk`` is timed against ``ref_clk`` at the pins, because the PLL aligns
-the core clock with it.
+``core_clk`` is timed against the mean clock arrival at its port registers,
+which the PLL aligns with ``ref_clk`` in func (Specification, section 11.1).
 
 ==============================  =====  =====  ============  ==================================================================
 Name                            Dir    Width  Clock         Meaning
