@@ -61,9 +61,14 @@ XCHECK_FILES = $(sort $(wildcard rtl/common/*.sv)) \
                tb/furling_acq_xcheck_tb.sv
 XCHECK_SEED ?= 1
 
+# Kit cells that the clock mux wrapper instantiates
+XCHECK_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+                     $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
 $(CHECKS_DIR)/xcheck.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(XCHECK_FILES) > $@
+	@printf -- '-v %s\n' $(XCHECK_CELL_MODELS) >> $@
 
 # A run passes only on its closing line, so a bench that stops early fails.
 xcheck: $(CHECKS_DIR)/xcheck.f
