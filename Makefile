@@ -13,7 +13,7 @@ include tools/tools.mk
 -include flow/top.mk
 -include scripts/checks.mk
 
-.PHONY: FORCE synth floorplan pdn place abstract eqcheck ci-flow partition-script
+.PHONY: FORCE synth floorplan pdn place cts route abstract eqcheck ci-flow partition-script
 
 FORCE:
 
@@ -116,6 +116,31 @@ $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.key $(PARTITION_DIR)/pdn.odb
 	@grep -h "^worst slack\|^tns\|^Design area" $(PARTITION_DIR)/place.log
 
 place: $(PARTITION_DIR)/place.odb
+
+# Clock tree
+CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) $(SRAM_CLOCK_BUF) \
+               $(SRAM_CLOCK_BUF_DELAY) $(SRAM_CLOCK_OFFSET) $(MIN_CLK_ROUTING_LAYER) \
+               $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
+$(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_SDC),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
+
+$(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
+	$(PARTITION_ENV) $(call run_layout,flow/partition/cts.tcl,$(PARTITION_DIR)/cts.log)
+	@cat $(PARTITION_DIR)/reports/cts_clock.txt
+	@grep -h "^worst slack\|^tns\|^Design area" $(PARTITION_DIR)/cts.log
+
+cts: $(PARTITION_DIR)/cts.odb
+
+# Routing
+ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(ROUTE_SLACK_GUARD) $(DROUTE_TIME_LIMIT) $(FILL_CELLS) \
+                 $(RCX_RULES)
+$(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/cts.key))
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/cts.odb
+	$(PARTITION_ENV) $(call run_layout,flow/partition/route.tcl,$(PARTITION_DIR)/route.log)
+	@grep -h "^router violations\|^route \(slow\|fast\)\|^worst slack\|^tns\|^Design area" \
+	    $(PARTITION_DIR)/route.log | tail -9
+
+route: $(PARTITION_DIR)/final.odb
 
 # The same checks in shift mode
 PARTITION_SHIFT_SDC ?= constraints/$(PARTITION)_shift.sdc

@@ -34,9 +34,9 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(strip $(call corner_libs,SS))
-export FAST_LIB_FILES = $(strip $(call corner_libs,FF))
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(strip $(call corner_libs,SS))
+export FAST_LIB_FILES    = $(strip $(call corner_libs,FF))
 
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
@@ -84,3 +84,30 @@ export OR_SEED                = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Low-threshold buffers keep the insertion short. The SRAM offset is at the
+# slow corner, and the buffer delay is that of its own tap buffer there.
+export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF         = BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW         = 30
+export CTS_WIRE_LAYER       = M5
+export SRAM_CLOCK_BUF       = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_BUF_DELAY = 35
+export SRAM_CLOCK_OFFSET    = 80
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Detailed routing starts only where setup and hold on the global routes miss
+# by less than the guard (ps).
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTE_SLACK_GUARD        = 20
+export DROUTE_TIME_LIMIT        = 3600
+export FILL_CELLS               = $(foreach vt,$(ASAP7_USE_VT),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) \
+                                    FILLER_ASAP7_75t_$(call vt_tag,$(vt)))
+export RCX_RULES                = $(PLATFORM_DIR)/rcx_patterns.rules
