@@ -13,7 +13,8 @@ include tools/tools.mk
 -include flow/top.mk
 -include scripts/checks.mk
 
-.PHONY: FORCE synth floorplan pdn place cts route abstract eqcheck ci-flow partition-script
+.PHONY: FORCE synth floorplan pdn place cts route gds views abstract eqcheck ci-flow partition-script \
+        partition-signoff
 
 FORCE:
 
@@ -141,6 +142,48 @@ $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/cts.odb
 	    $(PARTITION_DIR)/route.log | tail -9
 
 route: $(PARTITION_DIR)/final.odb
+
+# GDS of the routed partition, with the kit's cell layouts. The SRAMs have
+# no layout and stay as empty black boxes.
+PARTITION_GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+PARTITION_BLACK_BOXES = fakeregfile_64x64 fakeram_256x64
+$(eval $(call stage_key,$(PARTITION_DIR)/gds.key,flow/partition/gds.py,$(PARTITION_GDS_FILES) \
+    $(PARTITION_BLACK_BOXES),$(PARTITION_DIR)/route.key))
+
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/gds.key $(PARTITION_DIR)/final.odb
+	python3 flow/partition/gds.py --def $(PARTITION_DIR)/final.def \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --gds $(PARTITION_GDS_FILES) --black-box $(PARTITION_BLACK_BOXES) \
+	    --output $@ \
+	    --picture $(PARTITION_DIR)/$(PARTITION).png 1600 \
+	    --picture $(PARTITION_DIR)/$(PARTITION)_small.png 480 \
+	    > $(PARTITION_DIR)/gds.log 2>&1 || { tail -20 $(PARTITION_DIR)/gds.log; exit 1; }
+	@cat $(PARTITION_DIR)/gds.log
+
+gds: $(PARTITION_DIR)/final.gds
+
+# Views of the routed partition for the top level, each corner in a session
+# of its own. They come after the placed abstract, whose LEF they replace.
+VIEW_CORNERS = slow:ss typical:tt fast:ff
+$(eval $(call stage_key,$(PARTITION_DIR)/views.key,flow/partition/views.tcl $(PARTITION_SDC) \
+    $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS),$(PARTITION_DIR)/route.key))
+
+$(PARTITION_DIR)/views/$(PARTITION)_tt.lib: $(PARTITION_DIR)/views.key $(PARTITION_DIR)/final.odb \
+                                            $(PARTITION_DIR)/views/$(PARTITION).lef
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(PARTITION_SDC) > $(@D)/$(PARTITION)_views.sdc
+	$(foreach view,$(VIEW_CORNERS), \
+	    $(PARTITION_ENV) CORNERS=$(word 1,$(subst :, ,$(view))) VIEW_SUFFIX=$(word 2,$(subst :, ,$(view))) \
+	    VIEW_SDC=$(@D)/$(PARTITION)_views.sdc \
+	    $(call run_layout,flow/partition/views.tcl,$(PARTITION_DIR)/views_$(word 2,$(subst :, ,$(view))).log);)
+	@ls $(@D)/$(PARTITION).lef $(@D)/$(PARTITION)_ss.lib $(@D)/$(PARTITION)_tt.lib $(@D)/$(PARTITION)_ff.lib
+
+views: $(PARTITION_DIR)/views/$(PARTITION)_tt.lib
+
+# Whole sign-off of the routed partition
+partition-signoff: $(PARTITION_DIR)/final.gds views
+	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
 
 # The same checks in shift mode
 PARTITION_SHIFT_SDC ?= constraints/$(PARTITION)_shift.sdc

@@ -37,6 +37,7 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(strip $(call corner_libs,SS))
 export FAST_LIB_FILES    = $(strip $(call corner_libs,FF))
+export TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
 
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
