@@ -139,7 +139,8 @@ $(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl,$(RO
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/cts.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/route.tcl,$(PARTITION_DIR)/route.log)
 	@grep -h "^router violations\|^route \(slow\|fast\)\|^worst slack\|^tns\|^Design area" \
-	    $(PARTITION_DIR)/route.log | tail -9
+	    $(PARTITION_DIR)/route.log | tail -8
+	@cat $(PARTITION_DIR)/reports/route_clock.txt
 
 route: $(PARTITION_DIR)/final.odb
 

@@ -153,44 +153,7 @@ estimate_parasitics -placement
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
-proc clock_summary {macros} {
-    set lines {}
-    foreach scene {slow fast} {
-        set arrivals {}
-        foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-            set cell [get_property $pin instance]
-            with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-            if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-                continue
-            }
-            set arrival [expr {($early + $late) / 2}]
-            if {[dict exists $macros [get_name $cell]]} {
-                dict lappend arrivals macro $arrival
-            } else {
-                dict lappend arrivals register $arrival
-            }
-        }
-        set registers [dict get $arrivals register]
-        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-        lappend lines [format "%-5s registers %5d  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" \
-            $scene [llength $registers] [tcl::mathfunc::min {*}$registers] $mean \
-            [tcl::mathfunc::max {*}$registers] \
-            [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
-        if {[dict exists $arrivals macro]} {
-            set pins [dict get $arrivals macro]
-            lappend lines [format "%-5s sram pins %5d  min %6.1f  max %6.1f  early by %5.1f to %5.1f ps" \
-                $scene [llength $pins] [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
-                [expr {$mean - [tcl::mathfunc::max {*}$pins]}] [expr {$mean - [tcl::mathfunc::min {*}$pins]}]]
-        }
-    }
-    return [join $lines "\n"]
-}
-
-set summary [clock_summary $sram_pins]
-set stream [open $reports/cts_clock.txt w]
-puts $stream $summary
-close $stream
-puts $summary
+report_clock_arrivals $reports/cts_clock.txt
 
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_latency -digits 1 > $reports/cts_latency.txt

@@ -97,6 +97,8 @@ def draw_picture(layout_file, picture, width):
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.load_layout(layout_file, False)
     view.clear_layers()
     for layer, datatype, colour in PICTURE_LAYERS:

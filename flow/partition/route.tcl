@@ -28,12 +28,14 @@ proc report_stage {stage} {
     report_checks -path_delay min -scenes slow -group_path_count 20 -digits 1 > $reports/${stage}_hold_slow.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
     foreach scene {slow fast} {
-        puts "$stage $scene setup"
-        report_check_types -max_delay -scenes $scene -digits 1
-        puts "$stage $scene hold"
-        report_check_types -min_delay -scenes $scene -digits 1
+        set slacks {}
+        foreach kind {max_delay min_delay} {
+            with_output_to_variable text [list report_check_types -$kind -scenes $scene -digits 1]
+            set group_slacks [regexp -all -inline -line {^\S+\s+([-0-9.]+)$} $text]
+            lappend slacks [tcl::mathfunc::min {*}[lmap {line slack} $group_slacks {set slack}]]
+        }
+        puts [format "%s %-5s setup %7.1f  hold %7.1f ps" $stage $scene {*}$slacks]
     }
-    puts "$stage all corners"
     report_worst_slack -max -digits 1
     report_tns -max -digits 1
     report_worst_slack -min -digits 1
@@ -122,5 +124,6 @@ write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
 
 report_stage route
+report_clock_arrivals $reports/route_clock.txt
 report_clock_skew -digits 1 > $reports/route_skew.txt
 report_clock_latency -digits 1 > $reports/route_latency.txt
