@@ -251,3 +251,17 @@ ci-flow: place $(PARTITION_DIR)/shift_checks.pass eqcheck
 # with its equivalence proof, early sign-off and the floorplan checks
 ci:
 	scripts/ci.sh
+
+# ==============================================================================
+# Pictures
+# ==============================================================================
+
+.PHONY: pictures
+
+PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# The README's picture of the placed strip
+pictures: $(TOP_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(TOP_MACRO_LEFS)' \
+	  PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_PNG=doc/images/layout.png PICTURE_WIDTH=1400 \
+	  openroad -exit -no_splash flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1

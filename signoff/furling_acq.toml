@@ -82,3 +82,20 @@ reason = "scan_mode holds every synchronized reset inactive during shift"
 scheme = "static"
 from   = ["pll_bypass", "scan_mode"]
 reason = "mode pins change only while both resets are asserted"
+
+# ==============================================================================
+# Shift-mode port budgets
+# ==============================================================================
+
+# The scan clock runs at 10 ns, so every port gets 3 ns outside the chip in
+# shift. The functional ports only hold the scan flops' functional inputs
+# constrained there.
+[[timing.port]]
+name     = ["scan_*", "north_*", "reg_*"]
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_*", "south_*", "reg_*"]
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
