@@ -673,18 +673,22 @@ Die                                    8 x 86 + 50 + 8 x 8 + 8 = 810 um wide, 13
 The first synthesis at C = 8 gave 25,687 partition cells and 5,248 um² with
 the macros, and 14,705 cells (2,200 um²) of top-level logic. The floorplan
 scripts sized the partition and the strip from these with the estimated
-growth, and the growth measured on the first routed partition replaces the
-estimate. The sizes are listed below.
+growth of 25%. The first routed partition grew by 19% (4,323 um² of routed
+cells against 3,642 um² synthesized) and came out at 50% utilization. The
+sizes are listed below.
 
-=====================================  ======================  ==========================  =========================
+=====================================  ======================  ==========================  =============================
 Item                                   Plan estimate           From the first synthesis    Routed
-=====================================  ======================  ==========================  =========================
-Growth from synthesis to routing       25%                     25% (estimate)              first routed partition
-Partition core                         86 x 135 um             88.9 x 133.9 um             first routed partition
+=====================================  ======================  ==========================  =============================
+Growth from synthesis to routing       25%                     25% (estimate)              19%
+Partition core                         86 x 135 um             88.9 x 133.9 um             88.9 x 133.9 um, 50%
 Spine                                  50 x 135 um             44.7 x 139.6 um at 50%      first routed top
 Channels                               8, 8 and 5 um           8.1, 8.1 and 5.1 um
 Die                                    810 x 142 um, 5.7:1     833.9 x 140.1 um, 5.95:1    first routed top
-=====================================  ======================  ==========================  =========================
+=====================================  ======================  ==========================  =============================
+
+Sized with the measured 19%, the partition core would shrink by about 4% to
+reach 52%.
 
 8.4 Report Bus Crossing
 -----------------------
@@ -734,9 +738,13 @@ Earliness or lateness of a register to the tap   50 ps
 Insertion from the clock source                  600 ps
 ===============================================  ==========
 
-SRAM clock pins are clocked early by a planned offset, instead of padding the
-SRAM inputs with hold buffers. The offset is set by the partition's clock tree
-settings and entered here after the first routed partition.
+SRAM clock pins are clocked early by a planned offset of 80 ps at the slow
+corner, instead of padding the SRAM inputs with hold buffers. The SRAM pins
+are kept off the partition tree while it is built, and each SRAM is then hung
+through a buffer of its own on the tree level that arrives that much ahead of
+the mean register arrival. On the first routed partition the SRAM clocks lead
+by 35 to 61 ps at the slow corner and by 13 to 33 ps at the fast corner, and
+hold is met.
 
 
 10 Power
