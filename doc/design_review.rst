@@ -105,8 +105,9 @@ its chosen correlator width of 8 bits.
      - The core is sized from the routed cell area at 52%, with the growth
        measured on the first routed run, and the height keeps the strip near
        6:1.
-     - ``make check-floorplan`` passes on the placed partition (48.6%).
-       Routed utilization not yet run.
+     - ``make check-floorplan`` passes on the placed partition. The first
+       routed partition is at 50%, sized with the estimated growth, and the
+       resizing with the measured 19% is not yet run.
    * - DR-08
      - The 4 um PLL halo forbids signal routing on every layer, but the PLL's
        pins lie on its south edge, so no net reaches them and func mode has no
