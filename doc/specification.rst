@@ -292,15 +292,21 @@ after it changes nothing, and a stall never repeats or stretches
 
 The spine units are listed below.
 
-==================  ==========================================================================
-Unit                Function
-==================  ==========================================================================
-``spine_capture``   Captures the reports into double-buffered sets with a collection window.
-``spine_fit``       Statically scheduled floating-point datapath that runs the fit from fixed microcode.
-``spine_output``    Converts the fit to fixed point and registers the results on the south edge.
-``spine_regs``      Register port in the ``reg_clk`` domain, its crossing into the core domain, and the registers.
-``spine_clock``     Clock selection, feedback tap, reset synchronizers and test control.
-==================  ==========================================================================
+======================  ==========================================================================
+Unit                    Function
+======================  ==========================================================================
+``spine_capture``       Captures the reports into double-buffered sets with a collection window.
+``spine_fit``           Statically scheduled floating-point datapath that runs the fit.
+``spine_sequencer``     Fixed microcode schedule that issues the fit's operations.
+``spine_fadd``          Pipelined floating-point adder, also used for subtraction.
+``spine_fmul``          Pipelined floating-point multiplier.
+``spine_fdiv``          Pipelined floating-point divider.
+``spine_itof``          Exact conversion of the integer inputs to floating point.
+``spine_ftoi``          Conversion of the results to fixed point with rounding and saturation.
+``spine_output``        Stages the converted results and registers them on the south edge.
+``spine_regs``          Register port in the ``reg_clk`` domain, its crossing into the core domain, and the registers.
+``spine_clock``         Clock selection, feedback tap, reset synchronizers and test control.
+======================  ==========================================================================
 
 3.2 Report Transport and Capture
 --------------------------------
@@ -423,7 +429,7 @@ value, an infinite value included.
     south_freq_offset = (phase_r + rne(m)) wrapped to signed 16 bits, or 0 if S = 0
 
 The RTL outputs must match the reference model within one output LSB. The
-model is bit-exact for the operators, so in practice they match exactly.
+model is bit-exact for the operators.
 
 3.6 Latency and Throughput
 --------------------------
