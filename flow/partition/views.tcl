@@ -17,9 +17,11 @@ set views $::env(RESULTS_DIR)/views
 set corner $::env(CORNERS)
 file mkdir $views
 
-write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$::env(VIEW_SUFFIX) \
-    $views/$::env(DESIGN_NAME)_$::env(VIEW_SUFFIX).lib
-
+# The LEF comes before the typical Liberty, which make takes as the stage's
+# output, so that a rebuilt LEF is never newer than it.
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
+
+write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$::env(VIEW_SUFFIX) \
+    $views/$::env(DESIGN_NAME)_$::env(VIEW_SUFFIX).lib
