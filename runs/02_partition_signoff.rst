@@ -34,6 +34,18 @@ iterations. The first attempt stopped at fill, because the low-threshold rows
 need fillers of their own implant (``DPL-0050 No fillers found for LVTN``), so
 the filler list now holds both thresholds.
 
+The guards of the stage were then tried on bad settings. With a layer
+adjustment of 0.85 the router kept a route that overflowed the adjusted
+capacity by 128,945 tracks and went on to detailed routing, because real
+tracks were still free (``GRT-9010 ... all have free tracks``). The stage now
+reads the congestion report, which the router writes only where edges
+overflow, and stops on it::
+
+    Error: route.tcl, 73 global route overflow: 91220 tracks on 20000 gcell edges, see build/acq_subcarrier/reports/congestion.rpt
+
+A detailed route cut off after 2 s left 4 markers and stopped the stage as
+intended. The rebuilt DEF equals the one signed off.
+
 3 Results
 =========
 

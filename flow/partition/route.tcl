@@ -43,6 +43,21 @@ proc report_stage {stage} {
     report_design_area
 }
 
+# The router keeps a route that overflows the adjusted capacity while real
+# tracks are free, and writes its congestion report only where edges
+# overflow. Any such report therefore stops the stage.
+proc check_overflow {report} {
+    if {![file exists $report]} {
+        return
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set edges [regexp -all -inline {congestion:([0-9]+)} $text]
+    set tracks [tcl::mathop::+ 0 {*}[lmap {match count} $edges {set count}]]
+    error "global route overflow: $tracks tracks on [expr {[llength $edges] / 2}] gcell edges, see $report"
+}
+
 # ==============================================================================
 # Global route
 # ==============================================================================
@@ -53,8 +68,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(ROUTING_LAYER_ADJUSTMENT)
 
-# Without -allow_congestion the stage stops here on any overflow.
+file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose
+check_overflow $reports/congestion.rpt
 
 estimate_parasitics -global_routing
 report_stage global_route
@@ -71,6 +87,7 @@ repair_timing -setup -hold \
     -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_overflow $reports/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 report_stage global_route_repaired
