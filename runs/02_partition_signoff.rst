@@ -54,7 +54,7 @@ The slack of each step is listed below, worst over the slow and fast corners.
 ================================  ==========  =========  =========  ==========
 Step                              Setup WNS   TNS        Hold WNS   Design area
 ================================  ==========  =========  =========  ==========
-Placement, ideal clock           +20.9 ps    0          −68.9 ps   5,784 um²
+Placement, ideal clock            +20.9 ps    0          −68.9 ps   5,784 um²
 Clock tree, after repair          +25.4 ps    0          +10.0 ps   5,924 um²
 Global route, before repair       +19.5 ps    0          −16.5 ps   5,924 um²
 Global route, after repair        +19.5 ps    0          +10.1 ps   5,962 um²
