@@ -72,6 +72,7 @@ $(TOP_DIR)/synth/synth.v: SYNTH_DIR        = $(TOP_DIR)/synth
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth/synth.key
 	$(run_synthesis)
 	@grep -h "FLOW-040" $(TOP_DIR)/synth/synth.log
+	cp $@ $(TOP_DIR)/synth.v
 
 synth-top: $(TOP_DIR)/synth/synth.v
 

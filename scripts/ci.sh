@@ -57,7 +57,7 @@ signoff_step top-bench signoff/furling_acq.toml --only lock,design,bench,mutants
 # Partition flow through global placement, and equivalence
 # ==============================================================================
 
-step partition-flow make ci-flow
+step partition-flow make ci-flow abstract
 
 # ==============================================================================
 # Early sign-off of every level
