@@ -106,6 +106,7 @@ module acq_subcarrier_tb;
   int          mark        = 0;
   logic [1:0]  mode        = MODE_SUPERFRAME;
   int          source      = 0;
+  logic [15:0] lane_value  = '0;
   logic [10:0] window      = '0;
   int          quiet       = 0;
   int          in_reset    = 0;
@@ -136,8 +137,9 @@ module acq_subcarrier_tb;
           EVENT_WRAP:    wrap = int'(operand[19:8]);
           EVENT_MARK:    mark = int'(operand[18:8]);
           EVENT_DATA: begin
-            mode   = operand[9:8];
-            source = int'(operand[14:12]);
+            mode       = operand[9:8];
+            source     = int'(operand[14:12]);
+            lane_value = operand[31:16];
           end
           EVENT_SOF: begin
             sof_forced = 1'b1;
@@ -152,6 +154,7 @@ module acq_subcarrier_tb;
     case (mode)
       MODE_SUPERFRAME: word = superframe[source * SUPERFRAME_WORDS + pointer];
       MODE_CONSTANT:   word = CONSTANT_WORD;
+      MODE_LANE:       word = {8{lane_value}};
       default:         word = '0;
     endcase
 

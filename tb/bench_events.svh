@@ -24,6 +24,7 @@ localparam logic [3:0] EVENT_MARK       = 4'd15;
 localparam logic [1:0] MODE_SUPERFRAME = 2'd0;
 localparam logic [1:0] MODE_CONSTANT   = 2'd1;
 localparam logic [1:0] MODE_ZERO       = 2'd2;
+localparam logic [1:0] MODE_LANE       = 2'd3;
 
 localparam int SUPERFRAME_WORDS = 2048;
 localparam int MAX_EVENTS       = 8192;

@@ -214,22 +214,26 @@ module furling_acq_tb;
   // Stimulus playback
   // ---------------------------------------------------------------------------
 
-  int         event_index = 0;
-  logic [7:0] running     = '0;
-  int         gap     [SUBCARRIERS];
-  int         pointer [SUBCARRIERS];
-  int         mark    [SUBCARRIERS];
-  logic [1:0] mode    [SUBCARRIERS];
-  int         quiet       = 0;
-  int         in_reset    = 0;
+  int          event_index = 0;
+  logic [7:0]  running     = '0;
+  int          gap        [SUBCARRIERS];
+  int          pointer    [SUBCARRIERS];
+  int          mark       [SUBCARRIERS];
+  logic [1:0]  mode       [SUBCARRIERS];
+  int          source     [SUBCARRIERS];
+  logic [15:0] lane_value [SUBCARRIERS];
+  int          quiet       = 0;
+  int          in_reset    = 0;
 
   initial begin
     for (int k = 0; k < SUBCARRIERS; k++) begin
-      gap[k]     = 0;
-      pointer[k] = 0;
-      mark[k]    = 0;
-      mode[k]    = MODE_SUPERFRAME;
-      sc_data[k] = '0;
+      gap[k]        = 0;
+      pointer[k]    = 0;
+      mark[k]       = 0;
+      mode[k]       = MODE_SUPERFRAME;
+      source[k]     = k;
+      lane_value[k] = '0;
+      sc_data[k]    = '0;
     end
   end
 
@@ -285,7 +289,13 @@ module furling_acq_tb;
                 EVENT_GAP:     gap[k] = int'(operand[23:8]);
                 EVENT_POINTER: pointer[k] = int'(operand[18:8]);
                 EVENT_MARK:    mark[k] = int'(operand[18:8]);
-                EVENT_DATA:    mode[k] = operand[9:8];
+                EVENT_DATA: begin
+                  mode[k]       = operand[9:8];
+                  lane_value[k] = operand[31:16];
+                  if (operand[15]) begin
+                    source[k] = int'(operand[14:12]);
+                  end
+                end
                 EVENT_SOF: begin
                   sof_forced[k] = 1'b1;
                   sof_value[k]  = operand[8];
@@ -306,8 +316,9 @@ module furling_acq_tb;
     for (int k = 0; k < SUBCARRIERS; k++) begin
       valid = running[k] && gap[k] == 0;
       case (mode[k])
-        MODE_SUPERFRAME: word = superframe[k * SUPERFRAME_WORDS + pointer[k]];
+        MODE_SUPERFRAME: word = superframe[source[k] * SUPERFRAME_WORDS + pointer[k]];
         MODE_CONSTANT:   word = CONSTANT_WORD;
+        MODE_LANE:       word = {8{lane_value[k]}};
         default:         word = '0;
       endcase
       sc_valid[k] = valid;

@@ -69,9 +69,14 @@ MARK = 15
 MODE_SUPERFRAME = 0
 MODE_CONSTANT = 1
 MODE_ZERO = 2
+MODE_LANE = 3
 
 ALL = (1 << SUBCARRIERS) - 1
 NO_EXPECT = 0xFFFFFFFF
+
+
+def lane_word(i_value, q_value):
+    return ((q_value & 0xFF) << 8) | (i_value & 0xFF)
 
 
 def channel_delay(k):
@@ -167,8 +172,9 @@ class Stimulus:
     def pointer(self, cycle, mask, value):
         self.add(cycle, POINTER, mask | (value << 8))
 
-    def data(self, cycle, mask, mode, source=0):
-        self.add(cycle, DATA, mask | (mode << 8) | (source << 12))
+    def data(self, cycle, mask, mode, source=0, lane=0, choose=False):
+        operand = mask | (mode << 8) | (source << 12) | (int(choose) << 15)
+        self.add(cycle, DATA, operand | ((lane & 0xFFFF) << 16))
 
     def window(self, cycle, value):
         self.add(cycle, WINDOW, value)
@@ -214,6 +220,7 @@ class Stimulus:
         running = [False] * lanes
         gap = [0] * lanes
         mode = [MODE_SUPERFRAME] * lanes
+        lane_value = [0] * lanes
         source = list(range(lanes))
         wrap = [SUPERFRAME_WORDS] * lanes
         mark = [0] * lanes
@@ -241,7 +248,8 @@ class Stimulus:
                 elif opcode == DATA:
                     for k in chosen:
                         mode[k] = operand >> 8 & 0x3
-                        if partition_source:
+                        lane_value[k] = operand >> 16 & 0xFFFF
+                        if partition_source or operand >> 15 & 1:
                             source[k] = operand >> 12 & 0x7
                 elif opcode == WINDOW:
                     window = operand & 0x7FF
@@ -267,6 +275,8 @@ class Stimulus:
                     data.append(superframe[source[k]][ptr[k]])
                 elif mode[k] == MODE_CONSTANT:
                     data.append(CONSTANT_WORD)
+                elif mode[k] == MODE_LANE:
+                    data.append(sum(lane_value[k] << (16 * j) for j in range(8)))
                 else:
                     data.append(0)
                 if on:
@@ -450,6 +460,16 @@ def partition_cases(superframe):
 
     # peak on the first and on the last lag of the window
     results["edges"] = partition_edges(superframe, marker)
+
+    # weak constant levels, which keep P and R below 2^13
+    stimulus = partition_start(frame=SHORT_FRAME)
+    unit = 1 << (8 - CORR_BITS)
+    levels = [(unit, 0), (unit, unit), (3 * unit, -2 * unit), (0, unit)]
+    frames = marker_cycles(stimulus, superframe, 5 * SHORT_FRAME)
+    stimulus.data(0, 1, MODE_LANE, lane=lane_word(*levels[0]))
+    for i in range(1, 4):
+        stimulus.data(frames[i] + 10, 1, MODE_LANE, lane=lane_word(*levels[i]))
+    results["weak"] = finish_partition("weak", stimulus, superframe, frames[3] + 330, 4)
 
     # constant and all-zero input
     for name, mode in (("constant", MODE_CONSTANT), ("zero", MODE_ZERO)):
@@ -759,14 +779,48 @@ def top_reset_sweep(superframe):
     return TopRun()
 
 
+def lane_words(stimulus, superframe, last_cycle):
+    """Per lane, the cycles of its valid words and the positions of its markers among them."""
+    cycles = [[] for _ in range(SUBCARRIERS)]
+    markers = [[] for _ in range(SUBCARRIERS)]
+    for cycle, _, _, valid, sof, _ in stimulus.play(superframe, SUBCARRIERS, last_cycle):
+        for k in range(SUBCARRIERS):
+            if valid[k]:
+                if sof[k]:
+                    markers[k].append(len(cycles[k]))
+                cycles[k].append(cycle)
+    return cycles, markers
+
+
+def rotate_sources(case, superframe, last_cycle, frames):
+    """From the second superframe on, lane k carries the data of subcarrier k + j."""
+    cycles, markers = lane_words(case.stimulus, superframe, last_cycle)
+    for k in range(SUBCARRIERS):
+        for j in range(1, frames):
+            case.stimulus.data(cycles[k][markers[k][j]], 1 << k, MODE_SUPERFRAME,
+                               source=(k + j) % SUBCARRIERS, choose=True)
+
+
 def top_gaps(superframe):
     rng = random.Random(20262)
     case = TopCase("gaps")
     case.start_traffic()
     case.program_frequencies(TOP_RESET + 4)
-    last = 6800
+    last = 7000
     for k in range(SUBCARRIERS):
         random_gaps(case.stimulus, rng, TOP_RESET + 1, last - 400, 1 << k, 0.01)
+
+    # Alternate one-cycle gaps with valid words after the first and the last
+    # word of every window, so that the window tags stall once in every
+    # pipeline stage.
+    teeth = 14
+    for k in range(SUBCARRIERS):
+        for frame in range(3):
+            for offset in (0, 255):
+                cycles, markers = lane_words(case.stimulus, superframe, last)
+                word = cycles[k][markers[k][frame] + offset]
+                for tooth in range(teeth):
+                    case.stimulus.gap(word + 1 + 2 * tooth, 1 << k, 1)
 
     # a gap in the cycle after every report of a lane, and on all lanes after every result
     covered = set()
@@ -784,9 +838,12 @@ def top_gaps(superframe):
         for cycle, k in batch:
             case.stimulus.gap(cycle + 1, ALL if k is None else 1 << k, 1)
             covered.add((cycle, k))
+
+    rotate_sources(case, superframe, last, 3)
+    run = run_system(case, superframe, last)
     if any(result["status"] & 0xFF for _, result in run.results):
         raise SystemExit("gaps: a subcarrier fell out of a set")
-    return finish_top(case, superframe, run.results[-1][0] + 40, 3)
+    return finish_top(case, superframe, run.results[2][0] + 40, 3)
 
 
 def top_registers(superframe):
@@ -817,7 +874,9 @@ def top_registers(superframe):
         first = min(cycle for cycle, _, _ in trial.reports if cycle > marker[frame])
         close = trial.closes[frame]
         result = trial.results[frame][0]
-        window = marker[frame] + starts[frame] + 120
+        # a window start written in the window, then twice between the marker
+        # and the opening of the window
+        window = marker[frame] + [starts[0] + 120, 150, 100][frame]
         writes = [
             (marker[frame] + 30, ADDR_FREQ0 + 1, freq(1, frame, 0)),
             (window, ADDR_WINDOW_START, 1000 + frame),
@@ -880,10 +939,14 @@ def top_late(superframe):
 
 
 def top_levels(superframe):
-    """Constant input, then all-zero input, with the PLL bypassed."""
+    """Constant and weak constant input, then all-zero input, with the PLL bypassed."""
     case = TopCase("levels", bypass=1)
     case.start_traffic()
-    case.stimulus.data(0, ALL, MODE_CONSTANT)
+    case.stimulus.data(0, 0x0F, MODE_CONSTANT)
+    unit = 1 << (8 - CORR_BITS)
+    weak = [(unit, 0), (unit, unit), (3 * unit, -2 * unit), (0, unit)]
+    for k in range(4, SUBCARRIERS):
+        case.stimulus.data(0, 1 << k, MODE_LANE, lane=lane_word(*weak[k - 4]))
     case.program_frequencies(TOP_RESET + 4)
     trial = run_system(case, superframe, 5000)
     marker = lane_markers(trial, 0)
