@@ -850,15 +850,15 @@ the same. It was planned at 6 and is accepted from 5 to 8. The model, the RTL
 and the testbenches work at every accepted value. It was set once, after the
 sizing trials of the first partition synthesis at the slow corner, to the
 value that brings the partition nearest 25,000 cells, and it is not changed
-afterwards. The trials are listed below.
+afterwards. The trials (run 10 of the runs table) are listed below.
 
 =====  =====================  ===========
 C      Synthesized cells      Selected
 =====  =====================  ===========
-5      17,006
-6      19,886
-7      22,921
-8      25,195                 yes
+5      17,047
+6      20,555
+7      23,282
+8      25,687                 yes
 =====  =====================  ===========
 
 The design therefore runs at C = 8, where the product rounding shift of
