@@ -39,8 +39,9 @@ its chosen correlator width of 8 bits.
        words have been written since the reset, and no window opens before
        that. The model follows the same rule.
      - ``acq_subcarrier_tb +test=reset``, ``furling_acq_tb +test=reset_core``
-       and the four-state run (``make xcheck``) pass. Gate-level runs from
-       random starts not yet run.
+       and the four-state run (``make xcheck``) pass. The partition's
+       gate-level runs from random and all-ones starts pass in its sign-off
+       (run 12). The top level's not yet run.
    * - DR-02
      - At ``CORR_BITS`` = 8 a product component reaches 64,516, which needs
        17 bits, but the product history stores 16 bits a component. The field
