@@ -494,7 +494,10 @@ Clock           Source                                                        Pe
 The core clock is ``scan_clk`` when ``scan_mode`` is high, else ``ref_clk``
 when ``pll_bypass`` is high, else the PLL output. The register clock is
 ``scan_clk`` when ``scan_mode`` is high, else ``reg_clk``. Both selections are
-made by clock multiplexer wrappers whose select is static. The only crossings
+made by clock multiplexer wrappers whose select is static. Each wrapper is
+built from kit cells (an inverter and an AO22), so that synthesis cannot merge
+the two selections in series into one gate that passes ``ref_clk`` whatever
+the selects say. The only crossings
 between clocks are the register handshake and the reset synchronizers.
 
 
