@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------------
 # flat.mk
-# Scan shift runs through every chain
+# Scan shift runs and flat timing across both levels
 # ------------------------------------------------------------------------------
 
 include tools/own_checks.mk
 
-.PHONY: scan-shift scan-shift-top scan-shift-fault
+.PHONY: scan-shift scan-shift-top scan-shift-fault flat-timing flat-timing-fault
 
 # ==============================================================================
 # Scan shift
@@ -57,3 +57,73 @@ scan-shift-fault:
 	fi
 	python3 scripts/scan_shift.py check --out $(SCAN_DIR)/broken --log $(SCAN_DIR)/broken/simulation.log \
 	    --expect-broken $(SCAN_BROKEN_CHAIN)
+
+# ==============================================================================
+# Flat timing
+# ==============================================================================
+
+FLAT_DIR     ?= build/flat
+FLAT_MODES   ?= func bypass
+FLAT_CORNERS ?= SS FF
+
+FLAT_PARTITION_SIGNOFF ?= build/signoff/acq_subcarrier
+FLAT_TOP_SIGNOFF       ?= build/signoff/furling_acq
+
+# The routed top once its sign-off has extracted it, else its latest placed
+# database with wires estimated from the placement
+FLAT_TOP_PLACED ?= $(firstword $(wildcard build/furling_acq/cts.odb) build/furling_acq/place.odb)
+
+ifneq ($(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef),)
+FLAT_TOP_STAGE    = routed
+FLAT_TOP_NETLIST  = $(FLAT_TOP_SIGNOFF)/layout/final.v
+flat_top_spef     = $(FLAT_TOP_SIGNOFF)/parasitics/$(1).spef
+FLAT_TOP_ESTIMATE =
+else
+FLAT_TOP_STAGE    = $(basename $(notdir $(FLAT_TOP_PLACED)))
+FLAT_TOP_NETLIST  = $(FLAT_TOP_PLACED:.odb=.v)
+flat_top_spef     = $(FLAT_DIR)/furling_acq_$(FLAT_TOP_STAGE).spef
+FLAT_TOP_ESTIMATE = $(call flat_top_spef)
+endif
+
+# Kit cells of one corner, then the SRAMs and the PLL
+flat_libs = $(call corner_libs,$(1)) $(ADDITIONAL_LIBS) views/deskew_pll_$(if $(filter SS,$(1)),ss,ff).lib
+
+# $(call flat_env,MODE,CORNER)
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT_DIR=$(FLAT_DIR) \
+           FLAT_SDC=constraints/furling_acq_$(1).sdc FLAT_LIBS='$(call flat_libs,$(2))' \
+           FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+           FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+           FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_SIGNOFF)/layout/final.v \
+           FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SIGNOFF)/parasitics/$(2).spef
+
+$(FLAT_DIR)/furling_acq_%.spef: build/furling_acq/%.odb
+	@mkdir -p $(@D)
+	$(call flat_env,func,SS) FLAT_ESTIMATE_FROM=$< FLAT_TOP_SPEF=$@ \
+	    $(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate_$*.log)
+
+# Every mode and corner runs, and the target fails if any of them did.
+flat-timing: $(FLAT_TOP_ESTIMATE)
+	@mkdir -p $(FLAT_DIR)
+	@failed=; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	    echo "flat timing $(mode) $(corner)"; \
+	    rm -f $(FLAT_DIR)/$(mode)_$(corner).txt; \
+	    ( $(call flat_env,$(mode),$(corner)) \
+	      $(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log) ) \
+	      || failed="$$failed $(mode)_$(corner)"; \
+	    cat $(FLAT_DIR)/$(mode)_$(corner).txt 2>/dev/null; echo;)) \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+# The functional run at the slow corner must fail on a period 25% short.
+FLAT_SHORT_PERIOD ?= 705.882
+
+flat-timing-fault: $(FLAT_TOP_ESTIMATE)
+	@mkdir -p $(FLAT_DIR)/fault
+	@rm -f $(FLAT_DIR)/fault/func_SS.txt
+	@if ( $(call flat_env,func,SS) FLAT_OUT_DIR=$(FLAT_DIR)/fault FLAT_PERIOD=$(FLAT_SHORT_PERIOD) \
+	      $(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/fault/func_SS.log) ) > /dev/null; then \
+	    echo "FAIL  flat timing passed on a period of $(FLAT_SHORT_PERIOD) ps"; exit 1; \
+	fi
+	@grep -q "^FAIL  setup slack" $(FLAT_DIR)/fault/func_SS.txt \
+	  || { echo "FAIL  flat timing stopped without timing the short period, see $(FLAT_DIR)/fault/func_SS.log"; exit 1; }
+	@echo "PASS  flat timing fails on a period of $(FLAT_SHORT_PERIOD) ps"
