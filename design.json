@@ -77,10 +77,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=gaps",
+      "+test=registers",
+      "+test=markers",
+      "+test=late",
+      "+test=levels",
+      "+test=single",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

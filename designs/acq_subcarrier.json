@@ -48,6 +48,7 @@
       "+test=markers",
       "+test=window",
       "+test=edges",
+      "+test=weak",
       "+test=constant",
       "+test=zero"
     ]
