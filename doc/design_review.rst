@@ -154,7 +154,8 @@ its chosen correlator width of 8 bits.
      - medium
      - In func the north and south budgets are referenced to the feedback
        tap.
-     - open
+     - open. The flat timing script also reports the port slacks counted
+       from the feedback tap, not yet run on a routed top.
    * - R2-3
      - In PLL bypass nothing removes the clock insertion, so the neighbours'
        clock and the port registers' clock differ by the insertion delay, up
