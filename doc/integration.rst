@@ -21,8 +21,7 @@ Interface Description.
 2 Hand-Off Views
 ================
 
-The views handed to chip integration are listed below. The Makefile builds
-them from a clean checkout.
+The views handed to chip integration are listed below.
 
 ==============================  ==========================  ======================================================
 View                            Level                       Content
