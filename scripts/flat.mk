@@ -69,14 +69,21 @@ FLAT_CORNERS ?= SS FF
 FLAT_PARTITION_SIGNOFF ?= build/signoff/acq_subcarrier
 FLAT_TOP_SIGNOFF       ?= build/signoff/furling_acq
 
-# The routed top once its sign-off has extracted it, else its latest placed
-# database with wires estimated from the placement
+# The routed top as its sign-off extracted it, else as the router's own
+# extraction left it, else its latest placed database with wires estimated
+# from the placement
+FLAT_TOP_ROUTED ?= build/furling_acq
 FLAT_TOP_PLACED ?= $(firstword $(wildcard build/furling_acq/cts.odb) build/furling_acq/place.odb)
 
 ifneq ($(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef),)
 FLAT_TOP_STAGE    = routed
 FLAT_TOP_NETLIST  = $(FLAT_TOP_SIGNOFF)/layout/final.v
 flat_top_spef     = $(FLAT_TOP_SIGNOFF)/parasitics/$(1).spef
+FLAT_TOP_ESTIMATE =
+else ifneq ($(wildcard $(FLAT_TOP_ROUTED)/final.spef),)
+FLAT_TOP_STAGE    = routed
+FLAT_TOP_NETLIST  = $(FLAT_TOP_ROUTED)/final.v
+flat_top_spef     = $(FLAT_TOP_ROUTED)/final.spef
 FLAT_TOP_ESTIMATE =
 else
 FLAT_TOP_STAGE    = $(basename $(notdir $(FLAT_TOP_PLACED)))
