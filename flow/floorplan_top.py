@@ -11,6 +11,8 @@ import sys
 
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
+M3_PITCH = 0.036
+M3_OFFSET = 0.009
 M4_PITCH = 0.048
 M4_OFFSET = 0.012
 M5_PITCH = 0.048
@@ -101,6 +103,22 @@ def snap_track(value, pitch, offset):
     return round((value - offset) / pitch) * pitch + offset
 
 
+def pin_grid_origin(low, width, orient):
+    """Least x at or above low on the site grid whose M3 pin tracks match the top's."""
+    step = round(SITE_WIDTH * 1000)
+    pitch = round(M3_PITCH * 1000)
+    offset = round(M3_OFFSET * 1000)
+    start = math.ceil(round(low * 1000) / step) * step
+    for candidate in range(start, start + step * pitch, step):
+        if orient == "R0":
+            first_track = candidate + offset
+        else:
+            first_track = candidate + round(width * 1000) - offset
+        if (first_track - offset) % pitch == 0:
+            return candidate / 1000
+    sys.exit(f"no origin near {low} puts the partition's pins on the M3 tracks")
+
+
 def spread(count, low, high):
     if count == 1:
         return [(low + high) / 2]
@@ -165,10 +183,11 @@ def main():
     spine = snap_up(max(spine_need / core_height, block_width + 2 * args.beside_pll), SITE_WIDTH)
 
     half = args.partitions // 2
-    core_width = west + args.partitions * width_p + args.partitions * channel + spine
-    die_width = core_width + 2 * args.core_space
-    die_height = core_height + 2 * args.core_space
     edge = args.core_space
+    # The bottom edge sits on the M4 grid, so the pins on the partition's
+    # side edges land on the top's M4 tracks.
+    y_p = snap_up(edge, M4_PITCH) - edge
+    die_height = core_height + 2 * args.core_space
 
     # ==========================================================================
     # Partition and spine slots
@@ -176,12 +195,24 @@ def main():
 
     # West of the spine the partitions face east in R0, east of it they are
     # mirrored (MY), so each pair stands symmetric about the spine axis.
+    # Each slot is moved east by a few sites at most, so that the partition's
+    # north pins, which lie on its own M3 tracks, also lie on the top's. In MY
+    # the pin tracks count from the east edge. Without this the router finds
+    # no access to them.
     slots = []
+    x = west
     for index in range(half):
-        slots.append((west + index * (width_p + channel), 0.0, "R0"))
-    spine_x = west + half * (width_p + channel)
+        x = pin_grid_origin(edge + x, width_p, "R0") - edge
+        slots.append((x, y_p, "R0"))
+        x += width_p + channel
+    spine_x = x
+    x = spine_x + spine + channel
     for index in range(half):
-        slots.append((spine_x + spine + channel + index * (width_p + channel), 0.0, "MY"))
+        x = pin_grid_origin(edge + x, width_p, "MY") - edge
+        slots.append((x, y_p, "MY"))
+        x += width_p + channel
+    core_width = x - channel
+    die_width = core_width + 2 * args.core_space
     axis = edge + spine_x + spine / 2
 
     # ==========================================================================

@@ -96,7 +96,10 @@ create_blockage -region [list [microns $x1] [microns $y1] [microns $x2] [microns
 # layer, through one lane for each pin. Everything else is blocked.
 set crossing_layer ""
 set lanes {}
-set lane_half [dbu 0.072]
+# Each lane leaves 0.13 um beside the pin's wire. At 0.06 the router met the
+# spacing rule of the wide obstruction only by leaving M5 for the blocked M6
+# and M7.
+set lane_half [dbu 0.144]
 foreach iterm [$pll getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
