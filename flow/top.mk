@@ -1,19 +1,30 @@
 # ------------------------------------------------------------------------------
 # top.mk
-# Top-level flow through placement
+# Top-level flow from synthesis to sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top pdn-top place-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top gds-top skew-top top-signoff top-script
 
 TOP     := furling_acq
 TOP_DIR ?= build/$(TOP)
 
-# Placed partition abstract and the PLL views
+# Partition views and the PLL views. The routed partition's views are taken
+# where they exist. Where the partition is only placed, as in CI, the placed
+# abstract stands in, so that the top can still be synthesized and placed.
 TOP_PARTITION       := acq_subcarrier
 TOP_PARTITION_VIEWS ?= build/$(TOP_PARTITION)/views
+ifneq ($(wildcard $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION)_ss.lib $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION)_ff.lib),)
+TOP_VIEW_SOURCE := routed
+TOP_VIEW_SLOW   := ss
+TOP_VIEW_FAST   := ff
+else
+TOP_VIEW_SOURCE := placed
+TOP_VIEW_SLOW   := slow
+TOP_VIEW_FAST   := fast
+endif
 TOP_MACRO_LEFS       = $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION).lef views/deskew_pll.lef
-TOP_SLOW_MACRO_LIBS  = $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION)_slow.lib views/deskew_pll_ss.lib
-TOP_FAST_MACRO_LIBS  = $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION)_fast.lib views/deskew_pll_ff.lib
+TOP_SLOW_MACRO_LIBS  = $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION)_$(TOP_VIEW_SLOW).lib views/deskew_pll_ss.lib
+TOP_FAST_MACRO_LIBS  = $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION)_$(TOP_VIEW_FAST).lib views/deskew_pll_ff.lib
 
 TOP_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/spine/*.sv)) \
              $(sort $(wildcard rtl/top/*.sv))
@@ -71,6 +82,8 @@ $(TOP_DIR)/synth/synth.v: SYNTH_PARAMS     =
 $(TOP_DIR)/synth/synth.v: SYNTH_DIR        = $(TOP_DIR)/synth
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth/synth.key
 	$(run_synthesis)
+	@echo "partition views: $(TOP_VIEW_SOURCE), $(TOP_SLOW_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)" \
+	    | tee -a $(TOP_DIR)/synth/synth.log
 	@grep -h "FLOW-040" $(TOP_DIR)/synth/synth.log
 	cp $@ $(TOP_DIR)/synth.v
 
@@ -136,3 +149,135 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key $(TOP_DIR)/pdn.odb
 	@grep -h "^worst slack\|^tns\|^Design area\|^strip" $(TOP_DIR)/place.log
 
 place-top: $(TOP_DIR)/place.odb
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Trunk on M6 from the root on the spine axis to a point in front of each
+# partition's clock pin, and delay buffers of about TOP_PAD_DELAY ps (slow
+# corner) that bring every branch to the latest one.
+TOP_TRUNK_LAYER  ?= M6
+TOP_TRUNK_OFFSET ?= 3.0
+TOP_DROP_BUF     ?= BUFx4_ASAP7_75t_L
+TOP_PAD_BUF      ?= BUFx4_ASAP7_75t_L
+TOP_PAD_DELAY    ?= 25
+TOP_TAP_MIN_TREE ?= 12
+
+TOP_ENV += TOP_TRUNK_LAYER=$(TOP_TRUNK_LAYER) TOP_TRUNK_OFFSET=$(TOP_TRUNK_OFFSET) \
+           TOP_DROP_BUF=$(TOP_DROP_BUF) TOP_PAD_BUF=$(TOP_PAD_BUF) TOP_PAD_DELAY=$(TOP_PAD_DELAY) \
+           TOP_TAP_MIN_TREE=$(TOP_TAP_MIN_TREE)
+
+TOP_CTS_INPUTS   = flow/top/cts.tcl flow/top/clock.tcl flow/top/load.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) \
+                   $(TOP_SLOW_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
+TOP_CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(MIN_CLK_ROUTING_LAYER) $(TOP_TRUNK_LAYER) \
+                   $(TOP_TRUNK_OFFSET) $(TOP_DROP_BUF) $(TOP_PAD_BUF) $(TOP_PAD_DELAY) $(TOP_TAP_MIN_TREE) \
+                   $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
+$(eval $(call top_stage_key,$(TOP_DIR)/cts.key,$(TOP_CTS_INPUTS),$(TOP_CTS_SETTINGS),$(TOP_DIR)/place.key))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key $(TOP_DIR)/place.odb
+	$(TOP_ENV) $(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log)
+	@sed -n '/^after repair:/,/^  feedback/p' $(TOP_DIR)/cts.log
+	@grep -h "^worst slack\|^tns\|^Design area" $(TOP_DIR)/cts.log
+
+cts-top: $(TOP_DIR)/cts.odb
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# A global route that leaves gcell edges over the reserve, with real tracks
+# free, is made again with the reserve lowered by this step. Such edges lie
+# under the PLL halo and at the grid's via stacks over the partitions.
+TOP_LATE_ADJUSTMENT_STEP ?= 0.05
+TOP_ENV += TOP_LATE_ADJUSTMENT_STEP=$(TOP_LATE_ADJUSTMENT_STEP)
+
+TOP_ROUTE_INPUTS   = flow/top/route.tcl flow/top/clock.tcl flow/top/load.tcl
+TOP_ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(TOP_LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) \
+                     $(DROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES) $(MIN_ROUTING_LAYER) \
+                     $(MIN_CLK_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_PAD_BUF) $(TOP_PAD_DELAY)
+$(eval $(call top_stage_key,$(TOP_DIR)/route.key,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS),$(TOP_DIR)/cts.key))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.key $(TOP_DIR)/cts.odb
+	$(TOP_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
+	@grep -h "^global route overflow\|^router violations\|^route \(slow\|fast\)\|^worst slack\|^tns\|^Design area" \
+	    $(TOP_DIR)/route.log | tail -9
+
+route-top: $(TOP_DIR)/final.odb
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+# The top's DEF with the kit's cell layouts and the routed partition's GDS.
+# The PLL and the SRAMs have no layout and stay empty black boxes.
+TOP_PARTITION_GDS ?= build/$(TOP_PARTITION)/final.gds
+TOP_GDS_FILES      = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+TOP_BLACK_BOXES    = deskew_pll fakeregfile_64x64 fakeram_256x64
+$(eval $(call top_stage_key,$(TOP_DIR)/gds.key,flow/top/gds.py $(TOP_PARTITION_GDS),$(TOP_GDS_FILES) \
+    $(TOP_BLACK_BOXES),$(TOP_DIR)/route.key))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.key $(TOP_DIR)/final.odb
+	python3 flow/top/gds.py --def $(TOP_DIR)/final.def \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS) \
+	    --gds $(TOP_GDS_FILES) --block $(TOP_PARTITION) $(TOP_PARTITION_GDS) \
+	    --black-box $(TOP_BLACK_BOXES) \
+	    --output $@ \
+	    --picture $(TOP_DIR)/$(TOP).png 2400 \
+	    > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	@cat $(TOP_DIR)/gds.log
+
+gds-top: $(TOP_DIR)/final.gds
+
+# ==============================================================================
+# Clock skew across both levels
+# ==============================================================================
+
+# Flat timing of the routed top with the routed partition in each slot, one
+# corner a session, against the skew and insertion limits of the
+# specification.
+TOP_SKEW_LIMIT      ?= 100
+TOP_INSERTION_LIMIT ?= 600
+TOP_SKEW_CORNERS     = slow:ss typical:tt fast:ff
+TOP_SKEW_INPUTS      = flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+                       build/$(TOP_PARTITION)/final.v build/$(TOP_PARTITION)/final.spef
+$(eval $(call top_stage_key,$(TOP_DIR)/skew.key,$(TOP_SKEW_INPUTS),$(TOP_SKEW_LIMIT) $(TOP_INSERTION_LIMIT) \
+    $(TOP_SKEW_CORNERS),$(TOP_DIR)/route.key))
+
+$(TOP_DIR)/skew.pass: $(TOP_DIR)/skew.key $(TOP_DIR)/final.odb
+	@rm -f $@
+	@mkdir -p $(TOP_DIR)/reports
+	$(foreach corner,$(TOP_SKEW_CORNERS), \
+	    $(TOP_ENV) CORNERS=$(word 1,$(subst :, ,$(corner))) \
+	    SKEW_LIMIT=$(TOP_SKEW_LIMIT) INSERTION_LIMIT=$(TOP_INSERTION_LIMIT) \
+	    SKEW_TOP_NETLIST=$(TOP_DIR)/final.v SKEW_TOP_SPEF=$(TOP_DIR)/final.spef \
+	    SKEW_PARTITION_NETLIST=build/$(TOP_PARTITION)/final.v \
+	    SKEW_PARTITION_SPEF=build/$(TOP_PARTITION)/final.spef \
+	    SKEW_PLL_LIB=views/deskew_pll_$(word 2,$(subst :, ,$(corner))).lib \
+	    SKEW_REPORT=$(TOP_DIR)/reports/skew_$(word 2,$(subst :, ,$(corner))).txt \
+	    $(call run_layout,flow/top/clock_skew.tcl,$(TOP_DIR)/skew_$(word 2,$(subst :, ,$(corner))).log) \
+	    && tail -1 $(TOP_DIR)/skew_$(word 2,$(subst :, ,$(corner))).log;)
+	@cat $(TOP_DIR)/reports/skew_ss.txt
+	@touch $@
+
+skew-top: $(TOP_DIR)/skew.pass
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+TOP_SIGNOFF_INPUTS = signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json $(wildcard constraints/$(TOP)_*.sdc) \
+                     $(TOP_DIR)/synth.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+$(eval $(call top_stage_key,$(TOP_DIR)/signoff.key,$(TOP_SIGNOFF_INPUTS),,$(TOP_DIR)/gds.key))
+
+$(TOP_DIR)/signoff.pass: $(TOP_DIR)/signoff.key $(TOP_DIR)/final.gds $(TOP_DIR)/skew.pass
+	@rm -f $@
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	@touch $@
+
+top-signoff: $(TOP_DIR)/signoff.pass
+
+# One script of one's own in the top's stage settings, for inspection
+top-script:
+	$(TOP_ENV) $(call run_layout,$(SCRIPT),$(TOP_DIR)/$(notdir $(basename $(SCRIPT))).log)

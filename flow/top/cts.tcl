@@ -1,0 +1,297 @@
+# ------------------------------------------------------------------------------
+# cts.tcl
+# Top-level clock trunk, feedback tap and repair
+# ------------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/clock.tcl
+
+read_db $::env(RESULTS_DIR)/place.odb
+read_constraints
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+
+# The trunk runs on M6, which dominates the long clock wires here.
+set_wire_rc -clock -layer $::env(TOP_TRUNK_LAYER)
+
+set block [ord::get_db_block]
+set trunk_buffer $::env(CTS_ROOT_BUF)
+set drop_buffer  $::env(TOP_DROP_BUF)
+
+# ==============================================================================
+# Clock source
+# ==============================================================================
+
+# The core clock net is the one on the partitions' clock pins. Its driver,
+# the scan selection mux, and the bypass mux before it are brought next to
+# the PLL output under the halo, so that the trunk starts on the strip axis.
+set partitions [instances_of $::env(TOP_PARTITION)]
+set core_net [[[lindex $partitions 0] findITerm clk] getNet]
+set pll [$block findInst u_pll]
+set pll_box [$pll getBBox]
+set halo [dbu $::env(TOP_PLL_HALO)]
+set below_halo [microns [expr {[$pll_box yMin] - $halo - [dbu 3.0]}]]
+
+lassign [[$pll findITerm clk_out] getAvgXY] found out_x out_y
+set mux_x [microns $out_x]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_spine\.u_clock\.u_(bypass|core_scan)_mux\.} [$inst getName]]} {
+        $inst setLocation [dbu $mux_x] [dbu $below_halo]
+        puts "clock mux [$inst getName] moved under the PLL output"
+    }
+}
+
+# ==============================================================================
+# Sinks
+# ==============================================================================
+
+# Every load comes off the core net, which then feeds the trunk root alone.
+set partition_pins {}
+set register_pins {}
+set feedback_pin {}
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$inst eq $pll} {
+        set feedback_pin $pin_name
+    } elseif {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend partition_pins [list [$inst getName] $pin_name [microns $x] [microns $y]]
+    } else {
+        lassign [$inst getLocation] x y
+        lappend register_pins [list $pin_name [microns $x] [microns $y]]
+    }
+}
+if {$feedback_pin eq "" || [llength $partition_pins] != [llength $partitions]} {
+    error "core clock net lacks the feedback pin or a partition clock pin"
+}
+puts "core clock sinks: [llength $partition_pins] partitions, [llength $register_pins] registers, $feedback_pin"
+
+# ==============================================================================
+# Trunk
+# ==============================================================================
+
+# One trunk point a partition, in the channel in front of its clock pin, at
+# the height of the clock pins. From the root on the strip axis the trunk runs
+# west and east from point to point, so each mirrored pair gets mirrored
+# branches. Over the partitions only M6 and M7 are open, so the trunk's
+# segments between the channels run on M6.
+set spine_x [microns [expr {([$pll_box xMin] + [$pll_box xMax]) / 2}]]
+set trunk_y [lindex $partition_pins 0 3]
+set channel_offset $::env(TOP_TRUNK_OFFSET)
+
+set points {}
+foreach entry $partition_pins {
+    lassign $entry name pin_name pin_x pin_y
+    set box [[$block findInst $name] getBBox]
+    set side [expr {$pin_x > [microns [expr {([$box xMin] + [$box xMax]) / 2}]] ? 1 : -1}]
+    lappend points [list $name $pin_name [expr {$pin_x + $side * $channel_offset}]]
+}
+set west {}
+set east {}
+foreach point $points {
+    if {[lindex $point 2] < $spine_x} {
+        lappend west $point
+    } else {
+        lappend east $point
+    }
+}
+set west [lsort -real -decreasing -index 2 $west]
+set east [lsort -real -increasing -index 2 $east]
+if {[llength $west] != [llength $east]} {
+    error "[llength $west] partitions west of the spine, [llength $east] east"
+}
+
+# Root at the spine axis, fed by the mux
+set root_loads {}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend root_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+set root [add_buffer $trunk_buffer [get_pins $root_loads] clock_root $spine_x $trunk_y]
+set root_net [output_net $root]
+
+# Each point: a trunk buffer, fed from the previous point, and a drop buffer
+# beside it that drives the partition's clock pin.
+set branches {}
+foreach side {west east} {
+    set previous $root
+    foreach point [set $side] {
+        lassign $point name pin_name x
+        set drop [add_buffer $drop_buffer [get_pins $pin_name] clock_drop_$name $x $trunk_y]
+        set trunk [add_buffer $trunk_buffer [input_pin $drop] clock_trunk_$name $x [expr {$trunk_y + 1.0}]]
+        set net [output_net $previous]
+        [$trunk findITerm A] disconnect
+        [$trunk findITerm A] connect $net
+        dict set branches $name [list partition $drop $pin_name]
+        dict set trunk_points $name [list $x $trunk $side]
+        set previous $trunk
+    }
+}
+
+# ==============================================================================
+# Register taps
+# ==============================================================================
+
+# Registers go to the nearest trunk point along the strip, or to the root if
+# that is nearer. Each group gets a tap buffer at its centre, which the tree
+# builder then treats as the root of a tree of its own.
+set tap_sources [list [list root $root $spine_x]]
+dict for {name point} $trunk_points {
+    lassign $point x trunk
+    lappend tap_sources [list $name $trunk $x]
+}
+set groups {}
+foreach entry $register_pins {
+    lassign $entry pin_name x y
+    set best {}
+    foreach source $tap_sources {
+        set distance [expr {abs($x - [lindex $source 2])}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $source 0]]
+        }
+    }
+    dict lappend groups [lindex $best 1] $entry
+}
+
+set tree_nets {}
+foreach source $tap_sources {
+    lassign $source name driver
+    if {![dict exists $groups $name]} {
+        continue
+    }
+    set members [dict get $groups $name]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $members {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set loads [get_pins [lmap entry $members {lindex $entry 0}]]
+    set tap [add_buffer $trunk_buffer $loads clock_tap_$name $centre_x $centre_y]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect [output_net $driver]
+    dict set branches tap_$name [list registers $tap [lmap entry $members {lindex $entry 0}]]
+    # Small groups hang on the tap buffer alone.
+    if {[llength $members] > $::env(TOP_TAP_MIN_TREE)} {
+        lappend tree_nets [[output_net $tap] getName]
+    }
+    puts [format "register tap %-8s %5d registers at %.1f %.1f" $name [llength $members] $centre_x $centre_y]
+}
+
+# ==============================================================================
+# Feedback tap
+# ==============================================================================
+
+# The feedback branch starts at the root and ends in a buffer under the
+# PLL's feedback pin. The reference pin gets the same buffer at the same
+# distance, so the two stubs across the halo are equal. The branch's delay
+# buffers gather at its head, which stands near the root and away from the
+# halo's corners, where the nets around the halo turn.
+foreach pin_name {fb_clk ref_clk} {
+    lassign [[$pll findITerm $pin_name] getAvgXY] found x y
+    set stub($pin_name) [add_buffer $drop_buffer [get_pins u_pll/$pin_name] pll_${pin_name}_stub \
+        [microns $x] $below_halo]
+}
+set feedback_head [add_buffer $trunk_buffer [input_pin $stub(fb_clk)] clock_feedback $spine_x \
+    [expr {$trunk_y + 4.0}]]
+[$feedback_head findITerm A] disconnect
+[$feedback_head findITerm A] connect $root_net
+dict set branches feedback [list feedback $feedback_head u_pll/fb_clk]
+
+# ==============================================================================
+# Register trees
+# ==============================================================================
+
+# The register clock net of the register port gets its tree as well.
+set register_clock_net [[[$block findInst u_spine.u_clock.u_reg_scan_mux.u_select_gate] findITerm Y] getNet]
+lappend tree_nets [$register_clock_net getName]
+
+set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
+clock_tree_synthesis \
+    -clk_nets [get_nets $tree_nets] \
+    -buf_list $::env(CTS_BUF_LIST) \
+    -root_buf $::env(CTS_ROOT_BUF) \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -apply_ndr none \
+    -no_inverters
+unset_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
+detailed_placement
+estimate_parasitics -placement
+
+# ==============================================================================
+# Branch balance
+# ==============================================================================
+
+# Every branch is brought to the arrival of the latest one at the slow corner:
+# partition pins with the partition's own insertion from its view, register
+# groups by their mean, and the feedback pin as it is. Delay buffers go in at
+# the head of each early branch, so the trunk itself is never slowed.
+set clock_branches {}
+dict for {name branch} $branches {
+    lassign $branch kind head pins
+    dict set clock_branches $name [list $kind [$head getName] $pins]
+}
+set arrivals [report_branches $clock_branches "as built" placement]
+set clock_branches [balance_branches $clock_branches [tcl::mathfunc::max {*}[dict values $arrivals]] placement]
+set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
+
+# The branches go to the routing stage, which balances them again on the
+# global routes.
+set stream [open $::env(RESULTS_DIR)/clock_branches.tcl w]
+puts $stream "# Generated by flow/top/cts.tcl"
+puts $stream [list set clock_branches $clock_branches]
+close $stream
+
+global_connect
+detailed_placement
+check_placement
+
+# ==============================================================================
+# Timing with the tree
+# ==============================================================================
+
+# Port budgets count from the mean register arrival, which the constraints
+# take from the tree once it is marked as built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+repair_timing -setup -hold \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT)
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+report_branches $clock_branches "after repair" placement
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_latency -include_internal_latency -digits 1 > $reports/cts_latency.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
+    -digits 1 > $reports/cts_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/cts_hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 20 -digits 1 > $reports/cts_hold_slow.txt
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+save_stage cts
+write_verilog $::env(RESULTS_DIR)/cts.v
