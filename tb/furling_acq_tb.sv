@@ -346,12 +346,18 @@ module furling_acq_tb;
   int           first_result = -1;
   int           result_count = 0;
 
-  function automatic logic near(input logic [23:0] value, input logic [23:0] want, input int bits);
-    logic [23:0] mask;
-    logic [23:0] difference;
-    mask       = 24'((32'd1 << bits) - 1);
-    difference = (value - want) & mask;
-    return difference == 0 || difference == 1 || difference == mask;
+  // Angles wrap, so the frequency offset is compared modulo 2^16. Dispersion
+  // and deskew saturate instead, and their two ends must not count as neighbours.
+  function automatic logic near_angle(input logic [15:0] value, input logic [15:0] want);
+    logic [15:0] difference;
+    difference = value - want;
+    return difference == 16'h0000 || difference == 16'h0001 || difference == 16'hFFFF;
+  endfunction
+
+  function automatic logic near_signed(input logic [23:0] value, input logic [23:0] want);
+    int difference;
+    difference = int'(signed'(value)) - int'(signed'(want));
+    return difference >= -1 && difference <= 1;
   endfunction
 
   task automatic check_result(input logic [307:0] want);
@@ -366,10 +372,10 @@ module furling_acq_tb;
     want_freq_offset = want[207:192];
     want_deskew      = want[191:0];
     match = south_status === want_status
-            && near(south_dispersion, want_dispersion, 24)
-            && near(24'(south_freq_offset), 24'(want_freq_offset), 16);
+            && near_signed(south_dispersion, want_dispersion)
+            && near_angle(south_freq_offset, want_freq_offset);
     for (int k = 0; k < SUBCARRIERS; k++) begin
-      match = match && near(south_deskew[24*k +: 24], want_deskew[24*k +: 24], 24);
+      match = match && near_signed(south_deskew[24*k +: 24], want_deskew[24*k +: 24]);
     end
     if (!match) begin
       report_error($sformatf("result %0d is status %h dispersion %h offset %h deskew %h",
