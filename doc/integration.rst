@@ -21,25 +21,30 @@ Interface Description.
 2 Hand-Off Views
 ================
 
-The views handed to chip integration are listed below.
+The views handed to chip integration are listed below. ``make handoff``
+collects them from the routed levels into one folder.
 
 ==============================  ==========================  ======================================================
 View                            Level                       Content
 ==============================  ==========================  ======================================================
 GDS                             ``acq_subcarrier``          the hardened partition
 GDS                             ``furling_acq``             the top level with the partitions merged in
-LEF                             ``furling_acq``             abstract with pins, obstructions and supply pins
-Liberty                         ``furling_acq``             timing views at the slow and fast corners
-Netlist                         flat                        Verilog of the whole block, partitions included
+LEF                             ``acq_subcarrier``          abstract of the partition as the top places it
+Liberty                         ``acq_subcarrier``          timing views at the slow, typical and fast corners
+Netlist                         both levels and flat        Verilog of each level, and both in one file
 SPEF                            both levels                 extracted parasitics for flat timing
-SDC                             ``furling_acq``             one file per mode (func, bypass, shift)
-PLL views                       ``deskew_pll``              LEF, Liberty at three corners and behavioural model
-Budgets                         both levels                 top-level port budgets and the partition budgets
+SDC                             both levels                 one file per mode (func, bypass, shift)
+PLL views                       ``deskew_pll``              LEF and Liberty at three corners
+PLL model                       ``deskew_pll``              behavioural model for simulation, in the testbench
+                                                            models
+Budgets                         both levels                 top-level budgets in the Specification, section 11,
+                                                            partition budgets in the Interface Description,
+                                                            section 7
 ==============================  ==========================  ======================================================
 
-The PLL views are written by the project from the clocking team's figures and
-stand in for the PLL until its own views arrive. The chip must time the block
-flat, through the PLL model, with the SPEF of both levels.
+The PLL views are written by the project and stand in for the PLL until the
+clocking team's own views arrive. The chip must time the block flat, through
+the PLL model, with the SPEF of both levels.
 
 
 3 Clocks
