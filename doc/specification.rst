@@ -691,9 +691,9 @@ Item                                   Plan estimate           From the first sy
 =====================================  ======================  ==========================  =============================
 Growth from synthesis to routing       25%                     25% (estimate)              19%
 Partition core                         86 x 135 um             88.9 x 133.9 um             88.9 x 133.9 um, 50%
-Spine                                  50 x 135 um             44.7 x 139.6 um at 50%      first routed top
+Spine                                  50 x 135 um             44.7 x 139.6 um at 50%      44.9 x 139.6 um
 Channels                               8, 8 and 5 um           8.1, 8.1 and 5.1 um
-Die                                    810 x 142 um, 5.7:1     833.9 x 140.1 um, 5.95:1    first routed top
+Die                                    810 x 142 um, 5.7:1     833.9 x 140.1 um, 5.95:1    834.5 x 140.1 um, 5.96:1
 =====================================  ======================  ==========================  =============================
 
 Sized with the measured 19%, the partition core would shrink by about 4% to
@@ -746,6 +746,11 @@ Skew over all partition registers and the tap    100 ps
 Earliness or lateness of a register to the tap   50 ps
 Insertion from the clock source                  600 ps
 ===============================================  ==========
+
+On the first routed top the skew over the partition registers and the tap is
+35.8 ps and the insertion 475.7 ps at the slow corner. The tap arrives at
+478.1 ps, so every register is between 2 and 37 ps early against it, inside
+the 50 ps that the partition budgets allow.
 
 SRAM clock pins are clocked early by a planned offset of 80 ps at the slow
 corner, instead of padding the SRAM inputs with hold buffers. The SRAM pins
