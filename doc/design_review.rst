@@ -117,8 +117,9 @@ its chosen correlator width of 8 bits.
      - The halo excludes cells and other nets. The PLL's own nets cross its
        southern band straight on one named layer, with reference and feedback
        stubs of equal length.
-     - ``make check-floorplan`` passes (no cell in the halo). Routing and
-       flat timing through the PLL model not yet run.
+     - ``make check-floorplan`` passes (no cell in the halo), the top routes
+       with no violation, and flat timing through the PLL model passes in
+       func.
    * - DR-09
      - The plan put the partition's ``clk`` and ``rst_n`` on the north edge in
        one place and on the spine-facing edge in another. The LEF can match
@@ -136,8 +137,8 @@ its chosen correlator width of 8 bits.
      - low
      - The setup budget adds the largest earliness and the hold budget
        subtracts the largest lateness.
-     - derivation in the Specification, section 11.2. Flat timing not yet
-       run.
+     - derivation in the Specification, section 11.2, and flat timing across
+       both levels (``make flat-timing``) passes on the routed top.
    * - R2-1
      - A one-cycle input stall right after a report held the report valid for
        two cycles. The spine opened a second collection window and sent a
@@ -154,8 +155,8 @@ its chosen correlator width of 8 bits.
      - medium
      - In func the north and south budgets are referenced to the feedback
        tap.
-     - open. The flat timing script also reports the port slacks counted
-       from the feedback tap, not yet run on a routed top.
+     - open. Flat timing (``make flat-timing``) also counts the north and
+       south slacks from the feedback tap, and they pass on the routed top.
    * - R2-3
      - In PLL bypass nothing removes the clock insertion, so the neighbours'
        clock and the port registers' clock differ by the insertion delay, up

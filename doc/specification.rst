@@ -747,10 +747,12 @@ Earliness or lateness of a register to the tap   50 ps
 Insertion from the clock source                  600 ps
 ===============================================  ==========
 
-On the first routed top the skew over the partition registers and the tap is
-35.8 ps and the insertion 475.7 ps at the slow corner. The tap arrives at
-478.1 ps, so every register is between 2 and 37 ps early against it, inside
-the 50 ps that the partition budgets allow.
+On the first routed top the flow's skew check gives 35.8 ps of skew over the
+partition registers and the tap and 475.7 ps of insertion at the slow corner.
+Flat timing across both levels puts the earliest north port registers 52.6 ps
+ahead of the tap at the slow corner, slightly more than the 50 ps that the
+partition budgets allow, and the north ports still meet setup by 15.2 ps
+counted from the tap.
 
 SRAM clock pins are clocked early by a planned offset of 80 ps at the slow
 corner, instead of padding the SRAM inputs with hold buffers. The SRAM pins
