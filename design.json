@@ -86,7 +86,8 @@
       "+test=late",
       "+test=levels",
       "+test=single",
-      "+test=edges"
+      "+test=edges",
+      "+test=diagonal"
     ]
   },
   "spec": "doc/specification.rst",

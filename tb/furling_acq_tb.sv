@@ -126,7 +126,7 @@ module furling_acq_tb;
   // Case files
   // ---------------------------------------------------------------------------
 
-  logic [127:0] superframe [0:SUBCARRIERS*SUPERFRAME_WORDS-1];
+  logic [127:0] superframe [0:2*SUBCARRIERS*SUPERFRAME_WORDS-1];
   logic [63:0]  events     [0:MAX_EVENTS-1];
   logic [307:0] expected   [0:MAX_RESULTS-1];
 
@@ -293,7 +293,7 @@ module furling_acq_tb;
                   mode[k]       = operand[9:8];
                   lane_value[k] = operand[31:16];
                   if (operand[15]) begin
-                    source[k] = int'(operand[14:12]);
+                    source[k] = int'({operand[11], operand[14:12]});
                   end
                 end
                 EVENT_SOF: begin
@@ -582,7 +582,9 @@ module furling_acq_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    $readmemh("tests/cases/superframe.hex", superframe);
+    $readmemh("tests/cases/superframe.hex", superframe, 0, SUBCARRIERS*SUPERFRAME_WORDS-1);
+    $readmemh("tests/cases/top_diagonal_superframe.hex", superframe,
+              SUBCARRIERS*SUPERFRAME_WORDS, 2*SUBCARRIERS*SUPERFRAME_WORDS-1);
     $readmemh({"tests/cases/top_", test_name, "_stim.hex"}, events);
     $readmemh({"tests/cases/top_", test_name, "_expect.hex"}, expected);
 

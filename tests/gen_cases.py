@@ -15,7 +15,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.partition import Subcarrier  # noqa: E402
+from model.partition import Subcarrier, correlate, metric, unpack_word  # noqa: E402
 from model.system import System  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -36,6 +36,13 @@ DELAY_SCATTER = [0.31, -0.55, 0.12, 0.74, -0.18, 0.47, -0.66, 0.05]
 AMPLITUDES = [22.0, 18.0, 25.0, 16.0, 20.0, 24.0, 19.0, 21.0]
 ROTATION_TURNS = [3.37, 2.81, 4.56, 3.12, 2.29, 3.94, 18.43, 3.68]
 NOISE_SIGMA = 1.5
+
+# Second data set, with every training rotated by nearly 45 degrees plus a
+# multiple of 90, so that |P_re| and |P_im| are close around each peak
+DIAGONAL_TURNS = [3.94, 12.06, 19.94, 28.06, 3.94, 12.06, 19.94, 28.06]
+DIAGONAL_AMPLITUDES = [22.0, 18.0, 25.0, 16.0, 20.0, 24.0, 23.75, 21.0]
+DIAGONAL_INPUT = 6
+TOP_WINDOW_WORDS = 256
 
 # Constant word of the directed cases: every lane I = 40, Q = -24
 CONSTANT_LANE = ((-24 & 0xFF) << 8) | 40
@@ -106,9 +113,8 @@ def saturate8(x):
     return max(-128, min(127, int(round(x))))
 
 
-def receive(streams, k, rng):
-    """Delay, rotation, gain and noise of subcarrier k, as 8-bit I/Q."""
-    delay = channel_delay(k)
+def receive(streams, rng, delay, amplitude, turns):
+    """Delay, rotation, gain and noise of one channel, as 8-bit I/Q."""
     whole = math.floor(delay)
     frac = delay - whole
     start_phase = 2 * math.pi * rng.random()
@@ -120,8 +126,8 @@ def receive(streams, k, rng):
             early = stream[(n - whole) % SUPERFRAME_SYMBOLS]
             late = stream[(n - whole - 1) % SUPERFRAME_SYMBOLS]
             x = (1.0 - frac) * early + frac * late
-            angle = start_phase + 2 * math.pi * ROTATION_TURNS[k] * n / SUPERFRAME_SYMBOLS
-            y = AMPLITUDES[k] * x * cmath.exp(1j * angle)
+            angle = start_phase + 2 * math.pi * turns * n / SUPERFRAME_SYMBOLS
+            y = amplitude * x * cmath.exp(1j * angle)
             y += complex(rng.gauss(0.0, NOISE_SIGMA), rng.gauss(0.0, NOISE_SIGMA))
             lane.append((saturate8(y.real), saturate8(y.imag)))
         samples.append(lane)
@@ -144,7 +150,44 @@ def pack_words(samples):
 def make_superframe(seed):
     rng = random.Random(seed)
     streams = transmit_symbols(rng)
-    return [pack_words(receive(streams, k, rng)) for k in range(SUBCARRIERS)]
+    return [pack_words(receive(streams, rng, channel_delay(k), AMPLITUDES[k], ROTATION_TURNS[k]))
+            for k in range(SUBCARRIERS)]
+
+
+def make_diagonal_superframe(seed):
+    rng = random.Random(seed)
+    streams = transmit_symbols(rng)
+    return [pack_words(receive(streams, rng, channel_delay(k), DIAGONAL_AMPLITUDES[k], DIAGONAL_TURNS[k]))
+            for k in range(SUBCARRIERS)]
+
+
+def window_lags(words):
+    """Peak lag and P of every lag of one repeated superframe, window at 0."""
+    symbols = []
+    for word in words:
+        symbols.extend(unpack_word(word, CORR_BITS))
+    products = [correlate(symbols[n], symbols[n - 256], CORR_BITS) for n in range(len(symbols))]
+    sums = [sum(product[i] for product in products[-256:]) for i in range(3)]
+    lags = []
+    metrics = []
+    for n in range(4 * TOP_WINDOW_WORDS):
+        sums = [sums[i] + products[n][i] - products[n - 256][i] for i in range(3)]
+        lags.append((sums[0], sums[1]))
+        metrics.append(metric(*sums))
+    return metrics.index(max(metrics)), lags
+
+
+def check_diagonal(superframe):
+    """The lag after the peak of input 6 must leave |P_re| and |P_im| within 2^13
+    of each other with bit 13 of |P_re| set, so that only the low bits decide
+    which part the metric takes as the larger."""
+    peak, lags = window_lags(superframe[DIAGONAL_INPUT])
+    real, imaginary = (abs(x) for x in lags[peak + 1])
+    if not (real >> 13 & 1 and real - (1 << 13) < imaginary < real):
+        raise SystemExit("diagonal: input %d gives |P| parts %d and %d after its peak"
+                         % (DIAGONAL_INPUT, real, imaginary))
+    print("diagonal: input %d peak at lag %d, |P_re| %d and |P_im| %d after it"
+          % (DIAGONAL_INPUT, peak, real, imaginary))
 
 
 # -----------------------------------------------------------------------------
@@ -172,8 +215,8 @@ class Stimulus:
     def pointer(self, cycle, mask, value):
         self.add(cycle, POINTER, mask | (value << 8))
 
-    def data(self, cycle, mask, mode, source=0, lane=0, choose=False):
-        operand = mask | (mode << 8) | (source << 12) | (int(choose) << 15)
+    def data(self, cycle, mask, mode, source=0, lane=0, choose=False, diagonal=False):
+        operand = mask | (mode << 8) | (int(diagonal) << 11) | (source << 12) | (int(choose) << 15)
         self.add(cycle, DATA, operand | ((lane & 0xFFFF) << 16))
 
     def window(self, cycle, value):
@@ -250,7 +293,7 @@ class Stimulus:
                         mode[k] = operand >> 8 & 0x3
                         lane_value[k] = operand >> 16 & 0xFFFF
                         if partition_source or operand >> 15 & 1:
-                            source[k] = operand >> 12 & 0x7
+                            source[k] = (operand >> 12 & 0x7) + (operand >> 11 & 1) * SUBCARRIERS
                 elif opcode == WINDOW:
                     window = operand & 0x7FF
                 elif opcode == CORE_RESET:
@@ -1022,6 +1065,25 @@ def top_edges(superframe):
     return finish_top(case, superframe, run.results[1][0] + 40, 2)
 
 
+def top_diagonal(superframe):
+    """The diagonal data set on every input, then on the opposite half."""
+    check_diagonal(superframe[SUBCARRIERS:])
+    case = TopCase("diagonal")
+    case.start_traffic()
+    for k in range(SUBCARRIERS):
+        case.stimulus.data(0, 1 << k, MODE_SUPERFRAME, source=k, choose=True, diagonal=True)
+    case.program_frequencies(TOP_RESET + 4)
+    trial = run_system(case, superframe, 5000)
+    marker = lane_markers(trial, 0)
+    for k in range(SUBCARRIERS):
+        case.stimulus.data(marker[1], 1 << k, MODE_SUPERFRAME, source=k ^ 4, choose=True, diagonal=True)
+    run = run_system(case, superframe, 5000)
+    last = run.results[1][0]
+    case.read(last + 20, ADDR_DISPERSION)
+    case.read(last + 20 + ACCESS_SPACING, ADDR_FREQ_OFFSET)
+    return finish_top(case, superframe, last + 20 + 2 * ACCESS_SPACING + 40, 2)
+
+
 TOP_CASES = {
     "workload": top_workload,
     "reset_core": top_reset_core,
@@ -1034,6 +1096,7 @@ TOP_CASES = {
     "levels": top_levels,
     "single": top_single,
     "edges": top_edges,
+    "diagonal": top_diagonal,
 }
 
 
@@ -1041,11 +1104,11 @@ TOP_CASES = {
 # Main
 # -----------------------------------------------------------------------------
 
-def write_superframe(superframe):
+def write_superframe(superframe, name="superframe.hex"):
     lines = [HEADER]
     for k in range(SUBCARRIERS):
         lines.extend("%032x" % word for word in superframe[k])
-    write_lines(os.path.join(CASES, "superframe.hex"), lines)
+    write_lines(os.path.join(CASES, name), lines)
 
 
 def rtl_corr_bits():
@@ -1071,6 +1134,8 @@ def main():
 
     superframe = make_superframe(7)
     write_superframe(superframe)
+    superframe += make_diagonal_superframe(11)
+    write_superframe(superframe[SUBCARRIERS:], "top_diagonal_superframe.hex")
     if args.only != "top" and not args.case:
         for name, reports in partition_cases(superframe).items():
             print("sc_%s: %d reports" % (name, len(reports)))
