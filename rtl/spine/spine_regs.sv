@@ -48,8 +48,12 @@ module spine_regs (
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
+      // The request follows the host's level once raised. Holding it until
+      // reg_ack rose would resend an access whose acknowledge a core reset
+      // cleared after the host had seen it, and that late acknowledge would
+      // then answer the host's next request.
       if (request) begin
-        request <= reg_req || !reg_ack;
+        request <= reg_req;
       end else begin
         request <= reg_req && !ack_seen && !reg_ack;
       end
