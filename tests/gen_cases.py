@@ -767,7 +767,25 @@ def top_reset_core(superframe):
     case.read(cycle + ACCESS_SPACING, ADDR_WINDOW_START)
     case.read(cycle + 2 * ACCESS_SPACING, ADDR_RESULT_COUNT)
     trial = run_system(case, superframe, pending + 3000)
-    return finish_top(case, superframe, trial.results[2][0] + 40, 3)
+
+    # Core reset in an open collection window. Inputs 4 to 7 fall 60 cycles
+    # behind, so the window holds only the reports of 0 to 3 when the reset
+    # comes. Those four then lose their next marker, so the first set after
+    # the reset must show them missing, and the set after it is whole again.
+    behind = 0xF0
+    case.stimulus.gap(trial.results[2][0] + 100, behind, 60)
+    trial = run_system(case, superframe, trial.results[2][0] + 4400)
+    opening = min(cycle for cycle, _, _ in trial.reports if cycle > trial.results[2][0] + 200)
+    case.stimulus.core_reset(opening + 30, 24)
+    case.program_frequencies(opening + 30 + 24)
+    for k in range(4):
+        dropped = min(cycle for cycle in lane_markers(trial, k) if cycle > opening + 200)
+        case.stimulus.sof(dropped, 1 << k, 0)
+    trial = run_system(case, superframe, opening + 4400)
+    run = finish_top(case, superframe, trial.results[4][0] + 40, 5)
+    if [result["status"] for _, result in run.results[3:]] != [0x00F, 0x000]:
+        raise SystemExit("reset_core: the sets after the reset in the window are not as intended")
+    return run
 
 
 def top_reset_reg(superframe):
@@ -1004,7 +1022,8 @@ def top_levels(superframe):
 
 
 def top_single(superframe):
-    """One live subcarrier, then all live on one frequency, then all on their own."""
+    """One live subcarrier, all live on one frequency, all on their own, then
+    frequency tables that the determinant guard must catch."""
     case = TopCase("single")
     case.start_traffic(mask=1 << 3)
     case.program_frequencies(TOP_RESET + 4, [1000] * SUBCARRIERS)
@@ -1016,10 +1035,20 @@ def top_single(superframe):
     run = run_system(case, superframe, 5000)
     case.program_frequencies(run.results[1][0] + 20)
     run = run_system(case, superframe, 7000)
-    run = finish_top(case, superframe, run.results[2][0] + 40, 3)
+
+    # Distinct frequencies so close together that the rounded determinant
+    # comes out negative, then exactly zero, then small and positive, which
+    # drives the slope to the end of its range.
+    tables = [[32766] + [32767] * 7, [20000] * 7 + [20001], [1003] * 7 + [1004]]
+    for number, table in enumerate(tables):
+        case.program_frequencies(run.results[2 + number][0] + 20, table)
+        run = run_system(case, superframe, 7000 + 2048 * (number + 1))
+    run = finish_top(case, superframe, run.results[5][0] + 40, 6)
     statuses = [result["status"] for _, result in run.results]
-    if statuses[0] != 0x1F7 or statuses[1] != 0x100:
+    if statuses != [0x1F7, 0x100, 0x000, 0x100, 0x100, 0x000]:
         raise SystemExit("single: unexpected status %s" % statuses)
+    if run.results[5][1]["dispersion"] not in (0x7FFFFF, -0x800000):
+        raise SystemExit("single: the slope of the last table does not saturate")
     return run
 
 
