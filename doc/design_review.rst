@@ -182,8 +182,13 @@ its chosen correlator width of 8 bits.
        ``reg_rst_n`` alone no request is accepted until the synchronized core
        acknowledge is low.
      - ``furling_acq_tb +test=reset_core``, ``+test=reset_reg`` and
-       ``+test=reset_sweep`` pass. A core reset just after the host has seen
-       ``reg_ack``, followed by a new request, is not yet covered.
+       ``+test=reset_sweep`` pass. ``furling_acq_regs_tb`` starts a core
+       reset at 240 points of a write's handshake, each followed by a second
+       write and its read-back. It failed at 11 points on the first RTL,
+       whose request was held until ``reg_ack`` rose, so that an access whose
+       acknowledge the reset cleared after the host had seen it ran again
+       and answered the next request. The request now follows ``reg_req``,
+       and the bench passes.
    * - R2-6
      - The fit guard still allowed 0/0 in the mean phase, and a zero or
        rounding-residue determinant when all frequencies were equal.

@@ -99,3 +99,14 @@ input_ns = [0.0, 3.0]
 name      = ["scan_*", "south_*", "reg_*"]
 modes     = ["shift"]
 output_ns = [0.0, 3.0]
+
+# ==============================================================================
+# Register port bench
+# ==============================================================================
+
+# Sweeps a core reset over every point of a register handshake, which the
+# main bench's model-driven host cannot place as finely.
+[[extra_bench]]
+top      = "furling_acq_regs_tb"
+files    = ["tb/furling_acq_regs_tb.sv"]
+plusargs = ["+test=regs"]
