@@ -163,22 +163,32 @@ TOP_DROP_BUF     ?= BUFx4_ASAP7_75t_L
 TOP_PAD_BUF      ?= BUFx4_ASAP7_75t_L
 TOP_PAD_DELAY    ?= 25
 TOP_TAP_MIN_TREE ?= 12
+# Repeater spacing of scan_clk and reg_clk from their ports to the muxes (um)
+TOP_PORT_CLOCK_STEP ?= 80
 
 TOP_ENV += TOP_TRUNK_LAYER=$(TOP_TRUNK_LAYER) TOP_TRUNK_OFFSET=$(TOP_TRUNK_OFFSET) \
            TOP_DROP_BUF=$(TOP_DROP_BUF) TOP_PAD_BUF=$(TOP_PAD_BUF) TOP_PAD_DELAY=$(TOP_PAD_DELAY) \
-           TOP_TAP_MIN_TREE=$(TOP_TAP_MIN_TREE)
+           TOP_TAP_MIN_TREE=$(TOP_TAP_MIN_TREE) TOP_PORT_CLOCK_STEP=$(TOP_PORT_CLOCK_STEP)
 
-TOP_CTS_INPUTS   = flow/top/cts.tcl flow/top/clock.tcl flow/top/load.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) \
-                   $(TOP_SLOW_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
+# Shift-mode hold repair after the tree, with its own margin (ps)
+TOP_SHIFT_SDC         ?= constraints/$(TOP)_shift.sdc
+TOP_SHIFT_HOLD_MARGIN ?= 20
+TOP_ENV += TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN)
+
+TOP_CTS_INPUTS   = flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/clock.tcl flow/top/load.tcl $(TOP_SDC) \
+                   $(TOP_SDC_INCLUDES) $(TOP_SHIFT_SDC) $(TOP_SLOW_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
 TOP_CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(MIN_CLK_ROUTING_LAYER) $(TOP_TRUNK_LAYER) \
                    $(TOP_TRUNK_OFFSET) $(TOP_DROP_BUF) $(TOP_PAD_BUF) $(TOP_PAD_DELAY) $(TOP_TAP_MIN_TREE) \
+                   $(TOP_PORT_CLOCK_STEP) $(TOP_SHIFT_HOLD_MARGIN) \
                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
 $(eval $(call top_stage_key,$(TOP_DIR)/cts.key,$(TOP_CTS_INPUTS),$(TOP_CTS_SETTINGS),$(TOP_DIR)/place.key))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key $(TOP_DIR)/place.odb
 	$(TOP_ENV) $(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log)
-	@sed -n '/^after repair:/,/^  feedback/p' $(TOP_DIR)/cts.log
+	@sed -n '/^after repair:/,/^  register_port/p' $(TOP_DIR)/cts.log
 	@grep -h "^worst slack\|^tns\|^Design area" $(TOP_DIR)/cts.log
+	$(TOP_ENV) $(call run_layout,flow/top/shift_hold.tcl,$(TOP_DIR)/shift_hold.log)
+	@sed -n '/^shift mode after hold repair:/,/^Design area/p' $(TOP_DIR)/shift_hold.log
 
 cts-top: $(TOP_DIR)/cts.odb
 

@@ -67,6 +67,12 @@ proc add_buffer {cell loads name x y} {
     return $inst
 }
 
+proc protect_trunk {} {
+    set names [lmap inst $::trunk_cells {$inst getName}]
+    set_dont_touch [get_cells $names]
+    set_dont_touch [get_nets [lmap inst $::trunk_cells {[output_net $inst] getName}]]
+}
+
 proc output_net {inst} {
     return [[$inst findITerm Y] getNet]
 }
@@ -75,10 +81,21 @@ proc input_pin {inst} {
     return [get_pins [$inst getName]/A]
 }
 
-# A branch is {kind head pins}: kind is partition, registers or feedback,
-# head the name of the first cell after the trunk, pins its sinks.
+# A branch is {kind head pins ?roots?}: kind is partition, registers or
+# feedback, head the name of the first cell after the trunk, pins its sinks.
+# A branch of another clock names its own root pin and the core clock's, and
+# is measured from its root as if it hung below the core clock's.
 proc branch_arrival {branch scene} {
-    lassign $branch kind head pins
+    lassign $branch kind head pins roots
+    set shift 0.0
+    if {[llength $roots] == 2} {
+        lassign $roots own_root core_root
+        set shift [expr {[pin_arrival [get_pins $core_root] $scene] - [pin_arrival [get_pins $own_root] $scene]}]
+    }
+    return [expr {$shift + [sink_arrival $kind $pins $scene]}]
+}
+
+proc sink_arrival {kind pins scene} {
     switch $kind {
         partition {
             set pin [get_pins $pins]

@@ -25,6 +25,8 @@ set drop_buffer  $::env(TOP_DROP_BUF)
 # The core clock net is the one on the partitions' clock pins. Its driver,
 # the scan selection mux, and the bypass mux before it are brought next to
 # the PLL output under the halo, so that the trunk starts on the strip axis.
+# The register port's scan selection mux joins them, so that in shift both
+# trees start from scan_clk at one place.
 set partitions [instances_of $::env(TOP_PARTITION)]
 set core_net [[[lindex $partitions 0] findITerm clk] getNet]
 set pll [$block findInst u_pll]
@@ -35,11 +37,46 @@ set below_halo [microns [expr {[$pll_box yMin] - $halo - [dbu 3.0]}]]
 lassign [[$pll findITerm clk_out] getAvgXY] found out_x out_y
 set mux_x [microns $out_x]
 foreach inst [$block getInsts] {
-    if {[regexp {^u_spine\.u_clock\.u_(bypass|core_scan)_mux\.} [$inst getName]]} {
+    if {[regexp {^u_spine\.u_clock\.u_(bypass|core_scan|reg_scan)_mux\.} [$inst getName]]} {
         $inst setLocation [dbu $mux_x] [dbu $below_halo]
         puts "clock mux [$inst getName] moved under the PLL output"
     }
 }
+
+# reg_clk and scan_clk now cross half the strip from their ports to the
+# muxes. Each gets a chain of repeaters along the way, since repair leaves
+# scan_clk alone while it is held by case analysis in func. In shift the
+# last repeater of scan_clk feeds both muxes at one place.
+foreach port_name {scan_clk reg_clk} {
+    set port_net [[$block findBTerm $port_name] getNet]
+    set port_buffer {}
+    foreach iterm [$port_net getITerms] {
+        set port_buffer [$iterm getInst]
+    }
+    set driven [output_net $port_buffer]
+    set loads {}
+    foreach iterm [$driven getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    lassign [$port_buffer getLocation] from_x from_y
+    set from_x [microns $from_x]
+    set from_y [microns $from_y]
+    set length [expr {abs($mux_x - $from_x) + abs($below_halo - $from_y)}]
+    set count [expr {int(ceil($length / $::env(TOP_PORT_CLOCK_STEP)))}]
+    set head [get_pins $loads]
+    for {set i 0} {$i < $count} {incr i} {
+        set share [expr {double($i) / $count}]
+        set x [expr {$mux_x + ($from_x - $mux_x) * $share}]
+        set y [expr {$below_halo + ($from_y - $below_halo) * $share}]
+        set repeater [add_buffer $::env(CTS_ROOT_BUF) $head ${port_name}_repeater $x $y]
+        set head [input_pin $repeater]
+    }
+    puts "$port_name: $count repeaters over [format %.0f $length] um"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # ==============================================================================
 # Sinks
@@ -206,12 +243,45 @@ set feedback_head [add_buffer $trunk_buffer [input_pin $stub(fb_clk)] clock_feed
 dict set branches feedback [list feedback $feedback_head u_pll/fb_clk]
 
 # ==============================================================================
-# Register trees
+# Register port clock
 # ==============================================================================
 
-# The register clock net of the register port gets its tree as well.
-set register_clock_net [[[$block findInst u_spine.u_clock.u_reg_scan_mux.u_select_gate] findITerm Y] getNet]
-lappend tree_nets [$register_clock_net getName]
+# The register port's registers are balanced to the core registers from their
+# own mux. reg_clk is asynchronous to the core clock, but in shift both trees
+# carry scan_clk and the chains pass from one to the other.
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set core_root_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+set register_mux [$block findInst u_spine.u_clock.u_reg_scan_mux.u_select_gate]
+set register_clock_net [[$register_mux findITerm Y] getNet]
+set register_port_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$register_clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    lappend register_port_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+}
+set count [llength $register_port_pins]
+set tap [add_buffer $trunk_buffer [get_pins $register_port_pins] clock_tap_register_port \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+lassign [$register_mux getLocation] x y
+set register_root [add_buffer $trunk_buffer [input_pin $tap] clock_root_register_port [microns $x] [microns $y]]
+dict set branches register_port [list registers $register_root $register_port_pins \
+    [list [$register_mux getName]/Y $core_root_pin]]
+lappend tree_nets [[output_net $tap] getName]
+puts [format "register port tap %5d registers" $count]
+
+# ==============================================================================
+# Register trees
+# ==============================================================================
 
 set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
 clock_tree_synthesis \
@@ -235,12 +305,15 @@ estimate_parasitics -placement
 # the head of each early branch, so the trunk itself is never slowed.
 set clock_branches {}
 dict for {name branch} $branches {
-    lassign $branch kind head pins
-    dict set clock_branches $name [list $kind [$head getName] $pins]
+    dict set clock_branches $name [lreplace $branch 1 1 [[lindex $branch 1] getName]]
 }
 set arrivals [report_branches $clock_branches "as built" placement]
 set clock_branches [balance_branches $clock_branches [tcl::mathfunc::max {*}[dict values $arrivals]] placement]
-set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
+
+# Repair would otherwise buffer the long trunk and tap wires again and undo
+# the balance, so the cells and their nets are kept as they stand.
+protect_trunk
+set_dont_touch [get_nets [list [$core_net getName] [$register_clock_net getName]]]
 
 # The branches go to the routing stage, which balances them again on the
 # global routes.
@@ -293,5 +366,4 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-save_stage cts
-write_verilog $::env(RESULTS_DIR)/cts.v
+save_stage clock_tree

@@ -130,15 +130,24 @@ report_stage global_route
 # The tree was balanced on placement estimates, which price the long trunk
 # segments over the partitions higher than their routes. The branches are
 # brought together again on the global routes, to the latest of them.
+# The register port's branch keeps the balance of the tree stage: on the
+# global routes it read 130 ps shorter than its extraction later showed.
 source $::env(RESULTS_DIR)/clock_branches.tcl
+set core_branches [dict filter $clock_branches script {name branch} {expr {[llength $branch] < 4}}]
 global_route -start_incremental
-set heads [get_cells [lmap branch [dict values $clock_branches] {lindex $branch 1}]]
+set heads [get_cells [lmap branch [dict values $core_branches] {lindex $branch 1}]]
+set head_nets [get_nets -of_objects [get_pins -of_objects $heads -filter {direction == input}]]
 unset_dont_touch $heads
-set arrivals [report_branches $clock_branches "global route" global_routing]
-set clock_branches [balance_branches $clock_branches [tcl::mathfunc::max {*}[dict values $arrivals]] \
+unset_dont_touch $head_nets
+set arrivals [report_branches $core_branches "global route" global_routing]
+set core_branches [balance_branches $core_branches [tcl::mathfunc::max {*}[dict values $arrivals]] \
     global_routing]
-set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
+set clock_branches [dict merge $clock_branches $core_branches]
 set_dont_touch $heads
+set_dont_touch $head_nets
+if {[llength $::trunk_cells]} {
+    protect_trunk
+}
 
 # ==============================================================================
 # Repair on global routes
