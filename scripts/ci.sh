@@ -48,9 +48,9 @@ step model-tests python3 -m pytest -q model
 # ==============================================================================
 
 step lock signoff lock
-signoff_step partition-bench signoff/acq_subcarrier.toml --only lock,design,bench,mutants \
+signoff_step partition-bench signoff/acq_subcarrier.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/acq_subcarrier.bench
-signoff_step top-bench signoff/furling_acq.toml --only lock,design,bench,mutants \
+signoff_step top-bench signoff/furling_acq.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/furling_acq.bench
 
 # ==============================================================================
