@@ -39,6 +39,11 @@ set mesh_pitch  10.8
 set mesh_offset 2.7
 set mesh_gap    [expr {$mesh_pitch / 2 - $mesh_width}]
 
+# A stack from M5 to M8 leaves a pad on M6 as tall as the via array, and M6
+# may be no wider than 0.64 um across its direction. Seven rows of cuts keep
+# the pad at 0.54 um under a strap of 1.6 um.
+set stack_rows  7
+
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -51,7 +56,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ==============================================================================
@@ -60,7 +65,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Their M5 straps are their supply pins, which the M8 straps cross.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells "^$::env(TOP_PARTITION)\$"
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # ==============================================================================
 # PLL
