@@ -85,7 +85,7 @@ synth: $(SYNTH_RUN_DIR)/synth.v
 FLOORPLAN_INPUTS   = flow/floorplan_partition.py flow/partition/floorplan.tcl flow/partition/load.tcl \
                      flow/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(FAST_LIB_FILES) $(PLACE_SITE) \
-                     $(CORE_UTILIZATION) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+                     $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 $(eval $(call stage_key,$(PARTITION_DIR)/floorplan.key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS),$(PARTITION_DIR)/synth/synth.key))
 
 $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/synth/synth.v
@@ -93,7 +93,7 @@ $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/
 	    --netlist $(PARTITION_DIR)/synth/synth.v \
 	    --cell-report $(PARTITION_DIR)/synth/synth_cells.txt \
 	    --lef $(ADDITIONAL_LEFS) \
-	    --utilization $(CORE_UTILIZATION) \
+	    --utilization $(CORE_UTILIZATION) --growth $(CORE_GROWTH) \
 	    --output $(PARTITION_DIR)/footprint.tcl
 	$(PARTITION_ENV) $(call run_layout,flow/partition/floorplan.tcl,$(PARTITION_DIR)/floorplan.log)
 

@@ -56,6 +56,10 @@ export SYNTH_HIERARCHICAL = 0
 
 export PLACE_SITE       = asap7sc7p5t
 export CORE_UTILIZATION = 52
+
+# Growth from the synthesized to the routed cell area, as measured on the
+# first routed partition (4,323 um² routed against 3,642 um² synthesized)
+export CORE_GROWTH = 1.19
 export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_R
 
 export MACRO_PLACE_HALO  = 1.08 1.08
