@@ -250,7 +250,7 @@ gds-top: $(TOP_DIR)/final.gds
 TOP_SKEW_LIMIT      ?= 100
 TOP_INSERTION_LIMIT ?= 600
 TOP_SKEW_CORNERS     = slow:ss typical:tt fast:ff
-TOP_SKEW_INPUTS      = flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+TOP_SKEW_INPUTS      = flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) \
                        build/$(TOP_PARTITION)/final.v build/$(TOP_PARTITION)/final.spef
 $(eval $(call top_stage_key,$(TOP_DIR)/skew.key,$(TOP_SKEW_INPUTS),$(TOP_SKEW_LIMIT) $(TOP_INSERTION_LIMIT) \
     $(TOP_SKEW_CORNERS),$(TOP_DIR)/route.key))
@@ -277,8 +277,8 @@ skew-top: $(TOP_DIR)/skew.pass
 # Sign-off
 # ==============================================================================
 
-TOP_SIGNOFF_INPUTS = signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json $(wildcard constraints/$(TOP)_*.sdc) \
-                     $(TOP_DIR)/synth.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+# The layout's own files are covered by the keys of the stages that made them.
+TOP_SIGNOFF_INPUTS = signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json $(wildcard constraints/$(TOP)_*.sdc)
 $(eval $(call top_stage_key,$(TOP_DIR)/signoff.key,$(TOP_SIGNOFF_INPUTS),,$(TOP_DIR)/gds.key))
 
 $(TOP_DIR)/signoff.pass: $(TOP_DIR)/signoff.key $(TOP_DIR)/final.gds $(TOP_DIR)/skew.pass
