@@ -20,11 +20,8 @@ only. Four tries were needed before the router finished clean.
 ====================
 
 The first detailed route stopped before its first pass, because the router
-found no access point on 1,144 partition pins::
-
-    [ERROR DRT-0073] No access point for u_sc0/rpt_valid (acq_subcarrier). 1144 pins have none
-
-The partition's pins lie on its own tracks, but the slots put its origin at
+found no access point on 1,144 partition pins, ``u_sc0/rpt_valid`` among
+them, in both orientations. The partition's pins lie on its own tracks, but the slots put its origin at
 0.270 um, off the top's M4 grid (pitch 0.048), and the mirrored copies' north
 pins on M3 off the top's M3 grid (pitch 0.036). The floorplan now raises the
 partitions to the M4 grid and moves each slot east by a few sites at most, so
