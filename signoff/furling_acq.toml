@@ -66,11 +66,21 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # Crossings
 # ==============================================================================
 
+# Each partition releases its rst_n through its own two-flop synchronizer,
+# which the partition's own crossing check covers. At this level the
+# partition is a hardened block, so its pin is the end of the path.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "u_pll.lock"]
+to     = ["u_sc*.rst_n"]
+modes  = ["func", "bypass"]
+reason = "each partition synchronizes its own reset, as its own sign-off shows"
+
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "reg_rst_n"]
+from   = ["core_rst_n", "reg_rst_n", "u_pll.lock"]
 modes  = ["func", "bypass"]
-reason = "asserted asynchronously at the pins and released by a reset synchronizer in each domain"
+reason = "asserted asynchronously at the pins, or by the PLL losing lock, and released by a reset synchronizer in each domain"
 
 [[crossing]]
 scheme = "other"
@@ -82,6 +92,40 @@ reason = "scan_mode holds every synchronized reset inactive during shift"
 scheme = "static"
 from   = ["pll_bypass", "scan_mode"]
 reason = "mode pins change only while both resets are asserted"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+reason = "scan_in moves only in shift, where scan_en selects it; in func and bypass scan_en holds every scan flop on its functional input"
+
+# Register port: four-phase level handshake between reg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_regs.request", "u_spine.u_regs.core_ack"]
+reason = "request and acknowledge levels of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr", "reg_write", "reg_wdata"]
+reason = "the host holds them from the rising request until the acknowledge, and the core samples them only on the access that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.u_regs.read_data"]
+to     = ["u_spine.u_regs.reg_rdata"]
+reason = "the core holds the read word while its acknowledge is high, and the register side captures it on the synchronized acknowledge"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register data bus is 32 bits wide, and no writable register holds more than 16"
 
 # ==============================================================================
 # Shift-mode port budgets
