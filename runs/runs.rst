@@ -15,15 +15,22 @@ this folder. Setup is the worst slack at the slow corner and hold the worst at
 either corner, both with 5% derates and the clock uncertainty. A dash means
 that the run did not reach the stage that gives the figure.
 
-=====  ===============  ====================  =========  ======  ========  ========  =====  ==============
-Run    Level            Stage reached         Setup      TNS     Hold      Overflow  DRC    Area
-=====  ===============  ====================  =========  ======  ========  ========  =====  ==============
-10     acq_subcarrier   synthesis             ``-``      ``-``   ``-``     ``-``     ``-``  5,248 um² (8 bits)
-01     acq_subcarrier   clock tree            +27.7 ps   0       +10.0 ps  ``-``     ``-``  5,925 um²
-02     acq_subcarrier   sign-off, GDS         +31.2 ps   0       +9.8 ps   0         0      die 12,031 um², 50.1%
-12     acq_subcarrier   sign-off PASS         +31.2 ps   0       +9.8 ps   0         0      die 12,031 um², 50.1%
-11     furling_acq      placement             +57.4 ps   0       ``-``     ``-``     ``-``  die 116,850 um²
-=====  ===============  ====================  =========  ======  ========  ========  =====  ==============
+===  ==============  ==================  ========  =====  ========  ========  =====  ============================
+Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DRC    Area
+===  ==============  ==================  ========  =====  ========  ========  =====  ============================
+10   acq_subcarrier  synthesis           ``-``     ``-``  ``-``     ``-``     ``-``  5,248 um² (8 bits)
+01   acq_subcarrier  clock tree          +27.7 ps  0      +10.0 ps  ``-``     ``-``  5,925 um²
+02   acq_subcarrier  sign-off, GDS       +31.2 ps  0      +9.8 ps   0         0      50.1% of 11,911 um²
+12   acq_subcarrier  sign-off PASS       +31.2 ps  0      +9.8 ps   0         0      50.1% of 11,911 um²
+16   acq_subcarrier  sign-off, resized   +33.4 ps  0      +8.4 ps   0         0      51.8% of 11,491 um²
+11   furling_acq     placement           +57.4 ps  0      ``-``     ``-``     ``-``  die 116,850 um²
+13   furling_acq     clock tree          +30.3 ps  0      +10.1 ps  ``-``     ``-``  99,822 um² cells and macros
+14   furling_acq     routed, extracted   +42.4 ps  0      +11.5 ps  0         0      100,400 um² cells and macros
+15   furling_acq     sign-off FAIL (ir)  +52.0 ps  0      +10.2 ps  0         0      die 116,895 um²
+===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
-both figures. Hold at placement is left out because the clocks were ideal.
+both figures. Hold at placement is left out because the clocks were ideal. Run
+15 lists three whole sign-off runs of the top, and the row gives the last.
+Run 16 re-sized the partition with the growth measured in run 02, and the
+top of runs 13 to 15 was built on the partition of run 02.
