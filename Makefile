@@ -259,13 +259,9 @@ ci:
 
 .PHONY: pictures
 
-PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-
-# The README's picture of the placed strip
-pictures: $(TOP_DIR)/place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(TOP_MACRO_LEFS)' \
-	  PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_PNG=doc/images/layout.png PICTURE_WIDTH=1400 \
-	  openroad -exit -no_splash flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+# The README's picture is the routed strip that the top's GDS stage draws
+pictures: $(TOP_DIR)/final.gds
+	cp $(TOP_DIR)/$(TOP).png doc/images/layout.png
 
 # ==============================================================================
 # Sign-off of every level
