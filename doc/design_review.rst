@@ -15,7 +15,7 @@ They worked concrete cases through the plan and recomputed its budgets. Each
 fault they could show is listed below with its failing case, its severity, the
 fix now in the plan and the test or run that covers it. Rows DR-01 to DR-10
 come from the first review and rows R2-1 to R2-6 from a second reading of the
-fixed plan. "Not yet run" means that the covering test has no passing
+fixed plan. Rows L-1 and L-2 are faults that later runs found. "Not yet run" means that the covering test has no passing
 result so far. Every run named below passes in the simulator on the RTL at
 its chosen correlator width of 8 bits.
 
@@ -197,3 +197,21 @@ its chosen correlator width of 8 bits.
        intercept are zero with a status bit unless two subcarriers with
        nonzero weight have different frequencies and det is positive.
      - ``furling_acq_tb +test=levels`` and ``+test=single`` pass.
+   * - L-1
+     - Synthesis merged the scan and bypass clock selections into one gate
+       with a hazard cover term, which passed ``ref_clk`` whatever the mode
+       pins said. The timer saw two clocks on 3,682 register clock pins, and
+       the placed top missed setup by 2.5 ns.
+     - high
+     - The clock mux wrapper instantiates an inverter and an AO22 kit cell,
+       so each selection is a gate of its own.
+     - Run 11 (placed top +57.4 ps) and the top's crossing and clock checks
+       in run 15.
+   * - L-2
+     - The partition core was sized with the estimated 25% growth from
+       synthesis to routing. The first routed partition grew by 19% and came
+       out at 50.1% utilization against the 52% target.
+     - low
+     - The floorplan takes the growth measured on the first routed
+       partition, 1.19.
+     - Run 16 (51.8% routed, signed off).
