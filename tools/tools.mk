@@ -60,7 +60,10 @@ endef
 quote_list = $(subst $(eval) ,$(comma),$(foreach word,$(1),'$(word)'))
 comma := ,
 
-define run_eqcheck
+# Files of the equivalence recipe, for the stage key
+EQUIVALENCE_INPUTS := $(TOOLS_DIR)/eqcheck_job.yaml $(TOOLS_DIR)/eqcheck_netlist.py
+
+define run_equivalence
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
 	$(GATESYN) ref --top $(EQ_TOP) $(addprefix --lib ,$(EQ_LIBS)) \
 	    $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
@@ -84,3 +87,15 @@ define run_eqcheck
 	  || { grep -h "Verdict\|error" eqcheck.log | tail -5; exit 1; }
 	@grep -h "Verdict" $(EQ_DIR)/eqcheck.log | sed 's/.*Verdict/Verdict/' | cut -c1-120
 endef
+
+# ==============================================================================
+# Installation
+# ==============================================================================
+
+.PHONY: tools-present
+
+# The four tools come with the machine image and cannot be installed by CI
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
