@@ -14,7 +14,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
 
-.PHONY: FORCE synth floorplan pdn place cts route gds views abstract eqcheck ci-flow partition-script \
+.PHONY: FORCE synth floorplan pdn place cts route gds views abstract equivalence ci-flow partition-script \
         partition-signoff
 
 FORCE:
@@ -167,9 +167,12 @@ gds: $(PARTITION_DIR)/final.gds
 
 # Views of the routed partition for the top level, each corner in a session
 # of its own. They come after the placed abstract, whose LEF they replace.
-VIEW_CORNERS = slow:ss typical:tt fast:ff
+# The supply pins of the LEF are cut into pieces of half the top's M8 mesh
+# pitch (um), so that the top's drop analysis draws current at every strap.
+VIEW_CORNERS      = slow:ss typical:tt fast:ff
+VIEW_SUPPLY_PIECE = 5.4
 $(eval $(call stage_key,$(PARTITION_DIR)/views.key,flow/partition/views.tcl $(PARTITION_SDC) \
-    $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS),$(PARTITION_DIR)/route.key))
+    $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS) $(VIEW_SUPPLY_PIECE),$(PARTITION_DIR)/route.key))
 
 $(PARTITION_DIR)/views/$(PARTITION)_tt.lib: $(PARTITION_DIR)/views.key $(PARTITION_DIR)/final.odb \
                                             $(PARTITION_DIR)/views/$(PARTITION).lef
@@ -177,7 +180,7 @@ $(PARTITION_DIR)/views/$(PARTITION)_tt.lib: $(PARTITION_DIR)/views.key $(PARTITI
 	grep -v set_driving_cell $(PARTITION_SDC) > $(@D)/$(PARTITION)_views.sdc
 	$(foreach view,$(VIEW_CORNERS), \
 	    $(PARTITION_ENV) CORNERS=$(word 1,$(subst :, ,$(view))) VIEW_SUFFIX=$(word 2,$(subst :, ,$(view))) \
-	    VIEW_SDC=$(@D)/$(PARTITION)_views.sdc \
+	    VIEW_SDC=$(@D)/$(PARTITION)_views.sdc VIEW_SUPPLY_PIECE=$(VIEW_SUPPLY_PIECE) \
 	    $(call run_layout,flow/partition/views.tcl,$(PARTITION_DIR)/views_$(word 2,$(subst :, ,$(view))).log);)
 	@ls $(@D)/$(PARTITION).lef $(@D)/$(PARTITION)_ss.lib $(@D)/$(PARTITION)_tt.lib $(@D)/$(PARTITION)_ff.lib
 
@@ -214,23 +217,22 @@ $(PARTITION_DIR)/views/$(PARTITION).lef: $(PARTITION_DIR)/abstract.key $(PARTITI
 abstract: $(PARTITION_DIR)/views/$(PARTITION).lef
 
 # Equivalence of the placed netlist with the RTL, scan held off
-$(eval $(call stage_key,$(PARTITION_DIR)/eqcheck.key,$(PARTITION_FILES) tools/eqcheck_job.yaml \
-    tools/eqcheck_netlist.py,,$(PARTITION_DIR)/place.key))
+$(eval $(call stage_key,$(PARTITION_DIR)/equivalence.key,$(PARTITION_FILES) $(EQUIVALENCE_INPUTS),,$(PARTITION_DIR)/place.key))
 
-$(PARTITION_DIR)/eqcheck.pass: EQ_TOP          = $(PARTITION)
-$(PARTITION_DIR)/eqcheck.pass: EQ_FILES        = $(PARTITION_FILES)
-$(PARTITION_DIR)/eqcheck.pass: EQ_NETLIST      = $(PARTITION_DIR)/place.v
-$(PARTITION_DIR)/eqcheck.pass: EQ_STAGES       = $(PARTITION_DIR)/synth/stages
-$(PARTITION_DIR)/eqcheck.pass: EQ_LIBS         = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
-$(PARTITION_DIR)/eqcheck.pass: EQ_CLOCKS       = clk
-$(PARTITION_DIR)/eqcheck.pass: EQ_CONSTANTS    = scan_en=0
-$(PARTITION_DIR)/eqcheck.pass: EQ_REMOVE_PORTS = scan_out
-$(PARTITION_DIR)/eqcheck.pass: EQ_DIR          = $(shell readlink -m $(PARTITION_DIR))/eqcheck
-$(PARTITION_DIR)/eqcheck.pass: $(PARTITION_DIR)/eqcheck.key $(PARTITION_DIR)/place.odb
-	$(run_eqcheck)
+$(PARTITION_DIR)/equivalence.pass: EQ_TOP          = $(PARTITION)
+$(PARTITION_DIR)/equivalence.pass: EQ_FILES        = $(PARTITION_FILES)
+$(PARTITION_DIR)/equivalence.pass: EQ_NETLIST      = $(PARTITION_DIR)/place.v
+$(PARTITION_DIR)/equivalence.pass: EQ_STAGES       = $(PARTITION_DIR)/synth/stages
+$(PARTITION_DIR)/equivalence.pass: EQ_LIBS         = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
+$(PARTITION_DIR)/equivalence.pass: EQ_CLOCKS       = clk
+$(PARTITION_DIR)/equivalence.pass: EQ_CONSTANTS    = scan_en=0
+$(PARTITION_DIR)/equivalence.pass: EQ_REMOVE_PORTS = scan_out
+$(PARTITION_DIR)/equivalence.pass: EQ_DIR          = $(shell readlink -m $(PARTITION_DIR))/equivalence
+$(PARTITION_DIR)/equivalence.pass: $(PARTITION_DIR)/equivalence.key $(PARTITION_DIR)/place.odb
+	$(run_equivalence)
 	@touch $@
 
-eqcheck: $(PARTITION_DIR)/eqcheck.pass
+equivalence: $(PARTITION_DIR)/equivalence.pass
 
 # One script of one's own in the partition's stage settings, for inspection
 partition-script:
@@ -240,7 +242,7 @@ partition-script:
 # Continuous integration
 # ==============================================================================
 
-ci-flow: place $(PARTITION_DIR)/shift_checks.pass eqcheck
+ci-flow: place $(PARTITION_DIR)/shift_checks.pass equivalence
 
 # ==============================================================================
 # Continuous integration
