@@ -139,4 +139,41 @@ foreach net_name {VDD VSS VDD_PLL} {
     check_power_grid -net $net_name -error_file $::env(RESULTS_DIR)/reports/pdn_$net_name.txt
 }
 
+# The partition's supply pins come in pieces cut in the gaps of this mesh. An
+# M8 strap over a cut would split its via stack across two pieces, so every
+# strap over a partition must cross one piece of each pin.
+set m8 [$tech findLayer M8]
+set stacks [dict create]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m8} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $::env(TOP_PARTITION)} {
+            continue
+        }
+        foreach shape [$iterm getGeometries] {
+            set piece [lindex $shape 1]
+            foreach strap $straps {
+                lassign $strap x1 y1 x2 y2
+                if {$x2 > [$piece xMin] && $x1 < [$piece xMax] && $y2 > [$piece yMin] && $y1 < [$piece yMax]} {
+                    dict incr stacks "[$inst getName] $net_name $strap [$piece xMin]"
+                }
+            }
+        }
+    }
+}
+set split_stacks [llength [lsearch -all -not [dict values $stacks] 1]]
+puts "partition stacks: [dict size $stacks], over a cut of a pin: $split_stacks"
+if {$split_stacks > 0} {
+    error "$split_stacks M8 straps cross a cut between the pieces of a partition's supply pin"
+}
+
 save_stage pdn
