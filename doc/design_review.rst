@@ -15,9 +15,10 @@ They worked concrete cases through the plan and recomputed its budgets. Each
 fault they could show is listed below with its failing case, its severity, the
 fix now in the plan and the test or run that covers it. Rows DR-01 to DR-10
 come from the first review and rows R2-1 to R2-6 from a second reading of the
-fixed plan. Rows L-1 and L-2 are faults that later runs found. "Not yet run" means that the covering test has no passing
-result so far. Every run named below passes in the simulator on the RTL at
-its chosen correlator width of 8 bits.
+fixed plan. Rows L-1 to L-3 are faults that later runs found. "Not yet run"
+means that the covering test has no passing result so far. Every test named
+below passes in the simulator on the RTL at its chosen correlator width of 8
+bits.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,7 @@ its chosen correlator width of 8 bits.
      - ``acq_subcarrier_tb +test=reset``, ``furling_acq_tb +test=reset_core``
        and the four-state run (``make xcheck``) pass. The partition's
        gate-level runs from random and all-ones starts pass in its sign-off
-       (run 12). The top level's not yet run.
+       (runs 12 and 16). The top level's not yet run.
    * - DR-02
      - At ``CORR_BITS`` = 8 a product component reaches 64,516, which needs
        17 bits, but the product history stores 16 bits a component. The field
@@ -106,9 +107,9 @@ its chosen correlator width of 8 bits.
      - The core is sized from the routed cell area at 52%, with the growth
        measured on the first routed run, and the height keeps the strip near
        6:1.
-     - ``make check-floorplan`` passes on the placed partition. The first
-       routed partition is at 50%, sized with the estimated growth, and the
-       resizing with the measured 19% is not yet run.
+     - Run 16, sized with the measured 19%, routes the partition at 51.8%
+       and signs it off, and ``make check-floorplan`` passes on it. The top
+       of run 17, built on it, measures 821.1 x 138.0 um (5.95:1).
    * - DR-08
      - The 4 um PLL halo forbids signal routing on every layer, but the PLL's
        pins lie on its south edge, so no net reaches them and func mode has no
@@ -117,9 +118,10 @@ its chosen correlator width of 8 bits.
      - The halo excludes cells and other nets. The PLL's own nets cross its
        southern band straight on one named layer, with reference and feedback
        stubs of equal length.
-     - ``make check-floorplan`` passes (no cell in the halo), the top routes
-       with no violation, and flat timing through the PLL model passes in
-       func.
+     - The top's floorplan check passes (no cell in the halo), the four PLL
+       nets route on M5 through their lanes (run 14), the routed top of run
+       17 has no router violation, and flat timing through the PLL views
+       passes in func on that layout.
    * - DR-09
      - The plan put the partition's ``clk`` and ``rst_n`` on the north edge in
        one place and on the spine-facing edge in another. The LEF can match
@@ -138,7 +140,8 @@ its chosen correlator width of 8 bits.
      - The setup budget adds the largest earliness and the hold budget
        subtracts the largest lateness.
      - derivation in the Specification, section 11.2, and flat timing across
-       both levels (``make flat-timing``) passes on the routed top.
+       both levels (``make flat-timing``) on the routed top of run 17, which
+       passes with +33.4 ps of setup and +9.1 ps of hold.
    * - R2-1
      - A one-cycle input stall right after a report held the report valid for
        two cycles. The spine opened a second collection window and sent a
@@ -156,7 +159,9 @@ its chosen correlator width of 8 bits.
      - In func the north and south budgets are referenced to the feedback
        tap.
      - open. Flat timing (``make flat-timing``) also counts the north and
-       south slacks from the feedback tap, and they pass on the routed top.
+       south slacks from the feedback tap. On the routed top of run 17 the
+       north ports meet setup by 58.9 ps and the south ports hold by 13.0 ps
+       counted from the tap.
    * - R2-3
      - In PLL bypass nothing removes the clock insertion, so the neighbours'
        clock and the port registers' clock differ by the insertion delay, up
@@ -206,7 +211,7 @@ its chosen correlator width of 8 bits.
      - The clock mux wrapper instantiates an inverter and an AO22 kit cell,
        so each selection is a gate of its own.
      - Run 11 (placed top +57.4 ps) and the top's crossing and clock checks
-       in run 15.
+       in the sign-off of run 17.
    * - L-2
      - The partition core was sized with the estimated 25% growth from
        synthesis to routing. The first routed partition grew by 19% and came
@@ -214,4 +219,18 @@ its chosen correlator width of 8 bits.
      - low
      - The floorplan takes the growth measured on the first routed
        partition, 1.19.
-     - Run 16 (51.8% routed, signed off).
+     - Run 16 (51.8% routed, signed off), and the top of run 17 built on
+       it.
+   * - L-3
+     - The partition's abstract had one supply pin shape for each M5 strap,
+       running its full height. The drop analysis drew each strap's current
+       at the middle of the shape, up to 5.4 um from the nearest via stack,
+       and the top failed static IR drop with 8.55% on ``VSS`` and 2.99% on
+       ``VDD`` (run 15).
+     - medium
+     - The partition's LEF cuts every supply pin into 5.4 um pieces, so that
+       each piece holds one M8 strap of the top. The top's power grid stage
+       stops when an M8 strap crosses a cut.
+     - Run 17 (``VSS`` 1.50%, ``VDD`` 0.55%, ``VDD_PLL`` 0.76%, estimates),
+       where the grid stage also stopped as intended on a floorplan with
+       ``u_sc0`` moved north by 2.7 um.

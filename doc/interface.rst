@@ -17,8 +17,10 @@ on the west edge. The function behind the ports is given in the Furling-ACQ
 Specification.
 
 The top-level ports are listed below. k runs from 0 to 7. A port clocked by
-``core_clk`` is timed against the mean clock arrival at its port registers,
-which the PLL aligns with ``ref_clk`` in func (Specification, section 11.1).
+``core_clk`` is timed against the mean clock arrival at its port registers
+(Specification, section 11.1). In func the PLL aligns its feedback tap with
+``ref_clk``, and the tap arrives within 50 ps of every port register
+(Specification, section 9).
 
 ==============================  =====  =====  ============  ==================================================================
 Name                            Dir    Width  Clock         Meaning

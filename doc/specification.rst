@@ -663,8 +663,8 @@ Utilization is measured on the routed layout, where scan, the clock tree and
 repair add roughly 20 to 35% to the synthesized cell area. Each partition
 core is therefore sized from the routed cell area at 52% utilization, using
 the growth measured on the first routed run, and the strip height is then
-chosen to keep the strip near 6:1. The estimate below assumes 0.14 um² per
-synthesized cell and 25% growth, and is replaced by the measured figures.
+chosen to keep the strip near 6:1. The plan's estimate below assumes 0.14 um²
+per synthesized cell and 25% growth.
 
 =====================================  ==============================================================
 Item                                   Estimate
@@ -679,33 +679,52 @@ Die                                    8 x 86 + 50 + 8 x 8 + 8 = 810 um wide, 13
                                        5.7:1
 =====================================  ==============================================================
 
-The first synthesis at C = 8 gave 25,687 partition cells and 5,248 um² with
-the macros, and 14,705 cells (2,200 um²) of top-level logic. The floorplan
-scripts sized the partition and the strip from these with the estimated
-growth of 25%. The first routed partition grew by 19% (4,323 um² of routed
-cells against 3,642 um² synthesized) and came out at 50% utilization. The
-sizes are listed below.
+The first synthesis at C = 8 gave 25,687 partition cells (3,642 um² of
+standard cells, 5,248 um² with the macros). The first routed partition
+(run 02) was sized with the estimated 25% growth and came out at 50.1%. Its
+cells grew by 19% from synthesis to routing (4,323 um² routed). Run 16 sized
+the partition again with the measured 19%:
 
-=====================================  ======================  ==========================  =============================
-Item                                   Plan estimate           From the first synthesis    Routed
-=====================================  ======================  ==========================  =============================
-Growth from synthesis to routing       25%                     25% (estimate)              19%
-Partition core                         86 x 135 um             88.9 x 133.9 um             88.9 x 133.9 um, 50%
-Spine                                  50 x 135 um             44.7 x 139.6 um at 50%      44.9 x 139.6 um
-Channels                               8, 8 and 5 um           8.1, 8.1 and 5.1 um
-Die                                    810 x 142 um, 5.7:1     833.9 x 140.1 um, 5.95:1    834.5 x 140.1 um, 5.96:1
-=====================================  ======================  ==========================  =============================
+::
 
-Sized with the measured 19%, the partition core would shrink by about 4% to
-reach 52%.
+    routed cells    3,642 x 1.19 = 4,334 um²
+    core at 52%     (4,334 + 1,639) / 0.52 = 11,487 um², 87.2 x 131.8 um (488 rows)
+    die             core + 0.27 um on each side = 87.75 x 132.3 um
+
+The routed partition of run 16 fills 51.8% of its core. The spine takes the
+top level's own cells (2,196 um² synthesized, 25% growth) at 50% with the PLL
+block, which gives 2,745 / 0.50 + 28 x 26 = 6,219 um² over the core height of
+137.4 um, or 45.3 um. The die width is the sum of 8 x 87.75 um of partitions,
+45.3 um of spine, eight channels and the west channel of 8.1 um each and the
+core margins. Each partition slot moves east by a few sites at most to put
+the partition's pins on the top's routing tracks, so the channels come out
+at 8.1 to 8.2 um. The height is the partition die, a north channel of 5.1 um
+and the margins. The sizes of the plan and of both built tops are listed
+below.
+
+=====================================  ======================  ==========================  ==========================
+Item                                   Plan estimate           Run 02 partition,           Run 16 partition,
+                                                               top of runs 14 and 15       top of run 17
+=====================================  ======================  ==========================  ==========================
+Growth from synthesis to routing       25%                     25% (estimate)              19% (measured in run 02)
+Partition core                         86 x 135 um             88.9 x 133.9 um             87.2 x 131.8 um
+Partition die                          ``-``                   89.5 x 134.5 um             87.75 x 132.3 um
+Partition utilization, routed          52%                     50.1%                       51.8%
+Spine                                  50 x 135 um             44.9 x 139.6 um             45.3 x 137.4 um
+Channels (between, west, north)        8, 8 and 5 um           8.1, 8.1 and 5.1 um         8.1 to 8.2, 8.1 and 5.1 um
+Die                                    810 x 142 um, 5.7:1     834.2 x 140.1 um, 5.95:1    821.1 x 138.0 um, 5.95:1
+=====================================  ======================  ==========================  ==========================
+
+The top of run 17 has a die of 113,290 um² and fills 86.0% of its core,
+counting the partitions and the PLL as placed area.
 
 8.4 Report Bus Crossing
 -----------------------
 
 The outer partitions' reports cross up to three partitions on M6 and M7 and
 are repeated only in the channels. M6 runs east to west at a pitch of
-0.064 um, so a 135 um partition offers about 2,100 M6 tracks. The demand over
-P3, the most crowded partition, is counted below. P4 carries fewer nets,
+0.064 um, so a partition 132.3 um high offers about 2,060 M6 tracks. The
+demand over P3, the most crowded partition, is counted below. P4 carries fewer nets,
 because the register port and scan enter from the west.
 
 ==============================================  ======
@@ -728,16 +747,31 @@ straps.
 9 Clock Tree
 ============
 
-The top-level tree runs from the PLL (or from the bypass and scan selection)
-along the strip axis on M6, with its buffers in the channels, and drops to the
-clock pin of each partition. Mirrored partitions get mirrored branches. The
-feedback tap is a branch whose delay equals the trunk to a partition pin plus
-the partition's own insertion, so the tap sits at the mean register arrival
-and the PLL aligns that mean with ``ref_clk``.
+The core clock leaves its selection mux under the PLL output and enters a
+root buffer on the spine axis, level with the partitions' clock pins. From the
+root a trunk runs west and east through one point in the channel in front of
+each partition's clock pin. Each point holds a trunk buffer and a drop buffer
+to the partition pin. The top's own registers are grouped by the nearest
+trunk point, and each group has a tap buffer at its centre with a tree of its
+own below it. The register port's tree hangs from its own mux beside the core
+clock's mux.
 
-The tree targets are listed below. Because the tap sits at the mean register
-arrival, the 100 ps skew window leaves a register at most 50 ps early or late
-against it.
+The feedback tap is a branch of the same tree. It starts at the root and
+ends in a buffer under the PLL's ``fb_clk`` pin, and the ``ref_clk`` pin gets
+the same buffer at the same distance. Every branch is padded with delay
+buffers at its head up to the latest branch at the slow corner. A partition
+branch counts its pin arrival plus the partition's insertion from its view
+(``max_clock_tree_path``), a register group counts its mean arrival, and the
+feedback branch counts its pin. The tap therefore arrives with the latest
+registers, and the PLL aligns that arrival with ``ref_clk``. The balance is
+measured again on the global routes and padded once more before timing
+repair, because the placement estimate prices the trunk segments over the
+partitions higher than their routes. The router chooses the trunk's layers
+(M6 and M7 over the partitions).
+
+The tree targets are listed below. The tap is the time base of the
+neighbouring blocks, so the 100 ps skew window is split to leave a register
+at most 50 ps early or late against it.
 
 ===============================================  ==========
 Target                                           Limit
@@ -747,20 +781,35 @@ Earliness or lateness of a register to the tap   50 ps
 Insertion from the clock source                  600 ps
 ===============================================  ==========
 
-On the first routed top the flow's skew check gives 35.8 ps of skew over the
-partition registers and the tap and 475.7 ps of insertion at the slow corner.
-Flat timing across both levels puts the earliest north port registers 52.6 ps
-ahead of the tap at the slow corner, slightly more than the 50 ps that the
-partition budgets allow, and the north ports still meet setup by 15.2 ps
-counted from the tap.
+The tree of the routed top of run 17 is listed below. Skew and insertion come
+from the flow's skew check on the extracted layout, counted from the PLL
+output. The tap offsets come from flat timing across both levels.
+
+===================================================  ==========  ==========  ==========
+Figure                                               SS          TT          FF
+===================================================  ==========  ==========  ==========
+Skew over partition registers and the tap            47.4 ps     30.7 ps     22.9 ps
+Insertion from the PLL output                        469.2 ps    342.7 ps    275.4 ps
+Tap after the mean of the port registers             22.3 ps     n/a         5.5 ps
+Earliest port register ahead of the tap              42.4 ps     n/a         16.4 ps
+Skew over the top's own registers (sign-off)         55.8 ps     n/a         n/a
+===================================================  ==========  ==========  ==========
+
+At the slow corner the skew check puts the tap 8.4 ps after the latest
+partition register (``u_sc4``) and 47.4 ps after the earliest (``u_sc7``).
+Every port register stays within the 50 ps of the partition budgets.
+Counted from the tap, the north ports meet setup by 58.9 ps (``u_sc7``, slow
+corner) and the south ports meet hold by 13.0 ps (fast corner). The branches
+are balanced at the slow corner only, and the flat timing was run at the slow
+and fast corners only.
 
 SRAM clock pins are clocked early by a planned offset of 80 ps at the slow
 corner, instead of padding the SRAM inputs with hold buffers. The SRAM pins
 are kept off the partition tree while it is built, and each SRAM is then hung
 through a buffer of its own on the tree level that arrives that much ahead of
-the mean register arrival. On the first routed partition the SRAM clocks lead
-by 35 to 61 ps at the slow corner and by 13 to 33 ps at the fast corner, and
-hold is met.
+the mean register arrival. On the routed partition of run 02 the SRAM clocks
+lead by 35 to 61 ps at the slow corner and by 13 to 33 ps at the fast corner,
+and hold is met.
 
 
 10 Power
@@ -784,6 +833,38 @@ PLL power                              5 mW (7.1 mA on ``VDD_PLL``)
 =====================================  =================================================
 
 The two levels' drops add, so the 3% core limit is shared between them.
+
+The top's M8 straps alternate between ``VDD`` and ``VSS`` at 5.4 um, and each
+reaches the M5 straps below it through stacks of seven via rows, to keep the
+M6 pads within the M6 width rule. The drop analysis joins a hardened block to
+the grid at the centres of its supply pin shapes and draws the block's current
+there. The partition's abstract therefore cuts every M5 supply pin into pieces
+of 5.4 um, starting at its origin, so that each piece holds exactly one M8
+strap and every via stack on a partition has a pin centre under it. The
+partitions stand on the south edge of the core, where the gaps between the M8
+straps fall on these cuts. The top's power grid stage stops if an M8 strap
+crosses a cut. The partition's layout and GDS do not depend on the cuts.
+
+The drop figures and the power are listed below. They rest on the partitions'
+own power, which counts the typical-only SRAM models, and on the PLL's 5 mW,
+so they are estimates. The analysis is static, and it takes the bumps as ideal
+and spread over every M9 strap.
+
+=====================================  ======================  ========
+Figure                                 Value                   Run
+=====================================  ======================  ========
+Drop inside a partition                0.82%                   16, 17
+``VDD`` at the top, worst              0.55% (3.83 mV)         17
+``VSS`` at the top, worst              1.50% (10.5 mV)         17
+``VDD_PLL``, worst                     0.76% (5.32 mV)         17
+Core rail at the partition pins        0.30% at most           17
+Power of one partition                 56.9 mW                 16
+Power on the workload, whole block     473.2 mW                17
+=====================================  ======================  ========
+
+A partition cell therefore sees at most 1.12% of the core rail, against the
+3% limit. The worst ``VSS`` drop lies at the PLL, whose current leaves
+through the ``VSS`` straps on M8 over the PLL and their vias to the M9 mesh.
 
 
 11 Timing Budgets
