@@ -42,7 +42,8 @@ bits.
      - ``acq_subcarrier_tb +test=reset``, ``furling_acq_tb +test=reset_core``
        and the four-state run (``make xcheck``) pass. The partition's
        gate-level runs from random and all-ones starts pass in its sign-off
-       (runs 12 and 16). The top level's not yet run.
+       (runs 12 and 16), and so do the top level's, with the partitions
+       simulated as their RTL (run 17).
    * - DR-02
      - At ``CORR_BITS`` = 8 a product component reaches 64,516, which needs
        17 bits, but the product history stores 16 bits a component. The field

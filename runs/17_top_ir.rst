@@ -110,7 +110,51 @@ Power on the workload                473.2 mW
 
 DRC ran on 233 of the die's 1,162 windows.
 
-5 Not Checked
+5 Own Checks
+============
+
+The project's own scripts were run on the routed layouts of this run with
+``make own-checks``. Every one passed: flat timing of both levels in func
+and bypass at SS and FF, the skew and insertion over every partition
+register and the feedback tap, the shift simulation through all 36 chains of
+the top and the 4 of the partition, the floorplan, scan and layer checks of
+both levels, the four-state run and the SLVT share. The flat timing at the
+slow corner in func gave::
+
+    Flat timing, mode func, corner SS, top level routed
+
+    Paths                       setup       hold
+    inside partitions            33.4       32.0
+    top into partitions          83.3       99.4
+    partitions to top           116.6      286.5
+    top level                    58.8       35.7
+    all (worst slack)            33.4       32.0
+    all (total negative)          0.0        0.0
+
+Counted from the feedback tap instead of the mean register arrival, the port
+slacks at the slow corner were::
+
+                               late     slack from mean    slack from tap
+    Ports                    on tap    setup       hold    setup     hold
+    north sc0                 -19.1     89.9      123.0     65.5    147.5
+    north sc1                 -17.7    107.9      110.4     83.5    134.9
+    north sc2                 -26.6     99.8      120.4     75.3    144.8
+    north sc3                 -14.1    115.7      101.0     91.3    125.4
+    north sc4                 -13.1    116.9       99.4     92.5    123.8
+    north sc5                 -25.8    100.9      119.2     76.5    143.6
+    north sc6                 -13.9    111.9      106.3     87.5    130.7
+    north sc7                 -36.8     83.3      132.0     58.9    156.5
+    south                     -28.9    198.0       73.6    222.4     49.2
+
+At the fast corner the worst hold slack was +9.1 ps, inside the partitions,
+and the south outputs kept +13.0 ps of hold counted from the
+tap, the smallest port margin. The skew script reported::
+
+    slow: skew over partition registers and feedback 47.4 ps (limit 100), insertion 469.2 ps (limit 600)
+    typical: skew over partition registers and feedback 30.7 ps (limit 100), insertion 342.7 ps (limit 600)
+    fast: skew over partition registers and feedback 22.9 ps (limit 100), insertion 275.4 ps (limit 600)
+
+6 Not Checked
 =============
 
 The drop figures rest on the partitions' own power, which counts their
