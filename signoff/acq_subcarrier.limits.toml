@@ -27,3 +27,7 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+[[goal]]
+figure = "die_area_um2"             # the core sized at 52% routed utilization, fixed at RTL freeze
+max = 11700

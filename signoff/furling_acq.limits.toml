@@ -39,6 +39,21 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
 
+# Forwarded core clock: the neighbours' boundary registers use it in bypass
+[[timing.clock]]
+name = ["north_sc*_clk_out", "south_clk_out"]
+modes = ["func", "bypass"]
+period_ns = 0.941176
+uncertainty_ns = [0.010, 0.028]
+optional = true                     # until the forwarded clock ports exist
+
+[[timing.clock]]
+name = ["north_sc*_clk_out", "south_clk_out"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.028]
+optional = true
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -46,13 +61,25 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["north_*"]
-modes = ["func", "bypass"]
+modes = ["func"]
 input_ns = [0.0, 0.376]
 
 [[timing.port]]
+name = ["north_*"]
+modes = ["bypass"]
+input_ns = [0.0, 0.376]
+against = "pin"                     # from the edge of the lane's north_sc<k>_clk_out at its pin, which the demultiplexer uses in bypass
+
+[[timing.port]]
 name = ["south_*"]
-modes = ["func", "bypass"]
+modes = ["func"]
 output_ns = [0.0, 0.424]
+
+[[timing.port]]
+name = ["south_*"]
+modes = ["bypass"]
+output_ns = [0.0, 0.424]
+against = "pin"                     # from the edge of south_clk_out at its pin, which the equalizer uses in bypass
 
 [[timing.port]]
 name = ["reg_*"]
@@ -63,3 +90,7 @@ output_ns = [0.0, 1.8]
 [[goal]]
 figure = "bench_acquisition_cycles"  # from the workload's line FIGURE acquisition_cycles N
 max = 2048
+
+[[goal]]
+figure = "die_area_um2"             # the outline of partitions sized at 52% routed utilization, fixed at RTL freeze
+max = 114000
