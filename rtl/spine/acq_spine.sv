@@ -13,6 +13,8 @@ module acq_spine (
   input  logic             core_rst_n,
   output logic             core_clk,
   output logic             fb_clk,
+  output logic [7:0]       north_clk_out,
+  output logic             south_clk_out,
   output logic             partition_rst_n,
   output logic             core_rst_sync_n,
 
@@ -57,6 +59,8 @@ module acq_spine (
     .reg_rst_n        (reg_rst_n),
     .core_clk         (core_clk),
     .fb_clk           (fb_clk),
+    .north_clk_out    (north_clk_out),
+    .south_clk_out    (south_clk_out),
     .reg_clk_selected (reg_clk_selected),
     .partition_rst_n  (partition_rst_n),
     .core_rst_sync_n  (core_rst_sync_n),

@@ -1,24 +1,26 @@
 // ============================================================================
 //  spine_clock.sv
-//  Clock selection, feedback tap and reset synchronizers
+//  Clock selection, feedback tap, forwarded clocks and resets
 // ============================================================================
 
 module spine_clock (
-  input  logic ref_clk,
-  input  logic pll_clk,
-  input  logic pll_lock,
-  input  logic pll_bypass,
-  input  logic scan_clk,
-  input  logic scan_mode,
-  input  logic reg_clk,
-  input  logic core_rst_n,
-  input  logic reg_rst_n,
-  output logic core_clk,
-  output logic fb_clk,
-  output logic reg_clk_selected,
-  output logic partition_rst_n,
-  output logic core_rst_sync_n,
-  output logic reg_rst_sync_n
+  input  logic       ref_clk,
+  input  logic       pll_clk,
+  input  logic       pll_lock,
+  input  logic       pll_bypass,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       reg_clk,
+  input  logic       core_rst_n,
+  input  logic       reg_rst_n,
+  output logic       core_clk,
+  output logic       fb_clk,
+  output logic [7:0] north_clk_out,
+  output logic       south_clk_out,
+  output logic       reg_clk_selected,
+  output logic       partition_rst_n,
+  output logic       core_rst_sync_n,
+  output logic       reg_rst_sync_n
 );
 
   // --------------------------------------------------------------------------
@@ -70,6 +72,40 @@ module spine_clock (
     .async_rst_n (reg_rst_n),
     .scan_mode   (scan_mode),
     .rst_n       (reg_rst_sync_n)
+  );
+
+  // --------------------------------------------------------------------------
+  //  Forwarded clocks
+  // --------------------------------------------------------------------------
+
+  logic forward_enable_sync;
+  logic forward_enable;
+
+  sync_bit u_forward_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (pll_bypass),
+    .q     (forward_enable_sync)
+  );
+
+  // The chains shift through the synchronizer, so scan_mode holds the gates
+  // closed on its own.
+  assign forward_enable = forward_enable_sync & ~scan_mode;
+
+  // One gate a lane, placed by the clock tree stage at that lane's partition
+  // drop, and one for the results, which hangs on the spine's tree.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_north
+    clock_gate u_gate (
+      .clock     (core_clk),
+      .enable    (forward_enable),
+      .clock_out (north_clk_out[lane])
+    );
+  end
+
+  clock_gate u_south_gate (
+    .clock     (core_clk),
+    .enable    (forward_enable),
+    .clock_out (south_clk_out)
   );
 
 endmodule

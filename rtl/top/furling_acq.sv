@@ -7,27 +7,35 @@ module furling_acq (
   input  logic [127:0] north_sc0_data,
   input  logic         north_sc0_valid,
   input  logic         north_sc0_sof,
+  output logic         north_sc0_clk_out,
   input  logic [127:0] north_sc1_data,
   input  logic         north_sc1_valid,
   input  logic         north_sc1_sof,
+  output logic         north_sc1_clk_out,
   input  logic [127:0] north_sc2_data,
   input  logic         north_sc2_valid,
   input  logic         north_sc2_sof,
+  output logic         north_sc2_clk_out,
   input  logic [127:0] north_sc3_data,
   input  logic         north_sc3_valid,
   input  logic         north_sc3_sof,
+  output logic         north_sc3_clk_out,
   input  logic [127:0] north_sc4_data,
   input  logic         north_sc4_valid,
   input  logic         north_sc4_sof,
+  output logic         north_sc4_clk_out,
   input  logic [127:0] north_sc5_data,
   input  logic         north_sc5_valid,
   input  logic         north_sc5_sof,
+  output logic         north_sc5_clk_out,
   input  logic [127:0] north_sc6_data,
   input  logic         north_sc6_valid,
   input  logic         north_sc6_sof,
+  output logic         north_sc6_clk_out,
   input  logic [127:0] north_sc7_data,
   input  logic         north_sc7_valid,
   input  logic         north_sc7_sof,
+  output logic         north_sc7_clk_out,
 
   input  logic         ref_clk,
 
@@ -36,6 +44,7 @@ module furling_acq (
   output logic [15:0]  south_freq_offset,
   output logic [191:0] south_deskew,
   output logic [10:0]  south_status,
+  output logic         south_clk_out,
 
   input  logic         reg_clk,
   input  logic         reg_rst_n,
@@ -109,6 +118,7 @@ module furling_acq (
   // --------------------------------------------------------------------------
 
   logic             core_clk;
+  logic [7:0]       north_clk_out;
   logic             partition_rst_n;
   logic             core_rst_sync_n;
   logic [10:0]      cfg_window_start;
@@ -127,6 +137,8 @@ module furling_acq (
     .core_rst_n        (core_rst_n),
     .core_clk          (core_clk),
     .fb_clk            (fb_clk),
+    .north_clk_out     (north_clk_out),
+    .south_clk_out     (south_clk_out),
     .partition_rst_n   (partition_rst_n),
     .core_rst_sync_n   (core_rst_sync_n),
     .report_valid      (stage_valid),
@@ -148,6 +160,19 @@ module furling_acq (
     .south_deskew      (south_deskew),
     .south_status      (south_status)
   );
+
+  // --------------------------------------------------------------------------
+  //  Forwarded clocks
+  // --------------------------------------------------------------------------
+
+  assign north_sc0_clk_out = north_clk_out[0];
+  assign north_sc1_clk_out = north_clk_out[1];
+  assign north_sc2_clk_out = north_clk_out[2];
+  assign north_sc3_clk_out = north_clk_out[3];
+  assign north_sc4_clk_out = north_clk_out[4];
+  assign north_sc5_clk_out = north_clk_out[5];
+  assign north_sc6_clk_out = north_clk_out[6];
+  assign north_sc7_clk_out = north_clk_out[7];
 
   // The spine chains are stitched by the flow.
   assign scan_out[35:32] = 4'd0;
