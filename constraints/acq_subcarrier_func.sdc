@@ -54,10 +54,13 @@ set outside [at_mean_arrival core_clk]
 # ==============================================================================
 
 # Setup: the top's 376 plus 40 for its port buffer and the north channel wire,
-# plus 50 for the largest earliness of these registers against the feedback tap.
+# plus the later of two references. In func that is the feedback tap, before
+# which these registers may be clocked by 50. In bypass it is the lane's north
+# clock, which is built 30 after the partition's latest register, itself at
+# most 30 after their mean, so 60.
 # Hold: the top's 0, less 50 for the largest lateness.
 set subcarrier_inputs [get_ports {sc_data[*] sc_valid sc_sof}]
-set_input_delay {*}$outside -max 466 $subcarrier_inputs
+set_input_delay {*}$outside -max 476 $subcarrier_inputs
 set_input_delay {*}$outside -min -50 $subcarrier_inputs
 
 # ==============================================================================
@@ -90,7 +93,7 @@ set_output_delay {*}$outside -min -95 $report_outputs
 # Idle in this mode, but timed against core_clk so that every scan flop input
 # and output stays constrained. The budgets are those of the subcarrier and
 # report ports.
-set_input_delay {*}$outside -max 466 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 476 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -50 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 350 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -95 [get_ports {scan_out[*]}]

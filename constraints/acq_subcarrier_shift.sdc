@@ -70,7 +70,7 @@ set_output_delay {*}$outside -min -95 [get_ports {scan_out[*]}]
 # Idle while shifting, but timed against scan_clk with their functional
 # budgets so that every flop input and output stays constrained.
 set subcarrier_inputs [get_ports {sc_data[*] sc_valid sc_sof}]
-set_input_delay {*}$outside -max 466 $subcarrier_inputs
+set_input_delay {*}$outside -max 476 $subcarrier_inputs
 set_input_delay {*}$outside -min -50 $subcarrier_inputs
 
 set config_inputs [get_ports {cfg_window_start[*]}]

@@ -26,6 +26,20 @@ create_generated_clock -name core_clk -source [get_pins u_pll/ref_clk] -divide_b
     [get_pins u_pll/clk_out]
 
 # ==============================================================================
+# Forwarded clocks
+# ==============================================================================
+
+# The neighbours use these clocks in bypass alone. In this mode their gates
+# are held closed by an enable that the timer treats as a register, so the
+# clocks are defined for the port limits and time no port here.
+foreach lane {0 1 2 3 4 5 6 7} {
+    create_generated_clock -name north_sc${lane}_clk_out -source [get_pins u_pll/clk_out] \
+        -master_clock core_clk -divide_by 1 [get_ports north_sc${lane}_clk_out]
+}
+create_generated_clock -name south_clk_out -source [get_pins u_pll/clk_out] \
+    -master_clock core_clk -divide_by 1 [get_ports south_clk_out]
+
+# ==============================================================================
 # Mode controls
 # ==============================================================================
 
@@ -37,6 +51,31 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 source constraints/furling_acq_operation.sdc
+
+# ==============================================================================
+# Subcarrier inputs (north edge)
+# ==============================================================================
+
+# Each budget counts from the mean clock arrival at the port registers and
+# again, added to it, from the feedback tap at the PLL, which the PLL aligns
+# with ref_clk and so with the neighbours' clock. The worse of the two binds.
+set subcarrier_inputs [get_ports {north_sc*_data[*] north_sc*_valid north_sc*_sof}]
+set feedback_tap [get_pins u_pll/fb_clk]
+set_input_delay {*}$core_outside -max 376 $subcarrier_inputs
+set_input_delay {*}$core_outside -min 0   $subcarrier_inputs
+set_input_delay -clock core_clk -reference_pin $feedback_tap -max 376 -add_delay $subcarrier_inputs
+set_input_delay -clock core_clk -reference_pin $feedback_tap -min 0   -add_delay $subcarrier_inputs
+
+# ==============================================================================
+# Results (south edge)
+# ==============================================================================
+
+set result_outputs [get_ports {south_valid south_dispersion[*] south_freq_offset[*] south_deskew[*] \
+    south_status[*]}]
+set_output_delay {*}$core_outside -max 424 $result_outputs
+set_output_delay {*}$core_outside -min 0   $result_outputs
+set_output_delay -clock core_clk -reference_pin $feedback_tap -max 424 -add_delay $result_outputs
+set_output_delay -clock core_clk -reference_pin $feedback_tap -min 0   -add_delay $result_outputs
 
 # ==============================================================================
 # PLL lock

@@ -3,7 +3,8 @@
 # Top ports and crossings shared by func and bypass
 # ------------------------------------------------------------------------------
 
-# Times in ps, capacitance in fF. The mode file defines core_clk first.
+# Times in ps, capacitance in fF. The mode file defines core_clk and the
+# forwarded clocks first, and times the north and south ports itself.
 
 # ==============================================================================
 # reg_clk
@@ -38,22 +39,6 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside  [at_mean_arrival reg_clk]
-
-# ==============================================================================
-# Subcarrier inputs (north edge)
-# ==============================================================================
-
-set subcarrier_inputs [get_ports north_*]
-set_input_delay {*}$core_outside -max 376 $subcarrier_inputs
-set_input_delay {*}$core_outside -min 0   $subcarrier_inputs
-
-# ==============================================================================
-# Results (south edge)
-# ==============================================================================
-
-set result_outputs [get_ports south_*]
-set_output_delay {*}$core_outside -max 424 $result_outputs
-set_output_delay {*}$core_outside -min 0   $result_outputs
 
 # ==============================================================================
 # Register port (west edge)

@@ -10,11 +10,28 @@
 # ==============================================================================
 
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 28 [get_clocks scan_clk]
-set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# ==============================================================================
+# Forwarded clocks
+# ==============================================================================
+
+# scan_mode holds their gates closed, so the ports stay low through shift.
+foreach lane {0 1 2 3 4 5 6 7} {
+    create_generated_clock -name north_sc${lane}_clk_out -source [get_ports scan_clk] \
+        -master_clock scan_clk -divide_by 1 [get_ports north_sc${lane}_clk_out]
+}
+create_generated_clock -name south_clk_out -source [get_ports scan_clk] \
+    -master_clock scan_clk -divide_by 1 [get_ports south_clk_out]
+
+# ==============================================================================
+# All clocks
+# ==============================================================================
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [get_clocks scan_clk]
+    set_propagated_clock [all_clocks]
 }
 
 # On-chip variation
@@ -67,8 +84,10 @@ set_output_delay {*}$scan_outside -min 0    $scan_outputs
 
 # Idle during shift, but given the scan budget against scan_clk so that every
 # flop pin and output stays constrained.
-set functional_inputs  [get_ports {north_* reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set functional_outputs [get_ports {south_* reg_ack reg_rdata[*]}]
+set functional_inputs  [get_ports {north_sc*_data[*] north_sc*_valid north_sc*_sof reg_req reg_write \
+    reg_addr[*] reg_wdata[*]}]
+set functional_outputs [get_ports {south_valid south_dispersion[*] south_freq_offset[*] south_deskew[*] \
+    south_status[*] reg_ack reg_rdata[*]}]
 set_input_delay  {*}$scan_outside -max 3000 $functional_inputs
 set_input_delay  {*}$scan_outside -min 0    $functional_inputs
 set_output_delay {*}$scan_outside -max 3000 $functional_outputs

@@ -40,8 +40,9 @@ sdc  = ["constraints/acq_subcarrier_shift.sdc"]
 # ==============================================================================
 
 # Derived from the top level's budgets in the specification, section on timing
-# budgets. Setup adds the top's buffer and wire delay and the largest earliness
-# against the feedback tap, hold takes off the largest lateness.
+# budgets. Setup adds the top's buffer and wire delay and the later of the
+# feedback tap (func) and the lane's north clock (bypass), hold takes off the
+# largest lateness.
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
@@ -49,7 +50,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name     = ["sc_*", "scan_in*"]
-input_ns = [-0.050, 0.466]
+input_ns = [-0.050, 0.476]
 
 [[timing.port]]
 name     = ["cfg_*"]
