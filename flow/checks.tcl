@@ -20,15 +20,38 @@ proc checks::fail {text} {
 # Unconstrained endpoints
 # ==============================================================================
 
+# A forwarded clock's output port is listed as an endpoint without an
+# output delay, but the clock defined on it is its constraint.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_ports [get_full_name $source] 1
+    }
+}
+
 set setup_report $::env(RESULTS_DIR)/reports/check_setup.txt
 file mkdir [file dirname $setup_report]
 check_setup -verbose > $setup_report
 set stream [open $setup_report]
-set gaps [lsearch -all -inline -regexp [split [read $stream] "\n"] {^Warning: }]
-close $stream
-foreach gap $gaps {
-    checks::fail "check_setup: [string range $gap 9 end]"
+set warning ""
+foreach line [concat [split [read $stream] "\n"] [list "Warning: end"]] {
+    if {[string match "Warning: *" $line]} {
+        if {$warning ne "" && ([llength $names] == 0 || [llength $others])} {
+            checks::fail "check_setup: [string range $warning 9 end] [lrange $others 0 9]"
+        } elseif {$warning ne ""} {
+            puts "check_setup: [llength $names] forwarded clock ports only: [string range $warning 9 end]"
+        }
+        set warning $line
+        set names {}
+        set others {}
+    } elseif {[regexp {^\s+(\S+)} $line -> name]} {
+        lappend names $name
+        if {![dict exists $clock_ports $name]} {
+            lappend others $name
+        }
+    }
 }
+close $stream
 
 # ==============================================================================
 # SDC commands that match nothing

@@ -236,7 +236,7 @@ def main():
     # Subcarrier inputs above their partition pins
     for index, (x0, _, orient) in enumerate(slots):
         prefix = f"north_sc{index}_"
-        for name in [port for port in ports if port.startswith(prefix)]:
+        for name in [port for port in ports if port.startswith(prefix) and not port.endswith("_clk_out")]:
             inner = "sc_" + name[len(prefix):]
             if inner not in partition["pins"]:
                 sys.exit(f"{name}: partition has no pin {inner}")
@@ -247,12 +247,29 @@ def main():
             pins.append((name, "M5", x, die_height))
             placed.add(name)
 
+    # Each lane's forwarded clock above the channel on its partition's
+    # spine-facing side, where that partition's clock drop stands
+    for index, (x0, _, orient) in enumerate(slots):
+        name = f"north_sc{index}_clk_out"
+        if name not in ports:
+            sys.exit(f"no port {name}")
+        if orient == "R0":
+            x = edge + x0 + width_p + channel / 2
+        else:
+            x = edge + x0 - channel / 2
+        pins.append((name, "M5", snap_track(x, M5_PITCH, M5_OFFSET), die_height))
+        placed.add(name)
+
     # Reference clock above the PLL
     pins.append(("ref_clk", "M5", snap_track(axis, M5_PITCH, M5_OFFSET), die_height))
     placed.add("ref_clk")
 
-    # Results along the spine's south edge
-    south = [port for port in ports if port.startswith("south_")]
+    # Results along the spine's south edge, with their forwarded clock in
+    # the middle, next to the port registers' centre
+    south = [port for port in ports if port.startswith("south_") and port != "south_clk_out"]
+    if "south_clk_out" not in ports:
+        sys.exit("no port south_clk_out")
+    south.insert(len(south) // 2, "south_clk_out")
     low = edge + spine_x + args.pin_margin
     high = edge + spine_x + spine - args.pin_margin
     if (high - low) / max(1, len(south) - 1) < 2 * M5_PITCH:

@@ -163,12 +163,19 @@ TOP_DROP_BUF     ?= BUFx4_ASAP7_75t_L
 TOP_PAD_BUF      ?= BUFx4_ASAP7_75t_L
 TOP_PAD_DELAY    ?= 25
 TOP_TAP_MIN_TREE ?= 12
-# Repeater spacing of scan_clk and reg_clk from their ports to the muxes (um)
+# Repeater spacing of scan_clk and reg_clk from their ports to the muxes,
+# and of the forwarded clocks from their gates to their ports (um)
 TOP_PORT_CLOCK_STEP ?= 80
+# Forwarded clocks at the slow corner: each north clock this much after its
+# partition's latest register, the south clock this much before the mean of
+# the south port registers (ps). Both cover fast-corner hold at the pins.
+TOP_NORTH_CLOCK_LATE  ?= 30
+TOP_SOUTH_CLOCK_EARLY ?= 35
 
 TOP_ENV += TOP_TRUNK_LAYER=$(TOP_TRUNK_LAYER) TOP_TRUNK_OFFSET=$(TOP_TRUNK_OFFSET) \
            TOP_DROP_BUF=$(TOP_DROP_BUF) TOP_PAD_BUF=$(TOP_PAD_BUF) TOP_PAD_DELAY=$(TOP_PAD_DELAY) \
-           TOP_TAP_MIN_TREE=$(TOP_TAP_MIN_TREE) TOP_PORT_CLOCK_STEP=$(TOP_PORT_CLOCK_STEP)
+           TOP_TAP_MIN_TREE=$(TOP_TAP_MIN_TREE) TOP_PORT_CLOCK_STEP=$(TOP_PORT_CLOCK_STEP) \
+           TOP_NORTH_CLOCK_LATE=$(TOP_NORTH_CLOCK_LATE) TOP_SOUTH_CLOCK_EARLY=$(TOP_SOUTH_CLOCK_EARLY)
 
 # Shift-mode hold repair after the tree, with its own margin (ps)
 TOP_SHIFT_SDC         ?= constraints/$(TOP)_shift.sdc
@@ -179,7 +186,7 @@ TOP_CTS_INPUTS   = flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/clock.tcl f
                    $(TOP_SDC_INCLUDES) $(TOP_SHIFT_SDC) $(TOP_SLOW_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
 TOP_CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(MIN_CLK_ROUTING_LAYER) $(TOP_TRUNK_LAYER) \
                    $(TOP_TRUNK_OFFSET) $(TOP_DROP_BUF) $(TOP_PAD_BUF) $(TOP_PAD_DELAY) $(TOP_TAP_MIN_TREE) \
-                   $(TOP_PORT_CLOCK_STEP) $(TOP_SHIFT_HOLD_MARGIN) \
+                   $(TOP_PORT_CLOCK_STEP) $(TOP_NORTH_CLOCK_LATE) $(TOP_SOUTH_CLOCK_EARLY) $(TOP_SHIFT_HOLD_MARGIN) \
                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
 $(eval $(call top_stage_key,$(TOP_DIR)/cts.key,$(TOP_CTS_INPUTS),$(TOP_CTS_SETTINGS),$(TOP_DIR)/place.key))
 

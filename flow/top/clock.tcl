@@ -103,7 +103,8 @@ proc sink_arrival {kind pins scene} {
             set lib [lindex $::env(TOP_SLOW_MACRO_LIBS) 0]
             return [expr {[pin_arrival $pin $scene] + [block_clock_insertion $lib clk $slew]}]
         }
-        feedback {
+        feedback -
+        forwarded {
             return [pin_arrival [get_pins $pins] $scene]
         }
         registers {
@@ -135,7 +136,21 @@ proc report_branches {branches title wires} {
     return $arrivals
 }
 
-# The target stays fixed. Each round pads up to it by whole buffer delays,
+# A forwarded clock's target is its reference branch's arrival plus the
+# offset that the branch carries as its last element.
+proc forward_targets {branches wires} {
+    if {$wires ne ""} {
+        estimate_parasitics -$wires
+    }
+    set targets {}
+    dict for {name branch} $branches {
+        lassign [lindex $branch 4] reference offset
+        dict set targets $name [expr {[branch_arrival $reference slow] + $offset}]
+    }
+    return $targets
+}
+
+# The target stays fixed, one for every branch or one each in a dictionary. Each round pads up to it by whole buffer delays,
 # measured on the previous round, and only the last round rounds to the
 # nearest, so no branch overshoots and pulls the others after it. Returns
 # the branches with their new heads.
@@ -143,11 +158,21 @@ proc balance_branches {branches target wires} {
     set block [ord::get_db_block]
     set pad_delay $::env(TOP_PAD_DELAY)
     set rounds 5
-    set arrivals [report_branches $branches "balancing to [format %.1f $target] ps" $wires]
+    if {[string is double -strict $target]} {
+        set title "balancing to [format %.1f $target] ps"
+        set targets {}
+        dict for {name branch} $branches {
+            dict set targets $name $target
+        }
+    } else {
+        set title "balancing to their own targets"
+        set targets $target
+    }
+    set arrivals [report_branches $branches $title $wires]
     for {set round 1} {$round <= $rounds} {incr round} {
         set added {}
         dict for {name branch} $branches {
-            set shortfall [expr {$target - [dict get $arrivals $name]}]
+            set shortfall [expr {[dict get $targets $name] - [dict get $arrivals $name]}]
             set whole [expr {$shortfall / $pad_delay}]
             set count [expr {$round < $rounds ? int(floor($whole)) : int(floor($whole + 0.5))}]
             set head [$block findInst [lindex $branch 1]]

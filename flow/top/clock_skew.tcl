@@ -62,6 +62,17 @@ proc arrival {pin} {
 set root     [arrival [get_pins u_pll/clk_out]]
 set feedback [arrival [get_pins u_pll/fb_clk]]
 
+# The registers behind the result ports, which south_clk_out is built
+# against, are listed as a group of their own as well.
+set result_ports [get_ports {south_valid south_dispersion[*] south_freq_offset[*] south_deskew[*] south_status[*]}]
+set south_registers {}
+foreach cell [get_fanin -to $result_ports -startpoints_only -only_cells -flat] {
+    dict set south_registers [get_full_name $cell] 1
+}
+if {![dict size $south_registers]} {
+    error "no register drives the result ports"
+}
+
 set groups {}
 foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
     set name [get_full_name $pin]
@@ -79,6 +90,22 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered
         set group "$group sram"
     }
     dict lappend groups $group [arrival $pin]
+    if {[dict exists $south_registers [get_full_name $cell]]} {
+        dict lappend groups south_ports [arrival $pin]
+    }
+}
+if {![dict exists $groups south_ports]} {
+    error "no clock pin found on the south port registers"
+}
+
+# Forwarded clocks at their port buffers' outputs
+set forwarded {}
+foreach port [get_ports {north_sc*_clk_out south_clk_out}] {
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    dict set forwarded [get_full_name $port] [arrival $driver]
+}
+if {[dict size $forwarded] != 9} {
+    error "[dict size $forwarded] forwarded clock ports found, 9 expected"
 }
 
 # ==============================================================================
@@ -95,7 +122,7 @@ foreach group [lsort [dict keys $groups]] {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     lappend lines [format "%-16s %6d %8.1f %8.1f %8.1f %8.1f" $group [llength $values] \
         [expr {$low - $root}] [expr {$mean - $root}] [expr {$high - $root}] [expr {$high - $low}]]
-    if {$group in $partitions} {
+    if {$group in $partitions || $group eq "south_ports"} {
         lappend window $low $high
     }
     if {![string match "* sram" $group]} {
@@ -106,8 +133,11 @@ set skew      [expr {[tcl::mathfunc::max {*}$window] - [tcl::mathfunc::min {*}$w
 set insertion [expr {[tcl::mathfunc::max {*}$insertions] - $root}]
 
 lappend lines [format "%-16s %6d %8.1f" feedback 1 [expr {$feedback - $root}]]
+dict for {name time} $forwarded {
+    lappend lines [format "%-16s %6d %8.1f" $name 1 [expr {$time - $root}]]
+}
 lappend lines ""
-lappend lines [format "%s: skew over partition registers and feedback %.1f ps (limit %s), insertion %.1f ps (limit %s)" \
+lappend lines [format "%s: skew over partition registers, south port registers and feedback %.1f ps (limit %s), insertion %.1f ps (limit %s)" \
     $corner $skew $skew_limit $insertion $insertion_limit]
 
 set stream [open $::env(SKEW_REPORT) w]

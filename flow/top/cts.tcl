@@ -86,6 +86,7 @@ estimate_parasitics -placement
 set partition_pins {}
 set register_pins {}
 set feedback_pin {}
+set forward_gates {}
 foreach iterm [$core_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
@@ -94,6 +95,8 @@ foreach iterm [$core_net getITerms] {
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
     if {$inst eq $pll} {
         set feedback_pin $pin_name
+    } elseif {[regexp {^u_spine\.u_clock\.(g_north\\?\[(\d+)\\?\]\.u_gate|u_south_gate)\.} [$inst getName] -> gate lane]} {
+        dict set forward_gates [expr {$lane eq "" ? "south" : "u_sc$lane"}] $inst
     } elseif {[[$inst getMaster] isBlock]} {
         lassign [$iterm getAvgXY] found x y
         lappend partition_pins [list [$inst getName] $pin_name [microns $x] [microns $y]]
@@ -104,6 +107,9 @@ foreach iterm [$core_net getITerms] {
 }
 if {$feedback_pin eq "" || [llength $partition_pins] != [llength $partitions]} {
     error "core clock net lacks the feedback pin or a partition clock pin"
+}
+if {[dict size $forward_gates] != [llength $partitions] + 1} {
+    error "core clock net has [dict size $forward_gates] forwarded clock gates"
 }
 puts "core clock sinks: [llength $partition_pins] partitions, [llength $register_pins] registers, $feedback_pin"
 
@@ -243,6 +249,100 @@ set feedback_head [add_buffer $trunk_buffer [input_pin $stub(fb_clk)] clock_feed
 dict set branches feedback [list feedback $feedback_head u_pll/fb_clk]
 
 # ==============================================================================
+# Forwarded clocks
+# ==============================================================================
+
+# Each lane's gate hangs on its partition's drop, and repeaters carry the
+# gated clock up the channel to the port's buffer on the north edge. The
+# results' gate hangs on the root, and its repeaters run down the spine to
+# the south port. The first repeater after each gate is the branch's head,
+# where the delay buffers go.
+proc port_buffer {port_name} {
+    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {![info exists driver] || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "$port_name has no port buffer"
+    }
+    return $driver
+}
+
+proc forward_chain {gate port_name} {
+    set buffer [port_buffer $port_name]
+    set pin_box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $buffer setLocation $pin_x $pin_y
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$buffer getLocation] end_x end_y
+    set gate_x [microns $gate_x]
+    set gate_y [microns $gate_y]
+    set end_x [microns $end_x]
+    set end_y [microns $end_y]
+    set length [expr {abs($end_x - $gate_x) + abs($end_y - $gate_y)}]
+    set count [expr {max(1, int(ceil($length / $::env(TOP_PORT_CLOCK_STEP))))}]
+    set head [input_pin $buffer]
+    for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
+        set share [expr {double($i) / $count}]
+        set x [expr {$gate_x + ($end_x - $gate_x) * $share}]
+        set y [expr {$gate_y + ($end_y - $gate_y) * $share}]
+        set repeater [add_buffer $::env(CTS_ROOT_BUF) $head ${port_name}_repeater $x $y]
+        set head [input_pin $repeater]
+    }
+    lappend ::trunk_cells $buffer
+    puts "$port_name: $count repeaters over [format %.0f $length] um"
+    return $repeater
+}
+
+proc move_gate {gate net x y} {
+    $gate setLocation [dbu $x] [dbu $y]
+    $gate setPlacementStatus PLACED
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
+
+set late  $::env(TOP_NORTH_CLOCK_LATE)
+set early $::env(TOP_SOUTH_CLOCK_EARLY)
+set forward_branches {}
+dict for {name point} $trunk_points {
+    lassign $point x
+    set drop [lindex [dict get $branches $name] 1]
+    set gate [dict get $forward_gates $name]
+    move_gate $gate [output_net $drop] $x [expr {$trunk_y + 2.0}]
+    set lane [string range $name 4 end]
+    set port_name north_sc${lane}_clk_out
+    set head [forward_chain $gate $port_name]
+    set reference [lreplace [dict get $branches $name] 1 1 {}]
+    dict set forward_branches $port_name \
+        [list forwarded $head "[[port_buffer $port_name] getName]/Y" {} [list $reference $late]]
+}
+
+# The south port registers are the start points behind the result ports.
+set result_ports [get_ports {south_valid south_dispersion[*] south_freq_offset[*] south_deskew[*] south_status[*]}]
+set south_registers {}
+foreach cell [get_fanin -to $result_ports -startpoints_only -only_cells -flat] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {![llength $clock_pin]} {
+        error "result port start point [get_full_name $cell] is not a register"
+    }
+    lappend south_registers [get_full_name $clock_pin]
+}
+set south_registers [lsort -unique $south_registers]
+puts "south port registers: [llength $south_registers]"
+
+set gate [dict get $forward_gates south]
+move_gate $gate $root_net $spine_x [expr {$trunk_y - 2.0}]
+set head [forward_chain $gate south_clk_out]
+set reference [list registers {} $south_registers]
+dict set forward_branches south_clk_out \
+    [list forwarded $head "[[port_buffer south_clk_out] getName]/Y" {} [list $reference [expr {-$early}]]]
+
+# ==============================================================================
 # Register port clock
 # ==============================================================================
 
@@ -310,10 +410,21 @@ dict for {name branch} $branches {
 set arrivals [report_branches $clock_branches "as built" placement]
 set clock_branches [balance_branches $clock_branches [tcl::mathfunc::max {*}[dict values $arrivals]] placement]
 
+# The forwarded clocks follow: each north clock a margin after its
+# partition's latest register, so that fast-corner hold at the neighbour's
+# launch is covered, and the south clock a margin before the mean of the
+# south port registers, for hold at the equalizer.
+dict for {name branch} $forward_branches {
+    dict set forward_branches $name [lreplace $branch 1 1 [[lindex $branch 1] getName]]
+}
+set forward_branches [balance_branches $forward_branches [forward_targets $forward_branches placement] placement]
+set clock_branches [dict merge $clock_branches $forward_branches]
+
 # Repair would otherwise buffer the long trunk and tap wires again and undo
 # the balance, so the cells and their nets are kept as they stand.
 protect_trunk
 set_dont_touch [get_nets [list [$core_net getName] [$register_clock_net getName]]]
+set_dont_touch [get_cells [lmap gate [dict values $forward_gates] {$gate getName}]]
 
 # The branches go to the routing stage, which balances them again on the
 # global routes.

@@ -47,6 +47,17 @@ foreach port {pll_bypass scan_mode scan_en ref_clk reg_clk scan_clk} {
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# buffer_ports leaves the forwarded clock outputs alone, since a clock gate
+# drives them. Their buffers are moved to the pins with the clock tree.
+foreach port [get_ports {north_sc*_clk_out south_clk_out}] {
+    set port_net [get_nets -of_objects $port]
+    set driver [get_pins -of_objects $port_net -filter {direction == output}]
+    if {![string match BUF* [get_property [get_property $driver instance] ref_name]]} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port_net \
+            -buffer_name [get_name $port]_port_buffer -net_name [get_name $port]_buffered
+    }
+}
+
 repair_design -case_ports
 
 # ==============================================================================

@@ -145,6 +145,18 @@ set core_branches [balance_branches $core_branches [tcl::mathfunc::max {*}[dict 
 set clock_branches [dict merge $clock_branches $core_branches]
 set_dont_touch $heads
 set_dont_touch $head_nets
+
+# The forwarded clocks follow their references again.
+set forward_branches [dict filter $clock_branches script {name branch} {expr {[lindex $branch 0] eq "forwarded"}}]
+set heads [get_cells [lmap branch [dict values $forward_branches] {lindex $branch 1}]]
+set head_nets [get_nets -of_objects [get_pins -of_objects $heads -filter {direction == input}]]
+unset_dont_touch $heads
+unset_dont_touch $head_nets
+set forward_branches [balance_branches $forward_branches \
+    [forward_targets $forward_branches global_routing] global_routing]
+set clock_branches [dict merge $clock_branches $forward_branches]
+set_dont_touch $heads
+set_dont_touch $head_nets
 if {[llength $::trunk_cells]} {
     protect_trunk
 }
