@@ -81,9 +81,12 @@ $(SYNTH_RUN_DIR)/synth.v: $(SYNTH_RUN_DIR)/synth.key
 
 synth: $(SYNTH_RUN_DIR)/synth.v
 
+# Every stage script sources load.tcl and the helpers that it sources
+PARTITION_LOAD = flow/partition/load.tcl flow/common/stage.tcl
+
 # Floorplan
-FLOORPLAN_INPUTS   = flow/floorplan_partition.py flow/partition/floorplan.tcl flow/partition/load.tcl \
-                     flow/scan_swap.tcl
+FLOORPLAN_INPUTS   = flow/floorplan_partition.py flow/floorplan_common.py flow/partition/floorplan.tcl \
+                     flow/common/floorplan.tcl $(PARTITION_LOAD) flow/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(FAST_LIB_FILES) $(PLACE_SITE) \
                      $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 $(eval $(call stage_key,$(PARTITION_DIR)/floorplan.key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS),$(PARTITION_DIR)/synth/synth.key))
@@ -100,7 +103,7 @@ $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/
 floorplan: $(PARTITION_DIR)/floorplan.odb
 
 # Power grid
-$(eval $(call stage_key,$(PARTITION_DIR)/pdn.key,flow/partition/pdn.tcl,,$(PARTITION_DIR)/floorplan.key))
+$(eval $(call stage_key,$(PARTITION_DIR)/pdn.key,flow/partition/pdn.tcl $(PARTITION_LOAD),,$(PARTITION_DIR)/floorplan.key))
 
 $(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/pdn.key $(PARTITION_DIR)/floorplan.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/pdn.tcl,$(PARTITION_DIR)/pdn.log)
@@ -110,8 +113,8 @@ pdn: $(PARTITION_DIR)/pdn.odb
 # Placement
 PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) \
                  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-$(eval $(call stage_key,$(PARTITION_DIR)/place.key,flow/partition/place.tcl flow/scan_stitch.tcl \
-    flow/checks.tcl,$(PLACE_SETTINGS),$(PARTITION_DIR)/pdn.key))
+$(eval $(call stage_key,$(PARTITION_DIR)/place.key,flow/partition/place.tcl $(PARTITION_LOAD) \
+    flow/scan_stitch.tcl flow/common/scan.tcl flow/checks.tcl,$(PLACE_SETTINGS),$(PARTITION_DIR)/pdn.key))
 
 $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.key $(PARTITION_DIR)/pdn.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/place.tcl,$(PARTITION_DIR)/place.log)
@@ -123,7 +126,8 @@ place: $(PARTITION_DIR)/place.odb
 CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) $(SRAM_CLOCK_BUF) \
                $(SRAM_CLOCK_BUF_DELAY) $(SRAM_CLOCK_OFFSET) $(MIN_CLK_ROUTING_LAYER) \
                $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
-$(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_SDC),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
+$(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_LOAD) \
+    $(PARTITION_SDC),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
 
 $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/cts.tcl,$(PARTITION_DIR)/cts.log)
@@ -135,7 +139,8 @@ cts: $(PARTITION_DIR)/cts.odb
 # Routing
 ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(ROUTE_SLACK_GUARD) $(DROUTE_TIME_LIMIT) $(FILL_CELLS) \
                  $(RCX_RULES)
-$(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/cts.key))
+$(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl $(PARTITION_LOAD) \
+    flow/common/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/cts.key))
 
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/cts.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/route.tcl,$(PARTITION_DIR)/route.log)
@@ -149,11 +154,11 @@ route: $(PARTITION_DIR)/final.odb
 # no layout and stay as empty black boxes.
 PARTITION_GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 PARTITION_BLACK_BOXES = fakeregfile_64x64 fakeram_256x64
-$(eval $(call stage_key,$(PARTITION_DIR)/gds.key,flow/partition/gds.py,$(PARTITION_GDS_FILES) \
+$(eval $(call stage_key,$(PARTITION_DIR)/gds.key,flow/gds.py,$(PARTITION_GDS_FILES) \
     $(PARTITION_BLACK_BOXES),$(PARTITION_DIR)/route.key))
 
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/gds.key $(PARTITION_DIR)/final.odb
-	python3 flow/partition/gds.py --def $(PARTITION_DIR)/final.def \
+	python3 flow/gds.py --def $(PARTITION_DIR)/final.def \
 	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	    --gds $(PARTITION_GDS_FILES) --black-box $(PARTITION_BLACK_BOXES) \
@@ -171,8 +176,8 @@ gds: $(PARTITION_DIR)/final.gds
 # pitch (um), so that the top's drop analysis draws current at every strap.
 VIEW_CORNERS      = slow:ss typical:tt fast:ff
 VIEW_SUPPLY_PIECE = 5.4
-$(eval $(call stage_key,$(PARTITION_DIR)/views.key,flow/partition/views.tcl $(PARTITION_SDC) \
-    $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS) $(VIEW_SUPPLY_PIECE),$(PARTITION_DIR)/route.key))
+$(eval $(call stage_key,$(PARTITION_DIR)/views.key,flow/partition/views.tcl $(PARTITION_LOAD) \
+    $(PARTITION_SDC) $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS) $(VIEW_SUPPLY_PIECE),$(PARTITION_DIR)/route.key))
 
 $(PARTITION_DIR)/views/$(PARTITION)_tt.lib: $(PARTITION_DIR)/views.key $(PARTITION_DIR)/final.odb \
                                             $(PARTITION_DIR)/views/$(PARTITION).lef
@@ -192,8 +197,8 @@ partition-signoff: $(PARTITION_DIR)/final.gds views
 
 # The same checks in shift mode
 PARTITION_SHIFT_SDC ?= constraints/$(PARTITION)_shift.sdc
-$(eval $(call stage_key,$(PARTITION_DIR)/shift_checks.key,flow/partition/check_mode.tcl flow/checks.tcl \
-    $(PARTITION_SHIFT_SDC),,$(PARTITION_DIR)/place.key))
+$(eval $(call stage_key,$(PARTITION_DIR)/shift_checks.key,flow/partition/check_mode.tcl $(PARTITION_LOAD) \
+    flow/checks.tcl $(PARTITION_SHIFT_SDC),,$(PARTITION_DIR)/place.key))
 
 $(PARTITION_DIR)/shift_checks.pass: $(PARTITION_DIR)/shift_checks.key $(PARTITION_DIR)/place.odb
 	$(PARTITION_ENV) SDC_FILE=$(PARTITION_SHIFT_SDC) \
@@ -204,7 +209,7 @@ $(PARTITION_DIR)/shift_checks.pass: $(PARTITION_DIR)/shift_checks.key $(PARTITIO
 # Abstract of the placed partition for the top level
 # The timing views come from the constraints without their driving cell,
 # which would otherwise count into every arc of the view.
-$(eval $(call stage_key,$(PARTITION_DIR)/abstract.key,flow/partition/abstract.tcl,,$(PARTITION_DIR)/place.key))
+$(eval $(call stage_key,$(PARTITION_DIR)/abstract.key,flow/partition/abstract.tcl $(PARTITION_LOAD),,$(PARTITION_DIR)/place.key))
 
 $(PARTITION_DIR)/views/$(PARTITION).lef: $(PARTITION_DIR)/abstract.key $(PARTITION_DIR)/place.odb
 	@mkdir -p $(@D)

@@ -6,108 +6,10 @@
 
 import argparse
 import math
-import re
 import sys
 
-ROW_HEIGHT = 0.270
-SITE_WIDTH = 0.054
-M3_PITCH = 0.036
-M3_OFFSET = 0.009
-M4_PITCH = 0.048
-M4_OFFSET = 0.012
-
-
-def read_lef_macros(paths):
-    """Size and signal-pin side of each block macro."""
-    macros = {}
-    for path in paths:
-        name = None
-        pin = None
-        power_pin = False
-        pin_x = []
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    macros[name] = {"width": 0.0, "height": 0.0, "block": False}
-                    pin_x = []
-                elif name and words[0] == "CLASS" and words[1] == "BLOCK":
-                    macros[name]["block"] = True
-                elif name and words[0] == "SIZE":
-                    macros[name]["width"] = float(words[1])
-                    macros[name]["height"] = float(words[3])
-                elif name and words[0] == "PIN":
-                    pin = words[1]
-                    power_pin = False
-                elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
-                    power_pin = True
-                elif pin and words[0] == "RECT" and not power_pin:
-                    pin_x.append((float(words[1]) + float(words[3])) / 2)
-                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
-                    pin = None
-                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                    width = macros[name]["width"]
-                    mean_x = sum(pin_x) / len(pin_x) if pin_x else width / 2
-                    macros[name]["pins_on_left"] = mean_x < width / 2
-                    name = None
-    return {key: value for key, value in macros.items() if value["block"]}
-
-
-def read_cell_report(path, macros):
-    """Total synthesized area and cells, and the count of each macro."""
-    total_area = None
-    total_cells = None
-    macro_count = {}
-    macro_area = 0.0
-    with open(path) as report:
-        for line in report:
-            words = line.split()
-            if len(words) == 3 and words[2] == "cells" and total_area is None:
-                total_cells = int(words[0])
-                total_area = float(words[1])
-            elif len(words) == 3 and words[2] in macros:
-                macro_count[words[2]] = int(words[0])
-                macro_area += float(words[1])
-    if total_area is None:
-        sys.exit(f"no cell total in {path}")
-    return total_cells, total_area, macro_area, macro_count
-
-
-def read_ports(path, top):
-    """Port names of the top module, bit by bit, in declaration order."""
-    with open(path) as netlist:
-        text = netlist.read()
-    module = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule", text, re.S)
-    if not module:
-        sys.exit(f"module {top} not found in {path}")
-    ports = []
-    for match in re.finditer(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", module.group(1), re.M):
-        direction, _, msb, lsb, name = match.groups()
-        if msb is None:
-            ports.append((name, direction))
-        else:
-            step = 1 if int(lsb) <= int(msb) else -1
-            for bit in range(int(lsb), int(msb) + step, step):
-                ports.append((f"{name}[{bit}]", direction))
-    return ports
-
-
-def snap_up(value, grid):
-    return math.ceil(value / grid - 1e-9) * grid
-
-
-def snap_down(value, grid):
-    return math.floor(value / grid + 1e-9) * grid
-
-
-def spread(count, low, high):
-    if count == 1:
-        return [(low + high) / 2]
-    step = (high - low) / (count - 1)
-    return [low + index * step for index in range(count)]
+from floorplan_common import (M3_OFFSET, M3_PITCH, M4_OFFSET, M4_PITCH, ROW_HEIGHT, SITE_WIDTH, read_cell_report,
+                              read_lef, read_ports, snap_down, snap_up, spread, write_pins)
 
 
 def main():
@@ -131,7 +33,7 @@ def main():
     parser.add_argument("--core-space", type=float, default=0.27)
     args = parser.parse_args()
 
-    macros = read_lef_macros(args.lef)
+    macros = {name: macro for name, macro in read_lef(args.lef).items() if macro["block"]}
     cells, area, macro_liberty_area, macro_count = read_cell_report(args.cell_report, macros)
     for name in (args.column_macro, args.edge_macro):
         if name not in macros:
@@ -242,10 +144,7 @@ def main():
         tcl.write("}\n\n")
         tcl.write(f"set footprint(edge_macro) {args.edge_macro}\n")
         tcl.write(f"set footprint(edge_slot) {{{edge_slot[0]:.3f} {edge_slot[1]:.3f} {edge_slot[2]}}}\n\n")
-        tcl.write("set footprint(pins) {\n")
-        for name, layer, x, y in pins:
-            tcl.write(f"    {{{name} {layer} {x:.3f} {y:.3f}}}\n")
-        tcl.write("}\n")
+        write_pins(tcl, pins)
 
     print("\n".join(summary))
 

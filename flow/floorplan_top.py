@@ -9,98 +9,12 @@ import math
 import re
 import sys
 
-ROW_HEIGHT = 0.270
-SITE_WIDTH = 0.054
-M3_PITCH = 0.036
-M3_OFFSET = 0.009
-M4_PITCH = 0.048
-M4_OFFSET = 0.012
-M5_PITCH = 0.048
-M5_OFFSET = 0.012
+from floorplan_common import (M3_OFFSET, M3_PITCH, M4_OFFSET, M4_PITCH, M5_OFFSET, M5_PITCH, ROW_HEIGHT,
+                              SITE_WIDTH, read_cell_report, read_lef, read_port_names, snap_down, snap_track,
+                              snap_up, spread, write_pins)
+
 # Least common multiple of the site width and the M5 pitch
 SITE_AND_M5 = 0.432
-
-
-def read_lef(path):
-    """Size of each macro and the centre of each of its signal pins."""
-    macros = {}
-    name = None
-    pin = None
-    supply = False
-    with open(path) as lef:
-        for line in lef:
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                macros[name] = {"width": 0.0, "height": 0.0, "pins": {}, "obstructed": set()}
-            elif name is None:
-                continue
-            elif words[0] == "SIZE":
-                macros[name]["width"] = float(words[1])
-                macros[name]["height"] = float(words[3])
-            elif words[0] == "PIN":
-                pin = words[1]
-                supply = False
-            elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
-                supply = True
-            elif pin and words[0] == "RECT" and not supply and pin not in macros[name]["pins"]:
-                x1, y1, x2, y2 = map(float, words[1:5])
-                macros[name]["pins"][pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
-            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-            elif words[0] == "OBS":
-                pin = None
-            elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
-    return macros
-
-
-def read_cell_area(path, skip):
-    """Standard cell area of a synthesis cell report, macros left out."""
-    total = None
-    macro_area = 0.0
-    with open(path) as report:
-        for line in report:
-            words = line.split()
-            if len(words) == 3 and words[2] == "cells" and total is None:
-                total = float(words[1])
-            elif len(words) == 3 and words[2] in skip:
-                macro_area += float(words[1])
-    if total is None:
-        sys.exit(f"no cell total in {path}")
-    return total - macro_area
-
-
-def read_ports(path, top):
-    """Port names of the top module, bit by bit, in declaration order."""
-    with open(path) as netlist:
-        text = netlist.read()
-    module = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule", text, re.S)
-    if not module:
-        sys.exit(f"module {top} not found in {path}")
-    ports = []
-    for match in re.finditer(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", module.group(1), re.M):
-        direction, _, msb, lsb, name = match.groups()
-        if msb is None:
-            ports.append(name)
-        else:
-            step = 1 if int(lsb) <= int(msb) else -1
-            ports.extend(f"{name}[{bit}]" for bit in range(int(lsb), int(msb) + step, step))
-    return ports
-
-
-def snap_up(value, grid):
-    return math.ceil(value / grid - 1e-9) * grid
-
-
-def snap_down(value, grid):
-    return math.floor(value / grid + 1e-9) * grid
-
-
-def snap_track(value, pitch, offset):
-    return round((value - offset) / pitch) * pitch + offset
 
 
 def pin_grid_origin(low, width, orient):
@@ -117,13 +31,6 @@ def pin_grid_origin(low, width, orient):
         if (first_track - offset) % pitch == 0:
             return candidate / 1000
     sys.exit(f"no origin near {low} puts the partition's pins on the M3 tracks")
-
-
-def spread(count, low, high):
-    if count == 1:
-        return [(low + high) / 2]
-    step = (high - low) / (count - 1)
-    return [low + index * step for index in range(count)]
 
 
 def main():
@@ -148,8 +55,8 @@ def main():
     parser.add_argument("--pin-margin", type=float, default=1.08)
     args = parser.parse_args()
 
-    partition_macros = read_lef(args.partition_lef)
-    pll_macros = read_lef(args.pll_lef)
+    partition_macros = read_lef([args.partition_lef])
+    pll_macros = read_lef([args.pll_lef])
     if args.partition not in partition_macros:
         sys.exit(f"no LEF for {args.partition} in {args.partition_lef}")
     if args.pll not in pll_macros:
@@ -176,7 +83,8 @@ def main():
 
     # The spine holds the top level's own cells at their routed size and the
     # PLL with its halo, over the full core height.
-    cell_area = read_cell_area(args.cell_report, {args.partition, args.pll})
+    _, total_area, macro_area, _ = read_cell_report(args.cell_report, {args.partition, args.pll})
+    cell_area = total_area - macro_area
     block_width = pll["width"] + 2 * args.pll_halo
     block_height = pll["height"] + 2 * args.pll_halo
     spine_need = cell_area * args.growth / (args.spine_utilization / 100) + block_width * block_height
@@ -229,7 +137,7 @@ def main():
     # Ports
     # ==========================================================================
 
-    ports = read_ports(args.netlist, args.top)
+    ports = read_port_names(args.netlist, args.top)
     pins = []
     placed = set()
 
@@ -320,10 +228,7 @@ def main():
             out.write(f"    {{{name:<16} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}}}\n")
         out.write("}\n\n")
 
-        out.write("set footprint(pins) {\n")
-        for name, layer, x, y in pins:
-            out.write(f"    {{{name} {layer} {x:.3f} {y:.3f}}}\n")
-        out.write("}\n")
+        write_pins(out, pins)
 
 
 if __name__ == "__main__":

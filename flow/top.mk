@@ -46,6 +46,9 @@ TOP_ENV = DESIGN_NAME=$(TOP) RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) FLOW_DIR
 # Stage keys
 # ==============================================================================
 
+# Every stage script sources load.tcl and the helpers that it sources
+TOP_LOAD = flow/top/load.tcl flow/common/stage.tcl
+
 # A stage is remade when the content of its inputs changes. Its key holds the
 # sum of the inputs, its settings and the previous stage's key, and is only
 # rewritten when that sum moves.
@@ -100,8 +103,8 @@ TOP_NORTH_CHANNEL     ?= 5.13
 TOP_PLL_HALO          ?= 4.0
 TOP_SPINE_UTILIZATION ?= 50
 
-TOP_FLOORPLAN_INPUTS   = flow/floorplan_top.py flow/top/floorplan.tcl flow/top/load.tcl flow/scan_swap.tcl \
-                         $(TOP_MACRO_LEFS)
+TOP_FLOORPLAN_INPUTS   = flow/floorplan_top.py flow/floorplan_common.py flow/top/floorplan.tcl \
+                         flow/common/floorplan.tcl $(TOP_LOAD) flow/scan_swap.tcl $(TOP_MACRO_LEFS)
 TOP_FLOORPLAN_SETTINGS = $(TECH_LEF) $(SC_LEF) $(PLACE_SITE) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) \
                          $(MACRO_ROWS_HALO_Y) $(TOP_CHANNEL) $(TOP_WEST_CHANNEL) $(TOP_NORTH_CHANNEL) \
                          $(TOP_PLL_HALO) $(TOP_SPINE_UTILIZATION)
@@ -127,7 +130,7 @@ floorplan-top: $(TOP_DIR)/floorplan.odb
 # Power grid
 # ==============================================================================
 
-$(eval $(call top_stage_key,$(TOP_DIR)/pdn.key,flow/top/pdn.tcl flow/top/load.tcl,,$(TOP_DIR)/floorplan.key))
+$(eval $(call top_stage_key,$(TOP_DIR)/pdn.key,flow/top/pdn.tcl $(TOP_LOAD),,$(TOP_DIR)/floorplan.key))
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.key $(TOP_DIR)/floorplan.odb
 	$(TOP_ENV) $(call run_layout,flow/top/pdn.tcl,$(TOP_DIR)/pdn.log)
@@ -138,8 +141,8 @@ pdn-top: $(TOP_DIR)/pdn.odb
 # Placement
 # ==============================================================================
 
-TOP_PLACE_INPUTS   = flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/load.tcl flow/checks.tcl \
-                     $(TOP_SDC) $(TOP_SDC_INCLUDES) $(TOP_FAST_MACRO_LIBS)
+TOP_PLACE_INPUTS   = flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/scan.tcl $(TOP_LOAD) \
+                     flow/checks.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) $(TOP_FAST_MACRO_LIBS)
 TOP_PLACE_SETTINGS = $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) \
                      $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) $(MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER)
 $(eval $(call top_stage_key,$(TOP_DIR)/place.key,$(TOP_PLACE_INPUTS),$(TOP_PLACE_SETTINGS),$(TOP_DIR)/pdn.key))
@@ -175,7 +178,7 @@ TOP_SHIFT_SDC         ?= constraints/$(TOP)_shift.sdc
 TOP_SHIFT_HOLD_MARGIN ?= 20
 TOP_ENV += TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN)
 
-TOP_CTS_INPUTS   = flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/clock.tcl flow/top/load.tcl $(TOP_SDC) \
+TOP_CTS_INPUTS   = flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/clock.tcl $(TOP_LOAD) $(TOP_SDC) \
                    $(TOP_SDC_INCLUDES) $(TOP_SHIFT_SDC) $(TOP_SLOW_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
 TOP_CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(MIN_CLK_ROUTING_LAYER) $(TOP_TRUNK_LAYER) \
                    $(TOP_TRUNK_OFFSET) $(TOP_DROP_BUF) $(TOP_PAD_BUF) $(TOP_PAD_DELAY) $(TOP_TAP_MIN_TREE) \
@@ -202,7 +205,7 @@ cts-top: $(TOP_DIR)/cts.odb
 TOP_LATE_ADJUSTMENT_STEP ?= 0.05
 TOP_ENV += TOP_LATE_ADJUSTMENT_STEP=$(TOP_LATE_ADJUSTMENT_STEP)
 
-TOP_ROUTE_INPUTS   = flow/top/route.tcl flow/top/clock.tcl flow/top/load.tcl
+TOP_ROUTE_INPUTS   = flow/top/route.tcl flow/top/clock.tcl flow/common/route.tcl $(TOP_LOAD)
 TOP_ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(TOP_LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) \
                      $(DROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES) $(MIN_ROUTING_LAYER) \
                      $(MIN_CLK_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_PAD_BUF) $(TOP_PAD_DELAY)
@@ -224,11 +227,11 @@ route-top: $(TOP_DIR)/final.odb
 TOP_PARTITION_GDS ?= build/$(TOP_PARTITION)/final.gds
 TOP_GDS_FILES      = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 TOP_BLACK_BOXES    = deskew_pll fakeregfile_64x64 fakeram_256x64
-$(eval $(call top_stage_key,$(TOP_DIR)/gds.key,flow/top/gds.py $(TOP_PARTITION_GDS),$(TOP_GDS_FILES) \
+$(eval $(call top_stage_key,$(TOP_DIR)/gds.key,flow/gds.py $(TOP_PARTITION_GDS),$(TOP_GDS_FILES) \
     $(TOP_BLACK_BOXES),$(TOP_DIR)/route.key))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.key $(TOP_DIR)/final.odb
-	python3 flow/top/gds.py --def $(TOP_DIR)/final.def \
+	python3 flow/gds.py --def $(TOP_DIR)/final.def \
 	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS) \
 	    --gds $(TOP_GDS_FILES) --block $(TOP_PARTITION) $(TOP_PARTITION_GDS) \

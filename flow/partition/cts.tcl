@@ -137,10 +137,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing -setup -hold \
-    -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT)
+repair_setup_hold
 
 detailed_placement
 check_placement
@@ -157,15 +154,9 @@ report_clock_arrivals $reports/cts_clock.txt
 
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_latency -digits 1 > $reports/cts_latency.txt
-report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
-    -digits 1 > $reports/cts_setup_slow.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/cts_hold_fast.txt
-report_checks -path_delay min -scenes slow -group_path_count 20 -digits 1 > $reports/cts_hold_slow.txt
+report_stage_paths cts
 
 report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_design_area
+report_slack_summary
 
 save_stage cts

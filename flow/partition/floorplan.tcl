@@ -4,11 +4,9 @@
 # ------------------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
+source $::env(FLOW_DIR)/common/floorplan.tcl
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-    read_lef $lef
-}
+read_layout_libraries $::env(ADDITIONAL_LEFS)
 read_verilog $::env(RESULTS_DIR)/synth/synth.v
 link_design $::env(DESIGN_NAME)
 read_constraints
@@ -22,28 +20,11 @@ source $::env(FOOTPRINT_TCL)
 initialize_floorplan -site $::env(PLACE_SITE) \
     -rows $footprint(rows) -sites $footprint(sites) -core_space $footprint(core_space)
 
-# Tracks on the cells' grid
-make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
-    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
-}
-make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
-make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_cell_tracks
 
 # ==============================================================================
 # Macros
 # ==============================================================================
-
-proc instances_of {master_name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found $inst
-        }
-    }
-    return $found
-}
 
 # Delay line at the north end of the column, product history below it
 set keyed {}
@@ -95,20 +76,13 @@ foreach inst [concat $column $edge] {
 # Taps
 # ==============================================================================
 
-tapcell -distance 25 \
-    -tapcell_master $::env(TAP_CELL_NAME) \
-    -endcap_master $::env(TAP_CELL_NAME) \
-    -halo_width_x $::env(MACRO_ROWS_HALO_X) \
-    -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+place_taps
 
 # ==============================================================================
 # Pins
 # ==============================================================================
 
-foreach pin $footprint(pins) {
-    lassign $pin name layer x y
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-}
+place_footprint_pins
 
 # ==============================================================================
 # Scan flops

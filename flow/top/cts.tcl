@@ -355,15 +355,9 @@ file mkdir $reports
 report_branches $clock_branches "after repair" placement
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_latency -include_internal_latency -digits 1 > $reports/cts_latency.txt
-report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
-    -digits 1 > $reports/cts_setup_slow.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/cts_hold_fast.txt
-report_checks -path_delay min -scenes slow -group_path_count 20 -digits 1 > $reports/cts_hold_slow.txt
+report_stage_paths cts
 
 report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_design_area
+report_slack_summary
 
 save_stage clock_tree

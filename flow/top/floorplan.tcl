@@ -4,8 +4,9 @@
 # ------------------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
+source $::env(FLOW_DIR)/common/floorplan.tcl
 
-read_layout_libraries
+read_layout_libraries $::env(TOP_MACRO_LEFS)
 read_verilog $::env(RESULTS_DIR)/synth/synth.v
 link_design $::env(DESIGN_NAME)
 
@@ -20,13 +21,7 @@ set tech  [ord::get_db_tech]
 
 initialize_floorplan -site $::env(PLACE_SITE) -die_area $footprint(die) -core_area $footprint(core)
 
-make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
-    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
-}
-make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
-make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
-make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_cell_tracks
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
 make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
 make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
@@ -139,20 +134,13 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 # Taps
 # ==============================================================================
 
-tapcell -distance 25 \
-    -tapcell_master $::env(TAP_CELL_NAME) \
-    -endcap_master $::env(TAP_CELL_NAME) \
-    -halo_width_x $::env(MACRO_ROWS_HALO_X) \
-    -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+place_taps
 
 # ==============================================================================
 # Ports
 # ==============================================================================
 
-foreach pin $footprint(pins) {
-    lassign $pin name layer x y
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-}
+place_footprint_pins
 
 # ==============================================================================
 # Scan flops

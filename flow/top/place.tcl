@@ -15,16 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYE
 # Global placement
 # ==============================================================================
 
-set placement_options [list -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)]
-if {$::env(GPL_TIMING_DRIVEN)} {
-    lappend placement_options -timing_driven
-}
-if {$::env(GPL_ROUTABILITY_DRIVEN)} {
-    lappend placement_options -routability_driven
-}
-global_placement {*}$placement_options
-
-save_stage global_place
+place_global
 
 # ==============================================================================
 # Scan chains
@@ -66,18 +57,9 @@ estimate_parasitics -placement
 # Reports
 # ==============================================================================
 
-set reports $::env(RESULTS_DIR)/reports
-file mkdir $reports
-
-report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
-    -digits 1 > $reports/place_setup_slow.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/place_hold_fast.txt
-report_design_area > $reports/place_area.txt
-
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_design_area
+report_stage_paths place 0
+report_design_area > $::env(RESULTS_DIR)/reports/place_area.txt
+report_slack_summary
 
 set die [[ord::get_db_block] getDieArea]
 set width  [microns [$die dx]]

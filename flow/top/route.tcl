@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock.tcl
+source $::env(FLOW_DIR)/common/route.tcl
 
 read_db $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
@@ -12,52 +13,6 @@ read_constraints
 
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
-
-proc worst_slack {side} {
-    with_output_to_variable text [list report_worst_slack -$side -digits 3]
-    if {![regexp {worst slack \S+ ([-0-9.eE+]+|-?INF)} $text -> slack]} {
-        error "no worst slack in: $text"
-    }
-    return $slack
-}
-
-proc report_stage {stage} {
-    set reports $::env(RESULTS_DIR)/reports
-    report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
-        -digits 1 > $reports/${stage}_setup_slow.txt
-    report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/${stage}_hold_fast.txt
-    report_checks -path_delay min -scenes slow -group_path_count 20 -digits 1 > $reports/${stage}_hold_slow.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
-    foreach scene {slow fast} {
-        set slacks {}
-        foreach kind {max_delay min_delay} {
-            with_output_to_variable text [list report_check_types -$kind -scenes $scene -digits 1]
-            set group_slacks [regexp -all -inline -line {^\S+\s+([-0-9.]+)$} $text]
-            lappend slacks [tcl::mathfunc::min {*}[lmap {line slack} $group_slacks {set slack}]]
-        }
-        puts [format "%s %-5s setup %7.1f  hold %7.1f ps" $stage $scene {*}$slacks]
-    }
-    report_worst_slack -max -digits 1
-    report_tns -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -min -digits 1
-    report_design_area
-}
-
-# The router writes its congestion report only where edges overflow, so any
-# such report stops the stage.
-proc check_overflow {report} {
-    if {![file exists $report]} {
-        puts "global route overflow: none"
-        return
-    }
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set edges [regexp -all -inline {congestion:([0-9]+)} $text]
-    set tracks [tcl::mathop::+ 0 {*}[lmap {match count} $edges {set count}]]
-    error "global route overflow: $tracks tracks on [expr {[llength $edges] / 2}] gcell edges, see $report"
-}
 
 # A route from scratch. Where a few gcell edges still exceed the reserved
 # capacity, the route is made once more with the reserve lowered by
@@ -113,10 +68,7 @@ proc route_from_scratch {report} {
 
 # M2 to M7 in the spine and channels. Over the partitions their abstract
 # blocks M1 to M5, so only M6 and M7 pass there. M8 and M9 carry power.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
-    $::env(ROUTING_LAYER_ADJUSTMENT)
+set_route_layers $::env(TOP_MAX_ROUTING_LAYER)
 
 route_from_scratch $reports/congestion.rpt
 
@@ -154,10 +106,7 @@ if {[llength $::trunk_cells]} {
 # ==============================================================================
 
 repair_design
-repair_timing -setup -hold \
-    -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT)
+repair_setup_hold
 detailed_placement
 global_route -end_incremental
 
@@ -168,24 +117,14 @@ route_from_scratch $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 
-set setup_slack [worst_slack max]
-set hold_slack [worst_slack min]
-if {$setup_slack < -$::env(ROUTE_SLACK_GUARD) || $hold_slack < -$::env(ROUTE_SLACK_GUARD)} {
-    error "timing too far off for detailed routing: setup $setup_slack ps, hold $hold_slack ps"
-}
-
+check_route_guard
 save_stage global_route
 
 # ==============================================================================
 # Detailed route
 # ==============================================================================
 
-detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER) \
-    -output_drc $reports/route_drc.rpt \
-    -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
-    -verbose 1
+route_details $::env(TOP_MAX_ROUTING_LAYER)
 
 set stream [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $stream]]
@@ -199,21 +138,13 @@ if {$violations > 0} {
 # Fill
 # ==============================================================================
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Extraction drops the router's patches, so the database and DEF come first.
-save_stage final
-write_verilog $::env(RESULTS_DIR)/final.v
+fill_and_save
 
 # ==============================================================================
 # Timing on extracted wires
 # ==============================================================================
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+extract_final
 
 report_stage route
 report_branches $clock_branches "extracted" ""

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # gds.py
-# Top DEF merged with the kit's and the partition's GDS
+# Routed DEF merged with the kit's and the blocks' GDS
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -168,6 +168,12 @@ def merge(layout, arguments):
         place_blocks(layout, arguments.def_file, name)
         found.add(name)
 
+    # The black boxes have no layout of their own, so the LEF shapes that the
+    # DEF reader gave them are removed.
+    for cell in layout.each_cell():
+        if cell.name in arguments.black_box and cell.name not in found:
+            cell.clear()
+
     # Kit cells that only the blocks use came in with their layout.
     top = layout.top_cell()
     empty = []
@@ -186,6 +192,7 @@ def merge(layout, arguments):
 
 
 def draw_picture(layout_file, picture, width):
+    # The metals alone, solid, so that the black boxes stand out empty.
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
