@@ -137,7 +137,7 @@ $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
 cts: $(PARTITION_DIR)/cts.odb
 
 # Routing
-ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(ROUTE_SLACK_GUARD) $(DROUTE_TIME_LIMIT) $(FILL_CELLS) \
+ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) $(DROUTE_TIME_LIMIT) $(FILL_CELLS) \
                  $(RCX_RULES)
 $(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl $(PARTITION_LOAD) \
     flow/common/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/cts.key))

@@ -108,9 +108,12 @@ export SRAM_CLOCK_OFFSET    = 80
 # Routing
 # ==============================================================================
 
-# Detailed routing starts only where setup and hold on the global routes miss
-# by less than the guard (ps).
+# A global route that leaves gcell edges over the reserve, with real tracks
+# free, is made again with the reserve lowered by the late step. Detailed
+# routing starts only where setup and hold on the global routes miss by less
+# than the guard (ps).
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export LATE_ADJUSTMENT_STEP     = 0.05
 export ROUTE_SLACK_GUARD        = 20
 export DROUTE_TIME_LIMIT        = 3600
 export FILL_CELLS               = $(foreach vt,$(ASAP7_USE_VT),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) \

@@ -206,14 +206,8 @@ cts-top: $(TOP_DIR)/cts.odb
 # Routing
 # ==============================================================================
 
-# A global route that leaves gcell edges over the reserve, with real tracks
-# free, is made again with the reserve lowered by this step. Such edges lie
-# under the PLL halo and at the grid's via stacks over the partitions.
-TOP_LATE_ADJUSTMENT_STEP ?= 0.05
-TOP_ENV += TOP_LATE_ADJUSTMENT_STEP=$(TOP_LATE_ADJUSTMENT_STEP)
-
 TOP_ROUTE_INPUTS   = flow/top/route.tcl flow/top/clock.tcl flow/common/route.tcl $(TOP_LOAD)
-TOP_ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(TOP_LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) \
+TOP_ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) \
                      $(DROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES) $(MIN_ROUTING_LAYER) \
                      $(MIN_CLK_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_PAD_BUF) $(TOP_PAD_DELAY)
 $(eval $(call top_stage_key,$(TOP_DIR)/route.key,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS),$(TOP_DIR)/cts.key))

@@ -50,6 +50,55 @@ proc check_overflow {report} {
     error "global route overflow: $tracks tracks on [expr {[llength $edges] / 2}] gcell edges, see $report"
 }
 
+# A route from scratch. Where a few gcell edges still exceed the reserved
+# capacity, the route is made once more with the reserve lowered by
+# LATE_ADJUSTMENT_STEP. At the top such edges lie in the band under the PLL
+# halo and over the partitions, where the grid's via stacks leave M6 one or
+# two tracks in a gcell, and in a partition at the corners of the SRAM pin
+# edges. An edge left over the reserve then passes only if the router
+# finds no edge short of real tracks.
+# A route without markers writes the earlier route's markers into its
+# report, so they are cleared before each route.
+proc clear_route_markers {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+}
+
+proc route_from_scratch {report top_layer} {
+    file delete -force $report
+    clear_route_markers
+    global_route -congestion_report_file $report -congestion_iterations 50 -verbose
+    if {![file exists $report]} {
+        check_overflow $report
+        return
+    }
+    file rename -force $report [file rootname $report]_reserved.rpt
+    set lower [expr {$::env(ROUTING_LAYER_ADJUSTMENT) - $::env(LATE_ADJUSTMENT_STEP)}]
+    puts "global route: reserve lowered to $lower"
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $lower
+
+    clear_route_markers
+    with_output_to_variable text [list global_route -congestion_report_file $report \
+        -congestion_iterations 50 -verbose]
+    puts $text
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer \
+        $::env(ROUTING_LAYER_ADJUSTMENT)
+    if {![file exists $report]} {
+        check_overflow $report
+        return
+    }
+    set short [regexp -all -inline {Overflow: [0-9]+ tracks on [0-9]+ gcell edges, ([0-9]+) edges short of tracks} $text]
+    if {![llength $short] || [lindex $short end] != 0 || ![string match "*all have free tracks*" $text]} {
+        check_overflow $report
+    }
+    set stream [open $report]
+    set edges [regexp -all {congestion:[0-9]+} [read $stream]]
+    close $stream
+    puts "global route overflow: none on real tracks, $edges gcell edges over the reserve, see $report"
+}
+
 proc check_route_guard {} {
     set setup_slack [worst_slack max]
     set hold_slack [worst_slack min]

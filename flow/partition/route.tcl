@@ -20,9 +20,7 @@ file mkdir $reports
 # Signals stay on M2 to M5, since M6 and up belong to the top level.
 set_route_layers $::env(MAX_ROUTING_LAYER)
 
-file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose
-check_overflow $reports/congestion.rpt
+route_from_scratch $reports/congestion.rpt $::env(MAX_ROUTING_LAYER)
 
 estimate_parasitics -global_routing
 report_stage global_route
@@ -35,8 +33,8 @@ global_route -start_incremental
 repair_design
 repair_setup_hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
-check_overflow $reports/congestion_repaired.rpt
+global_route -end_incremental
+route_from_scratch $reports/congestion_repaired.rpt $::env(MAX_ROUTING_LAYER)
 
 estimate_parasitics -global_routing
 report_stage global_route_repaired

@@ -14,54 +14,6 @@ read_constraints
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
-# A route from scratch. Where a few gcell edges still exceed the reserved
-# capacity, the route is made once more with the reserve lowered by
-# TOP_LATE_ADJUSTMENT_STEP. Such edges lie in the band under the PLL halo and
-# over the partitions, where the grid's via stacks leave M6 one or two tracks
-# in a gcell. An edge left over the reserve then passes only if the router
-# finds no edge short of real tracks.
-# A route without markers writes the earlier route's markers into its
-# report, so they are cleared before each route.
-proc clear_route_markers {} {
-    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$markers ne "NULL"} {
-        odb::dbMarkerCategory_destroy $markers
-    }
-}
-
-proc route_from_scratch {report} {
-    file delete -force $report
-    clear_route_markers
-    global_route -congestion_report_file $report -congestion_iterations 50 -verbose
-    if {![file exists $report]} {
-        check_overflow $report
-        return
-    }
-    file rename -force $report [file rootname $report]_reserved.rpt
-    set lower [expr {$::env(ROUTING_LAYER_ADJUSTMENT) - $::env(TOP_LATE_ADJUSTMENT_STEP)}]
-    puts "global route: reserve lowered to $lower"
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) $lower
-
-    clear_route_markers
-    with_output_to_variable text [list global_route -congestion_report_file $report \
-        -congestion_iterations 50 -verbose]
-    puts $text
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
-        $::env(ROUTING_LAYER_ADJUSTMENT)
-    if {![file exists $report]} {
-        check_overflow $report
-        return
-    }
-    set short [regexp -all -inline {Overflow: [0-9]+ tracks on [0-9]+ gcell edges, ([0-9]+) edges short of tracks} $text]
-    if {![llength $short] || [lindex $short end] != 0 || ![string match "*all have free tracks*" $text]} {
-        check_overflow $report
-    }
-    set stream [open $report]
-    set edges [regexp -all {congestion:[0-9]+} [read $stream]]
-    close $stream
-    puts "global route overflow: none on real tracks, $edges gcell edges over the reserve, see $report"
-}
-
 # ==============================================================================
 # Global route
 # ==============================================================================
@@ -70,7 +22,7 @@ proc route_from_scratch {report} {
 # blocks M1 to M5, so only M6 and M7 pass there. M8 and M9 carry power.
 set_route_layers $::env(TOP_MAX_ROUTING_LAYER)
 
-route_from_scratch $reports/congestion.rpt
+route_from_scratch $reports/congestion.rpt $::env(TOP_MAX_ROUTING_LAYER)
 
 estimate_parasitics -global_routing
 report_stage global_route
@@ -124,7 +76,7 @@ global_route -end_incremental
 
 # The incremental pass leaves a track or two of overflow in the band under
 # the PLL halo, so all nets are routed again.
-route_from_scratch $reports/congestion_repaired.rpt
+route_from_scratch $reports/congestion_repaired.rpt $::env(TOP_MAX_ROUTING_LAYER)
 
 estimate_parasitics -global_routing
 report_stage global_route_repaired
