@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/top.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include scripts/handoff.mk
 
 .PHONY: FORCE synth floorplan pdn place cts route gds views abstract equivalence ci-flow partition-script \
         partition-signoff
@@ -269,7 +270,7 @@ pictures: $(TOP_DIR)/final.gds
 # Sign-off of every level
 # ==============================================================================
 
-.PHONY: signoff own-checks handoff
+.PHONY: signoff own-checks
 
 # The project's own scripts beside the sign-off command
 own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-partition check-floorplan-top \
@@ -279,27 +280,3 @@ own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-parti
 # own scripts. -k carries on past a failure so that every miss is reported.
 signoff:
 	$(MAKE) -k partition-signoff top-signoff own-checks
-
-# ==============================================================================
-# Hand-off views
-# ==============================================================================
-
-HANDOFF_DIR := build/handoff
-
-# Both levels' GDS, netlists, parasitics, timing views, constraints and the
-# PLL's views. The full netlist holds the partition module and the top.
-handoff: $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/views/$(PARTITION)_tt.lib $(TOP_DIR)/final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(PARTITION_DIR)/final.gds $(HANDOFF_DIR)/$(PARTITION).gds
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(PARTITION_DIR)/views/$(PARTITION).lef $(HANDOFF_DIR)/
-	cp $(PARTITION_DIR)/views/$(PARTITION)_ss.lib $(PARTITION_DIR)/views/$(PARTITION)_tt.lib \
-	   $(PARTITION_DIR)/views/$(PARTITION)_ff.lib $(HANDOFF_DIR)/
-	cp $(PARTITION_DIR)/final.v $(HANDOFF_DIR)/$(PARTITION).v
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cat $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v > $(HANDOFF_DIR)/$(TOP)_full.v
-	cp $(PARTITION_DIR)/final.spef $(HANDOFF_DIR)/$(PARTITION).spef
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	cp views/deskew_pll.lef views/deskew_pll_ss.lib views/deskew_pll_tt.lib views/deskew_pll_ff.lib $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)

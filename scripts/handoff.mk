@@ -1,0 +1,268 @@
+# ------------------------------------------------------------------------------
+# handoff.mk
+# Hand-off views of both levels, with their checks
+# ------------------------------------------------------------------------------
+
+.PHONY: handoff handoff-views handoff-faults
+
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+
+# The routed levels that the views are taken from. Pointed at another build,
+# they are only read, and make stops at the first file missing there. The
+# names come from the top's flow, which is read before this file.
+HANDOFF_OWN_PARTITION_DIR = build/$(TOP_PARTITION)
+HANDOFF_PARTITION_DIR    ?= $(HANDOFF_OWN_PARTITION_DIR)
+HANDOFF_TOP_DIR          ?= $(TOP_DIR)
+HANDOFF_PARTITION_VIEWS   = $(HANDOFF_PARTITION_DIR)/views
+
+HANDOFF_MODES   = func bypass
+HANDOFF_CORNERS = ss tt ff
+
+handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# ==============================================================================
+# Levels
+# ==============================================================================
+
+# Each level is built in a make of its own, so that the top is read with
+# the routed partition's views that the first one leaves.
+handoff:
+ifeq ($(HANDOFF_PARTITION_DIR),$(HANDOFF_OWN_PARTITION_DIR))
+	$(MAKE) gds views
+endif
+ifeq ($(HANDOFF_TOP_DIR),$(TOP_DIR))
+	$(MAKE) gds-top
+endif
+	$(MAKE) handoff-views
+
+# ==============================================================================
+# Copied views
+# ==============================================================================
+
+# FILE|VIEW|SOURCE, FILE in the hand-off folder
+HANDOFF_COPIES = \
+    $(TOP_PARTITION).gds|GDS|$(HANDOFF_PARTITION_DIR)/final.gds \
+    $(TOP).gds|GDS|$(HANDOFF_TOP_DIR)/final.gds \
+    $(TOP_PARTITION).lef|LEF|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_PARTITION)_$(corner).lib|Liberty|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_$(corner).lib) \
+    $(TOP_PARTITION).v|netlist|$(HANDOFF_PARTITION_DIR)/final.v \
+    $(TOP).v|netlist|$(HANDOFF_TOP_DIR)/final.v \
+    $(TOP_PARTITION).spef|SPEF|$(HANDOFF_PARTITION_DIR)/final.spef \
+    $(TOP).spef|SPEF|$(HANDOFF_TOP_DIR)/final.spef \
+    $(foreach sdc,$(wildcard constraints/*.sdc),$(sdc)|SDC|$(sdc)) \
+    deskew_pll.lef|LEF|views/deskew_pll.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),deskew_pll_$(corner).lib|Liberty|views/deskew_pll_$(corner).lib) \
+    deskew_pll_model.sv|model|tb/models/deskew_pll_model.sv \
+    integration.rst|notes|doc/integration.rst
+
+handoff_field = $(word $(2),$(subst |, ,$(1)))
+
+define handoff_copy
+$(HANDOFF_DIR)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call handoff_field,$(entry),1),$(call handoff_field,$(entry),3))))
+
+# ==============================================================================
+# Constraints for the views
+# ==============================================================================
+
+# The views are written from the constraints without their driving cells,
+# which would otherwise count into every arc, and the mode files source the
+# stripped shared file.
+HANDOFF_SDCS = $(patsubst constraints/%,$(HANDOFF_WORK)/sdc/%,$(wildcard constraints/*.sdc))
+
+$(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< | sed 's|source constraints/|source $(@D)/|' > $@
+
+# ==============================================================================
+# Top-level abstract
+# ==============================================================================
+
+HANDOFF_LAYOUT_ENV = HANDOFF_TOP_DEF=$(HANDOFF_TOP_DIR)/final.def \
+                     HANDOFF_MACRO_LEFS='$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION).lef views/deskew_pll.lef'
+
+$(HANDOFF_WORK)/$(TOP).lef: $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION).lef \
+                            views/deskew_pll.lef scripts/handoff_top_abstract.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_LAYOUT_ENV) HANDOFF_LEF=$@ \
+	    $(call run_layout,scripts/handoff_top_abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+$(HANDOFF_WORK)/abstract_check.txt: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_TOP_DIR)/final.v scripts/check_abstract.py
+	python3 scripts/check_abstract.py --lef $< --netlist $(HANDOFF_TOP_DIR)/final.v --top $(TOP) > $@.new \
+	  || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/abstract_check.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ==============================================================================
+# Top-level timing views
+# ==============================================================================
+
+# One session for each mode and corner, with that corner's libraries alone.
+# $(call handoff_timing,MODE,CORNER)
+define handoff_timing
+$(HANDOFF_WORK)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_TOP_DIR)/final.spef $(HANDOFF_SDCS) \
+        $(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION).lef $(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_$(2).lib \
+        views/deskew_pll_$(2).lib scripts/handoff_top_timing.tcl
+	@mkdir -p $$(@D)
+	$(HANDOFF_LAYOUT_ENV) \
+	    HANDOFF_CELL_LIBS='$(call corner_libs,$(call handoff_upper,$(2)))' \
+	    HANDOFF_MACRO_LIBS='$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_$(2).lib views/deskew_pll_$(2).lib' \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(TOP)_$(1).sdc HANDOFF_TOP_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
+	    HANDOFF_LIBRARY=$(TOP)_$(1)_$(2) HANDOFF_LIB=$$@ HANDOFF_CLOCKS=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2).clocks \
+	    $$(call run_layout,scripts/handoff_top_timing.tcl,$(HANDOFF_WORK)/timing_$(1)_$(2).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+
+HANDOFF_TOP_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib))
+
+# Every port in every view, and an arc from ref_clk to each output port that
+# carries a generated clock, whose latency is listed beside the views.
+$(HANDOFF_DIR)/$(TOP)_forwarded_clocks.txt: $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_TOP_LIBS)) \
+                                             $(HANDOFF_TOP_DIR)/final.v scripts/check_timing_views.py
+	@mkdir -p $(@D)
+	python3 scripts/check_timing_views.py --lib $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_TOP_LIBS)) \
+	    --clocks-dir $(HANDOFF_WORK) --netlist $(HANDOFF_TOP_DIR)/final.v --top $(TOP) --output $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_LIBS)): $(HANDOFF_DIR)/%: $(HANDOFF_WORK)/% \
+                                                  $(HANDOFF_DIR)/$(TOP)_forwarded_clocks.txt
+	cp $< $@
+
+# ==============================================================================
+# Flat netlist
+# ==============================================================================
+
+# The flat netlist and the hierarchical pair are each linked and written back
+# by the layout tool, and the two results must connect the same pins.
+HANDOFF_LINK_ENV = PLL_LEF=views/deskew_pll.lef
+
+$(HANDOFF_WORK)/$(TOP)_flat.v: $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_PARTITION_DIR)/final.v \
+                               scripts/flatten_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/flatten_netlist.py --top-netlist $(HANDOFF_TOP_DIR)/final.v --top $(TOP) \
+	    --partition-netlist $(HANDOFF_PARTITION_DIR)/final.v --partition $(TOP_PARTITION) --output $@
+
+$(HANDOFF_WORK)/linked_pair.v: $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_PARTITION_DIR)/final.v \
+                               scripts/handoff_netlist.tcl
+	$(HANDOFF_LINK_ENV) LINK_NETLISTS='$(HANDOFF_PARTITION_DIR)/final.v $(HANDOFF_TOP_DIR)/final.v' \
+	    LINK_OUTPUT=$@ $(call run_layout,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/link_pair.log)
+
+$(HANDOFF_WORK)/linked_%.v: $(HANDOFF_WORK)/$(TOP)_%.v scripts/handoff_netlist.tcl
+	$(HANDOFF_LINK_ENV) LINK_NETLISTS=$< LINK_OUTPUT=$@ \
+	    $(call run_layout,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/link_$*.log)
+
+$(HANDOFF_WORK)/flat_equivalence.txt: $(HANDOFF_WORK)/linked_pair.v $(HANDOFF_WORK)/linked_flat.v \
+                                      scripts/compare_netlists.py
+	python3 scripts/compare_netlists.py --reference $< --candidate $(HANDOFF_WORK)/linked_flat.v \
+	    --top $(TOP) --report $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF_DIR)/$(TOP)_flat.v: $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_WORK)/flat_equivalence.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ==============================================================================
+# Partition budgets
+# ==============================================================================
+
+HANDOFF_BUDGET_INPUTS = constraints/$(TOP_PARTITION)_func.sdc signoff/$(TOP_PARTITION).toml $(HANDOFF_PARTITION_DIR)/final.v
+
+$(HANDOFF_DIR)/$(TOP_PARTITION)_budgets.csv: $(HANDOFF_BUDGET_INPUTS) scripts/partition_budgets.py
+	@mkdir -p $(@D)
+	python3 scripts/partition_budgets.py --sdc constraints/$(TOP_PARTITION)_func.sdc \
+	    --signoff signoff/$(TOP_PARTITION).toml --netlist $(HANDOFF_PARTITION_DIR)/final.v \
+	    --module $(TOP_PARTITION) --output $@
+
+# ==============================================================================
+# Manifest
+# ==============================================================================
+
+# Generated views name their script and its inputs, joined by +.
+HANDOFF_MADE = \
+    $(TOP).lef|LEF|scripts/handoff_top_abstract.tcl+$(HANDOFF_TOP_DIR)/final.def \
+    $(foreach lib,$(HANDOFF_TOP_LIBS),$(lib)|Liberty|scripts/handoff_top_timing.tcl+$(HANDOFF_TOP_DIR)/final.def+$(HANDOFF_TOP_DIR)/final.spef) \
+    $(TOP)_forwarded_clocks.txt|clock-latency|scripts/check_timing_views.py+$(TOP)_*.lib \
+    $(TOP)_flat.v|netlist|scripts/flatten_netlist.py+$(HANDOFF_TOP_DIR)/final.v+$(HANDOFF_PARTITION_DIR)/final.v \
+    $(TOP_PARTITION)_budgets.csv|budgets|scripts/partition_budgets.py+constraints/$(TOP_PARTITION)_func.sdc+signoff/$(TOP_PARTITION).toml
+
+HANDOFF_ENTRIES = $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(subst |,:,$(entry)))
+HANDOFF_FILES   = $(addprefix $(HANDOFF_DIR)/,$(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),\
+                    $(call handoff_field,$(entry),1)))
+
+# Every file that a copied mode file sources must be in the folder too.
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	@cd $(HANDOFF_DIR) && for sdc in constraints/*.sdc; do \
+	    for sourced in $$(sed -n 's|^ *source \(constraints/[^ ]*\).*|\1|p' $$sdc); do \
+	        [ -s $$sourced ] || { echo "FAIL  $$sdc sources $$sourced, which is not handed off"; exit 1; }; \
+	    done; \
+	done
+	@echo "python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --output $@ ($(words $(HANDOFF_ENTRIES)) files)"
+	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) $(foreach entry,$(HANDOFF_ENTRIES),--entry '$(entry)') \
+	    --output $@
+
+handoff-views: $(HANDOFF_DIR)/manifest.txt
+	@cat $(HANDOFF_WORK)/abstract_check.txt $(HANDOFF_WORK)/flat_equivalence.txt
+	@cat $(HANDOFF_DIR)/$(TOP)_forwarded_clocks.txt
+
+# ==============================================================================
+# Checks on bad inputs
+# ==============================================================================
+
+# Each check must fail on an input that is wrong in one known way.
+HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
+
+# $(call handoff_expect_fail,LABEL,COMMAND,LOG,EXPECTED LINE)
+define handoff_expect_fail
+	@if $(2) > $(3) 2>&1; then echo "FAIL  $(1): the check passed"; exit 1; fi
+	@grep -q "$(4)" $(3) || { echo "FAIL  $(1): the check stopped for another reason, see $(3)"; exit 1; }
+	@echo "PASS  $(1): $$(grep -m1 "$(4)" $(3))"
+endef
+
+handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDOFF_WORK)/$(TOP)_func_ss.lib
+	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/views
+
+	@echo "flat netlist without u_sc3"
+	python3 scripts/flatten_netlist.py --top-netlist $(HANDOFF_TOP_DIR)/final.v --top $(TOP) \
+	    --partition-netlist $(HANDOFF_PARTITION_DIR)/final.v --partition $(TOP_PARTITION) --leave-out u_sc3 \
+	    --output $(HANDOFF_FAULTS)/$(TOP)_short.v
+	$(HANDOFF_LINK_ENV) LINK_NETLISTS=$(HANDOFF_FAULTS)/$(TOP)_short.v LINK_OUTPUT=$(HANDOFF_FAULTS)/linked_short.v \
+	    $(call run_layout,scripts/handoff_netlist.tcl,$(HANDOFF_FAULTS)/link_short.log)
+	$(call handoff_expect_fail,flat netlist without u_sc3,python3 scripts/compare_netlists.py \
+	    --reference $(HANDOFF_WORK)/linked_pair.v --candidate $(HANDOFF_FAULTS)/linked_short.v --top $(TOP) \
+	    --report $(HANDOFF_FAULTS)/equivalence.txt,$(HANDOFF_FAULTS)/equivalence.log,instances missing)
+
+	@echo "abstract without the ref_clk pin"
+	sed '/^  PIN ref_clk$$/,/^  END ref_clk$$/d' $(HANDOFF_WORK)/$(TOP).lef > $(HANDOFF_FAULTS)/$(TOP).lef
+	$(call handoff_expect_fail,abstract without ref_clk,python3 scripts/check_abstract.py \
+	    --lef $(HANDOFF_FAULTS)/$(TOP).lef --netlist $(HANDOFF_TOP_DIR)/final.v --top $(TOP),\
+	    $(HANDOFF_FAULTS)/abstract.log,ref_clk: no pin)
+
+	@echo "timing view without the arc of a forwarded clock"
+	cp $(HANDOFF_WORK)/$(TOP)_func_ss.lib $(HANDOFF_FAULTS)/views/
+	printf '%s\n' "# port clock early ps late ps" "south_valid south_valid 500.0 520.0" \
+	    > $(HANDOFF_FAULTS)/views/$(TOP)_func_ss.clocks
+	$(call handoff_expect_fail,timing view without a forwarded clock arc,python3 scripts/check_timing_views.py \
+	    --lib $(HANDOFF_FAULTS)/views/$(TOP)_func_ss.lib --clocks-dir $(HANDOFF_FAULTS)/views \
+	    --netlist $(HANDOFF_TOP_DIR)/final.v --top $(TOP) --output $(HANDOFF_FAULTS)/views/clocks.txt,\
+	    $(HANDOFF_FAULTS)/timing.log,no arc from ref_clk to south_valid)
+
+	@echo "sign-off entries with the subcarrier input setup budget 1 ns longer"
+	sed '/^name *= *\["sc_\*"/{n;s/^\(input_ns *= *\[[^,]*, *\)0\./\11./}' signoff/$(TOP_PARTITION).toml \
+	    > $(HANDOFF_FAULTS)/$(TOP_PARTITION).toml
+	$(call handoff_expect_fail,budgets against other sign-off entries,python3 scripts/partition_budgets.py \
+	    --sdc constraints/$(TOP_PARTITION)_func.sdc --signoff $(HANDOFF_FAULTS)/$(TOP_PARTITION).toml \
+	    --netlist $(HANDOFF_PARTITION_DIR)/final.v --module $(TOP_PARTITION) \
+	    --output $(HANDOFF_FAULTS)/budgets.csv,$(HANDOFF_FAULTS)/budgets.log,sc_data: input delay)
+
+	@echo "hand-off folder with an empty and a missing file"
+	mkdir -p $(HANDOFF_FAULTS)/folder && touch $(HANDOFF_FAULTS)/folder/$(TOP).spef
+	$(call handoff_expect_fail,folder with an empty and a missing file,python3 scripts/handoff_manifest.py \
+	    --dir $(HANDOFF_FAULTS)/folder --entry '$(TOP).spef:SPEF:empty' --entry '$(TOP).gds:GDS:missing',\
+	    $(HANDOFF_FAULTS)/manifest.log,$(TOP).gds: missing)

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# handoff_manifest.py
+# Hand-off manifest with checksums, and its completeness check
+# ------------------------------------------------------------------------------
+
+import argparse
+import hashlib
+import sys
+from pathlib import Path
+
+
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True, help="the hand-off folder")
+    parser.add_argument("--entry", action="append", default=[], metavar="FILE:VIEW:SOURCE",
+                        help="a file of the folder, its view and where it came from, with + between sources")
+    parser.add_argument("--output", help="manifest to write; without it the folder is only checked")
+    args = parser.parse_args()
+
+    folder = Path(args.dir)
+    failures = []
+    rows = []
+    for entry in args.entry:
+        parts = entry.split(":", 2)
+        if len(parts) != 3:
+            failures.append(f"unreadable entry '{entry}'")
+            continue
+        name, view, source = parts
+        path = folder / name
+        if not path.is_file():
+            failures.append(f"{name}: missing")
+        elif path.stat().st_size == 0:
+            failures.append(f"{name}: empty")
+        else:
+            rows.append((name, view, source.replace("+", ", "), path.stat().st_size, checksum(path)))
+    if not args.entry:
+        failures.append("no expected files")
+
+    listed = {Path(entry.split(":", 1)[0]) for entry in args.entry}
+    for path in sorted(folder.rglob("*")):
+        relative = path.relative_to(folder)
+        if path.is_file() and relative not in listed and relative.name != "manifest.txt":
+            failures.append(f"{relative}: not an expected file")
+
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    if failures:
+        return 1
+
+    if args.output:
+        width = max(len(row[0]) for row in rows)
+        lines = [f"# Written by scripts/handoff_manifest.py. Checksums are SHA-256.",
+                 f"{'file':{width}}  {'view':22}  {'bytes':>11}  {'sha256':64}  source"]
+        lines += [f"{name:{width}}  {view:22}  {size:11d}  {digest}  {source}"
+                  for name, view, source, size, digest in rows]
+        Path(args.output).write_text("\n".join(lines) + "\n")
+    print(f"PASS  {len(rows)} files present and not empty")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
