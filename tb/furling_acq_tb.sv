@@ -15,6 +15,8 @@ module furling_acq_tb;
   localparam int REPORT_TO_RESULT = 320;
   localparam int HOST_TIMEOUT     = 200;
   localparam int ACK_IN_FLIGHT    = 3;
+  localparam int FORWARDED        = 9;
+  localparam int FORWARD_SETTLE   = 8;
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -26,6 +28,7 @@ module furling_acq_tb;
   logic         core_rst_n = 1'b0;
   logic         reg_rst_n  = 1'b0;
   logic         pll_bypass = 1'b0;
+  logic         scan_mode  = 1'b0;
 
   logic [127:0] sc_data [SUBCARRIERS];
   logic [7:0]   sc_valid = '0;
@@ -45,37 +48,49 @@ module furling_acq_tb;
   logic [10:0]  south_status;
   logic [35:0]  scan_out;
 
+  // north_sc<k>_clk_out in bit k, south_clk_out in bit 8
+  logic [FORWARDED-1:0] forwarded;
+
   furling_acq dut (
     .north_sc0_data    (sc_data[0]),
     .north_sc0_valid   (sc_valid[0]),
     .north_sc0_sof     (sc_sof[0]),
+    .north_sc0_clk_out (forwarded[0]),
     .north_sc1_data    (sc_data[1]),
     .north_sc1_valid   (sc_valid[1]),
     .north_sc1_sof     (sc_sof[1]),
+    .north_sc1_clk_out (forwarded[1]),
     .north_sc2_data    (sc_data[2]),
     .north_sc2_valid   (sc_valid[2]),
     .north_sc2_sof     (sc_sof[2]),
+    .north_sc2_clk_out (forwarded[2]),
     .north_sc3_data    (sc_data[3]),
     .north_sc3_valid   (sc_valid[3]),
     .north_sc3_sof     (sc_sof[3]),
+    .north_sc3_clk_out (forwarded[3]),
     .north_sc4_data    (sc_data[4]),
     .north_sc4_valid   (sc_valid[4]),
     .north_sc4_sof     (sc_sof[4]),
+    .north_sc4_clk_out (forwarded[4]),
     .north_sc5_data    (sc_data[5]),
     .north_sc5_valid   (sc_valid[5]),
     .north_sc5_sof     (sc_sof[5]),
+    .north_sc5_clk_out (forwarded[5]),
     .north_sc6_data    (sc_data[6]),
     .north_sc6_valid   (sc_valid[6]),
     .north_sc6_sof     (sc_sof[6]),
+    .north_sc6_clk_out (forwarded[6]),
     .north_sc7_data    (sc_data[7]),
     .north_sc7_valid   (sc_valid[7]),
     .north_sc7_sof     (sc_sof[7]),
+    .north_sc7_clk_out (forwarded[7]),
     .ref_clk           (ref_clk),
     .south_valid       (south_valid),
     .south_dispersion  (south_dispersion),
     .south_freq_offset (south_freq_offset),
     .south_deskew      (south_deskew),
     .south_status      (south_status),
+    .south_clk_out     (forwarded[8]),
     .reg_clk           (reg_clk),
     .reg_rst_n         (reg_rst_n),
     .reg_req           (reg_req),
@@ -85,7 +100,7 @@ module furling_acq_tb;
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .scan_clk          (scan_clk),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_en           (1'b0),
     .scan_in           (36'd0),
     .scan_out          (scan_out),
@@ -224,6 +239,7 @@ module furling_acq_tb;
   logic [15:0] lane_value [SUBCARRIERS];
   int          quiet       = 0;
   int          in_reset    = 0;
+  int          mode_age    = 0;
 
   initial begin
     for (int k = 0; k < SUBCARRIERS; k++) begin
@@ -269,7 +285,16 @@ module furling_acq_tb;
       case (opcode)
         EVENT_CORE_RESET: core_reset_until = cycle + int'(operand[15:0]);
         EVENT_REG_RESET:  reg_reset_pending = int'(operand[15:0]);
-        EVENT_BYPASS:     pll_bypass = operand[0];
+        EVENT_BYPASS: begin
+          if ((core_rst_n || reg_rst_n) && operand[1:0] != {scan_mode, pll_bypass}) begin
+            report_error("mode pins changed outside reset");
+          end
+          if (operand[1:0] != {scan_mode, pll_bypass}) begin
+            mode_age = 0;
+          end
+          pll_bypass = operand[0];
+          scan_mode  = operand[1];
+        end
         EVENT_WRITE:      queue_access(1'b1, operand);
         EVENT_READ:       queue_access(1'b0, operand);
         EVENT_READ_ALT: begin
@@ -333,6 +358,8 @@ module furling_acq_tb;
     end
     quiet    = core_rst_n ? quiet + 1 : 0;
     in_reset = core_rst_n ? 0 : in_reset + 1;
+    mode_age++;
+    update_forward_state();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -441,6 +468,144 @@ module furling_acq_tb;
 
     held       = fields;
     last_valid = south_valid;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Forwarded clocks
+  // ---------------------------------------------------------------------------
+
+  // A forwarded clock is low once the core has been in reset for
+  // FORWARD_SETTLE cycles, and outside bypass. In bypass it follows ref_clk
+  // from FORWARD_SETTLE cycles after the core reset is released. The cycles
+  // between, and those after a change of the mode pins, are left open, but
+  // every pulse in them must still be whole.
+  typedef enum logic [1:0] {FORWARD_OPEN, FORWARD_LOW, FORWARD_FOLLOW} forward_state_t;
+
+  forward_state_t forward_state  = FORWARD_OPEN;
+  bit             forward_judged = 1'b0;
+  bit             bypass_asked   = 1'b0;
+  int             follow_cycles  = 0;
+  int             open_cycles    = 0;
+  int             low_cycles [3];
+  int             forward_pulses [FORWARDED];
+  realtime        forward_rise   [FORWARDED];
+
+  initial begin
+    for (int k = 0; k < FORWARDED; k++) begin
+      forward_pulses[k] = 0;
+      forward_rise[k]   = -1.0;
+    end
+    for (int m = 0; m < 3; m++) begin
+      low_cycles[m] = 0;
+    end
+  end
+
+  function automatic string forwarded_name(input int k);
+    return k < SUBCARRIERS ? $sformatf("north_sc%0d_clk_out", k) : "south_clk_out";
+  endfunction
+
+  function automatic string mode_name();
+    if (!core_rst_n) begin
+      return scan_mode ? "shift in core reset" : pll_bypass ? "bypass in core reset" : "func in core reset";
+    end
+    return scan_mode ? "shift" : pll_bypass ? "bypass" : "func";
+  endfunction
+
+  task automatic update_forward_state();
+    logic bypass_mode;
+    bypass_mode  = pll_bypass && !scan_mode;
+    bypass_asked = bypass_asked || bypass_mode;
+    if (in_reset >= FORWARD_SETTLE) begin
+      forward_judged = 1'b1;
+    end
+    if (!forward_judged) begin
+      forward_state = FORWARD_OPEN;
+    end else if (mode_age >= FORWARD_SETTLE && (in_reset >= FORWARD_SETTLE || !bypass_mode)) begin
+      forward_state = FORWARD_LOW;
+    end else if (bypass_mode && quiet >= FORWARD_SETTLE && mode_age >= FORWARD_SETTLE) begin
+      forward_state = FORWARD_FOLLOW;
+    end else begin
+      forward_state = FORWARD_OPEN;
+    end
+  endtask
+
+  task automatic sample_forwarded(input logic high_phase);
+    logic expected;
+    if (forward_state == FORWARD_OPEN) begin
+      if (forward_judged && high_phase) begin
+        open_cycles++;
+      end
+      return;
+    end
+    expected = high_phase && forward_state == FORWARD_FOLLOW;
+    if (expected) begin
+      follow_cycles++;
+    end else if (high_phase) begin
+      low_cycles[scan_mode ? 2 : pll_bypass ? 1 : 0]++;
+    end
+    for (int k = 0; k < FORWARDED; k++) begin
+      if (forwarded[k] !== expected) begin
+        report_error($sformatf("%s is %b in %s while ref_clk is %b", forwarded_name(k), forwarded[k],
+                               mode_name(), high_phase));
+      end
+    end
+  endtask
+
+  // Samples a quarter period after each ref_clk edge, away from both edges
+  always @(posedge ref_clk) begin
+    #(period_ns / 4.0);
+    sample_forwarded(1'b1);
+  end
+
+  always @(negedge ref_clk) begin
+    #(period_ns / 4.0);
+    sample_forwarded(1'b0);
+  end
+
+  // Every pulse is whole: it rises with ref_clk and lasts its high phase.
+  for (genvar k = 0; k < FORWARDED; k++) begin : g_forwarded
+    always @(posedge forwarded[k]) begin
+      forward_rise[k] = forward_judged ? $realtime : -1.0;
+      if (forward_judged) begin
+        forward_pulses[k]++;
+        if (forward_state == FORWARD_LOW) begin
+          report_error($sformatf("%s rises in %s", forwarded_name(k), mode_name()));
+        end
+      end
+    end
+
+    always @(negedge forwarded[k]) begin
+      realtime width;
+      width = $realtime - forward_rise[k];
+      if (forward_rise[k] >= 0.0 && (width < period_ns / 2.0 - 0.002 || width > period_ns / 2.0 + 0.002)) begin
+        report_error($sformatf("%s pulse of %0.3f ns in %s", forwarded_name(k), width, mode_name()));
+      end
+    end
+  end
+
+  task automatic check_forwarded_pulses();
+    int fewest;
+    int most;
+    fewest = forward_pulses[0];
+    most   = forward_pulses[0];
+    for (int k = 0; k < FORWARDED; k++) begin
+      fewest = forward_pulses[k] < fewest ? forward_pulses[k] : fewest;
+      most   = forward_pulses[k] > most ? forward_pulses[k] : most;
+      if (forward_pulses[k] < follow_cycles || forward_pulses[k] > follow_cycles + open_cycles) begin
+        report_error($sformatf("%s gave %0d pulses for %0d cycles in bypass and %0d settling",
+                               forwarded_name(k), forward_pulses[k], follow_cycles, open_cycles));
+      end
+    end
+    if (bypass_asked && follow_cycles == 0) begin
+      report_error("no cycle in bypass after a core reset, the forwarded clocks were not seen running");
+    end
+    if (!forward_judged) begin
+      report_error("the core reset never lasted long enough to judge the forwarded clocks");
+    end
+    $display("test %s: forwarded clocks gave %0d to %0d pulses in %0d cycles of bypass and %0d settling",
+             test_name, fewest, most, follow_cycles, open_cycles);
+    $display("test %s: forwarded clocks held low for %0d cycles in func, %0d in bypass reset and %0d in shift",
+             test_name, low_cycles[0], low_cycles[1], low_cycles[2]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -631,6 +796,7 @@ module furling_acq_tb;
         end
         $display("test %s: %0d results and %0d register accesses checked, the last ending in cycle %0d",
                  test_name, next_expect, accesses_done, last_access_end);
+        check_forwarded_pulses();
         finish_test();
       end
       apply_cycle();

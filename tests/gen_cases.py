@@ -234,8 +234,8 @@ class Stimulus:
     def reg_reset(self, cycle, length):
         self.add(cycle, REG_RESET, length)
 
-    def bypass(self, cycle, value):
-        self.add(cycle, BYPASS, value)
+    def bypass(self, cycle, value, scan=0):
+        self.add(cycle, BYPASS, value | (scan << 1))
 
     def write_access(self, cycle, addr, data):
         self.add(cycle, WRITE, addr | ((data & 0xFFFFFFFF) << 8))
@@ -588,6 +588,12 @@ ID_VALUE = 0x46410001
 # marker or a set closing on either side.
 ACCESS_LANDING = 5
 ACCESS_MARGIN = 24
+
+# Mode changes: cycles of both resets ahead of a change, of shift, and of
+# bypass after a reset
+MODE_GUARD = 12
+SHIFT_CYCLES = 200
+BYPASS_CYCLES = 200
 
 SWEEP_CORE = 1
 SWEEP_REG = 2
@@ -999,8 +1005,30 @@ def top_late(superframe):
     return finish_top(case, superframe, run.results[2][0] + 20 + ACCESS_SPACING, 3)
 
 
+def change_modes(case, first):
+    """From bypass into shift and back, then into func, each change inside both resets.
+
+    The core reset starts MODE_GUARD cycles ahead of each change, so that both
+    resets have acted when the pins move. Shift runs the trees from scan_clk
+    for SHIFT_CYCLES. Bypass then runs for BYPASS_CYCLES, so that the
+    forwarded clocks stop at the next reset and stay low in func after it.
+    """
+    shift_reset = MODE_GUARD + SHIFT_CYCLES + 90
+    case.stimulus.core_reset(first, shift_reset)
+    case.stimulus.reg_reset(first, 60)
+    case.stimulus.bypass(first + MODE_GUARD, 1, scan=1)
+    case.stimulus.bypass(first + MODE_GUARD + SHIFT_CYCLES, 1)
+
+    func = first + shift_reset + BYPASS_CYCLES
+    case.stimulus.core_reset(func, 120)
+    case.stimulus.reg_reset(func, 12)
+    case.stimulus.bypass(func + MODE_GUARD, 0)
+    return func + 120 + BYPASS_CYCLES
+
+
 def top_levels(superframe):
-    """Constant and weak constant input, then all-zero input, with the PLL bypassed."""
+    """Constant and weak constant input, then all-zero input, with the PLL
+    bypassed, then a shift phase and func."""
     case = TopCase("levels", bypass=1)
     case.start_traffic()
     case.stimulus.data(0, 0x0F, MODE_CONSTANT)
@@ -1015,7 +1043,8 @@ def top_levels(superframe):
     run = run_system(case, superframe, 5000)
     case.read(run.results[1][0] + 20, ADDR_STATUS)
     case.read(run.results[1][0] + 20 + ACCESS_SPACING, ADDR_FREQ_OFFSET)
-    run = finish_top(case, superframe, run.results[1][0] + 20 + 2 * ACCESS_SPACING, 2)
+    last = change_modes(case, run.results[1][0] + 20 + 3 * ACCESS_SPACING)
+    run = finish_top(case, superframe, last, 2)
     if run.results[1][1]["status"] & 0x300 != 0x300:
         raise SystemExit("levels: the all-zero superframe is not flagged")
     return run
