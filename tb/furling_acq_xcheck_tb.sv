@@ -45,37 +45,49 @@ module furling_acq_xcheck_tb;
   logic [191:0] south_deskew;
   logic [10:0]  south_status;
 
+  // north_sc<k>_clk_out in bit k, south_clk_out in bit 8
+  logic [8:0]   forwarded;
+
   furling_acq dut (
     .north_sc0_data    (sc_data[0]),
     .north_sc0_valid   (sc_valid[0]),
     .north_sc0_sof     (sc_sof[0]),
+    .north_sc0_clk_out (forwarded[0]),
     .north_sc1_data    (sc_data[1]),
     .north_sc1_valid   (sc_valid[1]),
     .north_sc1_sof     (sc_sof[1]),
+    .north_sc1_clk_out (forwarded[1]),
     .north_sc2_data    (sc_data[2]),
     .north_sc2_valid   (sc_valid[2]),
     .north_sc2_sof     (sc_sof[2]),
+    .north_sc2_clk_out (forwarded[2]),
     .north_sc3_data    (sc_data[3]),
     .north_sc3_valid   (sc_valid[3]),
     .north_sc3_sof     (sc_sof[3]),
+    .north_sc3_clk_out (forwarded[3]),
     .north_sc4_data    (sc_data[4]),
     .north_sc4_valid   (sc_valid[4]),
     .north_sc4_sof     (sc_sof[4]),
+    .north_sc4_clk_out (forwarded[4]),
     .north_sc5_data    (sc_data[5]),
     .north_sc5_valid   (sc_valid[5]),
     .north_sc5_sof     (sc_sof[5]),
+    .north_sc5_clk_out (forwarded[5]),
     .north_sc6_data    (sc_data[6]),
     .north_sc6_valid   (sc_valid[6]),
     .north_sc6_sof     (sc_sof[6]),
+    .north_sc6_clk_out (forwarded[6]),
     .north_sc7_data    (sc_data[7]),
     .north_sc7_valid   (sc_valid[7]),
     .north_sc7_sof     (sc_sof[7]),
+    .north_sc7_clk_out (forwarded[7]),
     .ref_clk           (ref_clk),
     .south_valid       (south_valid),
     .south_dispersion  (south_dispersion),
     .south_freq_offset (south_freq_offset),
     .south_deskew      (south_deskew),
     .south_status      (south_status),
+    .south_clk_out     (forwarded[8]),
     .reg_clk           (reg_clk),
     .reg_rst_n         (reg_rst_n),
     .reg_req           (reg_req),
@@ -281,6 +293,17 @@ module furling_acq_xcheck_tb;
       if (south_valid === 1'b1) begin
         results++;
       end
+    end
+  end
+
+  // Forwarded clocks, a quarter period after each ref_clk edge
+  always @(ref_clk) begin
+    #0.235294;
+    if (checking) begin
+      for (int k = 0; k < SUBCARRIERS; k++) begin
+        sample($sformatf("north_sc%0d_clk_out", k), $isunknown(forwarded[k]));
+      end
+      sample("south_clk_out", $isunknown(forwarded[8]));
     end
   end
 
