@@ -10,17 +10,21 @@ Furling-ACQ Interface Description
 1 Top-Level Ports
 =================
 
+1.1 Ports
+---------
+
 Furling-ACQ (module ``furling_acq``) takes eight subcarriers from the
 demultiplexer on its north edge and drives the acquisition results to the
 equalizer on its south edge. The register port, scan and the control pins are
 on the west edge. The function behind the ports is given in the Furling-ACQ
 Specification.
 
-The top-level ports are listed below. k runs from 0 to 7. A port clocked by
-``core_clk`` is timed against the mean clock arrival at its port registers
-(Specification, section 11.1). In func the PLL aligns its feedback tap with
-``ref_clk``, and the tap arrives within 50 ps of every port register
-(Specification, section 9).
+The top-level ports are listed below. k runs from 0 to 7. In func a north or
+south port is timed against the mean clock arrival at its port registers and
+against the feedback tap, which the PLL aligns with ``ref_clk`` and which
+arrives within 50 ps of every port register. In bypass lane k's inputs are
+timed against ``north_sc<k>_clk_out`` at its pin and the results against
+``south_clk_out`` at its pin (Specification, section 11.1).
 
 ==============================  =====  =====  ============  ==================================================================
 Name                            Dir    Width  Clock         Meaning
@@ -28,12 +32,14 @@ Name                            Dir    Width  Clock         Meaning
 ``north_sc<k>_data``            in     128    core_clk      four symbols of both polarizations of subcarrier k (section 2)
 ``north_sc<k>_valid``           in     1      core_clk      the word is accepted when high
 ``north_sc<k>_sof``             in     1      core_clk      superframe marker, taken only with valid high
+``north_sc<k>_clk_out``         out    1      (clock)       lane k's forwarded core clock, running in bypass only (section 1.2)
 ``ref_clk``                     in     1      (clock)       1.0625 GHz reference from the demultiplexer
 ``south_valid``                 out    1      core_clk      one-cycle pulse per result
 ``south_dispersion``            out    24     core_clk      fitted slope (section 3)
 ``south_freq_offset``           out    16     core_clk      weighted mean phase (section 3)
 ``south_deskew``                out    192    core_clk      eight deskew offsets (section 3)
 ``south_status``                out    11     core_clk      status of the result (section 3)
+``south_clk_out``               out    1      (clock)       the results' forwarded core clock, running in bypass only (section 1.2)
 ``reg_clk``                     in     1      (clock)       250 MHz register port clock, asynchronous to ``core_clk``
 ``reg_rst_n``                   in     1      async         register side reset, active low
 ``reg_req``                     in     1      reg_clk       request level
@@ -51,9 +57,41 @@ Name                            Dir    Width  Clock         Meaning
 ``pll_bypass``                  in     1      static        clocks the core from ``ref_clk`` directly
 ==============================  =====  =====  ============  ==================================================================
 
-Every output is driven from a register and holds its value until the next
-update. ``south_*`` are zero while the core is in reset and hold the last
-result otherwise.
+Every output other than the forwarded clocks is driven from a register and
+holds its value until the next update. The result outputs are zero while the
+core is in reset and hold the last result otherwise.
+
+1.2 Forwarded Clocks
+--------------------
+
+``north_sc<k>_clk_out`` and ``south_clk_out`` carry the core clock to the
+neighbours in bypass. Each passes an integrated clock gate, and all nine share
+one enable, which is ``pll_bypass`` passed through a 2-flop synchronizer on
+``core_clk`` and gated by ``scan_mode`` (Specification, section 5.2). In
+bypass the core clock is ``ref_clk``, so each forwarded clock repeats
+``ref_clk`` delayed by its latency, which the Integration Notes list for each
+corner. The behaviour that verification can rely on is listed below. Edge n
+is the n-th rising edge of ``core_clk`` counted from the first edge at which
+the spine's reset synchronizer samples ``core_rst_n`` high.
+
+=====================================================  ==========================================================================================
+Case                                                   Forwarded clocks
+=====================================================  ==========================================================================================
+func                                                   low, from the first ``core_clk`` edge of a core reset on
+shift                                                  low for as long as ``scan_mode`` is high
+bypass, core reset released                            low up to edge 4, then one pulse for every ``core_clk`` pulse from edge 5 on, all nine
+                                                       on the same edges
+bypass, ``core_rst_n`` asserted                        the pulse of the first ``core_clk`` edge after the assertion is the last, and the clocks
+                                                       are low from the second edge
+``scan_mode`` falls (in reset, as the mode rules ask)  at most one pulse, on the first ``core_clk`` edge after the fall, if the synchronizer holds
+                                                       a one from shift (it loads ``pll_bypass`` there); low from the second edge
+Any case                                               every pulse rises with a ``core_clk`` rising edge and lasts its whole high phase, so no
+                                                       runt pulse and no glitch appears at a start, a stop or a mode change
+=====================================================  ==========================================================================================
+
+The forwarded clocks drive no logic inside the block. The single pulse that
+can follow shift comes while the core is still in reset, so a neighbour must
+not take it as the start of operation in bypass.
 
 
 2 Partition Ports
@@ -299,16 +337,18 @@ Both resets                                            as a core reset, and the 
 
 The partition's port budgets are listed below. They are counted from the mean
 clock arrival at the partition's port registers and derived in the
-Specification, section 11.2. ``rst_n`` is asynchronous and has only a bound
+Specification, section 11.2. The setup budget of the subcarrier inputs counts
+from the later of the feedback tap (func) and the lane's north clock
+(bypass), since the partition's func mode stands for both. ``rst_n`` is asynchronous and has only a bound
 of one period to the reset synchronizer.
 
 ======================================  =============  =============  ===========================
 Ports                                   Setup (max)    Hold (min)     Mode
 ======================================  =============  =============  ===========================
-``sc_data``, ``sc_valid``, ``sc_sof``   466 ps input   −50 ps input   func and shift
+``sc_data``, ``sc_valid``, ``sc_sof``   476 ps input   −50 ps input   func and shift
 ``cfg_window_start``                    370 ps input   −85 ps input   func and shift
 ``rpt_*``                               350 ps output  −95 ps output  func and shift
-``scan_in``                             466 ps input   −50 ps input   func, idle
+``scan_in``                             476 ps input   −50 ps input   func, idle
 ``scan_out``                            350 ps output  −95 ps output  func, idle
 ``scan_in``                             5 ns input     −50 ps input   shift
 ``scan_out``                            5 ns output    −95 ps output  shift
