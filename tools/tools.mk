@@ -5,7 +5,9 @@
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
-THREADS ?= 4
+# Layouts repeat exactly only at one thread count, so every build uses this
+# one unless told otherwise.
+THREADS ?= 8
 
 GATESYN := gatesyn
 LAYPNR  := laypnr
