@@ -305,7 +305,7 @@ Unit                    Function
 ``spine_ftoi``          Conversion of the results to fixed point with rounding and saturation.
 ``spine_output``        Stages the converted results and registers them on the south edge.
 ``spine_regs``          Register port in the ``reg_clk`` domain, its crossing into the core domain, and the registers.
-``spine_clock``         Clock selection, feedback tap, reset synchronizers and test control.
+``spine_clock``         Clock selection, feedback tap, forwarded clock gates, reset synchronizers and test control.
 ======================  ==========================================================================
 
 3.2 Report Transport and Capture
@@ -477,19 +477,26 @@ a reset as section 2.5 describes.
 5 Clocks
 ========
 
+5.1 Clock Definitions
+---------------------
+
 The clocks are defined under the names below. Every clock has a setup
 uncertainty of 28 ps, which covers the PLL jitter, and a hold uncertainty of
 10 ps.
 
-==============  ============================================================  ===========  ====================
-Clock           Source                                                        Period       Modes
-==============  ============================================================  ===========  ====================
-``core_clk``    PLL output in func, port ``ref_clk`` in bypass,               941.176 ps   func, bypass
-                partition port ``clk``
-``ref_clk``     port ``ref_clk``, clocking only the PLL reference pin         941.176 ps   func
-``reg_clk``     port ``reg_clk``, asynchronous to ``core_clk``                4 ns         func, bypass
-``scan_clk``    port ``scan_clk``, selected into every tree by ``scan_mode``  10 ns        shift
-==============  ============================================================  ===========  ====================
+=========================  ============================================================  ===========  ====================
+Clock                      Source                                                        Period       Modes
+=========================  ============================================================  ===========  ====================
+``core_clk``               PLL output in func, port ``ref_clk`` in bypass,               941.176 ps   func, bypass
+                           partition port ``clk``
+``ref_clk``                port ``ref_clk``, clocking only the PLL reference pin         941.176 ps   func
+``reg_clk``                port ``reg_clk``, asynchronous to ``core_clk``                4 ns         func, bypass
+``scan_clk``               port ``scan_clk``, selected into every tree by ``scan_mode``  10 ns        shift
+``north_sc<k>_clk_out``    output port of that name, generated from the PLL output in    941.176 ps   every mode, running
+                           func, from ``ref_clk`` in bypass, from ``scan_clk`` in shift  (10 ns in    in bypass only
+                                                                                         shift)
+``south_clk_out``          output port of that name, generated as the north clocks       as above     as above
+=========================  ============================================================  ===========  ====================
 
 The core clock is ``scan_clk`` when ``scan_mode`` is high, else ``ref_clk``
 when ``pll_bypass`` is high, else the PLL output. The register clock is
@@ -497,8 +504,46 @@ when ``pll_bypass`` is high, else the PLL output. The register clock is
 made by clock multiplexer wrappers whose select is static. Each wrapper is
 built from kit cells (an inverter and an AO22), so that synthesis cannot merge
 the two selections in series into one gate that passes ``ref_clk`` whatever
-the selects say. The only crossings
-between clocks are the register handshake and the reset synchronizers.
+the selects say. The crossings between clocks are the register handshake, the
+reset synchronizers and the synchronizer of ``pll_bypass`` described below.
+
+5.2 Forwarded Clocks
+--------------------
+
+In bypass nothing removes the insertion of the core tree, so the port
+registers are clocked about 530 ps after ``ref_clk`` at the slow corner
+(run 19).
+``ref_clk`` cannot be sent early instead, because func needs the same pin
+aligned with the neighbours. The top level therefore forwards the core clock
+to the neighbours. Each subcarrier lane k has its own clock,
+``north_sc<k>_clk_out``, and the results have ``south_clk_out``. In bypass the
+demultiplexer launches lane k on ``north_sc<k>_clk_out`` and the equalizer
+captures the results on ``south_clk_out``.
+
+Each forwarded clock passes the clock-gate wrapper, which holds a kit
+integrated clock gate, so the enable is latched while the clock is low and the
+output carries only whole pulses. The nine gates share one enable:
+
+::
+
+    forward_enable = sync2(pll_bypass) AND NOT scan_mode
+
+sync2 is a 2-flop synchronizer on ``core_clk`` whose flops are reset
+synchronously by the synchronized core reset of the spine. The forwarded
+clocks are therefore low in func and in shift, and in bypass they follow the
+core clock from a few cycles after the core reset is released until a cycle
+after it is asserted (Interface Description, section 1.2). ``scan_mode``
+alone keeps the gates closed during shift, because the synchronizer flops are
+scan flops and run on with their reset held inactive. They can therefore hold
+a one when shift ends, and one whole pulse then passes on the first core edge,
+which also clears them, since the core reset is still asserted.
+
+The north gate of lane k hangs on the drop buffer of partition k, and the
+south gate on the root of the core tree. A gated clock leaves the gate
+through repeaters to its port buffer, as described in section 9.2. In func
+and shift the ports are low, and the SDC defines them as generated clocks in
+every mode so that their limits apply throughout, although they time no port
+outside bypass.
 
 
 6 Modes
@@ -511,15 +556,22 @@ also stands for bypass because the partition sees the same clock, and shift.
 Mode      Pins                           Operation
 ========  =============================  ======================================================
 func      ``pll_bypass`` = 0,            the PLL locks to ``ref_clk`` with feedback from a tap of
-          ``scan_mode`` = 0              the top-level tree, which cancels the tree's insertion
-bypass    ``pll_bypass`` = 1,            ``ref_clk`` drives the core tree directly and the
-          ``scan_mode`` = 0              insertion delay is not removed
+          ``scan_mode`` = 0              the top-level tree, which cancels the tree's insertion,
+                                         and the forwarded clocks are low
+bypass    ``pll_bypass`` = 1,            ``ref_clk`` drives the core tree directly, the insertion
+          ``scan_mode`` = 0              delay is not removed, and the forwarded clocks run
 shift     ``scan_mode`` = 1              every tree runs from ``scan_clk``, the synchronized resets
-                                         are held inactive, and ``scan_en`` shifts the 36 chains
+                                         are held inactive, ``scan_en`` shifts the 36 chains and
+                                         the forwarded clocks are low
 ========  =============================  ======================================================
 
 The mode pins are static. They may change only while both ``core_rst_n`` and
 ``reg_rst_n`` are asserted.
+
+In func the north and south budgets hold against the feedback tap, which the
+PLL aligns with ``ref_clk`` and so with the neighbours' clock. In bypass they
+hold against the forwarded clocks at their pins, and the neighbours clock
+their boundary registers from those clocks (section 11.1).
 
 
 7 Resets
@@ -634,6 +686,15 @@ spine-facing edge with its pins facing inward. The sample inputs enter across
 the north edge. The report, configuration, clock, reset and scan pins sit on
 the spine-facing edge above the span of the trace SRAM.
 
+The top level's pins follow the data flow. Each subcarrier's inputs lie on the
+north edge above its partition's input pins. The forwarded clock of lane k,
+``north_sc<k>_clk_out``, has its pin on the north edge above the channel on
+partition k's spine-facing side, where that partition's clock drop stands, so
+the demultiplexer finds lane k's clock beside lane k's data. The results leave
+the south edge of the spine with ``south_clk_out`` in the middle of them, next
+to the centre of their registers. ``ref_clk`` is placed above the PLL, and the
+register port, scan and control pins on the west edge.
+
 The PLL (20 x 18 um, pins on its south side) is placed at the north end of the
 spine under the ``ref_clk`` pin. Its 4 um halo holds no cells and no signal
 routing of other nets on any layer. The PLL's own nets cross the southern band
@@ -747,6 +808,9 @@ straps.
 9 Clock Tree
 ============
 
+9.1 Core Tree
+-------------
+
 The core clock leaves its selection mux under the PLL output and enters a
 root buffer on the spine axis, level with the partitions' clock pins. From the
 root a trunk runs west and east through one point in the channel in front of
@@ -769,39 +833,91 @@ repair, because the placement estimate prices the trunk segments over the
 partitions higher than their routes. The router chooses the trunk's layers
 (M6 and M7 over the partitions).
 
+9.2 Forwarded Clocks
+--------------------
+
+Each forwarded clock is a branch of the core tree with a gate at its start
+and the port buffer at its end. The gate of lane k stands at partition k's
+trunk point and takes its clock from the output of that partition's drop
+buffer, so the north clock shares the tree with its partition down to the
+partition pin. Repeaters at most 80 um apart carry the gated clock up the
+channel to the port buffer under the pin (one repeater over about 50 um in
+run 19). The south gate stands on the spine axis beside the root and takes
+the root's net, and two repeaters carry its clock about 85 um down the spine
+to the port. The first repeater after each gate is the head of the branch,
+where the delay buffers go, and the gates are kept out of timing repair.
+
+Each forwarded branch is padded at its head to a target of its own at the
+slow corner, as listed below. The register group behind the result ports is
+the 244 south port registers, which are the start points of every path to
+``south_*``.
+
+=========================  ======================================================  ========================
+Branch                     Target at the slow corner                               Setting
+=========================  ======================================================  ========================
+``north_sc<k>_clk_out``    30 ps after partition k's latest register               ``TOP_NORTH_CLOCK_LATE``
+``south_clk_out``          35 ps before the mean of the south port registers       ``TOP_SOUTH_CLOCK_EARLY``
+=========================  ======================================================  ========================
+
+A late north clock or an early south clock costs only setup, of which both
+ports keep several hundred picoseconds. The opposite costs hold, so the
+north clocks are built late and the south clock early. Both margins are
+derived in section 11.3. Like the core branches, the forwarded branches are
+balanced on the placement estimate in the clock tree stage and again on the
+global routes.
+
+9.3 Targets and Results
+-----------------------
+
 The tree targets are listed below. The tap is the time base of the
-neighbouring blocks, so the 100 ps skew window is split to leave a register
-at most 50 ps early or late against it.
+neighbouring blocks in func, so the 100 ps skew window is split to leave a
+register at most 50 ps early or late against it. The south port registers
+count in the window because ``south_clk_out`` is built against them.
 
-===============================================  ==========
-Target                                           Limit
-===============================================  ==========
-Skew over all partition registers and the tap    100 ps
-Earliness or lateness of a register to the tap   50 ps
-Insertion from the clock source                  600 ps
-===============================================  ==========
+================================================================  ==========
+Target                                                            Limit
+================================================================  ==========
+Skew over all partition registers, the south port registers       100 ps
+and the tap
+Earliness or lateness of a register to the tap                    50 ps
+Insertion from the clock source                                   600 ps
+================================================================  ==========
 
-The tree of the routed top of run 17 is listed below. Skew and insertion come
-from the flow's skew check on the extracted layout, counted from the PLL
-output. The tap offsets come from flat timing across both levels.
+The tree of the routed top of run 19 is listed below. Skew, insertion and
+the forwarded clocks' arrivals come from the flow's skew check on the
+extracted layout, counted from the PLL output, with the forwarded clocks
+taken at their port buffers. The tap offsets come from flat timing across
+both levels, which was run at the slow and fast corners only.
 
-===================================================  ==========  ==========  ==========
-Figure                                               SS          TT          FF
-===================================================  ==========  ==========  ==========
-Skew over partition registers and the tap            47.4 ps     30.7 ps     22.9 ps
-Insertion from the PLL output                        469.2 ps    342.7 ps    275.4 ps
-Tap after the mean of the port registers             22.3 ps     n/a         5.5 ps
-Earliest port register ahead of the tap              42.4 ps     n/a         16.4 ps
-Skew over the top's own registers (sign-off)         55.8 ps     n/a         n/a
-===================================================  ==========  ==========  ==========
+===============================================================  ================  ================  ================
+Figure                                                           SS                TT                FF
+===============================================================  ================  ================  ================
+Skew over partition registers, south port registers and tap      50.2 ps           33.1 ps           27.5 ps
+Insertion from the PLL output                                    477.8 ps          348.1 ps          278.8 ps
+Tap after the mean of the port registers                         17.8 ps           n/a               3.0 ps
+Earliest port register ahead of the tap                          50.5 ps           n/a               19.8 ps
+North clocks after their partition's latest register             14.6 to 16.4 ps   7.4 to 8.7 ps     0.8 to 1.8 ps
+``south_clk_out`` before the mean of the south port registers    48.0 ps           37.4 ps           32.1 ps
+Skew over the top's own registers (sign-off)                     65.8 ps           n/a               n/a
+===============================================================  ================  ================  ================
 
-At the slow corner the skew check puts the tap 8.4 ps after the latest
-partition register (``u_sc4``) and 47.4 ps after the earliest (``u_sc7``).
-Every port register stays within the 50 ps of the partition budgets.
-Counted from the tap, the north ports meet setup by 58.9 ps (``u_sc7``, slow
-corner) and the south ports meet hold by 13.0 ps (fast corner). The branches
-are balanced at the slow corner only, and the flat timing was run at the slow
-and fast corners only.
+At the slow corner the skew check puts the tap 5.1 ps after the latest
+partition register (``u_sc4``) and 50.3 ps after the earliest (``u_sc7``),
+so the earliest registers of ``u_sc7`` stand 0.3 ps beyond the 50 ps
+allowed against the tap (0.5 ps in flat timing). The partition's setup budget
+carries 60 ps for the later reference (section 11.2), so it still covers
+them. Counted from the tap, the north ports meet setup by 29.3 ps (``u_sc7``,
+slow corner) and the south ports meet hold by 31.9 ps (fast corner) in flat
+timing.
+
+The forwarded branches land about 15 ps short of the north target and 13 ps
+beyond the south target at the slow corner. The branches are balanced on the
+global routes, and timing repair and the final routing come after that
+balance. Between the corners the north clocks lose about 14 ps against
+their partitions' registers and the south clock about 16 ps against the
+south port registers, so at the fast corner the north clocks still arrive
+after every register of their partition and the south clock 25.9 ps before
+the earliest south port register.
 
 SRAM clock pins are clocked early by a planned offset of 80 ps at the slow
 corner, instead of padding the SRAM inputs with hold buffers. The SRAM pins
@@ -853,13 +969,13 @@ and spread over every M9 strap.
 =====================================  ======================  ========
 Figure                                 Value                   Run
 =====================================  ======================  ========
-Drop inside a partition                0.82%                   16, 17
-``VDD`` at the top, worst              0.55% (3.83 mV)         17
-``VSS`` at the top, worst              1.50% (10.5 mV)         17
-``VDD_PLL``, worst                     0.76% (5.32 mV)         17
-Core rail at the partition pins        0.30% at most           17
-Power of one partition                 56.9 mW                 16
-Power on the workload, whole block     473.2 mW                17
+Drop inside a partition                0.82%                   18
+``VDD`` at the top, worst              0.54% (3.77 mV)         19
+``VSS`` at the top, worst              1.50% (10.5 mV)         19
+``VDD_PLL``, worst                     0.76% (5.32 mV)         19
+Core rail at the partition pins        0.30% at most           19
+Power of one partition                 56.9 mW                 18
+Power on the workload, whole block     472.9 mW                19
 =====================================  ======================  ========
 
 A partition cell therefore sees at most 1.12% of the core rail, against the
@@ -873,31 +989,58 @@ through the ``VSS`` straps on M8 over the PLL and their vias to the M9 mesh.
 11.1 Top Level
 --------------
 
-North inputs arrive 376 ps after the mean clock edge, and south outputs must
-be stable 424 ps before it. Both leave about 500 ps inside the chip, so each
-port goes straight to or from a register. The register port has a budget of
-1.8 ns in and out against ``reg_clk``, which leaves 2.2 ns for the wire across
-half the strip. In shift mode the scan ports have 3 ns in and out against
-``scan_clk``. Port budgets are counted from the mean clock arrival at the port
-registers, in every mode.
+North inputs arrive 376 ps after the clock edge, and south outputs must be
+stable 424 ps before it, both with a minimum of 0. Both leave about 500 ps
+inside the chip, so each port goes straight to or from a register. The edge
+that these budgets count from depends on the mode, as listed below.
+
+========  =================================================================================
+Mode      Reference of the north and south budgets
+========  =================================================================================
+func      the mean clock arrival at the port registers, and again the feedback tap
+          (``u_pll/fb_clk``), with the worse of the two binding
+bypass    the edge of ``north_sc<k>_clk_out`` at its pin for lane k's inputs, and the edge of
+          ``south_clk_out`` at its pin for the results
+shift     the mean arrival of ``scan_clk``, with 3 ns in and out, since the ports are idle
+========  =================================================================================
+
+In func the PLL aligns the tap with ``ref_clk``, and so with the neighbours'
+clock, while the mean arrival is the reference that the locked limits define.
+The SDC gives each north and south port both delays, the second referenced to
+the tap pin and added to the first. In bypass the neighbours launch and
+capture on the forwarded clocks, so the limits count these budgets at the
+pins. The register port has a budget of 1.8 ns in and out against the mean
+arrival of ``reg_clk``, because it is asynchronous, which leaves 2.2 ns for
+the wire across half the strip. In shift mode the scan ports have 3 ns in and
+out against ``scan_clk``.
 
 11.2 Partition
 --------------
 
 The partition's port budgets are derived from the top-level budgets and the
-clock tree targets. In func the PLL aligns the feedback tap with ``ref_clk``,
-so the tap is the time base of the neighbouring blocks. A partition register
-that is clocked early against the tap loses that much of the north input
-budget for setup, and one that is clocked late loses it for hold. The setup
-budget therefore adds the largest earliness (50 ps) and the hold budget
-subtracts the largest lateness (50 ps).
+clock tree targets, and they count from the mean clock arrival at the
+partition's port registers. The north budget counts at the top from an edge
+that differs from that mean: the tap in func and the lane's north clock in
+bypass. A reference that comes after the partition's registers takes its
+lateness from the setup budget, and one that comes before them takes its
+earliness from the hold budget.
+
+In func a partition register may be clocked up to 50 ps before the tap, so
+the tap stands at most 50 ps after the registers' mean. In bypass the north
+clock is built 30 ps after the partition's latest register (section 9.2), and
+the partition's own tree keeps that register within 30 ps of the mean (7.3 ps
+in run 19), so the north clock stands at most 60 ps after the mean. The later
+of the two references sets the setup budget. The north clock comes after
+every register of its partition, so it adds no earliness, and the hold budget
+keeps the 50 ps that a register may be late against the tap in func.
 
 ==========================  ===========================================================  ===========
 Port group and check        Terms                                                        Budget
 ==========================  ===========================================================  ===========
-``sc_*`` input, setup       376 top budget + 40 port buffer and north channel + 50       466 ps
-                            earliness
-``sc_*`` input, hold        0 top budget − 50 lateness                                   −50 ps
+``sc_*`` input, setup       376 top budget + 40 port buffer and north channel + 60       476 ps
+                            later reference (tap 50 in func, north clock 30 + 30 in
+                            bypass)
+``sc_*`` input, hold        0 top budget − 50 lateness against the tap                   −50 ps
 ``cfg_*`` input, setup      50 spine clock to output + 220 repeated wire across three    370 ps
                             partitions + 100 skew between the two ends
 ``cfg_*`` input, hold       15 spine clock to output at the fast corner − 100 skew       −85 ps
@@ -907,11 +1050,54 @@ Port group and check        Terms                                               
                             transport register − 100 skew
 ==========================  ===========================================================  ===========
 
+``scan_in`` takes the budgets of ``sc_*`` in func, where it is idle, so that
+every scan flop input stays constrained.
+
 The report path runs from the partition's report register through the
 transport register in the channel to the spine's capture register, one cycle
 for each hop and 2 cycles in all. The path of the farthest partition is about
 400 um long, so each hop covers about 200 um of repeated M6 and M7 wire within
 one cycle.
+
+11.3 Forwarded Clock Margins
+----------------------------
+
+In bypass the demultiplexer may change lane k's inputs at the edge of
+``north_sc<k>_clk_out`` at our pin, and the equalizer needs the results
+stable from the edge of ``south_clk_out`` at its pin, since both minimums are
+0. A north clock that comes after the registers it feeds gives their hold
+that much more margin and takes the same from setup. A south clock that comes
+before the registers behind it does the same at the equalizer. Setup has
+several hundred picoseconds on both sides, so both margins are spent on
+hold. They are built at the slow corner, and their terms are listed below.
+
+=========================  =========================================================================  ======
+Margin                     Terms                                                                      Value
+=========================  =========================================================================  ======
+North clock late,          14 ps that the north clock loses against its partition's registers         30 ps
+``TOP_NORTH_CLOCK_LATE``   between SS and FF (the gate, one repeater and the port buffer against
+                           the partition's own tree, run 19) + 12 ps, half of a 24.5 ps pad buffer,
+                           by which the last balancing round may round short, so 26 ps, rounded up
+South clock early,         5% derates on the two branches, which split at the root: about 270 ps       35 ps
+``TOP_SOUTH_CLOCK_EARLY``  to the south port registers and 240 ps to the pin at FF, so 25 ps,
+                           + 10 ps hold uncertainty
+=========================  =========================================================================  ======
+
+The north clock therefore reaches its pin no earlier than the partition's
+latest register at FF, and the hold of each north input keeps the whole path
+from the pin to the register (the port buffer, the channel wire and the
+partition's input buffer). The north clock shares the tree with its
+partition down to the partition pin, so only the branches below that pin are
+derated apart. The south margin shrinks with the delays toward FF, and the
+clock-to-output of the south port registers and their path to the pin cover
+the rest, together with the earliest register's lead on the mean. The setup
+cost is small against the budgets. The north clock's 30 ps stand in the
+partition budget of section 11.2, and the south clock's 35 ps leave
+941 − 424 − 28 − 35 = 454 ps for a path from a register straight to the port.
+The routed results against these targets are given in section 9.3. On the
+top of run 19, flat timing in bypass gives the north inputs at least 81.5 ps
+of hold and the results 65.4 ps at the fast corner, and at the slow corner
+the north inputs keep at least 99.0 ps of setup and the results 112.9 ps.
 
 
 12 Size
