@@ -15,10 +15,14 @@ They worked concrete cases through the plan and recomputed its budgets. Each
 fault they could show is listed below with its failing case, its severity, the
 fix now in the plan and the test or run that covers it. Rows DR-01 to DR-10
 come from the first review and rows R2-1 to R2-6 from a second reading of the
-fixed plan. Rows L-1 to L-3 are faults that later runs found. "Not yet run"
+fixed plan. Rows FC-1 to FC-5 come from the review of the change that forwards
+the core clock for PLL bypass, which answered R2-3. Rows L-1 to L-3 are faults
+that later runs found. "Not yet run"
 means that the covering test has no passing result so far. Every test named
 below passes in the simulator on the RTL at its chosen correlator width of 8
-bits.
+bits, except where a row says otherwise. The sign-off of run 19 ended FAIL,
+on the checks named in rows R2-2 and FC-5, on its mutant score (83.3%
+against 85%) and on its run record.
 
 .. list-table::
    :header-rows: 1
@@ -157,21 +161,30 @@ bits.
        arrival hides their skew against the PLL feedback tap, which is the
        time base of the neighbouring blocks.
      - medium
-     - In func the north and south budgets are referenced to the feedback
-       tap.
-     - open. Flat timing (``make flat-timing``) also counts the north and
-       south slacks from the feedback tap. On the routed top of run 17 the
-       north ports meet setup by 58.9 ps and the south ports hold by 13.0 ps
-       counted from the tap.
+     - In func every north and south port has a second delay of the same
+       budget referenced to the feedback tap (``u_pll/fb_clk``), added to the
+       mean-arrival delay, so the worse of the two binds.
+     - open. In run 19 the sign-off command's constraint check fails on the
+       func port delays. With the tap reference it reads the north inputs as
+       +10.1 to 386.1 ps and the results as −10.1 to 413.9 ps against the
+       mean clock arrival at SS, where it asks for a minimum of at most 0 and
+       a maximum of at least 376 and 424 ps. Its slack check passes in func
+       (output hold +56.3 ps at FF). Flat timing (``make flat-timing``)
+       counts the same ports from the tap as a second view: the north ports
+       meet setup by 29.3 ps (``u_sc7``, SS) and the south ports hold by
+       31.9 ps (FF).
    * - R2-3
      - In PLL bypass nothing removes the clock insertion, so the neighbours'
        clock and the port registers' clock differ by the insertion delay, up
        to 600 ps.
      - medium
-     - None in the plan, which has no forwarded clock. In bypass the budgets
-       are met only against the mean register arrival, which is how the
-       locked limits define them.
-     - open
+     - The core clock is forwarded. In bypass the neighbours launch lane k
+       on ``north_sc<k>_clk_out`` and capture the results on
+       ``south_clk_out``, and the budgets count from these clocks at their
+       pins (rows FC-1 to FC-5).
+     - Run 19: every constraint and slack check of the top's sign-off in
+       bypass passes, and so does flat timing in bypass per lane at SS and
+       FF (rows FC-2 and FC-3).
    * - R2-4
      - A subcarrier that lags 320 cycles behind the others opened a second,
        false acquisition in every superframe.
@@ -203,6 +216,86 @@ bits.
        intercept are zero with a status bit unless two subcarriers with
        nonzero weight have different frequencies and det is positive.
      - ``furling_acq_tb +test=levels`` and ``+test=single`` pass.
+   * - FC-1
+     - Counted from ``ref_clk``, a forwarded clock edge comes about 500 ps
+       late at SS and 250 ps late at FF. The neighbours must therefore clock
+       their boundary registers from our clocks in bypass and cross into
+       them from their own clock, and no handed-off view gave them these
+       latencies.
+     - high
+     - The budgets stay at 376 ps and 424 ps, counted from the forwarded
+       clocks at their pins. The Integration Notes state what the
+       neighbours must build and give each forwarded clock's latency from
+       ``ref_clk`` at SS and FF on the routed layout, and the top's Liberty
+       views carry the same latencies.
+     - Flat timing in bypass against the forwarded clocks on the top of
+       run 19, which passes on every lane and puts the north clocks 519.7 to
+       554.2 ps after ``ref_clk`` at SS and 294.6 to 310.7 ps at FF, and
+       ``south_clk_out`` 489.2 and 269.7 ps. Latency table in the Integration Notes,
+       section 3.2. The top-level Liberty views of ``make handoff`` have not
+       been built from run 19.
+   * - FC-2
+     - A single north clock at the spine serves lanes 320 to 400 um away.
+       The demultiplexer would have to carry it back across that span and
+       still launch within 376 ps of its edge at our pin, which our own tree
+       needs 469 ps to reach.
+     - high
+     - Every lane has its own clock, ``north_sc<k>_clk_out``, with its pin
+       on the north edge above the channel on partition k's spine-facing
+       side. It branches from partition k's clock drop and is built against
+       that partition's own insertion.
+     - Sign-off of the top in bypass, run 19 (input setup +320.1 ps at FF,
+       every bypass check passes), and flat timing in bypass per lane at SS
+       and FF (north setup at least +99.0 ps at SS, hold at least +81.5 ps
+       at FF).
+   * - FC-3
+     - ``south_clk_out`` was matched to the partitions' insertion, but the
+       registers behind the result ports stand in ``spine_output`` and
+       outside the measured skew set. A result register 50 ps ahead of the
+       tap leaves about −27 ps of hold at the equalizer pin at FF.
+     - medium
+     - The south clock is built against the mean of the south port
+       registers, 35 ps early at SS for hold at FF, and those 244 registers
+       join the skew window and appear as a group of their own in the skew
+       report.
+     - Sign-off hold in bypass at FF, run 19 (output hold +65.4 ps at
+       ``south_deskew[157]``), and the skew report of run 19, which lists the
+       244 south port registers as a group, counts them in the 50.2 ps skew
+       window at SS, and puts ``south_clk_out`` 48.0 ps ahead of their mean
+       at SS and 32.1 ps at FF.
+   * - FC-4
+     - The partition's setup budget counted from the tap, but in bypass the
+       north inputs count from a north clock built after the tap, so the
+       signed-off partition budget no longer covered bypass. About 300 ps of
+       slack remained, so no path failed.
+     - low
+     - The setup budget counts from the later of the tap in func and the
+       lane's north clock in bypass, and becomes 376 + 40 + 60 = 476 ps
+       (Specification, section 11.2). Hold stays at −50 ps.
+     - Partition sign-off with 476 ps, run 18 (SIGNOFF PASS, setup +28.8 ps
+       at SS, hold +9.0 ps at FF), and flat timing in func and bypass on the
+       top of run 19 (north setup at least +29.3 ps in func and +99.0 ps in
+       bypass at SS).
+   * - FC-5
+     - Free-running forwarded clocks jump by about 490 ps when
+       ``pll_bypass`` changes, can give a runt pulse, carry the PLL output
+       before lock and ``scan_clk`` in shift, and toggle at 1.06 GHz beside
+       the ``ref_clk`` route at the PLL halo.
+     - low
+     - Every forwarded clock passes the clock-gate wrapper, a kit
+       integrated clock gate. Its enable is ``pll_bypass`` synchronized into
+       the core domain, held off by the synchronized core reset and by
+       ``scan_mode``, so the clocks are low in func and shift and run only in
+       bypass after reset, in whole pulses.
+     - open. ``furling_acq_tb`` checks in every run that each forwarded
+       clock is low in func and shift and repeats the core clock in bypass
+       after reset in whole pulses, and ``+test=levels`` goes through bypass,
+       shift and func in turn. In the sign-off of run 19 that run failed:
+       when ``scan_mode`` fell with the core still in reset, one whole pulse
+       passed on the first core edge (Interface Description, section 1.2),
+       which the bench counted as an error. The four-state run
+       (``make xcheck``) finds every forwarded clock known after reset and
+       fails when the gate is replaced by a plain AND.
    * - L-1
      - Synthesis merged the scan and bypass clock selections into one gate
        with a hazard cover term, which passed ``ref_clk`` whatever the mode
