@@ -17,39 +17,50 @@ flat spine and the deskew PLL. Its function, floorplan and budgets are given in
 the Furling-ACQ Specification, and its ports and registers in the Furling-ACQ
 Interface Description.
 
+The figures in these notes come from the routed top of run 19, built on the
+partition of run 18, unless a row names another run. The block measures
+821.2 x 138.0 um.
 
-2 Hand-Off Views
-================
 
-``make handoff`` copies the views below from the routed levels into
-``build/handoff``. The current layouts are the partition of run 16 and the
-top of run 17, which was built on it.
+2 Pins
+======
 
-==============================  ==========================  ======================================================
-View                            Level                       Content
-==============================  ==========================  ======================================================
-GDS                             ``acq_subcarrier``          the hardened partition
-GDS                             ``furling_acq``             the top level with the eight partitions merged in
-LEF                             ``acq_subcarrier``          abstract of the partition, with its supply pins cut
-                                                            into 5.4 um pieces (section 5)
-Liberty                         ``acq_subcarrier``          timing views at the slow, typical and fast corners
-Netlist                         each level                  Verilog of the partition and of the top level
-Netlist                         both levels                 the partition module and the top level in one file
-SPEF                            each level                  extracted parasitics of the routed layout
-SDC                             ``acq_subcarrier``          func and shift
-SDC                             ``furling_acq``             func, bypass and shift, and the port and crossing
-                                                            constraints that func and bypass share
-PLL views                       ``deskew_pll``              LEF and Liberty at the slow, typical and fast corners
-==============================  ==========================  ======================================================
+The signal pins sit on the edges listed below, facing the neighbouring
+blocks. Each north bus lies above its own partition's input pins, P0 at the
+west end.
 
-The folder holds no LEF or Liberty of ``furling_acq`` itself. The chip must
-derive the block's abstract from its GDS and time the block flat, through the
-PLL views, with the netlist and SPEF of both levels. The PLL's behavioural model stays with
-the testbench models and is not copied. The budgets are given in the
-Specification (section 11) and the Interface Description (section 7).
+=========  ======  =====  ==================================================================================
+Edge       Layer   Pins   Placement
+=========  ======  =====  ==================================================================================
+North      M5      1,049  ``north_sc<k>_*`` inputs above partition k, 130 pins each, ``north_sc<k>_clk_out``
+                          above the channel on partition k's spine-facing side, and ``ref_clk`` above the
+                          PLL on the spine axis
+South      M5      245    ``south_*`` along the south edge of the spine, from x = 393.1 to 436.3 um, with
+                          ``south_clk_out`` in the middle on the spine axis (x = 414.7 um)
+West       M4      154    ``reg_*``, ``scan_*``, ``core_rst_n`` and ``pll_bypass``, spread from y = 136.6 um
+                          down to 1.4 um
+East       ``-``   0      none
+=========  ======  =====  ==================================================================================
 
-The PLL views are written by the project and stand in for the PLL until the
-clocking team's own views arrive.
+The clock pins are placed as listed below, x counted from the block's west
+edge.
+
+=========================  ==========  =========================  ==========
+Pin                        x (um)      Pin                        x (um)
+=========================  ==========  =========================  ==========
+``north_sc0_clk_out``      100.2       ``north_sc4_clk_out``      441.5
+``north_sc1_clk_out``      196.1       ``north_sc5_clk_out``      537.4
+``north_sc2_clk_out``      292.0       ``north_sc6_clk_out``      633.3
+``north_sc3_clk_out``      387.9       ``north_sc7_clk_out``      729.2
+``ref_clk``                414.7       ``south_clk_out``          414.7
+=========================  ==========  =========================  ==========
+
+Each lane's clock pin stands beside its 130 data pins (``north_sc<k>_*``
+span 20.0 to 92.9 um for lane 0 and 736.5 to 809.3 um for lane 7), so the
+demultiplexer can launch the lane from a clock that arrives where the lane
+enters. Every pin is reached on its own layer from outside the edge. The
+block uses M2 to M7 for signals and M8 and M9 for its power mesh, so the chip
+routes no signal over it.
 
 
 3 Clocks
@@ -66,17 +77,115 @@ Pin             Frequency    Connection
 ``scan_clk``    100 MHz      the chip's scan shift clock
 ==============  ===========  ==============================================================================
 
-In func the PLL aligns the block's feedback tap with ``ref_clk`` at its pin,
-so the north and south budgets hold against the clock that arrives at
-``ref_clk``. On the routed block of run 17 the tap arrives 22.3 ps after the
-mean of the port registers at the slow corner, and counted from the tap the
-north ports meet setup by 58.9 ps and the south ports meet hold by 13.0 ps.
-In bypass the core tree is driven from ``ref_clk`` without deskew, and the
-budgets hold only against the mean arrival at the port registers, which lags
-``ref_clk`` by the insertion delay (469.2 ps at the slow corner in run 17).
+3.1 Functional Mode
+-------------------
+
+In func the PLL locks to ``ref_clk`` with its feedback taken from a branch of
+the block's own tree, so the feedback tap arrives in phase with ``ref_clk`` at
+its pin and the tree's insertion is cancelled. The neighbours keep their own
+clock, and the north and south budgets hold against the clock that arrives
+at ``ref_clk``. On the routed block the tap arrives 17.8 ps after the mean
+of the port registers at the slow corner and 3.0 ps after it at the fast
+corner. Counted from the tap, flat timing gives the north ports 29.3 ps of
+setup at the slow corner and the south ports 31.9 ps of hold at the fast
+corner. The SDC gives each north and south port a second delay referenced
+to the tap, but the sign-off of run 19 did not accept it (Furling-ACQ Design
+Review, row R2-2), so the figures counted from the tap rest on flat timing
+alone. The forwarded clock outputs are held low in this mode.
+
+3.2 Bypass
+----------
+
+In bypass ``ref_clk`` drives the core tree directly and nothing removes the
+tree's insertion, so the port registers are clocked about 530 ps after
+``ref_clk`` at the slow corner (532 ps on average in run 19). The block
+therefore forwards its core clock on nine outputs, one for each subcarrier
+lane and one for the results, and the budgets of bypass count from these
+clocks at their pins. The neighbours must do the following in bypass:
+
+* The demultiplexer clocks the boundary registers that launch lane k from
+  ``north_sc<k>_clk_out``, and crosses into that clock from its own.
+* The equalizer clocks the boundary registers that capture the results from
+  ``south_clk_out``, and crosses from that clock into its own.
+* Each neighbour times its side of the ports against the forwarded clock at
+  the block's pin, with the budgets of section 4, and counts its own wire
+  from that pin to its registers.
+
+The crossings between the forwarded clocks and the neighbours' own clocks
+are the neighbours' design. A forwarded clock has the period of ``ref_clk``
+and a fixed phase to it, which changes with the corner as listed below.
+
+The forwarded clocks start a few core cycles after ``core_rst_n`` is released
+in bypass and stop within two cycles after it is asserted. They carry whole
+pulses only and are held low in func and shift. The exact cycles are given in
+the Interface Description, section 1.2.
+
+Each forwarded clock's latency from the edge at ``ref_clk`` is listed below,
+measured by flat timing across both levels on the routed layout of run 19.
+It is taken at the port buffer under the pin, as the mean of the early and
+late arrivals, which leaves out the 5% derates that sign-off applies. The
+last column gives the clock's offset from the mean arrival at the registers
+that its ports feed or are fed from, and the sign-off of the block meets the
+budgets with these offsets.
+
+==========================  ===========  ===========  ==============================
+Clock                       SS           FF           After its port registers'
+                                                      mean, SS and FF
+==========================  ===========  ===========  ==============================
+``north_sc0_clk_out``       547.1 ps     310.7 ps     21.3 and 5.0 ps
+``north_sc1_clk_out``       547.8 ps     307.0 ps     21.4 and 5.1 ps
+``north_sc2_clk_out``       538.2 ps     299.5 ps     21.4 and 5.1 ps
+``north_sc3_clk_out``       552.8 ps     305.0 ps     23.2 and 6.2 ps
+``north_sc4_clk_out``       554.2 ps     306.1 ps     22.7 and 5.9 ps
+``north_sc5_clk_out``       541.0 ps     300.7 ps     22.2 and 5.6 ps
+``north_sc6_clk_out``       546.5 ps     306.5 ps     21.1 and 4.9 ps
+``north_sc7_clk_out``       519.7 ps     294.6 ps     20.0 and 4.3 ps
+``south_clk_out``           489.2 ps     269.7 ps     −47.1 and −31.6 ps
+==========================  ===========  ===========  ==============================
+
+The block's timing views for bypass carry the same latencies as arcs from
+``ref_clk`` to each forwarded clock port (section 8). They have not yet been
+built from run 19 and compared with this table.
+
+3.3 Shift
+---------
+
+In shift every tree of the block runs from ``scan_clk``, and the 36 chains are
+shifted through ``scan_in`` and ``scan_out`` with 3 ns in and out against
+``scan_clk``. The PLL is not used, and the forwarded clocks are low.
 
 
-4 Resets and Modes
+4 Port Budgets
+==============
+
+The budgets that the block meets at its pins are listed below. The
+neighbours must meet the complementary side.
+
+========================================  ===================  ===================  ==========================================
+Ports                                     Setup                Hold                 Counted from
+========================================  ===================  ===================  ==========================================
+``north_sc<k>_*`` inputs, func            376 ps after edge    0 ps after edge      the mean clock arrival at the port
+                                                                                    registers, and the feedback tap, which
+                                                                                    the PLL aligns with ``ref_clk``
+``south_*`` outputs, func                 424 ps before edge   0 ps                 as above
+``north_sc<k>_*`` inputs, bypass          376 ps after edge    0 ps after edge      the edge of ``north_sc<k>_clk_out`` at
+                                                                                    its pin
+``south_*`` outputs, bypass               424 ps before edge   0 ps                 the edge of ``south_clk_out`` at its pin
+``reg_*``, func and bypass                1.8 ns in and out    0 ps                 the mean arrival of ``reg_clk``
+``scan_*``, shift                         3 ns in and out      0 ps                 the mean arrival of ``scan_clk``
+========================================  ===================  ===================  ==========================================
+
+An input budget is the latest arrival of the data after the edge, and an
+output budget the time that the neighbour needs before its own capturing
+edge. In func the SDC holds the north and south ports to both references,
+and flat timing meets both on run 19, so the neighbours can count from
+``ref_clk`` (section 3.1 gives what the sign-off accepted). The mode files of the SDC define the
+mean-arrival references with a procedure of the sign-off installation
+(``at_mean_arrival``). A chip timer without it must replace that reference
+with the mean clock latency of the port registers.
+
+
+5 Resets and Modes
 ==================
 
 ``core_rst_n`` and ``reg_rst_n`` are active low, may be asserted at any time
@@ -92,58 +201,143 @@ resets are asserted.
 Mode      ``pll_bypass``    ``scan_mode``    Use
 ========  ================  ===============  ===============================================================
 func      0                 0                normal operation on the PLL clock
-bypass    1                 0                operation on ``ref_clk`` directly, for bring-up without the PLL
+bypass    1                 0                operation on ``ref_clk`` directly, for bring-up without the PLL,
+                                             with the neighbours' boundary registers on the forwarded clocks
 shift     either            1                scan shift on ``scan_clk`` through the 36 chains
 ========  ================  ===============  ===============================================================
 
 
-5 Power
+6 Power
 =======
 
-The core rail (``VDD``, ``VSS``) enters through the block's M8 and M9 mesh,
-which must be fed from the bumps above it. The PLL has its own rail,
+The core rail (``VDD`` and ``VSS``) enters through the block's M8 and M9
+mesh, which must be fed from the bumps above it. The PLL has its own rail,
 ``VDD_PLL`` at 0.7 V, which must come from dedicated bumps and must not be
-joined to ``VDD``. The PLL shares ``VSS`` with the core and draws 5 mW
-(7.1 mA). Inside the block ``VDD_PLL`` runs on M8 straps over the PLL and its
-halo, where the core's M8 straps stop, and rises to the M9 mesh.
+joined to ``VDD``. Its M9 pin lies over the PLL at x = 410.7 um, from
+y = 115.6 to 133.6 um. Inside the block ``VDD_PLL`` runs on M8 straps over the
+PLL and its halo, where the core's M8 straps stop, and rises to M9 there. The
+PLL shares ``VSS`` with the core and is taken to draw 5 mW (7.1 mA). The
+drop analysis of run 19 loads ``VDD_PLL`` with 10 mW, so its figure below
+is pessimistic.
 
-The block's static drop in run 17 is listed below against its share of the
-limits in the Specification (section 10). The figures take the bumps as ideal
-and spread over every M9 strap, and they rest on the typical-only SRAM models,
-so they are estimates.
+The static IR limit of 3% on the core rail is shared between the levels,
+because their drops add: 1% inside a partition and 2% in the top level's
+grid. The PLL rail is held to 2% in the top level's grid. The drop in the
+chip's package and bumps is not included in these figures.
 
-==============  ===================  ==========
-Rail            Drop in the block    Limit
-==============  ===================  ==========
-``VDD``         0.55% (3.83 mV)      2%
-``VSS``         1.50% (10.5 mV)      2%
-``VDD_PLL``     0.76% (5.32 mV)      2%
-==============  ===================  ==========
+The drops measured by sign-off are listed below. The top-level figures take
+the bumps as ideal and spread over every M9 strap. They rest on the
+typical-only SRAM models and on the PLL's assumed power, so they are
+estimates.
+
+==============================  ===================  ==========  ========
+Drop                            Measured             Limit       Run
+==============================  ===================  ==========  ========
+``VDD``, top-level grid         0.54% (3.77 mV)      2%          19
+``VSS``, top-level grid         1.50% (10.5 mV)      2%          19
+``VDD_PLL``, top-level grid     0.76% (5.32 mV)      2%          19
+Inside a partition              0.82% (5.73 mV)      1%          18
+==============================  ===================  ==========  ========
+
+The top-level grid drops at most 0.30% at the partitions' supply pins
+(run 19), so a partition cell sees at most 1.12% of the core rail inside the
+block. The worst ``VSS`` drop lies at the PLL, whose current leaves through
+the ``VSS`` straps over it. The whole block draws 472.9 mW on the workload
+(run 19, an estimate).
 
 The partition's LEF cuts each M5 supply pin into 5.4 um pieces, counted from
 the partition's origin. A chip that places the partition itself must cross
 each piece with exactly one M8 strap, as the block's mesh does, or the drop
 analysis draws the partition's current at points that the grid does not feed.
-The whole block draws 473.2 mW on the workload (run 17, an estimate).
 
 
-6 Pin Edges
-===========
+7 PLL Halo and Routing Layers
+=============================
 
-The block measures 821.1 x 138.0 um (run 17). Its 1,439 pins sit on the edges
-listed below, facing the neighbouring blocks. Each north bus lies above its
-partition's own input pins.
+The PLL (20 x 18 um, pins on its south side) sits at the north end of the
+spine under ``ref_clk``. A halo of 4 um around it holds no cells and no
+routing of other nets on any layer. The PLL's own nets cross the southern
+band of the halo straight on M5, and the reference and feedback stubs are
+drawn to equal length. This is inside the block, and the chip need keep out
+of nothing beyond the block's outline, apart from the ``VDD_PLL`` bumps.
 
-=========  ======  =====  ==================================================================================
-Edge       Layer   Pins   Placement
-=========  ======  =====  ==================================================================================
-North      M5      1,041  ``north_sc<k>_*`` above partition k (P0 at the west end), 130 pins each, and
-                          ``ref_clk`` above the PLL on the spine axis (x = 414.6 um)
-South      M5      244    ``south_*`` along the south edge of the spine, from x = 393.1 to 436.1 um
-West       M4      154    ``reg_*``, ``scan_*``, ``core_rst_n`` and ``pll_bypass``, spread from y = 136.6 um
-                          down to 1.4 um
-East       ``-``   0      none
-=========  ======  =====  ==================================================================================
+The layers that each level uses are listed below.
 
-The block uses M2 to M7 for signals and M8 and M9 for its power mesh, so the
-chip routes no signals over it.
+======================================  ==================================================================
+Region                                  Layers
+======================================  ==================================================================
+Partition                               signals on M2 to M5, supply pins on M5
+Top level, in the spine and channels    signals on M2 to M7
+Top level, over the partitions          signals on M6 and M7 only
+Whole block                             M8 and M9 carry the power mesh only
+======================================  ==================================================================
+
+
+8 Hand-Off Views
+================
+
+``make handoff`` builds both routed levels if needed and collects the views
+below into one folder, with a manifest of the files and their checksums. A
+view that the target generates names the script and the inputs it came from.
+
+==============================  ==========================  ======================================================
+View                            Level                       Content
+==============================  ==========================  ======================================================
+GDS                             ``acq_subcarrier``          the hardened partition
+GDS                             ``furling_acq``             the block with the eight partitions merged in
+LEF                             ``acq_subcarrier``          abstract of the partition, with its supply pins cut
+                                                            into 5.4 um pieces (section 6)
+LEF                             ``furling_acq``             abstract of the block, with its pins and blockages
+Liberty                         ``acq_subcarrier``          timing views at the slow, typical and fast corners
+Liberty                         ``furling_acq``             timing views for func and for bypass, each at the slow,
+                                                            typical and fast corners, with the forwarded clocks'
+                                                            arcs from ``ref_clk``
+Clock latencies                 ``furling_acq``             each forwarded clock's latency from ``ref_clk`` as the
+                                                            timing views carry it
+Netlist                         each level                  Verilog of the partition and of the block
+Netlist                         both levels                 one flat netlist of the block, checked to connect
+                                                            the same pins as the two levels together
+SPEF                            each level                  extracted parasitics of the routed layout
+SDC                             both levels                 every mode of each level, and the port and crossing
+                                                            constraints that the block's func and bypass share
+Partition budgets               ``acq_subcarrier``          the port budgets of the partition, checked against its
+                                                            sign-off configuration
+PLL views                       ``deskew_pll``              LEF, Liberty at the slow, typical and fast corners,
+                                                            and the behavioural model
+Integration notes               ``furling_acq``             this document
+==============================  ==========================  ======================================================
+
+The PLL views are written by the project and stand in for the PLL until the
+clocking team's own views arrive. The chip can time the block from its
+timing views, or flat through the PLL views with the netlists and SPEF of
+both levels, which is how the block's own flat timing runs.
+
+
+9 Runs and Estimates
+====================
+
+The checks that stand behind these notes are listed below.
+
+==========================================  =====  ==================================================================
+Check                                       Run    Result
+==========================================  =====  ==================================================================
+Sign-off of the partition with the 476 ps   18     SIGNOFF PASS, setup +28.8 ps at SS, hold +9.0 ps at FF, die
+subcarrier input budget                            11,609 um²
+Sign-off of the block                       19     FAIL. Every check of timing in the three modes, the grid, IR
+                                                   drop, DRC and LVS passes. The testbench run ``levels`` fails on
+                                                   the pulse that follows shift, and coverage and gate simulation
+                                                   fail with it. The constraint check rejects the func port
+                                                   delays referenced to the tap. Mutants reach 83.3% against 85%,
+                                                   and the run record does not match.
+Flat timing, func and bypass, SS and FF     19     passes, worst setup +28.3 ps at SS and worst hold +8.9 ps at FF,
+                                                   and fails as intended in bypass on a north budget of 900 ps
+Clock skew check, SS, TT and FF             19     passes, skew 50.2 ps and insertion 477.8 ps at SS
+Four-state simulation                       RTL    every forwarded clock and control output known after reset
+==========================================  =====  ==================================================================
+
+The following were not run: flat timing at the typical corner, the hand-off
+views from the layout of run 19 (so the timing views' latencies are not yet
+compared with section 3.2), and any timing with the neighbours' own boundary
+registers and crossings. Every power and drop figure rests on the
+typical-only SRAM models, and is an estimate. The PLL's views and power are
+the project's own, not the clocking team's.
