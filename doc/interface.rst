@@ -22,7 +22,7 @@ Specification.
 The top-level ports are listed below. k runs from 0 to 7. In func a north or
 south port is timed against the mean clock arrival at its port registers and
 against the feedback tap, which the PLL aligns with ``ref_clk`` and which
-arrives within 50 ps of every port register. In bypass lane k's inputs are
+the clock tree places within 50 ps of every port register. In bypass lane k's inputs are
 timed against ``north_sc<k>_clk_out`` at its pin and the results against
 ``south_clk_out`` at its pin (Specification, section 11.1).
 
