@@ -217,11 +217,11 @@ against 85%) and on its run record.
        nonzero weight have different frequencies and det is positive.
      - ``furling_acq_tb +test=levels`` and ``+test=single`` pass.
    * - FC-1
-     - Counted from ``ref_clk``, a forwarded clock edge comes about 500 ps
-       late at SS and 250 ps late at FF. The neighbours must therefore clock
-       their boundary registers from our clocks in bypass and cross into
-       them from their own clock, and no handed-off view gave them these
-       latencies.
+     - In bypass a neighbour that launches on ``ref_clk`` misses the
+       block's registers, because the forwarded edge trails ``ref_clk`` by
+       some 500 ps at SS and 250 ps at FF. Its boundary registers have to
+       run on the forwarded clocks, with a crossing from its own clock, and
+       the hand-off held no figure for that delay.
      - high
      - The budgets stay at 376 ps and 424 ps, counted from the forwarded
        clocks at their pins. The Integration Notes state what the
@@ -235,10 +235,10 @@ against 85%) and on its run record.
        section 3.2. The top-level Liberty views of ``make handoff`` have not
        been built from run 19.
    * - FC-2
-     - A single north clock at the spine serves lanes 320 to 400 um away.
-       The demultiplexer would have to carry it back across that span and
-       still launch within 376 ps of its edge at our pin, which our own tree
-       needs 469 ps to reach.
+     - With one north clock at the spine, the outer lanes enter 320 to
+       400 um from it. The demultiplexer would need to route that clock out
+       to each lane and launch within 376 ps of the edge at the spine pin,
+       while the block's own tree takes 469 ps to span the same distance.
      - high
      - Every lane has its own clock, ``north_sc<k>_clk_out``, with its pin
        on the north edge above the channel on partition k's spine-facing
@@ -249,10 +249,10 @@ against 85%) and on its run record.
        and FF (north setup at least +99.0 ps at SS, hold at least +81.5 ps
        at FF).
    * - FC-3
-     - ``south_clk_out`` was matched to the partitions' insertion, but the
-       registers behind the result ports stand in ``spine_output`` and
-       outside the measured skew set. A result register 50 ps ahead of the
-       tap leaves about −27 ps of hold at the equalizer pin at FF.
+     - The result registers in ``spine_output`` were not in the skew set,
+       yet ``south_clk_out`` was built to the partitions' insertion. If such
+       a register is clocked 50 ps before the tap, the equalizer sees about
+       −27 ps of hold at FF.
      - medium
      - The south clock is built against the mean of the south port
        registers, 35 ps early at SS for hold at FF, and those 244 registers
@@ -264,10 +264,10 @@ against 85%) and on its run record.
        window at SS, and puts ``south_clk_out`` 48.0 ps ahead of their mean
        at SS and 32.1 ps at FF.
    * - FC-4
-     - The partition's setup budget counted from the tap, but in bypass the
-       north inputs count from a north clock built after the tap, so the
-       signed-off partition budget no longer covered bypass. About 300 ps of
-       slack remained, so no path failed.
+     - The north clock is built later than the tap, and in bypass the north
+       inputs count from it, while the partition was signed off with a setup
+       budget taken from the tap alone. Bypass fell outside what the
+       partition's sign-off proved, although about 300 ps of slack hid it.
      - low
      - The setup budget counts from the later of the tap in func and the
        lane's north clock in bypass, and becomes 376 + 40 + 60 = 476 ps
@@ -277,10 +277,10 @@ against 85%) and on its run record.
        top of run 19 (north setup at least +29.3 ps in func and +99.0 ps in
        bypass at SS).
    * - FC-5
-     - Free-running forwarded clocks jump by about 490 ps when
-       ``pll_bypass`` changes, can give a runt pulse, carry the PLL output
-       before lock and ``scan_clk`` in shift, and toggle at 1.06 GHz beside
-       the ``ref_clk`` route at the PLL halo.
+     - Ungated, the forwarded clocks would shift by about 490 ps and could
+       cut a pulse short when ``pll_bypass`` changes. They would also carry
+       the unlocked PLL output, ``scan_clk`` during shift, and a 1.06 GHz
+       toggle next to the ``ref_clk`` route at the PLL halo in func.
      - low
      - Every forwarded clock passes the clock-gate wrapper, a kit
        integrated clock gate. Its enable is ``pll_bypass`` synchronized into
