@@ -1063,7 +1063,7 @@ one cycle.
 ----------------------------
 
 In bypass the demultiplexer may change lane k's inputs at the edge of
-``north_sc<k>_clk_out`` at our pin, and the equalizer needs the results
+``north_sc<k>_clk_out`` at the block's pin, and the equalizer needs the results
 stable from the edge of ``south_clk_out`` at its pin, since both minimums are
 0. A north clock that comes after the registers it feeds gives their hold
 that much more margin and takes the same from setup. A south clock that comes
