@@ -16,7 +16,8 @@ module furling_acq_tb;
   localparam int HOST_TIMEOUT     = 200;
   localparam int ACK_IN_FLIGHT    = 3;
   localparam int FORWARDED        = 9;
-  localparam int FORWARD_SETTLE   = 8;
+  localparam int FORWARD_STOP     = 2;
+  localparam int FORWARD_START    = 5;
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -474,11 +475,12 @@ module furling_acq_tb;
   // Forwarded clocks
   // ---------------------------------------------------------------------------
 
-  // A forwarded clock is low once the core has been in reset for
-  // FORWARD_SETTLE cycles, and outside bypass. In bypass it follows ref_clk
-  // from FORWARD_SETTLE cycles after the core reset is released. The cycles
-  // between, and those after a change of the mode pins, are left open, but
-  // every pulse in them must still be whole.
+  // Edge n is the nth rising edge after the bench changes core_rst_n or the
+  // mode pins. The forwarded clocks are low from edge FORWARD_STOP of a core
+  // reset on, in func and in shift. In bypass they pulse on every edge from
+  // edge FORWARD_START after the release. Edge 1 of a reset and the first
+  // edge after a mode change may carry one last pulse, so they are left open,
+  // and every pulse must still be whole.
   typedef enum logic [1:0] {FORWARD_OPEN, FORWARD_LOW, FORWARD_FOLLOW} forward_state_t;
 
   forward_state_t forward_state  = FORWARD_OPEN;
@@ -515,17 +517,19 @@ module furling_acq_tb;
     logic bypass_mode;
     bypass_mode  = pll_bypass && !scan_mode;
     bypass_asked = bypass_asked || bypass_mode;
-    if (in_reset >= FORWARD_SETTLE) begin
+    if (in_reset >= FORWARD_STOP) begin
       forward_judged = 1'b1;
     end
     if (!forward_judged) begin
       forward_state = FORWARD_OPEN;
-    end else if (mode_age >= FORWARD_SETTLE && (in_reset >= FORWARD_SETTLE || !bypass_mode)) begin
+    end else if (scan_mode) begin
       forward_state = FORWARD_LOW;
-    end else if (bypass_mode && quiet >= FORWARD_SETTLE && mode_age >= FORWARD_SETTLE) begin
-      forward_state = FORWARD_FOLLOW;
-    end else begin
+    end else if (mode_age < 2 || (bypass_mode && !core_rst_n && in_reset < FORWARD_STOP)) begin
       forward_state = FORWARD_OPEN;
+    end else if (!bypass_mode || !core_rst_n || quiet < FORWARD_START) begin
+      forward_state = FORWARD_LOW;
+    end else begin
+      forward_state = FORWARD_FOLLOW;
     end
   endtask
 
@@ -595,6 +599,9 @@ module furling_acq_tb;
         report_error($sformatf("%s gave %0d pulses for %0d cycles in bypass and %0d settling",
                                forwarded_name(k), forward_pulses[k], follow_cycles, open_cycles));
       end
+    end
+    if (fewest != most) begin
+      report_error("the forwarded clocks gave different numbers of pulses");
     end
     if (bypass_asked && follow_cycles == 0) begin
       report_error("no cycle in bypass after a core reset, the forwarded clocks were not seen running");
