@@ -89,8 +89,11 @@ module spine_clock (
   );
 
   // The chains shift through the synchronizer, so scan_mode holds the gates
-  // closed on its own.
-  assign forward_enable = forward_enable_sync & ~scan_mode;
+  // closed on its own. The synchronizer's reset acts only at a clock edge, so
+  // the synchronized reset also closes them at once. Without it a stage left
+  // high by shift would pass one pulse after scan_mode falls with the core in
+  // reset.
+  assign forward_enable = forward_enable_sync & core_rst_sync_n & ~scan_mode;
 
   // One gate a lane, placed by the clock tree stage at that lane's partition
   // drop, and one for the results, which hangs on the spine's tree.
