@@ -56,15 +56,12 @@ source constraints/furling_acq_operation.sdc
 # Subcarrier inputs (north edge)
 # ==============================================================================
 
-# Each budget counts from the mean clock arrival at the port registers and
-# again, added to it, from the feedback tap at the PLL, which the PLL aligns
-# with ref_clk and so with the neighbours' clock. The worse of the two binds.
+# The budgets count from the mean clock arrival at the port registers, as the
+# limits define them. The flat timing run counts them from the feedback tap
+# as well, with furling_acq_func_tap.sdc.
 set subcarrier_inputs [get_ports {north_sc*_data[*] north_sc*_valid north_sc*_sof}]
-set feedback_tap [get_pins u_pll/fb_clk]
 set_input_delay {*}$core_outside -max 376 $subcarrier_inputs
 set_input_delay {*}$core_outside -min 0   $subcarrier_inputs
-set_input_delay -clock core_clk -reference_pin $feedback_tap -max 376 -add_delay $subcarrier_inputs
-set_input_delay -clock core_clk -reference_pin $feedback_tap -min 0   -add_delay $subcarrier_inputs
 
 # ==============================================================================
 # Results (south edge)
@@ -74,8 +71,6 @@ set result_outputs [get_ports {south_valid south_dispersion[*] south_freq_offset
     south_status[*]}]
 set_output_delay {*}$core_outside -max 424 $result_outputs
 set_output_delay {*}$core_outside -min 0   $result_outputs
-set_output_delay -clock core_clk -reference_pin $feedback_tap -max 424 -add_delay $result_outputs
-set_output_delay -clock core_clk -reference_pin $feedback_tap -min 0   -add_delay $result_outputs
 
 # ==============================================================================
 # PLL lock
