@@ -5,7 +5,7 @@
 
 include tools/own_checks.mk
 
-.PHONY: scan-shift scan-shift-top scan-shift-fault flat-timing flat-timing-fault
+.PHONY: scan-shift scan-shift-top scan-shift-fault flat-timing flat-timing-fault flat-timing-bypass-fault
 
 # ==============================================================================
 # Scan shift
@@ -95,9 +95,12 @@ endif
 # Kit cells of one corner, then the SRAMs and the PLL
 flat_libs = $(call corner_libs,$(1)) $(ADDITIONAL_LIBS) views/deskew_pll_$(if $(filter SS,$(1)),ss,ff).lib
 
+# func is timed with the tap's port delays added to the sign-off ones
+flat_sdc = constraints/furling_acq_$(1)$(if $(filter func,$(1)),_tap).sdc
+
 # $(call flat_env,MODE,CORNER)
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT_DIR=$(FLAT_DIR) \
-           FLAT_SDC=constraints/furling_acq_$(1).sdc FLAT_LIBS='$(call flat_libs,$(2))' \
+           FLAT_SDC=$(call flat_sdc,$(1)) FLAT_LIBS='$(call flat_libs,$(2))' \
            FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
            FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
            FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_SIGNOFF)/layout/final.v \
@@ -134,3 +137,18 @@ flat-timing-fault: $(FLAT_TOP_ESTIMATE)
 	@grep -q "^FAIL  setup slack" $(FLAT_DIR)/fault/func_SS.txt \
 	  || { echo "FAIL  flat timing stopped without timing the short period, see $(FLAT_DIR)/fault/func_SS.log"; exit 1; }
 	@echo "PASS  flat timing fails on a period of $(FLAT_SHORT_PERIOD) ps"
+
+# The bypass run at the slow corner must fail on a north budget that leaves
+# less than nothing of the period inside the chip.
+FLAT_LARGE_NORTH_BUDGET ?= 900
+
+flat-timing-bypass-fault: $(FLAT_TOP_ESTIMATE)
+	@mkdir -p $(FLAT_DIR)/fault
+	@rm -f $(FLAT_DIR)/fault/bypass_SS.txt
+	@if ( $(call flat_env,bypass,SS) FLAT_OUT_DIR=$(FLAT_DIR)/fault FLAT_NORTH_BUDGET=$(FLAT_LARGE_NORTH_BUDGET) \
+	      $(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/fault/bypass_SS.log) ) > /dev/null; then \
+	    echo "FAIL  flat timing passed on a north budget of $(FLAT_LARGE_NORTH_BUDGET) ps"; exit 1; \
+	fi
+	@grep -q "^FAIL  north sc[0-7] ports miss their budget against north_sc[0-7]_clk_out" $(FLAT_DIR)/fault/bypass_SS.txt \
+	  || { echo "FAIL  flat timing stopped without timing the large north budget, see $(FLAT_DIR)/fault/bypass_SS.log"; exit 1; }
+	@echo "PASS  flat timing fails on a north budget of $(FLAT_LARGE_NORTH_BUDGET) ps in bypass"

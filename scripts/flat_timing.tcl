@@ -218,15 +218,15 @@ if {$hold_wns < 0} {
 # Feedback tap against the port registers
 # ==============================================================================
 
-# The PLL aligns its feedback pin with the reference, so the outside world
-# times the ports from the tap. The constraints count the port budgets from
-# the register nearest the mean arrival of all core_clk registers instead.
-# The difference (tap less that mean) is taken off the input setup and output
-# hold slacks, and added to the input hold and output setup slacks.
+# The PLL aligns its feedback pin with the reference, so the neighbours time
+# the ports from the tap. In func the constraints of this run give every north
+# and south port a second delay referenced to the tap, so the slacks below are
+# the worse of the mean-arrival and the tap reference. The arrivals show how
+# far the port registers stand from the tap.
 
-proc arrival {pin} {
+proc arrival {pin {clock core_clk}} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         return ""
     }
     expr {($early + $late) / 2}
@@ -240,20 +240,55 @@ proc instance_of {pin} {
     get_full_name [get_property $pin instance]
 }
 
-if {$mode eq "func"} {
+proc register_arrivals {register_clocks} {
     set arrival_of {}
-    set all_arrivals {}
     foreach pin $register_clocks {
         if {[string match fake* [get_property [get_property $pin instance] ref_name]]} {
             continue
         }
         set time [arrival $pin]
-        if {$time eq ""} {
-            continue
+        if {$time ne ""} {
+            dict set arrival_of [instance_of $pin] $time
         }
-        dict set arrival_of [instance_of $pin] $time
-        lappend all_arrivals $time
     }
+    return $arrival_of
+}
+
+# Worst setup and hold of a port group and the arrivals of its registers
+proc port_group {direction objects arrival_of} {
+    if {$direction eq "input"} {
+        set paths [find_timing_paths -from $objects -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set registers [lmap path $paths { instance_of [get_property $path endpoint] }]
+        set setup [worst max -from $objects]
+        set hold  [worst min -from $objects]
+    } else {
+        set paths [find_timing_paths -to $objects -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set registers [lmap path $paths { instance_of [get_property $path startpoint] }]
+        set setup [worst max -to $objects]
+        set hold  [worst min -to $objects]
+    }
+    set arrivals {}
+    foreach register [lsort -unique $registers] {
+        if {[dict exists $arrival_of $register]} {
+            lappend arrivals [dict get $arrival_of $register]
+        }
+    }
+    return [list $setup $hold $arrivals]
+}
+
+set north_inputs {}
+for {set k 0} {$k < 8} {incr k} {
+    dict set north_inputs $k [get_ports "north_sc${k}_data\[*\] north_sc${k}_valid north_sc${k}_sof"]
+}
+set result_outputs [get_ports {south_valid south_dispersion[*] south_freq_offset[*] south_deskew[*] south_status[*]}]
+
+if {$mode eq "func" && ![info exists ::feedback_tap]} {
+    fail "the constraints $::env(FLAT_SDC) give no port delays from the feedback tap"
+}
+
+if {$mode eq "func"} {
+    set arrival_of [register_arrivals $register_clocks]
+    set all_arrivals [dict values $arrival_of]
     set tap [arrival [get_pins u_pll/fb_clk]]
     if {$tap eq "" || ![llength $all_arrivals]} {
         fail "no core_clk arrival at the feedback tap or the registers"
@@ -261,7 +296,6 @@ if {$mode eq "func"} {
         set all_arrivals 0.0
     }
     set reference [mean $all_arrivals]
-    set offset [expr {$tap - $reference}]
 
     lappend lines ""
     lappend lines [format "%-22s %8s %8s %8s %6s" "Clock arrival" "mean" "min" "max" "count"]
@@ -269,68 +303,78 @@ if {$mode eq "func"} {
     lappend lines [format "%-22s %8.1f %8.1f %8.1f %6d" "all registers" $reference \
         [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals] [llength $all_arrivals]]
 
-    set ports {}
-    for {set k 0} {$k < 8} {incr k} {
-        dict set ports "north sc$k" [list input [get_ports north_sc${k}_*]]
+    set groups {}
+    dict for {k objects} $north_inputs {
+        dict set groups "north sc$k" [list input $objects]
     }
-    dict set ports "south" [list output [get_ports south_*]]
+    dict set groups "south" [list output $result_outputs]
 
     set port_lines {}
-    set port_arrivals {}
-    dict for {label entry} $ports {
-        lassign $entry direction objects
-        if {$direction eq "input"} {
-            set paths [find_timing_paths -from $objects -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-            set registers [lmap path $paths { instance_of [get_property $path endpoint] }]
-            set setup [worst max -from $objects]
-            set hold  [worst min -from $objects]
-            set setup_shift [expr {-$offset}]
-        } else {
-            set paths [find_timing_paths -to $objects -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-            set registers [lmap path $paths { instance_of [get_property $path startpoint] }]
-            set setup [worst max -to $objects]
-            set hold  [worst min -to $objects]
-            set setup_shift $offset
-        }
-        set arrivals {}
-        foreach register [lsort -unique $registers] {
-            if {[dict exists $arrival_of $register]} {
-                lappend arrivals [dict get $arrival_of $register]
-            }
-        }
+    dict for {label entry} $groups {
+        lassign [port_group {*}$entry $arrival_of] setup hold arrivals
         if {![llength $arrivals] || $setup eq "" || $hold eq ""} {
             fail "no timed path or register at the $label ports"
             continue
         }
         set registers_mean [mean $arrivals]
-        lappend port_arrivals {*}$arrivals
         lappend lines [format "%-22s %8.1f %8.1f %8.1f %6d" "$label registers" $registers_mean \
             [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
-
-        set tap_setup [expr {$setup + $setup_shift}]
-        set tap_hold  [expr {$hold - $setup_shift}]
-        lappend port_lines [format "%-22s %8.1f %8.1f %10.1f %8.1f %8.1f" $label \
-            [expr {$registers_mean - $tap}] $setup $hold $tap_setup $tap_hold]
-        if {$tap_setup < 0} {
-            fail "$label ports miss setup by [format %.1f [expr {-$tap_setup}]] ps counted from the tap"
-        }
-        if {$tap_hold < 0} {
-            fail "$label ports miss hold by [format %.1f [expr {-$tap_hold}]] ps counted from the tap"
+        lappend port_lines [format "%-22s %8.1f %8.1f %8.1f" $label [expr {$registers_mean - $tap}] $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+            fail "$label ports miss their budget: setup [show $setup], hold [show $hold] ps"
         }
     }
 
-    if {[llength $port_arrivals]} {
-        set port_mean [mean $port_arrivals]
-        lappend lines [format "%-22s %8.1f %8.1f %8.1f %6d" "all port registers" $port_mean \
-            [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] [llength $port_arrivals]]
-        lappend lines ""
-        lappend lines [format "tap less mean of the port registers: %.1f ps" [expr {$tap - $port_mean}]]
-    }
-    lappend lines [format "tap less mean of all registers:      %.1f ps" $offset]
     lappend lines ""
-    lappend lines [format "%-22s %8s %19s %17s" "" "late" "slack from mean" "slack from tap"]
-    lappend lines [format "%-22s %8s %8s %10s %8s %8s" "Ports" "on tap" "setup" "hold" "setup" "hold"]
+    lappend lines [format "%-22s %8s %8s %8s" "Ports" "on tap" "setup" "hold"]
     lappend lines {*}$port_lines
+}
+
+# ==============================================================================
+# Forwarded clocks in bypass
+# ==============================================================================
+
+# Each lane's inputs are timed against that lane's north clock and the
+# results against the south clock, at their pins. The latency of each
+# forwarded clock from ref_clk is what the neighbours' side needs.
+
+# A larger north budget, for a run that must fail
+if {$mode eq "bypass" && [info exists ::env(FLAT_NORTH_BUDGET)] && $::env(FLAT_NORTH_BUDGET) ne ""} {
+    dict for {k objects} $north_inputs {
+        set_input_delay -clock north_sc${k}_clk_out -max $::env(FLAT_NORTH_BUDGET) $objects
+    }
+    puts "NOTE  north budget raised to $::env(FLAT_NORTH_BUDGET) ps"
+}
+
+if {$mode eq "bypass"} {
+    set arrival_of [register_arrivals $register_clocks]
+    set forward_lines {}
+    set lanes {}
+    dict for {k objects} $north_inputs {
+        dict set lanes "north sc$k" [list input $objects north_sc${k}_clk_out]
+    }
+    dict set lanes "south" [list output $result_outputs south_clk_out]
+    dict for {label entry} $lanes {
+        lassign $entry direction objects port_name
+        set port [get_ports $port_name]
+        set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+        set latency [arrival $driver]
+        lassign [port_group $direction $objects $arrival_of] setup hold arrivals
+        if {$latency eq "" || ![llength $arrivals] || $setup eq "" || $hold eq ""} {
+            fail "no forwarded clock, timed path or register at the $label ports"
+            continue
+        }
+        set registers_mean [mean $arrivals]
+        lappend forward_lines [format "%-22s %9.1f %9.1f %8.1f %8.1f" $label $latency \
+            [expr {$latency - $registers_mean}] $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+            fail "$label ports miss their budget against $port_name: setup [show $setup], hold [show $hold] ps"
+        }
+    }
+    lappend lines ""
+    lappend lines [format "%-22s %9s %9s %8s %8s" "Lane" "latency" "late on" "setup" "hold"]
+    lappend lines [format "%-22s %9s %9s %8s %8s" "" "ref_clk" "registers" "" ""]
+    lappend lines {*}$forward_lines
 }
 
 # ==============================================================================
