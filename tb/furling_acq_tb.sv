@@ -16,7 +16,7 @@ module furling_acq_tb;
   localparam int HOST_TIMEOUT     = 200;
   localparam int ACK_IN_FLIGHT    = 3;
   localparam int FORWARDED        = 9;
-  localparam int FORWARD_STOP     = 2;
+  localparam int FORWARD_JUDGED   = 2;
   localparam int FORWARD_START    = 5;
 
   // ---------------------------------------------------------------------------
@@ -240,7 +240,6 @@ module furling_acq_tb;
   logic [15:0] lane_value [SUBCARRIERS];
   int          quiet       = 0;
   int          in_reset    = 0;
-  int          mode_age    = 0;
 
   initial begin
     for (int k = 0; k < SUBCARRIERS; k++) begin
@@ -289,9 +288,6 @@ module furling_acq_tb;
         EVENT_BYPASS: begin
           if ((core_rst_n || reg_rst_n) && operand[1:0] != {scan_mode, pll_bypass}) begin
             report_error("mode pins changed outside reset");
-          end
-          if (operand[1:0] != {scan_mode, pll_bypass}) begin
-            mode_age = 0;
           end
           pll_bypass = operand[0];
           scan_mode  = operand[1];
@@ -359,7 +355,6 @@ module furling_acq_tb;
     end
     quiet    = core_rst_n ? quiet + 1 : 0;
     in_reset = core_rst_n ? 0 : in_reset + 1;
-    mode_age++;
     update_forward_state();
   endtask
 
@@ -475,19 +470,17 @@ module furling_acq_tb;
   // Forwarded clocks
   // ---------------------------------------------------------------------------
 
-  // Edge n is the nth rising edge after the bench changes core_rst_n or the
-  // mode pins. The forwarded clocks are low from edge FORWARD_STOP of a core
-  // reset on, in func and in shift. In bypass they pulse on every edge from
-  // edge FORWARD_START after the release. Edge 1 of a reset and the first
-  // edge after a mode change may carry one last pulse, so they are left open,
-  // and every pulse must still be whole.
+  // Edge n is the nth rising edge after the bench changes core_rst_n. The
+  // forwarded clocks are low in func, in shift and while core_rst_n is low,
+  // and in bypass they pulse on every edge from edge FORWARD_START after the
+  // release. They are judged from edge FORWARD_JUDGED of the first core reset,
+  // before which the gates may hold their power-up state.
   typedef enum logic [1:0] {FORWARD_OPEN, FORWARD_LOW, FORWARD_FOLLOW} forward_state_t;
 
   forward_state_t forward_state  = FORWARD_OPEN;
   bit             forward_judged = 1'b0;
   bit             bypass_asked   = 1'b0;
   int             follow_cycles  = 0;
-  int             open_cycles    = 0;
   int             low_cycles [3];
   int             forward_pulses [FORWARDED];
   realtime        forward_rise   [FORWARDED];
@@ -517,14 +510,10 @@ module furling_acq_tb;
     logic bypass_mode;
     bypass_mode  = pll_bypass && !scan_mode;
     bypass_asked = bypass_asked || bypass_mode;
-    if (in_reset >= FORWARD_STOP) begin
+    if (in_reset >= FORWARD_JUDGED) begin
       forward_judged = 1'b1;
     end
     if (!forward_judged) begin
-      forward_state = FORWARD_OPEN;
-    end else if (scan_mode) begin
-      forward_state = FORWARD_LOW;
-    end else if (mode_age < 2 || (bypass_mode && !core_rst_n && in_reset < FORWARD_STOP)) begin
       forward_state = FORWARD_OPEN;
     end else if (!bypass_mode || !core_rst_n || quiet < FORWARD_START) begin
       forward_state = FORWARD_LOW;
@@ -536,9 +525,6 @@ module furling_acq_tb;
   task automatic sample_forwarded(input logic high_phase);
     logic expected;
     if (forward_state == FORWARD_OPEN) begin
-      if (forward_judged && high_phase) begin
-        open_cycles++;
-      end
       return;
     end
     expected = high_phase && forward_state == FORWARD_FOLLOW;
@@ -595,9 +581,9 @@ module furling_acq_tb;
     for (int k = 0; k < FORWARDED; k++) begin
       fewest = forward_pulses[k] < fewest ? forward_pulses[k] : fewest;
       most   = forward_pulses[k] > most ? forward_pulses[k] : most;
-      if (forward_pulses[k] < follow_cycles || forward_pulses[k] > follow_cycles + open_cycles) begin
-        report_error($sformatf("%s gave %0d pulses for %0d cycles in bypass and %0d settling",
-                               forwarded_name(k), forward_pulses[k], follow_cycles, open_cycles));
+      if (forward_pulses[k] != follow_cycles) begin
+        report_error($sformatf("%s gave %0d pulses for %0d cycles in bypass",
+                               forwarded_name(k), forward_pulses[k], follow_cycles));
       end
     end
     if (fewest != most) begin
@@ -609,8 +595,8 @@ module furling_acq_tb;
     if (!forward_judged) begin
       report_error("the core reset never lasted long enough to judge the forwarded clocks");
     end
-    $display("test %s: forwarded clocks gave %0d to %0d pulses in %0d cycles of bypass and %0d settling",
-             test_name, fewest, most, follow_cycles, open_cycles);
+    $display("test %s: forwarded clocks gave %0d to %0d pulses in %0d cycles of bypass",
+             test_name, fewest, most, follow_cycles);
     $display("test %s: forwarded clocks held low for %0d cycles in func, %0d in bypass reset and %0d in shift",
              test_name, low_cycles[0], low_cycles[1], low_cycles[2]);
   endtask
