@@ -61,9 +61,10 @@ XCHECK_FILES = $(sort $(wildcard rtl/common/*.sv)) \
                tb/furling_acq_xcheck_tb.sv
 XCHECK_SEED ?= 1
 
-# Kit cells that the clock mux wrapper instantiates
+# Kit cells that the clock mux and clock gate wrappers instantiate
 XCHECK_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
-                     $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+                     $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                     $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 $(CHECKS_DIR)/xcheck.f: FORCE
 	@mkdir -p $(@D)
