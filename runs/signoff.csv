@@ -1,28 +1,28 @@
 name,figure,value
-acq_subcarrier,cell_area_um2,4267.92
+acq_subcarrier,cell_area_um2,4268.21
 acq_subcarrier,core_area_um2,11490.8
 acq_subcarrier,die_area_um2,11609.3
 acq_subcarrier,excepted_endpoints,8
 acq_subcarrier,exceptions,8
-acq_subcarrier,hold_slack_ns,0.008361
+acq_subcarrier,hold_slack_ns,0.008952
 acq_subcarrier,max_delays_ns,0.941176
 acq_subcarrier,period_ns,0.941176
-acq_subcarrier,power_mw,56.9055
-acq_subcarrier,setup_slack_ns,0.033425
+acq_subcarrier,power_mw,56.8723
+acq_subcarrier,setup_slack_ns,0.02882
 acq_subcarrier,synth_cells,25682
 acq_subcarrier,timed_endpoints,19344
-acq_subcarrier,wire_length_um,144573
+acq_subcarrier,wire_length_um,143409
 furling_acq,bench_acquisition_cycles,2048
-furling_acq,cell_area_um2,3515.84
-furling_acq,core_area_um2,112773
-furling_acq,die_area_um2,113290
-furling_acq,excepted_endpoints,1272
+furling_acq,cell_area_um2,3530.12
+furling_acq,core_area_um2,112788
+furling_acq,die_area_um2,113305
+furling_acq,excepted_endpoints,1248
 furling_acq,exceptions,29
-furling_acq,hold_slack_ns,0.01168
+furling_acq,hold_slack_ns,0.008539
 furling_acq,max_delays_ns,15.8824
 furling_acq,period_ns,0.941176
-furling_acq,power_mw,473.151
-furling_acq,setup_slack_ns,0.05883
-furling_acq,synth_cells,14635
-furling_acq,timed_endpoints,26709
-furling_acq,wire_length_um,268058
+furling_acq,power_mw,473.052
+furling_acq,setup_slack_ns,0.050041
+furling_acq,synth_cells,14646
+furling_acq,timed_endpoints,26737
+furling_acq,wire_length_um,264535
