@@ -28,6 +28,9 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 14   furling_acq     routed, extracted   +42.4 ps  0      +11.5 ps  0         0      100,400 um² cells and macros
 15   furling_acq     sign-off FAIL (ir)  +52.0 ps  0      +10.2 ps  0         0      die 116,895 um²
 17   furling_acq     sign-off OPEN       +58.8 ps  0      +11.7 ps  0         0      die 113,290 um²
+18   acq_subcarrier  sign-off PASS       +28.8 ps  0      +9.0 ps   0         0      51.8% of 11,491 um²
+19   furling_acq     sign-off FAIL       +40.1 ps  0      +10.2 ps  0         0      die 113,305 um²
+20   furling_acq     sign-off OPEN       +50.0 ps  0      +8.5 ps   0         0      die 113,305 um²
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -35,4 +38,8 @@ both figures. Hold at placement is left out because the clocks were ideal. Run
 15 lists three whole sign-off runs of the top, and the row gives the last.
 Run 16 re-sized the partition with the growth measured in run 02, and the
 top of runs 13 to 15 was built on the partition of run 02. Run 17 is the top
-built on the partition of run 16, open only on its mutant score.
+built on the partition of run 16, open only on its mutant score. Runs 18 to
+20 add the forwarded clocks for bypass: run 18 re-signs the partition with
+its wider input budget, run 19 is the first whole sign-off of the top with
+the new clocks, and run 20 the top rebuilt with its fixes, open only on its
+mutant score.
