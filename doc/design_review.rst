@@ -17,12 +17,12 @@ fix now in the plan and the test or run that covers it. Rows DR-01 to DR-10
 come from the first review and rows R2-1 to R2-6 from a second reading of the
 fixed plan. Rows FC-1 to FC-5 come from the review of the change that forwards
 the core clock for PLL bypass, which answered R2-3. Rows L-1 to L-3 are faults
-that later runs found. "Not yet run"
-means that the covering test has no passing result so far. Every test named
-below passes in the simulator on the RTL at its chosen correlator width of 8
-bits, except where a row says otherwise. The sign-off of run 19 ended FAIL,
-on the checks named in rows R2-2 and FC-5, on its mutant score (83.3%
-against 85%) and on its run record.
+that later runs found. Every test named below passes in the simulator on the
+RTL at its chosen correlator width of 8 bits, except where a row says
+otherwise. The sign-off of run 20, the top rebuilt on the partition of run 18
+with the fixes of rows R2-2 and FC-5, ended OPEN. Every check passed except
+the mutant score, where the main testbench alone catches 25 of 30 mutants
+(83.3% against 85%) and the control logic 20 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -161,18 +161,18 @@ against 85%) and on its run record.
        arrival hides their skew against the PLL feedback tap, which is the
        time base of the neighbouring blocks.
      - medium
-     - In func every north and south port has a second delay of the same
-       budget referenced to the feedback tap (``u_pll/fb_clk``), added to the
-       mean-arrival delay, so the worse of the two binds.
-     - open. In run 19 the sign-off command's constraint check fails on the
-       func port delays. With the tap reference it reads the north inputs as
-       +10.1 to 386.1 ps and the results as −10.1 to 413.9 ps against the
-       mean clock arrival at SS, where it asks for a minimum of at most 0 and
-       a maximum of at least 376 and 424 ps. Its slack check passes in func
-       (output hold +56.3 ps at FF). Flat timing (``make flat-timing``)
-       counts the same ports from the tap as a second view: the north ports
-       meet setup by 29.3 ps (``u_sc7``, SS) and the south ports hold by
-       31.9 ps (FF).
+     - In func flat timing gives every north and south port a second delay
+       of the same budget referenced to the feedback tap (``u_pll/fb_clk``),
+       added to the mean-arrival delay, so the worse of the two binds. The
+       sign-off keeps the mean-arrival delays alone, because its constraint
+       check reads every port delay against the mean register arrival and
+       cannot take a second reference. In run 19 it rejected the tap delays
+       for that reason.
+     - Flat timing across both levels (``make flat-timing``), which is the
+       check of record for this row, on the top of run 20. Counted from the
+       tap, the north ports meet setup by 12.8 ps at SS (``u_sc7``, whose
+       port registers stand 36.3 ps before the tap), and the south ports meet
+       setup by 184.1 ps at SS and hold by 13.9 ps at FF.
    * - R2-3
      - In PLL bypass nothing removes the clock insertion, so the neighbours'
        clock and the port registers' clock differ by the insertion delay, up
@@ -182,9 +182,10 @@ against 85%) and on its run record.
        on ``north_sc<k>_clk_out`` and capture the results on
        ``south_clk_out``, and the budgets count from these clocks at their
        pins (rows FC-1 to FC-5).
-     - Run 19: every constraint and slack check of the top's sign-off in
-       bypass passes, and so does flat timing in bypass per lane at SS and
-       FF (rows FC-2 and FC-3).
+     - Run 20: every constraint and slack check of the top's sign-off in
+       bypass passes (setup +64.5 ps at SS, hold +10.9 ps at FF), and so
+       does flat timing in bypass per lane at SS and FF (rows FC-2 and
+       FC-3).
    * - R2-4
      - A subcarrier that lags 320 cycles behind the others opened a second,
        false acquisition in every superframe.
@@ -229,11 +230,14 @@ against 85%) and on its run record.
        ``ref_clk`` at SS and FF on the routed layout, and the top's Liberty
        views carry the same latencies.
      - Flat timing in bypass against the forwarded clocks on the top of
-       run 19, which passes on every lane and puts the north clocks 519.7 to
-       554.2 ps after ``ref_clk`` at SS and 294.6 to 310.7 ps at FF, and
-       ``south_clk_out`` 489.2 and 269.7 ps. Latency table in the Integration Notes,
-       section 3.2. The top-level Liberty views of ``make handoff`` have not
-       been built from run 19.
+       run 20, which passes on every lane and puts the north clocks 555.7 to
+       582.1 ps after ``ref_clk`` at SS and 311.5 to 321.9 ps at FF, and
+       ``south_clk_out`` 517.7 and 286.0 ps. Latency table in the
+       Integration Notes, section 3.2. The top's bypass Liberty views, built
+       from run 20 (``make handoff-views``), carry arcs from ``ref_clk`` of
+       283.9 to 333.7 ps for the north clocks and 262.2 to 296.1 ps for the
+       south clock at FF, early to late, which enclose the flat timing
+       figures.
    * - FC-2
      - With one north clock at the spine, the outer lanes enter 320 to
        400 um from it. The demultiplexer would need to route that clock out
@@ -244,9 +248,9 @@ against 85%) and on its run record.
        on the north edge above the channel on partition k's spine-facing
        side. It branches from partition k's clock drop and is built against
        that partition's own insertion.
-     - Sign-off of the top in bypass, run 19 (input setup +320.1 ps at FF,
+     - Sign-off of the top in bypass, run 20 (input setup +310.9 ps at FF,
        every bypass check passes), and flat timing in bypass per lane at SS
-       and FF (north setup at least +99.0 ps at SS, hold at least +81.5 ps
+       and FF (north setup at least +80.8 ps at SS, hold at least +80.4 ps
        at FF).
    * - FC-3
      - The result registers in ``spine_output`` were not in the skew set,
@@ -258,11 +262,11 @@ against 85%) and on its run record.
        registers, 35 ps early at SS for hold at FF, and those 244 registers
        join the skew window and appear as a group of their own in the skew
        report.
-     - Sign-off hold in bypass at FF, run 19 (output hold +65.4 ps at
-       ``south_deskew[157]``), and the skew report of run 19, which lists the
-       244 south port registers as a group, counts them in the 50.2 ps skew
-       window at SS, and puts ``south_clk_out`` 48.0 ps ahead of their mean
-       at SS and 32.1 ps at FF.
+     - Sign-off hold in bypass at FF, run 20 (output hold +47.5 ps at
+       ``south_deskew[84]``), and the skew report of run 20, which lists the
+       244 south port registers as a group (spread 15.7 ps at SS), counts
+       them in the 46.6 ps skew window at SS, and puts ``south_clk_out``
+       27.3 ps ahead of their mean at SS and 19.7 ps at FF.
    * - FC-4
      - The north clock is built later than the tap, and in bypass the north
        inputs count from it, while the partition was signed off with a setup
@@ -274,8 +278,8 @@ against 85%) and on its run record.
        (Specification, section 11.2). Hold stays at −50 ps.
      - Partition sign-off with 476 ps, run 18 (SIGNOFF PASS, setup +28.8 ps
        at SS, hold +9.0 ps at FF), and flat timing in func and bypass on the
-       top of run 19 (north setup at least +29.3 ps in func and +99.0 ps in
-       bypass at SS).
+       top of run 20 (north setup at least +12.8 ps in func, counted from the
+       tap, and +80.8 ps in bypass at SS).
    * - FC-5
      - Ungated, the forwarded clocks would shift by about 490 ps and could
        cut a pulse short when ``pll_bypass`` changes. They would also carry
@@ -287,15 +291,16 @@ against 85%) and on its run record.
        the core domain, held off by the synchronized core reset and by
        ``scan_mode``, so the clocks are low in func and shift and run only in
        bypass after reset, in whole pulses.
-     - open. ``furling_acq_tb`` checks in every run that each forwarded
-       clock is low in func and shift and repeats the core clock in bypass
-       after reset in whole pulses, and ``+test=levels`` goes through bypass,
-       shift and func in turn. In the sign-off of run 19 that run failed:
-       when ``scan_mode`` fell with the core still in reset, one whole pulse
-       passed on the first core edge (Interface Description, section 1.2),
-       which the bench counted as an error. The four-state run
-       (``make xcheck``) finds every forwarded clock known after reset and
-       fails when the gate is replaced by a plain AND.
+     - ``furling_acq_tb`` checks in every run that each forwarded clock is
+       low in func and shift and repeats the core clock in bypass after reset
+       in whole pulses, and ``+test=levels`` goes through bypass, shift and
+       func in turn. All 12 runs pass in the sign-off of run 20, and so do
+       its gate-level runs. In run 19, before the enable took the core reset,
+       ``levels`` failed on one whole pulse at the first core edge after
+       ``scan_mode`` fell with the core still in reset. The four-state run
+       (``make xcheck``) passes on run 20 with all nine forwarded clocks known
+       in func and bypass, and fails when the gate is replaced by a plain
+       AND.
    * - L-1
      - Synthesis merged the scan and bypass clock selections into one gate
        with a hazard cover term, which passed ``ref_clk`` whatever the mode

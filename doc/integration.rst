@@ -17,7 +17,7 @@ flat spine and the deskew PLL. Its function, floorplan and budgets are given in
 the Furling-ACQ Specification, and its ports and registers in the Furling-ACQ
 Interface Description.
 
-The figures in these notes come from the routed top of run 19, built on the
+The figures in these notes come from the routed top of run 20, built on the
 partition of run 18, unless a row names another run. The block measures
 821.2 x 138.0 um.
 
@@ -84,21 +84,24 @@ In func the PLL locks to ``ref_clk`` with its feedback taken from a branch of
 the block's own tree, so the feedback tap arrives in phase with ``ref_clk`` at
 its pin and the tree's insertion is cancelled. The neighbours keep their own
 clock, and the north and south budgets hold against the clock that arrives
-at ``ref_clk``. On the routed block the tap arrives 17.8 ps after the mean
-of the port registers at the slow corner and 3.0 ps after it at the fast
-corner. Counted from the tap, flat timing gives the north ports 29.3 ps of
-setup at the slow corner and the south ports 31.9 ps of hold at the fast
-corner. The SDC gives each north and south port a second delay referenced
-to the tap, but the sign-off of run 19 did not accept it (Furling-ACQ Design
-Review, row R2-2), so the figures counted from the tap rest on flat timing
-alone. The forwarded clock outputs are held low in this mode.
+at ``ref_clk``. On the routed block the tap arrives 25.5 ps after the mean
+of the port registers at the slow corner and 7.6 ps after it at the fast
+corner. The block's sign-off counts the north and south budgets from the
+mean arrival, and its flat timing counts them from the tap as well, with the
+worse of the two binding. Flat timing is the check of record for the tap,
+because the sign-off reads every port delay against the mean register
+arrival and cannot take a second reference (Furling-ACQ Design Review, row
+R2-2). Counted from the tap, it gives the north ports 12.8 ps of setup at
+the slow corner (lane 7, whose port registers stand 36.3 ps before the tap)
+and the south ports 13.9 ps of hold at the fast corner. The forwarded clock
+outputs are held low in this mode.
 
 3.2 Bypass
 ----------
 
 In bypass ``ref_clk`` drives the core tree directly and nothing removes the
-tree's insertion, so the port registers are clocked about 530 ps after
-``ref_clk`` at the slow corner (532 ps on average in run 19). The block
+tree's insertion, so the port registers are clocked about 550 ps after
+``ref_clk`` at the slow corner (546 ps on average in run 20). The block
 therefore forwards its core clock on nine outputs, one for each subcarrier
 lane and one for the results, and the budgets of bypass count from these
 clocks at their pins. The neighbours must do the following in bypass:
@@ -116,12 +119,13 @@ are the neighbours' design. A forwarded clock has the period of ``ref_clk``
 and a fixed phase to it, which changes with the corner as listed below.
 
 The forwarded clocks start a few core cycles after ``core_rst_n`` is released
-in bypass and stop within two cycles after it is asserted. They carry whole
-pulses only and are held low in func and shift. The exact cycles are given in
-the Interface Description, section 1.2.
+in bypass and stop as soon as it is asserted, after the pulse in progress.
+They carry whole pulses only and are held low in func and shift, also when
+shift ends. The exact cycles are given in the Interface Description, section
+1.2.
 
 Each forwarded clock's latency from the edge at ``ref_clk`` is listed below,
-measured by flat timing across both levels on the routed layout of run 19.
+measured by flat timing across both levels on the routed layout of run 20.
 It is taken at the port buffer under the pin, as the mean of the early and
 late arrivals, which leaves out the 5% derates that sign-off applies. The
 last column gives the clock's offset from the mean arrival at the registers
@@ -132,20 +136,28 @@ budgets with these offsets.
 Clock                       SS           FF           After its port registers'
                                                       mean, SS and FF
 ==========================  ===========  ===========  ==============================
-``north_sc0_clk_out``       547.1 ps     310.7 ps     21.3 and 5.0 ps
-``north_sc1_clk_out``       547.8 ps     307.0 ps     21.4 and 5.1 ps
-``north_sc2_clk_out``       538.2 ps     299.5 ps     21.4 and 5.1 ps
-``north_sc3_clk_out``       552.8 ps     305.0 ps     23.2 and 6.2 ps
-``north_sc4_clk_out``       554.2 ps     306.1 ps     22.7 and 5.9 ps
-``north_sc5_clk_out``       541.0 ps     300.7 ps     22.2 and 5.6 ps
-``north_sc6_clk_out``       546.5 ps     306.5 ps     21.1 and 4.9 ps
-``north_sc7_clk_out``       519.7 ps     294.6 ps     20.0 and 4.3 ps
-``south_clk_out``           489.2 ps     269.7 ps     −47.1 and −31.6 ps
+``north_sc0_clk_out``       566.4 ps     320.0 ps     19.8 and 4.1 ps
+``north_sc1_clk_out``       557.7 ps     311.5 ps     19.9 and 4.2 ps
+``north_sc2_clk_out``       566.6 ps     314.8 ps     21.3 and 5.0 ps
+``north_sc3_clk_out``       582.1 ps     321.9 ps     23.1 and 6.1 ps
+``north_sc4_clk_out``       581.0 ps     320.8 ps     22.1 and 5.4 ps
+``north_sc5_clk_out``       571.5 ps     318.4 ps     22.8 and 5.8 ps
+``north_sc6_clk_out``       556.6 ps     312.7 ps     21.7 and 5.3 ps
+``north_sc7_clk_out``       555.7 ps     315.9 ps     20.8 and 4.7 ps
+``south_clk_out``           517.7 ps     286.0 ps     −27.7 and −20.0 ps
 ==========================  ===========  ===========  ==============================
 
-The block's timing views for bypass carry the same latencies as arcs from
-``ref_clk`` to each forwarded clock port (section 8). They have not yet been
-built from run 19 and compared with this table.
+The block's timing views for bypass carry each forwarded clock's latency as
+an early and a late arc from ``ref_clk`` to its port (section 8). The views
+built from run 20 give the ranges below, and every latency of the table
+above lies inside its clock's range.
+
+==========================  ====================  ====================  ====================
+Clocks                      SS                    TT                    FF
+==========================  ====================  ====================  ====================
+``north_sc<k>_clk_out``     501.8 to 602.3 ps     363.8 to 432.5 ps     283.9 to 333.7 ps
+``south_clk_out``           470.5 to 533.6 ps     338.9 to 383.6 ps     262.2 to 296.1 ps
+==========================  ====================  ====================  ====================
 
 3.3 Shift
 ---------
@@ -177,9 +189,9 @@ Ports                                     Setup                Hold             
 
 An input budget is the latest arrival of the data after the edge, and an
 output budget the time that the neighbour needs before its own capturing
-edge. In func the SDC holds the north and south ports to both references,
-and flat timing meets both on run 19, so the neighbours can count from
-``ref_clk`` (section 3.1 gives what the sign-off accepted). The mode files of the SDC define the
+edge. In func flat timing holds the north and south ports to both
+references and meets both on run 20, so the neighbours can count from
+``ref_clk`` (section 3.1). The mode files of the SDC define the
 mean-arrival references with a procedure of the sign-off installation
 (``at_mean_arrival``). A chip timer without it must replace that reference
 with the mean clock latency of the port registers.
@@ -217,8 +229,9 @@ joined to ``VDD``. Its M9 pin lies over the PLL at x = 410.7 um, from
 y = 115.6 to 133.6 um. Inside the block ``VDD_PLL`` runs on M8 straps over the
 PLL and its halo, where the core's M8 straps stop, and rises to M9 there. The
 PLL shares ``VSS`` with the core and is taken to draw 5 mW (7.1 mA). The
-drop analysis of run 19 loads ``VDD_PLL`` with 10 mW, so its figure below
-is pessimistic.
+drop analysis of run 20 loads ``VDD_PLL`` with 10 mW, the PLL view's 5 mW of
+leakage and the 5 mW that the specification adds, so the rail's drop below
+is taken at twice the stated load.
 
 The static IR limit of 3% on the core rail is shared between the levels,
 because their drops add: 1% inside a partition and 2% in the top level's
@@ -233,17 +246,17 @@ estimates.
 ==============================  ===================  ==========  ========
 Drop                            Measured             Limit       Run
 ==============================  ===================  ==========  ========
-``VDD``, top-level grid         0.54% (3.77 mV)      2%          19
-``VSS``, top-level grid         1.50% (10.5 mV)      2%          19
-``VDD_PLL``, top-level grid     0.76% (5.32 mV)      2%          19
+``VDD``, top-level grid         0.69% (4.86 mV)      2%          20
+``VSS``, top-level grid         1.50% (10.5 mV)      2%          20
+``VDD_PLL``, top-level grid     0.76% (5.32 mV)      2%          20
 Inside a partition              0.82% (5.73 mV)      1%          18
 ==============================  ===================  ==========  ========
 
 The top-level grid drops at most 0.30% at the partitions' supply pins
-(run 19), so a partition cell sees at most 1.12% of the core rail inside the
+(run 20), so a partition cell sees at most 1.12% of the core rail inside the
 block. The worst ``VSS`` drop lies at the PLL, whose current leaves through
-the ``VSS`` straps over it. The whole block draws 472.9 mW on the workload
-(run 19, an estimate).
+the ``VSS`` straps over it. The whole block draws 473.1 mW on the workload
+(run 20, an estimate).
 
 The partition's LEF cuts each M5 supply pin into 5.4 um pieces, counted from
 the partition's origin. A chip that places the partition itself must cross
@@ -323,21 +336,21 @@ Check                                       Run    Result
 ==========================================  =====  ==================================================================
 Sign-off of the partition with the 476 ps   18     SIGNOFF PASS, setup +28.8 ps at SS, hold +9.0 ps at FF, die
 subcarrier input budget                            11,609 um²
-Sign-off of the block                       19     FAIL. Every check of timing in the three modes, the grid, IR
-                                                   drop, DRC and LVS passes. The testbench run ``levels`` fails on
-                                                   the pulse that follows shift, and coverage and gate simulation
-                                                   fail with it. The constraint check rejects the func port
-                                                   delays referenced to the tap. Mutants reach 83.3% against 85%,
-                                                   and the run record does not match.
-Flat timing, func and bypass, SS and FF     19     passes, worst setup +28.3 ps at SS and worst hold +8.9 ps at FF,
-                                                   and fails as intended in bypass on a north budget of 900 ps
-Clock skew check, SS, TT and FF             19     passes, skew 50.2 ps and insertion 477.8 ps at SS
-Four-state simulation                       RTL    every forwarded clock and control output known after reset
+Sign-off of the block                       20     OPEN. Every check passes except mutants, where the main
+                                                   testbench alone catches 25 of 30 (83.3% against 85%) and the
+                                                   control logic 20 of 20. Setup +50.0 ps in func and +64.5 ps
+                                                   in bypass at SS, hold +8.5 ps in shift at FF, DRC clean.
+                                                   The 12 testbench runs and the gate-level runs pass.
+Flat timing, func and bypass, SS and FF     20     passes, worst setup +12.8 ps at SS (north ports from the tap)
+                                                   and worst hold +8.9 ps at FF, and fails as intended in bypass
+                                                   on a north budget of 900 ps
+Clock skew check, SS, TT and FF             20     passes, skew 46.6 ps and insertion 499.2 ps at SS
+Four-state simulation                       RTL    every control output known after reset, and the nine
+                                                   forwarded clocks known in func and bypass
+Hand-off views                              20     built, with the forwarded clocks' arcs of section 3.2
 ==========================================  =====  ==================================================================
 
-The following were not run: flat timing at the typical corner, the hand-off
-views from the layout of run 19 (so the timing views' latencies are not yet
-compared with section 3.2), and any timing with the neighbours' own boundary
-registers and crossings. Every power and drop figure rests on the
+The following were not run: flat timing at the typical corner, and any
+timing with the neighbours' own boundary registers and crossings. Every power and drop figure rests on the
 typical-only SRAM models, and is an estimate. The PLL's views and power are
 the project's own, not the clocking team's.

@@ -20,10 +20,11 @@ on the west edge. The function behind the ports is given in the Furling-ACQ
 Specification.
 
 The top-level ports are listed below. k runs from 0 to 7. In func a north or
-south port is timed against the mean clock arrival at its port registers and
-against the feedback tap, which the PLL aligns with ``ref_clk`` and which
-the clock tree places within 50 ps of every port register. In bypass lane k's inputs are
-timed against ``north_sc<k>_clk_out`` at its pin and the results against
+south port is timed against the mean clock arrival at its port registers,
+and in flat timing also against the feedback tap, which the PLL aligns with
+``ref_clk`` and which the clock tree places within 50 ps of every port
+register. In bypass lane k's inputs are timed against
+``north_sc<k>_clk_out`` at its pin and the results against
 ``south_clk_out`` at its pin (Specification, section 11.1).
 
 ==============================  =====  =====  ============  ==================================================================
@@ -67,12 +68,13 @@ core is in reset and hold the last result otherwise.
 ``north_sc<k>_clk_out`` and ``south_clk_out`` carry the core clock to the
 neighbours in bypass. Each passes an integrated clock gate, and all nine share
 one enable, which is ``pll_bypass`` passed through a 2-flop synchronizer on
-``core_clk`` and gated by ``scan_mode`` (Specification, section 5.2). In
-bypass the core clock is ``ref_clk``, so each forwarded clock repeats
-``ref_clk`` delayed by its latency, which the Integration Notes list for each
-corner. The behaviour that verification can rely on is listed below. Edge n
-is the n-th rising edge of ``core_clk`` counted from the first edge at which
-the spine's reset synchronizer samples ``core_rst_n`` high.
+``core_clk`` and gated by the synchronized core reset and by ``scan_mode``
+(Specification, section 5.2). In bypass the core clock is ``ref_clk``, so
+each forwarded clock repeats ``ref_clk`` delayed by its latency, which the
+Integration Notes list for each corner. The behaviour that verification can
+rely on is listed below. Edge n is the n-th rising edge of ``core_clk``
+counted from the first edge at which the spine's reset synchronizer samples
+``core_rst_n`` high.
 
 =====================================================  ==========================================================================================
 Case                                                   Forwarded clocks
@@ -81,17 +83,14 @@ func                                                   low, from the first ``cor
 shift                                                  low for as long as ``scan_mode`` is high
 bypass, core reset released                            low up to edge 4, then one pulse for every ``core_clk`` pulse from edge 5 on, all nine
                                                        on the same edges
-bypass, ``core_rst_n`` asserted                        the pulse of the first ``core_clk`` edge after the assertion is the last, and the clocks
-                                                       are low from the second edge
-``scan_mode`` falls (in reset, as the mode rules ask)  at most one pulse, on the first ``core_clk`` edge after the fall, if the synchronizer holds
-                                                       a one from shift (it loads ``pll_bypass`` there); low from the second edge
+bypass, ``core_rst_n`` asserted                        a pulse in progress at the assertion ends with its ``core_clk`` pulse, and no pulse starts
+                                                       after it
+``scan_mode`` falls (in reset, as the mode rules ask)  low
 Any case                                               every pulse rises with a ``core_clk`` rising edge and lasts its whole high phase, so no
                                                        runt pulse and no glitch appears at a start, a stop or a mode change
 =====================================================  ==========================================================================================
 
-The forwarded clocks drive no logic inside the block. The single pulse that
-can follow shift comes while the core is still in reset, so a neighbour must
-not take it as the start of operation in bypass.
+The forwarded clocks drive no logic inside the block.
 
 
 2 Partition Ports

@@ -511,9 +511,8 @@ reset synchronizers and the synchronizer of ``pll_bypass`` described below.
 --------------------
 
 In bypass nothing removes the insertion of the core tree, so the port
-registers are clocked about 530 ps after ``ref_clk`` at the slow corner
-(run 19).
-``ref_clk`` cannot be sent early instead, because func needs the same pin
+registers are clocked about 550 ps after ``ref_clk`` at the slow corner
+(546 ps on average in run 20). ``ref_clk`` cannot be sent early instead, because func needs the same pin
 aligned with the neighbours. The top level therefore forwards the core clock
 to the neighbours. Each subcarrier lane k has its own clock,
 ``north_sc<k>_clk_out``, and the results have ``south_clk_out``. In bypass the
@@ -526,17 +525,19 @@ output carries only whole pulses. The nine gates share one enable:
 
 ::
 
-    forward_enable = sync2(pll_bypass) AND NOT scan_mode
+    forward_enable = sync2(pll_bypass) AND core_rst_sync_n AND NOT scan_mode
 
 sync2 is a 2-flop synchronizer on ``core_clk`` whose flops are reset
-synchronously by the synchronized core reset of the spine. The forwarded
-clocks are therefore low in func and in shift, and in bypass they follow the
-core clock from a few cycles after the core reset is released until a cycle
-after it is asserted (Interface Description, section 1.2). ``scan_mode``
-alone keeps the gates closed during shift, because the synchronizer flops are
-scan flops and run on with their reset held inactive. They can therefore hold
-a one when shift ends, and one whole pulse then passes on the first core edge,
-which also clears them, since the core reset is still asserted.
+synchronously by the synchronized core reset of the spine, and
+``core_rst_sync_n`` is that reset itself. The forwarded clocks are therefore
+low in func and in shift, and in bypass they follow the core clock from a few
+cycles after the core reset is released until it is asserted (Interface
+Description, section 1.2). ``scan_mode`` keeps the gates closed during shift,
+because the synchronizer flops are scan flops and run on with their reset
+held inactive. They can therefore hold a one when shift ends. The
+synchronized reset, which is asserted at once when ``scan_mode`` falls with
+``core_rst_n`` low, keeps the gates closed until the flops are cleared at the
+next core edge. Without that term one whole pulse passed after shift (run 19).
 
 The north gate of lane k hangs on the drop buffer of partition k, and the
 south gate on the root of the core tree. A gated clock leaves the gate
@@ -765,7 +766,7 @@ below.
 
 =====================================  ======================  ==========================  ==========================
 Item                                   Plan estimate           Run 02 partition,           Run 16 partition,
-                                                               top of runs 14 and 15       top of run 17
+                                                               top of runs 14 and 15       top of run 20
 =====================================  ======================  ==========================  ==========================
 Growth from synthesis to routing       25%                     25% (estimate)              19% (measured in run 02)
 Partition core                         86 x 135 um             88.9 x 133.9 um             87.2 x 131.8 um
@@ -773,11 +774,13 @@ Partition die                          ``-``                   89.5 x 134.5 um  
 Partition utilization, routed          52%                     50.1%                       51.8%
 Spine                                  50 x 135 um             44.9 x 139.6 um             45.3 x 137.4 um
 Channels (between, west, north)        8, 8 and 5 um           8.1, 8.1 and 5.1 um         8.1 to 8.2, 8.1 and 5.1 um
-Die                                    810 x 142 um, 5.7:1     834.2 x 140.1 um, 5.95:1    821.1 x 138.0 um, 5.95:1
+Die                                    810 x 142 um, 5.7:1     834.2 x 140.1 um, 5.95:1    821.2 x 138.0 um, 5.95:1
 =====================================  ======================  ==========================  ==========================
 
-The top of run 17 has a die of 113,290 um² and fills 86.0% of its core,
-counting the partitions and the PLL as placed area.
+The top of run 20, built on the partition of run 18, which keeps the
+floorplan of run 16, has a die of 113,305 um² against the goal of at most
+114,000 um². It fills 86.0% of its core of 112,788 um², counting the
+partitions and the PLL as placed area.
 
 8.4 Report Bus Crossing
 -----------------------
@@ -842,7 +845,7 @@ trunk point and takes its clock from the output of that partition's drop
 buffer, so the north clock shares the tree with its partition down to the
 partition pin. Repeaters at most 80 um apart carry the gated clock up the
 channel to the port buffer under the pin (one repeater over about 50 um in
-run 19). The south gate stands on the spine axis beside the root and takes
+run 20). The south gate stands on the spine axis beside the root and takes
 the root's net, and two repeaters carry its clock about 85 um down the spine
 to the port. The first repeater after each gate is the head of the branch,
 where the delay buffers go, and the gates are kept out of timing repair.
@@ -883,7 +886,7 @@ Earliness or lateness of a register to the tap                    50 ps
 Insertion from the clock source                                   600 ps
 ================================================================  ==========
 
-The tree of the routed top of run 19 is listed below. Skew, insertion and
+The tree of the routed top of run 20 is listed below. Skew, insertion and
 the forwarded clocks' arrivals come from the flow's skew check on the
 extracted layout, counted from the PLL output, with the forwarded clocks
 taken at their port buffers. The tap offsets come from flat timing across
@@ -892,31 +895,30 @@ both levels, which was run at the slow and fast corners only.
 ===============================================================  ================  ================  ================
 Figure                                                           SS                TT                FF
 ===============================================================  ================  ================  ================
-Skew over partition registers, south port registers and tap      50.2 ps           33.1 ps           27.5 ps
-Insertion from the PLL output                                    477.8 ps          348.1 ps          278.8 ps
-Tap after the mean of the port registers                         17.8 ps           n/a               3.0 ps
-Earliest port register ahead of the tap                          50.5 ps           n/a               19.8 ps
-North clocks after their partition's latest register             14.6 to 16.4 ps   7.4 to 8.7 ps     0.8 to 1.8 ps
-``south_clk_out`` before the mean of the south port registers    48.0 ps           37.4 ps           32.1 ps
-Skew over the top's own registers (sign-off)                     65.8 ps           n/a               n/a
+Skew over partition registers, south port registers and tap      46.6 ps           32.9 ps           22.7 ps
+Insertion from the PLL output                                    499.2 ps          363.5 ps          286.7 ps
+Tap after the mean of the port registers                         25.5 ps           n/a               7.6 ps
+Earliest port register ahead of the tap                          44.4 ps           n/a               19.2 ps
+North clocks after their partition's latest register             14.2 to 16.1 ps   7.1 to 8.5 ps     0.6 to 1.7 ps
+``south_clk_out`` before the mean of the south port registers    27.3 ps           21.8 ps           19.7 ps
+Spread of the 244 south port registers                           15.7 ps           n/a               8.8 ps
+Skew over the top's own registers (sign-off)                     60.4 ps           n/a               n/a
 ===============================================================  ================  ================  ================
 
-At the slow corner the skew check puts the tap 5.1 ps after the latest
-partition register (``u_sc4``) and 50.3 ps after the earliest (``u_sc7``),
-so the earliest registers of ``u_sc7`` stand 0.3 ps beyond the 50 ps
-allowed against the tap (0.5 ps in flat timing). The partition's setup budget
-carries 60 ps for the later reference (section 11.2), so it still covers
-them. Counted from the tap, the north ports meet setup by 29.3 ps (``u_sc7``,
-slow corner) and the south ports meet hold by 31.9 ps (fast corner) in flat
-timing.
+At the slow corner the skew check puts the tap 6.0 ps after the latest
+partition register (``u_sc4``) and 46.7 ps after the earliest (``u_sc6``),
+so every register stands within the 50 ps allowed against the tap. Counted
+from the tap, the north ports meet setup by 12.8 ps (``u_sc7``, slow corner,
+whose port registers stand 36.3 ps before the tap) and the south ports meet
+hold by 13.9 ps (fast corner) in flat timing.
 
-The forwarded branches land about 15 ps short of the north target and 13 ps
-beyond the south target at the slow corner. The branches are balanced on the
-global routes, and timing repair and the final routing come after that
+The forwarded branches land about 15 ps short of the north target and 8 ps
+short of the south target at the slow corner. The branches are balanced on
+the global routes, and timing repair and the final routing come after that
 balance. Between the corners the north clocks lose about 14 ps against
-their partitions' registers and the south clock about 16 ps against the
+their partitions' registers and the south clock about 8 ps against the
 south port registers, so at the fast corner the north clocks still arrive
-after every register of their partition and the south clock 25.9 ps before
+after every register of their partition and the south clock 17.0 ps before
 the earliest south port register.
 
 SRAM clock pins are clocked early by a planned offset of 80 ps at the slow
@@ -970,12 +972,12 @@ and spread over every M9 strap.
 Figure                                 Value                   Run
 =====================================  ======================  ========
 Drop inside a partition                0.82%                   18
-``VDD`` at the top, worst              0.54% (3.77 mV)         19
-``VSS`` at the top, worst              1.50% (10.5 mV)         19
-``VDD_PLL``, worst                     0.76% (5.32 mV)         19
-Core rail at the partition pins        0.30% at most           19
+``VDD`` at the top, worst              0.69% (4.86 mV)         20
+``VSS`` at the top, worst              1.50% (10.5 mV)         20
+``VDD_PLL``, worst                     0.76% (5.32 mV)         20
+Core rail at the partition pins        0.30% at most           20
 Power of one partition                 56.9 mW                 18
-Power on the workload, whole block     472.9 mW                19
+Power on the workload, whole block     473.1 mW                20
 =====================================  ======================  ========
 
 A partition cell therefore sees at most 1.12% of the core rail, against the
@@ -997,8 +999,8 @@ that these budgets count from depends on the mode, as listed below.
 ========  =================================================================================
 Mode      Reference of the north and south budgets
 ========  =================================================================================
-func      the mean clock arrival at the port registers, and again the feedback tap
-          (``u_pll/fb_clk``), with the worse of the two binding
+func      the mean clock arrival at the port registers in sign-off, and in flat timing
+          also the feedback tap (``u_pll/fb_clk``), with the worse of the two binding
 bypass    the edge of ``north_sc<k>_clk_out`` at its pin for lane k's inputs, and the edge of
           ``south_clk_out`` at its pin for the results
 shift     the mean arrival of ``scan_clk``, with 3 ns in and out, since the ports are idle
@@ -1006,8 +1008,11 @@ shift     the mean arrival of ``scan_clk``, with 3 ns in and out, since the port
 
 In func the PLL aligns the tap with ``ref_clk``, and so with the neighbours'
 clock, while the mean arrival is the reference that the locked limits define.
-The SDC gives each north and south port both delays, the second referenced to
-the tap pin and added to the first. In bypass the neighbours launch and
+The sign-off constraints keep the mean-arrival budgets alone, because the
+sign-off reads every port delay against the mean register arrival and cannot
+take a second reference. The tap delays stand in a constraint file of their
+own, which only flat timing reads, where they are added to the first. Flat
+timing is therefore the check of record for the tap. In bypass the neighbours launch and
 capture on the forwarded clocks, so the limits count these budgets at the
 pins. The register port has a budget of 1.8 ns in and out against the mean
 arrival of ``reg_clk``, because it is asynchronous, which leaves 2.2 ns for
@@ -1029,7 +1034,7 @@ In func a partition register may be clocked up to 50 ps before the tap, so
 the tap stands at most 50 ps after the registers' mean. In bypass the north
 clock is built 30 ps after the partition's latest register (section 9.2), and
 the partition's own tree keeps that register within 30 ps of the mean (7.3 ps
-in run 19), so the north clock stands at most 60 ps after the mean. The later
+in run 20), so the north clock stands at most 60 ps after the mean. The later
 of the two references sets the setup budget. The north clock comes after
 every register of its partition, so it adds no earliness, and the hold budget
 keeps the 50 ps that a register may be late against the tap in func.
@@ -1076,7 +1081,7 @@ Margin                     Terms                                                
 =========================  =========================================================================  ======
 North clock late,          14 ps that the north clock loses against its partition's registers         30 ps
 ``TOP_NORTH_CLOCK_LATE``   between SS and FF (the gate, one repeater and the port buffer against
-                           the partition's own tree, run 19) + 12 ps, half of a 24.5 ps pad buffer,
+                           the partition's own tree, run 20) + 12 ps, half of a 24.5 ps pad buffer,
                            by which the last balancing round may round short, so 26 ps, rounded up
 South clock early,         5% derates on the two branches, which split at the root: about 270 ps       35 ps
 ``TOP_SOUTH_CLOCK_EARLY``  to the south port registers and 240 ps to the pin at FF, so 25 ps,
@@ -1095,9 +1100,9 @@ cost is small against the budgets. The north clock's 30 ps stand in the
 partition budget of section 11.2, and the south clock's 35 ps leave
 941 − 424 − 28 − 35 = 454 ps for a path from a register straight to the port.
 The routed results against these targets are given in section 9.3. On the
-top of run 19, flat timing in bypass gives the north inputs at least 81.5 ps
-of hold and the results 65.4 ps at the fast corner, and at the slow corner
-the north inputs keep at least 99.0 ps of setup and the results 112.9 ps.
+top of run 20, flat timing in bypass gives the north inputs at least 80.4 ps
+of hold and the results 47.5 ps at the fast corner, and at the slow corner
+the north inputs keep at least 80.8 ps of setup and the results 162.9 ps.
 
 
 12 Size
