@@ -283,5 +283,9 @@ own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-parti
 
 # Every level from the sources to GDS, the sign-off command on each, then the
 # own scripts. -k carries on past a failure so that every miss is reported.
+# The top takes the partition's routed views only where they exist when make
+# reads its settings, so the partition is built by a make of its own first.
 signoff:
-	$(MAKE) -k partition-signoff top-signoff own-checks
+	$(MAKE) -k partition-signoff; partition=$$?; \
+	$(MAKE) -k top-signoff own-checks; top=$$?; \
+	exit $$(( partition || top ))
