@@ -283,9 +283,11 @@ own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-parti
 
 # Every level from the sources to GDS, the sign-off command on each, then the
 # own scripts. -k carries on past a failure so that every miss is reported.
-# The top takes the partition's routed views only where they exist when make
-# reads its settings, so the partition is built by a make of its own first.
+# The top takes the partition's routed views, and flat timing the top's
+# sign-off parasitics, only where they exist when make reads its settings, so
+# each level and then the own scripts run in a make of their own.
 signoff:
 	$(MAKE) -k partition-signoff; partition=$$?; \
-	$(MAKE) -k top-signoff own-checks; top=$$?; \
-	exit $$(( partition || top ))
+	$(MAKE) -k top-signoff; top=$$?; \
+	$(MAKE) -k own-checks; own=$$?; \
+	exit $$(( partition || top || own ))

@@ -799,7 +799,20 @@ def check_top(report, design, sites, macros, settings, partition_design):
             side = "inside"
         counted += 1
         north = re.match(r"north_sc(\d+)_", name)
-        if north:
+        forwarded = re.match(r"north_sc(\d+)_clk_out$", name)
+        if forwarded:
+            # Above the channel on the partition's spine-facing side
+            span = box.get(int(forwarded.group(1)))
+            channel = None
+            if span is not None:
+                toward_spine = (spine[0] + spine[1]) / 2 > (span[0] + span[2]) / 2
+                if toward_spine:
+                    channel = (span[2], span[2] + CHANNEL_LIMIT)
+                else:
+                    channel = (span[0] - CHANNEL_LIMIT, span[0])
+            if side != "north" or channel is None or not channel[0] < centre[0] < channel[1]:
+                wrong.append(f"{name} {side} at x {centre[0]:.2f}")
+        elif north:
             span = box.get(int(north.group(1)))
             if side != "north" or span is None or not span[0] <= centre[0] <= span[2]:
                 wrong.append(f"{name} {side} at x {centre[0]:.2f}")
@@ -814,7 +827,8 @@ def check_top(report, design, sites, macros, settings, partition_design):
                 wrong.append(f"{name} {side}")
         else:
             wrong.append(f"{name} has no edge in the plan")
-    text = f"{counted} ports, north_sc<k>_* above partition k, south_* at the spine, control west"
+    text = (f"{counted} ports, north_sc<k>_* above partition k and its clock above the channel on its "
+            "spine-facing side, south_* at the spine, control west")
     if wrong:
         text = f"{len(wrong)} of {counted} ports misplaced: {listed(wrong)}"
     report.check(not wrong, "port sides", text)

@@ -236,6 +236,9 @@ def built_top():
     for index, x in enumerate(slots):
         for offset, suffix in enumerate(("data[0]", "data[127]", "valid", "sof")):
             pin(f"north_sc{index}_{suffix}", "INPUT", "M5", x + 20000 + 1000 * offset, die[1] - 42)
+    for index, x in enumerate(slots):
+        clock_x = x + width + channel // 2 if index < 4 else x - channel // 2
+        pin(f"north_sc{index}_clk_out", "OUTPUT", "M5", clock_x, die[1] - 42)
     pin("ref_clk", "INPUT", "M5", axis, die[1] - 42)
     for offset, name in enumerate(("south_valid", "south_status[0]", "south_deskew[191]")):
         pin(name, "OUTPUT", "M5", spine_x + 2000 + 1000 * offset, 42)
@@ -318,6 +321,15 @@ def test_cell_in_pll_halo(top):
 def test_input_port_on_west_edge(top):
     original, placed = top
     damaged = move_pin(original, "north_sc2_valid", 42, 20000)
+    assert_fails("top", original, damaged, "port sides", placed=placed)
+
+
+def test_forwarded_clock_over_its_partition(top):
+    original, placed = top
+    data_pin = re.search(r"-\s+north_sc5_data\[0\]\s+\+\s+NET[^;]*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)",
+                         original, re.S)
+    assert data_pin, "no north_sc5_data[0] pin"
+    damaged = move_pin(original, "north_sc5_clk_out", data_pin.group(1), data_pin.group(2))
     assert_fails("top", original, damaged, "port sides", placed=placed)
 
 
