@@ -3,9 +3,9 @@
 .. Partition core sized with the measured growth
 .. ===========================================================================
 
-=========================================
+==========================================
 Run 16: Partition Sized by Measured Growth
-=========================================
+==========================================
 
 1 Run
 =====
