@@ -91,6 +91,44 @@ define run_equivalence
 endef
 
 # ==============================================================================
+# Equivalence of two netlists
+# ==============================================================================
+
+# Set per target: NEQ_TOP, NEQ_GOLDEN (the reference, one or more netlists,
+# such as a level and its partition), NEQ_CANDIDATE (one netlist), NEQ_LIBS,
+# NEQ_CLOCKS and NEQ_DIR, a real path as for EQ_DIR. Registers are paired one
+# to one and macros are compared at their pins. Tap and fill cells are left
+# out of both sides. The recipe writes NEQ_DIR/verdict.txt, which says
+# "netlists equal" or "netlists differ", or "no answer" with the checker's
+# exit code, and fails on all but the first.
+NETLIST_EQUIVALENCE_INPUTS := $(TOOLS_DIR)/eqcheck_netlists_job.yaml $(TOOLS_DIR)/eqcheck_netlist.py
+
+define run_netlist_equivalence
+	@rm -rf $(NEQ_DIR) && mkdir -p $(NEQ_DIR)/inputs
+	@number=0; for netlist in $(NEQ_GOLDEN); do number=$$((number + 1)); \
+	    python3 $(TOOLS_DIR)/eqcheck_netlist.py $$netlist $(NEQ_DIR)/inputs/golden_$$number.v || exit 1; done
+	python3 $(TOOLS_DIR)/eqcheck_netlist.py $(NEQ_CANDIDATE) $(NEQ_DIR)/inputs/candidate.v
+	@golden=$$(cd $(NEQ_DIR) && ls inputs/golden_*.v | sed "s/.*/'&'/" | paste -sd, -); \
+	sed -e '/^#/d' \
+	    -e "s|@GOLDEN@|$$golden|" \
+	    -e "s|@TOP@|$(NEQ_TOP)|g" \
+	    -e "s|@LIBS@|$(call quote_list,$(NEQ_LIBS))|" \
+	    -e "s|@CLOCKS@|$(call quote_list,$(NEQ_CLOCKS))|" \
+	    -e "s|@THREADS@|$(THREADS)|" \
+	    $(TOOLS_DIR)/eqcheck_netlists_job.yaml > $(NEQ_DIR)/job.yaml
+	@cd $(NEQ_DIR) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit_code; }; \
+	code=$$(cat $(NEQ_DIR)/exit_code); \
+	{ grep -h "Verdict" $(NEQ_DIR)/eqcheck.log | sed 's/.*Verdict/Verdict/' | cut -c1-160; \
+	  case $$code in \
+	      0) echo "netlists equal: $(NEQ_CANDIDATE) against $(NEQ_GOLDEN)" ;; \
+	      1) echo "netlists differ: $(NEQ_CANDIDATE) against $(NEQ_GOLDEN)" ;; \
+	      *) echo "no answer (exit $$code): see $(NEQ_DIR)/eqcheck.log" ;; \
+	  esac; } > $(NEQ_DIR)/verdict.txt; \
+	cat $(NEQ_DIR)/verdict.txt; \
+	[ "$$code" = 0 ]
+endef
+
+# ==============================================================================
 # Installation
 # ==============================================================================
 
