@@ -164,7 +164,30 @@ $(HANDOFF_WORK)/flat_equivalence.txt: $(HANDOFF_WORK)/linked_pair.v $(HANDOFF_WO
 	    --top $(TOP) --report $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-$(HANDOFF_DIR)/$(TOP)_flat.v: $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_WORK)/flat_equivalence.txt
+# The flat netlist is also proved equal to the pair by the equivalence
+# checker, register by register, with the SRAMs and the PLL at their pins.
+HANDOFF_EQUIVALENCE_LIBS = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) views/deskew_pll_ss.lib
+
+# $(call handoff_equivalence_vars,TARGET,CANDIDATE,FOLDER)
+define handoff_equivalence_vars
+$(1): NEQ_TOP       = $(TOP)
+$(1): NEQ_GOLDEN    = $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_PARTITION_DIR)/final.v
+$(1): NEQ_CANDIDATE = $(2)
+$(1): NEQ_LIBS      = $(abspath $(HANDOFF_EQUIVALENCE_LIBS))
+$(1): NEQ_CLOCKS    = ref_clk reg_clk scan_clk
+$(1): NEQ_DIR       = $$(shell readlink -m $(3))
+endef
+
+$(eval $(call handoff_equivalence_vars,$(HANDOFF_WORK)/flat_proof.txt,$(HANDOFF_WORK)/$(TOP)_flat.v,$(HANDOFF_WORK)/flat_proof))
+
+$(HANDOFF_WORK)/flat_proof.txt: $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_PARTITION_DIR)/final.v \
+                                $(NETLIST_EQUIVALENCE_INPUTS) views/deskew_pll_ss.lib
+	@rm -f $@
+	$(run_netlist_equivalence)
+	cp $(HANDOFF_WORK)/flat_proof/verdict.txt $@
+
+$(HANDOFF_DIR)/$(TOP)_flat.v: $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_WORK)/flat_equivalence.txt \
+                              $(HANDOFF_WORK)/flat_proof.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -208,7 +231,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	    --output $@
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
-	@cat $(HANDOFF_WORK)/abstract_check.txt $(HANDOFF_WORK)/flat_equivalence.txt
+	@cat $(HANDOFF_WORK)/abstract_check.txt $(HANDOFF_WORK)/flat_equivalence.txt $(HANDOFF_WORK)/flat_proof.txt
 	@cat $(HANDOFF_DIR)/$(TOP)_forwarded_clocks.txt
 
 # ==============================================================================
@@ -225,8 +248,24 @@ define handoff_expect_fail
 	@echo "PASS  $(1): $$(grep -m1 "$(4)" $(3))"
 endef
 
-handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDOFF_WORK)/$(TOP)_func_ss.lib
+# The equivalence run on a flat netlist with the first inverter's input
+# tied low, in a make of its own so that its failure can be read.
+$(eval $(call handoff_equivalence_vars,$(HANDOFF_FAULTS)/flat_proof.txt,$(HANDOFF_FAULTS)/$(TOP)_tied.v,$(HANDOFF_FAULTS)/flat_proof))
+
+$(HANDOFF_FAULTS)/flat_proof.txt:
+	$(run_netlist_equivalence)
+
+handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDOFF_WORK)/$(TOP)_func_ss.lib \
+                $(HANDOFF_WORK)/$(TOP)_flat.v
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/views
+
+	@echo "flat netlist with one inverter input tied low"
+	sed "0,/^ *INVx[0-9]*_ASAP7_75t_[RL] [^ ]* (\.A([^)]*)/s/\.A([^)]*)/.A(1'b0)/" $(HANDOFF_WORK)/$(TOP)_flat.v \
+	    > $(HANDOFF_FAULTS)/$(TOP)_tied.v
+	@! cmp -s $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_FAULTS)/$(TOP)_tied.v \
+	  || { echo "FAIL  no inverter input found to tie low"; exit 1; }
+	$(call handoff_expect_fail,flat netlist with one input tied low,\
+	    $(MAKE) --no-print-directory $(HANDOFF_FAULTS)/flat_proof.txt,$(HANDOFF_FAULTS)/flat_proof.log,netlists differ)
 
 	@echo "flat netlist without u_sc3"
 	python3 scripts/flatten_netlist.py --top-netlist $(HANDOFF_TOP_DIR)/final.v --top $(TOP) \
