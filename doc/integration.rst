@@ -308,8 +308,9 @@ Liberty                         ``furling_acq``             timing views for fun
 Clock latencies                 ``furling_acq``             each forwarded clock's latency from ``ref_clk`` as the
                                                             timing views carry it
 Netlist                         each level                  Verilog of the partition and of the block
-Netlist                         both levels                 one flat netlist of the block, checked to connect
-                                                            the same pins as the two levels together
+Netlist                         both levels                 one flat netlist of the block, proved equal to the
+                                                            two levels together by an equivalence run and
+                                                            checked to connect the same pins (run 22)
 SPEF                            each level                  extracted parasitics of the routed layout
 SDC                             both levels                 every mode of each level, and the port and crossing
                                                             constraints that the block's func and bypass share
@@ -348,9 +349,16 @@ Clock skew check, SS, TT and FF             20     passes, skew 46.6 ps and inse
 Four-state simulation                       RTL    every control output known after reset, and the nine
                                                    forwarded clocks known in func and bypass
 Hand-off views                              20     built, with the forwarded clocks' arcs of section 3.2
+Flat netlist against the two levels         22     equal by an equivalence run: 40,691 registers paired one to
+                                                   one, 322 outputs and the pins of the 40 SRAMs and the PLL
+                                                   compared, glitches on clocks and resets not looked for; and
+                                                   the same instances and connections. The run fails as
+                                                   intended on a flat netlist with one inverter input tied low
 ==========================================  =====  ==================================================================
 
-The following were not run: flat timing at the typical corner, and any
-timing with the neighbours' own boundary registers and crossings. Every power and drop figure rests on the
+The following were not run: flat timing at the typical corner, flat timing
+that reads the flat netlist itself (the flat timing reads the two levels'
+netlists, each with its own parasitics), and any timing with the neighbours'
+own boundary registers and crossings. Every power and drop figure rests on the
 typical-only SRAM models, and is an estimate. The PLL's views and power are
 the project's own, not the clocking team's.
