@@ -192,6 +192,53 @@ $(HANDOFF_DIR)/$(TOP)_flat.v: $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_WORK)/flat
 	cp $< $@
 
 # ==============================================================================
+# Resolved constraints
+# ==============================================================================
+
+# Each mode of each level, resolved on the routed layout so that it needs
+# neither the sign-off command's helper nor the project's shared files, and
+# read back in a fresh session, which must give the same slacks.
+HANDOFF_RESOLVED_MODES = $(TOP)_func $(TOP)_bypass $(TOP)_shift $(TOP_PARTITION)_func $(TOP_PARTITION)_shift
+HANDOFF_RESOLVED       = $(HANDOFF_WORK)/resolved
+
+# $(call handoff_resolved_env,LEVEL-MODE)
+handoff_resolved_env = $(if $(filter $(TOP)_%,$(1)),$(handoff_resolved_top),$(handoff_resolved_partition)) \
+    HANDOFF_SDC=constraints/$(1).sdc HANDOFF_SDC_WRITTEN=$(HANDOFF_RESOLVED)/$(1).sdc \
+    HANDOFF_SDC_SLACKS=$(HANDOFF_RESOLVED)/$(1).slacks
+
+handoff_resolved_top = HANDOFF_SDC_DEF=$(HANDOFF_TOP_DIR)/final.def HANDOFF_SDC_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
+    HANDOFF_SDC_LEFS='$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION).lef views/deskew_pll.lef' \
+    HANDOFF_SDC_SLOW_LIBS='$(SLOW_LIB_FILES) $(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_ss.lib views/deskew_pll_ss.lib' \
+    HANDOFF_SDC_FAST_LIBS='$(FAST_LIB_FILES) $(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_ff.lib views/deskew_pll_ff.lib'
+
+handoff_resolved_partition = HANDOFF_SDC_DEF=$(HANDOFF_PARTITION_DIR)/final.def \
+    HANDOFF_SDC_SPEF=$(HANDOFF_PARTITION_DIR)/final.spef HANDOFF_SDC_LEFS='$(ADDITIONAL_LEFS)' \
+    HANDOFF_SDC_SLOW_LIBS='$(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)' HANDOFF_SDC_FAST_LIBS='$(FAST_LIB_FILES) $(ADDITIONAL_LIBS)'
+
+handoff_level_dir = $(if $(filter $(TOP)_%,$(1)),$(HANDOFF_TOP_DIR),$(HANDOFF_PARTITION_DIR))
+
+# $(call handoff_resolved,LEVEL-MODE)
+define handoff_resolved
+$(HANDOFF_RESOLVED)/$(1).slacks: $(call handoff_level_dir,$(1))/final.def $(call handoff_level_dir,$(1))/final.spef \
+        $(wildcard constraints/*.sdc) $(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_ss.lib scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$(call handoff_resolved_env,$(1)) HANDOFF_SDC_STEP=write \
+	    $$(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF_RESOLVED)/$(1)_write.log)
+
+$(HANDOFF_RESOLVED)/$(1).check: $(HANDOFF_RESOLVED)/$(1).slacks
+	$(call handoff_resolved_env,$(1)) HANDOFF_SDC_STEP=check \
+	    $$(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF_RESOLVED)/$(1)_check.log)
+	grep -h "^PASS" $(HANDOFF_RESOLVED)/$(1)_check.log > $$@
+
+$(HANDOFF_DIR)/sdc/$(1).sdc: $(HANDOFF_RESOLVED)/$(1).check
+	@mkdir -p $$(@D)
+	{ echo "# Constraints of $(1), resolved on the routed layout by scripts/handoff_sdc.tcl"; \
+	  echo "# from constraints/$(1).sdc, whose comments give the reasons. Generated: do not edit."; \
+	  cat $(HANDOFF_RESOLVED)/$(1).sdc; } > $$@
+endef
+$(foreach mode,$(HANDOFF_RESOLVED_MODES),$(eval $(call handoff_resolved,$(mode))))
+
+# ==============================================================================
 # Partition budgets
 # ==============================================================================
 
@@ -213,7 +260,8 @@ HANDOFF_MADE = \
     $(foreach lib,$(HANDOFF_TOP_LIBS),$(lib)|Liberty|scripts/handoff_top_timing.tcl+$(HANDOFF_TOP_DIR)/final.def+$(HANDOFF_TOP_DIR)/final.spef) \
     $(TOP)_forwarded_clocks.txt|clock-latency|scripts/check_timing_views.py+$(TOP)_*.lib \
     $(TOP)_flat.v|netlist|scripts/flatten_netlist.py+$(HANDOFF_TOP_DIR)/final.v+$(HANDOFF_PARTITION_DIR)/final.v \
-    $(TOP_PARTITION)_budgets.csv|budgets|scripts/partition_budgets.py+constraints/$(TOP_PARTITION)_func.sdc+signoff/$(TOP_PARTITION).toml
+    $(TOP_PARTITION)_budgets.csv|budgets|scripts/partition_budgets.py+constraints/$(TOP_PARTITION)_func.sdc+signoff/$(TOP_PARTITION).toml \
+    $(foreach mode,$(HANDOFF_RESOLVED_MODES),sdc/$(mode).sdc|SDC|scripts/handoff_sdc.tcl+constraints/$(mode).sdc+$(call handoff_level_dir,$(mode))/final.def)
 
 HANDOFF_ENTRIES = $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(subst |,:,$(entry)))
 HANDOFF_FILES   = $(addprefix $(HANDOFF_DIR)/,$(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),\
@@ -232,6 +280,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 	@cat $(HANDOFF_WORK)/abstract_check.txt $(HANDOFF_WORK)/flat_equivalence.txt $(HANDOFF_WORK)/flat_proof.txt
+	@cat $(foreach mode,$(HANDOFF_RESOLVED_MODES),$(HANDOFF_RESOLVED)/$(mode).check)
 	@cat $(HANDOFF_DIR)/$(TOP)_forwarded_clocks.txt
 
 # ==============================================================================
@@ -255,9 +304,24 @@ $(eval $(call handoff_equivalence_vars,$(HANDOFF_FAULTS)/flat_proof.txt,$(HANDOF
 $(HANDOFF_FAULTS)/flat_proof.txt:
 	$(run_netlist_equivalence)
 
+# The read-back of the top's resolved func constraints with the delays of
+# one port left out, in a make of its own for the same reason.
+HANDOFF_FAULT_SDC_PORT = north_sc0_sof
+
+$(HANDOFF_FAULTS)/sdc_check.txt:
+	$(call handoff_resolved_env,$(TOP)_func) HANDOFF_SDC_WRITTEN=$(HANDOFF_FAULTS)/$(TOP)_func.sdc HANDOFF_SDC_STEP=check \
+	    $(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF_FAULTS)/sdc_check_layout.log)
+
 handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDOFF_WORK)/$(TOP)_func_ss.lib \
-                $(HANDOFF_WORK)/$(TOP)_flat.v
+                $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_RESOLVED)/$(TOP)_func.check
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/views
+
+	@echo "resolved constraints without the delays of $(HANDOFF_FAULT_SDC_PORT)"
+	grep -v "get_ports {$(HANDOFF_FAULT_SDC_PORT)}" $(HANDOFF_RESOLVED)/$(TOP)_func.sdc > $(HANDOFF_FAULTS)/$(TOP)_func.sdc
+	@! cmp -s $(HANDOFF_RESOLVED)/$(TOP)_func.sdc $(HANDOFF_FAULTS)/$(TOP)_func.sdc \
+	  || { echo "FAIL  no delay of $(HANDOFF_FAULT_SDC_PORT) found to leave out"; exit 1; }
+	$(call handoff_expect_fail,resolved constraints without the delays of one port,\
+	    $(MAKE) --no-print-directory $(HANDOFF_FAULTS)/sdc_check.txt,$(HANDOFF_FAULTS)/sdc_check.log,FAIL .*$(HANDOFF_FAULT_SDC_PORT))
 
 	@echo "flat netlist with one inverter input tied low"
 	sed "0,/^ *INVx[0-9]*_ASAP7_75t_[RL] [^ ]* (\.A([^)]*)/s/\.A([^)]*)/.A(1'b0)/" $(HANDOFF_WORK)/$(TOP)_flat.v \
