@@ -191,10 +191,16 @@ An input budget is the latest arrival of the data after the edge, and an
 output budget the time that the neighbour needs before its own capturing
 edge. In func flat timing holds the north and south ports to both
 references and meets both on run 20, so the neighbours can count from
-``ref_clk`` (section 3.1). The mode files of the SDC define the
+``ref_clk`` (section 3.1). The project's mode files of the SDC define the
 mean-arrival references with a procedure of the sign-off installation
-(``at_mean_arrival``). A chip timer without it must replace that reference
-with the mean clock latency of the port registers.
+(``at_mean_arrival``), which names the port register clock pin nearest the
+mean arrival at both corners. The hand-off therefore also carries each mode
+resolved on the routed layout (section 8): every budget is written there
+with its value and that reference pin, and the file needs nothing else. Each
+resolved file was read back on the routed layout and gave the same setup and
+hold slack at every port, and the same worst and total slacks, as the
+project's constraints at SS and FF (run 23). A change of the layout moves the
+mean, so the resolved files hold for this layout alone.
 
 
 5 Resets and Modes
@@ -313,7 +319,11 @@ Netlist                         both levels                 one flat netlist of 
                                                             checked to connect the same pins (run 22)
 SPEF                            each level                  extracted parasitics of the routed layout
 SDC                             both levels                 every mode of each level, and the port and crossing
-                                                            constraints that the block's func and bypass share
+                                                            constraints that the block's func and bypass share,
+                                                            as the project writes them, with their reasons
+SDC, resolved                   both levels                 func, bypass and shift of the block, func and shift
+                                                            of the partition, each resolved on the routed
+                                                            layout and standing alone (section 4)
 Partition budgets               ``acq_subcarrier``          the port budgets of the partition, checked against its
                                                             sign-off configuration
 PLL views                       ``deskew_pll``              LEF, Liberty at the slow, typical and fast corners,
@@ -349,6 +359,9 @@ Clock skew check, SS, TT and FF             20     passes, skew 46.6 ps and inse
 Four-state simulation                       RTL    every control output known after reset, and the nine
                                                    forwarded clocks known in func and bypass
 Hand-off views                              20     built, with the forwarded clocks' arcs of section 3.2
+Resolved constraints, five modes            23     each gives the same slack at every port and for the
+                                                   level at SS and FF as the project's constraints, and the
+                                                   read-back fails as intended with one port's delays left out
 Flat netlist against the two levels         22     equal by an equivalence run: 40,691 registers paired one to
                                                    one, 322 outputs and the pins of the 40 SRAMs and the PLL
                                                    compared, glitches on clocks and resets not looked for; and
