@@ -33,6 +33,7 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 20   furling_acq     sign-off OPEN       +50.0 ps  0      +8.5 ps   0         0      die 113,305 um²
 21   both levels     release 1.0         +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
 22   both levels     hand-off, flat      +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
+23   both levels     hand-off, SDC       +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -48,4 +49,6 @@ mutant score. Run 21 is release 1.0 from a clean checkout, whose layouts
 repeat those of runs 18 and 20, and its row gives the worse level's figures.
 Run 22 is the hand-off from a clean checkout after the release, with the
 flat netlist proved equal to the two levels by an equivalence run; its
-layouts again repeat those of runs 18 and 20.
+layouts again repeat those of runs 18 and 20. Run 23 adds the constraints
+resolved on the routed layout to the hand-off, from a clean checkout with
+the same layouts.
