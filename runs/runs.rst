@@ -34,6 +34,7 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 21   both levels     release 1.0         +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
 22   both levels     hand-off, flat      +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
 23   both levels     hand-off, SDC       +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
+24   both levels     clean sign-off      +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -51,4 +52,6 @@ Run 22 is the hand-off from a clean checkout after the release, with the
 flat netlist proved equal to the two levels by an equivalence run; its
 layouts again repeat those of runs 18 and 20. Run 23 adds the constraints
 resolved on the routed layout to the hand-off, from a clean checkout with
-the same layouts.
+the same layouts. Run 24 is ``make signoff`` and ``make handoff`` from a
+clean checkout of the last commit that changes a script, with the same
+layouts and verdicts as release 1.0.
