@@ -4,7 +4,7 @@
 # difference, the ECO on the routed top database, and its GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: eco eco-tree eco-synth eco-difference
+.PHONY: eco eco-tree eco-synth eco-difference eco-patch
 
 # The ECO of release 1.1. Its patches of the RTL, the bench and the reference
 # model stand in eco/$(ECO), and make applies them to a copy under build/, so
@@ -74,14 +74,80 @@ eco-synth: $(ECO_SYNTH_DIR)/synth.v
 # Netlist difference
 # ==============================================================================
 
-ECO_DIFF_DIR = $(ECO_BUILD)/difference
+# Release 1.0's synthesized top level against the resynthesized patched RTL,
+# register by register. The compare points that differ name the registers
+# whose fan-in cones the ECO copies.
+ECO_DIFF_DIR         = $(ECO_BUILD)/difference
 ECO_EQUIVALENCE_LIBS = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_SLOW_MACRO_LIBS)
 
-$(ECO_DIFF_DIR)/trial: NEQ_TOP       = $(TOP)
-$(ECO_DIFF_DIR)/trial: NEQ_GOLDEN    = $(TOP_DIR)/synth/synth.v
-$(ECO_DIFF_DIR)/trial: NEQ_CANDIDATE = $(ECO_SYNTH_DIR)/synth.v
-$(ECO_DIFF_DIR)/trial: NEQ_LIBS      = $(abspath $(ECO_EQUIVALENCE_LIBS))
-$(ECO_DIFF_DIR)/trial: NEQ_CLOCKS    = ref_clk reg_clk scan_clk
-$(ECO_DIFF_DIR)/trial: NEQ_DIR       = $(shell readlink -m $(ECO_DIFF_DIR)/trial)
-$(ECO_DIFF_DIR)/trial: FORCE
-	$(run_netlist_equivalence)
+$(eval $(call top_stage_key,$(ECO_DIFF_DIR)/difference.key,$(NETLIST_DIFFERENCE_INPUTS) \
+    $(TOP_DIR)/synth/synth.v $(ECO_SYNTH_DIR)/synth.v,$(ECO_EQUIVALENCE_LIBS),$(ECO_SYNTH_DIR)/synth.key))
+
+$(ECO_DIFF_DIR)/differences.txt: NEQ_TOP       = $(TOP)
+$(ECO_DIFF_DIR)/differences.txt: NEQ_GOLDEN    = $(TOP_DIR)/synth/synth.v
+$(ECO_DIFF_DIR)/differences.txt: NEQ_CANDIDATE = $(ECO_SYNTH_DIR)/synth.v
+$(ECO_DIFF_DIR)/differences.txt: NEQ_LIBS      = $(abspath $(ECO_EQUIVALENCE_LIBS))
+$(ECO_DIFF_DIR)/differences.txt: NEQ_CLOCKS    = ref_clk reg_clk scan_clk
+$(ECO_DIFF_DIR)/differences.txt: NEQ_DIR       = $(shell readlink -m $(ECO_DIFF_DIR))
+$(ECO_DIFF_DIR)/differences.txt: $(ECO_DIFF_DIR)/difference.key $(ECO_SYNTH_DIR)/synth.v $(TOP_DIR)/synth/synth.v
+	$(run_netlist_difference)
+
+eco-difference: $(ECO_DIFF_DIR)/differences.txt
+
+# ==============================================================================
+# Patch
+# ==============================================================================
+
+# The fan-in cones of the registers that differ, taken from the patched
+# netlist down to nets that the routed database already carries, and the
+# gates that the reconnection leaves dead, predicted on the routed netlist.
+ECO_PATCH      = $(ECO_BUILD)/patch.json
+ECO_PATCH_LEFS = $(SC_LEF) $(TOP_MACRO_LEFS) $(ADDITIONAL_LEFS)
+
+$(eval $(call top_stage_key,$(ECO_BUILD)/patch.key,eco/scripts/eco_patch.py scripts/flatten_netlist.py \
+    $(ECO_DIFF_DIR)/differences.txt $(ECO_SYNTH_DIR)/synth.v $(TOP_DIR)/final.v $(ECO_PATCH_LEFS),,\
+    $(ECO_DIFF_DIR)/difference.key))
+
+$(ECO_PATCH): $(ECO_BUILD)/patch.key $(ECO_DIFF_DIR)/differences.txt $(TOP_DIR)/final.odb
+	python3 eco/scripts/eco_patch.py --top $(TOP) \
+	    --patched $(ECO_SYNTH_DIR)/synth.v --routed $(TOP_DIR)/final.v \
+	    --differences $(ECO_DIFF_DIR)/differences.txt --lef $(ECO_PATCH_LEFS) \
+	    --patch $@ --tcl $(ECO_BUILD)/patch.tcl --report $(ECO_BUILD)/patch.txt
+
+eco-patch: $(ECO_PATCH)
+
+# ==============================================================================
+# ECO on the routed top level
+# ==============================================================================
+
+ECO_ENV = $(subst RESULTS_DIR=$(TOP_DIR),RESULTS_DIR=$(ECO_BUILD),$(TOP_ENV)) \
+          ECO_START_DB=$(TOP_DIR)/final.odb ECO_PATCH=$(ECO_BUILD)/patch.tcl
+
+ECO_LAYOUT_INPUTS = eco/scripts/eco_layout.tcl $(TOP_LOAD) flow/common/route.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES)
+$(eval $(call top_stage_key,$(ECO_BUILD)/layout.key,$(ECO_LAYOUT_INPUTS),$(TOP_ROUTE_SETTINGS) \
+    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT),$(ECO_BUILD)/patch.key $(TOP_DIR)/route.key))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.key $(ECO_PATCH)
+	$(ECO_ENV) $(call run_layout,eco/scripts/eco_layout.tcl,$(ECO_BUILD)/layout.log)
+	@grep -h "^patch:\|^sweep:\|^after repair:\|^router violations\|^eco_\(global_route\|route\) \|^worst slack\|^tns" \
+	    $(ECO_BUILD)/layout.log
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+$(eval $(call top_stage_key,$(ECO_BUILD)/gds.key,flow/gds.py $(TOP_PARTITION_GDS),$(TOP_GDS_FILES) \
+    $(TOP_BLACK_BOXES),$(ECO_BUILD)/layout.key))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.key $(ECO_BUILD)/final.odb
+	python3 flow/gds.py --def $(ECO_BUILD)/final.def \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS) \
+	    --gds $(TOP_GDS_FILES) --block $(TOP_PARTITION) $(TOP_PARTITION_GDS) \
+	    --black-box $(TOP_BLACK_BOXES) \
+	    --output $@ \
+	    --picture $(ECO_BUILD)/$(TOP).png 2400 \
+	    > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@cat $(ECO_BUILD)/gds.log
+
+eco: $(ECO_BUILD)/final.gds
