@@ -216,6 +216,9 @@ PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)
 PIN_LAYER = re.compile(r"\+\s*LAYER\s+(\S+)(?:\s+\S+\s+\d+)?\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 ROUTE_LAYER = re.compile(r"(?:ROUTED|FIXED|COVER|NEW)\s+(M\d+)\b")
+# A routed point with a second point after it is a wire on its layer. One
+# with a via alone lands the via, which reaches a cell's pins on M1.
+ROUTE_WIRE = re.compile(r"(?:ROUTED|FIXED|COVER|NEW)\s+(M\d+)(?:\s+\d+)?\s*\([^)]*\)\s*(?:\(|RECT\b)")
 
 
 def parse_section(design, section, lines):
@@ -256,7 +259,8 @@ def parse_section(design, section, lines):
             design["nets"][match.group(1)] = {
                 "connections": CONNECTION.findall(head),
                 "use": use.group(1) if use else "SIGNAL",
-                "layers": set(ROUTE_LAYER.findall(tail)),
+                "layers": set(ROUTE_WIRE.findall(tail)),
+                "via_layers": set(ROUTE_LAYER.findall(tail)) - set(ROUTE_WIRE.findall(tail)),
             }
 
 
@@ -384,23 +388,28 @@ def check_routing_layers(report, level, design, settings):
         if not pin["special"] and pin["use"] not in ("POWER", "GROUND"):
             pin_layers.update(pin["layers"])
     wire_layers = set()
+    via_layers = set()
     for net in design["nets"].values():
         if net["use"] not in ("POWER", "GROUND"):
             wire_layers.update(net["layers"])
-    for kind, layers in (("pins", pin_layers), ("wires", wire_layers)):
+            via_layers.update(net["via_layers"])
+    below = f"M{layer_number(low) - 1}"
+    for kind, layers in (("pins", pin_layers), ("wires", wire_layers), ("vias", via_layers - {below})):
         outside = [layer for layer in layers
                    if layer_number(layer) is None
                    or not layer_number(low) <= layer_number(layer) <= layer_number(high)]
         if outside:
             problems.append(f"signal {kind} on {' '.join(sorted(outside))}")
     if level == "top":
-        power_signal = sorted((pin_layers | wire_layers) & set(POWER_ONLY_LAYERS))
+        power_signal = sorted((pin_layers | wire_layers | via_layers) & set(POWER_ONLY_LAYERS))
         if power_signal:
             problems.append(f"signals on power layers {' '.join(power_signal)}")
 
     wires = " ".join(sorted(wire_layers, key=layer_number)) if wire_layers else "none routed yet"
     text = (f"signals {low}..{high} (settings {setting_low}..{setting_high}), "
             f"pins {' '.join(sorted(pin_layers, key=layer_number))}, wires {wires}")
+    if via_layers:
+        text += f", vias landing on {' '.join(sorted(via_layers, key=layer_number))}"
     if problems:
         text += "; " + "; ".join(problems)
     report.check(not problems, "routing layers", text)

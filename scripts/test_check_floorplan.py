@@ -345,6 +345,21 @@ def test_top_signal_on_power_layer(top):
     assert_fails("top", original, original, "routing layers", settings, placed=placed)
 
 
+def route_first_net(text, route):
+    """The first signal net of the NETS section with one routed statement added."""
+    start = text.index("\nNETS ")
+    match = re.compile(r"^(\s*-\s+\S+\s+\([^;]*?)\s*;", re.M | re.S).search(text, start)
+    assert match, "no net to route"
+    return text[:match.end(1)] + f"\n  + ROUTED {route}" + text[match.end(1):]
+
+
+def test_top_signal_wire_on_m1(top):
+    original, placed = top
+    landed = route_first_net(original, "M1 ( 10000 10000 ) VIA12_1C_H")
+    damaged = route_first_net(original, "M1 ( 10000 10000 ) ( 12000 10000 )")
+    assert_fails("top", landed, damaged, "routing layers", placed=placed)
+
+
 def test_top_chain_broken(top):
     original, placed = top
     damaged = replace_once(r"\(\s*u_sc3\s+scan_in\[2\]\s*\)", "", original)
