@@ -283,12 +283,32 @@ own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-parti
             xcheck check-vt test-checks
 
 # Every level from the sources to GDS, the sign-off command on each, then the
-# own scripts. -k carries on past a failure so that every miss is reported.
+# own scripts, and the same for the ECO of release 1.1. -k carries on past
+# a failure so that every miss is reported.
 # The top takes the partition's routed views, and flat timing the top's
 # sign-off parasitics, only where they exist when make reads its settings, so
 # each level and then the own scripts run in a make of their own.
-signoff:
+signoff: prerequisites
 	$(MAKE) -k partition-signoff; partition=$$?; \
 	$(MAKE) -k top-signoff; top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
-	exit $$(( partition || top || own ))
+	$(MAKE) -k eco-signoff; eco=$$?; \
+	$(MAKE) -k eco-own-checks; eco_own=$$?; \
+	exit $$(( partition || top || own || eco || eco_own ))
+
+# Everything that the sign-off build calls, looked for before it starts, so
+# that a missing program stops it at once and not after the layouts
+PREREQUISITE_COMMANDS = signoff python3 patch md5sum sed awk
+PREREQUISITE_MODULES  = pytest klayout.db klayout.lay tomllib
+
+.PHONY: prerequisites
+prerequisites: tools-present
+	@missing=; \
+	for command in $(PREREQUISITE_COMMANDS); do \
+	    command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	for module in $(PREREQUISITE_MODULES); do \
+	    python3 -c "import $$module" 2> /dev/null || missing="$$missing python3:$$module"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "FAIL  missing before sign-off:$$missing"; exit 1; fi; \
+	echo "PASS  every program and Python module of the sign-off build is present"
