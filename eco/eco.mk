@@ -85,3 +85,57 @@ $(ECO_DIFF_DIR)/trial: NEQ_CLOCKS    = ref_clk reg_clk scan_clk
 $(ECO_DIFF_DIR)/trial: NEQ_DIR       = $(shell readlink -m $(ECO_DIFF_DIR)/trial)
 $(ECO_DIFF_DIR)/trial: FORCE
 	$(run_netlist_equivalence)
+
+# ==============================================================================
+# Release 1.0 bench on the patched RTL
+# ==============================================================================
+
+.PHONY: eco-release-bench test-eco-release-bench
+
+# Release 1.0's testbench and cases expect zeros where the patched RTL holds
+# the last good results. Each case named here must therefore fail, and its
+# first error must be the result given as CASE/RESULT/STATUS, the first one
+# that holds a value. The target fails when a case passes or fails elsewhere.
+RELEASE_BENCH_RTL   ?= $(ECO_SRC)/rtl
+RELEASE_BENCH_DIR    = $(ECO_BUILD)/release_bench
+RELEASE_BENCH_CASES  = markers/2/5bf levels/1/300 single/3/100
+RELEASE_BENCH_FILES  = $(sort $(wildcard $(RELEASE_BENCH_RTL)/common/*.sv)) \
+                       $(sort $(wildcard $(RELEASE_BENCH_RTL)/partition/*.sv)) \
+                       $(sort $(wildcard $(RELEASE_BENCH_RTL)/spine/*.sv)) \
+                       $(filter-out %/deskew_pll.sv,$(sort $(wildcard $(RELEASE_BENCH_RTL)/top/*.sv))) \
+                       tb/models/deskew_pll_model.sv tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv \
+                       tb/furling_acq_tb.sv
+
+eco-release-bench: $(ECO_SRC)/tree.done
+	@mkdir -p $(RELEASE_BENCH_DIR)
+	@printf '%s\n' $(RELEASE_BENCH_FILES) > $(RELEASE_BENCH_DIR)/files.f
+	@printf -- '-v %s\n' $(XCHECK_CELL_MODELS) >> $(RELEASE_BENCH_DIR)/files.f
+	@echo "release 1.0 bench and cases on $(RELEASE_BENCH_RTL)"
+	@for entry in $(RELEASE_BENCH_CASES); do \
+	    IFS=/ read -r name result status <<< "$$entry"; \
+	    log=$(RELEASE_BENCH_DIR)/$$name.log; \
+	    $(call four_state_simulation,$(RELEASE_BENCH_DIR)/files.f,furling_acq_tb,1,+test=$$name,$$log); \
+	    first=$$(grep -m 1 "^ERROR" $$log); \
+	    if grep -q "^BENCH PASS" $$log; then \
+	        echo "FAIL  $$name: release 1.0 bench passed, see $$log"; exit 1; \
+	    fi; \
+	    if ! grep -q "^BENCH FAIL" $$log; then \
+	        echo "FAIL  $$name: release 1.0 bench did not finish, see $$log"; exit 1; \
+	    fi; \
+	    if ! grep -q "^ERROR cycle [0-9]*: result $$result is status $$status " <<< "$$first"; then \
+	        echo "FAIL  $$name: first error is not result $$result with status $$status: $$first"; exit 1; \
+	    fi; \
+	    echo "PASS  $$name fails first at $$first" | cut -c 1-110; \
+	done
+
+# The target above must fail where the release 1.0 bench passes, on the
+# release 1.0 RTL.
+test-eco-release-bench: $(ECO_SRC)/tree.done
+	@log=$(RELEASE_BENCH_DIR)/on_release_rtl.log; mkdir -p $(RELEASE_BENCH_DIR); \
+	if $(MAKE) --no-print-directory eco-release-bench RELEASE_BENCH_RTL=rtl \
+	       RELEASE_BENCH_DIR=$(RELEASE_BENCH_DIR)/release_rtl > $$log 2>&1; then \
+	    echo "FAIL  eco-release-bench passed on the release 1.0 RTL, see $$log"; exit 1; \
+	fi; \
+	grep -q "^FAIL  markers: release 1.0 bench passed" $$log \
+	    || { echo "FAIL  eco-release-bench stopped otherwise on the release 1.0 RTL, see $$log"; exit 1; }; \
+	echo "PASS  eco-release-bench fails on the release 1.0 RTL"
