@@ -151,9 +151,9 @@ registers.
 Bit         Set when
 ==========  ===============================================================================================
 [7:0]       bit k: subcarrier k had no report in the set, so its weight was zero
-[8]         the slope and intercept were forced to zero: no two subcarriers with nonzero weight have
+[8]         the slope and intercept could not be computed: no two subcarriers with nonzero weight have
             different frequencies, or det <= 0
-[9]         the total weight was zero, so the frequency offset was forced to zero (bit 8 is then also set)
+[9]         the total weight was zero, so the frequency offset could not be computed (bit 8 is then also set)
 [10]        at least one report was discarded at the spine since the previous result
 ==========  ===============================================================================================
 
@@ -161,6 +161,22 @@ Bit 10 of a result covers the reports discarded at the capture input from the
 cycle before the previous ``south_valid`` up to two cycles before this one. A
 report discarded in the cycle just before ``south_valid`` counts toward the
 next result.
+
+A result that cannot be computed holds the last good one. The fields that
+each status bit holds are listed below. Every other field is updated as
+usual, and ``south_valid`` still pulses once for the result.
+
+==========  ==================================================  =====================================================
+Bit set     Fields held                                         Value held
+==========  ==================================================  =====================================================
+[8]         ``south_dispersion`` and every ``south_deskew``     that of the last result with bit 8 clear
+            offset
+[9]         ``south_freq_offset`` as well                       that of the last result with bit 9 clear
+==========  ==================================================  =====================================================
+
+The held values are reset to zero by a core reset and stay zero until the
+first result with the bit clear, so a degenerate first result after a core
+reset gives zeros. Release 1.0 drives zeros in place of every held field.
 
 
 4 Register Port
@@ -228,8 +244,10 @@ Address        Name               Access  Reset        Fields
 0x01           ``WINDOW_START``   RW      0            [10:0] ``cfg_window_start`` to all partitions
 0x02           ``STATUS``         RO      0            [10:0] ``south_status`` of the last result
 0x03           ``RESULT_COUNT``   RO      0            [15:0] results since the core reset, wrapping
-0x04           ``DISPERSION``     RO      0            [23:0] last ``south_dispersion``, sign-extended to 32 bits
-0x05           ``FREQ_OFFSET``    RO      0            [15:0] last ``south_freq_offset``, sign-extended to 32 bits
+0x04           ``DISPERSION``     RO      0            [23:0] ``south_dispersion`` as it stands, held value included,
+                                                       sign-extended to 32 bits
+0x05           ``FREQ_OFFSET``    RO      0            [15:0] ``south_freq_offset`` as it stands, held value
+                                                       included, sign-extended to 32 bits
 0x08 to 0x0F   ``FREQ0`` to       RW      0            [15:0] signed frequency of subcarrier k at address 0x08 + k
                ``FREQ7``
 =============  =================  ======  ===========  ===========================================================
@@ -267,8 +285,10 @@ Report after its set closed (lagging subcarrier)       discarded until 1,792 cyc
 Report more than 256 cycles ahead of the rhythm        discarded during the ignore period of the previous set, status bit 10
 Subcarrier skew of more than 127 cycles                the reports after the first 128 cycles of the set are discarded as late
 No report from any partition                           no set opens and no result is sent
-Only reports with zero metric                          the set is fitted with zero weights: status bits 8 and 9 are set and every output is zero
-All nonzero weights on one frequency, or det <= 0      slope, intercept and deskew offsets are zero, status bit 8, the frequency offset is still fitted
+Only reports with zero metric                          the set is fitted with zero weights, status bits 8 and 9 are set, and the dispersion, the
+                                                       deskew offsets and the frequency offset keep their last good values (section 3)
+All nonzero weights on one frequency, or det <= 0      status bit 8 is set, the dispersion and the deskew offsets keep the values of the last
+                                                       result with bit 8 clear, and the frequency offset is fitted
 =====================================================  ==========================================================================================
 
 
@@ -312,7 +332,8 @@ Case                                                   Outcome
 =====================================================  ==========================================================================================
 Input words during a core reset                        not accepted, in the cycle in which ``rst_n`` is low and in the two cycles after it rises
 Report during a core reset                             a report already registered appears for its one cycle, and no later one is sent
-Results during a core reset                            ``south_valid`` low and ``south_*`` zero, the open set and the fit are dropped
+Results during a core reset                            ``south_valid`` low and ``south_*`` zero, the open set and the fit are dropped, and
+                                                       the held values of section 3 return to zero
 Access during a core reset alone                       not performed and not acknowledged while the core is in reset, then performed once
                                                        after it, on the reset registers, and acknowledged
 Access in the first cycle after a core reset           performed once the core's request synchronizer has seen it, then acknowledged
@@ -355,3 +376,20 @@ Ports                                   Setup (max)    Hold (min)     Mode
 
 In shift mode the functional ports are idle but keep their functional budgets
 against ``scan_clk``, so that every flop pin stays constrained.
+
+
+8 Revisions
+===========
+
+The revisions of the interface are listed below.
+
+========  =========================================================================================
+Revision  Change
+========  =========================================================================================
+1.0       first release. A result with status bit 8 set drives zero dispersion and deskew offsets,
+          and one with bit 9 set also a zero frequency offset.
+1.1       a result with status bit 8 set holds the dispersion and the deskew offsets of the last
+          result with bit 8 clear, and one with bit 9 set also holds the frequency offset of the
+          last result with bit 9 clear (section 3). ``DISPERSION`` and ``FREQ_OFFSET`` read the
+          held values. Ports, addresses, latencies and the other registers are unchanged.
+========  =========================================================================================

@@ -303,7 +303,7 @@ Unit                    Function
 ``spine_fdiv``          Pipelined floating-point divider.
 ``spine_itof``          Exact conversion of the integer inputs to floating point.
 ``spine_ftoi``          Conversion of the results to fixed point with rounding and saturation.
-``spine_output``        Stages the converted results and registers them on the south edge.
+``spine_output``        Stages the converted results and registers them on the south edge, where a guarded result holds.
 ``spine_regs``          Register port in the ``reg_clk`` domain, its crossing into the core domain, and the registers.
 ``spine_clock``         Clock selection, feedback tap, forwarded clock gates, reset synchronizers and test control.
 ======================  ==========================================================================
@@ -409,11 +409,12 @@ and by the sign of det, before the floating-point results are used.
 ==============================================================================  ==================================================================
 Condition                                                                       Result
 ==============================================================================  ==================================================================
-No two subcarriers with nonzero weight have different frequencies, or det <= 0  a = b = 0, so every deskew offset is 0, and the degenerate status bit
-Total weight zero (S = 0)                                                       the above, a frequency offset of 0, and the zero-weight status bit
+No two subcarriers with nonzero weight have different frequencies, or det <= 0  the degenerate status bit, and a and b are not used
+Total weight zero (S = 0)                                                       the above, the zero-weight status bit, and m is not used
 ==============================================================================  ==================================================================
 
-A guarded result still drives ``south_valid``.
+A guarded result still drives ``south_valid`` and updates the status, and it
+holds what it cannot compute, as section 3.5 gives.
 
 3.5 Output Conversion
 ---------------------
@@ -426,7 +427,25 @@ value, an infinite value included.
 
     south_dispersion = sat24(rne(b * 2^16))
     south_deskew_k   = sat24(rne(deskew_k * 2^8))
-    south_freq_offset = (phase_r + rne(m)) wrapped to signed 16 bits, or 0 if S = 0
+    south_freq_offset = (phase_r + rne(m)) wrapped to signed 16 bits
+
+The outputs that a guard leaves without a value keep the value of the last
+result that had one, as listed below.
+
+================================  ================================================================
+Status bit set                    Outputs kept from the last result with that bit clear
+================================  ================================================================
+Degenerate (bit 8)                ``south_dispersion`` and every ``south_deskew`` offset
+Zero weight (bit 9)               ``south_freq_offset``, besides those of bit 8
+================================  ================================================================
+
+The held values are the south registers themselves, so they are zero after a
+core reset until the first result with the bit clear, and a degenerate first
+result after a core reset gives zeros. The ``DISPERSION`` and ``FREQ_OFFSET``
+registers mirror the south outputs and read the held values. Holding is new
+in revision 1.1. In release 1.0 a degenerate result takes a = b = 0 and
+drives zero dispersion and deskew offsets, and a zero-weight result also
+drives a frequency offset of 0.
 
 The RTL outputs must match the reference model within one output LSB. The
 model is bit-exact for the operators.
@@ -1158,3 +1177,25 @@ runs at least four superframes of continuous input and prints
 ``FIGURE acquisition_cycles N``, the measured cycles per completed
 acquisition, which must not exceed 2,048. The design review findings and the
 tests that cover them are listed in the Furling-ACQ Design Review.
+
+The top-level testbench holds every result of revision 1.1 to the rule of
+section 3.5 as well as to the model. One of its cases follows good,
+degenerate and zero-weight results in turn and reads ``DISPERSION`` and
+``FREQ_OFFSET`` after each, with a core reset before the last. Release 1.0's
+testbench is run on the revision 1.1 RTL and must fail at the first held
+result of each case that has one.
+
+
+14 Revisions
+============
+
+The revisions of the design are listed below.
+
+========  =========================================================================================
+Revision  Change
+========  =========================================================================================
+1.0       first release. A guarded result drives zeros in place of what it cannot compute.
+1.1       a guarded result holds the dispersion, the deskew offsets and, with zero weight, the
+          frequency offset of the last result that computed them (section 3.5). Ports, register
+          addresses, latency, pins, outline and partitions are unchanged.
+========  =========================================================================================
