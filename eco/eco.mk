@@ -94,7 +94,166 @@ $(ECO_DIFF_DIR)/differences.txt: $(ECO_BUILD)/difference.key $(ECO_SYNTH_DIR)/sy
 
 eco-difference: $(ECO_DIFF_DIR)/differences.txt
 
-# =======================================================================
+# ==============================================================================
+# Patch
+# ==============================================================================
+
+# The fan-in cones of the registers that differ, taken from the patched
+# netlist down to nets that the routed database already carries, and the
+# gates that the reconnection leaves dead, predicted on the routed netlist.
+ECO_PATCH      = $(ECO_BUILD)/patch.json
+ECO_PATCH_LEFS = $(SC_LEF) $(TOP_MACRO_LEFS) $(ADDITIONAL_LEFS)
+
+$(eval $(call top_stage_key,$(ECO_BUILD)/patch.key,eco/scripts/eco_patch.py scripts/flatten_netlist.py \
+    $(ECO_DIFF_DIR)/differences.txt $(ECO_SYNTH_DIR)/synth.v $(TOP_DIR)/final.v $(ECO_PATCH_LEFS),,\
+    $(ECO_BUILD)/difference.key))
+
+$(ECO_PATCH): $(ECO_BUILD)/patch.key $(ECO_DIFF_DIR)/differences.txt $(TOP_DIR)/final.odb
+	python3 eco/scripts/eco_patch.py --top $(TOP) \
+	    --patched $(ECO_SYNTH_DIR)/synth.v --routed $(TOP_DIR)/final.v \
+	    --differences $(ECO_DIFF_DIR)/differences.txt --lef $(ECO_PATCH_LEFS) \
+	    --patch $@ --tcl $(ECO_BUILD)/patch.tcl --report $(ECO_BUILD)/patch.txt
+
+eco-patch: $(ECO_PATCH)
+
+# ==============================================================================
+# ECO on the routed top level
+# ==============================================================================
+
+ECO_ENV = $(subst RESULTS_DIR=$(TOP_DIR),RESULTS_DIR=$(ECO_BUILD),$(TOP_ENV)) \
+          ECO_START_DB=$(TOP_DIR)/final.odb ECO_PATCH=$(ECO_BUILD)/patch.tcl
+
+ECO_LAYOUT_INPUTS = eco/scripts/eco_layout.tcl $(TOP_LOAD) flow/common/route.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES)
+$(eval $(call top_stage_key,$(ECO_BUILD)/layout.key,$(ECO_LAYOUT_INPUTS),$(TOP_ROUTE_SETTINGS) \
+    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT),$(ECO_BUILD)/patch.key $(TOP_DIR)/route.key))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.key $(ECO_PATCH)
+	$(ECO_ENV) $(call run_layout,eco/scripts/eco_layout.tcl,$(ECO_BUILD)/layout.log)
+	@grep -h "^patch:\|^sweep:\|^after repair:\|^router violations\|^eco_\(global_route\|route\) \|^worst slack\|^tns" \
+	    $(ECO_BUILD)/layout.log
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+$(eval $(call top_stage_key,$(ECO_BUILD)/gds.key,flow/gds.py $(TOP_PARTITION_GDS),$(TOP_GDS_FILES) \
+    $(TOP_BLACK_BOXES),$(ECO_BUILD)/layout.key))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.key $(ECO_BUILD)/final.odb
+	python3 flow/gds.py --def $(ECO_BUILD)/final.def \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS) \
+	    --gds $(TOP_GDS_FILES) --block $(TOP_PARTITION) $(TOP_PARTITION_GDS) \
+	    --black-box $(TOP_BLACK_BOXES) \
+	    --output $@ \
+	    --picture $(ECO_BUILD)/$(TOP).png 2400 \
+	    > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@cat $(ECO_BUILD)/gds.log
+
+# The strip and the changed area, with added cells red and removed ones blue
+$(ECO_BUILD)/eco_detail.png: $(ECO_BUILD)/final.gds eco/scripts/eco_picture.py
+	python3 eco/scripts/eco_picture.py --gds $< --start-def $(TOP_DIR)/final.def \
+	    --eco-def $(ECO_BUILD)/final.def --picture $(ECO_BUILD)/eco_marked.png --detail $@ \
+	    --scratch $(ECO_BUILD)/marked.gds
+
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/eco_detail.png
+
+# ==============================================================================
+# Clock skew across both levels
+# ==============================================================================
+
+# As skew-top, on the ECO's netlist and its own extraction
+ECO_SKEW_INPUTS = flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) \
+                  build/$(TOP_PARTITION)/final.v build/$(TOP_PARTITION)/final.spef
+$(eval $(call top_stage_key,$(ECO_BUILD)/skew.key,$(ECO_SKEW_INPUTS),$(TOP_SKEW_LIMIT) $(TOP_INSERTION_LIMIT) \
+    $(TOP_SKEW_CORNERS),$(ECO_BUILD)/layout.key))
+
+$(ECO_BUILD)/skew.pass: $(ECO_BUILD)/skew.key $(ECO_BUILD)/final.odb
+	@rm -f $@
+	@mkdir -p $(ECO_BUILD)/reports
+	$(foreach corner,$(TOP_SKEW_CORNERS), \
+	    $(ECO_ENV) CORNERS=$(word 1,$(subst :, ,$(corner))) \
+	    SKEW_LIMIT=$(TOP_SKEW_LIMIT) INSERTION_LIMIT=$(TOP_INSERTION_LIMIT) \
+	    SKEW_TOP_NETLIST=$(ECO_BUILD)/final.v SKEW_TOP_SPEF=$(ECO_BUILD)/final.spef \
+	    SKEW_PARTITION_NETLIST=build/$(TOP_PARTITION)/final.v \
+	    SKEW_PARTITION_SPEF=build/$(TOP_PARTITION)/final.spef \
+	    SKEW_PLL_LIB=views/deskew_pll_$(word 2,$(subst :, ,$(corner))).lib \
+	    SKEW_REPORT=$(ECO_BUILD)/reports/skew_$(word 2,$(subst :, ,$(corner))).txt \
+	    $(call run_layout,flow/top/clock_skew.tcl,$(ECO_BUILD)/skew_$(word 2,$(subst :, ,$(corner))).log) \
+	    && tail -1 $(ECO_BUILD)/skew_$(word 2,$(subst :, ,$(corner))).log;)
+	@cat $(ECO_BUILD)/reports/skew_ss.txt
+	@touch $@
+
+eco-skew: $(ECO_BUILD)/skew.pass
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# The frozen check's exceptions in the configuration must be the cells that
+# this build of the ECO removed.
+ECO_SIGNOFF        = $(TOP)_eco
+ECO_SIGNOFF_INPUTS = signoff/$(ECO_SIGNOFF).toml signoff/$(TOP).limits.toml $(ECO_DIR)/design.json \
+                     $(wildcard constraints/$(TOP)_*.sdc)
+$(eval $(call top_stage_key,$(ECO_BUILD)/signoff.key,$(ECO_SIGNOFF_INPUTS),,$(ECO_BUILD)/gds.key $(ECO_SRC)/tree.key))
+
+$(ECO_BUILD)/signoff.pass: $(ECO_BUILD)/signoff.key $(ECO_BUILD)/final.gds $(ECO_BUILD)/skew.pass
+	@rm -f $@
+	python3 eco/scripts/frozen_except.py --check $(ECO_BUILD)/reports/eco_removed.txt signoff/$(ECO_SIGNOFF).toml
+	signoff run signoff/$(ECO_SIGNOFF).toml --out build/signoff/$(ECO_SIGNOFF)
+	@touch $@
+
+eco-signoff: $(ECO_BUILD)/signoff.pass
+
+# Writes the removal list of the current build into the configuration
+eco-frozen-except: $(ECO_BUILD)/final.odb
+	python3 eco/scripts/frozen_except.py $(ECO_BUILD)/reports/eco_removed.txt signoff/$(ECO_SIGNOFF).toml
+
+# ==============================================================================
+# Own checks on the ECO
+# ==============================================================================
+
+# Release 1.0's own scripts, pointed at the ECO's layout, netlist and RTL.
+# The partition is release 1.0's, so only the top's items run again.
+ECO_XCHECK_FILES = $(addprefix $(ECO_SRC)/,$(XCHECK_FILES))
+
+eco-own-checks: $(ECO_SRC)/tree.done
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(ECO_BUILD)/final.v \
+	    SCAN_DIR=$(ECO_BUILD)/scan || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_SIGNOFF=build/signoff/$(ECO_SIGNOFF) \
+	    FLAT_DIR=$(ECO_BUILD)/flat || status=1; \
+	$(MAKE) --no-print-directory eco-skew || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top CHECK_TOP_DEF=$(ECO_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-vt CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck test-checks XCHECK_FILES='$(ECO_XCHECK_FILES)' \
+	    CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
+	exit $$status
+
+# ==============================================================================
+# Hand-off of release 1.1
+# ==============================================================================
+
+# Release 1.0's hand-off recipes on the ECO's database, beside release 1.0's
+# own. The partition, the PLL, the top's abstract and the mode constraints
+# must come out as they were, and the top's layout and netlists must not.
+ECO_HANDOFF_DIR  ?= build/handoff_1_1
+ECO_HANDOFF_WORK ?= build/handoff_1_1_work
+ECO_HANDOFF_SAME  = $(TOP_PARTITION)* deskew_pll* $(TOP).lef constraints/* sdc/$(TOP_PARTITION)_*
+ECO_HANDOFF_CHANGED = $(TOP).gds $(TOP).v $(TOP)_flat.v $(TOP).spef
+
+eco-handoff: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_TOP_DIR=$(ECO_BUILD) \
+	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_HANDOFF_WORK)
+	python3 eco/scripts/compare_handoffs.py --before $(HANDOFF_DIR)/manifest.txt \
+	    --after $(ECO_HANDOFF_DIR)/manifest.txt --same $(ECO_HANDOFF_SAME) \
+	    --changed $(ECO_HANDOFF_CHANGED) --report $(ECO_HANDOFF_DIR)/against_1_0.txt
+
+# The pictures of the README and the ECO's run record
+eco-pictures: $(ECO_BUILD)/eco_detail.png
+	cp $(ECO_BUILD)/eco_marked.png doc/images/eco_1_1.png
+	cp $(ECO_BUILD)/eco_detail.png doc/images/eco_1_1_detail.png
+
 # ==============================================================================
 # Release 1.0 bench on the patched RTL
 # ==============================================================================
