@@ -4,7 +4,7 @@
 # difference, the ECO on the routed top database, and its GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: eco eco-tree eco-synth eco-difference eco-patch eco-skew eco-signoff eco-frozen-except eco-own-checks eco-handoff eco-pictures
+.PHONY: eco eco-tree eco-synth eco-difference eco-patch eco-skew eco-signoff eco-frozen-except eco-own-checks eco-handoff eco-pictures eco-paths
 
 # The ECO of release 1.1. Its patches of the RTL, the bench and the reference
 # model stand in eco/$(ECO), and make applies them to a copy under build/, so
@@ -307,3 +307,18 @@ test-eco-release-bench: $(ECO_SRC)/tree.done
 	grep -q "^FAIL  markers: release 1.0 bench passed" $$log \
 	    || { echo "FAIL  eco-release-bench stopped otherwise on the release 1.0 RTL, see $$log"; exit 1; }; \
 	echo "PASS  eco-release-bench fails on the release 1.0 RTL"
+
+# ==============================================================================
+# Paths into the patched registers
+# ==============================================================================
+
+# Worst setup and hold at the patched registers' data inputs, on release
+# 1.0's routed top and on the ECO, each with its own extraction
+$(ECO_BUILD)/reports/eco_paths_%.txt: eco/scripts/eco_paths.tcl $(ECO_BUILD)/final.odb
+	@mkdir -p $(@D)
+	$(ECO_ENV) ECO_PATHS_DB=$(if $(filter release,$*),$(TOP_DIR),$(ECO_BUILD))/final.odb \
+	    ECO_PATHS_SPEF=$(if $(filter release,$*),$(TOP_DIR),$(ECO_BUILD))/final.spef ECO_PATHS_REPORT=$@ \
+	    $(call run_layout,eco/scripts/eco_paths.tcl,$(ECO_BUILD)/eco_paths_$*.log)
+	@cat $@
+
+eco-paths: $(ECO_BUILD)/reports/eco_paths_release.txt $(ECO_BUILD)/reports/eco_paths_eco.txt
