@@ -21,6 +21,14 @@ The figures in these notes come from the routed top of run 20, built on the
 partition of run 18, unless a row names another run. The block measures
 821.2 x 138.0 um.
 
+Release 1.1 (run 25) is release 1.0 with a functional ECO of the spine's
+south result registers, which hold the last good results where release 1.0
+drives zeros (revision 1.1 of the specification). Its pins, pin order,
+outline, clock tree, LEF abstract and mode constraints are release 1.0's,
+and so are the partition's views. Its GDS, netlists, SPEF and top-level
+Liberty views are handed off anew, and the timing figures of these notes
+hold for it within 0.3 ps.
+
 
 2 Pins
 ======
