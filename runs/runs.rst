@@ -36,6 +36,7 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 23   both levels     hand-off, SDC       +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
 24   both levels     clean sign-off      +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
 25   furling_acq     ECO, sign-off OPEN  +50.4 ps  0      +8.5 ps   0         0      die 113,305 um², 286 cells added
+26   both levels     clean release 1.1   +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 25
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -57,4 +58,6 @@ the same layouts. Run 24 is ``make signoff`` and ``make handoff`` from a
 clean checkout of the last commit that changes a script, with the same
 layouts and verdicts as release 1.0. Run 25 is release 1.1, the functional
 ECO that holds the last good results, made on the routed top of run 24's
-build and open only on its mutant score, as release 1.0.
+build and open only on its mutant score, as release 1.0. Run 26 is
+``make signoff`` and ``make handoff`` of release 1.1 from a clean checkout,
+with the layouts of run 25.
