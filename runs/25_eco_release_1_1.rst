@@ -3,9 +3,9 @@
 .. Functional ECO of release 1.1 on the routed top level
 .. ===========================================================================
 
-==================================================
+===================================================
 Run 25: Release 1.1, ECO that Holds the Last Result
-==================================================
+===================================================
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on
 release 1.0's routed top database. A result with the degenerate flag keeps

@@ -3,9 +3,9 @@
 .. Clean make signoff and make handoff of release 1.1
 .. ===========================================================================
 
-==============================================
+==================================================
 Run 26: Clean Sign-Off and Hand-Off of Release 1.1
-==============================================
+==================================================
 
 A clone of commit ``ef2341a`` with an empty build folder ran
 ``make signoff``, ``make handoff`` and ``make handoff-faults`` in turn, each
