@@ -59,9 +59,17 @@ else
 SYNTH_RUN_DIR := $(PARTITION_DIR)/synth
 endif
 
+# Spare groups: a grid of columns and rows over the core, and one more group
+# at the registers of each region named. The reach (um) is the floorplan
+# check's limit.
+PARTITION_SPARE_GRID    = 4 4
+PARTITION_SPARE_REGIONS = u_peak u_refine u_report
+PARTITION_SPARE_REACH   = 33
+
 PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  SDC_FILE=$(PARTITION_SDC) FLOW_DIR=flow \
-                 FOOTPRINT_TCL=$(PARTITION_DIR)/footprint.tcl
+                 FOOTPRINT_TCL=$(PARTITION_DIR)/footprint.tcl \
+                 SPARE_GRID='$(PARTITION_SPARE_GRID)' SPARE_REGIONS='$(PARTITION_SPARE_REGIONS)'
 
 # Synthesis
 SYNTH_SETTINGS = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(CORR_BITS)
@@ -90,7 +98,8 @@ PARTITION_LOAD = flow/partition/load.tcl flow/common/stage.tcl
 FLOORPLAN_INPUTS   = flow/floorplan_partition.py flow/floorplan_common.py flow/partition/floorplan.tcl \
                      flow/common/floorplan.tcl $(PARTITION_LOAD) flow/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(FAST_LIB_FILES) $(PLACE_SITE) \
-                     $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+                     $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) \
+                     $(SPARE_SETTINGS) $(PARTITION_SPARE_GRID) $(PARTITION_SPARE_REGIONS)
 $(eval $(call stage_key,$(PARTITION_DIR)/floorplan.key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS),$(PARTITION_DIR)/synth/synth.key))
 
 $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/synth/synth.v
@@ -99,6 +108,8 @@ $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/
 	    --cell-report $(PARTITION_DIR)/synth/synth_cells.txt \
 	    --lef $(ADDITIONAL_LEFS) \
 	    --utilization $(CORE_UTILIZATION) --growth $(CORE_GROWTH) \
+	    $(SPARE_FLOORPLAN_ARGS) --spare-grid '$(PARTITION_SPARE_GRID)' \
+	    --spare-regions '$(PARTITION_SPARE_REGIONS)' \
 	    --output $(PARTITION_DIR)/footprint.tcl
 	$(PARTITION_ENV) $(call run_layout,flow/partition/floorplan.tcl,$(PARTITION_DIR)/floorplan.log)
 
@@ -114,9 +125,10 @@ pdn: $(PARTITION_DIR)/pdn.odb
 
 # Placement
 PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) \
-                 $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+                 $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_SETTINGS) $(PARTITION_SPARE_GRID) \
+                 $(PARTITION_SPARE_REGIONS)
 $(eval $(call stage_key,$(PARTITION_DIR)/place.key,flow/partition/place.tcl $(PARTITION_LOAD) \
-    flow/scan_stitch.tcl flow/common/scan.tcl flow/checks.tcl,$(PLACE_SETTINGS),$(PARTITION_DIR)/pdn.key))
+    flow/scan_stitch.tcl flow/common/scan.tcl flow/common/spares.tcl flow/checks.tcl,$(PLACE_SETTINGS),$(PARTITION_DIR)/pdn.key))
 
 $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.key $(PARTITION_DIR)/pdn.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/place.tcl,$(PARTITION_DIR)/place.log)

@@ -82,6 +82,22 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED                = 1
 
+# Spare cells, one group as kind:cell:count. Every spare input is held low
+# through the group's own tie cells, each with at most SPARE_TIE_FANOUT
+# inputs. The kit has no two-input multiplexer, so the mux kind is an AO22
+# with a spare inverter of its group on the select.
+export SPARE_GROUP      = inv:INVx2_ASAP7_75t_R:2 buf:BUFx2_ASAP7_75t_R:1 nand:NAND2x1_ASAP7_75t_R:1 \
+                          nor:NOR2x1_ASAP7_75t_R:1 aoi:AOI22x1_ASAP7_75t_R:1 oai:OAI22x1_ASAP7_75t_R:1 \
+                          mux:AO22x1_ASAP7_75t_R:1 xor:XOR2x2_ASAP7_75t_R:1 xnor:XNOR2x2_ASAP7_75t_R:1 \
+                          flop:SDFHx1_ASAP7_75t_R:1
+export SPARE_TIE_CELL   = TIELOx1_ASAP7_75t_R
+export SPARE_TIES       = 4
+export SPARE_TIE_FANOUT = 8
+
+SPARE_SETTINGS       = $(SPARE_GROUP) $(SPARE_TIE_CELL) $(SPARE_TIES) $(SPARE_TIE_FANOUT)
+SPARE_FLOORPLAN_ARGS = --spare-lef $(SC_LEF) --spare-group '$(SPARE_GROUP)' \
+                       --spare-tie-cell $(SPARE_TIE_CELL) --spare-ties $(SPARE_TIES)
+
 # ==============================================================================
 # Repair
 # ==============================================================================

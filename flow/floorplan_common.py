@@ -66,6 +66,37 @@ def read_lef(paths):
     return macros
 
 
+def add_spare_arguments(parser):
+    parser.add_argument("--spare-lef", nargs="+", default=[])
+    parser.add_argument("--spare-group", default="")
+    parser.add_argument("--spare-tie-cell", default="")
+    parser.add_argument("--spare-ties", type=int, default=0)
+    parser.add_argument("--spare-grid", default="0 0")
+    parser.add_argument("--spare-regions", default="")
+
+
+def spare_area(args):
+    """Groups, cells and cell area of a level's spares.
+
+    Spares are placed after repair and are never resized, so their area
+    joins the core without the growth from synthesis to routing.
+    """
+    if not args.spare_group:
+        return 0, 0, 0.0
+    cells = read_lef(args.spare_lef)
+    columns, rows = (int(word) for word in args.spare_grid.split())
+    groups = columns * rows + len(args.spare_regions.split())
+    group_cells = args.spare_ties
+    group_area = args.spare_ties * cells[args.spare_tie_cell]["width"] * cells[args.spare_tie_cell]["height"]
+    for entry in args.spare_group.split():
+        _, name, count = entry.split(":")
+        if name not in cells:
+            sys.exit(f"no LEF for spare cell {name}")
+        group_cells += int(count)
+        group_area += int(count) * cells[name]["width"] * cells[name]["height"]
+    return groups, groups * group_cells, groups * group_area
+
+
 def read_cell_report(path, macros):
     """Total synthesized cells and area, the macros' area and the count of each macro."""
     total_area = None

@@ -8,8 +8,8 @@ import argparse
 import math
 import sys
 
-from floorplan_common import (M3_OFFSET, M3_PITCH, M4_OFFSET, M4_PITCH, ROW_HEIGHT, SITE_WIDTH, read_cell_report,
-                              read_lef, read_ports, snap_down, snap_up, spread, write_pins)
+from floorplan_common import (M3_OFFSET, M3_PITCH, M4_OFFSET, M4_PITCH, ROW_HEIGHT, SITE_WIDTH, add_spare_arguments,
+                              read_cell_report, read_lef, read_ports, snap_down, snap_up, spare_area, spread, write_pins)
 
 
 def main():
@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--pin-keepout", type=float, default=3.0)
     parser.add_argument("--below-column", type=float, default=5.4)
     parser.add_argument("--core-space", type=float, default=0.27)
+    add_spare_arguments(parser)
     args = parser.parse_args()
 
     macros = {name: macro for name, macro in read_lef(args.lef).items() if macro["block"]}
@@ -47,6 +48,8 @@ def main():
     macro_area = sum(macros[name]["width"] * macros[name]["height"] * count
                      for name, count in macro_count.items())
     core_area = (routed_area + macro_area) / (args.utilization / 100)
+    spare_groups, spare_cells, spare_cell_area = spare_area(args)
+    spare_core_area = spare_cell_area / (args.utilization / 100)
 
     # Strip of partitions, spine and channels near the aspect ratio
     # N * W + extra_w = aspect * (H + extra_h) and W * H = core_area give a
@@ -63,9 +66,11 @@ def main():
     # Rows must remain below the column, where its M5 straps meet the core grid
     height = max(height, column_height + args.below_column)
 
+    # The strip height is held by its neighbours, so the spares widen the
+    # core and leave its height as the logic sets it.
     rows = math.ceil(height / ROW_HEIGHT - 1e-9)
     height = rows * ROW_HEIGHT
-    sites = math.ceil(core_area / height / SITE_WIDTH - 1e-9)
+    sites = math.ceil((core_area + spare_core_area) / height / SITE_WIDTH - 1e-9)
     width = sites * SITE_WIDTH
     die_width = width + 2 * args.core_space
     die_height = height + 2 * args.core_space
@@ -115,11 +120,12 @@ def main():
         y = snap_down(y - M4_OFFSET, M4_PITCH) + M4_OFFSET
         pins.append((name, "M4", die_width, y))
 
-    utilization = (routed_area + macro_area) / (width * height) * 100
+    utilization = (routed_area + spare_cell_area + macro_area) / (width * height) * 100
     summary = [
         f"synthesized cells        {cells}",
         f"synthesized area         {area:.1f} um2 (macros {macro_liberty_area:.1f})",
         f"routed cell estimate     {routed_area:.1f} um2 (x {args.growth})",
+        f"spare cells              {spare_cells} in {spare_groups} groups, {spare_cell_area:.1f} um2",
         f"macro footprint          {macro_area:.1f} um2",
         f"core                     {width:.3f} x {height:.3f} um ({sites} sites, {rows} rows)",
         f"die                      {die_width:.3f} x {die_height:.3f} um",

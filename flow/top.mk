@@ -40,7 +40,8 @@ TOP_ENV = DESIGN_NAME=$(TOP) RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) FLOW_DIR
           TOP_MACRO_LEFS='$(TOP_MACRO_LEFS)' \
           TOP_SLOW_MACRO_LIBS='$(TOP_SLOW_MACRO_LIBS)' \
           TOP_FAST_MACRO_LIBS='$(TOP_FAST_MACRO_LIBS)' \
-          TOP_PLL_HALO=$(TOP_PLL_HALO) TOP_MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)
+          TOP_PLL_HALO=$(TOP_PLL_HALO) TOP_MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+          SPARE_GRID='$(TOP_SPARE_GRID)' SPARE_REGIONS='$(TOP_SPARE_REGIONS)'
 
 # ==============================================================================
 # Stage keys
@@ -103,11 +104,19 @@ TOP_NORTH_CHANNEL     ?= 5.13
 TOP_PLL_HALO          ?= 4.0
 TOP_SPINE_UTILIZATION ?= 50
 
+# Spare groups in the spine: a grid of columns and rows, and one more group
+# at the registers of each region named. The reach (um) is the floorplan
+# check's limit.
+TOP_SPARE_GRID    = 2 5
+TOP_SPARE_REGIONS = u_spine.u_fit.u_sequencer u_spine.u_regs u_spine.u_output.south_
+TOP_SPARE_REACH   = 65
+
 TOP_FLOORPLAN_INPUTS   = flow/floorplan_top.py flow/floorplan_common.py flow/top/floorplan.tcl \
                          flow/common/floorplan.tcl $(TOP_LOAD) flow/scan_swap.tcl $(TOP_MACRO_LEFS)
 TOP_FLOORPLAN_SETTINGS = $(TECH_LEF) $(SC_LEF) $(PLACE_SITE) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) \
                          $(MACRO_ROWS_HALO_Y) $(TOP_CHANNEL) $(TOP_WEST_CHANNEL) $(TOP_NORTH_CHANNEL) \
-                         $(TOP_PLL_HALO) $(TOP_SPINE_UTILIZATION)
+                         $(TOP_PLL_HALO) $(TOP_SPINE_UTILIZATION) $(SPARE_SETTINGS) $(TOP_SPARE_GRID) \
+                         $(TOP_SPARE_REGIONS)
 $(eval $(call top_stage_key,$(TOP_DIR)/floorplan.key,$(TOP_FLOORPLAN_INPUTS),$(TOP_FLOORPLAN_SETTINGS),\
     $(TOP_DIR)/synth/synth.key))
 
@@ -120,6 +129,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key $(TOP_DIR)/synth/synth.v
 	    --channel $(TOP_CHANNEL) --west-channel $(TOP_WEST_CHANNEL) \
 	    --north-channel $(TOP_NORTH_CHANNEL) --pll-halo $(TOP_PLL_HALO) \
 	    --spine-utilization $(TOP_SPINE_UTILIZATION) \
+	    $(SPARE_FLOORPLAN_ARGS) --spare-grid '$(TOP_SPARE_GRID)' --spare-regions '$(TOP_SPARE_REGIONS)' \
 	    --output $(TOP_DIR)/footprint.tcl
 	@grep -h "^# die" $(TOP_DIR)/footprint.tcl
 	$(TOP_ENV) $(call run_layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
@@ -141,10 +151,11 @@ pdn-top: $(TOP_DIR)/pdn.odb
 # Placement
 # ==============================================================================
 
-TOP_PLACE_INPUTS   = flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/scan.tcl $(TOP_LOAD) \
-                     flow/checks.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) $(TOP_FAST_MACRO_LIBS)
+TOP_PLACE_INPUTS   = flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/scan.tcl flow/common/spares.tcl \
+                     $(TOP_LOAD) flow/checks.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) $(TOP_FAST_MACRO_LIBS)
 TOP_PLACE_SETTINGS = $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) \
-                     $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) $(MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER)
+                     $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) $(MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
+                     $(SPARE_SETTINGS) $(TOP_SPARE_GRID) $(TOP_SPARE_REGIONS)
 $(eval $(call top_stage_key,$(TOP_DIR)/place.key,$(TOP_PLACE_INPUTS),$(TOP_PLACE_SETTINGS),$(TOP_DIR)/pdn.key))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key $(TOP_DIR)/pdn.odb

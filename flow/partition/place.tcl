@@ -22,6 +22,17 @@ place_global
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# After the chains are stitched, so that the spare flops stay off them
+source $::env(FLOW_DIR)/common/spares.tcl
+
+set core [[ord::get_db_block] getCoreArea]
+set spare_area [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+insert_spares $spare_area $::env(SPARE_GRID) $::env(SPARE_REGIONS) [[[ord::get_db_block] findBTerm clk] getNet]
+
+# ==============================================================================
 # Ports and electrical repair
 # ==============================================================================
 

@@ -24,6 +24,19 @@ place_global
 source [file dirname [info script]]/scan_stitch.tcl
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# In the spine, after the chains are stitched so that the spare flops stay
+# off them. Their clock is the core net on the partitions' clock pins, from
+# which the clock tree stage takes every register.
+source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FOOTPRINT_TCL)
+
+set core_net [[[lindex [instances_of $::env(TOP_PARTITION)] 0] findITerm clk] getNet]
+insert_spares $footprint(spine) $::env(SPARE_GRID) $::env(SPARE_REGIONS) $core_net
+
+# ==============================================================================
 # Ports and electrical repair
 # ==============================================================================
 
