@@ -62,9 +62,9 @@ endif
 # Spare groups: a grid of columns and rows over the core, and one more group
 # at the registers of each region named. The reach (um) is the floorplan
 # check's limit.
-PARTITION_SPARE_GRID    = 4 4
+PARTITION_SPARE_GRID    = 4 5
 PARTITION_SPARE_REGIONS = u_peak u_refine u_report
-PARTITION_SPARE_REACH   = 33
+PARTITION_SPARE_REACH   = 28
 
 PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  SDC_FILE=$(PARTITION_SDC) FLOW_DIR=flow \
@@ -141,7 +141,7 @@ CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER)
                $(SRAM_CLOCK_BUF_DELAY) $(SRAM_CLOCK_OFFSET) $(MIN_CLK_ROUTING_LAYER) \
                $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
 $(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_LOAD) \
-    $(PARTITION_SDC),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
+    flow/common/spares.tcl $(PARTITION_SDC),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
 
 $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/cts.tcl,$(PARTITION_DIR)/cts.log)
@@ -253,6 +253,16 @@ $(PARTITION_DIR)/equivalence.pass: $(PARTITION_DIR)/equivalence.key $(PARTITION_
 
 equivalence: $(PARTITION_DIR)/equivalence.pass
 
+# Setup slack of the spare regions on the routed layouts, from which the
+# specification derives the spare reach limits
+.PHONY: region-slack
+region-slack:
+	$(PARTITION_ENV) TOP_DESIGN=$(TOP) \
+	    $(call run_layout,scripts/region_slack.tcl,$(PARTITION_DIR)/region_slack.log)
+	@tail -2 $(PARTITION_DIR)/region_slack.log
+	$(TOP_ENV) TOP_DESIGN=$(TOP) $(call run_layout,scripts/region_slack.tcl,$(TOP_DIR)/region_slack.log)
+	@tail -2 $(TOP_DIR)/region_slack.log
+
 # One script of one's own in the partition's stage settings, for inspection
 partition-script:
 	$(PARTITION_ENV) $(call run_layout,$(SCRIPT),$(PARTITION_DIR)/$(notdir $(basename $(SCRIPT))).log)
@@ -280,9 +290,18 @@ ci:
 
 .PHONY: pictures
 
-# The README's picture is the routed strip that the top's GDS stage draws
-pictures: $(TOP_DIR)/final.gds
+# The README's picture is the routed strip that the top's GDS stage draws.
+# The spare pictures mark the spare gates and tie cells red and the spare
+# flops blue, on the partition and on the spine with its neighbours.
+pictures: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
 	cp $(TOP_DIR)/$(TOP).png doc/images/layout.png
+	@mkdir -p build/pictures
+	python3 scripts/spare_picture.py --gds $(PARTITION_DIR)/final.gds --def $(PARTITION_DIR)/final.def \
+	    --picture doc/images/spares_partition.png --width 480 --scratch build/pictures/partition_marked.gds
+	python3 scripts/spare_picture.py --gds $(TOP_DIR)/final.gds --def $(TOP_DIR)/final.def \
+	    --picture doc/images/spares_spine.png --width 480 --scratch build/pictures/top_marked.gds \
+	    --window $$(sed -n 's/^set footprint(spine) *{\([^}]*\)}/\1/p' $(TOP_DIR)/footprint.tcl | \
+	        awk '{print $$1 - 12, $$2 - 0.3, $$3 + 12, $$4 + 0.3}')
 
 # ==============================================================================
 # Sign-off of every level

@@ -109,7 +109,7 @@ TOP_SPINE_UTILIZATION ?= 50
 # check's limit.
 TOP_SPARE_GRID    = 2 5
 TOP_SPARE_REGIONS = u_spine.u_fit.u_sequencer u_spine.u_regs u_spine.u_output.south_
-TOP_SPARE_REACH   = 65
+TOP_SPARE_REACH   = 61
 
 TOP_FLOORPLAN_INPUTS   = flow/floorplan_top.py flow/floorplan_common.py flow/top/floorplan.tcl \
                          flow/common/floorplan.tcl $(TOP_LOAD) flow/scan_swap.tcl $(TOP_MACRO_LEFS)
@@ -196,7 +196,7 @@ TOP_SHIFT_SDC         ?= constraints/$(TOP)_shift.sdc
 TOP_SHIFT_HOLD_MARGIN ?= 20
 TOP_ENV += TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN)
 
-TOP_CTS_INPUTS   = flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/clock.tcl $(TOP_LOAD) $(TOP_SDC) \
+TOP_CTS_INPUTS   = flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/clock.tcl flow/common/spares.tcl $(TOP_LOAD) $(TOP_SDC) \
                    $(TOP_SDC_INCLUDES) $(TOP_SHIFT_SDC) $(TOP_SLOW_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
 TOP_CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(MIN_CLK_ROUTING_LAYER) $(TOP_TRUNK_LAYER) \
                    $(TOP_TRUNK_OFFSET) $(TOP_DROP_BUF) $(TOP_PAD_BUF) $(TOP_PAD_DELAY) $(TOP_TAP_MIN_TREE) \

@@ -205,3 +205,61 @@ proc insert_spares {area grid regions clock_net} {
     global_connect
     puts "spare cells: $group groups, $inserted cells"
 }
+
+# The spare flops' clock pins, taken off before the tree is built. Spread
+# over the whole area, they would otherwise widen the tree's spread for
+# every register.
+proc take_spare_flops_off_clock {} {
+    set iterms {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_g* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        lappend iterms $clock
+    }
+    puts "spare flop clocks taken off: [llength $iterms]"
+    return $iterms
+}
+
+# Each spare flop on the leaf net of the tree whose driver is nearest, so
+# that a fix can use it with the tree as built
+proc hang_spare_flops {iterms} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver {}
+        set registers 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$inst getMaster] isSequential] && ![string match spare_g* [$inst getName]]} {
+                incr registers
+            }
+        }
+        if {$driver ne {} && $registers > 0 && ![[$driver getMaster] isBlock]} {
+            lassign [$driver getLocation] x y
+            lappend leaves [list $net $x $y]
+        }
+    }
+    if {![llength $leaves]} {
+        error "no leaf net of the clock tree found for the spare flops"
+    }
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] flop_x flop_y
+        set best {}
+        foreach leaf $leaves {
+            lassign $leaf net x y
+            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+        $iterm connect [lindex $best 1]
+    }
+    puts "spare flops hung on the tree: [llength $iterms] on [llength [lsort -unique [lmap iterm $iterms {[$iterm getNet] getName}]]] leaf nets"
+}

@@ -41,6 +41,9 @@ dict for {name iterms} $sram_pins {
 }
 puts "sram clock pins taken off: [llength [concat {*}[dict values $sram_pins]]] on [dict size $sram_pins] macros"
 
+source $::env(FLOW_DIR)/common/spares.tcl
+set spare_clocks [take_spare_flops_off_clock]
+
 # ==============================================================================
 # Register tree
 # ==============================================================================
@@ -64,7 +67,8 @@ estimate_parasitics -placement
 # 50 ps of hold without padding them with buffers.
 set register_arrivals {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    if {![dict exists $sram_pins [get_name [get_property $pin instance]]]} {
+    set owner [get_name [get_property $pin instance]]
+    if {![dict exists $sram_pins $owner] && ![string match spare_g* $owner]} {
         lappend register_arrivals [get_property $pin arrival_max_rise]
     }
 }
@@ -123,6 +127,8 @@ dict for {name iterms} $sram_pins {
     incr tap_count
 }
 puts "sram clock taps: $tap_count, aimed at [format %.1f $tap_target] ps against a mean of [format %.1f $mean_arrival] ps"
+
+hang_spare_flops $spare_clocks
 
 global_connect
 detailed_placement

@@ -49,6 +49,11 @@ foreach port {scan_en scan_mode} {
 
 repair_design -case_ports
 
+# rst_n is timed by a bound alone, so timing repair would take its port
+# buffer out again. The buffer is held.
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] \
+    -filter "direction == input"]]
+
 # ==============================================================================
 # Detailed placement
 # ==============================================================================

@@ -82,6 +82,9 @@ estimate_parasitics -placement
 # Sinks
 # ==============================================================================
 
+source $::env(FLOW_DIR)/common/spares.tcl
+set spare_clocks [take_spare_flops_off_clock]
+
 # Every load comes off the core net, which then feeds the trunk root alone.
 set partition_pins {}
 set register_pins {}
@@ -392,6 +395,7 @@ clock_tree_synthesis \
     -apply_ndr none \
     -no_inverters
 unset_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
+hang_spare_flops $spare_clocks
 detailed_placement
 estimate_parasitics -placement
 
