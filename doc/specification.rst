@@ -826,6 +826,122 @@ The crossing needs about 15% of the M6 tracks. M7 runs north to south and is
 left for short stubs and for the via stacks down to the partitions' supply
 straps.
 
+8.5 Spare Cells
+---------------
+
+Both levels carry spare cells in the base layers, so that a later fix can be
+made on the metal and via masks alone. The spares stand in groups. Every
+group holds the same mix of cells, which covers what a small fix of control
+logic usually needs: an inversion or a buffer, a two-input gate, an enable or
+select term, a multiplexer, a compare bit and one register. The kit's library
+has no two-input multiplexer, so the mux kind is an AO22 whose select is
+inverted by one of the group's spare inverters. The mix of one group is
+listed below.
+
+==========  ========================  =====  ======  ==================================================
+Kind        Cell                      Count  Inputs  Typical use in a fix
+==========  ========================  =====  ======  ==================================================
+inv         ``INVx2_ASAP7_75t_R``     2      1       polarity, a select for the mux kind, a pair as a buffer
+buf         ``BUFx2_ASAP7_75t_R``     1      1       a delay or a split load
+nand        ``NAND2x1_ASAP7_75t_R``   1      2       a qualified enable or clear
+nor         ``NOR2x1_ASAP7_75t_R``    1      2       a qualified enable or clear
+aoi         ``AOI22x1_ASAP7_75t_R``   1      4       a sum of two enable terms
+oai         ``OAI22x1_ASAP7_75t_R``   1      4       a product of two enable terms
+mux         ``AO22x1_ASAP7_75t_R``    1      4       a two-input select, with a spare inverter
+xor         ``XOR2x2_ASAP7_75t_R``    1      2       a compare or parity bit
+xnor        ``XNOR2x2_ASAP7_75t_R``   1      2       a compare or parity bit
+flop        ``SDFHx1_ASAP7_75t_R``    1      3       a state bit or a pipeline stage
+tie         ``TIELOx1_ASAP7_75t_R``   4      ``-``   holds the 26 inputs above low, at most 8 each
+==========  ========================  =====  ======  ==================================================
+
+The registers of both levels have no reset pin, since their reset is
+synchronous and lies in the logic, and the scan swap makes each of them an
+``SDFH`` flop. The spare flop is the same kind. Its ``D``, ``SE`` and ``SI``
+are tied low and its ``QN`` is open, like every spare output. Spares are
+placed after the scan chains are stitched, so no spare flop is on a chain and
+the chains keep their specified count and lengths. A fix that uses a spare
+flop therefore adds a register that scan does not reach, and the fix must be
+covered by its own test. The spare flop is clocked from the register tree.
+Its clock pin is taken off while the tree is built, because 23 flops spread
+over the partition had doubled the tree's spread from 13 to 26 ps in a trial,
+and is then joined to the leaf net whose driver is nearest. A fix can
+therefore use a spare flop without a base-layer change to the clock tree.
+
+Spare inputs are held low through tie cells, never straight to a rail. Each
+tie cell drives at most 8 inputs of its own group, so that every tie net
+stays within its group and a fix that cuts one input changes one short net.
+The spare gates and tie cells are marked dont_touch in the database, so
+repair never resizes or buffers them and no sweep removes them. The spare
+flops stay free, because the clock tree builder stops on a held flop.
+
+Groups are placed on an even grid over the standard-cell area of the level,
+and one more group is placed at the register centre of each region where a
+late fix is most likely. Each group is moved to the nearest point that
+clears every macro, the PLL and their halos by 1.5 um. The channels carry
+repeaters, clock buffers and the report transport registers, which are
+pipeline stages without logic, so they get no spares. The groups and counts
+of each level are listed below, with their share of the level's logic.
+
+=======================================  ===================================  ===================================
+Item                                     Partition                            Top level (spine)
+=======================================  ===================================  ===================================
+Grid (columns x rows)                    4 x 5 over the core                  2 x 5 over the spine
+Regions with a group of their own        peak (``u_peak``), interpolation     sequencer (``u_sequencer``),
+                                         (``u_refine``), report               register block (``u_regs``), south
+                                         (``u_report``)                       result registers (``south_*``)
+Groups                                   23                                   13
+Gates (inv x 2, other kinds x 1)         230, 1.1% of the logic gates         130, 1.2% of the logic gates
+Flops                                    23, 0.5% of 4,621 registers          13, 0.4% of 3,676 registers
+Tie cells                                92                                   52
+Cells in all                             345                                  195
+Cell area                                37.9 um², 0.9% of the routed cells   21.4 um², 0.8% of the routed cells
+Reach limit                              28 um                                61 um
+=======================================  ===================================  ===================================
+
+The share of the partition is bounded by its die-area goal, since the spares
+must fit the 91 um² between the die of run 16 and the goal at 52%
+utilization. The spine takes a similar share.
+
+**Spare reach.** The reach of a level is the largest distance, measured
+along x and y as a wire runs, from any point of the level's standard-cell
+rows to the centre of the nearest spare of each kind. A fix places a spare
+in a path and adds a wire of at most twice the reach, from the net to the
+spare and from the spare to the load. The limit is chosen so that this
+added stage still closes at 1.0625 GHz on the slower paths of the regions
+where fixes are most likely. Their endpoints' setup slack at SS was measured
+on release 1.1's routed layouts, with the locked setup uncertainty of 28 ps
+and the 5% OCV derate already applied (run 27). One endpoint in ten has
+less than 118.9 ps in the partition's regions and less than 230.4 ps in the
+spine's, and the slack of that tenth percentile is the budget. The added
+delay of a stage driven by a spare of drive k and intrinsic delay t\ :sub:`0`
+through a wire of length L is
+
+::
+
+    d = t0 + k c L + r c L² / 2
+
+with the flow's signal wire values for M2 to M5 (r = 32.3 ohm/um,
+c = 0.173 fF/um). The mux kind binds, with t\ :sub:`0` = 40.3 ps and
+k = 6.43 ps/fF at SS. With d times 1.05 for OCV equal to the budget, the
+partition allows L = 57.3 um and the spine L = 123 um, so the reach limits
+are 28 um and 61 um. A fix on one of the slowest tenth of those paths needs
+a spare nearer than the limit, or a base-layer change.
+
+**Area.** Spares count toward utilization. They are placed after repair and
+are never resized, so their area joins the core without the growth from
+synthesis to routing. The strip height is held by its neighbours, so the
+spares widen the partition core and leave its height as the logic sets it:
+
+::
+
+    core at 52%     (4,334 + 38 + 1,639) / 0.52 = 11,559 um², 87.75 x 131.76 um (1,625 sites, 488 rows)
+    die             88.29 x 132.3 um = 11,681 um², against the goal of at most 11,700 um²
+
+The spine takes its spares at 50% as well, which widens it from 45.41 to
+45.68 um. The die of release 1.2 is 825.9 x 138.0 um (113,946 um²), against
+the goal of at most 114,000 um², with channels of 8.1 to 8.2 um and an
+aspect of 5.99:1.
+
 
 9 Clock Tree
 ============
