@@ -88,7 +88,7 @@ export OR_SEED                = 1
 # with a spare inverter of its group on the select.
 export SPARE_GROUP      = inv:INVx2_ASAP7_75t_R:2 buf:BUFx2_ASAP7_75t_R:1 nand:NAND2x1_ASAP7_75t_R:1 \
                           nor:NOR2x1_ASAP7_75t_R:1 aoi:AOI22x1_ASAP7_75t_R:1 oai:OAI22x1_ASAP7_75t_R:1 \
-                          mux:AO22x1_ASAP7_75t_R:1 xor:XOR2x2_ASAP7_75t_R:1 xnor:XNOR2x2_ASAP7_75t_R:1 \
+                          mux:AO22x2_ASAP7_75t_R:1 xor:XOR2x1_ASAP7_75t_R:1 xnor:XNOR2x1_ASAP7_75t_R:1 \
                           flop:SDFHx1_ASAP7_75t_R:1
 export SPARE_TIE_CELL   = TIELOx1_ASAP7_75t_R
 export SPARE_TIES       = 4

@@ -189,8 +189,8 @@ proc insert_spares {area grid regions clock_net} {
             $net setDoNotTouch 1
         }
 
-        # Repair and sweeps leave the gates alone. The flops stay free, since
-        # the tree builder stops on a held flop.
+        # Repair and sweeps leave the gates alone. The flops are held once
+        # they are on the tree, since the tree builder stops on a held flop.
         foreach inst $members {
             if {![[$inst getMaster] isSequential]} {
                 $inst setDoNotTouch 1
@@ -223,34 +223,44 @@ proc take_spare_flops_off_clock {} {
     return $iterms
 }
 
-# Each spare flop on the leaf net of the tree whose driver is nearest, so
-# that a fix can use it with the tree as built
-proc hang_spare_flops {iterms} {
+# Each spare flop on the leaf net of the register tree whose driver is
+# nearest, so that a fix can use it with the tree as built. Leaf nets are
+# found from ROOT_NET through buffers and inverters only, so no flop lands on
+# an SRAM tap, a clock gate's branch or another clock's tree. Once on the
+# tree the flops are held like the other spares.
+proc hang_spare_flops {iterms root_net} {
+    set tree [list $root_net]
     set leaves {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        set net [lindex $tree $index]
         set driver {}
         set registers 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
+            set master [$inst getMaster]
             if {[$iterm isOutputSignal]} {
                 set driver $inst
-            } elseif {[[$inst getMaster] isSequential] && ![string match spare_g* [$inst getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]] && [$iterm isInputSignal]} {
+                set next [[lindex [lmap output [$inst getITerms] {
+                    expr {[$output isOutputSignal] ? $output : [continue]}}] 0] getNet]
+                if {$next ne "NULL" && $next ni $tree} {
+                    lappend tree $next
+                }
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match spare_g* [$inst getName]]} {
                 incr registers
             }
         }
-        if {$driver ne {} && $registers > 0 && ![[$driver getMaster] isBlock]} {
+        if {$driver ne {} && $registers > 0} {
             lassign [$driver getLocation] x y
             lappend leaves [list $net $x $y]
         }
     }
     if {![llength $leaves]} {
-        error "no leaf net of the clock tree found for the spare flops"
+        error "no leaf net below [$root_net getName] for the spare flops"
     }
     foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] flop_x flop_y
+        set flop [$iterm getInst]
+        lassign [$flop getLocation] flop_x flop_y
         set best {}
         foreach leaf $leaves {
             lassign $leaf net x y
@@ -260,6 +270,7 @@ proc hang_spare_flops {iterms} {
             }
         }
         $iterm connect [lindex $best 1]
+        $flop setDoNotTouch 1
     }
-    puts "spare flops hung on the tree: [llength $iterms] on [llength [lsort -unique [lmap iterm $iterms {[$iterm getNet] getName}]]] leaf nets"
+    puts "spare flops hung on the tree: [llength $iterms] on [llength [lsort -unique [lmap iterm $iterms {[$iterm getNet] getName}]]] of [llength $leaves] leaf nets below [$root_net getName]"
 }

@@ -128,7 +128,7 @@ dict for {name iterms} $sram_pins {
 }
 puts "sram clock taps: $tap_count, aimed at [format %.1f $tap_target] ps against a mean of [format %.1f $mean_arrival] ps"
 
-hang_spare_flops $spare_clocks
+hang_spare_flops $spare_clocks [[$block findBTerm clk] getNet]
 
 global_connect
 detailed_placement

@@ -395,7 +395,7 @@ clock_tree_synthesis \
     -apply_ndr none \
     -no_inverters
 unset_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
-hang_spare_flops $spare_clocks
+hang_spare_flops $spare_clocks $core_net
 detailed_placement
 estimate_parasitics -placement
 
