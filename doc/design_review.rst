@@ -17,7 +17,10 @@ fix now in the plan and the test or run that covers it. Rows DR-01 to DR-10
 come from the first review and rows R2-1 to R2-6 from a second reading of the
 fixed plan. Rows FC-1 to FC-5 come from the review of the change that forwards
 the core clock for PLL bypass, which answered R2-3. Rows L-1 to L-3 are faults
-that later runs found. Every test named below passes in the simulator on the
+that later runs found. Rows SP-1 to SP-9 come from the review of the spare-cell
+plan of release 1.2 (section 8.5 of the specification), which a reviewer who
+had no part in it read with the requirements alone, before the release's
+layout. Every test named below passes in the simulator on the
 RTL at its chosen correlator width of 8 bits, except where a row says
 otherwise. The sign-off of run 20, the top rebuilt on the partition of run 18
 with the fixes of rows R2-2 and FC-5, ended OPEN. Every check passed except
@@ -333,3 +336,96 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
      - Run 17 (``VSS`` 1.50%, ``VDD`` 0.55%, ``VDD_PLL`` 0.76%, estimates),
        where the grid stage also stopped as intended on a floorplan with
        ``u_sc0`` moved north by 2.7 um.
+   * - SP-1
+     - The reach budget is the slack of the tenth percentile of the likely-fix
+       endpoints, so one endpoint in ten cannot take a spare at the limit.
+       An endpoint of the refinement with 60 ps of slack fails by 59 ps
+       through a mux spare at the reach, and below 42 ps no spare closes at
+       any distance. The plan gave no reason for the tenth percentile.
+     - high
+     - Partly fixed. The plan now names the slowest tenth (the refinement's
+       and the peak's arithmetic, down to 52.3 ps) and says that a fix there
+       needs a spare nearer than the limit, placed from that path's own
+       slack, or a base-layer change. A budget taken from the worst slack
+       (52.3 ps) would need a spare within about 10 um of every point, which
+       the die-area goal does not allow, and the mux kind would serve at no
+       distance.
+     - Run 27 (the slack distribution) and the same script on release 1.2
+       (run 29).
+   * - SP-2
+     - The mux kind's delay left out its select inverter. With the
+       inverter, t0 is about 55 ps and the partition's limit falls to about
+       23.5 um, which the 4 x 5 grid misses at every grid cell's corner
+       (24.2 um).
+     - high
+     - The mux kind is counted with its inverter, and the cells with the
+       least intrinsic delay at this budget are used: AO22x2 for the mux,
+       XOR2x1 and XNOR2x1 for the compare bits. The mux binds at 27.6 um,
+       so the limit is 27 um.
+     - Floorplan check on the routed partition of run 29 (reach 25.6 um for
+       every kind).
+   * - SP-3
+     - The derivation charged both legs of the added wire at the spare's
+       drive, while the first leg is driven by the old cell. A weak old
+       driver makes that leg about three times slower.
+     - medium
+     - The formula now charges the first leg at the drive of the weakest
+       cell the flow may use (6.61 ps/fF, an x1 cell). The driver in the
+       failing case, a xp33 cell, is on the flow's don't-use list.
+     - Section 8.5 of the specification. No run measures a fix.
+   * - SP-4
+     - Reach was defined over every standard-cell row, and at the top the
+       rows of the west channel lie about 400 um from the nearest spine
+       group, against the 61 um limit.
+     - medium
+     - Reach is defined over the rows of the area that holds the spares,
+       the spine at the top. A fix in a channel needs a base-layer change,
+       as the plan now says.
+     - Floorplan check on the top of run 29 (reach 26.4 um in the spine).
+   * - SP-5
+     - Each spare flop was joined to the leaf net whose driver was nearest,
+       which could be an SRAM's early tap or, in the spine, the register
+       port's ``reg_clk`` tree, so a fix would lose up to 61 ps of setup or
+       cross clocks unsynchronized.
+     - medium
+     - Leaf nets are now found from the level's clock root through buffers
+       and inverters alone, and only those that drive registers count.
+     - Runs 29: 23 spare flops on 23 of 203 leaf nets below ``clk`` in the
+       partition, 13 on 13 of 133 below the core net at the top, and the
+       spare flops within the register spread of the clock report.
+   * - SP-6
+     - The spare flops were left free after their clock was joined, so
+       timing repair, a sweep or legalization could resize, remove or move
+       them.
+     - medium
+     - The flops are marked dont_touch once they are on the tree. The
+       floorplan check holds every spare to its cell, and reach is measured
+       on the routed layout, where legalization has moved the spares by a
+       few sites at most.
+     - Floorplan check on the routed layouts of run 29.
+   * - SP-7
+     - The top die of 113,946 um² leaves 54 um² below the goal, and one
+       more site in each partition slot would exceed it.
+     - medium
+     - The floorplan script places the slots for the wider partition anew,
+       and the die is as built. The plan states that a later growth of the
+       partition must come from its height or from fewer spares.
+     - Run 29 (die 825.9 x 138.0 um, the sign-off's die-area goal).
+   * - SP-8
+     - The plan said that no register has a reset pin, but the reset
+       synchronizers' flops have an asynchronous reset, and the mix has no
+       such flop without a reason.
+     - low
+     - The statement is corrected, and the reason is given: the
+       synchronizers stand behind their wrapper and are not a place where
+       a fix is expected.
+     - Section 8.5 of the specification.
+   * - SP-9
+     - The sizes section still showed run 16's core and spine, the cell
+       counts were not updated, and the shares were given for the groups
+       only.
+     - low
+     - The sizes table gains a release 1.2 column, section 12.1 gives the
+       spares' cells, and section 8.5 lists the count and share of each
+       kind.
+     - Section 8 and 12 of the specification.

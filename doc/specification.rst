@@ -772,7 +772,8 @@ the partition again with the measured 19%:
     core at 52%     (4,334 + 1,639) / 0.52 = 11,487 um², 87.2 x 131.8 um (488 rows)
     die             core + 0.27 um on each side = 87.75 x 132.3 um
 
-The routed partition of run 16 fills 51.8% of its core. The spine takes the
+The routed partition of run 16 fills 51.8% of its core. Release 1.2 adds
+the spare cells of section 8.5, whose area joins the core as derived there. The spine takes the
 top level's own cells (2,196 um² synthesized, 25% growth) at 50% with the PLL
 block, which gives 2,745 / 0.50 + 28 x 26 = 6,219 um² over the core height of
 137.4 um, or 45.3 um. The die width is the sum of 8 x 87.75 um of partitions,
@@ -783,18 +784,18 @@ at 8.1 to 8.2 um. The height is the partition die, a north channel of 5.1 um
 and the margins. The sizes of the plan and of both built tops are listed
 below.
 
-=====================================  ======================  ==========================  ==========================
-Item                                   Plan estimate           Run 02 partition,           Run 16 partition,
-                                                               top of runs 14 and 15       top of run 20
-=====================================  ======================  ==========================  ==========================
-Growth from synthesis to routing       25%                     25% (estimate)              19% (measured in run 02)
-Partition core                         86 x 135 um             88.9 x 133.9 um             87.2 x 131.8 um
-Partition die                          ``-``                   89.5 x 134.5 um             87.75 x 132.3 um
-Partition utilization, routed          52%                     50.1%                       51.8%
-Spine                                  50 x 135 um             44.9 x 139.6 um             45.3 x 137.4 um
-Channels (between, west, north)        8, 8 and 5 um           8.1, 8.1 and 5.1 um         8.1 to 8.2, 8.1 and 5.1 um
-Die                                    810 x 142 um, 5.7:1     834.2 x 140.1 um, 5.95:1    821.2 x 138.0 um, 5.95:1
-=====================================  ======================  ==========================  ==========================
+=====================================  ======================  ==========================  ==========================  ==========================
+Item                                   Plan estimate           Run 02 partition,           Run 16 partition,           Release 1.2 with spares
+                                                               top of runs 14 and 15       top of run 20               (run 29)
+=====================================  ======================  ==========================  ==========================  ==========================
+Growth from synthesis to routing       25%                     25% (estimate)              19% (measured in run 02)    19%, spares not grown
+Partition core                         86 x 135 um             88.9 x 133.9 um             87.2 x 131.8 um             87.75 x 131.76 um
+Partition die                          ``-``                   89.5 x 134.5 um             87.75 x 132.3 um            88.29 x 132.3 um
+Partition utilization, routed          52%                     50.1%                       51.8%                       51.9%
+Spine                                  50 x 135 um             44.9 x 139.6 um             45.3 x 137.4 um             45.7 x 137.4 um
+Channels (between, west, north)        8, 8 and 5 um           8.1, 8.1 and 5.1 um         8.1 to 8.2, 8.1 and 5.1 um  8.1 to 8.2, 8.1 and 5.1 um
+Die                                    810 x 142 um, 5.7:1     834.2 x 140.1 um, 5.95:1    821.2 x 138.0 um, 5.95:1    825.9 x 138.0 um, 5.99:1
+=====================================  ======================  ==========================  ==========================  ==========================
 
 The top of run 20, built on the partition of run 18, which keeps the
 floorplan of run 16, has a die of 113,305 um² against the goal of at most
@@ -847,101 +848,140 @@ nand        ``NAND2x1_ASAP7_75t_R``   1      2       a qualified enable or clear
 nor         ``NOR2x1_ASAP7_75t_R``    1      2       a qualified enable or clear
 aoi         ``AOI22x1_ASAP7_75t_R``   1      4       a sum of two enable terms
 oai         ``OAI22x1_ASAP7_75t_R``   1      4       a product of two enable terms
-mux         ``AO22x1_ASAP7_75t_R``    1      4       a two-input select, with a spare inverter
-xor         ``XOR2x2_ASAP7_75t_R``    1      2       a compare or parity bit
-xnor        ``XNOR2x2_ASAP7_75t_R``   1      2       a compare or parity bit
+mux         ``AO22x2_ASAP7_75t_R``    1      4       a two-input select, with a spare inverter
+xor         ``XOR2x1_ASAP7_75t_R``    1      2       a compare or parity bit
+xnor        ``XNOR2x1_ASAP7_75t_R``   1      2       a compare or parity bit
 flop        ``SDFHx1_ASAP7_75t_R``    1      3       a state bit or a pipeline stage
 tie         ``TIELOx1_ASAP7_75t_R``   4      ``-``   holds the 26 inputs above low, at most 8 each
 ==========  ========================  =====  ======  ==================================================
 
 The registers of both levels have no reset pin, since their reset is
 synchronous and lies in the logic, and the scan swap makes each of them an
-``SDFH`` flop. The spare flop is the same kind. Its ``D``, ``SE`` and ``SI``
-are tied low and its ``QN`` is open, like every spare output. Spares are
-placed after the scan chains are stitched, so no spare flop is on a chain and
-the chains keep their specified count and lengths. A fix that uses a spare
-flop therefore adds a register that scan does not reach, and the fix must be
-covered by its own test. The spare flop is clocked from the register tree.
-Its clock pin is taken off while the tree is built, because 23 flops spread
-over the partition had doubled the tree's spread from 13 to 26 ps in a trial,
-and is then joined to the leaf net whose driver is nearest. A fix can
+``SDFH`` flop. The spare flop is the same kind. The only flops with an
+asynchronous reset are the two stages of each reset synchronizer, which
+stand behind their wrapper and are not a place where a fix is expected, so
+the mix has no flop of that kind. The spare flop's ``D``, ``SE`` and ``SI``
+are tied low and its ``QN`` is open, like every spare output.
+
+Spares are placed after global placement and the stitching of the scan
+chains, before repair. No spare flop is therefore on a chain, and the
+chains keep their specified count and lengths. A fix that uses a spare flop
+adds a register that scan does not reach, and the fix must be covered by its
+own test. The spare flop is clocked from the register tree. Its clock pin is
+taken off while the tree is built, because 19 spare flops as sinks had
+doubled the partition tree's spread from 13 to 26 ps in a trial (run 28),
+and is then joined to the nearest leaf net of the register tree. Leaf nets
+are those reached from the level's clock root through buffers and inverters
+alone that drive registers, so a spare flop never lands on an SRAM's early
+tap, a clock gate's branch or the register port's clock. A fix can
 therefore use a spare flop without a base-layer change to the clock tree.
 
 Spare inputs are held low through tie cells, never straight to a rail. Each
 tie cell drives at most 8 inputs of its own group, so that every tie net
 stays within its group and a fix that cuts one input changes one short net.
-The spare gates and tie cells are marked dont_touch in the database, so
-repair never resizes or buffers them and no sweep removes them. The spare
-flops stay free, because the clock tree builder stops on a held flop.
+The spare gates and tie cells are marked dont_touch in the database as they
+are placed, so repair never resizes or buffers them and no sweep removes
+them. The spare flops are held in the same way once they are on the tree,
+because the clock tree builder stops on a held flop. Later legalization can
+still move a spare by a few sites, so reach is measured on the routed
+layout.
 
 Groups are placed on an even grid over the standard-cell area of the level,
 and one more group is placed at the register centre of each region where a
 late fix is most likely. Each group is moved to the nearest point that
 clears every macro, the PLL and their halos by 1.5 um. The channels carry
 repeaters, clock buffers and the report transport registers, which are
-pipeline stages without logic, so they get no spares. The groups and counts
-of each level are listed below, with their share of the level's logic.
+pipeline stages without logic, so they get no spares, and a fix there needs
+a base-layer change. The groups of each level are listed below.
 
 =======================================  ===================================  ===================================
-Item                                     Partition                            Top level (spine)
+Item                                     Partition                            Top level
 =======================================  ===================================  ===================================
-Grid (columns x rows)                    4 x 5 over the core                  2 x 5 over the spine
+Standard-cell area with spares           the core                             the spine
+Grid (columns x rows)                    4 x 5                                2 x 5
 Regions with a group of their own        peak (``u_peak``), interpolation     sequencer (``u_sequencer``),
                                          (``u_refine``), report               register block (``u_regs``), south
                                          (``u_report``)                       result registers (``south_*``)
 Groups                                   23                                   13
-Gates (inv x 2, other kinds x 1)         230, 1.1% of the logic gates         130, 1.2% of the logic gates
-Flops                                    23, 0.5% of 4,621 registers          13, 0.4% of 3,676 registers
-Tie cells                                92                                   52
-Cells in all                             345                                  195
-Cell area                                37.9 um², 0.9% of the routed cells   21.4 um², 0.8% of the routed cells
-Reach limit                              28 um                                61 um
+Cell area                                38.9 um², 0.9% of the routed cells   22.0 um², 0.8% of the routed cells
+Reach limit                              27 um                                69 um
 =======================================  ===================================  ===================================
 
-The share of the partition is bounded by its die-area goal, since the spares
-must fit the 91 um² between the die of run 16 and the goal at 52%
-utilization. The spine takes a similar share.
+The count of each kind is listed below as a share of the level's
+synthesized cells (25,687 in the partition and 14,640 at the top) and, for
+the flops, of its registers (4,621 and 3,676).
+
+==========  =================  =================
+Kind        Partition          Top level
+==========  =================  =================
+inv         46, 0.18%          26, 0.18%
+buf         23, 0.09%          13, 0.09%
+nand        23, 0.09%          13, 0.09%
+nor         23, 0.09%          13, 0.09%
+aoi         23, 0.09%          13, 0.09%
+oai         23, 0.09%          13, 0.09%
+mux         23, 0.09%          13, 0.09%
+xor         23, 0.09%          13, 0.09%
+xnor        23, 0.09%          13, 0.09%
+flop        23, 0.50% of regs  13, 0.35% of regs
+tie         92                 52
+All         345, 1.3%          195, 1.3%
+==========  =================  =================
+
+The total of the partition is bounded by its die-area goal, since the
+spares must fit the 91 um² between the die of run 16 and the goal at 52%
+utilization. The grid is then the coarsest that meets the reach limit, and
+the spine takes the same share.
 
 **Spare reach.** The reach of a level is the largest distance, measured
-along x and y as a wire runs, from any point of the level's standard-cell
-rows to the centre of the nearest spare of each kind. A fix places a spare
-in a path and adds a wire of at most twice the reach, from the net to the
-spare and from the spare to the load. The limit is chosen so that this
-added stage still closes at 1.0625 GHz on the slower paths of the regions
-where fixes are most likely. Their endpoints' setup slack at SS was measured
-on release 1.1's routed layouts, with the locked setup uncertainty of 28 ps
-and the 5% OCV derate already applied (run 27). One endpoint in ten has
-less than 118.9 ps in the partition's regions and less than 230.4 ps in the
-spine's, and the slack of that tenth percentile is the budget. The added
-delay of a stage driven by a spare of drive k and intrinsic delay t\ :sub:`0`
-through a wire of length L is
+along x and y as a wire runs, from any point of the standard-cell rows of
+the area that holds its spares (the partition's core, the top level's
+spine) to the centre of the nearest spare of each kind. A fix places a
+spare next to a load and feeds it from the old net. The old driver then
+carries up to one reach of extra wire to the spare, and the spare drives up
+to one reach of wire to the load. The limit is chosen so that this added
+stage still closes at 1.0625 GHz on all but the slowest tenth of the paths
+in the regions where fixes are most likely. Their endpoints' setup slack at
+SS was measured on release 1.1's routed layouts, with the locked setup
+uncertainty of 28 ps and the 5% OCV derate applied (run 27). The tenth
+percentile is 118.9 ps in the partition's regions and 230.4 ps in the
+spine's, and it is the budget once divided by 1.05 for OCV on the added
+stage. The slowest tenth in the partition's regions are the refinement's
+and the peak's arithmetic paths, down to 52.3 ps. A fix there needs a spare
+nearer than the limit, placed from that path's own slack, or a base-layer
+change. The added delay of the stage at reach R is
 
 ::
 
-    d = t0 + k c L + r c L² / 2
+    d = t0 + (k + kd) c R + r c R²
 
-with the flow's signal wire values for M2 to M5 (r = 32.3 ohm/um,
-c = 0.173 fF/um). The mux kind binds, with t\ :sub:`0` = 40.3 ps and
-k = 6.43 ps/fF at SS. With d times 1.05 for OCV equal to the budget, the
-partition allows L = 57.3 um and the spine L = 123 um, so the reach limits
-are 28 um and 61 um. A fix on one of the slowest tenth of those paths needs
-a spare nearer than the limit, or a base-layer change.
+where t0 and k are the spare's intrinsic delay and drive at SS, kd is the
+drive of the weakest cell the flow may use as the old driver (6.61 ps/fF,
+an x1 cell, since cells below x1 are not used), and r = 32.3 ohm/um and
+c = 0.173 fF/um are the flow's signal wire values for M2 to M5. The mux kind
+binds in the partition, counted with its select inverter (t0 = 62.1 ps,
+k = 3.23 ps/fF), and allows R = 27.6 um. The XOR kind binds at the top
+(t0 = 35.1 ps, k = 6.37 ps/fF) and allows R = 69.9 um. The limits are
+therefore 27 um and 69 um. The spare flop is held to the same limit,
+although its own paths are new and have no slack in the regions to draw on.
 
-**Area.** Spares count toward utilization. They are placed after repair and
+**Area.** Spares count toward utilization and toward the cell counts. They
 are never resized, so their area joins the core without the growth from
 synthesis to routing. The strip height is held by its neighbours, so the
 spares widen the partition core and leave its height as the logic sets it:
 
 ::
 
-    core at 52%     (4,334 + 38 + 1,639) / 0.52 = 11,559 um², 87.75 x 131.76 um (1,625 sites, 488 rows)
+    core at 52%     (4,334 + 39 + 1,639) / 0.52 = 11,561 um², 87.75 x 131.76 um (1,625 sites, 488 rows)
     die             88.29 x 132.3 um = 11,681 um², against the goal of at most 11,700 um²
 
-The spine takes its spares at 50% as well, which widens it from 45.41 to
-45.68 um. The die of release 1.2 is 825.9 x 138.0 um (113,946 um²), against
-the goal of at most 114,000 um², with channels of 8.1 to 8.2 um and an
-aspect of 5.99:1.
-
+The floorplan script places the partition slots on the top's tracks again
+for the wider partition. The spine takes its spares at 50% as well, which
+widens it from 45.41 to 45.74 um. The die of release 1.2 is 825.9 x 138.0 um
+(113,946 um²), against the goal of at most 114,000 um², with channels of
+8.1 to 8.2 um and an aspect of 5.99:1. One more site in each of the eight
+slots would take the die over the goal, so a later growth of the partition
+must come from its height or from fewer spares.
 
 9 Clock Tree
 ============
@@ -1258,6 +1298,10 @@ SRAMs                                  40
 Black boxes                            1 (the deskew PLL)
 SLVT share                             at most 28% of the cells
 =====================================  ==========================
+
+The spare cells of section 8.5 come on top of the logic: 345 in each
+partition and 195 in the spine, 2,955 in all, about 1.3% of the planned
+cells.
 
 12.2 Selection of ``CORR_BITS``
 -------------------------------
