@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -43,6 +44,13 @@ SCAN_FLOP = re.compile(r"^SDF")
 STORAGE = re.compile(r"^(DFF|DHL|DLL|ASYNC_DFF|SDF)")
 ASYNC_FLOP = re.compile(r"^(DFFASRHQN|ASYNC_DFF)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+
+# Spare cells are named spare_gNN_<kind><index>, tie cells spare_gNN_tie<index>
+SPARE_NAME = re.compile(r"^spare_g(\d+)_([a-z]+)(\d+)$")
+SPARE_SETTINGS = ("SPARE_GROUP", "SPARE_TIE_CELL", "SPARE_TIES", "SPARE_TIE_FANOUT", "SPARE_GRID",
+                  "SPARE_REGIONS", "SPARE_REACH")
+SPARE_ITEMS = ("spare counts", "spare placement", "spare reach", "spare tie fanout", "spare inputs")
+REACH_STEP = 0.5
 
 
 class ReadError(Exception):
@@ -345,7 +353,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def core_box(design, sites):
+def row_boxes(design, sites):
     boxes = []
     for words in design["rows"]:
         site = sites.get(words[2])
@@ -358,6 +366,11 @@ def core_box(design, sites):
         width = max(step_x * (count_x - 1), 0.0) + site[0]
         height = max(step_y * (count_y - 1), 0.0) + site[1]
         boxes.append((x, y, x + width, y + height))
+    return boxes
+
+
+def core_box(design, sites):
+    boxes = row_boxes(design, sites)
     if not boxes:
         raise ReadError(f"{design['path']}: no ROW statements, the core is unknown")
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
@@ -415,14 +428,23 @@ def check_routing_layers(report, level, design, settings):
     report.check(not problems, "routing layers", text)
 
 
+def is_spare(name):
+    return SPARE_NAME.match(name) is not None
+
+
+# Spare flops are scan flops kept off the chains on purpose. The scan items
+# count them apart, and the spare items check them.
 def check_scan_flops(report, design):
     scan = 0
+    spares = 0
     unswapped = []
     for name, component in design["components"].items():
         master = component["master"]
         if not STORAGE.match(master):
             continue
-        if SCAN_FLOP.match(master):
+        if is_spare(name):
+            spares += 1
+        elif SCAN_FLOP.match(master):
             scan += 1
         elif ASYNC_FLOP.match(master) and "sync_stage" in name:
             continue
@@ -431,7 +453,7 @@ def check_scan_flops(report, design):
     if scan == 0 and not unswapped:
         report.check(False, "scan flops", "no flops found")
         return
-    text = f"{scan} scan flops, {len(unswapped)} functional flops without scan"
+    text = f"{scan} scan flops, {len(unswapped)} functional flops without scan, {spares} spare flops apart"
     if unswapped:
         text += f" ({listed(unswapped)})"
     report.check(not unswapped, "scan flops", text)
@@ -555,8 +577,11 @@ def chain_lengths(design, macros, expected, partition_chains=None):
         if len(problems) > 1:
             text += f" ({len(problems) - 1} more chains fail)"
         return None, text
+    chained_spares = [name for name in on_chain if is_spare(name)]
+    if chained_spares:
+        return None, f"{len(chained_spares)} spare flops on a chain ({listed(chained_spares)})"
     scan_flops = [name for name, component in design["components"].items()
-                  if SCAN_FLOP.match(component["master"])]
+                  if SCAN_FLOP.match(component["master"]) and not is_spare(name)]
     left_out = [name for name in scan_flops if name not in on_chain]
     if left_out:
         return None, f"{len(left_out)} scan flops on no chain ({listed(left_out)})"
@@ -582,6 +607,259 @@ def check_scan_chains(report, design, macros, expected, partition_chains=None):
 
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+def spare_plan(settings):
+    """Expected spare cells by name, as (kind, master, group), and the plan's figures."""
+    missing = [name for name in SPARE_SETTINGS if name not in settings]
+    if missing:
+        raise ReadError(f"spare settings not given: {' '.join(missing)}")
+    kinds = {}
+    for entry in settings["SPARE_GROUP"].split():
+        fields = entry.split(":")
+        if len(fields) != 3 or not fields[2].isdigit():
+            raise ReadError(f"SPARE_GROUP entry '{entry}' is not kind:cell:count")
+        kinds[fields[0]] = (fields[1], int(fields[2]))
+    grid = settings["SPARE_GRID"].split()
+    if len(grid) != 2 or not all(value.isdigit() for value in grid):
+        raise ReadError(f"SPARE_GRID '{settings['SPARE_GRID']}' is not columns and rows")
+    groups = int(grid[0]) * int(grid[1]) + len(settings["SPARE_REGIONS"].split())
+    ties = int(settings["SPARE_TIES"])
+
+    cells = {}
+    for group in range(groups):
+        prefix = f"spare_g{group:02d}"
+        for kind, (master, count) in kinds.items():
+            for index in range(count):
+                cells[f"{prefix}_{kind}{index}"] = (kind, master, group)
+        for index in range(ties):
+            cells[f"{prefix}_tie{index}"] = ("tie", settings["SPARE_TIE_CELL"], group)
+    return {"kinds": kinds, "groups": groups, "ties": ties, "cells": cells,
+            "fanout": int(settings["SPARE_TIE_FANOUT"]), "reach": float(settings["SPARE_REACH"])}
+
+
+def inside_area(box, area):
+    x1, y1, x2, y2 = area["box"]
+    margin = 1e-6
+    if box[0] < x1 - margin or box[1] < y1 - margin or box[2] > x2 + margin or box[3] > y2 + margin:
+        return False
+    return not any(overlaps(box, hole) for hole in area["holes"])
+
+
+def area_samples(area):
+    """Sample points of the area, at most REACH_STEP apart, that a row covers.
+
+    Points outside every row, such as a macro's halo or the gap between two
+    macros, can hold no cell, so no ECO ever needs a spare there. A point on
+    the edge of a hole or a row belongs to the area.
+    """
+    x1, y1, x2, y2 = area["box"]
+    columns = max(1, math.ceil((x2 - x1) / REACH_STEP))
+    rows = max(1, math.ceil((y2 - y1) / REACH_STEP))
+    xs = [x1 + (x2 - x1) * index / columns for index in range(columns + 1)]
+    samples = []
+    for row in range(rows + 1):
+        y = y1 + (y2 - y1) * row / rows
+        holes = [hole for hole in area["holes"] if hole[1] < y < hole[3]]
+        spans = [(box[0], box[2]) for box in area["rows"] if box[1] <= y <= box[3]]
+        free = [any(left <= x <= right for left, right in spans) and not any(hole[0] < x < hole[2] for hole in holes)
+                for x in xs]
+        samples.append((y, free))
+    return xs, samples
+
+
+def farthest_point(xs, samples, centres):
+    """The largest Manhattan distance from a sample to its nearest centre, and that sample.
+
+    Along each row the distance is the lower envelope of one V per centre,
+    taken in one sweep from each side.
+    """
+    worst = (0.0, None)
+    by_x = sorted(centres)
+    for y, free in samples:
+        costs = [(cx, abs(y - cy)) for cx, cy in by_x]
+        from_west = []
+        running = math.inf
+        index = 0
+        for x in xs:
+            while index < len(costs) and costs[index][0] <= x:
+                running = min(running, costs[index][1] - costs[index][0])
+                index += 1
+            from_west.append(x + running)
+        running = math.inf
+        index = len(costs) - 1
+        for column in range(len(xs) - 1, -1, -1):
+            x = xs[column]
+            while index >= 0 and costs[index][0] >= x:
+                running = min(running, costs[index][1] + costs[index][0])
+                index -= 1
+            distance = min(from_west[column], running - x)
+            if free[column] and distance > worst[0]:
+                worst = (distance, (x, y))
+    return worst
+
+
+def check_spares(report, design, macros, settings, area):
+    try:
+        plan = spare_plan(settings)
+        if area is None:
+            raise ReadError("the standard-cell area is unknown")
+    except (ReadError, ValueError) as error:
+        for item in SPARE_ITEMS:
+            report.check(False, item, str(error))
+        return
+    components = design["components"]
+    expected = plan["cells"]
+
+    # Names and masters
+    found = {name for name in components if name.startswith("spare_")}
+    missing = sorted(name for name in expected if name not in components)
+    unexpected = sorted(found - set(expected))
+    resized = sorted(f"{name} {components[name]['master']}" for name in found & set(expected)
+                     if components[name]["master"] != expected[name][1])
+    kept = {name: expected[name] for name in found & set(expected)
+            if components[name]["master"] == expected[name][1]}
+    per_group = [(kind, count) for kind, (_, count) in plan["kinds"].items()] + [("tie", plan["ties"])]
+    counts = []
+    for kind, count in per_group:
+        have = sum(1 for entry in kept.values() if entry[0] == kind)
+        counts.append(f"{kind} {have}/{plan['groups'] * count}")
+    problems = []
+    if missing:
+        problems.append(f"{len(missing)} missing ({listed(missing)})")
+    if resized:
+        problems.append(f"{len(resized)} with another cell ({listed(resized)})")
+    if unexpected:
+        problems.append(f"{len(unexpected)} not in the plan ({listed(unexpected)})")
+    text = f"{plan['groups']} groups: " + ", ".join(counts)
+    if problems:
+        text += "; " + "; ".join(problems)
+    report.check(not problems, "spare counts", text)
+
+    # Placement inside the standard-cell area
+    boxes = {name: component_box(components[name], macros) for name in kept}
+    outside = sorted(name for name, box in boxes.items() if box is None or not inside_area(box, area))
+    x1, y1, x2, y2 = area["box"]
+    blocks = len(area["holes"])
+    text = (f"{len(kept)} spare cells inside {x1:.3f}..{x2:.3f} x {y1:.3f}..{y2:.3f} um "
+            f"less {blocks} {'block' if blocks == 1 else 'blocks'}")
+    if outside:
+        text = f"{len(outside)} spare cells unplaced or outside the standard-cell area ({listed(outside)})"
+    report.check(not outside, "spare placement", text)
+
+    # Reach of each kind
+    xs, samples = area_samples(area)
+    reaches = []
+    far = []
+    worst = (0.0, None, None)
+    for kind in plan["kinds"]:
+        centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, box in boxes.items()
+                   if box is not None and kept[name][0] == kind]
+        if not centres:
+            reaches.append(f"{kind} none")
+            far.append(kind)
+            continue
+        distance, point = farthest_point(xs, samples, centres)
+        reaches.append(f"{kind} {distance:.1f}")
+        if distance > worst[0]:
+            worst = (distance, kind, point)
+        if distance > plan["reach"]:
+            far.append(f"{kind} {distance:.1f} um at ({point[0]:.1f}, {point[1]:.1f})")
+    text = f"limit {plan['reach']:g} um, sampled every {REACH_STEP:g} um: " + ", ".join(reaches)
+    if worst[2] is not None:
+        text += f"; worst {worst[1]} at ({worst[2][0]:.1f}, {worst[2][1]:.1f})"
+    if far:
+        text = f"beyond {plan['reach']:g} um: " + listed(far, 10) + "; " + text
+    report.check(not far, "spare reach", text)
+
+    # Tie cells and their loads
+    net_of = {}
+    for net_name, net in design["nets"].items():
+        for connection in net["connections"]:
+            net_of[connection] = net_name
+
+    def pins_of(name, direction):
+        master = macros.get(components[name]["master"])
+        if master is None:
+            raise ReadError(f"no LEF for master {components[name]['master']}")
+        return [(pin_name, pin) for pin_name, pin in master["pins"].items()
+                if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
+
+    gates = {name for name, entry in kept.items() if entry[0] != "tie"}
+    tie_nets = {}
+    loads = []
+    problems = []
+    for name in sorted(name for name, entry in kept.items() if entry[0] == "tie"):
+        outputs = pins_of(name, "OUTPUT")
+        net_name = net_of.get((name, outputs[0][0])) if outputs else None
+        if net_name is None:
+            problems.append(f"{name} drives no net")
+            continue
+        if net_name != f"{name}_low":
+            problems.append(f"{name} drives {net_name}")
+        tie_nets[net_name] = name
+        sinks = [connection for connection in design["nets"][net_name]["connections"]
+                 if connection != (name, outputs[0][0])]
+        loads.append((len(sinks), name))
+        if len(sinks) > plan["fanout"]:
+            problems.append(f"{name} drives {len(sinks)} pins (limit {plan['fanout']})")
+        strangers = [f"{instance}/{pin}" for instance, pin in sinks
+                     if instance not in gates or pin not in dict(pins_of(instance, "INPUT"))]
+        if strangers:
+            problems.append(f"{net_name} reaches {listed(strangers, 2)}, not a spare input")
+    text = "no tie cell kept"
+    if loads:
+        text = (f"{len(loads)} tie cells drive {min(loads)[0]} to {max(loads)[0]} spare inputs each "
+                f"(limit {plan['fanout']})")
+    if problems:
+        text = f"{len(problems)} problems: " + listed(problems, 3)
+    report.check(bool(loads) and not problems, "spare tie fanout", text)
+
+    # Inputs held, clocks on the tree, outputs open
+    def is_clock_net(net_name):
+        for instance, pin in design["nets"][net_name]["connections"]:
+            if instance == "PIN" or is_spare(instance) or instance not in components:
+                continue
+            master = components[instance]["master"]
+            lef_pin = macros.get(master, {"pins": {}})["pins"].get(pin)
+            if (lef_pin is not None and lef_pin["use"] == "CLOCK") or (master == PARTITION_MASTER and pin == "clk"):
+                return True
+        return False
+
+    tied = 0
+    clocks = set()
+    problems = []
+    for name in sorted(gates):
+        group = kept[name][2]
+        for pin_name, pin in pins_of(name, "INPUT"):
+            net_name = net_of.get((name, pin_name))
+            if net_name is None:
+                problems.append(f"{name}/{pin_name} floating")
+            elif pin["use"] == "CLOCK":
+                if net_name in tie_nets or not is_clock_net(net_name):
+                    problems.append(f"{name}/{pin_name} on {net_name}, not a register clock")
+                else:
+                    clocks.add(net_name)
+            elif net_name not in tie_nets:
+                problems.append(f"{name}/{pin_name} on {net_name}, not a spare tie net")
+            elif kept[tie_nets[net_name]][2] != group:
+                problems.append(f"{name}/{pin_name} tied by {tie_nets[net_name]} of another group")
+            else:
+                tied += 1
+        for pin_name, _ in pins_of(name, "OUTPUT"):
+            net_name = net_of.get((name, pin_name))
+            if net_name is not None and len(design["nets"][net_name]["connections"]) > 1:
+                problems.append(f"{name}/{pin_name} drives {net_name}")
+    flops = sum(1 for name in gates if any(pin["use"] == "CLOCK" for _, pin in pins_of(name, "INPUT")))
+    text = (f"{len(gates)} spare gates and flops: {tied} inputs tied in their group, {flops} flop clocks "
+            f"on {len(clocks)} register clock nets, outputs open")
+    if problems:
+        text = f"{len(problems)} problems: " + listed(problems, 3)
+    report.check(bool(gates) and not problems, "spare inputs", text)
+
+
+# ==============================================================================
 # Partition
 # ==============================================================================
 
@@ -595,9 +873,11 @@ def check_partition(report, design, sites, macros, settings):
         report.check(False, "placement", f"{len(unplaced)} instances unplaced ({listed(unplaced)})")
 
     # Utilization
+    # Filler and decap cells of a routed layout only fill the rows, so they
+    # are left out.
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(macros[component["master"]]["width"] * macros[component["master"]]["height"]
-               for component in components.values())
+               for component in components.values() if macros[component["master"]]["class"] != "CORE SPACER")
     utilization = 100.0 * used / core_area
     limit = UTILIZATION_LIMIT
     setting = settings.get("CORE_UTILIZATION")
@@ -687,7 +967,13 @@ def check_partition(report, design, sites, macros, settings):
 
     check_routing_layers(report, "partition", design, settings)
     check_scan_flops(report, design)
-    return check_scan_chains(report, design, macros, PARTITION_CHAINS)
+    lengths = check_scan_chains(report, design, macros, PARTITION_CHAINS)
+
+    # Spares over the core less the macros
+    blocks = [box for name, box in boxes.items()
+              if box and macros[components[name]["master"]]["class"].startswith("BLOCK")]
+    check_spares(report, design, macros, settings, {"box": core, "holes": blocks, "rows": row_boxes(design, sites)})
+    return lengths
 
 
 # ==============================================================================
@@ -850,6 +1136,20 @@ def check_top(report, design, sites, macros, settings, partition_design):
         report.check(False, "scan chains", f"partition chains do not trace: {problem}")
     else:
         check_scan_chains(report, design, macros, TOP_CHAINS, partition_chains)
+
+    # Spares over the spine, between the channels either side of it, less the
+    # PLL and its halo
+    area = None
+    channel, halo = settings.get("TOP_CHANNEL"), settings.get("TOP_PLL_HALO")
+    if pll_box and channel is not None and halo is not None:
+        west = max((item[2] for item in box.values() if item[2] <= pll_box[0]), default=None)
+        east = min((item[0] for item in box.values() if item[0] >= pll_box[2]), default=None)
+        if west is not None and east is not None:
+            channel, halo = float(channel), float(halo)
+            area = {"box": (west + channel, core[1], east - channel, core[3]),
+                    "holes": [(pll_box[0] - halo, pll_box[1] - halo, pll_box[2] + halo, pll_box[3] + halo)],
+                    "rows": row_boxes(design, sites)}
+    check_spares(report, design, macros, settings, area)
 
     width, height = die[2] - die[0], die[3] - die[1]
     report.info("aspect ratio", f"{width / height:.2f}:1, die {width:.3f} x {height:.3f} um")

@@ -30,12 +30,23 @@ CHECK_TOP_MAX_LAYER = $(or $(TOP_MAX_ROUTING_LAYER),$(MAX_ROUTING_LAYER))
 check-floorplan: check-floorplan-partition $(if $(wildcard $(CHECK_TOP_DEF)),check-floorplan-top)
 	$(if $(wildcard $(CHECK_TOP_DEF)),,@echo "INFO  top not placed yet ($(CHECK_TOP_DEF)), top items not checked")
 
+# Spare settings shared by both levels, then each level's grid, regions and
+# reach
+CHECK_SPARE_SETTINGS = --setting 'SPARE_GROUP=$(SPARE_GROUP)' \
+                       --setting SPARE_TIE_CELL=$(SPARE_TIE_CELL) \
+                       --setting SPARE_TIES=$(SPARE_TIES) \
+                       --setting SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT)
+
 check-floorplan-partition:
 	python3 scripts/check_floorplan.py --level partition --def $(CHECK_PARTITION_DEF) \
 	    --lef $(CHECK_LEFS) \
 	    --setting CORE_UTILIZATION=$(CORE_UTILIZATION) \
 	    --setting MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	    --setting MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+	    --setting MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	    $(CHECK_SPARE_SETTINGS) \
+	    --setting 'SPARE_GRID=$(PARTITION_SPARE_GRID)' \
+	    --setting 'SPARE_REGIONS=$(PARTITION_SPARE_REGIONS)' \
+	    --setting SPARE_REACH=$(PARTITION_SPARE_REACH)
 
 check-floorplan-top:
 	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP_DEF) \
@@ -46,7 +57,11 @@ check-floorplan-top:
 	    --setting TOP_CHANNEL=$(TOP_CHANNEL) \
 	    --setting TOP_WEST_CHANNEL=$(TOP_WEST_CHANNEL) \
 	    --setting TOP_NORTH_CHANNEL=$(TOP_NORTH_CHANNEL) \
-	    --setting TOP_PLL_HALO=$(TOP_PLL_HALO)
+	    --setting TOP_PLL_HALO=$(TOP_PLL_HALO) \
+	    $(CHECK_SPARE_SETTINGS) \
+	    --setting 'SPARE_GRID=$(TOP_SPARE_GRID)' \
+	    --setting 'SPARE_REGIONS=$(TOP_SPARE_REGIONS)' \
+	    --setting SPARE_REACH=$(TOP_SPARE_REACH)
 
 # ==============================================================================
 # Four-state simulation
@@ -100,7 +115,10 @@ check-vt:
 # Each check must fail on a bad input: damaged copies of the layouts, a
 # simulation without reset, and a netlist with its RVT cells renamed to SLVT.
 test-checks: $(CHECKS_DIR)/xcheck.f
-	python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
+	PARTITION_SPARE_GRID='$(PARTITION_SPARE_GRID)' PARTITION_SPARE_REGIONS='$(PARTITION_SPARE_REGIONS)' \
+	PARTITION_SPARE_REACH=$(PARTITION_SPARE_REACH) TOP_SPARE_GRID='$(TOP_SPARE_GRID)' \
+	TOP_SPARE_REGIONS='$(TOP_SPARE_REGIONS)' TOP_SPARE_REACH=$(TOP_SPARE_REACH) \
+	    python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
 	@log=$(CHECKS_DIR)/xcheck_no_reset.log; \
 	if $(call four_state_simulation,$<,furling_acq_xcheck_tb,$(XCHECK_SEED),+no_reset +pll_bypass=1,$$log); then \
 	    echo "FAIL  xcheck passed without reset, see $$log"; exit 1; \

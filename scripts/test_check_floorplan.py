@@ -18,9 +18,30 @@ PARTITION_DEF = os.environ.get("CHECK_PARTITION_DEF", os.path.join(ROOT, "build/
 TOP_DEF = os.environ.get("CHECK_TOP_DEF", os.path.join(ROOT, "build/furling_acq/place.def"))
 PLL_LEF = os.path.join(ROOT, "views/deskew_pll.lef")
 
-PARTITION_SETTINGS = ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M5"]
+
+def flow_setting(name):
+    value = os.environ.get(name, "").strip()
+    assert value, f"{name} is not set, the spare settings come from make test-checks"
+    return value
+
+
+# The spare settings are the flow's, passed in by make
+SPARE_GROUP = flow_setting("SPARE_GROUP")
+SPARE_TIE_CELL = flow_setting("SPARE_TIE_CELL")
+SPARE_TIES = int(flow_setting("SPARE_TIES"))
+SPARE_SETTINGS = [f"SPARE_GROUP={SPARE_GROUP}", f"SPARE_TIE_CELL={SPARE_TIE_CELL}", f"SPARE_TIES={SPARE_TIES}",
+                  f"SPARE_TIE_FANOUT={flow_setting('SPARE_TIE_FANOUT')}"]
+PARTITION_SPARE_GRID = flow_setting("PARTITION_SPARE_GRID")
+TOP_SPARE_GRID = flow_setting("TOP_SPARE_GRID")
+TOP_SPARE_REGIONS = flow_setting("TOP_SPARE_REGIONS")
+
+PARTITION_SETTINGS = ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M5"] + SPARE_SETTINGS + [
+    f"SPARE_GRID={PARTITION_SPARE_GRID}", f"SPARE_REGIONS={flow_setting('PARTITION_SPARE_REGIONS')}",
+    f"SPARE_REACH={flow_setting('PARTITION_SPARE_REACH')}"]
 TOP_SETTINGS = ["MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M7", "TOP_CHANNEL=8.1",
-                "TOP_WEST_CHANNEL=8.1", "TOP_NORTH_CHANNEL=5.13", "TOP_PLL_HALO=4.0"]
+                "TOP_WEST_CHANNEL=8.1", "TOP_NORTH_CHANNEL=5.13", "TOP_PLL_HALO=4.0"] + SPARE_SETTINGS + [
+    f"SPARE_GRID={TOP_SPARE_GRID}", f"SPARE_REGIONS={TOP_SPARE_REGIONS}",
+    f"SPARE_REACH={flow_setting('TOP_SPARE_REACH')}"]
 
 SCRATCH_DIRECTORY = tempfile.TemporaryDirectory(prefix="check_floorplan_")
 SCRATCH = SCRATCH_DIRECTORY.name
@@ -63,17 +84,17 @@ def run(level, text, settings=None, partition=None):
     return result.returncode, items, result.stdout
 
 
-def assert_fails(level, original, damaged, item, damaged_settings=None, placed=False):
+def assert_fails(level, original, damaged, item, damaged_settings=None, placed=False, settings=None):
     """The item passes on the original and fails on the damaged copy.
 
     On a placed top an item that fails already shows nothing, so the test is
     skipped there and the built top still covers it.
     """
-    code, items, output = run(level, original)
+    code, items, output = run(level, original, settings)
     if placed and items.get(item, ("",))[0] != "PASS":
         pytest.skip(f"{item} fails on the placed top already")
     assert items.get(item, ("",))[0] == "PASS", f"{item} does not pass on the original:\n{output}"
-    code, items, output = run(level, damaged, damaged_settings)
+    code, items, output = run(level, damaged, damaged_settings or settings)
     assert code != 0, f"exit 0 on a damaged {level}:\n{output}"
     assert items.get(item, ("",))[0] == "FAIL", f"{item} did not fail:\n{output}"
 
@@ -91,6 +112,46 @@ def component_pattern(master):
 def move_pin(text, name, x, y):
     pattern = rf"(^\s*-\s+{re.escape(name)}\s+\+\s+NET[^;]*?\+\s+(?:FIXED|PLACED)\s+\()\s*-?\d+\s+-?\d+\s*(\))"
     return replace_once(pattern, rf"\g<1> {x} {y} \g<2>", text, flags=re.M | re.S)
+
+
+def component_origin(text, name):
+    match = re.search(rf"^\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                      text, re.M)
+    assert match, f"no component {name}"
+    return int(match.group(1)), int(match.group(2))
+
+
+def move_component(text, name, x, y):
+    pattern = rf"(^\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\()\s*-?\d+\s+-?\d+\s*(\))"
+    return replace_once(pattern, rf"\g<1> {x} {y} \g<2>", text)
+
+
+def remove_component(text, name):
+    """The layout without one instance and its connections."""
+    text = replace_once(rf"^\s*-\s+{re.escape(name)}\s+\S+\s+\+[^;]*;\n", "", text)
+    return remove_connection(text, name)
+
+
+def remove_connection(text, instance, pin=r"\S+"):
+    start = text.index("\nNETS ")
+    nets, count = re.subn(rf"\(\s*{re.escape(instance)}\s+{pin}\s*\)", "", text[start:])
+    assert count, f"no connection of {instance}"
+    return text[:start] + nets
+
+
+def add_connection(text, net, instance, pin):
+    start = text.index("\nNETS ")
+    pattern = re.compile(rf"^(\s*-\s+{re.escape(net)}\s+\([^;]*?)(\s*(?:\+[^;]*)?;)", re.M | re.S)
+    match = pattern.search(text, start)
+    assert match, f"no net {net}"
+    return text[:match.end(1)] + f" ( {instance} {pin} )" + text[match.end(1):]
+
+
+def net_loads(text, net):
+    start = text.index("\nNETS ")
+    match = re.compile(rf"^\s*-\s+{re.escape(net)}\s+(\([^;+]*)", re.M).search(text, start)
+    assert match, f"no net {net}"
+    return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(1))
 
 
 def die_of(text):
@@ -151,7 +212,8 @@ def test_routing_layer_setting():
 
 def test_flop_without_scan():
     original = partition_text()
-    damaged = replace_once(r"^(\s*-\s+\S+\s+)SDFHx1_ASAP7_75t_R(\s)", r"\g<1>DFFHQNx1_ASAP7_75t_R\g<2>", original)
+    damaged = replace_once(r"^(\s*-\s+(?!spare_)\S+\s+)SDFHx1_ASAP7_75t_R(\s)", r"\g<1>DFFHQNx1_ASAP7_75t_R\g<2>",
+                           original)
     assert_fails("partition", original, damaged, "scan flops")
 
 
@@ -167,6 +229,36 @@ def test_chains_not_stitched():
     code, items, output = run("partition", damaged)
     assert code != 0 and items["scan chains"][0] == "FAIL", output
     assert "not stitched" in items["scan chains"][1], output
+
+
+def test_partition_spare_out_of_reach():
+    # The first group of the top grid row stands nearest the north-west corner
+    columns, rows = (int(value) for value in PARTITION_SPARE_GRID.split())
+    original = partition_text()
+    x, y = component_origin(original, "spare_g00_nand0")
+    damaged = move_component(original, f"spare_g{columns * (rows - 1):02d}_nand0", x, y + 540)
+    assert_fails("partition", original, damaged, "spare reach")
+
+
+def test_partition_spare_resized():
+    original = partition_text()
+    damaged = replace_once(r"^(\s*-\s+spare_g05_inv1\s+)INVx2_ASAP7_75t_R", r"\g<1>INVx1_ASAP7_75t_R", original)
+    assert_fails("partition", original, damaged, "spare counts")
+
+
+def test_spare_flop_clock_on_tie_net():
+    original = partition_text()
+    damaged = remove_connection(original, "spare_g07_flop0", "CLK")
+    damaged = add_connection(damaged, "spare_g07_tie0_low", "spare_g07_flop0", "CLK")
+    assert_fails("partition", original, damaged, "spare inputs")
+
+
+def test_spare_settings_missing():
+    settings = [setting for setting in PARTITION_SETTINGS if not setting.startswith("SPARE_REACH=")]
+    code, items, output = run("partition", partition_text(), settings)
+    assert code != 0, output
+    for item in ("spare counts", "spare placement", "spare reach", "spare tie fanout", "spare inputs"):
+        assert items[item][0] == "FAIL" and "SPARE_REACH" in items[item][1], output
 
 
 def test_unreadable_inputs():
@@ -185,11 +277,49 @@ def test_unreadable_inputs():
 # Top level
 # ==============================================================================
 
-def built_top():
+SPARE_INPUTS = {"INVx2_ASAP7_75t_R": "A", "BUFx2_ASAP7_75t_R": "A", "NAND2x1_ASAP7_75t_R": "A B",
+                "NOR2x1_ASAP7_75t_R": "A B", "AOI22x1_ASAP7_75t_R": "A1 A2 B1 B2", "OAI22x1_ASAP7_75t_R": "A1 A2 B1 B2",
+                "AO22x1_ASAP7_75t_R": "A1 A2 B1 B2", "XOR2x2_ASAP7_75t_R": "A B", "XNOR2x2_ASAP7_75t_R": "A B",
+                "SDFHx1_ASAP7_75t_R": "D SE SI"}
+
+
+def spare_groups(sites):
+    """Spare groups at the given centres (dbu), as the flow builds them.
+
+    Each group stands in rows of eight cells, its inputs shared out over its
+    tie cells in turn, and its flops are clocked from core_clk.
+    """
+    components = []
+    nets = []
+    clocks = []
+    for group, (centre_x, centre_y) in enumerate(sites):
+        prefix = f"spare_g{group:02d}"
+        cells = []
+        for entry in SPARE_GROUP.split():
+            kind, master, count = entry.split(":")
+            assert master in SPARE_INPUTS, f"the test knows no input pins of {master}"
+            cells += [(f"{prefix}_{kind}{index}", master) for index in range(int(count))]
+        cells += [(f"{prefix}_tie{index}", SPARE_TIE_CELL) for index in range(SPARE_TIES)]
+        for position, (name, master) in enumerate(cells):
+            row, column = divmod(position, 8)
+            components.append(f"- {name} {master} + PLACED ( {centre_x - 5600 + 1400 * column} "
+                              f"{centre_y - 270 + 270 * row} ) {'FS' if row % 2 else 'N'} ;")
+        loads = [[] for _ in range(SPARE_TIES)]
+        inputs = [(name, pin) for name, master in cells for pin in SPARE_INPUTS.get(master, "").split()]
+        for index, (name, pin) in enumerate(inputs):
+            loads[index % SPARE_TIES].append(f"( {name} {pin} )")
+        for index in range(SPARE_TIES):
+            nets.append(f"- {prefix}_tie{index}_low ( {prefix}_tie{index} L ) {' '.join(loads[index])} + USE SIGNAL ;")
+        clocks += [f"( {name} CLK )" for name, master in cells if master.startswith("SDF")]
+    return components, nets, clocks
+
+
+def built_top(spare_grid=None, spare_regions=None):
     """A top-level layout in the plan's floorplan, used until the top is placed.
 
     It holds the eight partitions, the PLL, a few spine scan flops on the
-    spine chains, and a sample of the ports of every group.
+    spine chains, spare groups on the grid and at the regions given (the
+    flow's by default), and a sample of the ports of every group.
     """
     x1, y1, x2, y2 = die_of(partition_text())
     width, height = x2 - x1, y2 - y1
@@ -223,6 +353,23 @@ def built_top():
             spine_flops.append(name)
             components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED "
                               f"( {spine_x + 10000 + 2000 * link} {edge + 10000 + 2160 * chain} ) N ;")
+
+    # Spares on the grid over the spine and at the spine flops, each held
+    # below the PLL's halo as the flow does
+    columns, rows = (int(value) for value in (spare_grid or TOP_SPARE_GRID).split())
+    regions = len((spare_regions or TOP_SPARE_REGIONS).split())
+    halo_bottom = pll_y - halo
+    sites = []
+    for row in range(rows):
+        for column in range(columns):
+            centre_x = spine_x + spine * (2 * column + 1) // (2 * columns)
+            centre_y = edge + core_height * (2 * row + 1) // (2 * rows) // 270 * 270
+            if centre_y + 1080 > halo_bottom:
+                centre_y = (halo_bottom - 1620 - edge) // 270 * 270 + edge
+            sites.append((centre_x, centre_y))
+    sites += [(spine_x + 12000 + 13000 * (index % 3), edge + 16200 + 10800 * index) for index in range(regions)]
+    spare_components, spare_nets, spare_clocks = spare_groups(sites)
+    components += spare_components
     lines.append(f"COMPONENTS {len(components)} ;")
     lines += ["    " + component for component in components]
     lines.append("END COMPONENTS")
@@ -266,6 +413,9 @@ def built_top():
             previous = f"( {flop} QN )"
             previous_name = f"{flop}_qn"
         nets.append(f"- scan_out[{port}] ( PIN scan_out[{port}] ) {previous} + USE SIGNAL ;")
+    nets += spare_nets
+    register_clocks = " ".join(f"( {flop} CLK )" for flop in spine_flops)
+    nets.append(f"- core_clk {register_clocks} {' '.join(spare_clocks)} + USE CLOCK ;")
     lines.append(f"NETS {len(nets)} ;")
     lines += ["    " + net for net in nets]
     lines.append("END NETS")
@@ -364,6 +514,64 @@ def test_top_chain_broken(top):
     original, placed = top
     damaged = replace_once(r"\(\s*u_sc3\s+scan_in\[2\]\s*\)", "", original)
     assert_fails("top", original, damaged, "scan chains", placed=placed)
+
+
+
+# ==============================================================================
+# Spare cells at the top
+# ==============================================================================
+
+def test_spare_removed(top):
+    original, placed = top
+    damaged = remove_component(original, "spare_g03_nand0")
+    assert_fails("top", original, damaged, "spare counts", placed=placed)
+
+
+def test_spare_tie_overloaded(top):
+    original, placed = top
+    damaged = original
+    for instance, pin in net_loads(original, "spare_g04_tie1_low"):
+        if instance != "spare_g04_tie1":
+            damaged = remove_connection(damaged, instance, pin)
+            damaged = add_connection(damaged, "spare_g04_tie0_low", instance, pin)
+    assert_fails("top", original, damaged, "spare tie fanout", placed=placed)
+
+
+def test_spare_tie_reaches_logic(top):
+    original, placed = top
+    register = re.search(r"^\s*-\s+(u_spine\S+)\s+SDFH", original, re.M).group(1)
+    damaged = add_connection(original, "spare_g02_tie3_low", register, "SE")
+    assert_fails("top", original, damaged, "spare tie fanout", placed=placed)
+
+
+def test_spare_input_floating(top):
+    original, placed = top
+    damaged = remove_connection(original, "spare_g01_xor0", "B")
+    assert_fails("top", original, damaged, "spare inputs", placed=placed)
+
+
+def test_top_spare_out_of_reach():
+    # Two grid groups and one more reach about 60 um of the spine, so the
+    # north group's nand moved south leaves the north end beyond 65 um.
+    settings = [setting for setting in TOP_SETTINGS if not setting.startswith(("SPARE_GRID=", "SPARE_REGIONS=",
+                                                                                  "SPARE_REACH="))]
+    settings += ["SPARE_GRID=1 2", "SPARE_REGIONS=u_spine.flop", "SPARE_REACH=65"]
+    original = built_top("1 2", "u_spine.flop")
+    x, y = component_origin(original, "spare_g00_nand0")
+    damaged = move_component(original, "spare_g01_nand0", x, y + 540)
+    assert_fails("top", original, damaged, "spare reach", settings=settings)
+
+
+def test_spare_flop_on_chain():
+    original = built_top()
+    damaged = remove_connection(original, "spare_g00_flop0", "SI")
+    damaged = replace_once(r"\(\s*PIN scan_in\[32\]\s*\)\s*\(\s*u_spine.flop_0_0 SI\s*\)",
+                           "( PIN scan_in[32] ) ( spare_g00_flop0 SI )", damaged)
+    damaged = damaged.replace("END NETS", "- spare_chain ( spare_g00_flop0 QN ) ( u_spine.flop_0_0 SI ) ;\nEND NETS")
+    code, items, output = run("top", damaged)
+    assert code != 0 and items["scan chains"][0] == "FAIL", output
+    assert "spare flops on a chain" in items["scan chains"][1], output
+
 
 
 if __name__ == "__main__":
