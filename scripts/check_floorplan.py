@@ -787,6 +787,7 @@ def check_spares(report, design, macros, settings, area):
                 if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
 
     gates = {name for name, entry in kept.items() if entry[0] != "tie"}
+    named = {name for name in found & set(expected) if expected[name][0] != "tie"}
     tie_nets = {}
     loads = []
     problems = []
@@ -805,7 +806,7 @@ def check_spares(report, design, macros, settings, area):
         if len(sinks) > plan["fanout"]:
             problems.append(f"{name} drives {len(sinks)} pins (limit {plan['fanout']})")
         strangers = [f"{instance}/{pin}" for instance, pin in sinks
-                     if instance not in gates or pin not in dict(pins_of(instance, "INPUT"))]
+                     if instance not in named or pin not in dict(pins_of(instance, "INPUT"))]
         if strangers:
             problems.append(f"{net_name} reaches {listed(strangers, 2)}, not a spare input")
     text = "no tie cell kept"

@@ -277,10 +277,15 @@ def test_unreadable_inputs():
 # Top level
 # ==============================================================================
 
-SPARE_INPUTS = {"INVx2_ASAP7_75t_R": "A", "BUFx2_ASAP7_75t_R": "A", "NAND2x1_ASAP7_75t_R": "A B",
-                "NOR2x1_ASAP7_75t_R": "A B", "AOI22x1_ASAP7_75t_R": "A1 A2 B1 B2", "OAI22x1_ASAP7_75t_R": "A1 A2 B1 B2",
-                "AO22x1_ASAP7_75t_R": "A1 A2 B1 B2", "XOR2x2_ASAP7_75t_R": "A B", "XNOR2x2_ASAP7_75t_R": "A B",
-                "SDFHx1_ASAP7_75t_R": "D SE SI"}
+# Input pins of the spare cells by function, whatever their drive
+SPARE_INPUTS = {"INV": "A", "BUF": "A", "NAND2": "A B", "NOR2": "A B", "AOI22": "A1 A2 B1 B2", "OAI22": "A1 A2 B1 B2",
+                "AO22": "A1 A2 B1 B2", "XOR2": "A B", "XNOR2": "A B", "SDFH": "D SE SI", "TIELO": ""}
+
+
+def spare_inputs(master):
+    function = re.sub(r"x[\dp]+_ASAP7_75t_\w+$", "", master)
+    assert function in SPARE_INPUTS, f"the test knows no input pins of {master}"
+    return SPARE_INPUTS[function].split()
 
 
 def spare_groups(sites):
@@ -297,7 +302,6 @@ def spare_groups(sites):
         cells = []
         for entry in SPARE_GROUP.split():
             kind, master, count = entry.split(":")
-            assert master in SPARE_INPUTS, f"the test knows no input pins of {master}"
             cells += [(f"{prefix}_{kind}{index}", master) for index in range(int(count))]
         cells += [(f"{prefix}_tie{index}", SPARE_TIE_CELL) for index in range(SPARE_TIES)]
         for position, (name, master) in enumerate(cells):
@@ -305,7 +309,7 @@ def spare_groups(sites):
             components.append(f"- {name} {master} + PLACED ( {centre_x - 5600 + 1400 * column} "
                               f"{centre_y - 270 + 270 * row} ) {'FS' if row % 2 else 'N'} ;")
         loads = [[] for _ in range(SPARE_TIES)]
-        inputs = [(name, pin) for name, master in cells for pin in SPARE_INPUTS.get(master, "").split()]
+        inputs = [(name, pin) for name, master in cells for pin in spare_inputs(master)]
         for index, (name, pin) in enumerate(inputs):
             loads[index % SPARE_TIES].append(f"( {name} {pin} )")
         for index in range(SPARE_TIES):
