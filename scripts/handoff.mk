@@ -255,6 +255,21 @@ $(HANDOFF_DIR)/$(TOP_PARTITION)_budgets.csv: $(HANDOFF_BUDGET_INPUTS) scripts/pa
 	    --module $(TOP_PARTITION) --output $@
 
 # ==============================================================================
+# Spare cell maps
+# ==============================================================================
+
+# Every spare gate and flop of each routed level, with its tied inputs and
+# clock, for metal-only ECOs
+$(HANDOFF_DIR)/$(TOP_PARTITION)_spares.csv: $(HANDOFF_PARTITION_DIR)/final.def scripts/spare_map.py \
+                                             scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py --def $< --lef $(SC_LEF) --tie-cell $(SPARE_TIE_CELL) --output $@
+
+$(HANDOFF_DIR)/$(TOP)_spares.csv: $(HANDOFF_TOP_DIR)/final.def scripts/spare_map.py scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py --def $< --lef $(SC_LEF) --tie-cell $(SPARE_TIE_CELL) --output $@
+
+# ==============================================================================
 # Manifest
 # ==============================================================================
 
@@ -265,6 +280,8 @@ HANDOFF_MADE = \
     $(TOP)_forwarded_clocks.txt|clock-latency|scripts/check_timing_views.py+$(TOP)_*.lib \
     $(TOP)_flat.v|netlist|scripts/flatten_netlist.py+$(HANDOFF_TOP_DIR)/final.v+$(HANDOFF_PARTITION_DIR)/final.v \
     $(TOP_PARTITION)_budgets.csv|budgets|scripts/partition_budgets.py+constraints/$(TOP_PARTITION)_func.sdc+signoff/$(TOP_PARTITION).toml \
+    $(TOP_PARTITION)_spares.csv|spare-map|scripts/spare_map.py+$(HANDOFF_PARTITION_DIR)/final.def \
+    $(TOP)_spares.csv|spare-map|scripts/spare_map.py+$(HANDOFF_TOP_DIR)/final.def \
     $(foreach mode,$(HANDOFF_RESOLVED_MODES),sdc/$(mode).sdc|SDC|scripts/handoff_sdc.tcl+constraints/$(mode).sdc+$(call handoff_level_dir,$(mode))/final.def)
 
 HANDOFF_ENTRIES = $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(subst |,:,$(entry)))
@@ -317,7 +334,7 @@ $(HANDOFF_FAULTS)/sdc_check.txt:
 	    $(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF_FAULTS)/sdc_check_layout.log)
 
 handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDOFF_WORK)/$(TOP)_func_ss.lib \
-                $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_RESOLVED)/$(TOP)_func.check
+                $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_RESOLVED)/$(TOP)_func.check $(HANDOFF_PARTITION_DIR)/final.def
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/views
 
 	@echo "resolved constraints without the delays of $(HANDOFF_FAULT_SDC_PORT)"
@@ -367,6 +384,14 @@ handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDO
 	    --sdc constraints/$(TOP_PARTITION)_func.sdc --signoff $(HANDOFF_FAULTS)/$(TOP_PARTITION).toml \
 	    --netlist $(HANDOFF_PARTITION_DIR)/final.v --module $(TOP_PARTITION) \
 	    --output $(HANDOFF_FAULTS)/budgets.csv,$(HANDOFF_FAULTS)/budgets.log,sc_data: input delay)
+
+	@echo "spare map of a partition with one spare input cut from its tie cell"
+	sed 's/ ( spare_g00_nand0 A )//' $(HANDOFF_PARTITION_DIR)/final.def > $(HANDOFF_FAULTS)/untied.def
+	@! cmp -s $(HANDOFF_PARTITION_DIR)/final.def $(HANDOFF_FAULTS)/untied.def \
+	  || { echo "FAIL  no spare input found to cut"; exit 1; }
+	$(call handoff_expect_fail,spare map with an input not tied,python3 scripts/spare_map.py \
+	    --def $(HANDOFF_FAULTS)/untied.def --lef $(SC_LEF) --tie-cell $(SPARE_TIE_CELL) \
+	    --output $(HANDOFF_FAULTS)/spares.csv,$(HANDOFF_FAULTS)/spares.log,spare_g00_nand0/A: not tied)
 
 	@echo "hand-off folder with an empty and a missing file"
 	mkdir -p $(HANDOFF_FAULTS)/folder && touch $(HANDOFF_FAULTS)/folder/$(TOP).spef
