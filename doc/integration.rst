@@ -334,6 +334,8 @@ SDC, resolved                   both levels                 func, bypass and shi
                                                             layout and standing alone (section 4)
 Partition budgets               ``acq_subcarrier``          the port budgets of the partition, checked against its
                                                             sign-off configuration
+Spare cell map                  each level                  every spare gate and flop with its place, tied inputs
+                                                            and clock, from the routed layout (section 9)
 PLL views                       ``deskew_pll``              LEF, Liberty at the slow, typical and fast corners,
                                                             and the behavioural model
 Integration notes               ``furling_acq``             this document
@@ -345,8 +347,53 @@ timing views, or flat through the PLL views with the netlists and SPEF of
 both levels, which is how the block's own flat timing runs.
 
 
-9 Runs and Estimates
-====================
+9 Spare Cells
+=============
+
+Both levels carry spare cells in the base layers for metal-only fixes. They
+stand in groups named ``spare_gNN``, each with two inverters, a buffer, a
+NAND, a NOR, an AOI22, an OAI22, an AO22 for the mux kind, an XOR, an XNOR,
+one scan flop and four tie cells. Every spare input, including the flop's
+``D``, ``SE`` and ``SI``, is held low by a tie cell of its own group, and every
+spare output is open. The spare flop is clocked from a leaf net of the
+level's register tree and is on no scan chain. The group mix, the grid and
+the reach limits are derived in the Furling-ACQ Specification, section 8.5.
+The partition's spares are part of the hardened partition, so all eight
+copies (``u_sc0`` to ``u_sc7``) hold them at the same places in the
+partition's own frame.
+
+The groups of each level and the largest distance from the standard-cell
+rows to the nearest spare of any kind are listed below, as the floorplan
+check measured them on the routed layouts of release 1.2.
+
+==================  ======  ===========  ================================
+Level               Groups  Reach limit  Largest distance
+==================  ======  ===========  ================================
+``acq_subcarrier``  23      28 um        25.8 um (buf)
+``furling_acq``     13      61 um        26.4 um (inv and flop), in the spine
+==================  ======  ===========  ================================
+
+The spare cell map of each level (``acq_subcarrier_spares.csv`` and
+``furling_acq_spares.csv``) is generated from the routed layout. It holds one
+line for every spare gate and flop, giving its instance, cell, kind, group,
+lower-left corner in um and orientation, the tie cell on each of its inputs
+and, for the flop, its clock net. Tie cells are not listed. A metal-only fix
+uses the map as follows:
+
+#. The nearest spare of the kind needed is taken from the map, by its
+   location against the cells to be fixed.
+#. Its inputs are cut from their tie nets on the metal layers and wired to
+   the signals of the fix.
+#. Its output, open until then, is connected to the load.
+#. The base layers stay as they are. This holds for the spare flop's clock
+   too, which is already on the tree.
+
+A fix inside the partition changes the partition's layout, and therefore all
+eight copies of it.
+
+
+10 Runs and Estimates
+=====================
 
 The checks that stand behind these notes are listed below.
 
