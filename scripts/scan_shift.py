@@ -13,6 +13,7 @@ PARTITION = "acq_subcarrier"
 TOP = "furling_acq"
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_FLOP = re.compile(r"^\\?spare_g\d+_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 THRESHOLD = re.compile(r"_ASAP7_75t_(L|SL)\b")
@@ -262,8 +263,13 @@ def trace_module(module, block_chains=None):
     chains = [trace_chain(module, chain, block_chains) for chain in range(len(module.bits("scan_in")))]
 
     # Every scan flop sits on exactly one chain, and every block chain is used once.
+    # Spare flops are placed after stitching and stay off the chains.
     chained = [flop for chain in chains for flop in chain["flops"]]
-    scan_flops = {name for name, cell in module.cells.items() if SCAN_FLOP.match(cell)}
+    scan_flops = {name for name, cell in module.cells.items()
+                  if SCAN_FLOP.match(cell) and not SPARE_FLOP.match(name)}
+    spares_chained = [flop for flop in chained if SPARE_FLOP.match(flop)]
+    if spares_chained:
+        raise TraceError(f"{module.name}: spare flop {spares_chained[0]} is on a chain")
     loose = scan_flops - set(chained)
     if loose:
         raise TraceError(f"{module.name}: {len(loose)} scan flops on no chain, such as {sorted(loose)[0]}")
