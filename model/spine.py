@@ -110,6 +110,22 @@ def empty_result():
     return {"dispersion": 0, "freq_offset": 0, "deskew": [0] * SUBCARRIERS, "status": 0}
 
 
+def hold_last_good(result, south):
+    """South outputs of one fitted result.
+
+    A degenerate result keeps the dispersion and the deskew offsets of south,
+    which are those of the last result without the flag, and a zero-weight
+    result also keeps its frequency offset.
+    """
+    held = dict(result, deskew=list(result["deskew"]))
+    if result["status"] & DEGENERATE_STATUS:
+        held["dispersion"] = south["dispersion"]
+        held["deskew"] = list(south["deskew"])
+    if result["status"] & ZERO_WEIGHT_STATUS:
+        held["freq_offset"] = south["freq_offset"]
+    return held
+
+
 # ----------------------------------------------------------------------------
 #  Cycle model
 # ----------------------------------------------------------------------------
@@ -150,6 +166,7 @@ class Spine:
         published = self.ready
         self.ready = None
         if published is not None:
+            published = hold_last_good(published, self.south)
             self.south = published
             self.result_count = (self.result_count + 1) & 0xFFFF
 

@@ -369,6 +369,13 @@ module furling_acq_tb;
   int           first_result = -1;
   int           result_count = 0;
 
+  // Last results with status bit 8 (dispersion and deskew) or bit 9 (frequency
+  // offset) clear since the last core reset, which a flagged result must repeat
+  logic [23:0]  good_dispersion  = '0;
+  logic [15:0]  good_freq_offset = '0;
+  logic [191:0] good_deskew      = '0;
+  int           held_results     = 0;
+
   // Angles wrap, so the frequency offset is compared modulo 2^16. Dispersion
   // and deskew saturate instead, and their two ends must not count as neighbours.
   function automatic logic near_angle(input logic [15:0] value, input logic [15:0] want);
@@ -414,6 +421,27 @@ module furling_acq_tb;
     end
   endtask
 
+  task automatic check_hold();
+    if (south_status[8] === 1'b1) begin
+      held_results++;
+      if (south_dispersion !== good_dispersion || south_deskew !== good_deskew) begin
+        report_error($sformatf("degenerate result gives dispersion %h deskew %h, the last good one %h and %h",
+                               south_dispersion, south_deskew, good_dispersion, good_deskew));
+      end
+    end else begin
+      good_dispersion = south_dispersion;
+      good_deskew     = south_deskew;
+    end
+    if (south_status[9] === 1'b1) begin
+      if (south_freq_offset !== good_freq_offset) begin
+        report_error($sformatf("zero-weight result gives offset %h, the last good one %h",
+                               south_freq_offset, good_freq_offset));
+      end
+    end else begin
+      good_freq_offset = south_freq_offset;
+    end
+  endtask
+
   task automatic check_outputs();
     logic [31:0] want_cycle;
     logic [242:0] fields;
@@ -429,6 +457,11 @@ module furling_acq_tb;
     end
     if (in_reset >= 4 && (south_valid !== 1'b0 || fields !== '0)) begin
       report_error("south outputs not zero in core reset");
+    end
+    if (in_reset >= 4) begin
+      good_dispersion  = '0;
+      good_freq_offset = '0;
+      good_deskew      = '0;
     end
 
     if (want_cycle == cycle) begin
@@ -455,6 +488,7 @@ module furling_acq_tb;
         report_error($sformatf("second result %0d cycles after the previous one",
                                int'(cycle) - last_result));
       end
+      check_hold();
       if (first_result < 0) begin
         first_result = cycle;
       end
@@ -789,6 +823,7 @@ module furling_acq_tb;
         end
         $display("test %s: %0d results and %0d register accesses checked, the last ending in cycle %0d",
                  test_name, next_expect, accesses_done, last_access_end);
+        $display("test %s: %0d degenerate results held the last good values", test_name, held_results);
         check_forwarded_pulses();
         finish_test();
       end

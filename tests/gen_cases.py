@@ -1052,7 +1052,8 @@ def top_levels(superframe):
 
 def top_single(superframe):
     """One live subcarrier, all live on one frequency, all on their own, then
-    frequency tables that the determinant guard must catch."""
+    frequency tables that the determinant guard must catch, then the held
+    results of degenerate and zero-weight sets, and a core reset."""
     case = TopCase("single")
     case.start_traffic(mask=1 << 3)
     case.program_frequencies(TOP_RESET + 4, [1000] * SUBCARRIERS)
@@ -1072,13 +1073,84 @@ def top_single(superframe):
     for number, table in enumerate(tables):
         case.program_frequencies(run.results[2 + number][0] + 20, table)
         run = run_system(case, superframe, 7000 + 2048 * (number + 1))
-    run = finish_top(case, superframe, run.results[5][0] + 40, 6)
+
+    planned = hold_sequence(case, superframe, run)
+    run = finish_top(case, superframe, planned[-1] + 20 + 2 * ACCESS_SPACING + 40, 12)
     statuses = [result["status"] for _, result in run.results]
-    if statuses != [0x1F7, 0x100, 0x000, 0x100, 0x100, 0x000]:
+    if statuses != [0x1F7, 0x100, 0x000, 0x100, 0x100, 0x000, 0x000, 0x300, 0x000, 0x100, 0x000, 0x100]:
         raise SystemExit("single: unexpected status %s" % statuses)
     if run.results[5][1]["dispersion"] not in (0x7FFFFF, -0x800000):
         raise SystemExit("single: the slope of the last table does not saturate")
+    check_held(run, planned)
     return run
+
+
+def hold_sequence(case, superframe, run):
+    """Results 6 to 11 of the single case, each read back through DISPERSION
+    and FREQ_OFFSET: a good result, all-zero input, the second data set with
+    the frequencies rotated by one subcarrier, the first set on one frequency,
+    the second set with the plain table, and a core reset, which clears the
+    frequency table."""
+    case.program_frequencies(run.results[5][0] + 20)
+    results = [run.results[5][0] + SUPERFRAME_WORDS * number for number in range(1, 7)]
+    trial = run_system(case, superframe, results[-1] + 40)
+    markers = lane_markers(trial, 0)
+    changes = [
+        (lambda cycle: case.stimulus.data(cycle, ALL, MODE_ZERO), None),
+        (lambda cycle: data_set(case, cycle, True), FREQUENCIES[1:] + FREQUENCIES[:1]),
+        (lambda cycle: data_set(case, cycle, False), [1000] * SUBCARRIERS),
+        (lambda cycle: data_set(case, cycle, True), FREQUENCIES),
+    ]
+    for result, (change, table) in zip(results, changes):
+        if table is not None:
+            case.program_frequencies(result + 20 + 2 * ACCESS_SPACING, table)
+        change(min(cycle for cycle in markers if cycle > result) - 400)
+    case.stimulus.core_reset(results[4] + 20 + 3 * ACCESS_SPACING, 24)
+    for result in results:
+        read_south(case, result)
+    return results
+
+
+def data_set(case, cycle, diagonal):
+    for k in range(SUBCARRIERS):
+        case.stimulus.data(cycle, 1 << k, MODE_SUPERFRAME, source=k, choose=True, diagonal=diagonal)
+
+
+def read_south(case, result):
+    case.read(result + 20, ADDR_DISPERSION)
+    case.read(result + 20 + ACCESS_SPACING, ADDR_FREQ_OFFSET)
+
+
+def check_held(run, planned):
+    """Held values must be nonzero, and a good result after a degenerate one
+    must change every output, so that holding and updating can be told apart."""
+    if [cycle for cycle, _ in run.results[6:]] != planned:
+        raise SystemExit("single: results 6 to 11 are not one superframe apart")
+
+    def outputs(index):
+        result = run.results[index][1]
+        return [result["dispersion"], result["freq_offset"]] + result["deskew"]
+
+    def fitted(values):
+        return values[:1] + values[2:]
+
+    held = [outputs(index) for index in range(12)]
+    good, silent, second, degenerate, third, first = held[6:]
+    if any(0 in held[index] for index in (2, 6, 8, 10)):
+        raise SystemExit("single: a held value is zero")
+    if fitted(held[3]) != fitted(held[2]) or fitted(held[4]) != fitted(held[2]):
+        raise SystemExit("single: results 3 and 4 do not hold result 2")
+    if silent != good:
+        raise SystemExit("single: the zero-weight result does not hold the good one")
+    if fitted(degenerate) != fitted(second) or degenerate[1] == second[1]:
+        raise SystemExit("single: the degenerate result does not hold dispersion and deskew alone")
+    for new, old in ((second, silent), (third, degenerate)):
+        if any(a == b for a, b in zip(new, old)):
+            raise SystemExit("single: a good result after a degenerate one leaves an output as it was")
+    if fitted(first) != [0] * (SUBCARRIERS + 1) or first[1] == 0:
+        raise SystemExit("single: the first result after the core reset is not zero with a fitted offset")
+    print("single: held dispersion %06x and offset %04x, then dispersion %06x"
+          % (good[0] & 0xFFFFFF, good[1] & 0xFFFF, second[0] & 0xFFFFFF))
 
 
 def top_edges(superframe):
