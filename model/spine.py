@@ -24,11 +24,13 @@ def signed16(value):
 #  Fit
 # ----------------------------------------------------------------------------
 
-def fit(reports, freqs, late=False):
-    """Least-squares fit of one closed set.
+def solve(reports, freqs):
+    """Least-squares fit of one closed set, before the guards.
 
     reports holds one entry per subcarrier, None when it is missing or a dict
     with delay, phase and metric. freqs are the signed 16-bit frequencies.
+    The outputs are those that the datapath stages whatever the status, and
+    the status carries the guard flags.
     """
     status = 0
     weights = []
@@ -81,29 +83,32 @@ def fit(reports, freqs, late=False):
 
     if degenerate:
         status |= DEGENERATE_STATUS
-        dispersion = 0
-        deskew = [0] * SUBCARRIERS
-    else:
-        dispersion = fpu.float_to_fixed(slope, 16)
-        deskew = []
-        for k in range(SUBCARRIERS):
-            offset = fpu.fadd(intercept, fpu.fmul(slope, fpu.int_to_float(freqs[k])))
-            deskew.append(fpu.float_to_fixed(offset, 8))
-
     if zero_weight:
         status |= ZERO_WEIGHT_STATUS
-        freq_offset = 0
-    else:
-        freq_offset = signed16(phases[reference] + fpu.float_to_fixed(mean_phase, 0))
 
-    if late:
-        status |= LATE_STATUS
+    deskew = []
+    for k in range(SUBCARRIERS):
+        offset = fpu.fadd(intercept, fpu.fmul(slope, fpu.int_to_float(freqs[k])))
+        deskew.append(fpu.float_to_fixed(offset, 8))
     return {
-        "dispersion": dispersion,
-        "freq_offset": freq_offset,
+        "dispersion": fpu.float_to_fixed(slope, 16),
+        "freq_offset": signed16(phases[reference] + fpu.float_to_fixed(mean_phase, 0)),
         "deskew": deskew,
         "status": status,
     }
+
+
+def fit(reports, freqs, late=False):
+    """Least-squares fit of one closed set, with zeros where a guard fails."""
+    result = solve(reports, freqs)
+    if result["status"] & DEGENERATE_STATUS:
+        result["dispersion"] = 0
+        result["deskew"] = [0] * SUBCARRIERS
+    if result["status"] & ZERO_WEIGHT_STATUS:
+        result["freq_offset"] = 0
+    if late:
+        result["status"] |= LATE_STATUS
+    return result
 
 
 def empty_result():
@@ -136,7 +141,8 @@ class Spine:
     step() takes the reports at the spine inputs in that cycle (after the
     transport register), the frequency registers as they stand in that cycle
     and the synchronized core reset. It returns the south outputs in the
-    cycle in which south_valid is high.
+    cycle in which south_valid is high. staged holds the unguarded outputs of
+    the last fit, which the south registers load where no flag holds them.
     """
 
     IDLE = 0
@@ -154,6 +160,7 @@ class Spine:
         self.pending = None
         self.countdown = 0
         self.ready = None
+        self.staged = None
         self.south = empty_result()
         self.result_count = 0
 
@@ -209,6 +216,7 @@ class Spine:
 
         if closed:
             self.pending = fit(self.collected, freqs)
+            self.staged = solve(self.collected, freqs)
             self.countdown = FIT_CYCLES
             self.state = self.IGNORE
 

@@ -13,6 +13,7 @@ from model.spine import (
     empty_result,
     fit,
     hold_last_good,
+    solve,
 )
 from model.system import ADDR_DISPERSION, ADDR_FREQ_OFFSET, System
 
@@ -142,6 +143,23 @@ def test_single_report_holds_like_any_degenerate_set():
     assert result["dispersion"] == good["dispersion"]
     assert result["deskew"] == good["deskew"]
     assert result["freq_offset"] & 0xFFFF == OTHER[3]["phase"]
+
+
+def test_staged_values_are_the_unguarded_fit():
+    spine = Spine()
+    acquire(spine, GOOD, FREQUENCIES)
+    assert spine.staged == solve(GOOD, FREQUENCIES) == fit(GOOD, FREQUENCIES)
+    negative = [32766] + [32767] * 7
+    result = acquire(spine, OTHER, negative)
+    assert result["status"] == DEGENERATE_STATUS
+    assert spine.staged == solve(OTHER, negative)
+    assert spine.staged["dispersion"] != result["dispersion"]
+    assert all(new != old for new, old in zip(spine.staged["deskew"], result["deskew"]))
+    spine.reset()
+    assert spine.staged is None
+    result = acquire(spine, SILENT, FREQUENCIES)
+    assert result["freq_offset"] == 0
+    assert spine.staged["freq_offset"] == SILENT[0]["phase"]
 
 
 # -----------------------------------------------------------------------------

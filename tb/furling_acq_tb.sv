@@ -370,11 +370,15 @@ module furling_acq_tb;
   int           result_count = 0;
 
   // Last results with status bit 8 (dispersion and deskew) or bit 9 (frequency
-  // offset) clear since the last core reset, which a flagged result must repeat
-  logic [23:0]  good_dispersion  = '0;
-  logic [15:0]  good_freq_offset = '0;
-  logic [191:0] good_deskew      = '0;
-  int           held_results     = 0;
+  // offset) clear since the last core reset, which a flagged result must
+  // repeat. Until the first of each, the reset values are repeated.
+  logic [23:0]  good_dispersion   = '0;
+  logic [15:0]  good_freq_offset  = '0;
+  logic [191:0] good_deskew       = '0;
+  logic         dispersion_fitted = 1'b0;
+  logic         offset_fitted     = 1'b0;
+  int           held_results      = 0;
+  int           reset_holds       = 0;
 
   // Angles wrap, so the frequency offset is compared modulo 2^16. Dispersion
   // and deskew saturate instead, and their two ends must not count as neighbours.
@@ -421,24 +425,34 @@ module furling_acq_tb;
     end
   endtask
 
+  function automatic string held_name(input logic fitted);
+    return fitted ? "the last good one" : "the reset value";
+  endfunction
+
   task automatic check_hold();
     if (south_status[8] === 1'b1) begin
       held_results++;
+      if (!dispersion_fitted || (south_status[9] === 1'b1 && !offset_fitted)) begin
+        reset_holds++;
+      end
       if (south_dispersion !== good_dispersion || south_deskew !== good_deskew) begin
-        report_error($sformatf("degenerate result gives dispersion %h deskew %h, the last good one %h and %h",
-                               south_dispersion, south_deskew, good_dispersion, good_deskew));
+        report_error($sformatf("degenerate result gives dispersion %h deskew %h, %s is %h and %h",
+                               south_dispersion, south_deskew, held_name(dispersion_fitted),
+                               good_dispersion, good_deskew));
       end
     end else begin
-      good_dispersion = south_dispersion;
-      good_deskew     = south_deskew;
+      good_dispersion   = south_dispersion;
+      good_deskew       = south_deskew;
+      dispersion_fitted = 1'b1;
     end
     if (south_status[9] === 1'b1) begin
       if (south_freq_offset !== good_freq_offset) begin
-        report_error($sformatf("zero-weight result gives offset %h, the last good one %h",
-                               south_freq_offset, good_freq_offset));
+        report_error($sformatf("zero-weight result gives offset %h, %s is %h",
+                               south_freq_offset, held_name(offset_fitted), good_freq_offset));
       end
     end else begin
       good_freq_offset = south_freq_offset;
+      offset_fitted    = 1'b1;
     end
   endtask
 
@@ -459,9 +473,11 @@ module furling_acq_tb;
       report_error("south outputs not zero in core reset");
     end
     if (in_reset >= 4) begin
-      good_dispersion  = '0;
-      good_freq_offset = '0;
-      good_deskew      = '0;
+      good_dispersion   = '0;
+      good_freq_offset  = '0;
+      good_deskew       = '0;
+      dispersion_fitted = 1'b0;
+      offset_fitted     = 1'b0;
     end
 
     if (want_cycle == cycle) begin
@@ -823,7 +839,8 @@ module furling_acq_tb;
         end
         $display("test %s: %0d results and %0d register accesses checked, the last ending in cycle %0d",
                  test_name, next_expect, accesses_done, last_access_end);
-        $display("test %s: %0d degenerate results held the last good values", test_name, held_results);
+        $display("test %s: %0d degenerate results held earlier values, %0d of them the reset values",
+                 test_name, held_results, reset_holds);
         check_forwarded_pulses();
         finish_test();
       end

@@ -650,6 +650,7 @@ class TopRun:
         self.markers = []
         self.closes = []
         self.samples = {}
+        self.staged = []
 
 
 def run_system(case, superframe, last_cycle):
@@ -675,6 +676,7 @@ def run_system(case, superframe, last_cycle):
         if result is not None:
             run.results.append((cycle, result))
             run.closes.append(cycle - FIT_CYCLES)
+            run.staged.append(system.spine.staged)
         for addr in wanted.get(cycle, ()):
             run.samples[(cycle, addr)] = system.register_value(addr)
     return run
@@ -788,10 +790,57 @@ def top_reset_core(superframe):
         dropped = min(cycle for cycle in lane_markers(trial, k) if cycle > opening + 200)
         case.stimulus.sof(dropped, 1 << k, 0)
     trial = run_system(case, superframe, opening + 4400)
-    run = finish_top(case, superframe, trial.results[4][0] + 40, 5)
-    if [result["status"] for _, result in run.results[3:]] != [0x00F, 0x000]:
-        raise SystemExit("reset_core: the sets after the reset in the window are not as intended")
+    planned = reset_holds(case, superframe, trial)
+    run = finish_top(case, superframe, planned[-1] + 20 + 2 * ACCESS_SPACING + 40, 7)
+    if [result["status"] for _, result in run.results[3:]] != [0x00F, 0x000, 0x300, 0x100]:
+        raise SystemExit("reset_core: the sets after the resets are not as intended")
+    check_reset_holds(run, planned)
     return run
+
+
+def reset_holds(case, superframe, run):
+    """Results 5 and 6 of the reset_core case, each the first after a core
+    reset and read back through DISPERSION and FREQ_OFFSET. All-zero input
+    makes the first one zero-weight, and a table whose rounded determinant is
+    negative makes the second degenerate."""
+    first = run.results[4][0] + 200
+    case.stimulus.core_reset(first, 24)
+    case.stimulus.data(first, ALL, MODE_ZERO)
+    case.program_frequencies(first + 24 + 4)
+    run = run_system(case, superframe, first + 2400)
+    silent = run.results[5][0]
+    read_south(case, silent)
+
+    second = silent + 20 + 3 * ACCESS_SPACING
+    case.stimulus.core_reset(second, 24)
+    case.stimulus.data(second, ALL, MODE_SUPERFRAME)
+    case.program_frequencies(second + 24 + 4, [32766] + [32767] * 7)
+    run = run_system(case, superframe, second + 2400)
+    degenerate = run.results[6][0]
+    read_south(case, degenerate)
+    return [silent, degenerate]
+
+
+def check_reset_holds(run, planned):
+    """The held outputs must be the reset values, and the fit's own values of
+    those outputs must differ from them, so that holding and loading can be
+    told apart."""
+    if [cycle for cycle, _ in run.results[5:]] != planned:
+        raise SystemExit("reset_core: results 5 and 6 are not the planned ones")
+    silent, degenerate = (run.results[index][1] for index in (5, 6))
+    silent_fit, degenerate_fit = run.staged[5:7]
+    if silent["freq_offset"] != 0 or silent_fit["freq_offset"] == 0:
+        raise SystemExit("reset_core: the zero-weight result does not hold a zero offset against a fitted one")
+    if silent["dispersion"] != 0 or any(silent["deskew"]):
+        raise SystemExit("reset_core: the zero-weight result does not hold zero dispersion and deskew")
+    if degenerate["dispersion"] != 0 or any(degenerate["deskew"]):
+        raise SystemExit("reset_core: the degenerate result does not hold zero dispersion and deskew")
+    if degenerate_fit["dispersion"] == 0 or not all(degenerate_fit["deskew"]):
+        raise SystemExit("reset_core: the degenerate result's fit leaves a held output at zero")
+    if degenerate["freq_offset"] != degenerate_fit["freq_offset"] or degenerate["freq_offset"] == 0:
+        raise SystemExit("reset_core: the degenerate result does not give its fitted offset")
+    print("reset_core: after each reset the held outputs stay zero against a fitted offset %04x, "
+          "then a fitted dispersion %06x" % (silent_fit["freq_offset"] & 0xFFFF, degenerate_fit["dispersion"] & 0xFFFFFF))
 
 
 def top_reset_reg(superframe):
