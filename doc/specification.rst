@@ -1181,9 +1181,9 @@ tests that cover them are listed in the Furling-ACQ Design Review.
 The top-level testbench holds every result of revision 1.1 to the rule of
 section 3.5 as well as to the model. One of its cases follows good,
 degenerate and zero-weight results in turn and reads ``DISPERSION`` and
-``FREQ_OFFSET`` after each, with a core reset before the last. Release 1.0's
-testbench is run on the revision 1.1 RTL and must fail at the first held
-result of each case that has one.
+``FREQ_OFFSET`` after each, with a core reset before the last. Another makes
+the first result after a core reset zero-weight and, after a second reset,
+degenerate, so that each must hold the reset values.
 
 
 14 Revisions

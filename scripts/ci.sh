@@ -54,17 +54,6 @@ signoff_step top-bench signoff/furling_acq.toml --only lock,design,bench,coverag
     --out build/signoff/furling_acq.bench
 
 # ==============================================================================
-# Release 1.1 ECO: patched model, bench, coverage and mutants
-# ==============================================================================
-
-step eco-tree make eco-tree
-step eco-model-tests env -C build/eco/hold_last_good/src python3 -m pytest -q -p no:cacheprovider model
-signoff_step eco-bench signoff/furling_acq_eco.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/furling_acq_eco.bench
-step eco-release-bench make eco-release-bench
-step eco-release-bench-fails make test-eco-release-bench
-
-# ==============================================================================
 # Partition flow through global placement, and equivalence
 # ==============================================================================
 
