@@ -129,39 +129,6 @@ define run_netlist_equivalence
 endef
 
 # ==============================================================================
-# Difference of two netlists
-# ==============================================================================
-
-# As run_netlist_equivalence, with the same NEQ_ variables, for a golden and a
-# candidate that are known to differ: every difference is listed, one compare
-# point a line, in NEQ_DIR/differences.txt. The recipe fails where the checker
-# finds the netlists equal, gives no answer, or leaves the list short.
-NETLIST_DIFFERENCE_INPUTS := $(NETLIST_EQUIVALENCE_INPUTS) $(TOOLS_DIR)/eqcheck_differences.py
-
-define run_netlist_difference
-	@rm -rf $(NEQ_DIR) && mkdir -p $(NEQ_DIR)/inputs
-	@number=0; for netlist in $(NEQ_GOLDEN); do number=$$((number + 1)); \
-	    python3 $(TOOLS_DIR)/eqcheck_netlist.py $$netlist $(NEQ_DIR)/inputs/golden_$$number.v || exit 1; done
-	python3 $(TOOLS_DIR)/eqcheck_netlist.py $(NEQ_CANDIDATE) $(NEQ_DIR)/inputs/candidate.v
-	@golden=$$(cd $(NEQ_DIR) && ls inputs/golden_*.v | sed "s/.*/'&'/" | paste -sd, -); \
-	{ sed -e '/^#/d' \
-	    -e "s|@GOLDEN@|$$golden|" \
-	    -e "s|@TOP@|$(NEQ_TOP)|g" \
-	    -e "s|@LIBS@|$(call quote_list,$(NEQ_LIBS))|" \
-	    -e "s|@CLOCKS@|$(call quote_list,$(NEQ_CLOCKS))|" \
-	    -e "s|@THREADS@|$(THREADS)|" \
-	    $(TOOLS_DIR)/eqcheck_netlists_job.yaml; echo "max_reported_differences: 1000000"; } > $(NEQ_DIR)/job.yaml
-	@( cd $(NEQ_DIR) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit_code; } ); \
-	code=$$(cat $(NEQ_DIR)/exit_code); \
-	grep -h "Verdict" $(NEQ_DIR)/eqcheck.log | sed 's/.*Verdict/Verdict/' | cut -c1-160; \
-	case $$code in \
-	    1) python3 $(TOOLS_DIR)/eqcheck_differences.py $(NEQ_DIR)/report.json $(NEQ_DIR)/differences.txt ;; \
-	    0) echo "FAIL  netlists equal: $(NEQ_CANDIDATE) against $(NEQ_GOLDEN)"; exit 1 ;; \
-	    *) echo "FAIL  no answer (exit $$code): see $(NEQ_DIR)/eqcheck.log"; exit 1 ;; \
-	esac
-endef
-
-# ==============================================================================
 # Installation
 # ==============================================================================
 
