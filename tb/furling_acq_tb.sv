@@ -369,6 +369,17 @@ module furling_acq_tb;
   int           first_result = -1;
   int           result_count = 0;
 
+  // Last results with status bit 8 (dispersion and deskew) or bit 9 (frequency
+  // offset) clear since the last core reset, which a flagged result must
+  // repeat. Until the first of each, the reset values are repeated.
+  logic [23:0]  good_dispersion   = '0;
+  logic [15:0]  good_freq_offset  = '0;
+  logic [191:0] good_deskew       = '0;
+  logic         dispersion_fitted = 1'b0;
+  logic         offset_fitted     = 1'b0;
+  int           held_results      = 0;
+  int           reset_holds       = 0;
+
   // Angles wrap, so the frequency offset is compared modulo 2^16. Dispersion
   // and deskew saturate instead, and their two ends must not count as neighbours.
   function automatic logic near_angle(input logic [15:0] value, input logic [15:0] want);
@@ -414,6 +425,37 @@ module furling_acq_tb;
     end
   endtask
 
+  function automatic string held_name(input logic fitted);
+    return fitted ? "the last good one" : "the reset value";
+  endfunction
+
+  task automatic check_hold();
+    if (south_status[8] === 1'b1) begin
+      held_results++;
+      if (!dispersion_fitted || (south_status[9] === 1'b1 && !offset_fitted)) begin
+        reset_holds++;
+      end
+      if (south_dispersion !== good_dispersion || south_deskew !== good_deskew) begin
+        report_error($sformatf("degenerate result gives dispersion %h deskew %h, %s is %h and %h",
+                               south_dispersion, south_deskew, held_name(dispersion_fitted),
+                               good_dispersion, good_deskew));
+      end
+    end else begin
+      good_dispersion   = south_dispersion;
+      good_deskew       = south_deskew;
+      dispersion_fitted = 1'b1;
+    end
+    if (south_status[9] === 1'b1) begin
+      if (south_freq_offset !== good_freq_offset) begin
+        report_error($sformatf("zero-weight result gives offset %h, %s is %h",
+                               south_freq_offset, held_name(offset_fitted), good_freq_offset));
+      end
+    end else begin
+      good_freq_offset = south_freq_offset;
+      offset_fitted    = 1'b1;
+    end
+  endtask
+
   task automatic check_outputs();
     logic [31:0] want_cycle;
     logic [242:0] fields;
@@ -429,6 +471,13 @@ module furling_acq_tb;
     end
     if (in_reset >= 4 && (south_valid !== 1'b0 || fields !== '0)) begin
       report_error("south outputs not zero in core reset");
+    end
+    if (in_reset >= 4) begin
+      good_dispersion   = '0;
+      good_freq_offset  = '0;
+      good_deskew       = '0;
+      dispersion_fitted = 1'b0;
+      offset_fitted     = 1'b0;
     end
 
     if (want_cycle == cycle) begin
@@ -455,6 +504,7 @@ module furling_acq_tb;
         report_error($sformatf("second result %0d cycles after the previous one",
                                int'(cycle) - last_result));
       end
+      check_hold();
       if (first_result < 0) begin
         first_result = cycle;
       end
@@ -789,6 +839,8 @@ module furling_acq_tb;
         end
         $display("test %s: %0d results and %0d register accesses checked, the last ending in cycle %0d",
                  test_name, next_expect, accesses_done, last_access_end);
+        $display("test %s: %0d degenerate results held earlier values, %0d of them the reset values",
+                 test_name, held_results, reset_holds);
         check_forwarded_pulses();
         finish_test();
       end

@@ -650,6 +650,7 @@ class TopRun:
         self.markers = []
         self.closes = []
         self.samples = {}
+        self.staged = []
 
 
 def run_system(case, superframe, last_cycle):
@@ -675,6 +676,7 @@ def run_system(case, superframe, last_cycle):
         if result is not None:
             run.results.append((cycle, result))
             run.closes.append(cycle - FIT_CYCLES)
+            run.staged.append(system.spine.staged)
         for addr in wanted.get(cycle, ()):
             run.samples[(cycle, addr)] = system.register_value(addr)
     return run
@@ -788,10 +790,57 @@ def top_reset_core(superframe):
         dropped = min(cycle for cycle in lane_markers(trial, k) if cycle > opening + 200)
         case.stimulus.sof(dropped, 1 << k, 0)
     trial = run_system(case, superframe, opening + 4400)
-    run = finish_top(case, superframe, trial.results[4][0] + 40, 5)
-    if [result["status"] for _, result in run.results[3:]] != [0x00F, 0x000]:
-        raise SystemExit("reset_core: the sets after the reset in the window are not as intended")
+    planned = reset_holds(case, superframe, trial)
+    run = finish_top(case, superframe, planned[-1] + 20 + 2 * ACCESS_SPACING + 40, 7)
+    if [result["status"] for _, result in run.results[3:]] != [0x00F, 0x000, 0x300, 0x100]:
+        raise SystemExit("reset_core: the sets after the resets are not as intended")
+    check_reset_holds(run, planned)
     return run
+
+
+def reset_holds(case, superframe, run):
+    """Results 5 and 6 of the reset_core case, each the first after a core
+    reset and read back through DISPERSION and FREQ_OFFSET. All-zero input
+    makes the first one zero-weight, and a table whose rounded determinant is
+    negative makes the second degenerate."""
+    first = run.results[4][0] + 200
+    case.stimulus.core_reset(first, 24)
+    case.stimulus.data(first, ALL, MODE_ZERO)
+    case.program_frequencies(first + 24 + 4)
+    run = run_system(case, superframe, first + 2400)
+    silent = run.results[5][0]
+    read_south(case, silent)
+
+    second = silent + 20 + 3 * ACCESS_SPACING
+    case.stimulus.core_reset(second, 24)
+    case.stimulus.data(second, ALL, MODE_SUPERFRAME)
+    case.program_frequencies(second + 24 + 4, [32766] + [32767] * 7)
+    run = run_system(case, superframe, second + 2400)
+    degenerate = run.results[6][0]
+    read_south(case, degenerate)
+    return [silent, degenerate]
+
+
+def check_reset_holds(run, planned):
+    """The held outputs must be the reset values, and the fit's own values of
+    those outputs must differ from them, so that holding and loading can be
+    told apart."""
+    if [cycle for cycle, _ in run.results[5:]] != planned:
+        raise SystemExit("reset_core: results 5 and 6 are not the planned ones")
+    silent, degenerate = (run.results[index][1] for index in (5, 6))
+    silent_fit, degenerate_fit = run.staged[5:7]
+    if silent["freq_offset"] != 0 or silent_fit["freq_offset"] == 0:
+        raise SystemExit("reset_core: the zero-weight result does not hold a zero offset against a fitted one")
+    if silent["dispersion"] != 0 or any(silent["deskew"]):
+        raise SystemExit("reset_core: the zero-weight result does not hold zero dispersion and deskew")
+    if degenerate["dispersion"] != 0 or any(degenerate["deskew"]):
+        raise SystemExit("reset_core: the degenerate result does not hold zero dispersion and deskew")
+    if degenerate_fit["dispersion"] == 0 or not all(degenerate_fit["deskew"]):
+        raise SystemExit("reset_core: the degenerate result's fit leaves a held output at zero")
+    if degenerate["freq_offset"] != degenerate_fit["freq_offset"] or degenerate["freq_offset"] == 0:
+        raise SystemExit("reset_core: the degenerate result does not give its fitted offset")
+    print("reset_core: after each reset the held outputs stay zero against a fitted offset %04x, "
+          "then a fitted dispersion %06x" % (silent_fit["freq_offset"] & 0xFFFF, degenerate_fit["dispersion"] & 0xFFFFFF))
 
 
 def top_reset_reg(superframe):
@@ -1052,7 +1101,8 @@ def top_levels(superframe):
 
 def top_single(superframe):
     """One live subcarrier, all live on one frequency, all on their own, then
-    frequency tables that the determinant guard must catch."""
+    frequency tables that the determinant guard must catch, then the held
+    results of degenerate and zero-weight sets, and a core reset."""
     case = TopCase("single")
     case.start_traffic(mask=1 << 3)
     case.program_frequencies(TOP_RESET + 4, [1000] * SUBCARRIERS)
@@ -1072,13 +1122,84 @@ def top_single(superframe):
     for number, table in enumerate(tables):
         case.program_frequencies(run.results[2 + number][0] + 20, table)
         run = run_system(case, superframe, 7000 + 2048 * (number + 1))
-    run = finish_top(case, superframe, run.results[5][0] + 40, 6)
+
+    planned = hold_sequence(case, superframe, run)
+    run = finish_top(case, superframe, planned[-1] + 20 + 2 * ACCESS_SPACING + 40, 12)
     statuses = [result["status"] for _, result in run.results]
-    if statuses != [0x1F7, 0x100, 0x000, 0x100, 0x100, 0x000]:
+    if statuses != [0x1F7, 0x100, 0x000, 0x100, 0x100, 0x000, 0x000, 0x300, 0x000, 0x100, 0x000, 0x100]:
         raise SystemExit("single: unexpected status %s" % statuses)
     if run.results[5][1]["dispersion"] not in (0x7FFFFF, -0x800000):
         raise SystemExit("single: the slope of the last table does not saturate")
+    check_held(run, planned)
     return run
+
+
+def hold_sequence(case, superframe, run):
+    """Results 6 to 11 of the single case, each read back through DISPERSION
+    and FREQ_OFFSET: a good result, all-zero input, the second data set with
+    the frequencies rotated by one subcarrier, the first set on one frequency,
+    the second set with the plain table, and a core reset, which clears the
+    frequency table."""
+    case.program_frequencies(run.results[5][0] + 20)
+    results = [run.results[5][0] + SUPERFRAME_WORDS * number for number in range(1, 7)]
+    trial = run_system(case, superframe, results[-1] + 40)
+    markers = lane_markers(trial, 0)
+    changes = [
+        (lambda cycle: case.stimulus.data(cycle, ALL, MODE_ZERO), None),
+        (lambda cycle: data_set(case, cycle, True), FREQUENCIES[1:] + FREQUENCIES[:1]),
+        (lambda cycle: data_set(case, cycle, False), [1000] * SUBCARRIERS),
+        (lambda cycle: data_set(case, cycle, True), FREQUENCIES),
+    ]
+    for result, (change, table) in zip(results, changes):
+        if table is not None:
+            case.program_frequencies(result + 20 + 2 * ACCESS_SPACING, table)
+        change(min(cycle for cycle in markers if cycle > result) - 400)
+    case.stimulus.core_reset(results[4] + 20 + 3 * ACCESS_SPACING, 24)
+    for result in results:
+        read_south(case, result)
+    return results
+
+
+def data_set(case, cycle, diagonal):
+    for k in range(SUBCARRIERS):
+        case.stimulus.data(cycle, 1 << k, MODE_SUPERFRAME, source=k, choose=True, diagonal=diagonal)
+
+
+def read_south(case, result):
+    case.read(result + 20, ADDR_DISPERSION)
+    case.read(result + 20 + ACCESS_SPACING, ADDR_FREQ_OFFSET)
+
+
+def check_held(run, planned):
+    """Held values must be nonzero, and a good result after a degenerate one
+    must change every output, so that holding and updating can be told apart."""
+    if [cycle for cycle, _ in run.results[6:]] != planned:
+        raise SystemExit("single: results 6 to 11 are not one superframe apart")
+
+    def outputs(index):
+        result = run.results[index][1]
+        return [result["dispersion"], result["freq_offset"]] + result["deskew"]
+
+    def fitted(values):
+        return values[:1] + values[2:]
+
+    held = [outputs(index) for index in range(12)]
+    good, silent, second, degenerate, third, first = held[6:]
+    if any(0 in held[index] for index in (2, 6, 8, 10)):
+        raise SystemExit("single: a held value is zero")
+    if fitted(held[3]) != fitted(held[2]) or fitted(held[4]) != fitted(held[2]):
+        raise SystemExit("single: results 3 and 4 do not hold result 2")
+    if silent != good:
+        raise SystemExit("single: the zero-weight result does not hold the good one")
+    if fitted(degenerate) != fitted(second) or degenerate[1] == second[1]:
+        raise SystemExit("single: the degenerate result does not hold dispersion and deskew alone")
+    for new, old in ((second, silent), (third, degenerate)):
+        if any(a == b for a, b in zip(new, old)):
+            raise SystemExit("single: a good result after a degenerate one leaves an output as it was")
+    if fitted(first) != [0] * (SUBCARRIERS + 1) or first[1] == 0:
+        raise SystemExit("single: the first result after the core reset is not zero with a fitted offset")
+    print("single: held dispersion %06x and offset %04x, then dispersion %06x"
+          % (good[0] & 0xFFFFFF, good[1] & 0xFFFF, second[0] & 0xFFFFFF))
 
 
 def top_edges(superframe):
