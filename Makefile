@@ -310,6 +310,7 @@ pictures: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
 
 # The project's own scripts beside the sign-off command
 own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-partition check-floorplan-top \
+            check-floorplan-routed \
             xcheck check-vt test-checks
 
 # Every level from the sources to GDS, the sign-off command on each, then the

@@ -5,7 +5,7 @@
 
 include tools/simulation.mk
 
-.PHONY: checks check-floorplan check-floorplan-partition check-floorplan-top xcheck check-vt test-checks
+.PHONY: checks check-floorplan check-floorplan-routed check-floorplan-partition check-floorplan-top xcheck check-vt test-checks
 
 CHECKS_DIR ?= build/checks
 
@@ -29,6 +29,14 @@ CHECK_TOP_MAX_LAYER = $(or $(TOP_MAX_ROUTING_LAYER),$(MAX_ROUTING_LAYER))
 
 check-floorplan: check-floorplan-partition $(if $(wildcard $(CHECK_TOP_DEF)),check-floorplan-top)
 	$(if $(wildcard $(CHECK_TOP_DEF)),,@echo "INFO  top not placed yet ($(CHECK_TOP_DEF)), top items not checked")
+
+# The same items on the routed layouts, where the spares have been through
+# the clock tree, repair and legalization
+.PHONY: check-floorplan-routed
+check-floorplan-routed:
+	$(MAKE) check-floorplan-partition CHECK_PARTITION_DEF=build/acq_subcarrier/final.def
+	$(MAKE) check-floorplan-top CHECK_PARTITION_DEF=build/acq_subcarrier/final.def \
+	    CHECK_TOP_DEF=build/furling_acq/final.def
 
 # Spare settings shared by both levels, then each level's grid, regions and
 # reach
