@@ -410,7 +410,8 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
      - The floorplan script places the slots for the wider partition anew,
        and the die is as built. The plan states that a later growth of the
        partition must come from its height or from fewer spares.
-     - Run 29 (die 825.9 x 138.0 um, the sign-off's die-area goal).
+     - Run 29 (die 825.8 x 138.0 um, 113,931 um², and the sign-off's die-area
+       goal).
    * - SP-8
      - The plan said that no register has a reset pin, but the reset
        synchronizers' flops have an asynchronous reset, and the mix has no

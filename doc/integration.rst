@@ -17,17 +17,17 @@ flat spine and the deskew PLL. Its function, floorplan and budgets are given in
 the Furling-ACQ Specification, and its ports and registers in the Furling-ACQ
 Interface Description.
 
-The figures in these notes come from the routed top of run 20, built on the
-partition of run 18, unless a row names another run. The block measures
-821.2 x 138.0 um.
+The figures in these notes come from release 1.2, the routed top and
+partition of run 29, unless a row names another run. The block measures
+825.8 x 138.0 um.
 
-Release 1.1 (run 25) is release 1.0 with a functional ECO of the spine's
-south result registers, which hold the last good results where release 1.0
-drives zeros (revision 1.1 of the specification). Its pins, pin order,
-outline, clock tree, LEF abstract and mode constraints are release 1.0's,
-and so are the partition's views. Its GDS, netlists, SPEF and top-level
-Liberty views are handed off anew, and the timing figures of these notes
-hold for it within 0.3 ps.
+Release 1.2 is a new base-layer release. It has revision 1.1's function,
+where the south results hold the last good values that release 1.0 drove to
+zero, and it adds spare cells to both levels for later metal-only fixes
+(section 9). The partition is 0.54 um wider than in release 1.0, so the
+block is 4.5 um wider, and every pin of the north edge and of the spine's
+south edge has moved with its partition or with the spine. Pin order, edges,
+layers, clocks, modes and budgets are those of release 1.0.
 
 
 2 Pins
@@ -369,8 +369,8 @@ check measured them on the routed layouts of release 1.2.
 ==================  ======  ===========  ================================
 Level               Groups  Reach limit  Largest distance
 ==================  ======  ===========  ================================
-``acq_subcarrier``  23      28 um        25.8 um (buf)
-``furling_acq``     13      61 um        26.4 um (inv and flop), in the spine
+``acq_subcarrier``  23      27 um        25.8 um (buf)
+``furling_acq``     13      69 um        26.4 um (inv), in the spine
 ==================  ======  ===========  ================================
 
 The spare cell map of each level (``acq_subcarrier_spares.csv`` and

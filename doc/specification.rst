@@ -792,9 +792,9 @@ Growth from synthesis to routing       25%                     25% (estimate)   
 Partition core                         86 x 135 um             88.9 x 133.9 um             87.2 x 131.8 um             87.75 x 131.76 um
 Partition die                          ``-``                   89.5 x 134.5 um             87.75 x 132.3 um            88.29 x 132.3 um
 Partition utilization, routed          52%                     50.1%                       51.8%                       51.9%
-Spine                                  50 x 135 um             44.9 x 139.6 um             45.3 x 137.4 um             45.7 x 137.4 um
+Spine                                  50 x 135 um             44.9 x 139.6 um             45.3 x 137.4 um             45.6 x 137.4 um
 Channels (between, west, north)        8, 8 and 5 um           8.1, 8.1 and 5.1 um         8.1 to 8.2, 8.1 and 5.1 um  8.1 to 8.2, 8.1 and 5.1 um
-Die                                    810 x 142 um, 5.7:1     834.2 x 140.1 um, 5.95:1    821.2 x 138.0 um, 5.95:1    825.9 x 138.0 um, 5.99:1
+Die                                    810 x 142 um, 5.7:1     834.2 x 140.1 um, 5.95:1    821.2 x 138.0 um, 5.95:1    825.8 x 138.0 um, 5.99:1
 =====================================  ======================  ==========================  ==========================  ==========================
 
 The top of run 20, built on the partition of run 18, which keeps the
@@ -977,8 +977,8 @@ spares widen the partition core and leave its height as the logic sets it:
 
 The floorplan script places the partition slots on the top's tracks again
 for the wider partition. The spine takes its spares at 50% as well, which
-widens it from 45.41 to 45.74 um. The die of release 1.2 is 825.9 x 138.0 um
-(113,946 um²), against the goal of at most 114,000 um², with channels of
+widens it by 0.22 um to 45.63 um. The die of release 1.2 is 825.8 x 138.0 um
+(113,931 um²), against the goal of at most 114,000 um², with channels of
 8.1 to 8.2 um and an aspect of 5.99:1. One more site in each of the eight
 slots would take the die over the goal, so a later growth of the partition
 must come from its height or from fewer spares.
