@@ -92,24 +92,24 @@ In func the PLL locks to ``ref_clk`` with its feedback taken from a branch of
 the block's own tree, so the feedback tap arrives in phase with ``ref_clk`` at
 its pin and the tree's insertion is cancelled. The neighbours keep their own
 clock, and the north and south budgets hold against the clock that arrives
-at ``ref_clk``. On the routed block the tap arrives 25.5 ps after the mean
-of the port registers at the slow corner and 7.6 ps after it at the fast
+at ``ref_clk``. On the routed block the tap arrives 16.5 ps after the mean
+of the port registers at the slow corner and 3.2 ps after it at the fast
 corner. The block's sign-off counts the north and south budgets from the
 mean arrival, and its flat timing counts them from the tap as well, with the
 worse of the two binding. Flat timing is the check of record for the tap,
 because the sign-off reads every port delay against the mean register
 arrival and cannot take a second reference (Furling-ACQ Design Review, row
-R2-2). Counted from the tap, it gives the north ports 12.8 ps of setup at
-the slow corner (lane 7, whose port registers stand 36.3 ps before the tap)
-and the south ports 13.9 ps of hold at the fast corner. The forwarded clock
+R2-2). Counted from the tap, it gives the north ports 58.7 ps of setup at
+the slow corner (lane 0, whose port registers stand 34.3 ps before the tap)
+and the south ports 29.8 ps of hold at the fast corner. The forwarded clock
 outputs are held low in this mode.
 
 3.2 Bypass
 ----------
 
 In bypass ``ref_clk`` drives the core tree directly and nothing removes the
-tree's insertion, so the port registers are clocked about 550 ps after
-``ref_clk`` at the slow corner (546 ps on average in run 20). The block
+tree's insertion, so the port registers are clocked about 520 ps after
+``ref_clk`` at the slow corner (517 ps on average in run 29). The block
 therefore forwards its core clock on nine outputs, one for each subcarrier
 lane and one for the results, and the budgets of bypass count from these
 clocks at their pins. The neighbours must do the following in bypass:
@@ -133,7 +133,7 @@ shift ends. The exact cycles are given in the Interface Description, section
 1.2.
 
 Each forwarded clock's latency from the edge at ``ref_clk`` is listed below,
-measured by flat timing across both levels on the routed layout of run 20.
+measured by flat timing across both levels on the routed layout of run 29.
 It is taken at the port buffer under the pin, as the mean of the early and
 late arrivals, which leaves out the 5% derates that sign-off applies. The
 last column gives the clock's offset from the mean arrival at the registers
@@ -144,27 +144,27 @@ budgets with these offsets.
 Clock                       SS           FF           After its port registers'
                                                       mean, SS and FF
 ==========================  ===========  ===========  ==============================
-``north_sc0_clk_out``       566.4 ps     320.0 ps     19.8 and 4.1 ps
-``north_sc1_clk_out``       557.7 ps     311.5 ps     19.9 and 4.2 ps
-``north_sc2_clk_out``       566.6 ps     314.8 ps     21.3 and 5.0 ps
-``north_sc3_clk_out``       582.1 ps     321.9 ps     23.1 and 6.1 ps
-``north_sc4_clk_out``       581.0 ps     320.8 ps     22.1 and 5.4 ps
-``north_sc5_clk_out``       571.5 ps     318.4 ps     22.8 and 5.8 ps
-``north_sc6_clk_out``       556.6 ps     312.7 ps     21.7 and 5.3 ps
-``north_sc7_clk_out``       555.7 ps     315.9 ps     20.8 and 4.7 ps
-``south_clk_out``           517.7 ps     286.0 ps     −27.7 and −20.0 ps
+``north_sc0_clk_out``       527.0 ps     300.3 ps     23.8 and 7.6 ps
+``north_sc1_clk_out``       548.8 ps     308.2 ps     25.5 and 9.0 ps
+``north_sc2_clk_out``       538.7 ps     299.6 ps     26.5 and 9.5 ps
+``north_sc3_clk_out``       549.0 ps     302.6 ps     26.8 and 9.7 ps
+``north_sc4_clk_out``       548.3 ps     302.3 ps     26.5 and 9.3 ps
+``north_sc5_clk_out``       538.4 ps     299.2 ps     26.6 and 9.6 ps
+``north_sc6_clk_out``       545.7 ps     307.0 ps     24.5 and 8.2 ps
+``north_sc7_clk_out``       547.7 ps     312.2 ps     26.7 and 9.6 ps
+``south_clk_out``           509.8 ps     282.0 ps     −29.0 and −20.6 ps
 ==========================  ===========  ===========  ==============================
 
 The block's timing views for bypass carry each forwarded clock's latency as
 an early and a late arc from ``ref_clk`` to its port (section 8). The views
-built from run 20 give the ranges below, and every latency of the table
+built from run 29 give the ranges below, and every latency of the table
 above lies inside its clock's range.
 
 ==========================  ====================  ====================  ====================
 Clocks                      SS                    TT                    FF
 ==========================  ====================  ====================  ====================
-``north_sc<k>_clk_out``     501.8 to 602.3 ps     363.8 to 432.5 ps     283.9 to 333.7 ps
-``south_clk_out``           470.5 to 533.6 ps     338.9 to 383.6 ps     262.2 to 296.1 ps
+``north_sc<k>_clk_out``     478.1 to 573.1 ps     348.0 to 412.9 ps     273.5 to 323.6 ps
+``south_clk_out``           466.2 to 528.8 ps     335.9 to 380.2 ps     260.0 to 293.6 ps
 ==========================  ====================  ====================  ====================
 
 3.3 Shift
@@ -198,7 +198,7 @@ Ports                                     Setup                Hold             
 An input budget is the latest arrival of the data after the edge, and an
 output budget the time that the neighbour needs before its own capturing
 edge. In func flat timing holds the north and south ports to both
-references and meets both on run 20, so the neighbours can count from
+references and meets both on run 29, so the neighbours can count from
 ``ref_clk`` (section 3.1). The project's mode files of the SDC define the
 mean-arrival references with a procedure of the sign-off installation
 (``at_mean_arrival``), which names the port register clock pin nearest the
@@ -239,11 +239,11 @@ shift     either            1                scan shift on ``scan_clk`` through 
 The core rail (``VDD`` and ``VSS``) enters through the block's M8 and M9
 mesh, which must be fed from the bumps above it. The PLL has its own rail,
 ``VDD_PLL`` at 0.7 V, which must come from dedicated bumps and must not be
-joined to ``VDD``. Its M9 pin lies over the PLL at x = 410.7 um, from
-y = 115.6 to 133.6 um. Inside the block ``VDD_PLL`` runs on M8 straps over the
+joined to ``VDD``. Its M9 pin has two stripes over the PLL, at x = 410.7 um
+and x = 416.1 um, from y = 115.6 to 133.6 um. Inside the block ``VDD_PLL`` runs on M8 straps over the
 PLL and its halo, where the core's M8 straps stop, and rises to M9 there. The
 PLL shares ``VSS`` with the core and is taken to draw 5 mW (7.1 mA). The
-drop analysis of run 20 loads ``VDD_PLL`` with 10 mW, the PLL view's 5 mW of
+drop analysis of run 29 loads ``VDD_PLL`` with 10 mW, the PLL view's 5 mW of
 leakage and the 5 mW that the specification adds, so the rail's drop below
 is taken at twice the stated load.
 
@@ -260,17 +260,18 @@ estimates.
 ==============================  ===================  ==========  ========
 Drop                            Measured             Limit       Run
 ==============================  ===================  ==========  ========
-``VDD``, top-level grid         0.69% (4.86 mV)      2%          20
-``VSS``, top-level grid         1.50% (10.5 mV)      2%          20
-``VDD_PLL``, top-level grid     0.76% (5.32 mV)      2%          20
-Inside a partition              0.82% (5.73 mV)      1%          18
+``VDD``, top-level grid         1.01% (7.06 mV)      2%          29
+``VSS``, top-level grid         1.68% (11.8 mV)      2%          29
+``VDD_PLL``, top-level grid     0.28% (1.95 mV)      2%          29
+Inside a partition              0.82% (5.74 mV)      1%          29
 ==============================  ===================  ==========  ========
 
-The top-level grid drops at most 0.30% at the partitions' supply pins
-(run 20), so a partition cell sees at most 1.12% of the core rail inside the
-block. The worst ``VSS`` drop lies at the PLL, whose current leaves through
-the ``VSS`` straps over it. The whole block draws 473.1 mW on the workload
-(run 20, an estimate).
+The top-level grid dropped at most 0.30% at the partitions' supply pins in
+run 20, so a partition cell saw at most 1.12% of the core rail inside the
+block. That figure was not measured again for release 1.2, whose worst
+top-level drop is 0.18 points higher. The worst ``VSS`` drop lies at the PLL, whose current leaves through
+the ``VSS`` straps over it. The whole block draws 473.5 mW on the workload
+(run 29, an estimate).
 
 The partition's LEF cuts each M5 supply pin into 5.4 um pieces, counted from
 the partition's origin. A chip that places the partition itself must cross
@@ -400,28 +401,32 @@ The checks that stand behind these notes are listed below.
 ==========================================  =====  ==================================================================
 Check                                       Run    Result
 ==========================================  =====  ==================================================================
-Sign-off of the partition with the 476 ps   18     SIGNOFF PASS, setup +28.8 ps at SS, hold +9.0 ps at FF, die
-subcarrier input budget                            11,609 um²
-Sign-off of the block                       20     OPEN. Every check passes except mutants, where the main
-                                                   testbench alone catches 25 of 30 (83.3% against 85%) and the
-                                                   control logic 20 of 20. Setup +50.0 ps in func and +64.5 ps
-                                                   in bypass at SS, hold +8.5 ps in shift at FF, DRC clean.
-                                                   The 12 testbench runs and the gate-level runs pass.
-Flat timing, func and bypass, SS and FF     20     passes, worst setup +12.8 ps at SS (north ports from the tap)
-                                                   and worst hold +8.9 ps at FF, and fails as intended in bypass
-                                                   on a north budget of 900 ps
-Clock skew check, SS, TT and FF             20     passes, skew 46.6 ps and insertion 499.2 ps at SS
+Sign-off of the partition                   29     SIGNOFF PASS, setup +34.0 ps at SS, hold +9.1 ps at FF, die
+                                                   11,681 um², with its 23 spare groups
+Sign-off of the block                       29     OPEN once the figures were recorded (run 30). Every check
+                                                   passes except mutants, where the main testbench alone
+                                                   catches 25 of 30 (83.3% against 85%) and the control logic
+                                                   20 of 20. Setup +66.0 ps in func and bypass at SS, hold
+                                                   +8.8 ps in shift at FF, DRC clean. The 12 testbench runs
+                                                   and the gate-level runs pass.
+Flat timing, func and bypass, SS and FF     29     passes, worst setup +33.9 ps at SS (inside the partitions)
+                                                   and worst hold +9.1 ps at FF
+Clock skew check, SS, TT and FF             29     passes, skew 45.9 ps and insertion 485.7 ps at SS
 Four-state simulation                       RTL    every control output known after reset, and the nine
                                                    forwarded clocks known in func and bypass
-Hand-off views                              20     built, with the forwarded clocks' arcs of section 3.2
-Resolved constraints, five modes            23     each gives the same slack at every port and for the
-                                                   level at SS and FF as the project's constraints, and the
-                                                   read-back fails as intended with one port's delays left out
-Flat netlist against the two levels         22     equal by an equivalence run: 40,691 registers paired one to
-                                                   one, 322 outputs and the pins of the 40 SRAMs and the PLL
-                                                   compared, glitches on clocks and resets not looked for; and
-                                                   the same instances and connections. The run fails as
-                                                   intended on a flat netlist with one inverter input tied low
+Floorplan and spare check, routed           29     passes at both levels, spare reach 25.8 um (limit 27 um)
+                                                   and 26.4 um (limit 69 um), every spare input tied
+Hand-off views                              29     built, with the forwarded clocks' arcs of section 3.2 and
+                                                   the spare cell maps of section 9
+Resolved constraints, five modes            29     each gives the same slack at every port and for the
+                                                   level at SS and FF as the project's constraints (the
+                                                   read-back was seen to fail with one port's delays left out
+                                                   in run 23)
+Flat netlist against the two levels         29     equal by an equivalence run, register by register, with the
+                                                   pins of the 40 SRAMs and the PLL compared and glitches on
+                                                   clocks and resets not looked for; and the same instances
+                                                   and connections. The run was seen to fail on a flat
+                                                   netlist with one inverter input tied low in run 22
 ==========================================  =====  ==================================================================
 
 The following were not run: flat timing at the typical corner, flat timing

@@ -962,7 +962,11 @@ c = 0.173 fF/um are the flow's signal wire values for M2 to M5. The mux kind
 binds in the partition, counted with its select inverter (t0 = 62.1 ps,
 k = 3.23 ps/fF), and allows R = 27.6 um. The XOR kind binds at the top
 (t0 = 35.1 ps, k = 6.37 ps/fF) and allows R = 69.9 um. The limits are
-therefore 27 um and 69 um. The spare flop is held to the same limit,
+therefore 27 um and 69 um. On release 1.2's own layouts the tenth
+percentiles came out at 115.1 ps and 189.9 ps (run 29), which would allow
+the mux kind 25.7 um in the partition and the XOR kind 56.9 um at the top.
+Each kind's routed reach stays within the reach that its own delay allows
+at those budgets. The spare flop is held to the same limit,
 although its own paths are new and have no slack in the regions to draw on.
 
 **Area.** Spares count toward utilization and toward the cell counts. They
@@ -1358,4 +1362,7 @@ Revision  Change
 1.1       a guarded result holds the dispersion, the deskew offsets and, with zero weight, the
           frequency offset of the last result that computed them (section 3.5). Ports, register
           addresses, latency, pins, outline and partitions are unchanged.
+1.2       spare cells in both levels for metal-only fixes (section 8.5). The partition core is
+          0.54 um wider and the die 825.8 x 138.0 um, so the pins move with their partitions and
+          the spine. Function, ports, pin order and registers are those of revision 1.1.
 ========  =========================================================================================

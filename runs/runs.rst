@@ -37,6 +37,10 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 24   both levels     clean sign-off      +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 20
 25   furling_acq     ECO, sign-off OPEN  +50.4 ps  0      +8.5 ps   0         0      die 113,305 um², 286 cells added
 26   both levels     clean release 1.1   +28.8 ps  0      +8.5 ps   0         0      as runs 18 and 25
+27   both levels     slack of regions    ``-``     ``-``  ``-``     ``-``     ``-``  release 1.1's layouts
+28   acq_subcarrier  sign-off, spares    +28.0 ps  0      +9.0 ps   0         0      51.9% of 11,562 um²
+29   both levels     release 1.2         +34.0 ps  0      +8.8 ps   0         0      die 11,681 and 113,931 um²
+30   both levels     clean release 1.2   +34.0 ps  0      +8.8 ps   0         0      as run 29
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -60,4 +64,10 @@ layouts and verdicts as release 1.0. Run 25 is release 1.1, the functional
 ECO that holds the last good results, made on the routed top of run 24's
 build and open only on its mutant score, as release 1.0. Run 26 is
 ``make signoff`` and ``make handoff`` of release 1.1 from a clean checkout,
-with the layouts of run 25.
+with the layouts of run 25. Run 27 measures the setup slack of the spare
+regions on release 1.1's layouts, for the spare reach limits. Run 28 is the
+first partition layouts with spare cells, and its row gives the last trial,
+the first to pass. Run 29 is release 1.2 with revision 1.1's RTL and the
+spares at both levels; its row gives the partition's setup and the top's
+hold, the worse of each. Run 30 records its figures, runs the release
+sign-off of both levels and rebuilds it from a clean checkout.
