@@ -408,8 +408,10 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
        more site in each partition slot would exceed it.
      - medium
      - The floorplan script places the slots for the wider partition anew,
-       and the die is as built. The plan states that a later growth of the
-       partition must come from its height or from fewer spares.
+       and the die is as built, 113,931 um², so one more site a slot would
+       still fit and two would not. The plan states this, and that a later
+       growth of the partition must come from its height or from fewer
+       spares.
      - Run 29 (die 825.8 x 138.0 um, 113,931 um², and the sign-off's die-area
        goal).
    * - SP-8

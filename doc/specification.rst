@@ -983,9 +983,9 @@ The floorplan script places the partition slots on the top's tracks again
 for the wider partition. The spine takes its spares at 50% as well, which
 widens it by 0.22 um to 45.63 um. The die of release 1.2 is 825.8 x 138.0 um
 (113,931 um²), against the goal of at most 114,000 um², with channels of
-8.1 to 8.2 um and an aspect of 5.99:1. One more site in each of the eight
-slots would take the die over the goal, so a later growth of the partition
-must come from its height or from fewer spares.
+8.1 to 8.2 um and an aspect of 5.99:1. Two more sites in each of the eight
+slots would take the die over the goal (by 60 um² a site), so a later
+growth of the partition must come from its height or from fewer spares.
 
 9 Clock Tree
 ============
