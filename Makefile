@@ -14,6 +14,8 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include scripts/handoff.mk
+-include eco/eco.mk
+-include eco/bench.mk
 
 .PHONY: FORCE synth floorplan pdn place cts route gds views abstract equivalence ci-flow partition-script \
         partition-signoff
