@@ -4,7 +4,7 @@
 # on the routed top database from spare cells, and its GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: eco eco-tree eco-synth eco-skew eco-signoff eco-own-checks eco-handoff eco-pictures eco-paths
+.PHONY: eco eco-plan eco-tree eco-synth eco-layout eco-routes eco-skew eco-signoff eco-own-checks eco-handoff eco-pictures eco-paths
 
 # The ECO of release 1.3. Its patches of the RTL, the bench and the reference
 # model stand in eco/$(ECO), and make applies them to a copy under build/, so
@@ -69,3 +69,146 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.key $(ECO_SRC)/tree.done
 	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+# ==============================================================================
+# Plan
+# ==============================================================================
+
+# Taps, spare distances and the slack expected from a trial connection, on
+# release 1.2's routed top, before any layout work. The nets of the fix are
+# routed on M2 to M5, so that M6 and above keep release 1.2's wires.
+ECO_MAX_ROUTING_LAYER = M5
+ECO_ENV = $(subst RESULTS_DIR=$(TOP_DIR),RESULTS_DIR=$(ECO_BUILD),$(TOP_ENV)) \
+          ECO_START_DB=$(TOP_DIR)/final.odb ECO_START_SPEF=$(TOP_DIR)/final.spef \
+          ECO_SCRIPTS=eco/scripts ECO_CONNECT=$(ECO_DIR)/connect.tcl \
+          ECO_MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER)
+
+eco-plan: $(TOP_DIR)/final.odb
+	@mkdir -p $(ECO_BUILD)/reports
+	$(ECO_ENV) ECO_PLAN_REPORT=$(ECO_BUILD)/reports/plan.txt \
+	    $(call run_layout,eco/scripts/eco_plan.tcl,$(ECO_BUILD)/plan.log)
+	@cat $(ECO_BUILD)/reports/plan.txt
+
+# ==============================================================================
+# ECO on the routed top level
+# ==============================================================================
+
+ECO_LAYOUT_INPUTS = eco/scripts/eco_layout.tcl eco/scripts/eco_query.tcl $(ECO_DIR)/connect.tcl \
+                    $(TOP_LOAD) flow/common/route.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES)
+$(eval $(call top_stage_key,$(ECO_BUILD)/layout.key,$(ECO_LAYOUT_INPUTS),$(TOP_ROUTE_SETTINGS) \
+    $(ECO_MAX_ROUTING_LAYER) $(SPARE_TIE_FANOUT),$(TOP_DIR)/route.key))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.key $(TOP_DIR)/final.odb
+	@mkdir -p $(ECO_BUILD)/reports
+	$(ECO_ENV) $(call run_layout,eco/scripts/eco_layout.tcl,$(ECO_BUILD)/layout.log)
+	@grep -h "^move \|^tie \|^freed inputs\|^nets touched\|^router violations\|^cells added\|^eco_\(global_route\|route\) " \
+	    $(ECO_BUILD)/layout.log
+
+eco-layout: $(ECO_BUILD)/final.odb
+
+# ==============================================================================
+# Cells, nets and layers changed
+# ==============================================================================
+
+# The start and the ECO's DEF compared: no cell may change, and no wire or
+# via on V5 and above. The ceiling on rerouted nets is derived in the ECO's
+# targets document.
+ECO_FROZEN_LAYERS = V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+ECO_MAX_REROUTED  = 21
+
+$(ECO_BUILD)/routes.pass: $(ECO_BUILD)/final.odb eco/scripts/compare_routes.py
+	@rm -f $@
+	python3 eco/scripts/compare_routes.py --start $(TOP_DIR)/final.def --eco $(ECO_BUILD)/final.def \
+	    --lef $(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS) $(ADDITIONAL_LEFS) \
+	    --touched $(ECO_BUILD)/reports/eco_touched_nets.txt --frozen-layers $(ECO_FROZEN_LAYERS) \
+	    --max-rerouted $(ECO_MAX_REROUTED) --report $(ECO_BUILD)/reports/routes.txt
+	@touch $@
+
+eco-routes: $(ECO_BUILD)/routes.pass
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+$(eval $(call top_stage_key,$(ECO_BUILD)/gds.key,flow/gds.py $(TOP_PARTITION_GDS),$(TOP_GDS_FILES) \
+    $(TOP_BLACK_BOXES),$(ECO_BUILD)/layout.key))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.key $(ECO_BUILD)/final.odb
+	python3 flow/gds.py --def $(ECO_BUILD)/final.def \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(SC_LEF) $(TOP_MACRO_LEFS) \
+	    --gds $(TOP_GDS_FILES) --block $(TOP_PARTITION) $(TOP_PARTITION_GDS) \
+	    --black-box $(TOP_BLACK_BOXES) \
+	    --output $@ \
+	    --picture $(ECO_BUILD)/$(TOP).png 2400 \
+	    > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@cat $(ECO_BUILD)/gds.log
+
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/routes.pass
+
+# ==============================================================================
+# Clock skew across both levels
+# ==============================================================================
+
+# As skew-top, on the ECO's netlist and its own extraction
+ECO_SKEW_INPUTS = flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) \
+                  build/$(TOP_PARTITION)/final.v build/$(TOP_PARTITION)/final.spef
+$(eval $(call top_stage_key,$(ECO_BUILD)/skew.key,$(ECO_SKEW_INPUTS),$(TOP_SKEW_LIMIT) $(TOP_INSERTION_LIMIT) \
+    $(TOP_SKEW_CORNERS),$(ECO_BUILD)/layout.key))
+
+$(ECO_BUILD)/skew.pass: $(ECO_BUILD)/skew.key $(ECO_BUILD)/final.odb
+	@rm -f $@
+	@mkdir -p $(ECO_BUILD)/reports
+	$(foreach corner,$(TOP_SKEW_CORNERS), \
+	    $(ECO_ENV) CORNERS=$(word 1,$(subst :, ,$(corner))) \
+	    SKEW_LIMIT=$(TOP_SKEW_LIMIT) INSERTION_LIMIT=$(TOP_INSERTION_LIMIT) \
+	    SKEW_TOP_NETLIST=$(ECO_BUILD)/final.v SKEW_TOP_SPEF=$(ECO_BUILD)/final.spef \
+	    SKEW_PARTITION_NETLIST=build/$(TOP_PARTITION)/final.v \
+	    SKEW_PARTITION_SPEF=build/$(TOP_PARTITION)/final.spef \
+	    SKEW_PLL_LIB=views/deskew_pll_$(word 2,$(subst :, ,$(corner))).lib \
+	    SKEW_REPORT=$(ECO_BUILD)/reports/skew_$(word 2,$(subst :, ,$(corner))).txt \
+	    $(call run_layout,flow/top/clock_skew.tcl,$(ECO_BUILD)/skew_$(word 2,$(subst :, ,$(corner))).log) \
+	    && tail -1 $(ECO_BUILD)/skew_$(word 2,$(subst :, ,$(corner))).log;)
+	@cat $(ECO_BUILD)/reports/skew_ss.txt
+	@touch $@
+
+eco-skew: $(ECO_BUILD)/skew.pass
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+ECO_SIGNOFF        = $(TOP)_eco
+ECO_SIGNOFF_INPUTS = signoff/$(ECO_SIGNOFF).toml signoff/$(TOP).limits.toml $(ECO_DIR)/design.json \
+                     $(wildcard constraints/$(TOP)_*.sdc)
+$(eval $(call top_stage_key,$(ECO_BUILD)/signoff.key,$(ECO_SIGNOFF_INPUTS),,$(ECO_BUILD)/gds.key $(ECO_SRC)/tree.key))
+
+$(ECO_BUILD)/signoff.pass: $(ECO_BUILD)/signoff.key $(ECO_BUILD)/final.gds $(ECO_BUILD)/routes.pass \
+        $(ECO_BUILD)/skew.pass $(ECO_SYNTH_DIR)/synth.v
+	@rm -f $@
+	signoff run signoff/$(ECO_SIGNOFF).toml --out build/signoff/$(ECO_SIGNOFF)
+	@touch $@
+
+eco-signoff: $(ECO_BUILD)/signoff.pass
+
+# ==============================================================================
+# Spare stage delays
+# ==============================================================================
+
+# Each rewired stage at SS on the routed ECO with its own extraction, the
+# added delay of each old driver against the start, and the reach formula
+# of the specification at each stage's distances
+ECO_STAGES = $(ECO_BUILD)/reports/stages
+
+$(ECO_STAGES).csv: $(ECO_BUILD)/final.odb eco/scripts/stage_delays.tcl eco/scripts/stage_table.py
+	$(ECO_ENV) STAGE_MODE=eco STAGE_DB=$(ECO_BUILD)/final.odb STAGE_SPEF=$(ECO_BUILD)/final.spef \
+	    STAGE_REPORT=$(ECO_STAGES)_eco.csv \
+	    $(call run_layout,eco/scripts/stage_delays.tcl,$(ECO_BUILD)/stages_eco.log)
+	$(ECO_ENV) STAGE_MODE=start STAGE_DB=$(TOP_DIR)/final.odb STAGE_SPEF=$(TOP_DIR)/final.spef \
+	    STAGE_REPORT=$(ECO_STAGES)_start.csv \
+	    STAGE_DRIVERS="$$(awk -F, 'NR > 2 && $$4 !~ /^spare_/ && $$8 !~ /CLK$$/ {print $$4}' $(ECO_STAGES)_eco.csv)" \
+	    $(call run_layout,eco/scripts/stage_delays.tcl,$(ECO_BUILD)/stages_start.log)
+	python3 eco/scripts/stage_table.py --stages $(ECO_STAGES)_eco.csv --start-drivers $(ECO_STAGES)_start.csv \
+	    --liberty $(SLOW_LIB_FILES) --output $@
+
+eco-stages: $(ECO_STAGES).csv
