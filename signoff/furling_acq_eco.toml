@@ -191,3 +191,7 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 21
