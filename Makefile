@@ -316,7 +316,8 @@ own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-parti
             xcheck check-vt test-checks
 
 # Every level from the sources to GDS, the sign-off command on each, then the
-# own scripts. -k carries on past a failure so that every miss is reported.
+# own scripts, and the same for the ECO of release 1.3 on the routed top. -k
+# carries on past a failure so that every miss is reported.
 # The top takes the partition's routed views, and flat timing the top's
 # sign-off parasitics, only where they exist when make reads its settings, so
 # each level and then the own scripts run in a make of their own.
@@ -324,11 +325,13 @@ signoff: prerequisites
 	$(MAKE) -k partition-signoff; partition=$$?; \
 	$(MAKE) -k top-signoff; top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
-	exit $$(( partition || top || own ))
+	$(MAKE) -k eco-signoff; eco=$$?; \
+	$(MAKE) -k eco-own-checks; eco_own=$$?; \
+	exit $$(( partition || top || own || eco || eco_own ))
 
 # Everything that the sign-off build calls, looked for before it starts, so
 # that a missing program stops it at once and not after the layouts
-PREREQUISITE_COMMANDS = signoff python3 md5sum sed awk
+PREREQUISITE_COMMANDS = signoff python3 patch md5sum sed awk
 PREREQUISITE_MODULES  = pytest klayout.db klayout.lay tomllib
 
 .PHONY: prerequisites

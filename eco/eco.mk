@@ -4,7 +4,7 @@
 # on the routed top database from spare cells, and its GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: eco eco-plan eco-tree eco-synth eco-layout eco-routes eco-skew eco-signoff eco-own-checks eco-handoff eco-pictures eco-paths
+.PHONY: eco eco-plan eco-tree eco-synth eco-layout eco-routes eco-stages eco-skew eco-signoff eco-own-checks eco-handoff eco-slack-table
 
 # The ECO of release 1.3. Its patches of the RTL, the bench and the reference
 # model stand in eco/$(ECO), and make applies them to a copy under build/, so
@@ -81,7 +81,7 @@ ECO_MAX_ROUTING_LAYER = M5
 ECO_ENV = $(subst RESULTS_DIR=$(TOP_DIR),RESULTS_DIR=$(ECO_BUILD),$(TOP_ENV)) \
           ECO_START_DB=$(TOP_DIR)/final.odb ECO_START_SPEF=$(TOP_DIR)/final.spef \
           ECO_SCRIPTS=eco/scripts ECO_CONNECT=$(ECO_DIR)/connect.tcl \
-          ECO_MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER)
+          ECO_MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) ECO_USED_SPARES=$(ECO_DIR)/used_spares.txt
 
 eco-plan: $(TOP_DIR)/final.odb
 	@mkdir -p $(ECO_BUILD)/reports
@@ -94,6 +94,7 @@ eco-plan: $(TOP_DIR)/final.odb
 # ==============================================================================
 
 ECO_LAYOUT_INPUTS = eco/scripts/eco_layout.tcl eco/scripts/eco_query.tcl $(ECO_DIR)/connect.tcl \
+                    $(ECO_DIR)/used_spares.txt \
                     $(TOP_LOAD) flow/common/route.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES)
 $(eval $(call top_stage_key,$(ECO_BUILD)/layout.key,$(ECO_LAYOUT_INPUTS),$(TOP_ROUTE_SETTINGS) \
     $(ECO_MAX_ROUTING_LAYER) $(SPARE_TIE_FANOUT),$(TOP_DIR)/route.key))
@@ -212,3 +213,59 @@ $(ECO_STAGES).csv: $(ECO_BUILD)/final.odb eco/scripts/stage_delays.tcl eco/scrip
 	    --liberty $(SLOW_LIB_FILES) --output $@
 
 eco-stages: $(ECO_STAGES).csv
+
+# ==============================================================================
+# Timing before and after
+# ==============================================================================
+
+# Setup and hold by mode and corner, from release 1.2's sign-off report and
+# the ECO's
+eco-slack-table:
+	python3 eco/scripts/slack_table.py build/signoff/$(TOP)/report.json \
+	    build/signoff/$(ECO_SIGNOFF)/report.json
+
+# ==============================================================================
+# Own checks on the ECO
+# ==============================================================================
+
+# Release 1.2's own scripts, pointed at the ECO's layout, netlist and RTL.
+# The partition is release 1.2's, so only the top's items run again. The
+# spare items take the spares that the ECO used from its list.
+ECO_USED_SPARES  = $(ECO_DIR)/used_spares.txt
+ECO_XCHECK_FILES = $(addprefix $(ECO_SRC)/,$(XCHECK_FILES))
+
+eco-own-checks: $(ECO_SRC)/tree.done
+	@status=0; \
+	$(MAKE) --no-print-directory eco-routes || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(ECO_BUILD)/final.v \
+	    SCAN_DIR=$(ECO_BUILD)/scan || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_SIGNOFF=build/signoff/$(ECO_SIGNOFF) \
+	    FLAT_DIR=$(ECO_BUILD)/flat || status=1; \
+	$(MAKE) --no-print-directory eco-skew || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top CHECK_PARTITION_DEF=build/$(TOP_PARTITION)/final.def \
+	    CHECK_TOP_DEF=$(ECO_BUILD)/final.def CHECK_USED_SPARES=$(ECO_USED_SPARES) || status=1; \
+	$(MAKE) --no-print-directory check-vt CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_FILES='$(ECO_XCHECK_FILES)' \
+	    CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
+	exit $$status
+
+# ==============================================================================
+# Hand-off of release 1.3
+# ==============================================================================
+
+# Release 1.2's hand-off recipes on the ECO's database, beside release 1.2's
+# own. The partition, the PLL, the top's abstract and the mode constraints
+# must come out as they were, and the top's layout, netlists, parasitics and
+# spare map must not.
+ECO_HANDOFF_DIR     ?= build/handoff_1_3
+ECO_HANDOFF_WORK    ?= build/handoff_1_3_work
+ECO_HANDOFF_SAME     = $(TOP_PARTITION)* deskew_pll* $(TOP).lef constraints/* sdc/$(TOP_PARTITION)_*
+ECO_HANDOFF_CHANGED  = $(TOP).gds $(TOP).v $(TOP)_flat.v $(TOP).spef $(TOP)_spares.csv
+
+eco-handoff: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_TOP_DIR=$(ECO_BUILD) \
+	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_HANDOFF_WORK) \
+	    HANDOFF_USED_SPARES=$(ECO_USED_SPARES)
+	python3 eco/scripts/compare_handoffs.py --before $(HANDOFF_DIR)/manifest.txt \
+	    --after $(ECO_HANDOFF_DIR)/manifest.txt --same $(ECO_HANDOFF_SAME) \
+	    --changed $(ECO_HANDOFF_CHANGED) --report $(ECO_HANDOFF_DIR)/against_1_2.txt

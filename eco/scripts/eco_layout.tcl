@@ -36,6 +36,16 @@ global_route -start_incremental
 
 set touched [eco_connect]
 
+# The list of used spares, which the spare check and map read, must name
+# exactly the spares that the connections took.
+set stream [open $::env(ECO_USED_SPARES)]
+set listed [lsort [regexp -all -inline -line {^[^#\s]\S*} [read $stream]]]
+close $stream
+set taken [lsort [lmap {role spare kind pins} $::eco_spares {set spare}]]
+if {$listed ne $taken} {
+    error "$::env(ECO_USED_SPARES) lists $listed, and the ECO takes $taken"
+}
+
 # ==============================================================================
 # Freed inputs
 # ==============================================================================
