@@ -50,6 +50,8 @@ SPARE_NAME = re.compile(r"^spare_g(\d+)_([a-z]+)(\d+)$")
 SPARE_SETTINGS = ("SPARE_GROUP", "SPARE_TIE_CELL", "SPARE_TIES", "SPARE_TIE_FANOUT", "SPARE_GRID",
                   "SPARE_REGIONS", "SPARE_REACH")
 SPARE_ITEMS = ("spare counts", "spare placement", "spare reach", "spare tie fanout", "spare inputs")
+USED_ITEM = "used spares"
+CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV)")
 REACH_STEP = 0.5
 
 
@@ -248,8 +250,10 @@ def parse_section(design, section, lines):
                 continue
             placement = PLACEMENT.search(statement)
             use = re.search(r"\+\s*USE\s+(\S+)", statement)
+            direction = re.search(r"\+\s*DIRECTION\s+(\S+)", statement)
             design["pins"][match.group(1)] = {
                 "use": use.group(1) if use else "SIGNAL",
+                "direction": direction.group(1) if direction else "",
                 "special": "+ SPECIAL" in statement,
                 "layers": [layer.group(1) for layer in PIN_LAYER.finditer(statement)],
                 "rects": [tuple(int(value) for value in layer.groups()[1:]) for layer in PIN_LAYER.finditer(statement)],
@@ -700,17 +704,35 @@ def farthest_point(xs, samples, centres):
     return worst
 
 
-def check_spares(report, design, macros, settings, area):
+def read_used_spares(path):
+    """Instance names of a list of used spares, one a line, '#' starting a comment."""
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise ReadError(f"cannot open the used spare list {path}: {error.strerror}")
+    names = []
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                raise ReadError(f"{path} line {number}: more than one name")
+            names += words
+    return names
+
+
+def check_spares(report, design, macros, settings, area, used=None):
+    items = SPARE_ITEMS + ((USED_ITEM,) if used is not None else ())
     try:
         plan = spare_plan(settings)
         if area is None:
             raise ReadError("the standard-cell area is unknown")
     except (ReadError, ValueError) as error:
-        for item in SPARE_ITEMS:
+        for item in items:
             report.check(False, item, str(error))
         return
     components = design["components"]
     expected = plan["cells"]
+    taken = set(used or ())
 
     # Names and masters
     found = {name for name in components if name.startswith("spare_")}
@@ -722,9 +744,13 @@ def check_spares(report, design, macros, settings, area):
             if components[name]["master"] == expected[name][1]}
     per_group = [(kind, count) for kind, (_, count) in plan["kinds"].items()] + [("tie", plan["ties"])]
     counts = []
+    used_counts = []
     for kind, count in per_group:
         have = sum(1 for entry in kept.values() if entry[0] == kind)
         counts.append(f"{kind} {have}/{plan['groups'] * count}")
+        in_use = sum(1 for name, entry in kept.items() if entry[0] == kind and name in taken)
+        if in_use:
+            used_counts.append(f"{kind} {in_use}")
     problems = []
     if missing:
         problems.append(f"{len(missing)} missing ({listed(missing)})")
@@ -733,6 +759,8 @@ def check_spares(report, design, macros, settings, area):
     if unexpected:
         problems.append(f"{len(unexpected)} not in the plan ({listed(unexpected)})")
     text = f"{plan['groups']} groups: " + ", ".join(counts)
+    if used is not None:
+        text += "; used " + (", ".join(used_counts) if used_counts else "none")
     if problems:
         text += "; " + "; ".join(problems)
     report.check(not problems, "spare counts", text)
@@ -748,25 +776,29 @@ def check_spares(report, design, macros, settings, area):
         text = f"{len(outside)} spare cells unplaced or outside the standard-cell area ({listed(outside)})"
     report.check(not outside, "spare placement", text)
 
-    # Reach of each kind
+    # Reach of each kind over the spares still free, since a later fix can
+    # take only those
     xs, samples = area_samples(area)
     reaches = []
     far = []
     worst = (0.0, None, None)
     for kind in plan["kinds"]:
-        centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, box in boxes.items()
-                   if box is not None and kept[name][0] == kind]
+        of_kind = [name for name, box in boxes.items() if box is not None and kept[name][0] == kind]
+        free = [name for name in of_kind if name not in taken]
+        centres = [((boxes[name][0] + boxes[name][2]) / 2, (boxes[name][1] + boxes[name][3]) / 2) for name in free]
+        left = f" ({len(free)} of {len(of_kind)} free)" if len(free) < len(of_kind) else ""
         if not centres:
-            reaches.append(f"{kind} none")
+            reaches.append(f"{kind} none{left}")
             far.append(kind)
             continue
         distance, point = farthest_point(xs, samples, centres)
-        reaches.append(f"{kind} {distance:.1f}")
+        reaches.append(f"{kind} {distance:.1f}{left}")
         if distance > worst[0]:
             worst = (distance, kind, point)
         if distance > plan["reach"]:
             far.append(f"{kind} {distance:.1f} um at ({point[0]:.1f}, {point[1]:.1f})")
-    text = f"limit {plan['reach']:g} um, sampled every {REACH_STEP:g} um: " + ", ".join(reaches)
+    over = " over the unused spares" if used is not None else ""
+    text = f"limit {plan['reach']:g} um{over}, sampled every {REACH_STEP:g} um: " + ", ".join(reaches)
     if worst[2] is not None:
         text += f"; worst {worst[1]} at ({worst[2][0]:.1f}, {worst[2][1]:.1f})"
     if far:
@@ -786,10 +818,33 @@ def check_spares(report, design, macros, settings, area):
         return [(pin_name, pin) for pin_name, pin in master["pins"].items()
                 if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
 
+    def pin_of(instance, pin):
+        if instance == "PIN":
+            return design["pins"].get(pin)
+        component = components.get(instance)
+        if component is None:
+            return None
+        return macros.get(component["master"], {"pins": {}})["pins"].get(pin)
+
+    def drivers(net_name):
+        found = []
+        for instance, pin in design["nets"][net_name]["connections"]:
+            lef_pin = pin_of(instance, pin)
+            direction = lef_pin["direction"] if lef_pin else ""
+            if direction == "INOUT" or direction == ("INPUT" if instance == "PIN" else "OUTPUT"):
+                found.append((instance, pin))
+        return found
+
+    def base_input(instance, pin):
+        lef_pin = pin_of(instance, pin)
+        return (instance != "PIN" and not is_spare(instance) and lef_pin is not None
+                and lef_pin["direction"] == "INPUT")
+
     gates = {name for name, entry in kept.items() if entry[0] != "tie"}
     named = {name for name in found & set(expected) if expected[name][0] != "tie"}
     tie_nets = {}
     loads = []
+    freed = []
     problems = []
     for name in sorted(name for name, entry in kept.items() if entry[0] == "tie"):
         outputs = pins_of(name, "OUTPUT")
@@ -805,14 +860,23 @@ def check_spares(report, design, macros, settings, area):
         loads.append((len(sinks), name))
         if len(sinks) > plan["fanout"]:
             problems.append(f"{name} drives {len(sinks)} pins (limit {plan['fanout']})")
-        strangers = [f"{instance}/{pin}" for instance, pin in sinks
-                     if instance not in named or pin not in dict(pins_of(instance, "INPUT"))]
+        strangers = []
+        for instance, pin in sinks:
+            if instance in named and pin in dict(pins_of(instance, "INPUT")):
+                continue
+            # A cut of the ECO may leave a base cell's input to a spare tie
+            if used is not None and base_input(instance, pin):
+                freed.append(f"{instance}/{pin} on {net_name}")
+                continue
+            strangers.append(f"{instance}/{pin}")
         if strangers:
             problems.append(f"{net_name} reaches {listed(strangers, 2)}, not a spare input")
     text = "no tie cell kept"
     if loads:
-        text = (f"{len(loads)} tie cells drive {min(loads)[0]} to {max(loads)[0]} spare inputs each "
-                f"(limit {plan['fanout']})")
+        text = (f"{len(loads)} tie cells drive {min(loads)[0]} to {max(loads)[0]} "
+                f"{'inputs' if used is not None else 'spare inputs'} each (limit {plan['fanout']})")
+        if used is not None:
+            text += f", {len(freed)} of them base-cell inputs" + (f" ({listed(freed, 8)})" if freed else "")
     if problems:
         text = f"{len(problems)} problems: " + listed(problems, 3)
     report.check(bool(loads) and not problems, "spare tie fanout", text)
@@ -828,7 +892,60 @@ def check_spares(report, design, macros, settings, area):
                 return True
         return False
 
+    def clocks_registers(net_name):
+        for instance, pin in design["nets"][net_name]["connections"]:
+            if instance in components and not is_spare(instance) and STORAGE.match(components[instance]["master"]):
+                lef_pin = pin_of(instance, pin)
+                if lef_pin is not None and lef_pin["use"] == "CLOCK":
+                    return True
+        return False
+
+    def tree_root(net_name):
+        """The first net above this one that no buffer or inverter drives."""
+        seen = set()
+        while net_name not in seen:
+            seen.add(net_name)
+            sources = drivers(net_name)
+            if len(sources) != 1 or sources[0][0] == "PIN":
+                break
+            instance = sources[0][0]
+            if not CLOCK_BUFFER.match(components[instance]["master"]):
+                break
+            inputs = pins_of(instance, "INPUT")
+            above = net_of.get((instance, inputs[0][0])) if len(inputs) == 1 else None
+            if above is None:
+                break
+            net_name = above
+        return net_name
+
+    # A used flop may have been moved on the metal layers, so its clock is held
+    # to a leaf of the tree that the free spare flops hang from, as the flow
+    # picks them: a net driven by a buffer or inverter that clocks registers.
+    def clock_pin(name):
+        return next((pin_name for pin_name, pin in pins_of(name, "INPUT") if pin["use"] == "CLOCK"), None)
+
+    roots = set()
+    for name in gates - taken:
+        pin_name = clock_pin(name)
+        net_name = net_of.get((name, pin_name)) if pin_name else None
+        if net_name is not None and net_name not in tie_nets:
+            roots.add(tree_root(net_name))
+
+    def leaf_problem(net_name):
+        sources = drivers(net_name)
+        if len(sources) != 1 or sources[0][0] == "PIN" or is_spare(sources[0][0]) \
+                or not CLOCK_BUFFER.match(components[sources[0][0]]["master"]):
+            return "not driven by a tree buffer"
+        if not clocks_registers(net_name):
+            return "clocks no register"
+        if not roots:
+            return "no free spare flop shows the register tree"
+        if tree_root(net_name) not in roots:
+            return f"below {tree_root(net_name)}, not the register tree of {listed(roots, 2)}"
+        return None
+
     tied = 0
+    driven = 0
     clocks = set()
     problems = []
     for name in sorted(gates):
@@ -840,31 +957,81 @@ def check_spares(report, design, macros, settings, area):
             elif pin["use"] == "CLOCK":
                 if net_name in tie_nets or not is_clock_net(net_name):
                     problems.append(f"{name}/{pin_name} on {net_name}, not a register clock")
+                elif name in taken and leaf_problem(net_name):
+                    problems.append(f"{name}/{pin_name} on {net_name}, {leaf_problem(net_name)}")
                 else:
                     clocks.add(net_name)
-            elif net_name not in tie_nets:
+            elif net_name in tie_nets:
+                if kept[tie_nets[net_name]][2] != group:
+                    problems.append(f"{name}/{pin_name} tied by {tie_nets[net_name]} of another group")
+                else:
+                    tied += 1
+            elif name not in taken:
                 problems.append(f"{name}/{pin_name} on {net_name}, not a spare tie net")
-            elif kept[tie_nets[net_name]][2] != group:
-                problems.append(f"{name}/{pin_name} tied by {tie_nets[net_name]} of another group")
+            elif not drivers(net_name):
+                problems.append(f"{name}/{pin_name} on {net_name}, which has no driver")
             else:
-                tied += 1
+                driven += 1
         for pin_name, _ in pins_of(name, "OUTPUT"):
             net_name = net_of.get((name, pin_name))
-            if net_name is not None and len(design["nets"][net_name]["connections"]) > 1:
+            if net_name is None or len(design["nets"][net_name]["connections"]) <= 1:
+                continue
+            if name not in taken:
                 problems.append(f"{name}/{pin_name} drives {net_name}")
-    flops = sum(1 for name in gates if any(pin["use"] == "CLOCK" for _, pin in pins_of(name, "INPUT")))
+                continue
+            others = [f"{instance}/{pin}" for instance, pin in drivers(net_name) if (instance, pin) != (name, pin_name)]
+            if others:
+                problems.append(f"{name}/{pin_name} drives {net_name} against {listed(others, 2)}")
+    flops = sum(1 for name in gates if clock_pin(name))
     text = (f"{len(gates)} spare gates and flops: {tied} inputs tied in their group, {flops} flop clocks "
             f"on {len(clocks)} register clock nets, outputs open")
+    if used is not None:
+        text = (f"{len(gates)} spare gates and flops, {len(gates & taken)} used: {tied} inputs tied in their group, "
+                f"{driven} on driven signal nets, {flops} flop clocks on {len(clocks)} register clock nets, "
+                "outputs of the unused open")
     if problems:
         text = f"{len(problems)} problems: " + listed(problems, 3)
     report.check(bool(gates) and not problems, "spare inputs", text)
+
+    # The list itself: spares by name, each really taken
+    if used is None:
+        return
+    problems = []
+    repeated = sorted({name for name in used if used.count(name) > 1})
+    if repeated:
+        problems.append(f"listed twice: {listed(repeated)}")
+    groups = {}
+    for name in dict.fromkeys(used):
+        entry = expected.get(name)
+        if entry is None or entry[0] == "tie":
+            problems.append(f"{name} is not a spare gate or flop")
+            continue
+        if name not in kept:
+            problems.append(f"{name} is not in the layout as {entry[1]}")
+            continue
+        groups[f"spare_g{entry[2]:02d}"] = groups.get(f"spare_g{entry[2]:02d}", 0) + 1
+        signal = [pin_name for pin_name, pin in pins_of(name, "INPUT")
+                  if pin["use"] != "CLOCK" and net_of.get((name, pin_name)) not in tie_nets]
+        output = [pin_name for pin_name, _ in pins_of(name, "OUTPUT")
+                  if net_of.get((name, pin_name)) and len(design["nets"][net_of[(name, pin_name)]]["connections"]) > 1]
+        if not signal and not output:
+            problems.append(f"{name} is not used: inputs tied and output open")
+        elif not output:
+            problems.append(f"{name} has {' '.join(signal)} on signal nets and its output open")
+    text = f"{len(used)} listed, none used"
+    if groups:
+        text = (f"{sum(groups.values())} spares in {len(groups)} groups ("
+                + ", ".join(f"{group} {count}" for group, count in sorted(groups.items())) + ")")
+    if problems:
+        text = f"{len(problems)} problems: " + listed(problems, 3)
+    report.check(not problems, USED_ITEM, text)
 
 
 # ==============================================================================
 # Partition
 # ==============================================================================
 
-def check_partition(report, design, sites, macros, settings):
+def check_partition(report, design, sites, macros, settings, used_spares=None):
     core = core_box(design, sites)
     die = design["die"]
     components = design["components"]
@@ -973,7 +1140,8 @@ def check_partition(report, design, sites, macros, settings):
     # Spares over the core less the macros
     blocks = [box for name, box in boxes.items()
               if box and macros[components[name]["master"]]["class"].startswith("BLOCK")]
-    check_spares(report, design, macros, settings, {"box": core, "holes": blocks, "rows": row_boxes(design, sites)})
+    check_spares(report, design, macros, settings, {"box": core, "holes": blocks, "rows": row_boxes(design, sites)},
+                 used_spares)
     return lengths
 
 
@@ -981,10 +1149,13 @@ def check_partition(report, design, sites, macros, settings):
 # Top level
 # ==============================================================================
 
-def check_top(report, design, sites, macros, settings, partition_design):
+def check_top(report, design, sites, macros, settings, partition_design, used_spares=None):
+    # Without the partition's LEF its size and pin directions come from its DEF
     if PARTITION_MASTER not in macros:
         x1, y1, x2, y2 = partition_design["die"]
-        macros[PARTITION_MASTER] = {"width": x2 - x1, "height": y2 - y1, "class": "BLOCK", "pins": {}}
+        pins = {name: {"direction": pin["direction"], "use": pin["use"], "rects": []}
+                for name, pin in partition_design["pins"].items() if pin["direction"]}
+        macros[PARTITION_MASTER] = {"width": x2 - x1, "height": y2 - y1, "class": "BLOCK", "pins": pins}
     core = core_box(design, sites)
     die = design["die"]
     components = design["components"]
@@ -1150,7 +1321,7 @@ def check_top(report, design, sites, macros, settings, partition_design):
             area = {"box": (west + channel, core[1], east - channel, core[3]),
                     "holes": [(pll_box[0] - halo, pll_box[1] - halo, pll_box[2] + halo, pll_box[3] + halo)],
                     "rows": row_boxes(design, sites)}
-    check_spares(report, design, macros, settings, area)
+    check_spares(report, design, macros, settings, area, used_spares)
 
     width, height = die[2] - die[0], die[3] - die[1]
     report.info("aspect ratio", f"{width / height:.2f}:1, die {width:.3f} x {height:.3f} um")
@@ -1168,6 +1339,8 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[], help="technology, cell and macro LEFs")
     parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
                         help="a flow setting held to the plan")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare gates and flops that a metal-only ECO has taken, one name a line")
     args = parser.parse_args()
 
     settings = {}
@@ -1177,19 +1350,20 @@ def main():
             settings[name.strip()] = value.strip()
 
     report = Report()
-    print(f"{args.level} {args.def_path}")
+    print(f"{args.level} {args.def_path}" + (f", used spares in {args.used_spares}" if args.used_spares else ""))
     try:
+        used = read_used_spares(args.used_spares) if args.used_spares else None
         if not os.path.exists(args.def_path):
             raise ReadError(f"{args.def_path} does not exist, the {args.level} is not placed")
         sites, macros = read_lefs(args.lef)
         design = read_def(args.def_path)
         if args.level == "partition":
-            check_partition(report, design, sites, macros, settings)
+            check_partition(report, design, sites, macros, settings, used)
         else:
             if not args.partition_def:
                 raise ReadError("the top check needs --partition-def")
             partition_design = read_def(args.partition_def)
-            check_top(report, design, sites, macros, settings, partition_design)
+            check_top(report, design, sites, macros, settings, partition_design, used)
     except ReadError as error:
         report.check(False, "read", str(error))
         return 2

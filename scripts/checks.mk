@@ -14,6 +14,10 @@ CHECK_PARTITION_NETLIST ?= build/acq_subcarrier/place.v
 CHECK_TOP_DEF           ?= build/furling_acq/place.def
 CHECK_TOP_NETLIST       ?= build/furling_acq/place.v
 
+# Spares that a metal-only ECO of the top has taken, one name a line. Left
+# empty, every spare must still be tied.
+CHECK_TOP_USED_SPARES   ?=
+
 checks: check-floorplan xcheck check-vt test-checks
 
 # ==============================================================================
@@ -69,7 +73,8 @@ check-floorplan-top:
 	    $(CHECK_SPARE_SETTINGS) \
 	    --setting 'SPARE_GRID=$(TOP_SPARE_GRID)' \
 	    --setting 'SPARE_REGIONS=$(TOP_SPARE_REGIONS)' \
-	    --setting SPARE_REACH=$(TOP_SPARE_REACH)
+	    --setting SPARE_REACH=$(TOP_SPARE_REACH) \
+	    $(if $(CHECK_TOP_USED_SPARES),--used-spares $(CHECK_TOP_USED_SPARES))
 
 # ==============================================================================
 # Four-state simulation
