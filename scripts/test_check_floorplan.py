@@ -4,6 +4,8 @@
 # Floorplan check against damaged copies of layouts
 # ------------------------------------------------------------------------------
 
+import functools
+import hashlib
 import os
 import re
 import subprocess
@@ -16,7 +18,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 PARTITION_DEF = os.environ.get("CHECK_PARTITION_DEF", os.path.join(ROOT, "build/acq_subcarrier/place.def"))
 TOP_DEF = os.environ.get("CHECK_TOP_DEF", os.path.join(ROOT, "build/furling_acq/place.def"))
+ROUTED_TOP_DEF = os.environ.get("CHECK_ROUTED_TOP_DEF", os.path.join(ROOT, "build/furling_acq/final.def"))
 PLL_LEF = os.path.join(ROOT, "views/deskew_pll.lef")
+CASES = os.path.join(ROOT, "tests/cases")
 
 
 def flow_setting(name):
@@ -66,22 +70,33 @@ def partition_text():
 # Running the check
 # ==============================================================================
 
-def run(level, text, settings=None, partition=None):
+RUNS = {}
+
+
+def run(level, text, settings=None, partition=None, used=None):
+    """Exit code, items and output of one check, the routed top's kept for the next test."""
+    settings = settings or (PARTITION_SETTINGS if level == "partition" else TOP_SETTINGS)
+    key = (level, hashlib.sha1(text.encode()).hexdigest(), tuple(settings), partition, used)
+    if key in RUNS:
+        return RUNS[key]
     path = os.path.join(SCRATCH, f"{level}.def")
     with open(path, "w") as handle:
         handle.write(text)
     command = [sys.executable, CHECK, "--level", level, "--def", path, "--lef"] + lef_files()
     if level == "top":
         command += ["--partition-def", partition or PARTITION_DEF]
-    for setting in settings or (PARTITION_SETTINGS if level == "partition" else TOP_SETTINGS):
+    for setting in settings:
         command += ["--setting", setting]
+    if used:
+        command += ["--used-spares", os.path.join(CASES, used)]
     result = subprocess.run(command, capture_output=True, text=True)
     items = {}
     for line in result.stdout.splitlines():
         match = re.match(r"^(PASS|FAIL|INFO)  (\S.*?)\s{2,}(.*)$", line)
         if match:
             items[match.group(2)] = (match.group(1), match.group(3))
-    return result.returncode, items, result.stdout
+    RUNS[key] = (result.returncode, items, result.stdout + result.stderr)
+    return RUNS[key]
 
 
 def assert_fails(level, original, damaged, item, damaged_settings=None, placed=False, settings=None):
@@ -322,8 +337,10 @@ def built_top(spare_grid=None, spare_regions=None):
     """A top-level layout in the plan's floorplan, used until the top is placed.
 
     It holds the eight partitions, the PLL, a few spine scan flops on the
-    spine chains, spare groups on the grid and at the regions given (the
-    flow's by default), and a sample of the ports of every group.
+    spine chains, a little status logic on input ports, a buffer for each of
+    the core and register port clocks, spare groups on the grid and at the
+    regions given (the flow's by default), and a sample of the ports of
+    every group.
     """
     x1, y1, x2, y2 = die_of(partition_text())
     width, height = x2 - x1, y2 - y1
@@ -357,6 +374,16 @@ def built_top(spare_grid=None, spare_regions=None):
             spine_flops.append(name)
             components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED "
                               f"( {spine_x + 10000 + 2000 * link} {edge + 10000 + 2160 * chain} ) N ;")
+    logic = [("u_spine.u_clock.clkbuf_core", "BUFx6f_ASAP7_75t_R"),
+             ("u_spine.u_clock.clkbuf_register_port", "BUFx6f_ASAP7_75t_R"),
+             ("u_spine.u_regs.u_sync.sync_stage1", "DFFASRHQNx1_ASAP7_75t_R"),
+             ("u_spine.u_regs.status_gate", "NAND2x1_ASAP7_75t_R"),
+             ("u_spine.u_regs.status_idle", "NOR2x1_ASAP7_75t_R"),
+             ("u_spine.u_regs.status_sum", "AOI22x1_ASAP7_75t_R"),
+             ("u_spine.u_regs.status_copy", "BUFx2_ASAP7_75t_R"),
+             ("u_spine.u_regs.status_clear", "INVx1_ASAP7_75t_R")]
+    for index, (name, master) in enumerate(logic):
+        components.append(f"- {name} {master} + PLACED ( {spine_x + 10000 + 2000 * index} {edge + 30240} ) N ;")
 
     # Spares on the grid over the spine and at the spine flops, each held
     # below the PLL's halo as the flow does
@@ -419,7 +446,18 @@ def built_top(spare_grid=None, spare_regions=None):
         nets.append(f"- scan_out[{port}] ( PIN scan_out[{port}] ) {previous} + USE SIGNAL ;")
     nets += spare_nets
     register_clocks = " ".join(f"( {flop} CLK )" for flop in spine_flops)
-    nets.append(f"- core_clk {register_clocks} {' '.join(spare_clocks)} + USE CLOCK ;")
+    nets.append("- ref_clk ( PIN ref_clk ) ( u_spine.u_clock.clkbuf_core A ) + USE CLOCK ;")
+    nets.append(f"- core_clk ( u_spine.u_clock.clkbuf_core Y ) {register_clocks} {' '.join(spare_clocks)} + USE CLOCK ;")
+    nets.append("- reg_clk ( PIN reg_clk ) ( u_spine.u_clock.clkbuf_register_port A ) + USE CLOCK ;")
+    nets.append("- reg_clk_leaf ( u_spine.u_clock.clkbuf_register_port Y ) ( u_spine.u_regs.u_sync.sync_stage1 CLK ) "
+                "+ USE CLOCK ;")
+    status = "u_spine.u_regs.status"
+    nets.append(f"- pll_bypass ( PIN pll_bypass ) ( {status}_gate A ) ( {status}_copy A ) ( {status}_sum A1 ) ;")
+    nets.append(f"- core_rst_n ( PIN core_rst_n ) ( {status}_gate B ) ( {status}_idle A ) ( {status}_sum A2 ) ;")
+    nets.append(f"- scan_en ( PIN scan_en ) ( {status}_clear A ) ( {status}_idle B ) ( {status}_sum B1 ) "
+                f"( {status}_sum B2 ) ;")
+    for chain, cell in enumerate(("gate", "idle", "sum", "copy")):
+        nets.append(f"- {status}_{cell}_out ( {status}_{cell} Y ) ( u_spine.flop_{chain}_2 D ) ;")
     lines.append(f"NETS {len(nets)} ;")
     lines += ["    " + net for net in nets]
     lines.append("END NETS")
@@ -575,6 +613,183 @@ def test_spare_flop_on_chain():
     code, items, output = run("top", damaged)
     assert code != 0 and items["scan chains"][0] == "FAIL", output
     assert "spare flops on a chain" in items["scan chains"][1], output
+
+
+
+# ==============================================================================
+# Spares taken by a metal-only ECO of the top
+# ==============================================================================
+
+# Pins that are inputs of every combinational cell that has them
+BASE_INPUTS = ("A", "B", "A1", "A2", "B1", "B2")
+
+
+def input_ports(text):
+    start = text.index("\nPINS ")
+    end = text.index("\nEND PINS", start)
+    return set(re.findall(r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+\s+\+\s+DIRECTION\s+INPUT\b", text[start:end], re.M))
+
+
+def base_loads(text, count):
+    """Inputs of base cells on signal nets driven by a base cell or an input port, at most three a net.
+
+    Buffers and inverters are left out, since the scan chains pass through
+    them.
+    """
+    ports = input_ports(text)
+    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+", text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")],
+                              re.M))
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    found = []
+    for match in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))+)\s*(?:\+\s*USE\s+(\S+))?", text[start:end],
+                             re.M):
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+        if match.group(3) not in (None, "SIGNAL") or any(instance.startswith("spare_") for instance, _ in connections):
+            continue
+        driven = any((instance == "PIN" and pin in ports) or (instance != "PIN" and pin in ("Y", "QN"))
+                     for instance, pin in connections)
+        if not driven:
+            continue
+        inputs = [(instance, pin) for instance, pin in connections
+                  if pin in BASE_INPUTS and not re.match(r"(BUF|INV|HB|acq_subcarrier)", masters.get(instance, "BUF"))]
+        found += [(match.group(1), instance, pin) for instance, pin in inputs[:3]]
+        if len(found) >= count:
+            return found[:count]
+    raise AssertionError(f"only {len(found)} base-cell inputs found on driven nets")
+
+
+def rewire(text, instance, pin, net):
+    return add_connection(remove_connection(text, instance, pin), net, instance, pin)
+
+
+def drive(text, instance, pin, load):
+    """A new net from a spare's output to a load taken off its own net."""
+    text = remove_connection(text, load[0], load[1])
+    net = f"- eco_{instance}_{pin.lower()} ( {instance} {pin} ) ( {load[0]} {load[1]} ) + USE SIGNAL ;"
+    return text.replace("\nEND NETS", f"\n    {net}\nEND NETS", 1)
+
+
+def free(text, load, tie):
+    """A base-cell input cut from its net and held by a spare tie."""
+    return add_connection(remove_connection(text, load[0], load[1]), tie, load[0], load[1])
+
+
+@functools.lru_cache(maxsize=None)
+def eco_top_of(source):
+    """A top with three spares taken as the ECO takes them.
+
+    The group of the register block gives a nand, whose B stays tied, and
+    the flop behind it, whose SE and SI stay tied. A grid group gives a
+    buffer. Seven base-cell inputs on driven nets are returned with it.
+    """
+    if source == "routed":
+        with open(ROUTED_TOP_DEF) as handle:
+            text = handle.read()
+    else:
+        text = built_top()
+    loads = base_loads(text, 7)
+    text = rewire(text, "spare_g11_nand0", "A", loads[0][0])
+    text = drive(text, "spare_g11_nand0", "Y", loads[1][1:])
+    text = rewire(text, "spare_g11_flop0", "D", "eco_spare_g11_nand0_y")
+    text = drive(text, "spare_g11_flop0", "QN", loads[4][1:])
+    text = rewire(text, "spare_g04_buf0", "A", loads[2][0])
+    text = drive(text, "spare_g04_buf0", "Y", loads[3][1:])
+    return text, tuple(load[1:] for load in loads)
+
+
+ECO_SOURCES = ["built"] + (["routed"] if os.path.exists(ROUTED_TOP_DEF) else [])
+ECO_ITEMS = ("spare counts", "spare placement", "spare reach", "spare tie fanout", "spare inputs", "used spares")
+
+
+@pytest.fixture(params=ECO_SOURCES)
+def eco_top(request):
+    return eco_top_of(request.param)
+
+
+def assert_item(text, item, status, used, mention=""):
+    code, items, output = run("top", text, used=used)
+    assert items.get(item, ("",))[0] == status, f"{item} is not {status} with {used}:\n{output}"
+    assert mention in items[item][1], f"{item} does not name {mention}:\n{output}"
+    assert status == "PASS" or code != 0, f"exit 0 with {item} failed:\n{output}"
+    return code, items, output
+
+
+def test_used_spare_on_signal_net(eco_top):
+    text, _ = eco_top
+    code, items, output = run("top", text, used="spares_used.txt")
+    failed = [item for item, (status, _) in items.items() if status == "FAIL"]
+    assert code == 0 and not failed, f"the ECO's top fails {failed}:\n{output}"
+    assert all(item in items for item in ECO_ITEMS), output
+    assert "used buf 1, nand 1, flop 1" in items["spare counts"][1], output
+    assert "3 spares in 2 groups" in items["used spares"][1], output
+
+
+def test_used_spare_not_listed(eco_top):
+    text, _ = eco_top
+    assert_item(text, "spare inputs", "FAIL", "spares_used_short.txt", "spare_g11_nand0/A on ")
+    code, items, output = run("top", text)
+    assert code != 0 and items["spare inputs"][0] == "FAIL", output
+
+
+def test_used_spare_input_floating(eco_top):
+    text, _ = eco_top
+    damaged = remove_connection(text, "spare_g11_nand0", "B")
+    assert_item(damaged, "spare inputs", "FAIL", "spares_used.txt", "spare_g11_nand0/B floating")
+
+
+def test_used_spare_input_undriven(eco_top):
+    text, loads = eco_top
+    damaged = remove_connection(remove_connection(text, "spare_g11_nand0", "B"), *loads[5])
+    net = f"- eco_cut ( spare_g11_nand0 B ) ( {loads[5][0]} {loads[5][1]} ) + USE SIGNAL ;"
+    damaged = damaged.replace("\nEND NETS", f"\n    {net}\nEND NETS", 1)
+    assert_item(damaged, "spare inputs", "FAIL", "spares_used.txt", "spare_g11_nand0/B on eco_cut, which has no driver")
+
+
+def test_used_name_not_spare(eco_top):
+    text, _ = eco_top
+    code, items, output = assert_item(text, "used spares", "FAIL", "spares_used_wrong.txt", "spare_g11_nand1 is not")
+    assert "spare_g11_tie0 is not a spare gate" in items["used spares"][1], output
+    assert items["spare inputs"][0] == "PASS", output
+
+
+def test_used_spare_idle(eco_top):
+    text, _ = eco_top
+    assert_item(text, "used spares", "FAIL", "spares_used_idle.txt", "spare_g11_xor0 is not used")
+
+
+def tie_loads(text, tie):
+    return [load for load in net_loads(text, f"{tie}_low") if load[0] != tie]
+
+
+def test_freed_input_on_spare_tie(eco_top):
+    text, loads = eco_top
+    tie = min((f"spare_g11_tie{index}" for index in range(SPARE_TIES)), key=lambda name: len(tie_loads(text, name)))
+    assert len(tie_loads(text, tie)) < int(flow_setting("SPARE_TIE_FANOUT")), "no tie of the group has room"
+    damaged = free(text, loads[5], f"{tie}_low")
+    code, items, output = assert_item(damaged, "spare tie fanout", "PASS", "spares_used.txt", f"{loads[5][0]}/")
+    assert code == 0, output
+    code, items, output = run("top", damaged)
+    assert items["spare tie fanout"][0] == "FAIL", f"a base-cell input on a spare tie passes without a list:\n{output}"
+
+
+def test_freed_inputs_beyond_fanout(eco_top):
+    text, loads = eco_top
+    fanout = int(flow_setting("SPARE_TIE_FANOUT"))
+    tie = "spare_g02_tie0"
+    extra = fanout + 1 - len(tie_loads(text, tie))
+    assert 0 < extra <= 2, f"{tie} drives {len(tie_loads(text, tie))} inputs"
+    damaged = text
+    for load in loads[5:5 + extra]:
+        damaged = free(damaged, load, f"{tie}_low")
+    assert_item(damaged, "spare tie fanout", "FAIL", "spares_used.txt", f"{tie} drives {fanout + 1} pins")
+
+
+def test_used_flop_off_register_tree():
+    # The built top's register port clock has a tree of its own
+    text, _ = eco_top_of("built")
+    damaged = rewire(text, "spare_g11_flop0", "CLK", "reg_clk_leaf")
+    assert_item(damaged, "spare inputs", "FAIL", "spares_used.txt", "spare_g11_flop0/CLK on reg_clk_leaf, below reg_clk")
 
 
 
