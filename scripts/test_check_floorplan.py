@@ -785,6 +785,20 @@ def test_freed_inputs_beyond_fanout(eco_top):
     assert_item(damaged, "spare tie fanout", "FAIL", "spares_used.txt", f"{tie} drives {fanout + 1} pins")
 
 
+def test_used_spare_leaves_reach():
+    # As in the reach test above, the north group's nand alone covers the
+    # north end within 65 um, so once it is used the nand kind is beyond it.
+    settings = [setting for setting in TOP_SETTINGS if not setting.startswith(("SPARE_GRID=", "SPARE_REGIONS=",
+                                                                                  "SPARE_REACH="))]
+    settings += ["SPARE_GRID=1 2", "SPARE_REGIONS=u_spine.flop", "SPARE_REACH=65"]
+    text = built_top("1 2", "u_spine.flop")
+    code, items, output = run("top", text, settings)
+    assert items["spare reach"][0] == "PASS", output
+    code, items, output = run("top", text, settings, used="spares_used_north.txt")
+    assert code != 0 and items["spare reach"][0] == "FAIL", output
+    assert "nand" in items["spare reach"][1].split(":")[1] and "(2 of 3 free)" in items["spare reach"][1], output
+
+
 def test_used_flop_off_register_tree():
     # The built top's register port clock has a tree of its own
     text, _ = eco_top_of("built")
