@@ -255,15 +255,20 @@ $(HANDOFF_DIR)/$(TOP_PARTITION)_budgets.csv: $(HANDOFF_BUDGET_INPUTS) scripts/pa
 # ==============================================================================
 
 # Every spare gate and flop of each routed level, with its tied inputs and
-# clock, for metal-only ECOs
+# clock, for metal-only ECOs. A top that an ECO has changed needs the list of
+# the spares it took, one name a line.
+HANDOFF_TOP_USED_SPARES ?=
+
 $(HANDOFF_DIR)/$(TOP_PARTITION)_spares.csv: $(HANDOFF_PARTITION_DIR)/final.def scripts/spare_map.py \
                                              scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_map.py --def $< --lef $(SC_LEF) --tie-cell $(SPARE_TIE_CELL) --output $@
 
-$(HANDOFF_DIR)/$(TOP)_spares.csv: $(HANDOFF_TOP_DIR)/final.def scripts/spare_map.py scripts/check_floorplan.py
+$(HANDOFF_DIR)/$(TOP)_spares.csv: $(HANDOFF_TOP_DIR)/final.def scripts/spare_map.py scripts/check_floorplan.py \
+                                   $(HANDOFF_TOP_USED_SPARES)
 	@mkdir -p $(@D)
-	python3 scripts/spare_map.py --def $< --lef $(SC_LEF) --tie-cell $(SPARE_TIE_CELL) --output $@
+	python3 scripts/spare_map.py --def $< --lef $(SC_LEF) --tie-cell $(SPARE_TIE_CELL) --output $@ \
+	    $(if $(HANDOFF_TOP_USED_SPARES),--used-spares $(HANDOFF_TOP_USED_SPARES))
 
 # ==============================================================================
 # Manifest
@@ -277,7 +282,7 @@ HANDOFF_MADE = \
     $(TOP)_flat.v|netlist|scripts/flatten_netlist.py+$(HANDOFF_TOP_DIR)/final.v+$(HANDOFF_PARTITION_DIR)/final.v \
     $(TOP_PARTITION)_budgets.csv|budgets|scripts/partition_budgets.py+constraints/$(TOP_PARTITION)_func.sdc+signoff/$(TOP_PARTITION).toml \
     $(TOP_PARTITION)_spares.csv|spare-map|scripts/spare_map.py+$(HANDOFF_PARTITION_DIR)/final.def \
-    $(TOP)_spares.csv|spare-map|scripts/spare_map.py+$(HANDOFF_TOP_DIR)/final.def \
+    $(TOP)_spares.csv|spare-map|scripts/spare_map.py+$(HANDOFF_TOP_DIR)/final.def$(if $(HANDOFF_TOP_USED_SPARES),+$(HANDOFF_TOP_USED_SPARES)) \
     $(foreach mode,$(HANDOFF_RESOLVED_MODES),sdc/$(mode).sdc|SDC|scripts/handoff_sdc.tcl+constraints/$(mode).sdc+$(call handoff_level_dir,$(mode))/final.def)
 
 HANDOFF_ENTRIES = $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(subst |,:,$(entry)))

@@ -4,6 +4,7 @@
 # Floorplan check against damaged copies of layouts
 # ------------------------------------------------------------------------------
 
+import csv
 import functools
 import hashlib
 import os
@@ -805,6 +806,56 @@ def test_used_flop_off_register_tree():
     damaged = rewire(text, "spare_g11_flop0", "CLK", "reg_clk_leaf")
     assert_item(damaged, "spare inputs", "FAIL", "spares_used.txt", "spare_g11_flop0/CLK on reg_clk_leaf, below reg_clk")
 
+
+
+# ==============================================================================
+# Spare map of a top with used spares
+# ==============================================================================
+
+MAP = os.path.join(ROOT, "scripts", "spare_map.py")
+
+
+def spare_map(text, used=None):
+    """Exit code, output and rows of the spare map of a top."""
+    path = os.path.join(SCRATCH, "map.def")
+    with open(path, "w") as handle:
+        handle.write(text)
+    output = os.path.join(SCRATCH, "spares.csv")
+    if os.path.exists(output):
+        os.remove(output)
+    command = [sys.executable, MAP, "--def", path, "--lef"] + lef_files() + ["--tie-cell", SPARE_TIE_CELL,
+                                                                            "--output", output]
+    if used:
+        command += ["--used-spares", os.path.join(CASES, used)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    rows = []
+    if os.path.exists(output):
+        with open(output) as handle:
+            rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    return result.returncode, result.stdout + result.stderr, rows
+
+
+def test_spare_map_marks_used(eco_top):
+    text, loads = eco_top
+    code, output, rows = spare_map(text, "spares_used.txt")
+    assert code == 0, output
+    used = {row["instance"]: row for row in rows if row["used"] == "yes"}
+    assert sorted(used) == ["spare_g04_buf0", "spare_g11_flop0", "spare_g11_nand0"], output
+    nets = dict(item.split(":") for item in used["spare_g11_nand0"]["pin_nets"].split())
+    assert nets["Y"] == "eco_spare_g11_nand0_y" and nets["B"].startswith("spare_g11_tie"), used["spare_g11_nand0"]
+    assert used["spare_g11_nand0"]["tied_inputs"] == "", used["spare_g11_nand0"]
+    assert all(row["tied_inputs"] and not row["pin_nets"] for row in rows if row["used"] == "no"), output
+
+    code, output, rows = spare_map(text)
+    assert code != 0 and "spare_g11_nand0/A: not tied" in output, output
+
+
+def test_spare_map_bad_list(eco_top):
+    text, _ = eco_top
+    code, output, _ = spare_map(text, "spares_used_wrong.txt")
+    assert code != 0 and "spare_g11_nand1: listed as used, not a spare" in output, output
+    code, output, _ = spare_map(remove_connection(text, "spare_g11_nand0", "B"), "spares_used.txt")
+    assert code != 0 and "spare_g11_nand0/B: used and floating" in output, output
 
 
 if __name__ == "__main__":
