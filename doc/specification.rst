@@ -447,6 +447,17 @@ in revision 1.1. In release 1.0 a degenerate result takes a = b = 0 and
 drives zero dispersion and deskew offsets, and a zero-weight result also
 drives a frequency offset of 0.
 
+From revision 1.3 the register block also keeps a sticky flag, ``HELD``
+(``STATUS`` bit 11), so that a host that polls less often than results
+arrive can tell that a result it never read held the last good values. The
+flag is set at the end of each core cycle in which ``south_valid`` shows a
+result with bit 8 set, which includes every result with bit 9, and is
+cleared by a read of ``STATUS`` and by a core reset. A ``reg_rst_n`` reset
+alone leaves it. A read whose core access falls in the cycle that sets the
+flag returns the flag as it stood before that result, while bits 8 and 9 of
+the same word already show the new result, and the flag stays set for the
+next read. The Interface Description gives the register and its outcomes.
+
 The RTL outputs must match the reference model within one output LSB. The
 model is bit-exact for the operators.
 
@@ -987,6 +998,15 @@ widens it by 0.22 um to 45.63 um. The die of release 1.2 is 825.8 x 138.0 um
 slots would take the die over the goal (by 60 um² a site), so a later
 growth of the partition must come from its height or from fewer spares.
 
+**Spares in use.** Release 1.3 takes nine spine spares for the held flag of
+section 3.5, as a metal-only ECO of release 1.2's routed top: seven cells
+and the flop of ``spare_g11``, the register block's own group, and the
+buffers of ``spare_g00`` and ``spare_g04``, which relay status bit 8 from
+the south edge in two legs of 56 um. The flag's register is
+``spare_g11_flop0``, on no scan chain. The spare map and the floorplan
+check name the used spares, and the reach of each kind is then measured
+over the spares left unused. The partition's spares are all unused.
+
 9 Clock Tree
 ============
 
@@ -1349,6 +1369,14 @@ degenerate and zero-weight results in turn and reads ``DISPERSION`` and
 the first result after a core reset zero-weight and, after a second reset,
 degenerate, so that each must hold the reset values.
 
+From revision 1.3 the registers case also reads ``STATUS`` after degenerate
+and zero-weight results and checks ``HELD`` set by each kind, cleared by a
+read with no result in between, kept through ``reg_rst_n`` alone and
+cleared by a core reset alone, each in mid-traffic, with an access in the
+first cycle after each reset. One read is aimed so that its core access
+falls in exactly the cycle that sets the flag, and the testbench checks
+from the ports that it did.
+
 
 14 Revisions
 ============
@@ -1365,4 +1393,7 @@ Revision  Change
 1.2       spare cells in both levels for metal-only fixes (section 8.5). The partition core is
           0.54 um wider and the die 825.8 x 138.0 um, so the pins move with their partitions and
           the spine. Function, ports, pin order and registers are those of revision 1.1.
+1.3       ``STATUS`` bit 11 ``HELD``, a sticky flag of a held result (section 3.5, and revision 1.2
+          of the Interface Description), made on release 1.2's base layers from nine spine spares
+          (section 8.5). Ports, pins, outline, partitions and the other registers are unchanged.
 ========  =========================================================================================

@@ -4,7 +4,7 @@
 # on the routed top database from spare cells, and its GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: eco eco-plan eco-tree eco-synth eco-layout eco-routes eco-stages eco-skew eco-signoff eco-own-checks eco-handoff eco-slack-table
+.PHONY: eco eco-plan eco-tree eco-synth eco-layout eco-routes eco-stages eco-skew eco-signoff eco-own-checks eco-handoff eco-slack-table eco-pictures
 
 # The ECO of release 1.3. Its patches of the RTL, the bench and the reference
 # model stand in eco/$(ECO), and make applies them to a copy under build/, so
@@ -243,7 +243,7 @@ eco-own-checks: $(ECO_SRC)/tree.done
 	    FLAT_DIR=$(ECO_BUILD)/flat || status=1; \
 	$(MAKE) --no-print-directory eco-skew || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-top CHECK_PARTITION_DEF=build/$(TOP_PARTITION)/final.def \
-	    CHECK_TOP_DEF=$(ECO_BUILD)/final.def CHECK_USED_SPARES=$(ECO_USED_SPARES) || status=1; \
+	    CHECK_TOP_DEF=$(ECO_BUILD)/final.def CHECK_TOP_USED_SPARES=$(ECO_USED_SPARES) || status=1; \
 	$(MAKE) --no-print-directory check-vt CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_FILES='$(ECO_XCHECK_FILES)' \
 	    CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
@@ -265,7 +265,20 @@ ECO_HANDOFF_CHANGED  = $(TOP).gds $(TOP).v $(TOP)_flat.v $(TOP).spef $(TOP)_spar
 eco-handoff: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_TOP_DIR=$(ECO_BUILD) \
 	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_HANDOFF_WORK) \
-	    HANDOFF_USED_SPARES=$(ECO_USED_SPARES)
+	    HANDOFF_TOP_USED_SPARES=$(ECO_USED_SPARES)
 	python3 eco/scripts/compare_handoffs.py --before $(HANDOFF_DIR)/manifest.txt \
 	    --after $(ECO_HANDOFF_DIR)/manifest.txt --same $(ECO_HANDOFF_SAME) \
 	    --changed $(ECO_HANDOFF_CHANGED) --report $(ECO_HANDOFF_DIR)/against_1_2.txt
+
+# ==============================================================================
+# Pictures
+# ==============================================================================
+
+# The spine of release 1.3 with the spares that the ECO used marked
+eco-pictures: $(ECO_BUILD)/final.gds
+	@mkdir -p build/pictures
+	python3 scripts/spare_picture.py --gds $(ECO_BUILD)/final.gds --def $(ECO_BUILD)/final.def \
+	    --used-spares $(ECO_USED_SPARES) \
+	    --picture doc/images/spares_spine_eco.png --width 480 --scratch build/pictures/eco_marked.gds \
+	    --window $$(sed -n 's/^set footprint(spine) *{\([^}]*\)}/\1/p' $(TOP_DIR)/footprint.tcl | \
+	        awk '{print $$1 - 12, $$2 - 0.3, $$3 + 12, $$4 + 0.3}')
