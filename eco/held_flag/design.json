@@ -77,18 +77,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_sweep",
-      "+test=gaps",
-      "+test=registers",
-      "+test=markers",
-      "+test=late",
-      "+test=levels",
-      "+test=single",
-      "+test=edges",
-      "+test=diagonal"
+      "+test=workload +cases=build/eco/held_flag/src/tests/cases",
+      "+test=reset_core +cases=build/eco/held_flag/src/tests/cases",
+      "+test=reset_reg +cases=build/eco/held_flag/src/tests/cases",
+      "+test=reset_sweep +cases=build/eco/held_flag/src/tests/cases",
+      "+test=gaps +cases=build/eco/held_flag/src/tests/cases",
+      "+test=registers +cases=build/eco/held_flag/src/tests/cases",
+      "+test=markers +cases=build/eco/held_flag/src/tests/cases",
+      "+test=late +cases=build/eco/held_flag/src/tests/cases",
+      "+test=levels +cases=build/eco/held_flag/src/tests/cases",
+      "+test=single +cases=build/eco/held_flag/src/tests/cases",
+      "+test=edges +cases=build/eco/held_flag/src/tests/cases",
+      "+test=diagonal +cases=build/eco/held_flag/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
