@@ -242,7 +242,8 @@ Address        Name               Access  Reset        Fields
 =============  =================  ======  ===========  ===========================================================
 0x00           ``ID``             RO      0x46410001   constant
 0x01           ``WINDOW_START``   RW      0            [10:0] ``cfg_window_start`` to all partitions
-0x02           ``STATUS``         RO      0            [10:0] ``south_status`` of the last result
+0x02           ``STATUS``         RO      0            [10:0] ``south_status`` of the last result, [11]
+                                                       ``HELD``, cleared by the read (section 4.4)
 0x03           ``RESULT_COUNT``   RO      0            [15:0] results since the core reset, wrapping
 0x04           ``DISPERSION``     RO      0            [23:0] ``south_dispersion`` as it stands, held value included,
                                                        sign-extended to 32 bits
@@ -255,6 +256,17 @@ Address        Name               Access  Reset        Fields
 Unused bits of a read-write register read as zero, so ``FREQk`` reads back
 bits [15:0] with bits [31:16] zero. The core registers, read-only and
 read-write alike, return to their reset values on a core reset only.
+
+4.4 Held Flag
+-------------
+
+``HELD`` (``STATUS`` bit 11) tells a host that polls less often than results
+arrive whether a result that it never read held the last good values. It is
+set at the end of the core cycle in which ``south_valid`` shows a result with
+status bit 8 set, which includes every result with bit 9 set. It stays set
+until a read of ``STATUS``, which returns it as it stood and clears it. A read
+of ``STATUS`` here means the core-side access of section 4.2, in the cycle in
+which it samples the register. Bits [10:0] are not affected by the flag.
 
 
 5 Markers and Reports
@@ -313,6 +325,10 @@ Write to ``FREQk`` while a fit runs                    the running fit keeps the
 Write to ``FREQk`` in the cycle the set closes         the fit takes the value that stood in that cycle, so a write that lands at its end
                                                        reaches the next fit
 Read of a result register while a result updates       returns the old or the new word, each word atomic
+``STATUS`` read in the cycle of a result with bit 8    returns bits [10:0] of the new result and ``HELD`` as it stood before the result, so 0
+                                                       if it was clear, and ``HELD`` is set afterwards, so the next read returns 1
+``STATUS`` read one cycle before such a result         returns the old word and clears ``HELD``, which the result then sets
+``STATUS`` read one cycle after such a result          returns the new word with ``HELD`` set, and clears it
 Read of several result words                           not atomic across words: read ``RESULT_COUNT`` before and after, and repeat if it changed
 New set while a fit runs                               cannot close before the fit ends, because the ignore period (1,792 cycles) outlasts the
                                                        fit (136 cycles), and the sets are double-buffered in any case
@@ -334,6 +350,8 @@ Input words during a core reset                        not accepted, in the cycl
 Report during a core reset                             a report already registered appears for its one cycle, and no later one is sent
 Results during a core reset                            ``south_valid`` low and ``south_*`` zero, the open set and the fit are dropped, and
                                                        the held values of section 3 return to zero
+``HELD`` at a core reset                               cleared, so a read of ``STATUS`` after the reset returns 0 until a result sets it
+``HELD`` at a ``reg_rst_n`` reset alone                unchanged, and the first read of ``STATUS`` after the reset returns it and clears it
 Access during a core reset alone                       not performed and not acknowledged while the core is in reset, then performed once
                                                        after it, on the reset registers, and acknowledged
 Access in the first cycle after a core reset           performed once the core's request synchronizer has seen it, then acknowledged
@@ -392,4 +410,8 @@ Revision  Change
           result with bit 8 clear, and one with bit 9 set also holds the frequency offset of the
           last result with bit 9 clear (section 3). ``DISPERSION`` and ``FREQ_OFFSET`` read the
           held values. Ports, addresses, latencies and the other registers are unchanged.
+1.2       ``STATUS`` bit 11 ``HELD`` is set by a result with status bit 8 set and cleared by a read
+          of ``STATUS`` or a core reset. A read in the cycle of such a result returns the flag as it
+          stood, and the flag stays set (sections 4.4, 6.1 and 6.2). Ports, addresses, latencies,
+          bits [10:0] of ``STATUS`` and the other registers are unchanged.
 ========  =========================================================================================
