@@ -416,7 +416,7 @@
  def lane_markers(run, lane):
      return [cycle for cycle, k in run.markers if k == lane]
  
-@@ -1012,7 +1081,56 @@
+@@ -1012,7 +1081,59 @@
      last = trial.results[2][0]
      case.read(last + 120, ADDR_WINDOW_START)
      case.read(last + 120 + ACCESS_SPACING, ADDR_FREQ0 + 5)
@@ -436,7 +436,8 @@
 +    """Results 3 to 7 of the registers case and the reads of STATUS around
 +    them. One frequency for every subcarrier makes each result degenerate,
 +    and all-zero input in every other superframe makes it zero-weight. The
-+    flag is set by the first result and read twice, set by the second, kept
++    flag is set by the first result and read twice, set by the second and
++    kept through a read of another register and a write to STATUS, kept
 +    through a register side reset alone after the third, met by a read in the
 +    fourth's own cycle, and cleared by a core reset alone after the fifth."""
 +    cycle = case.program_frequencies(first, [1000] * SUBCARRIERS)
@@ -450,7 +451,9 @@
 +
 +    case.read(results[0] + 20, ADDR_STATUS)
 +    case.read(results[0] + 20 + ACCESS_SPACING, ADDR_STATUS)
-+    case.read(results[1] + 20, ADDR_STATUS)
++    case.read(results[1] + 20, ADDR_RESULT_COUNT)
++    case.write(results[1] + 20 + ACCESS_SPACING, ADDR_STATUS, 0)
++    case.read(results[1] + 20 + 2 * ACCESS_SPACING, ADDR_STATUS)
 +    case.stimulus.reg_reset(results[2] + 20, 6)
 +    case.read(results[2] + 20, ADDR_STATUS, span=120)
 +    case.aimed_read(results[3] - 30, results[3])
@@ -511,14 +514,15 @@
  Apart from the expected files, the bench holds every result to the rule of
  revision 1.1. A result with status bit 8 set must repeat the dispersion and
  the deskew offsets of the last result with bit 8 clear, and one with bit 9
-@@ -188,7 +205,12 @@
+@@ -188,7 +205,13 @@
  registers      ``WINDOW_START`` and ``FREQk`` written before the marker, in the window, at its
                 end, in the collection window, during the fit, after the result and in the
                 payload, with one subcarrier 60 cycles behind the others and window starts of
 -               12, 300 and 100
 +               12, 300 and 100. Then one frequency for all subcarriers and five more
 +               results, degenerate and zero-weight in turn, with reads of ``STATUS``: two
-+               after the first, one after the second, one in the first cycle after a
++               after the first, one after the second and after a read of ``RESULT_COUNT``
++               and a write to ``STATUS``, one in the first cycle after a
 +               ``reg_rst_n`` reset alone after the third, an aimed read in the cycle of the
 +               fourth and one after it, and one in the first cycle after a core reset alone
 +               after the fifth
