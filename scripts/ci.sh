@@ -54,6 +54,17 @@ signoff_step top-bench signoff/furling_acq.toml --only lock,design,bench,coverag
     --out build/signoff/furling_acq.bench
 
 # ==============================================================================
+# Held flag ECO: patched tree, model, bench, coverage, mutants and fault runs
+# ==============================================================================
+
+step eco-tree make eco-tree
+step eco-model-tests env -C build/eco/held_flag/src python3 -m pytest -q -p no:cacheprovider model
+signoff_step eco-bench signoff/furling_acq_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/furling_acq_eco.bench
+step eco-bench-four-state make eco-bench-four-state
+step eco-bench-faults make eco-bench-faults
+
+# ==============================================================================
 # Partition flow through global placement, and equivalence
 # ==============================================================================
 
