@@ -17,7 +17,8 @@ fix now in the plan and the test or run that covers it. Rows DR-01 to DR-10
 come from the first review and rows R2-1 to R2-6 from a second reading of the
 fixed plan. Rows FC-1 to FC-5 come from the review of the change that forwards
 the core clock for PLL bypass, which answered R2-3. Rows L-1 to L-3 are faults
-that later runs found. Rows SP-1 to SP-9 come from the review of the spare-cell
+that later runs found, and rows L-4 and L-5 findings on release 1.2 that
+release 1.3 answers. Rows SP-1 to SP-9 come from the review of the spare-cell
 plan of release 1.2 (section 8.5 of the specification), which a reviewer who
 had no part in it read with the requirements alone, before the release's
 layout. Every test named below passes in the simulator on the
@@ -336,6 +337,31 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
      - Run 17 (``VSS`` 1.50%, ``VDD`` 0.55%, ``VDD_PLL`` 0.76%, estimates),
        where the grid stage also stopped as intended on a floorplan with
        ``u_sc0`` moved north by 2.7 um.
+   * - L-4
+     - The top's excepted endpoints rose from 1,248 to 1,336 with release
+       1.2's layout while the timed endpoints stayed at 26,737, and the
+       cause was not traced. An exception that matched objects the layout
+       creates or renames would move with every layout.
+     - low
+     - Traced: the four clock-pair exceptions of the register port reach
+       11 more scan links each in func and bypass, because the spine placed
+       anew scatters the port's flops over 17 runs of scan chain 32. Every
+       exception names only ports and clocks, so no constraint changes.
+       Keeping the port's flops in one run of their chain is listed for the
+       next base-layer release.
+     - Run 32 (the check's own counts reproduced on both layouts, endpoint
+       lists compared), and release 1.3's count of 1,340 in run 33.
+   * - L-5
+     - The spare reach limits rest on the formula of section 8.5, and no
+       fix had measured a rewired stage against it.
+     - low
+     - Release 1.3's nine rewired stages were measured at SS on the routed
+       ECO and set beside the formula at each stage's distances. The
+       formula is 24.5 ps high on the first relay (56 um) and 1.6 ps high
+       on the second, and low by 1 to 10 ps on the short gates and by
+       28.2 ps on the flop, where the input or clock slew, the load pin and
+       the 5% derate that it leaves out outweigh the wire.
+     - Run 33 (``make eco-stages``).
    * - SP-1
      - The reach budget is the slack of the tenth percentile of the likely-fix
        endpoints, so one endpoint in ten cannot take a spare at the limit.
