@@ -17,9 +17,17 @@ flat spine and the deskew PLL. Its function, floorplan and budgets are given in
 the Furling-ACQ Specification, and its ports and registers in the Furling-ACQ
 Interface Description.
 
-The figures in these notes come from release 1.2, the routed top and
-partition of run 29, unless a row names another run. The block measures
-825.8 x 138.0 um.
+The figures in these notes come from release 1.3, release 1.2's routed
+partition of run 29 and its routed top with the metal-only ECO of run 33,
+unless a row names another run. The block measures 825.8 x 138.0 um.
+
+Release 1.3 adds the sticky flag ``HELD`` as ``STATUS`` bit 11 (revision
+1.2 of the Interface Description). It is made from nine spare cells of the
+spine on the metal and via layers M1 to M5 and V1 to V4 alone. The
+partition's views are the files of release 1.2, and the block's cells,
+places, fill, pins, outline, clock tree and every layer from V5 up are
+release 1.2's, so the abstract and the pin positions below hold for both
+releases.
 
 Release 1.2 is a new base-layer release. It has revision 1.1's function,
 where the south results hold the last good values that release 1.0 drove to
@@ -392,6 +400,14 @@ uses the map as follows:
 A fix inside the partition changes the partition's layout, and therefore all
 eight copies of it.
 
+Release 1.3 has used nine spine spares in this way for the held flag: the
+two inverters, the NAND, the NOR, the OAI22, the AO22 and the flop of
+``spare_g11``, and the buffers of ``spare_g00`` and ``spare_g04``. Release
+1.3's map of the block marks them in its ``used`` column and gives the net
+on each of their pins in place of the tie cells. With them taken, the
+largest distance from the spine's rows to a free spare of each kind is 35.8
+um (buf), within the limit of 69 um. The partition's spares are all unused.
+
 
 10 Runs and Estimates
 =====================
@@ -427,6 +443,14 @@ Flat netlist against the two levels         29     equal by an equivalence run, 
                                                    clocks and resets not looked for; and the same instances
                                                    and connections. The run was seen to fail on a flat
                                                    netlist with one inverter input tied low in run 22
+ECO of release 1.3, sign-off                33     OPEN, on mutants alone (25 of 30, release 1.2's five survivors).
+                                                   Frozen: no cell added, removed, resized or moved, base layers,
+                                                   pins, outline, clock tree and V5 to Pad unchanged, 21 nets
+                                                   rerouted. Timing as release 1.2 in every mode and corner
+ECO of release 1.3, own checks              33     scan shift, flat timing, skew, floorplan and spare items with
+                                                   the used spares, four-state simulation and the SLVT share pass
+Hand-off of release 1.3                     33     the partition's and the PLL's views, the block's LEF and the
+                                                   constraints equal release 1.2's file by file
 ==========================================  =====  ==================================================================
 
 The following were not run: flat timing at the typical corner, flat timing

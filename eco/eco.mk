@@ -282,3 +282,21 @@ eco-pictures: $(ECO_BUILD)/final.gds
 	    --picture doc/images/spares_spine_eco.png --width 480 --scratch build/pictures/eco_marked.gds \
 	    --window $$(sed -n 's/^set footprint(spine) *{\([^}]*\)}/\1/p' $(TOP_DIR)/footprint.tcl | \
 	        awk '{print $$1 - 12, $$2 - 0.3, $$3 + 12, $$4 + 0.3}')
+
+# ==============================================================================
+# Paths into the changed endpoints
+# ==============================================================================
+
+# Setup and hold at the new register and at the read word bit that it feeds,
+# on release 1.2's routed top and on the ECO, each with its own extraction
+ECO_PATHS_ENDPOINTS = spare_g11_flop0/D u_spine.u_regs.read_data\[11\]$$_DFFE_PP_/D
+
+$(ECO_BUILD)/reports/eco_paths_%.txt: eco/scripts/eco_paths.tcl $(ECO_BUILD)/final.odb
+	@mkdir -p $(@D)
+	$(ECO_ENV) ECO_PATHS_DB=$(if $(filter release,$*),$(TOP_DIR),$(ECO_BUILD))/final.odb \
+	    ECO_PATHS_SPEF=$(if $(filter release,$*),$(TOP_DIR),$(ECO_BUILD))/final.spef ECO_PATHS_REPORT=$@ \
+	    ECO_PATHS_ENDPOINTS='$(ECO_PATHS_ENDPOINTS)' \
+	    $(call run_layout,eco/scripts/eco_paths.tcl,$(ECO_BUILD)/eco_paths_$*.log)
+	@cat $@
+
+eco-paths: $(ECO_BUILD)/reports/eco_paths_release.txt $(ECO_BUILD)/reports/eco_paths_eco.txt

@@ -27,16 +27,16 @@ furling_acq,synth_cells,14591
 furling_acq,timed_endpoints,26737
 furling_acq,wire_length_um,265401
 furling_acq_eco,bench_acquisition_cycles,2048
-furling_acq_eco,cell_area_um2,3524.69
-furling_acq_eco,core_area_um2,112788
-furling_acq_eco,die_area_um2,113305
-furling_acq_eco,excepted_endpoints,1248
+furling_acq_eco,cell_area_um2,3569.18
+furling_acq_eco,core_area_um2,113411
+furling_acq_eco,die_area_um2,113931
+furling_acq_eco,excepted_endpoints,1340
 furling_acq_eco,exceptions,29
-furling_acq_eco,hold_slack_ns,0.00854
+furling_acq_eco,hold_slack_ns,0.008827
 furling_acq_eco,max_delays_ns,15.8824
 furling_acq_eco,period_ns,0.941176
-furling_acq_eco,power_mw,473.053
-furling_acq_eco,setup_slack_ns,0.050385
-furling_acq_eco,synth_cells,14564
-furling_acq_eco,timed_endpoints,26737
-furling_acq_eco,wire_length_um,266135
+furling_acq_eco,power_mw,473.545
+furling_acq_eco,setup_slack_ns,0.066003
+furling_acq_eco,synth_cells,14458
+furling_acq_eco,timed_endpoints,26740
+furling_acq_eco,wire_length_um,265708
