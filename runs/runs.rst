@@ -41,6 +41,9 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 28   acq_subcarrier  sign-off, spares    +28.0 ps  0      +9.0 ps   0         0      51.9% of 11,562 um²
 29   both levels     release 1.2         +34.0 ps  0      +8.8 ps   0         0      die 11,681 and 113,931 um²
 30   both levels     clean release 1.2   +34.0 ps  0      +8.8 ps   0         0      as run 29
+31   furling_acq     ECO routing trials  ``-``     ``-``  ``-``     0         0      21 nets rerouted in the last
+32   furling_acq     excepted endpoints  +66.0 ps  0      +8.8 ps   ``-``     ``-``  release 1.2's layout
+33   furling_acq     ECO, sign-off OPEN  +66.0 ps  0      +8.8 ps   0         0      die 113,931 um², 0 cells added
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -70,4 +73,8 @@ first partition layouts with spare cells, and its row gives the last trial,
 the first to pass. Run 29 is release 1.2 with revision 1.1's RTL and the
 spares at both levels; its row gives the partition's setup and the top's
 hold, the worse of each. Run 30 records its figures, runs the release
-sign-off of both levels and rebuilds it from a clean checkout.
+sign-off of both levels and rebuilds it from a clean checkout. Run 31 is the
+routing trials of release 1.3's metal-only ECO, which hold its nets below
+M6, and run 32 the trace of the top's excepted endpoints on release 1.2.
+Run 33 is release 1.3, the ECO that adds the held flag from spine spares on
+release 1.2's routed top, open only on its mutant score.
