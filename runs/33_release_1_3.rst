@@ -158,7 +158,8 @@ release 1.2's: the partition's GDS, LEF, Liberty, netlist, SPEF and budgets,
 the partition's spare map, the PLL's views, the top's LEF and every mode's
 constraints are the same files, and the top's GDS, netlists, SPEF, Liberty,
 forwarded clock latencies and spare map changed, the map with the nine
-spares marked used. The integration notes changed with the release.
+spares marked used. The integration notes changed with the release here,
+and were the same file in the clean build of run 34.
 
 The new register is on no scan chain, as section 8.5 of the specification
 says of a used spare flop. Under scan test with one capture cycle its state

@@ -44,6 +44,7 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 31   furling_acq     ECO routing trials  ``-``     ``-``  ``-``     0         0      21 nets rerouted in the last
 32   furling_acq     excepted endpoints  +66.0 ps  0      +8.8 ps   ``-``     ``-``  release 1.2's layout
 33   furling_acq     ECO, sign-off OPEN  +66.0 ps  0      +8.8 ps   0         0      die 113,931 um², 0 cells added
+34   both levels     clean release 1.3   +34.0 ps  0      +8.8 ps   0         0      as runs 29 and 33
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -77,4 +78,5 @@ sign-off of both levels and rebuilds it from a clean checkout. Run 31 is the
 routing trials of release 1.3's metal-only ECO, which hold its nets below
 M6, and run 32 the trace of the top's excepted endpoints on release 1.2.
 Run 33 is release 1.3, the ECO that adds the held flag from spine spares on
-release 1.2's routed top, open only on its mutant score.
+release 1.2's routed top, open only on its mutant score. Run 34 rebuilds
+release 1.2 and the ECO from a clean checkout, with the same layouts.
