@@ -14,8 +14,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include scripts/handoff.mk
--include eco/eco.mk
--include eco/bench.mk
+-include scripts/bench_faults.mk
 
 .PHONY: FORCE synth floorplan pdn place cts route gds views abstract equivalence ci-flow partition-script \
         partition-signoff
@@ -316,8 +315,7 @@ own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-parti
             xcheck check-vt test-checks
 
 # Every level from the sources to GDS, the sign-off command on each, then the
-# own scripts, and the same for the ECO of release 1.3 on the routed top. -k
-# carries on past a failure so that every miss is reported.
+# own scripts. -k carries on past a failure so that every miss is reported.
 # The top takes the partition's routed views, and flat timing the top's
 # sign-off parasitics, only where they exist when make reads its settings, so
 # each level and then the own scripts run in a make of their own.
@@ -325,9 +323,7 @@ signoff: prerequisites
 	$(MAKE) -k partition-signoff; partition=$$?; \
 	$(MAKE) -k top-signoff; top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
-	$(MAKE) -k eco-signoff; eco=$$?; \
-	$(MAKE) -k eco-own-checks; eco_own=$$?; \
-	exit $$(( partition || top || own || eco || eco_own ))
+	exit $$(( partition || top || own ))
 
 # Everything that the sign-off build calls, looked for before it starts, so
 # that a missing program stops it at once and not after the layouts

@@ -6,7 +6,7 @@
 from collections import deque
 
 from model.partition import Subcarrier
-from model.spine import SUBCARRIERS, Spine, fit, signed16
+from model.spine import DEGENERATE_STATUS, SUBCARRIERS, Spine, fit, signed16
 
 __all__ = ["System", "fit"]
 
@@ -21,6 +21,7 @@ ADDR_RESULT_COUNT = 0x03
 ADDR_DISPERSION = 0x04
 ADDR_FREQ_OFFSET = 0x05
 ADDR_FREQ0 = 0x08
+HELD_STATUS = 1 << 11
 
 
 class System:
@@ -39,6 +40,12 @@ class System:
     acknowledge has been back at the host for HOST_RETURN_CYCLES, so a core
     reset in that span repeats the access after the reset, as the hardware
     does. Completed reads are appended to read_log as (address, data).
+
+    STATUS bit 11 (held) is set at the end of every cycle in which
+    south_valid shows a result with status bit 8, and cleared at the end of a
+    cycle in which the core reads STATUS. A read in the cycle of such a result
+    returns the bit as it stood before, and the bit stays set. Only a core
+    reset clears it otherwise.
     """
 
     def __init__(self, corr_bits=8):
@@ -66,6 +73,7 @@ class System:
     def _reset_registers(self):
         self.window_start = 0
         self.freqs = [0] * SUBCARRIERS
+        self.held = False
 
     # ------------------------------------------------------------------------
     #  Register port
@@ -84,7 +92,7 @@ class System:
         if addr == ADDR_WINDOW_START:
             return self.window_start
         if addr == ADDR_STATUS:
-            return south["status"]
+            return south["status"] | (HELD_STATUS if self.held else 0)
         if addr == ADDR_RESULT_COUNT:
             return self.spine.result_count
         if addr == ADDR_DISPERSION:
@@ -157,6 +165,13 @@ class System:
                 self._register_write(addr, data)
             else:
                 self.read_log.append((addr, self.register_value(addr)))
+
+        # held flag, after a read in this cycle has taken it
+        if not in_reset:
+            if result is not None and result["status"] & DEGENERATE_STATUS:
+                self.held = True
+            elif access is not None and not access[0] and access[1] == ADDR_STATUS:
+                self.held = False
         self.ack_history.append(self.ack)
         return result
 

@@ -54,15 +54,11 @@ signoff_step top-bench signoff/furling_acq.toml --only lock,design,bench,coverag
     --out build/signoff/furling_acq.bench
 
 # ==============================================================================
-# Held flag ECO: patched tree, model, bench, coverage, mutants and fault runs
+# The held flag: every bench run in four states, and the runs that must fail
 # ==============================================================================
 
-step eco-tree make eco-tree
-step eco-model-tests env -C build/eco/held_flag/src python3 -m pytest -q -p no:cacheprovider model
-signoff_step eco-bench signoff/furling_acq_eco.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/furling_acq_eco.bench
-step eco-bench-four-state make eco-bench-four-state
-step eco-bench-faults make eco-bench-faults
+step bench-four-state make bench-four-state
+step bench-held-faults make bench-held-faults
 
 # ==============================================================================
 # Partition flow through global placement, and equivalence

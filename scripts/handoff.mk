@@ -26,8 +26,7 @@ handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 # ==============================================================================
 
 # Each level is built in a make of its own, so that the top is read with
-# the routed partition's views that the first one leaves. Release 1.3's
-# views follow, from the ECO on the routed top.
+# the routed partition's views that the first one leaves.
 handoff:
 ifeq ($(HANDOFF_PARTITION_DIR),$(HANDOFF_OWN_PARTITION_DIR))
 	$(MAKE) gds views
@@ -36,9 +35,6 @@ ifeq ($(HANDOFF_TOP_DIR),$(TOP_DIR))
 	$(MAKE) gds-top
 endif
 	$(MAKE) handoff-views
-ifeq ($(HANDOFF_TOP_DIR),$(TOP_DIR))
-	$(MAKE) eco-handoff
-endif
 
 # ==============================================================================
 # Copied views

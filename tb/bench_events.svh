@@ -6,6 +6,8 @@
 // Event word: cycle [63:44], opcode [43:40], operand [39:0]
 // Data operand: lanes [7:0], mode [9:8], diagonal set [11], source [14:12],
 // source valid [15], lane value [31:16]
+// Sweep operand: offset [7:0], kind [9:8], in core cycles [10]; or aim [11]
+// with the core cycle of the next access in [31:12]
 localparam logic [3:0] EVENT_END        = 4'd0;
 localparam logic [3:0] EVENT_RUN        = 4'd1;
 localparam logic [3:0] EVENT_GAP        = 4'd2;

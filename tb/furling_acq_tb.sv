@@ -123,12 +123,40 @@ module furling_acq_tb;
     end
   end
 
+  // Rising edges of ref_clk, which clocks the core in func and bypass. Edge n
+  // opens cycle n of the bench.
+  int      core_edges     = 0;
+  realtime core_edge_time = 0.0;
+  realtime core_period    = 0.0;
+
+  always @(posedge ref_clk) begin
+    if (core_edges > 0) begin
+      core_period = $realtime - core_edge_time;
+    end
+    core_edge_time = $realtime;
+    core_edges++;
+  end
+
+  function automatic realtime core_edge_at(input int edge_number);
+    return core_edge_time + real'(edge_number - core_edges) * core_period;
+  endfunction
+
   // The register clock starts 0.3 ns late so that its edges stay clear of the
-  // reference clock edges for the first thousands of cycles.
+  // reference clock edges for the first thousands of cycles. The host may
+  // stretch one low phase to place an aimed request.
+  localparam real REG_HALF_NS = 2.0;
+
+  realtime reg_stretch = 0.0;
+
   initial begin
     #0.3;
     forever begin
-      #2.0 reg_clk = ~reg_clk;
+      #(REG_HALF_NS);
+      if (!reg_clk && reg_stretch > 0.0) begin
+        #(reg_stretch);
+        reg_stretch = 0.0;
+      end
+      reg_clk = ~reg_clk;
     end
   end
 
@@ -147,6 +175,7 @@ module furling_acq_tb;
   logic [307:0] expected   [0:MAX_RESULTS-1];
 
   string test_name = "workload";
+  string cases     = "tests/cases";
   int    event_count;
   int    expect_count;
   int    end_cycle;
@@ -188,6 +217,8 @@ module furling_acq_tb;
     logic [1:0]  sweep_kind;
     logic        sweep_core;
     logic [7:0]  sweep_offset;
+    logic        aim;
+    logic [19:0] aim_cycle;
   } access_t;
 
   typedef enum logic [1:0] {HOST_IDLE, HOST_REQUEST, HOST_RELEASE, HOST_ABANDONED} host_state_t;
@@ -200,6 +231,8 @@ module furling_acq_tb;
   logic [1:0]  sweep_kind        = '0;
   logic        sweep_core        = 1'b0;
   logic [7:0]  sweep_offset      = '0;
+  logic        aim_pending       = 1'b0;
+  logic [19:0] aim_cycle         = '0;
   int          sweep_countdown   = -1;
   int          core_sweep_at     = -1;
   logic [1:0]  core_sweep_kind   = '0;
@@ -214,6 +247,9 @@ module furling_acq_tb;
   int          last_access_end   = 0;
   logic        last_ack          = 1'b0;
   logic        req_at_edge       = 1'b0;
+  int          aimed_at          = -1;
+  int          aimed_reads       = 0;
+  bit          aimed_rising      = 1'b0;
 
   task automatic sweep_reset(input logic [1:0] kind);
     if (kind[0]) begin
@@ -263,9 +299,12 @@ module furling_acq_tb;
     access.sweep_kind   = sweep_kind;
     access.sweep_core   = sweep_core;
     access.sweep_offset = sweep_offset;
+    access.aim          = aim_pending;
+    access.aim_cycle    = aim_cycle;
     host_queue.push_back(access);
     alt_pending = 1'b0;
     sweep_kind  = '0;
+    aim_pending = 1'b0;
   endtask
 
   task automatic apply_cycle();
@@ -299,9 +338,14 @@ module furling_acq_tb;
           alt_value   = operand[39:8];
         end
         EVENT_SWEEP: begin
-          sweep_offset = operand[7:0];
-          sweep_kind   = operand[9:8];
-          sweep_core   = operand[10];
+          if (operand[11]) begin
+            aim_pending = 1'b1;
+            aim_cycle   = operand[31:12];
+          end else begin
+            sweep_offset = operand[7:0];
+            sweep_kind   = operand[9:8];
+            sweep_core   = operand[10];
+          end
         end
         default: begin
           for (int k = 0; k < SUBCARRIERS; k++) begin
@@ -512,6 +556,7 @@ module furling_acq_tb;
       result_count++;
     end
 
+    check_aimed_cycle();
     held       = fields;
     last_valid = south_valid;
   endtask
@@ -677,7 +722,13 @@ module furling_acq_tb;
   endtask
 
   task automatic check_read(input logic [31:0] data);
-    if (!current.write && data !== current.data && !(current.alt_valid && data === current.alt)) begin
+    if (!current.write && current.aim) begin
+      aimed_reads++;
+      if (data !== current.data) begin
+        report_error($sformatf("read of %h in the cycle of result at %0d gives %h, expected %h",
+                               current.addr, current.aim_cycle, data, current.data));
+      end
+    end else if (!current.write && data !== current.data && !(current.alt_valid && data === current.alt)) begin
       if (current.alt_valid) begin
         report_error($sformatf("read of %h gives %h, expected %h or %h",
                                current.addr, data, current.data, current.alt));
@@ -687,9 +738,66 @@ module furling_acq_tb;
     end
   endtask
 
+  // Aimed reads. The core takes an access in the cycle that its second
+  // synchronizer stage opens, so for an access in cycle A the request must
+  // rise between the core edges that open cycles A-2 and A-1. The host
+  // stretches one low phase of reg_clk to put that rising edge 0.4 of a
+  // period after the first of them, clear of both, and the bench then checks
+  // the edge and the result at the ports alone.
+  localparam real AIM_PHASE = 0.4;
+
+  task automatic aim_access(output bit ready);
+    realtime edge_time;
+    realtime wait_time;
+    ready = 1'b1;
+    if (!host_queue[0].aim) begin
+      return;
+    end
+    edge_time = core_edge_at(int'(host_queue[0].aim_cycle) - 2) + AIM_PHASE * core_period;
+    wait_time = edge_time - ($realtime + REG_HALF_NS);
+    if (wait_time >= 2.0 * REG_HALF_NS) begin
+      ready = 1'b0;
+      return;
+    end
+    if (wait_time < 0.0) begin
+      report_error($sformatf("read aimed at cycle %0d is queued too late", host_queue[0].aim_cycle));
+    end else begin
+      reg_stretch = wait_time;
+    end
+    aimed_at     = int'(host_queue[0].aim_cycle);
+    aimed_rising = 1'b1;
+  endtask
+
+  always @(posedge reg_clk) begin
+    realtime offset;
+    if (aimed_rising) begin
+      aimed_rising = 1'b0;
+      offset = $realtime - core_edge_at(aimed_at - 2);
+      if (offset < 0.2 * core_period || offset > 0.8 * core_period) begin
+        report_error($sformatf("request aimed at cycle %0d rises %0.3f ns after the edge of cycle %0d",
+                               aimed_at, offset, aimed_at - 2));
+      end
+      $display("test %s: read aimed at cycle %0d, request rises %0.3f ns after the core edge of cycle %0d",
+               test_name, aimed_at, offset, aimed_at - 2);
+    end
+  end
+
+  task automatic check_aimed_cycle();
+    if (int'(cycle) != aimed_at) begin
+      return;
+    end
+    if (south_valid !== 1'b1 || south_status[8] !== 1'b1) begin
+      report_error($sformatf("read aimed at cycle %0d meets no result with status bit 8", aimed_at));
+    end else begin
+      $display("test %s: cycle %0d shows result status %h as the aimed read takes STATUS",
+               test_name, aimed_at, south_status);
+    end
+  endtask
+
   always @(negedge reg_clk) begin
     logic        ack;
     logic [31:0] rdata;
+    bit          ready;
 
     // Register side reset
     if (reg_reset_pending > 0) begin
@@ -744,8 +852,11 @@ module furling_acq_tb;
     case (host_state)
       HOST_IDLE: begin
         if (reg_rst_n && ack === 1'b0 && host_queue.size() > 0) begin
-          current = host_queue.pop_front();
-          start_access(1'b1);
+          aim_access(ready);
+          if (ready) begin
+            current = host_queue.pop_front();
+            start_access(1'b1);
+          end
         end
       end
       HOST_REQUEST: begin
@@ -790,11 +901,12 @@ module furling_acq_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    $readmemh("tests/cases/superframe.hex", superframe, 0, SUBCARRIERS*SUPERFRAME_WORDS-1);
-    $readmemh("tests/cases/top_diagonal_superframe.hex", superframe,
+    void'($value$plusargs("cases=%s", cases));
+    $readmemh({cases, "/superframe.hex"}, superframe, 0, SUBCARRIERS*SUPERFRAME_WORDS-1);
+    $readmemh({cases, "/top_diagonal_superframe.hex"}, superframe,
               SUBCARRIERS*SUPERFRAME_WORDS, 2*SUBCARRIERS*SUPERFRAME_WORDS-1);
-    $readmemh({"tests/cases/top_", test_name, "_stim.hex"}, events);
-    $readmemh({"tests/cases/top_", test_name, "_expect.hex"}, expected);
+    $readmemh({cases, "/top_", test_name, "_stim.hex"}, events);
+    $readmemh({cases, "/top_", test_name, "_expect.hex"}, expected);
 
     end_cycle   = -1;
     event_count = 0;
@@ -814,8 +926,8 @@ module furling_acq_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("test %s: %0d events, %0d results expected, %0d cycles",
-             test_name, event_count, expect_count, end_cycle);
+    $display("test %s: %0d events, %0d results expected, %0d cycles, cases from %s",
+             test_name, event_count, expect_count, end_cycle, cases);
 
     apply_cycle();
     forever begin
@@ -841,6 +953,7 @@ module furling_acq_tb;
                  test_name, next_expect, accesses_done, last_access_end);
         $display("test %s: %0d degenerate results held earlier values, %0d of them the reset values",
                  test_name, held_results, reset_holds);
+        $display("test %s: %0d reads met a result in its own cycle", test_name, aimed_reads);
         check_forwarded_pulses();
         finish_test();
       end
