@@ -22,7 +22,7 @@ POPPY   := poppy
 # cells, then macros), SYNTH_SDC, SYNTH_PARAMS (NAME=VALUE words) and SYNTH_DIR.
 # The netlist is $(SYNTH_DIR)/synth.v.
 SYNTH_DONT_USE ?= $(DONT_USE_CELLS)
-SYNTH_SDC_DIRS ?= /opt/signoff
+SYNTH_SDC_DIRS ?= /opt/signoff constraints
 
 define run_synthesis
 	@mkdir -p $(SYNTH_DIR)
@@ -38,6 +38,8 @@ define run_synthesis
 	SYNTH_THREADS='$(THREADS)' \
 	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep -h "^Warning: \[SDC-" $(SYNTH_DIR)/synth.log \
+	  || { echo "synthesis read the constraints only in part, see $(SYNTH_DIR)/synth.log"; exit 1; }
 endef
 
 # ==============================================================================
