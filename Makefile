@@ -42,7 +42,9 @@ endef
 
 PARTITION     := acq_subcarrier
 PARTITION_DIR ?= build/$(PARTITION)
-PARTITION_SDC ?= constraints/$(PARTITION)_func.sdc
+PARTITION_SDC ?= constraints/$(GRADE)/$(PARTITION)_func.sdc
+PARTITION_SDC_BODY   = constraints/$(PARTITION)_func.sdc
+PARTITION_SDC_INPUTS = $(PARTITION_SDC) $(GRADE_PERIOD_SDC) $(PARTITION_SDC_BODY)
 
 PARTITION_JSON := designs/$(PARTITION).json
 ifneq ($(wildcard $(PARTITION_JSON)),)
@@ -66,6 +68,10 @@ PARTITION_SPARE_GRID    = 4 5
 PARTITION_SPARE_REGIONS = u_peak u_refine u_report
 PARTITION_SPARE_REACH   = 27
 
+# Release 1.2's core (sites, rows), kept for the 1,125 MHz grade, so that the
+# partitions keep their places in the strip
+PARTITION_FIXED_CORE = 1625 488
+
 PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  SDC_FILE=$(PARTITION_SDC) FLOW_DIR=flow \
                  FOOTPRINT_TCL=$(PARTITION_DIR)/footprint.tcl \
@@ -73,7 +79,7 @@ PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
 
 # Synthesis
 SYNTH_SETTINGS = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(CORR_BITS)
-$(eval $(call stage_key,$(SYNTH_RUN_DIR)/synth.key,$(PARTITION_FILES) $(PARTITION_SDC) tools/synth.tcl,$(SYNTH_SETTINGS)))
+$(eval $(call stage_key,$(SYNTH_RUN_DIR)/synth.key,$(PARTITION_FILES) $(PARTITION_SDC_INPUTS) tools/synth.tcl,$(SYNTH_SETTINGS)))
 
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_TOP    = $(PARTITION)
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_FILES  = $(PARTITION_FILES)
@@ -99,7 +105,7 @@ FLOORPLAN_INPUTS   = flow/floorplan_partition.py flow/floorplan_common.py flow/p
                      flow/common/floorplan.tcl $(PARTITION_LOAD) flow/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(FAST_LIB_FILES) $(PLACE_SITE) \
                      $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) \
-                     $(SPARE_SETTINGS) $(PARTITION_SPARE_GRID) $(PARTITION_SPARE_REGIONS)
+                     $(SPARE_SETTINGS) $(PARTITION_SPARE_GRID) $(PARTITION_SPARE_REGIONS) $(PARTITION_FIXED_CORE)
 $(eval $(call stage_key,$(PARTITION_DIR)/floorplan.key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS),$(PARTITION_DIR)/synth/synth.key))
 
 $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/synth/synth.v
@@ -107,7 +113,7 @@ $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/
 	    --netlist $(PARTITION_DIR)/synth/synth.v \
 	    --cell-report $(PARTITION_DIR)/synth/synth_cells.txt \
 	    --lef $(ADDITIONAL_LEFS) \
-	    --utilization $(CORE_UTILIZATION) --growth $(CORE_GROWTH) \
+	    --utilization $(CORE_UTILIZATION) --growth $(CORE_GROWTH) --fixed-core $(PARTITION_FIXED_CORE) \
 	    $(SPARE_FLOORPLAN_ARGS) --spare-grid '$(PARTITION_SPARE_GRID)' \
 	    --spare-regions '$(PARTITION_SPARE_REGIONS)' \
 	    --output $(PARTITION_DIR)/footprint.tcl
@@ -141,7 +147,7 @@ CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER)
                $(SRAM_CLOCK_BUF_DELAY) $(SRAM_CLOCK_OFFSET) $(MIN_CLK_ROUTING_LAYER) \
                $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
 $(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_LOAD) \
-    flow/common/spares.tcl $(PARTITION_SDC),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
+    flow/common/spares.tcl $(PARTITION_SDC_INPUTS),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
 
 $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/cts.tcl,$(PARTITION_DIR)/cts.log)
@@ -191,12 +197,13 @@ gds: $(PARTITION_DIR)/final.gds
 VIEW_CORNERS      = slow:ss typical:tt fast:ff
 VIEW_SUPPLY_PIECE = 5.4
 $(eval $(call stage_key,$(PARTITION_DIR)/views.key,flow/partition/views.tcl $(PARTITION_LOAD) \
-    $(PARTITION_SDC) $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS) $(VIEW_SUPPLY_PIECE),$(PARTITION_DIR)/route.key))
+    $(PARTITION_SDC_INPUTS) $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS) $(VIEW_SUPPLY_PIECE),$(PARTITION_DIR)/route.key))
 
 $(PARTITION_DIR)/views/$(PARTITION)_tt.lib: $(PARTITION_DIR)/views.key $(PARTITION_DIR)/final.odb \
                                             $(PARTITION_DIR)/views/$(PARTITION).lef
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $(PARTITION_SDC) > $(@D)/$(PARTITION)_views.sdc
+	cat $(GRADE_PERIOD_SDC) > $(@D)/$(PARTITION)_views.sdc
+	grep -v set_driving_cell $(PARTITION_SDC_BODY) >> $(@D)/$(PARTITION)_views.sdc
 	$(foreach view,$(VIEW_CORNERS), \
 	    $(PARTITION_ENV) CORNERS=$(word 1,$(subst :, ,$(view))) VIEW_SUFFIX=$(word 2,$(subst :, ,$(view))) \
 	    VIEW_SDC=$(@D)/$(PARTITION)_views.sdc VIEW_SUPPLY_PIECE=$(VIEW_SUPPLY_PIECE) \
@@ -206,13 +213,16 @@ $(PARTITION_DIR)/views/$(PARTITION)_tt.lib: $(PARTITION_DIR)/views.key $(PARTITI
 views: $(PARTITION_DIR)/views/$(PARTITION)_tt.lib
 
 # Whole sign-off of the routed partition
+# at both speed grades. -k carries on to the second after a miss in the first.
 partition-signoff: $(PARTITION_DIR)/final.gds views
-	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION)_1125.toml --out build/signoff/$(PARTITION)_1125; fast=$$?; \
+	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION); standard=$$?; \
+	exit $$(( fast || standard ))
 
 # The same checks in shift mode
-PARTITION_SHIFT_SDC ?= constraints/$(PARTITION)_shift.sdc
+PARTITION_SHIFT_SDC ?= constraints/$(GRADE)/$(PARTITION)_shift.sdc
 $(eval $(call stage_key,$(PARTITION_DIR)/shift_checks.key,flow/partition/check_mode.tcl $(PARTITION_LOAD) \
-    flow/checks.tcl $(PARTITION_SHIFT_SDC),,$(PARTITION_DIR)/place.key))
+    flow/checks.tcl $(PARTITION_SHIFT_SDC) $(GRADE_PERIOD_SDC) constraints/$(PARTITION)_shift.sdc,,$(PARTITION_DIR)/place.key))
 
 $(PARTITION_DIR)/shift_checks.pass: $(PARTITION_DIR)/shift_checks.key $(PARTITION_DIR)/place.odb
 	$(PARTITION_ENV) SDC_FILE=$(PARTITION_SHIFT_SDC) \
@@ -227,7 +237,8 @@ $(eval $(call stage_key,$(PARTITION_DIR)/abstract.key,flow/partition/abstract.tc
 
 $(PARTITION_DIR)/views/$(PARTITION).lef: $(PARTITION_DIR)/abstract.key $(PARTITION_DIR)/place.odb
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $(PARTITION_SDC) > $(@D)/$(PARTITION)_abstract.sdc
+	cat $(GRADE_PERIOD_SDC) > $(@D)/$(PARTITION)_abstract.sdc
+	grep -v set_driving_cell $(PARTITION_SDC_BODY) >> $(@D)/$(PARTITION)_abstract.sdc
 	$(PARTITION_ENV) CORNERS=fast ABSTRACT_SDC=$(@D)/$(PARTITION)_abstract.sdc \
 	    $(call run_layout,flow/partition/abstract.tcl,$(PARTITION_DIR)/abstract_fast.log)
 	$(PARTITION_ENV) CORNERS=slow ABSTRACT_SDC=$(@D)/$(PARTITION)_abstract.sdc \

@@ -9,7 +9,8 @@
 # core_clk
 # ==============================================================================
 
-create_clock -name core_clk -period 941.176 [get_ports clk]
+# The period comes from the speed grade's clock_period.sdc, read first.
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -55,13 +56,15 @@ set outside [at_mean_arrival core_clk]
 
 # Setup: the top's 376 plus 40 for its port buffer and the north channel wire,
 # plus the later of two references. In func that is the feedback tap, before
-# which these registers may be clocked by 50. In bypass it is the lane's north
-# clock, which is built 30 after the partition's latest register, itself at
-# most 30 after their mean, so 60.
-# Hold: the top's 0, less 50 for the largest lateness.
+# which these registers may be clocked by 50, and the 5% derates on the tap
+# and register branches, which share no tree, add 49 at SS. In bypass it is
+# the lane's north clock, which is built 30 after the partition's latest
+# register, itself at most 30 after their mean, so 60.
+# Hold: the top's 0, less 50 for the largest lateness against the tap and 31
+# for the derates on both branches at FF.
 set subcarrier_inputs [get_ports {sc_data[*] sc_valid sc_sof}]
-set_input_delay {*}$outside -max 476 $subcarrier_inputs
-set_input_delay {*}$outside -min -50 $subcarrier_inputs
+set_input_delay {*}$outside -max 515 $subcarrier_inputs
+set_input_delay {*}$outside -min -81 $subcarrier_inputs
 
 # ==============================================================================
 # Configuration (spine registers)
@@ -93,8 +96,8 @@ set_output_delay {*}$outside -min -95 $report_outputs
 # Idle in this mode, but timed against core_clk so that every scan flop input
 # and output stays constrained. The budgets are those of the subcarrier and
 # report ports.
-set_input_delay {*}$outside -max 476 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -50 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 515 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -81 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 350 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -95 [get_ports {scan_out[*]}]
 
@@ -106,5 +109,5 @@ set_output_delay {*}$outside -min -95 [get_ports {scan_out[*]}]
 # synchronizer, so it keeps only a bound of one period to the synchronizer
 # and no removal check.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay 941.176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

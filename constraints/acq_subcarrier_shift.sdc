@@ -89,5 +89,5 @@ set_output_delay {*}$outside -min -95 $report_outputs
 # It keeps a bound of one functional period and no removal check, as in
 # functional mode.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay 941.176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

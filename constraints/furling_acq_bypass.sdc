@@ -9,7 +9,8 @@
 # core_clk
 # ==============================================================================
 
-create_clock -name core_clk -period 941.176 [get_ports ref_clk]
+# The period comes from the speed grade's clock_period.sdc, read first.
+create_clock -name core_clk -period $core_period [get_ports ref_clk]
 
 # ==============================================================================
 # Forwarded clocks

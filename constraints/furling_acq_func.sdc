@@ -10,7 +10,9 @@
 # ==============================================================================
 
 # ref_clk clocks only the PLL reference pin and the PLL's lock detector.
-create_clock -name ref_clk -period 941.176 [get_ports ref_clk]
+# The period comes from the speed grade's clock_period.sdc, read first. The
+# PLL multiplies by one, so core_clk and the forwarded clocks take it too.
+create_clock -name ref_clk -period $core_period [get_ports ref_clk]
 
 # ==============================================================================
 # core_clk
@@ -80,5 +82,5 @@ set_output_delay {*}$core_outside -min 0   $result_outputs
 # settled, so it is asynchronous to core_clk. It is the only path from ref_clk
 # and joins core_rst_n into the reset synchronizers, so it keeps the same
 # bound of two core_clk periods and no removal check.
-set_max_delay 1882.352 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]

@@ -90,7 +90,7 @@ set_false_path -hold -to $scan_outputs
 # one reg_clk period, and neither has a removal check. The zero delays only
 # give the timer a clock to check them against.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay 1882.352 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]

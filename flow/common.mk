@@ -45,6 +45,16 @@ export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 # ==============================================================================
+# Speed grade
+# ==============================================================================
+
+# The layouts are closed at the 1,125 MHz grade (constraints/fast), which
+# also covers the standard grade's longer period with the same port budgets.
+# Each grade's clock_period.sdc is the one place that sets the period.
+GRADE            ?= fast
+GRADE_PERIOD_SDC  = constraints/$(GRADE)/clock_period.sdc
+
+# ==============================================================================
 # Synthesis
 # ==============================================================================
 

@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--pin-keepout", type=float, default=3.0)
     parser.add_argument("--below-column", type=float, default=5.4)
     parser.add_argument("--core-space", type=float, default=0.27)
+    parser.add_argument("--fixed-core", type=int, nargs=2, metavar=("SITES", "ROWS"),
+                        help="keep an earlier release's core in place of the derived one")
     add_spare_arguments(parser)
     args = parser.parse_args()
 
@@ -71,6 +73,11 @@ def main():
     rows = math.ceil(height / ROW_HEIGHT - 1e-9)
     height = rows * ROW_HEIGHT
     sites = math.ceil((core_area + spare_core_area) / height / SITE_WIDTH - 1e-9)
+    if args.fixed_core:
+        sites, rows = args.fixed_core
+        height = rows * ROW_HEIGHT
+        if height < column_height + args.below_column:
+            sys.exit(f"a fixed core of {rows} rows is lower than the register file column")
     width = sites * SITE_WIDTH
     die_width = width + 2 * args.core_space
     die_height = height + 2 * args.core_space

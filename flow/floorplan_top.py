@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--beside-pll", type=float, default=5.4)
     parser.add_argument("--spine-utilization", type=float, default=50.0)
     parser.add_argument("--growth", type=float, default=1.25)
+    parser.add_argument("--fixed-spine", type=float,
+                        help="keep an earlier release's spine width (um) in place of the derived one")
     parser.add_argument("--pin-margin", type=float, default=1.08)
     add_spare_arguments(parser)
     args = parser.parse_args()
@@ -92,6 +94,8 @@ def main():
     spine_need = ((cell_area * args.growth + spare_cell_area) / (args.spine_utilization / 100)
                   + block_width * block_height)
     spine = snap_up(max(spine_need / core_height, block_width + 2 * args.beside_pll), SITE_WIDTH)
+    if args.fixed_spine:
+        spine = snap_up(args.fixed_spine, SITE_WIDTH)
 
     half = args.partitions // 2
     edge = args.core_space
@@ -224,8 +228,11 @@ def main():
         out.write(f"# partition                {width_p:.3f} x {height_p:.3f} um\n")
         out.write(f"# top cell area            {cell_area:.1f} um2, {cell_area * args.growth:.1f} routed\n")
         out.write(f"# spare cells              {spare_cells} in {spare_groups} groups, {spare_cell_area:.1f} um2\n")
+        spine_utilization = args.spine_utilization
+        if args.fixed_spine:
+            spine_utilization *= spine_need / (spine * core_height)
         out.write(f"# spine                    {spine:.3f} x {core_height:.3f} um at "
-                  f"{args.spine_utilization:.0f} % with the PLL block\n")
+                  f"{spine_utilization:.0f} % with the PLL block\n")
         out.write(f"# channels                 {channel:.3f} um, west {west:.3f} um, north {north:.3f} um\n")
         out.write(f"# die                      {die_width:.3f} x {die_height:.3f} um, {aspect:.2f}:1\n\n")
 

@@ -28,8 +28,9 @@ TOP_FAST_MACRO_LIBS  = $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION)_$(TOP_VIEW_FAST).
 
 TOP_FILES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/spine/*.sv)) \
              $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC          ?= constraints/$(TOP)_func.sdc
-TOP_SDC_INCLUDES  = constraints/$(TOP)_operation.sdc
+TOP_SDC          ?= constraints/$(GRADE)/$(TOP)_func.sdc
+TOP_SDC_INCLUDES  = constraints/$(TOP)_operation.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_bypass.sdc \
+                    constraints/$(TOP)_shift.sdc $(GRADE_PERIOD_SDC)
 
 # M8 and M9 carry power only
 TOP_MAX_ROUTING_LAYER ?= M7
@@ -70,7 +71,7 @@ endef
 # not follow the clock generated on the PLL black box, and with the func mode
 # it dropped the crossing bounds to core_clk. Both modes give core_clk the
 # same period and the same port budgets.
-TOP_SYNTH_SDC ?= constraints/$(TOP)_bypass.sdc
+TOP_SYNTH_SDC ?= constraints/$(GRADE)/$(TOP)_bypass.sdc
 
 TOP_SYNTH_INPUTS = $(TOP_FILES) $(TOP_SYNTH_SDC) $(TOP_SDC_INCLUDES) tools/synth.tcl $(TOP_SLOW_MACRO_LIBS)
 $(eval $(call top_stage_key,$(TOP_DIR)/synth/synth.key,$(TOP_SYNTH_INPUTS),$(SLOW_LIB_FILES) $(DONT_USE_CELLS)))
@@ -104,6 +105,10 @@ TOP_NORTH_CHANNEL     ?= 5.13
 TOP_PLL_HALO          ?= 4.0
 TOP_SPINE_UTILIZATION ?= 50
 
+# Release 1.2's spine width (um), kept for the 1,125 MHz grade with the
+# strip's outline
+TOP_FIXED_SPINE ?= 45.630
+
 # Spare groups in the spine: a grid of columns and rows, and one more group
 # at the registers of each region named. The reach (um) is the floorplan
 # check's limit.
@@ -116,7 +121,7 @@ TOP_FLOORPLAN_INPUTS   = flow/floorplan_top.py flow/floorplan_common.py flow/top
 TOP_FLOORPLAN_SETTINGS = $(TECH_LEF) $(SC_LEF) $(PLACE_SITE) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) \
                          $(MACRO_ROWS_HALO_Y) $(TOP_CHANNEL) $(TOP_WEST_CHANNEL) $(TOP_NORTH_CHANNEL) \
                          $(TOP_PLL_HALO) $(TOP_SPINE_UTILIZATION) $(SPARE_SETTINGS) $(TOP_SPARE_GRID) \
-                         $(TOP_SPARE_REGIONS)
+                         $(TOP_SPARE_REGIONS) $(TOP_FIXED_SPINE)
 $(eval $(call top_stage_key,$(TOP_DIR)/floorplan.key,$(TOP_FLOORPLAN_INPUTS),$(TOP_FLOORPLAN_SETTINGS),\
     $(TOP_DIR)/synth/synth.key))
 
@@ -128,7 +133,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key $(TOP_DIR)/synth/synth.v
 	    --pll-lef views/deskew_pll.lef \
 	    --channel $(TOP_CHANNEL) --west-channel $(TOP_WEST_CHANNEL) \
 	    --north-channel $(TOP_NORTH_CHANNEL) --pll-halo $(TOP_PLL_HALO) \
-	    --spine-utilization $(TOP_SPINE_UTILIZATION) \
+	    --spine-utilization $(TOP_SPINE_UTILIZATION) --fixed-spine $(TOP_FIXED_SPINE) \
 	    $(SPARE_FLOORPLAN_ARGS) --spare-grid '$(TOP_SPARE_GRID)' --spare-regions '$(TOP_SPARE_REGIONS)' \
 	    --output $(TOP_DIR)/footprint.tcl
 	@grep -h "^# die" $(TOP_DIR)/footprint.tcl
@@ -192,7 +197,7 @@ TOP_ENV += TOP_TRUNK_LAYER=$(TOP_TRUNK_LAYER) TOP_TRUNK_OFFSET=$(TOP_TRUNK_OFFSE
            TOP_NORTH_CLOCK_LATE=$(TOP_NORTH_CLOCK_LATE) TOP_SOUTH_CLOCK_EARLY=$(TOP_SOUTH_CLOCK_EARLY)
 
 # Shift-mode hold repair after the tree, with its own margin (ps)
-TOP_SHIFT_SDC         ?= constraints/$(TOP)_shift.sdc
+TOP_SHIFT_SDC         ?= constraints/$(GRADE)/$(TOP)_shift.sdc
 TOP_SHIFT_HOLD_MARGIN ?= 20
 TOP_ENV += TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN)
 
@@ -293,12 +298,16 @@ skew-top: $(TOP_DIR)/skew.pass
 # ==============================================================================
 
 # The layout's own files are covered by the keys of the stages that made them.
-TOP_SIGNOFF_INPUTS = signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json $(wildcard constraints/$(TOP)_*.sdc)
+TOP_SIGNOFF_INPUTS = signoff/$(TOP).toml signoff/$(TOP).limits.toml signoff/$(TOP)_1125.toml \
+                     signoff/$(TOP)_1125.limits.toml design.json $(wildcard constraints/$(TOP)_*.sdc constraints/*/$(TOP)_*.sdc \
+                     constraints/*/clock_period.sdc)
 $(eval $(call top_stage_key,$(TOP_DIR)/signoff.key,$(TOP_SIGNOFF_INPUTS),,$(TOP_DIR)/gds.key))
 
 $(TOP_DIR)/signoff.pass: $(TOP_DIR)/signoff.key $(TOP_DIR)/final.gds $(TOP_DIR)/skew.pass
 	@rm -f $@
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP)_1125.toml --out build/signoff/$(TOP)_1125; fast=$$?; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP); standard=$$?; \
+	exit $$(( fast || standard ))
 	@touch $@
 
 top-signoff: $(TOP_DIR)/signoff.pass

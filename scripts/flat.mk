@@ -62,7 +62,8 @@ scan-shift-fault:
 # Flat timing
 # ==============================================================================
 
-FLAT_DIR     ?= build/flat
+FLAT_GRADE   ?= $(GRADE)
+FLAT_DIR     ?= build/flat$(if $(filter-out fast,$(FLAT_GRADE)),_$(FLAT_GRADE))
 FLAT_MODES   ?= func bypass
 FLAT_CORNERS ?= SS FF
 
@@ -96,7 +97,7 @@ endif
 flat_libs = $(call corner_libs,$(1)) $(ADDITIONAL_LIBS) views/deskew_pll_$(if $(filter SS,$(1)),ss,ff).lib
 
 # func is timed with the tap's port delays added to the sign-off ones
-flat_sdc = constraints/furling_acq_$(1)$(if $(filter func,$(1)),_tap).sdc
+flat_sdc = constraints/$(FLAT_GRADE)/furling_acq_$(1)$(if $(filter func,$(1)),_tap).sdc
 
 # $(call flat_env,MODE,CORNER)
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT_DIR=$(FLAT_DIR) \
@@ -110,6 +111,11 @@ $(FLAT_DIR)/furling_acq_%.spef: build/furling_acq/%.odb
 	@mkdir -p $(@D)
 	$(call flat_env,func,SS) FLAT_ESTIMATE_FROM=$< FLAT_TOP_SPEF=$@ \
 	    $(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate_$*.log)
+
+# The same at the standard grade's period, on the same layouts
+.PHONY: flat-timing-standard
+flat-timing-standard:
+	$(MAKE) flat-timing FLAT_GRADE=standard
 
 # Every mode and corner runs, and the target fails if any of them did.
 flat-timing: $(FLAT_TOP_ESTIMATE)
@@ -125,7 +131,7 @@ flat-timing: $(FLAT_TOP_ESTIMATE)
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
 # The functional run at the slow corner must fail on a period 25% short.
-FLAT_SHORT_PERIOD ?= 705.882
+FLAT_SHORT_PERIOD ?= 666.667
 
 flat-timing-fault: $(FLAT_TOP_ESTIMATE)
 	@mkdir -p $(FLAT_DIR)/fault

@@ -29,11 +29,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/acq_subcarrier_func.sdc"]
+sdc  = ["constraints/standard/acq_subcarrier_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/acq_subcarrier_shift.sdc"]
+sdc  = ["constraints/standard/acq_subcarrier_shift.sdc"]
 
 # ==============================================================================
 # Port budgets

@@ -42,15 +42,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/furling_acq_func.sdc"]
+sdc  = ["constraints/standard/furling_acq_func.sdc"]
 
 [[mode]]
 name = "bypass"
-sdc  = ["constraints/furling_acq_bypass.sdc"]
+sdc  = ["constraints/standard/furling_acq_bypass.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/furling_acq_shift.sdc"]
+sdc  = ["constraints/standard/furling_acq_shift.sdc"]
 
 # ==============================================================================
 # Scan
