@@ -56,15 +56,16 @@ set outside [at_mean_arrival core_clk]
 
 # Setup: the top's 376 plus 40 for its port buffer and the north channel wire,
 # plus the later of two references. In func that is the feedback tap, before
-# which these registers may be clocked by 50, and the 5% derates on the tap
-# and register branches, which share no tree, add 49 at SS. In bypass it is
-# the lane's north clock, which is built 30 after the partition's latest
-# register, itself at most 30 after their mean, so 60.
-# Hold: the top's 0, less 50 for the largest lateness against the tap and 31
-# for the derates on both branches at FF.
+# which these registers may be clocked by 50, plus 31 for the 5% derates on
+# the top's part of the tap and register branches, which share no tree (the
+# partition's own tree is derated here already). In bypass it is the lane's
+# north clock, which is built 30 after the partition's latest register, itself
+# at most 30 after their mean, so 60.
+# Hold: the top's 0, less 50 for the largest lateness against the tap and 19
+# for the derates on the top's part of both branches at FF.
 set subcarrier_inputs [get_ports {sc_data[*] sc_valid sc_sof}]
-set_input_delay {*}$outside -max 515 $subcarrier_inputs
-set_input_delay {*}$outside -min -81 $subcarrier_inputs
+set_input_delay {*}$outside -max 497 $subcarrier_inputs
+set_input_delay {*}$outside -min -69 $subcarrier_inputs
 
 # ==============================================================================
 # Configuration (spine registers)
@@ -96,8 +97,8 @@ set_output_delay {*}$outside -min -95 $report_outputs
 # Idle in this mode, but timed against core_clk so that every scan flop input
 # and output stays constrained. The budgets are those of the subcarrier and
 # report ports.
-set_input_delay {*}$outside -max 515 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -81 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 497 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -69 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 350 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -95 [get_ports {scan_out[*]}]
 

@@ -41,9 +41,9 @@ sdc  = ["constraints/fast/acq_subcarrier_shift.sdc"]
 
 # Derived from the top level's budgets in the specification, section on timing
 # budgets, as at the standard grade. Setup adds the top's buffer and wire delay
-# and the later of the feedback tap with the derates on the tap and register
-# branches (func) and the lane's north clock (bypass), hold takes off the
-# largest lateness and the derates at FF.
+# and the later of the feedback tap with the derates on the top's part of the
+# tap and register branches (func) and the lane's north clock (bypass), hold
+# takes off the largest lateness and the same derates at FF.
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
@@ -51,7 +51,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name     = ["sc_*", "scan_in*"]
-input_ns = [-0.081, 0.515]
+input_ns = [-0.069, 0.497]
 
 [[timing.port]]
 name     = ["cfg_*"]
