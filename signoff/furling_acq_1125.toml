@@ -37,6 +37,14 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ==============================================================================
+# Power
+# ==============================================================================
+
+# The workload runs at the grade's period, which the bench takes as an argument.
+[power]
+workload = "test=workload +period_ns=0.888889"
+
+# ==============================================================================
 # Modes
 # ==============================================================================
 

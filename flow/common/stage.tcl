@@ -53,11 +53,30 @@ proc place_global {} {
     save_stage global_place
 }
 
+# Repair buffers come from the lowest threshold allowed. A north input path
+# must be slow enough at FF for its hold budget and fast enough at SS for its
+# setup budget, and the RVT buffers' larger spread between the corners left
+# no window at 888.889 ps.
 proc repair_setup_hold {} {
+    set slow_buffers {}
+    foreach cell [get_lib_cells */BUF*_ASAP7_75t_R] {
+        set name [get_name $cell]
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            lappend slow_buffers $cell
+        }
+    }
+    set_dont_use $slow_buffers
     repair_timing -setup -hold \
         -setup_margin $::env(SETUP_SLACK_MARGIN) \
         -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -repair_tns $::env(TNS_END_PERCENT)
+    unset_dont_use $slow_buffers
 }
 
 # ==============================================================================

@@ -42,7 +42,41 @@ foreach column [lsort -integer [dict keys $columns]] {
     lappend ordered {*}[lsort -real $order -index 1 [dict get $columns $column]]
     set southward [expr {!$southward}]
 }
-set per_chain [expr {int(ceil([llength $ordered] / double([llength $open_chains])))}]
+
+# The register port's flops are clocked by reg_clk. They are gathered into
+# one run where the walk first meets one of them, so that only two scan
+# links cross between its clock tree and the core's. Each such link is an
+# endpoint of the port's clock-pair exceptions and a hold path between trees.
+set register_clock [[$block findBTerm reg_clk] getNet]
+set register_flops {}
+set others {}
+set register_position -1
+foreach flop $ordered {
+    if {[[[lindex $flop 2] findITerm CLK] getNet] eq $register_clock} {
+        if {$register_position < 0} {
+            set register_position [llength $others]
+        }
+        lappend register_flops $flop
+    } else {
+        lappend others $flop
+    }
+}
+if {![llength $register_flops]} {
+    error "no scan flop is clocked by reg_clk"
+}
+set per_chain [expr {int(ceil(([llength $others] + [llength $register_flops]) / double([llength $open_chains])))}]
+if {[llength $register_flops] > $per_chain} {
+    error "[llength $register_flops] register port flops do not fit in one chain of $per_chain"
+}
+
+# A run that would straddle two chains starts at the next chain instead.
+set last [expr {$register_position + [llength $register_flops] - 1}]
+if {$register_position / $per_chain != $last / $per_chain} {
+    set register_position [expr {($last / $per_chain) * $per_chain}]
+}
+set ordered [linsert $others $register_position {*}$register_flops]
+puts "register port flops: [llength $register_flops] in one run from position $register_position,\
+    chain [lindex $open_chains [expr {$register_position / $per_chain}]]"
 
 foreach chain $open_chains position [lsearch -all $open_chains *] {
     set first [expr {$position * $per_chain}]
