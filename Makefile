@@ -72,12 +72,12 @@ PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  SPARE_GRID='$(PARTITION_SPARE_GRID)' SPARE_REGIONS='$(PARTITION_SPARE_REGIONS)'
 
 # Synthesis
-SYNTH_SETTINGS = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(CORR_BITS)
+SYNTH_SETTINGS = $(SYNTH_SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(CORR_BITS)
 $(eval $(call stage_key,$(SYNTH_RUN_DIR)/synth.key,$(PARTITION_FILES) $(PARTITION_SDC) tools/synth.tcl,$(SYNTH_SETTINGS)))
 
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_TOP    = $(PARTITION)
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_FILES  = $(PARTITION_FILES)
-$(SYNTH_RUN_DIR)/synth.v: SYNTH_LIBS   = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
+$(SYNTH_RUN_DIR)/synth.v: SYNTH_LIBS   = $(SYNTH_SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_SDC    = $(PARTITION_SDC)
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_PARAMS = $(if $(CORR_BITS),CORR_BITS=$(CORR_BITS))
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_DIR    = $(SYNTH_RUN_DIR)
@@ -166,7 +166,7 @@ route: $(PARTITION_DIR)/final.odb
 
 # GDS of the routed partition, with the kit's cell layouts. The SRAMs have
 # no layout and stay as empty black boxes.
-PARTITION_GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+PARTITION_GDS_FILES = $(SC_GDS)
 PARTITION_BLACK_BOXES = fakeregfile_64x64 fakeram_256x64
 $(eval $(call stage_key,$(PARTITION_DIR)/gds.key,flow/gds.py,$(PARTITION_GDS_FILES) \
     $(PARTITION_BLACK_BOXES),$(PARTITION_DIR)/route.key))

@@ -13,31 +13,41 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-# The first threshold gives the flops and the clock buffers.
+# Synthesis maps to these thresholds alone. The first gives the flops and
+# the clock buffers.
 export ASAP7_USE_VT = RVT LVT
+
+# The threshold swap stages may also give SLVT. Its views are loaded in every
+# layout stage, so that a swapped database reads anywhere, and its cells stay
+# dont_use outside the swap.
+export SWAP_VT       = SLVT
+export SWAP_DONT_USE = *_ASAP7_75t_SL
+LAYOUT_VT            = $(ASAP7_USE_VT) $(SWAP_VT)
 
 vt_tag = $(patsubst %VT,%,$(1))
 
 export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
-export SC_LEF   = $(foreach vt,$(ASAP7_USE_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export SC_LEF   = $(foreach vt,$(LAYOUT_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+SC_GDS          = $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 export ADDITIONAL_LEFS = $(LEF_DIR)/fakeregfile_64x64.lef \
                          $(LEF_DIR)/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_64x64.lib \
                          $(LIB_DIR)/fakeram_256x64.lib
 
-# $(call corner_libs,SS|FF)
-corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
+# $(call corner_libs,SS|FF|TT,THRESHOLDS)
+corner_libs = $(foreach vt,$(2), \
                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
+SYNTH_SLOW_LIB_FILES     = $(strip $(call corner_libs,SS,$(ASAP7_USE_VT)))
 export CORNERS           = slow fast
-export SLOW_LIB_FILES    = $(strip $(call corner_libs,SS))
-export FAST_LIB_FILES    = $(strip $(call corner_libs,FF))
-export TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
+export SLOW_LIB_FILES    = $(strip $(call corner_libs,SS,$(LAYOUT_VT)))
+export FAST_LIB_FILES    = $(strip $(call corner_libs,FF,$(LAYOUT_VT)))
+export TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT,$(LAYOUT_VT)))
 
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
@@ -132,6 +142,6 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export LATE_ADJUSTMENT_STEP     = 0.05
 export ROUTE_SLACK_GUARD        = 20
 export DROUTE_TIME_LIMIT        = 3600
-export FILL_CELLS               = $(foreach vt,$(ASAP7_USE_VT),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) \
+export FILL_CELLS               = $(foreach vt,$(LAYOUT_VT),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) \
                                     FILLER_ASAP7_75t_$(call vt_tag,$(vt)))
 export RCX_RULES                = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -73,12 +73,12 @@ endef
 TOP_SYNTH_SDC ?= constraints/$(TOP)_bypass.sdc
 
 TOP_SYNTH_INPUTS = $(TOP_FILES) $(TOP_SYNTH_SDC) $(TOP_SDC_INCLUDES) tools/synth.tcl $(TOP_SLOW_MACRO_LIBS)
-$(eval $(call top_stage_key,$(TOP_DIR)/synth/synth.key,$(TOP_SYNTH_INPUTS),$(SLOW_LIB_FILES) $(DONT_USE_CELLS)))
+$(eval $(call top_stage_key,$(TOP_DIR)/synth/synth.key,$(TOP_SYNTH_INPUTS),$(SYNTH_SLOW_LIB_FILES) $(DONT_USE_CELLS)))
 
 $(TOP_DIR)/synth/synth.v: SYNTH_TOP        = $(TOP)
 $(TOP_DIR)/synth/synth.v: SYNTH_FILES      = $(TOP_FILES)
 $(TOP_DIR)/synth/synth.v: SYNTH_BLACKBOXES = $(TOP_PARTITION) deskew_pll
-$(TOP_DIR)/synth/synth.v: SYNTH_LIBS       = $(SLOW_LIB_FILES) $(TOP_SLOW_MACRO_LIBS)
+$(TOP_DIR)/synth/synth.v: SYNTH_LIBS       = $(SYNTH_SLOW_LIB_FILES) $(TOP_SLOW_MACRO_LIBS)
 $(TOP_DIR)/synth/synth.v: SYNTH_SDC        = $(TOP_SYNTH_SDC)
 $(TOP_DIR)/synth/synth.v: SYNTH_SDC_DIRS   = /opt/signoff constraints
 $(TOP_DIR)/synth/synth.v: SYNTH_DONT_USE   = $(DONT_USE_CELLS)
@@ -237,7 +237,7 @@ route-top: $(TOP_DIR)/final.odb
 # The top's DEF with the kit's cell layouts and the routed partition's GDS.
 # The PLL and the SRAMs have no layout and stay empty black boxes.
 TOP_PARTITION_GDS ?= build/$(TOP_PARTITION)/final.gds
-TOP_GDS_FILES      = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+TOP_GDS_FILES      = $(SC_GDS)
 TOP_BLACK_BOXES    = deskew_pll fakeregfile_64x64 fakeram_256x64
 $(eval $(call top_stage_key,$(TOP_DIR)/gds.key,flow/gds.py $(TOP_PARTITION_GDS),$(TOP_GDS_FILES) \
     $(TOP_BLACK_BOXES),$(TOP_DIR)/route.key))

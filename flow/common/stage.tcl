@@ -11,6 +11,7 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     source $::env(SET_RC_TCL)
     set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use $::env(SWAP_DONT_USE)
 }
 
 proc save_stage {name} {
