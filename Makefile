@@ -16,7 +16,7 @@ include tools/tools.mk
 -include scripts/handoff.mk
 -include scripts/bench_faults.mk
 
-.PHONY: FORCE synth floorplan pdn place cts route gds views abstract equivalence ci-flow partition-script \
+.PHONY: FORCE synth floorplan pdn place cts swap route gds views abstract equivalence ci-flow partition-script \
         partition-signoff
 
 FORCE:
@@ -150,17 +150,35 @@ $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
 
 cts: $(PARTITION_DIR)/cts.odb
 
+# Threshold swap on the clock tree database
+$(eval $(call stage_key,$(PARTITION_DIR)/swap.key,flow/partition/swap.tcl flow/common/vt_swap.tcl \
+    $(PARTITION_LOAD) $(PARTITION_SDC),$(SWAP_SETTINGS),$(PARTITION_DIR)/cts.key))
+
+$(PARTITION_DIR)/swap.odb: $(PARTITION_DIR)/swap.key $(PARTITION_DIR)/cts.odb
+	$(PARTITION_ENV) $(call run_layout,flow/partition/swap.tcl,$(PARTITION_DIR)/swap.log)
+	@grep -h "^swap " $(PARTITION_DIR)/swap.log
+
+swap: $(PARTITION_DIR)/swap.odb
+
 # Routing
 ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) $(DROUTE_TIME_LIMIT) $(FILL_CELLS) \
                  $(RCX_RULES)
 $(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl $(PARTITION_LOAD) \
-    flow/common/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/cts.key))
+    flow/common/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/swap.key))
 
-$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/cts.odb
+$(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/swap.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/route.tcl,$(PARTITION_DIR)/route.log)
 	@grep -h "^router violations\|^route \(slow\|fast\)\|^worst slack\|^tns\|^Design area" \
 	    $(PARTITION_DIR)/route.log | tail -8
 	@cat $(PARTITION_DIR)/reports/route_clock.txt
+
+# Threshold swap on the routed database, which gives the final layout
+$(eval $(call stage_key,$(PARTITION_DIR)/route_swap.key,flow/partition/route_swap.tcl flow/common/vt_swap.tcl \
+    flow/common/route.tcl $(PARTITION_LOAD) $(PARTITION_SDC),$(SWAP_SETTINGS) $(RCX_RULES),$(PARTITION_DIR)/route.key))
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route_swap.key $(PARTITION_DIR)/routed.odb
+	$(PARTITION_ENV) $(call run_layout,flow/partition/route_swap.tcl,$(PARTITION_DIR)/route_swap.log)
+	@grep -h "^swap \|^final \(slow\|fast\)" $(PARTITION_DIR)/route_swap.log
 
 route: $(PARTITION_DIR)/final.odb
 
@@ -169,7 +187,7 @@ route: $(PARTITION_DIR)/final.odb
 PARTITION_GDS_FILES = $(SC_GDS)
 PARTITION_BLACK_BOXES = fakeregfile_64x64 fakeram_256x64
 $(eval $(call stage_key,$(PARTITION_DIR)/gds.key,flow/gds.py,$(PARTITION_GDS_FILES) \
-    $(PARTITION_BLACK_BOXES),$(PARTITION_DIR)/route.key))
+    $(PARTITION_BLACK_BOXES),$(PARTITION_DIR)/route_swap.key))
 
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/gds.key $(PARTITION_DIR)/final.odb
 	python3 flow/gds.py --def $(PARTITION_DIR)/final.def \
@@ -191,7 +209,7 @@ gds: $(PARTITION_DIR)/final.gds
 VIEW_CORNERS      = slow:ss typical:tt fast:ff
 VIEW_SUPPLY_PIECE = 5.4
 $(eval $(call stage_key,$(PARTITION_DIR)/views.key,flow/partition/views.tcl $(PARTITION_LOAD) \
-    $(PARTITION_SDC) $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS) $(VIEW_SUPPLY_PIECE),$(PARTITION_DIR)/route.key))
+    $(PARTITION_SDC) $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS) $(VIEW_SUPPLY_PIECE),$(PARTITION_DIR)/route_swap.key))
 
 $(PARTITION_DIR)/views/$(PARTITION)_tt.lib: $(PARTITION_DIR)/views.key $(PARTITION_DIR)/final.odb \
                                             $(PARTITION_DIR)/views/$(PARTITION).lef

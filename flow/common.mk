@@ -131,6 +131,25 @@ export SRAM_CLOCK_BUF_DELAY = 35
 export SRAM_CLOCK_OFFSET    = 80
 
 # ==============================================================================
+# Threshold swap
+# ==============================================================================
+
+# The swap runs on the clock tree database and again on the routed one. It
+# aims at this setup slack at the slow corner (ps), and every path through a
+# swapped cell keeps the guard's hold slack at both corners (ps). A batch
+# takes up to SWAP_BATCH cells from the SWAP_PATHS worst paths.
+export SWAP_SETUP_TARGET  = 5
+export SWAP_HOLD_GUARD    = 20
+export SWAP_BATCH         = 40
+export SWAP_PATHS         = 200
+export SWAP_MAX_BATCHES   = 30
+export SWAP_SLVT_LIMIT    = 28
+export SWAP_SRAM_MASTERS  = fakeregfile_64x64 fakeram_256x64
+
+SWAP_SETTINGS = $(SWAP_SETUP_TARGET) $(SWAP_HOLD_GUARD) $(SWAP_BATCH) $(SWAP_PATHS) $(SWAP_MAX_BATCHES) \
+                $(SWAP_SLVT_LIMIT) $(SWAP_SRAM_MASTERS) $(SWAP_DONT_USE)
+
+# ==============================================================================
 # Routing
 # ==============================================================================
 

@@ -119,17 +119,17 @@ proc route_details {top_layer} {
 # Plain fillers only: decap cells placed after routing can come too close to
 # the wires. The router's patches are lost once parasitics are extracted, so
 # the database and DEF are written first.
-proc fill_and_save {} {
+proc fill_and_save {name} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
 
-    save_stage final
-    write_verilog $::env(RESULTS_DIR)/final.v
+    save_stage $name
+    write_verilog $::env(RESULTS_DIR)/$name.v
 }
 
-proc extract_final {} {
+proc extract_final {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/final.spef
-    read_spef $::env(RESULTS_DIR)/final.spef
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
 }

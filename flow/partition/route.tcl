@@ -6,7 +6,7 @@
 source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/common/route.tcl
 
-read_db $::env(RESULTS_DIR)/cts.odb
+read_db $::env(RESULTS_DIR)/swap.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -58,13 +58,13 @@ if {$violations > 0} {
 # Fill
 # ==============================================================================
 
-fill_and_save
+fill_and_save routed
 
 # ==============================================================================
 # Timing on extracted wires
 # ==============================================================================
 
-extract_final
+extract_final routed
 
 report_stage route
 report_clock_arrivals $reports/route_clock.txt

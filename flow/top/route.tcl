@@ -102,13 +102,13 @@ if {$violations > 0} {
 # Fill
 # ==============================================================================
 
-fill_and_save
+fill_and_save final
 
 # ==============================================================================
 # Timing on extracted wires
 # ==============================================================================
 
-extract_final
+extract_final final
 
 report_stage route
 report_branches $clock_branches "extracted" ""

@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------------
+# route_swap.tcl
+# Partition threshold swap on the routed database
+# ------------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+source $::env(FLOW_DIR)/common/route.tcl
+source $::env(FLOW_DIR)/common/vt_swap.tcl
+
+read_db $::env(RESULTS_DIR)/routed.odb
+set ::clock_tree_built 1
+read_constraints
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/routed.spef
+}
+
+report_added_hold_buffers cts
+
+# A swap keeps the footprint and the pins, so the wires stand as routed.
+swap_thresholds route {}
+
+save_stage final
+write_verilog $::env(RESULTS_DIR)/final.v
+
+# ==============================================================================
+# Timing on extracted wires
+# ==============================================================================
+
+extract_final final
+
+set reports $::env(RESULTS_DIR)/reports
+report_stage final
+report_clock_arrivals $reports/final_clock.txt
+report_clock_skew -digits 1 > $reports/final_skew.txt
+report_clock_latency -digits 1 > $reports/final_latency.txt

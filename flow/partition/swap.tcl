@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------------------
+# swap.tcl
+# Partition threshold swap on the clock tree database
+# ------------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+source $::env(FLOW_DIR)/common/vt_swap.tcl
+
+read_db $::env(RESULTS_DIR)/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+
+swap_thresholds cts {estimate_parasitics -placement}
+write_hold_buffers cts
+
+report_stage_paths swap
+report_slack_summary
+
+save_stage swap
