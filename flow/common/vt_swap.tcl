@@ -154,8 +154,9 @@ proc cell_of_pin {pin_name} {
 # by pair
 proc worst_path_classes {count} {
     set pairs {}
-    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count $count \
-                     -endpoint_path_count 1 -sort_by_slack] {
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count $count \
+                  -endpoint_path_count 1 -sort_by_slack]
+    foreach end [lrange $ends 0 [expr {$count - 1}]] {
         set names {}
         foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
             set name [get_full_name $point]

@@ -7,12 +7,14 @@ source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/common/route.tcl
 source $::env(FLOW_DIR)/common/vt_swap.tcl
 
+# The parasitics come first, because the port budgets count from the mean
+# register arrival that the constraints take when they are read.
 read_db $::env(RESULTS_DIR)/routed.odb
-set ::clock_tree_built 1
-read_constraints
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/routed.spef
 }
+set ::clock_tree_built 1
+read_constraints
 
 report_added_hold_buffers cts
 

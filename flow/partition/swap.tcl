@@ -14,6 +14,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
+# Port budgets count from the mean register arrival, taken when the
+# constraints are read, so they are read again on the estimates.
+read_sdc $::env(SDC_FILE)
+
 swap_thresholds cts {estimate_parasitics -placement}
 write_hold_buffers cts
 
