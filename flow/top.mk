@@ -3,7 +3,7 @@
 # Top-level flow from synthesis to sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top gds-top skew-top top-signoff top-script
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top swap-top route-top gds-top skew-top top-signoff top-script
 
 TOP     := furling_acq
 TOP_DIR ?= build/$(TOP)
@@ -214,6 +214,26 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key $(TOP_DIR)/place.odb
 cts-top: $(TOP_DIR)/cts.odb
 
 # ==============================================================================
+# Threshold swap
+# ==============================================================================
+
+# A func session swaps, and a bypass session then checks the swapped cells,
+# on the clock tree database and again on the routed one.
+TOP_BYPASS_SDC ?= constraints/$(TOP)_bypass.sdc
+TOP_ENV += TOP_BYPASS_SDC=$(TOP_BYPASS_SDC)
+
+TOP_SWAP_INPUTS = flow/top/swap.tcl flow/top/swap_bypass.tcl flow/common/vt_swap.tcl flow/common/route.tcl \
+                  $(TOP_LOAD) $(TOP_SDC) $(TOP_BYPASS_SDC) $(TOP_SDC_INCLUDES)
+$(eval $(call top_stage_key,$(TOP_DIR)/swap.key,$(TOP_SWAP_INPUTS),$(SWAP_SETTINGS),$(TOP_DIR)/cts.key))
+
+$(TOP_DIR)/swap.odb: $(TOP_DIR)/swap.key $(TOP_DIR)/cts.odb
+	$(TOP_ENV) SWAP_STAGE=cts $(call run_layout,flow/top/swap.tcl,$(TOP_DIR)/swap.log)
+	$(TOP_ENV) SWAP_STAGE=cts $(call run_layout,flow/top/swap_bypass.tcl,$(TOP_DIR)/swap_bypass.log)
+	@grep -h "^swap " $(TOP_DIR)/swap.log $(TOP_DIR)/swap_bypass.log
+
+swap-top: $(TOP_DIR)/swap.odb
+
+# ==============================================================================
 # Routing
 # ==============================================================================
 
@@ -221,12 +241,21 @@ TOP_ROUTE_INPUTS   = flow/top/route.tcl flow/top/clock.tcl flow/common/route.tcl
 TOP_ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) \
                      $(DROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES) $(MIN_ROUTING_LAYER) \
                      $(MIN_CLK_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_PAD_BUF) $(TOP_PAD_DELAY)
-$(eval $(call top_stage_key,$(TOP_DIR)/route.key,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS),$(TOP_DIR)/cts.key))
+$(eval $(call top_stage_key,$(TOP_DIR)/route.key,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS),$(TOP_DIR)/swap.key))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.key $(TOP_DIR)/cts.odb
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/route.key $(TOP_DIR)/swap.odb
 	$(TOP_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
 	@grep -h "^global route overflow\|^router violations\|^route \(slow\|fast\)\|^worst slack\|^tns\|^Design area" \
 	    $(TOP_DIR)/route.log | tail -9
+
+# Threshold swap on the routed database, which gives the final layout
+$(eval $(call top_stage_key,$(TOP_DIR)/route_swap.key,$(TOP_SWAP_INPUTS),$(SWAP_SETTINGS) $(RCX_RULES),\
+    $(TOP_DIR)/route.key))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route_swap.key $(TOP_DIR)/routed.odb
+	$(TOP_ENV) SWAP_STAGE=route $(call run_layout,flow/top/swap.tcl,$(TOP_DIR)/route_swap.log)
+	$(TOP_ENV) SWAP_STAGE=route $(call run_layout,flow/top/swap_bypass.tcl,$(TOP_DIR)/route_swap_bypass.log)
+	@grep -h "^swap \|^final_bypass \(slow\|fast\)" $(TOP_DIR)/route_swap.log $(TOP_DIR)/route_swap_bypass.log
 
 route-top: $(TOP_DIR)/final.odb
 
@@ -240,7 +269,7 @@ TOP_PARTITION_GDS ?= build/$(TOP_PARTITION)/final.gds
 TOP_GDS_FILES      = $(SC_GDS)
 TOP_BLACK_BOXES    = deskew_pll fakeregfile_64x64 fakeram_256x64
 $(eval $(call top_stage_key,$(TOP_DIR)/gds.key,flow/gds.py $(TOP_PARTITION_GDS),$(TOP_GDS_FILES) \
-    $(TOP_BLACK_BOXES),$(TOP_DIR)/route.key))
+    $(TOP_BLACK_BOXES),$(TOP_DIR)/route_swap.key))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.key $(TOP_DIR)/final.odb
 	python3 flow/gds.py --def $(TOP_DIR)/final.def \
@@ -268,7 +297,7 @@ TOP_SKEW_CORNERS     = slow:ss typical:tt fast:ff
 TOP_SKEW_INPUTS      = flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) \
                        build/$(TOP_PARTITION)/final.v build/$(TOP_PARTITION)/final.spef
 $(eval $(call top_stage_key,$(TOP_DIR)/skew.key,$(TOP_SKEW_INPUTS),$(TOP_SKEW_LIMIT) $(TOP_INSERTION_LIMIT) \
-    $(TOP_SKEW_CORNERS),$(TOP_DIR)/route.key))
+    $(TOP_SKEW_CORNERS),$(TOP_DIR)/route_swap.key))
 
 $(TOP_DIR)/skew.pass: $(TOP_DIR)/skew.key $(TOP_DIR)/final.odb
 	@rm -f $@

@@ -7,7 +7,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock.tcl
 source $::env(FLOW_DIR)/common/route.tcl
 
-read_db $::env(RESULTS_DIR)/cts.odb
+read_db $::env(RESULTS_DIR)/swap.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -102,13 +102,13 @@ if {$violations > 0} {
 # Fill
 # ==============================================================================
 
-fill_and_save final
+fill_and_save routed
 
 # ==============================================================================
 # Timing on extracted wires
 # ==============================================================================
 
-extract_final final
+extract_final routed
 
 report_stage route
 report_branches $clock_branches "extracted" ""
