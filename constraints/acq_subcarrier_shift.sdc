@@ -53,10 +53,10 @@ set outside [at_mean_arrival scan_clk]
 # ==============================================================================
 
 # Setup: half the shift period for the top's wiring from the west edge across
-# the strip. Hold: 50 for the largest lateness of these registers against the
-# partition's mean, as in functional mode.
+# the strip. Hold: 69 for the largest lateness of these registers against the
+# partition's mean with the derates, as in functional mode.
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -50 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -69 [get_ports {scan_in[*]}]
 
 # Setup: half the shift period back to the west edge. Hold: 15 for the top's
 # port buffer at the fast corner, less 10 hold and 100 for the skew window.
@@ -70,8 +70,8 @@ set_output_delay {*}$outside -min -95 [get_ports {scan_out[*]}]
 # Idle while shifting, but timed against scan_clk with their functional
 # budgets so that every flop input and output stays constrained.
 set subcarrier_inputs [get_ports {sc_data[*] sc_valid sc_sof}]
-set_input_delay {*}$outside -max 476 $subcarrier_inputs
-set_input_delay {*}$outside -min -50 $subcarrier_inputs
+set_input_delay {*}$outside -max 497 $subcarrier_inputs
+set_input_delay {*}$outside -min -69 $subcarrier_inputs
 
 set config_inputs [get_ports {cfg_window_start[*]}]
 set_input_delay {*}$outside -max 370 $config_inputs

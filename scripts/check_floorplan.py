@@ -14,7 +14,8 @@ import sys
 # Plan targets
 # ==============================================================================
 
-UTILIZATION_LIMIT = 52.0
+UTILIZATION_TARGET = 52.0
+UTILIZATION_BAND = 1.0
 CHANNEL_LIMIT = 12.0
 PLL_HALO = 4.0
 PARTITION_CHAINS = 4
@@ -1031,7 +1032,7 @@ def check_spares(report, design, macros, settings, area, used=None):
 # Partition
 # ==============================================================================
 
-def check_partition(report, design, sites, macros, settings, used_spares=None):
+def check_partition(report, design, sites, macros, settings, used_spares=None, routed=False):
     core = core_box(design, sites)
     die = design["die"]
     components = design["components"]
@@ -1047,12 +1048,16 @@ def check_partition(report, design, sites, macros, settings, used_spares=None):
     used = sum(macros[component["master"]]["width"] * macros[component["master"]]["height"]
                for component in components.values() if macros[component["master"]]["class"] != "CORE SPACER")
     utilization = 100.0 * used / core_area
-    limit = UTILIZATION_LIMIT
+    low, high = UTILIZATION_TARGET - UTILIZATION_BAND, UTILIZATION_TARGET + UTILIZATION_BAND
     setting = settings.get("CORE_UTILIZATION")
     text = (f"{utilization:.1f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
-            f"(limit {limit:g} %, setting {setting})")
-    passed = utilization <= limit
-    if setting is None or float(setting) > limit:
+            f"(target {UTILIZATION_TARGET:g} % within {UTILIZATION_BAND:g} point, setting {setting})")
+    # Clock tree, repair and hold buffers come after placement, so the lower
+    # end binds only on the routed layout.
+    passed = utilization <= high and (utilization >= low or not routed)
+    if not routed:
+        text += ", placed, upper end only"
+    if setting is None or float(setting) > UTILIZATION_TARGET:
         passed = False
         text += ", setting above the plan or not given"
     report.check(passed, "utilization", text)
@@ -1339,6 +1344,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[], help="technology, cell and macro LEFs")
     parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
                         help="a flow setting held to the plan")
+    parser.add_argument("--routed", action="store_true", help="the layout is routed")
     parser.add_argument("--used-spares", metavar="FILE",
                         help="spare gates and flops that a metal-only ECO has taken, one name a line")
     args = parser.parse_args()
@@ -1358,7 +1364,7 @@ def main():
         sites, macros = read_lefs(args.lef)
         design = read_def(args.def_path)
         if args.level == "partition":
-            check_partition(report, design, sites, macros, settings, used)
+            check_partition(report, design, sites, macros, settings, used, args.routed)
         else:
             if not args.partition_def:
                 raise ReadError("the top check needs --partition-def")

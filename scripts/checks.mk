@@ -38,7 +38,7 @@ check-floorplan: check-floorplan-partition $(if $(wildcard $(CHECK_TOP_DEF)),che
 # the clock tree, repair and legalization
 .PHONY: check-floorplan-routed
 check-floorplan-routed:
-	$(MAKE) check-floorplan-partition CHECK_PARTITION_DEF=build/acq_subcarrier/final.def
+	$(MAKE) check-floorplan-partition CHECK_PARTITION_DEF=build/acq_subcarrier/final.def CHECK_ROUTED=--routed
 	$(MAKE) check-floorplan-top CHECK_PARTITION_DEF=build/acq_subcarrier/final.def \
 	    CHECK_TOP_DEF=build/furling_acq/final.def
 
@@ -50,7 +50,7 @@ CHECK_SPARE_SETTINGS = --setting 'SPARE_GROUP=$(SPARE_GROUP)' \
                        --setting SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT)
 
 check-floorplan-partition:
-	python3 scripts/check_floorplan.py --level partition --def $(CHECK_PARTITION_DEF) \
+	python3 scripts/check_floorplan.py --level partition --def $(CHECK_PARTITION_DEF) $(CHECK_ROUTED) \
 	    --lef $(CHECK_LEFS) \
 	    --setting CORE_UTILIZATION=$(CORE_UTILIZATION) \
 	    --setting MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
@@ -145,3 +145,31 @@ test-checks: $(CHECKS_DIR)/xcheck.f
 	python3 scripts/check_vt_share.py --limit 80 $(CHECKS_DIR)/slvt_netlist.v > /dev/null \
 	    || { echo "FAIL  SLVT check ignores its limit"; exit 1; }; \
 	echo "PASS  SLVT check fails above its limit"
+
+# ==============================================================================
+# Worst paths by class
+# ==============================================================================
+
+# The 20 worst setup paths of each routed level at SS, by class. Another
+# layout or constraint file can be named on the command line.
+.PHONY: worst-paths
+WORST_DIR           ?= build/paths
+WORST_PARTITION_DIR ?= build/acq_subcarrier
+WORST_TOP_DIR       ?= build/furling_acq
+WORST_PARTITION_SDC ?= $(PARTITION_SDC)
+WORST_TOP_SDC       ?= $(TOP_SDC)
+
+# $(call worst_paths,LEVEL,DIR,SDC,LEFS,LIBS)
+define worst_paths
+	WORST_DEF=$(2)/final.def WORST_SPEF=$(2)/final.spef WORST_SDC=$(3) WORST_COUNT=20 \
+	WORST_LEFS='$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(4)' WORST_LIBS='$(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(5)' \
+	WORST_OUT=$(WORST_DIR)/$(1).txt $(call run_layout,scripts/worst_paths.tcl,$(WORST_DIR)/$(1).log)
+	@grep -h "^worst slack" $(WORST_DIR)/$(1).log
+	python3 scripts/path_classes.py --label "$(1): " $(WORST_DIR)/$(1).txt
+endef
+
+worst-paths:
+	@mkdir -p $(WORST_DIR)
+	$(call worst_paths,partition,$(WORST_PARTITION_DIR),$(WORST_PARTITION_SDC),,)
+	$(call worst_paths,top,$(WORST_TOP_DIR),$(WORST_TOP_SDC),$(WORST_PARTITION_DIR)/views/acq_subcarrier.lef \
+	    views/deskew_pll.lef,$(WORST_PARTITION_DIR)/views/acq_subcarrier_ss.lib views/deskew_pll_ss.lib)

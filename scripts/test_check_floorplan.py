@@ -74,10 +74,10 @@ def partition_text():
 RUNS = {}
 
 
-def run(level, text, settings=None, partition=None, used=None):
+def run(level, text, settings=None, partition=None, used=None, routed=False):
     """Exit code, items and output of one check, the routed top's kept for the next test."""
     settings = settings or (PARTITION_SETTINGS if level == "partition" else TOP_SETTINGS)
-    key = (level, hashlib.sha1(text.encode()).hexdigest(), tuple(settings), partition, used)
+    key = (level, hashlib.sha1(text.encode()).hexdigest(), tuple(settings), partition, used, routed)
     if key in RUNS:
         return RUNS[key]
     path = os.path.join(SCRATCH, f"{level}.def")
@@ -90,6 +90,8 @@ def run(level, text, settings=None, partition=None, used=None):
         command += ["--setting", setting]
     if used:
         command += ["--used-spares", os.path.join(CASES, used)]
+    if routed:
+        command += ["--routed"]
     result = subprocess.run(command, capture_output=True, text=True)
     items = {}
     for line in result.stdout.splitlines():
@@ -218,6 +220,28 @@ def test_core_too_small():
     damaged = "\n".join(line for line in original.split("\n")
                         if not (line.startswith("ROW ") and int(line.split()[4]) > half))
     assert_fails("partition", original, damaged, "utilization")
+
+
+def test_cells_too_few():
+    # The placed layout stands below the routed band, so the core is first cut
+    # down by rows to bring it into the band, and a third of its cells are
+    # then taken out.
+    lines = partition_text().split("\n")
+    code, items, output = run("partition", "\n".join(lines), routed=True)
+    utilization = float(items["utilization"][1].split()[0])
+    rows = sorted((int(line.split()[4]), index) for index, line in enumerate(lines) if line.startswith("ROW "))
+    cut = int(len(rows) * (1 - utilization / 52.0)) + 1
+    dropped = {index for _, index in rows[len(rows) - cut:]}
+    original = [line for index, line in enumerate(lines) if index not in dropped]
+    start = next(index for index, line in enumerate(original) if line.startswith("COMPONENTS"))
+    end = next(index for index, line in enumerate(original) if line.startswith("END COMPONENTS"))
+    kept = [line for index, line in enumerate(original[start + 1:end])
+            if "spare" in line or "FIXED" in line or index % 3]
+    damaged = original[:start + 1] + kept + original[end:]
+    code, items, output = run("partition", "\n".join(original), routed=True)
+    assert items.get("utilization", ("",))[0] == "PASS", f"utilization does not pass on the cut core:\n{output}"
+    code, items, output = run("partition", "\n".join(damaged), routed=True)
+    assert code != 0 and items.get("utilization", ("",))[0] == "FAIL", f"utilization did not fail:\n{output}"
 
 
 def test_routing_layer_setting():

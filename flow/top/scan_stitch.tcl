@@ -43,11 +43,16 @@ foreach column [lsort -integer [dict keys $columns]] {
     set southward [expr {!$southward}]
 }
 
-# The register port's flops are clocked by reg_clk. They are gathered into
-# one run where the walk first meets one of them, so that only two scan
-# links cross between its clock tree and the core's. Each such link is an
-# endpoint of the port's clock-pair exceptions and a hold path between trees.
-set register_clock [[$block findBTerm reg_clk] getNet]
+# The register port's flops are clocked by reg_clk through its scan mux.
+# They are gathered into one run where the walk first meets one of them, so
+# that only two scan links cross between its clock tree and the core's. Each
+# such link is an endpoint of the port's clock-pair exceptions and a hold
+# path between the trees.
+set register_mux [$block findInst u_spine.u_clock.u_reg_scan_mux.u_select_gate]
+if {$register_mux eq "NULL"} {
+    error "the register port's clock mux is not in the netlist"
+}
+set register_clock [[$register_mux findITerm Y] getNet]
 set register_flops {}
 set others {}
 set register_position -1
