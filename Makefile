@@ -69,6 +69,10 @@ PARTITION_SPARE_GRID    = 4 5
 PARTITION_SPARE_REGIONS = u_peak u_refine u_report
 PARTITION_SPARE_REACH   = 27
 
+# The spare regions' tenth percentile of setup slack at SS (ps), which the
+# threshold swap raises so that the spares keep their reach at 888.889 ps
+PARTITION_SWAP_REGION_TARGET = 130
+
 # Release 1.2's core (sites, rows), kept for the 1,125 MHz grade, so that the
 # partitions keep their places in the strip
 PARTITION_FIXED_CORE = 1625 488
@@ -76,7 +80,8 @@ PARTITION_FIXED_CORE = 1625 488
 PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  SDC_FILE=$(PARTITION_SDC) FLOW_DIR=flow \
                  FOOTPRINT_TCL=$(PARTITION_DIR)/footprint.tcl \
-                 SPARE_GRID='$(PARTITION_SPARE_GRID)' SPARE_REGIONS='$(PARTITION_SPARE_REGIONS)'
+                 SPARE_GRID='$(PARTITION_SPARE_GRID)' SPARE_REGIONS='$(PARTITION_SPARE_REGIONS)' \
+                 SWAP_REGIONS='$(PARTITION_SPARE_REGIONS)' SWAP_REGION_TARGET=$(PARTITION_SWAP_REGION_TARGET)
 
 # Synthesis
 SYNTH_SETTINGS = $(SYNTH_SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(CORR_BITS)
@@ -159,7 +164,7 @@ cts: $(PARTITION_DIR)/cts.odb
 
 # Threshold swap on the clock tree database
 $(eval $(call stage_key,$(PARTITION_DIR)/swap.key,flow/partition/swap.tcl flow/common/vt_swap.tcl \
-    $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS),$(PARTITION_DIR)/cts.key))
+    $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS) $(PARTITION_SWAP_REGION_TARGET),$(PARTITION_DIR)/cts.key))
 
 $(PARTITION_DIR)/swap.odb: $(PARTITION_DIR)/swap.key $(PARTITION_DIR)/cts.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/swap.tcl,$(PARTITION_DIR)/swap.log)
@@ -181,7 +186,7 @@ $(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/swap.od
 
 # Threshold swap on the routed database, which gives the final layout
 $(eval $(call stage_key,$(PARTITION_DIR)/route_swap.key,flow/partition/route_swap.tcl flow/common/vt_swap.tcl \
-    flow/common/route.tcl $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS) $(RCX_RULES),$(PARTITION_DIR)/route.key))
+    flow/common/route.tcl $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS) $(PARTITION_SWAP_REGION_TARGET) $(RCX_RULES),$(PARTITION_DIR)/route.key))
 
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route_swap.key $(PARTITION_DIR)/routed.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/route_swap.tcl,$(PARTITION_DIR)/route_swap.log)

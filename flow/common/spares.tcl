@@ -59,12 +59,14 @@ proc spare_keepouts {margin} {
 
 # The free point nearest to a site, on a 0.54 um grid, where a group of the
 # given half width and half height clears every keep-out and stays inside
-# the area
+# the area. Groups stand 2 um clear of the area's side edges, since
+# legalization moved a spare at the spine's edge 1.6 um out into a channel.
 proc spare_free_point {x y area keepouts half_width half_height} {
     lassign $area x1 y1 x2 y2
     set step 0.54
+    set edge 2.0
     set best {}
-    for {set px [expr {$x1 + $half_width}]} {$px <= $x2 - $half_width} {set px [expr {$px + $step}]} {
+    for {set px [expr {$x1 + $half_width + $edge}]} {$px <= $x2 - $half_width - $edge} {set px [expr {$px + $step}]} {
         set dx [expr {abs($px - $x)}]
         if {$best ne {} && $dx >= [lindex $best 0]} {
             continue

@@ -172,6 +172,42 @@ proc worst_path_classes {count} {
     return $lines
 }
 
+# Setup slack at the slow corner of every register input in the spare
+# regions (SWAP_REGIONS, instance name prefixes), clock pins aside, as
+# {pin slack} sorted by slack
+proc region_slacks {} {
+    set slacks {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set inside 0
+        foreach prefix $::env(SWAP_REGIONS) {
+            if {[string match "${prefix}*" $name]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < 1e6} {
+            lappend slacks [list $pin $slack]
+        }
+    }
+    if {![llength $slacks]} {
+        error "no timed register input in the regions $::env(SWAP_REGIONS)"
+    }
+    return [lsort -real -index 1 $slacks]
+}
+
+# The tenth percentile of the regions' slack, the spare reach budget
+proc region_percentile {} {
+    set slacks [region_slacks]
+    return [lindex $slacks [expr {[llength $slacks] / 10}] 1]
+}
+
 proc format_slack {value} {
     return [expr {$value > 1e20 ? "none" : [format %.1f $value]}]
 }
@@ -187,9 +223,12 @@ proc format_slack {value} {
 # is timed again and every swapped cell whose paths fell below the guard at
 # either corner goes back, newest first, until none is left below it.
 # REFRESH is run after every change, to bring the parasitics up to date.
-proc swap_thresholds {stage refresh} {
+# With SCOPE regions the paths are those that end in the spare regions below
+# SWAP_REGION_TARGET, and the batches stop once the tenth percentile of the
+# regions' slack reaches it, which sets the spares' reach.
+proc swap_thresholds {stage refresh {scope level}} {
     set block [ord::get_db_block]
-    set target $::env(SWAP_SETUP_TARGET)
+    set target [expr {$scope eq "regions" ? $::env(SWAP_REGION_TARGET) : $::env(SWAP_SETUP_TARGET)}]
     set guard $::env(SWAP_HOLD_GUARD)
     set batch_size $::env(SWAP_BATCH)
     set slvt_limit $::env(SWAP_SLVT_LIMIT)
@@ -213,18 +252,27 @@ proc swap_thresholds {stage refresh} {
     set rows {}
     set stop "batch limit of $::env(SWAP_MAX_BATCHES) reached"
     set idle 0
+    set start_region [expr {$scope eq "regions" ? [region_percentile] : {}}]
     for {set batch 1} {$batch <= $::env(SWAP_MAX_BATCHES)} {incr batch} {
-        set setup_before [scene_slack max slow]
+        set setup_before [expr {$scope eq "regions" ? [region_percentile] : [scene_slack max slow]}]
         if {$setup_before >= $target} {
-            set stop "setup target met"
+            set stop [expr {$scope eq "regions" ? "tenth percentile target met" : "setup target met"}]
             break
         }
 
         # Candidates, path by path
+        if {$scope eq "regions"} {
+            set below [lmap entry [region_slacks] {
+                expr {[lindex $entry 1] < $target ? [lindex $entry 0] : [break]}}]
+            set ends [find_timing_paths -path_delay max -scenes slow -to [lrange $below 0 $::env(SWAP_PATHS)] \
+                          -group_path_count $::env(SWAP_PATHS) -endpoint_path_count 1 -slack_max $target -sort_by_slack]
+        } else {
+            set ends [find_timing_paths -path_delay max -scenes slow -group_path_count $::env(SWAP_PATHS) \
+                          -endpoint_path_count 1 -slack_max $target -sort_by_slack]
+        }
         set picked {}
         set slvt_count [dict get [threshold_counts] SL]
-        foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count $::env(SWAP_PATHS) \
-                         -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+        foreach end $ends {
             set lower {}
             set lowest {}
             foreach point [get_property $end points] {
@@ -309,11 +357,12 @@ proc swap_thresholds {stage refresh} {
                 incr to_slvt
             }
         }
-        set setup_after [scene_slack max slow]
+        set setup_after [expr {$scope eq "regions" ? [region_percentile] : [scene_slack max slow]}]
         lappend rows [list $batch [dict size $picked] $to_lvt $to_slvt $setup_before $setup_after \
             [scene_slack min slow] [scene_slack min fast] $reverted]
-        puts [format "swap %s batch %2d: %3d cells (R to L %3d, L to SL %3d), setup slow %s -> %s ps, %d reverted" \
-            $stage $batch [dict size $picked] $to_lvt $to_slvt [format_slack $setup_before] \
+        puts [format "swap %s batch %2d: %3d cells (R to L %3d, L to SL %3d), %s %s -> %s ps, %d reverted" \
+            $stage $batch [dict size $picked] $to_lvt $to_slvt \
+            [expr {$scope eq "regions" ? "region p10" : "setup slow"}] [format_slack $setup_before] \
             [format_slack $setup_after] $reverted]
 
         # Stop once three batches in a row gain nothing
@@ -344,14 +393,22 @@ proc swap_thresholds {stage refresh} {
     set lines {}
     lappend lines "Threshold swap after $stage, timed with $::env(SDC_FILE)"
     lappend lines ""
-    lappend lines [format "%-34s %s ps" "setup target at the slow corner" $target]
+    if {$scope eq "regions"} {
+        lappend lines [format "%-34s %s ps, regions %s" "tenth percentile target, SS" $target $::env(SWAP_REGIONS)]
+        lappend lines [format "%-34s %s -> %s ps" "tenth percentile of the regions" [format_slack $start_region] \
+            [format_slack [region_percentile]]]
+    } else {
+        lappend lines [format "%-34s %s ps" "setup target at the slow corner" $target]
+    }
     lappend lines [format "%-34s %s ps" "hold guard at both corners" $guard]
     lappend lines [format "%-34s %s" "stop" $stop]
     lappend lines [format "%-34s %d" "cells swapped" [dict size $swapped]]
     lappend lines [format "%-34s %d" "cells held back, hold before" $hold_before]
     lappend lines [format "%-34s %d" "cells reverted, hold after" $hold_after]
     lappend lines ""
-    lappend lines "batch  cells  R->L  L->SL  setup SS before  after  hold SS  hold FF  reverted"
+    lappend lines [expr {$scope eq "regions" ?
+        "batch  cells  R->L  L->SL  region p10 before  after  hold SS  hold FF  reverted" :
+        "batch  cells  R->L  L->SL  setup SS before  after  hold SS  hold FF  reverted"}]
     foreach row $rows {
         lassign $row batch count to_lvt to_slvt before after hold_slow hold_fast reverted
         lappend lines [format "%5d  %5d  %4d  %5d  %15s  %5s  %7s  %7s  %8d" $batch $count $to_lvt $to_slvt \

@@ -20,6 +20,7 @@ report_added_hold_buffers cts
 
 # A swap keeps the footprint and the pins, so the wires stand as routed.
 swap_thresholds route {}
+swap_thresholds route_regions {} regions
 
 save_stage final
 write_verilog $::env(RESULTS_DIR)/final.v

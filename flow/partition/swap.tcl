@@ -19,6 +19,7 @@ estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 
 swap_thresholds cts {estimate_parasitics -placement}
+swap_thresholds cts_regions {estimate_parasitics -placement} regions
 write_hold_buffers cts
 
 report_stage_paths swap
