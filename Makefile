@@ -67,7 +67,7 @@ endif
 # check's limit.
 PARTITION_SPARE_GRID    = 4 5
 PARTITION_SPARE_REGIONS = u_peak u_refine u_report
-PARTITION_SPARE_REACH   = 27
+PARTITION_SPARE_REACH   = 29
 
 # The spare regions' tenth percentile of setup slack at SS (ps), which the
 # threshold swap raises so that the spares keep their reach at 888.889 ps

@@ -173,3 +173,18 @@ worst-paths:
 	$(call worst_paths,partition,$(WORST_PARTITION_DIR),$(WORST_PARTITION_SDC),,)
 	$(call worst_paths,top,$(WORST_TOP_DIR),$(WORST_TOP_SDC),$(WORST_PARTITION_DIR)/views/acq_subcarrier.lef \
 	    views/deskew_pll.lef,$(WORST_PARTITION_DIR)/views/acq_subcarrier_ss.lib views/deskew_pll_ss.lib)
+
+# ==============================================================================
+# SRAM paths at both grades
+# ==============================================================================
+
+# Reported apart, since the SRAM views are typical only and the figures are
+# estimates
+.PHONY: sram-paths
+sram-paths:
+	@mkdir -p $(CHECKS_DIR)
+	$(foreach grade,fast standard, \
+	    $(PARTITION_ENV) SDC_FILE=constraints/$(grade)/$(PARTITION)_func.sdc \
+	    SRAM_PATHS_OUT=$(CHECKS_DIR)/sram_paths_$(grade).txt \
+	    $(call run_layout,scripts/sram_paths.tcl,$(CHECKS_DIR)/sram_paths_$(grade).log) && \
+	    cat $(CHECKS_DIR)/sram_paths_$(grade).txt &&) true
