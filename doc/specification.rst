@@ -11,8 +11,9 @@ Furling-ACQ Specification
 ========
 
 Furling-ACQ is the subcarrier acquisition subsystem of a 200G coherent DSP
-receiver. It is built in ASAP7 and runs at 1.0625 GHz (period 941.176 ps).
-The receiver carries eight 4.25 GBd DP-16QAM subcarriers. Every superframe of
+receiver. It is built in ASAP7 and runs at 1.0625 GHz (period 941.176 ps)
+in its standard grade and at 1.125 GHz (888.889 ps) in its fast grade, with
+one layout for both (section 5.3). The receiver carries eight 4.25 GBd DP-16QAM subcarriers. Every superframe of
 a subcarrier is 8,192 symbols long, which is 2,048 core cycles at 4 symbols a
 cycle, and opens with a 256-symbol training pattern that is sent twice.
 
@@ -512,7 +513,9 @@ a reset as section 2.5 describes.
 
 The clocks are defined under the names below. Every clock has a setup
 uncertainty of 28 ps, which covers the PLL jitter, and a hold uncertainty of
-10 ps.
+10 ps. The periods of 941.176 ps are the standard grade's. At the fast grade
+``ref_clk``, ``core_clk`` and the forwarded clocks take 888.889 ps, and the
+other clocks keep theirs (section 5.3).
 
 =========================  ============================================================  ===========  ====================
 Clock                      Source                                                        Period       Modes
@@ -575,6 +578,55 @@ through repeaters to its port buffer, as described in section 9.2. In func
 and shift the ports are low, and the SDC defines them as generated clocks in
 every mode so that their limits apply throughout, although they time no port
 outside bypass.
+
+5.3 Speed Grades
+----------------
+
+The block is sold at two speed grades from one layout: the standard grade at
+1.0625 GHz (68 GSa/s over 64, 4.25 GBd subcarriers) and the fast grade at
+1.125 GHz (72 GSa/s over 64, 4.5 GBd). The layout is closed at the fast
+grade's 888.889 ps. With the same port budgets in picoseconds it also closes
+at 941.176 ps, and the same GDS of each level is signed off at both grades.
+
+Only the period of the core clock's family changes between the grades. The
+PLL multiplies by one and locks to ``ref_clk``, so ``ref_clk``, ``core_clk``
+in func and bypass and the forwarded clocks all take the grade's period. The
+constraints set it in one place for each grade, the ``clock_period.sdc`` of
+the grade's folder (``constraints/standard`` and ``constraints/fast``), whose
+mode files read it before the constraints that the modes share. The north
+and south budgets of 376 ps and 424 ps stay in picoseconds, because the
+neighbours' clock to output and wire do not shrink with the period. The
+uncertainties, the 5% OCV, the register port's 1.8 ns on its 250 MHz clock,
+the 100 MHz scan shift, the skew and insertion limits, the IR limits, the
+outline and every cycle count are the same at both grades.
+
+The PLL must lock over 1.0625 to 1.125 GHz, with its jitter within the
+28 ps setup uncertainty at both ends. Its views state no frequency. The
+macro powers scale with the clock, as listed below.
+
+===================  ==============  ==========
+Macro                Standard grade  Fast grade
+===================  ==============  ==========
+64x64 register file  2.0 mW          2.12 mW
+256x64 SRAM          2.5 mW          2.65 mW
+PLL                  5 mW            5.3 mW
+===================  ==============  ==========
+
+Synthesis keeps the standard grade's constraints, so the netlist is sized
+as at release 1.2, and the layout closes the rest. Synthesis and repair use
+RVT and LVT cells, and repair takes its buffers from LVT alone, because an
+RVT hold buffer's delay spreads too far between SS and FF to fit a north
+input between its setup and hold budgets (run 35). SLVT is given only by a
+threshold swap stage, after clock tree synthesis on propagated clocks and
+again on the routed database. It works on the paths with least setup slack
+at SS, RVT to LVT first and then LVT to SLVT, in batches with the design
+timed again after each. A cell is swapped only while every path through it
+keeps at least 20 ps of hold at SS and FF, in func and, at the top, in
+bypass. Clock tree cells, spares and registers keep their threshold, and an
+SRAM read path is swapped only once its SS hold, with the SRAMs' early
+clock, has passed the same guard. A second pass of the stage raises the
+spare regions' slack for the spares' reach (section 8.5). At most 28% of the
+cells of any level may be SLVT, measured on the routed netlists.
 
 
 6 Modes
@@ -813,6 +865,13 @@ floorplan of run 16, has a die of 113,305 um² against the goal of at most
 114,000 um². It fills 86.0% of its core of 112,788 um², counting the
 partitions and the PLL as placed area.
 
+Release 1.4 keeps release 1.2's outline at the fast grade: the partition
+core of 1,625 sites by 488 rows and the spine of 45.63 um are fixed in the
+flow's settings in place of being derived, so the die-area goals hold by
+construction. The cells that repair adds raise the utilization instead,
+which must stay within one point of 52% on the routed partition. It is
+52.8% on release 1.4's partition (run 37).
+
 8.4 Report Bus Crossing
 -----------------------
 
@@ -915,7 +974,7 @@ Regions with a group of their own        peak (``u_peak``), interpolation     se
                                          (``u_report``)                       result registers (``south_*``)
 Groups                                   23                                   13
 Cell area                                38.9 um², 0.9% of the routed cells   22.0 um², 0.8% of the routed cells
-Reach limit                              27 um                                69 um
+Reach limit                              29 um (27 um before release 1.4)     62 um (69 um before release 1.4)
 =======================================  ===================================  ===================================
 
 The count of each kind is listed below as a share of the level's
@@ -951,7 +1010,7 @@ spine) to the centre of the nearest spare of each kind. A fix places a
 spare next to a load and feeds it from the old net. The old driver then
 carries up to one reach of extra wire to the spare, and the spare drives up
 to one reach of wire to the load. The limit is chosen so that this added
-stage still closes at 1.0625 GHz on all but the slowest tenth of the paths
+stage still closes at the clock on all but the slowest tenth of the paths
 in the regions where fixes are most likely. Their endpoints' setup slack at
 SS was measured on release 1.1's routed layouts, with the locked setup
 uncertainty of 28 ps and the 5% OCV derate applied (run 27). The tenth
@@ -979,6 +1038,27 @@ the mux kind 25.7 um in the partition and the XOR kind 56.9 um at the top.
 Each kind's routed reach stays within the reach that its own delay allows
 at those budgets. The spare flop is held to the same limit,
 although its own paths are new and have no slack in the regions to draw on.
+
+Release 1.3 measured its rewired stages against the formula (run 33). On
+short stages the formula was low by 4 to 10 ps for a gate and by 28 ps for
+the flop, since it leaves out the input or clock slew, the load pin and the
+derate, so from release 1.4 on the formula reads
+
+::
+
+    d = t0 + dt + (k + kd) c R + r c R²
+
+with dt = 10 ps for every gate kind and 28 ps for the flop. At 888.889 ps
+the regions' tenth percentile on release 1.2's floorplan fell to 91.8 ps in
+the partition, which would let the mux kind reach 8.8 um. The threshold
+swap therefore raises the regions' slowest paths to a tenth percentile of
+130 ps (section 5.3). On release 1.4's layouts it is 134.1 ps in the
+partition and 216.6 ps in the spine (run 37). Divided by 1.05, the mux kind
+(t0 + dt = 72.1 ps) binds in the partition at 29.7 um, and the XOR kind
+(45.1 ps, k = 6.37 ps/fF) at the top at 62.2 um, so the limits are 29 um and
+62 um. Corrected, the spare flop's own stage takes 98.8 ps before any wire,
+so it still draws on no region slack, and it stays held to the level's
+limit.
 
 **Area.** Spares count toward utilization and toward the cell counts. They
 are never resized, so their area joins the core without the growth from
@@ -1083,7 +1163,13 @@ Skew over all partition registers, the south port registers       100 ps
 and the tap
 Earliness or lateness of a register to the tap                    50 ps
 Insertion from the clock source                                   600 ps
+Insertion from the PLL output at SS, from release 1.4             486 ps
 ================================================================  ==========
+
+From release 1.4 on the insertion is held at release 1.2's 486 ps or less,
+because the 5% derates fall on the whole tap and register branches and each
+picosecond of insertion takes 0.1 ps from the north ports' margin from the
+tap (Furling-ACQ Design Review, row SG-4).
 
 The tree of the routed top of run 20 is listed below. Skew, insertion and
 the forwarded clocks' arrivals come from the flow's skew check on the
@@ -1241,10 +1327,10 @@ keeps the 50 ps that a register may be late against the tap in func.
 ==========================  ===========================================================  ===========
 Port group and check        Terms                                                        Budget
 ==========================  ===========================================================  ===========
-``sc_*`` input, setup       376 top budget + 40 port buffer and north channel + 60       476 ps
-                            later reference (tap 50 in func, north clock 30 + 30 in
-                            bypass)
-``sc_*`` input, hold        0 top budget − 50 lateness against the tap                   −50 ps
+``sc_*`` input, setup       376 top budget + 40 port buffer and north channel + 81       497 ps
+                            later reference (tap 50 + derates 31 in func, north clock
+                            30 + 30 in bypass)
+``sc_*`` input, hold        0 top budget − 50 lateness against the tap − derates 19      −69 ps
 ``cfg_*`` input, setup      50 spine clock to output + 220 repeated wire across three    370 ps
                             partitions + 100 skew between the two ends
 ``cfg_*`` input, hold       15 spine clock to output at the fast corner − 100 skew       −85 ps
@@ -1256,6 +1342,19 @@ Port group and check        Terms                                               
 
 ``scan_in`` takes the budgets of ``sc_*`` in func, where it is idle, so that
 every scan flop input stays constrained.
+
+The tap branch and a partition's registers share no tree below the PLL
+output, so the 5% derates fall on both whole branches (Furling-ACQ Design
+Review, row SG-4). The partition's own constraints derate its tree already, and the
+north budgets carry the derates on the top's part of the two branches:
+5% of 2 x (486 − 176) ps = 31 ps at SS for setup, and about 19 ps at FF
+for hold, from release 1.2's insertion of 486 ps and the partition's own
+176 ps at SS. The budgets were derived so for release 1.4 at 888.889 ps,
+where they leave the north ports in func 25 ps from the tap where the
+budgets without derates left 6 ps. Nothing in them depends on the period,
+so both grades use them. Release 1.2 had 476 ps and −50 ps, and the
+standard grade's sign-off configuration keeps those as its bars, which the
+new budgets meet.
 
 The report path runs from the partition's report register through the
 transport register in the channel to the spine's capture register, one cycle
@@ -1297,7 +1396,8 @@ clock-to-output of the south port registers and their path to the pin cover
 the rest, together with the earliest register's lead on the mean. The setup
 cost is small against the budgets. The north clock's 30 ps stand in the
 partition budget of section 11.2, and the south clock's 35 ps leave
-941 − 424 − 28 − 35 = 454 ps for a path from a register straight to the port.
+941 − 424 − 28 − 35 = 454 ps for a path from a register straight to the port,
+and 889 − 424 − 28 − 35 = 402 ps at the fast grade.
 The routed results against these targets are given in section 9.3. On the
 top of run 20, flat timing in bypass gives the north inputs at least 80.4 ps
 of hold and the results 47.5 ps at the fast corner, and at the slow corner
@@ -1396,4 +1496,10 @@ Revision  Change
 1.3       ``STATUS`` bit 11 ``HELD``, a sticky flag of a held result (section 3.5, and revision 1.2
           of the Interface Description), made on release 1.2's base layers from nine spine spares
           (section 8.5). Ports, pins, outline, partitions and the other registers are unchanged.
+1.4       the 1,125 MHz speed grade (section 5.3): one new layout of both levels, closed at
+          888.889 ps and signed off at both grades, with the held flag of revision 1.3 in the RTL
+          and its register an ordinary scan flop. The partition's north budgets carry the derates
+          of the tap and register branches (section 11.2), the spare reach limits follow the fast
+          grade (section 8.5), and the register port's flops stand in one run of their scan chain.
+          Function, ports, pins, outline, cycle counts and registers are those of revision 1.3.
 ========  =========================================================================================
