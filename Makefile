@@ -320,9 +320,10 @@ pictures: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
 
 .PHONY: signoff own-checks
 
-# The project's own scripts beside the sign-off command
-own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-partition check-floorplan-top \
-            check-floorplan-routed \
+# The project's own scripts beside the sign-off command, flat timing at both
+# grades
+own-checks: scan-shift scan-shift-top flat-timing flat-timing-standard skew-top check-floorplan-partition \
+            check-floorplan-top check-floorplan-routed \
             xcheck check-vt test-checks
 
 # Every level from the sources to GDS, the sign-off command on each, then the

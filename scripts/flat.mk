@@ -5,7 +5,8 @@
 
 include tools/own_checks.mk
 
-.PHONY: scan-shift scan-shift-top scan-shift-fault flat-timing flat-timing-fault flat-timing-bypass-fault
+.PHONY: scan-shift scan-shift-top scan-shift-fault flat-timing flat-timing-fault flat-timing-bypass-fault \
+        flat-timing-period-fault flat-timing-reference-fault
 
 # ==============================================================================
 # Scan shift
@@ -67,8 +68,25 @@ FLAT_DIR     ?= build/flat$(if $(filter-out fast,$(FLAT_GRADE)),_$(FLAT_GRADE))
 FLAT_MODES   ?= func bypass
 FLAT_CORNERS ?= SS FF
 
-FLAT_PARTITION_SIGNOFF ?= build/signoff/acq_subcarrier
-FLAT_TOP_SIGNOFF       ?= build/signoff/furling_acq
+# The fast grade's sign-off runs. Both grades' runs extract the same layouts
+# alike, so either one's parasitics serve both.
+FLAT_PARTITION_SIGNOFF ?= build/signoff/acq_subcarrier_1125
+FLAT_TOP_SIGNOFF       ?= build/signoff/furling_acq_1125
+
+# Every clock of the core family must take the grade's period.
+# $(call grade_period,GRADE): the period that the grade's clock_period.sdc sets
+grade_period = $(shell sed -n 's/^ *set  *core_period  *\([0-9.]*\).*/\1/p' constraints/$(1)/clock_period.sdc 2> /dev/null)
+FLAT_EXPECTED_PERIOD = $(call grade_period,$(FLAT_GRADE))
+
+# The routed partition as its sign-off extracted it, else as the router's
+# own extraction left it
+ifneq ($(wildcard $(FLAT_PARTITION_SIGNOFF)/parasitics/SS.spef),)
+FLAT_PARTITION_NETLIST = $(FLAT_PARTITION_SIGNOFF)/layout/final.v
+flat_partition_spef    = $(FLAT_PARTITION_SIGNOFF)/parasitics/$(1).spef
+else
+FLAT_PARTITION_NETLIST = build/acq_subcarrier/final.v
+flat_partition_spef    = build/acq_subcarrier/final.spef
+endif
 
 # The routed top as its sign-off extracted it, else as the router's own
 # extraction left it, else its latest placed database with wires estimated
@@ -102,10 +120,11 @@ flat_sdc = constraints/$(FLAT_GRADE)/furling_acq_$(1)$(if $(filter func,$(1)),_t
 # $(call flat_env,MODE,CORNER)
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT_DIR=$(FLAT_DIR) \
            FLAT_SDC=$(call flat_sdc,$(1)) FLAT_LIBS='$(call flat_libs,$(2))' \
+           FLAT_EXPECTED_PERIOD=$(FLAT_EXPECTED_PERIOD) \
            FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
            FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
-           FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_SIGNOFF)/layout/final.v \
-           FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SIGNOFF)/parasitics/$(2).spef
+           FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+           FLAT_PARTITION_SPEF=$(call flat_partition_spef,$(2))
 
 $(FLAT_DIR)/furling_acq_%.spef: build/furling_acq/%.odb
 	@mkdir -p $(@D)
@@ -158,3 +177,45 @@ flat-timing-bypass-fault: $(FLAT_TOP_ESTIMATE)
 	@grep -q "^FAIL  north sc[0-7] ports miss their budget against north_sc[0-7]_clk_out" $(FLAT_DIR)/fault/bypass_SS.txt \
 	  || { echo "FAIL  flat timing stopped without timing the large north budget, see $(FLAT_DIR)/fault/bypass_SS.log"; exit 1; }
 	@echo "PASS  flat timing fails on a north budget of $(FLAT_LARGE_NORTH_BUDGET) ps in bypass"
+
+# Two runs must fail on the clock periods alone: func with one lane's north
+# clock at half the frequency, and bypass held to the other grade's period.
+FLAT_OTHER_GRADE = $(if $(filter fast,$(FLAT_GRADE)),standard,fast)
+
+flat-timing-period-fault: $(FLAT_TOP_ESTIMATE)
+	@rm -rf $(FLAT_DIR)/fault/period && mkdir -p $(FLAT_DIR)/fault/period
+	@{ echo "source $(call flat_sdc,func)"; \
+	   echo "create_generated_clock -name north_sc3_clk_out -source [get_pins u_pll/clk_out] \\"; \
+	   echo "    -master_clock core_clk -divide_by 2 [get_ports north_sc3_clk_out]"; \
+	 } > $(FLAT_DIR)/fault/period/north_sc3_slow.sdc
+	$(call flat_expect_fail,north_sc3_clk_out at twice the period,func,period,\
+	    FLAT_SDC=$(FLAT_DIR)/fault/period/north_sc3_slow.sdc,clock north_sc3_clk_out has a period of)
+	$(call flat_expect_fail,the $(FLAT_GRADE) grade's clocks held to the $(FLAT_OTHER_GRADE) grade,bypass,period,\
+	    FLAT_EXPECTED_PERIOD=$(call grade_period,$(FLAT_OTHER_GRADE)),clock core_clk has a period of)
+
+# Two func runs must fail on a port reference missing: one without the tap's
+# delays, and one whose mean-arrival reference is the ideal clock, as a
+# session without the built tree would give.
+flat-timing-reference-fault: $(FLAT_TOP_ESTIMATE)
+	@rm -rf $(FLAT_DIR)/fault/reference && mkdir -p $(FLAT_DIR)/fault/reference/constraints/$(FLAT_GRADE)
+	$(call flat_expect_fail,no delays from the tap,func,reference,\
+	    FLAT_SDC=constraints/$(FLAT_GRADE)/furling_acq_func.sdc,give no port delays from the feedback tap)
+	@for sdc in constraints/*.sdc constraints/$(FLAT_GRADE)/*.sdc; do \
+	    sed -e 's|source constraints/|source $(FLAT_DIR)/fault/reference/constraints/|' \
+	        -e 's|^set core_outside .*|set core_outside {-clock core_clk}|' $$sdc \
+	        > $(FLAT_DIR)/fault/reference/$$sdc; \
+	done
+	$(call flat_expect_fail,ideal mean-arrival reference,func,reference,\
+	    FLAT_SDC=$(FLAT_DIR)/fault/reference/$(call flat_sdc,func),give no port delays from the mean register arrival)
+
+# $(call flat_expect_fail,LABEL,MODE,FOLDER,SETTINGS,EXPECTED LINE): a run at
+# the slow corner that must fail, and for the reason expected
+define flat_expect_fail
+	@if ( $(call flat_env,$(2),SS) FLAT_OUT_DIR=$(FLAT_DIR)/fault/$(3) $(4) \
+	      $(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/fault/$(3)/$(2)_SS.log) ) > /dev/null; then \
+	    echo "FAIL  flat timing passed with $(1)"; exit 1; \
+	fi
+	@grep -q "^FAIL  .*$(5)" $(FLAT_DIR)/fault/$(3)/$(2)_SS.txt \
+	  || { echo "FAIL  flat timing stopped before its check, see $(FLAT_DIR)/fault/$(3)/$(2)_SS.log"; exit 1; }
+	@echo "PASS  flat timing with $(1) fails: $$(grep -m1 "^FAIL  .*$(5)" $(FLAT_DIR)/fault/$(3)/$(2)_SS.txt | cut -c7-)"
+endef

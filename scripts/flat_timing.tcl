@@ -163,6 +163,63 @@ set setup_tns [report_value {report_tns -max -digits 3} {tns max (\S+)}]
 set hold_tns  [report_value {report_tns -min -digits 3} {tns min (\S+)}]
 
 # ==============================================================================
+# Clock periods
+# ==============================================================================
+
+# The PLL multiplies by one, so ref_clk, core_clk and every clock forwarded
+# at an output port must all take the grade's period. A reference defined
+# apart from the core clock would otherwise time the north ports across two
+# periods. The generated clocks' periods are read after the first update.
+if {![info exists ::env(FLAT_EXPECTED_PERIOD)] || ![string is double -strict $::env(FLAT_EXPECTED_PERIOD)]} {
+    puts "FAIL  no expected period of the grade given"
+    exit 1
+}
+set expected_period $::env(FLAT_EXPECTED_PERIOD)
+
+set clock_lines {}
+set family {}
+foreach clock_name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set clock [get_clocks $clock_name]
+    set period [get_property $clock period]
+    set kind [expr {[get_property $clock is_generated] ? "generated" : "created"}]
+    set forwarded 0
+    foreach source [get_property $clock sources] {
+        set port [get_ports -quiet [get_full_name $source]]
+        if {[llength $port] && [get_property $port direction] eq "output"} {
+            set forwarded 1
+        }
+    }
+    if {$forwarded || $clock_name in {core_clk ref_clk}} {
+        dict set family $clock_name $period
+        set role [expr {$forwarded ? "forwarded" : "core family"}]
+    } else {
+        set role "other"
+    }
+    lappend clock_lines [format "%-22s %10.3f  %-9s  %s" $clock_name $period $kind $role]
+    puts "clock $clock_name period [format %.3f $period] ps ($kind, $role)"
+}
+
+set family_names [dict keys $family]
+set forwarded_count [llength [lsearch -all -not -inline -regexp $family_names {^(core|ref)_clk$}]]
+set required core_clk
+if {$mode eq "func"} {
+    lappend required ref_clk
+}
+foreach clock_name $required {
+    if {$clock_name ni $family_names} {
+        fail "no clock $clock_name in $::env(FLAT_SDC)"
+    }
+}
+if {$forwarded_count != 9} {
+    fail "$forwarded_count forwarded clocks, 9 expected"
+}
+dict for {clock_name period} $family {
+    if {abs($period - $expected_period) > 0.001} {
+        fail "clock $clock_name has a period of [format %.3f $period] ps, the grade's is $expected_period ps"
+    }
+}
+
+# ==============================================================================
 # Paths by level
 # ==============================================================================
 
@@ -197,6 +254,10 @@ set levels [list \
 
 set lines {}
 lappend lines "Flat timing, mode $mode, corner $corner, top level $::env(FLAT_TOP_STAGE)"
+lappend lines "Constraints $::env(FLAT_SDC), grade period $expected_period ps"
+lappend lines ""
+lappend lines [format "%-22s %10s  %-9s  %s" "Clock" "period" "defined" "role"]
+lappend lines {*}$clock_lines
 lappend lines ""
 lappend lines [format "%-22s %10s %10s" "Paths" "setup" "hold"]
 foreach {label starts ends} $levels {
@@ -282,8 +343,29 @@ for {set k 0} {$k < 8} {incr k} {
 }
 set result_outputs [get_ports {south_valid south_dispersion[*] south_freq_offset[*] south_deskew[*] south_status[*]}]
 
-if {$mode eq "func" && ![info exists ::feedback_tap]} {
-    fail "the constraints $::env(FLAT_SDC) give no port delays from the feedback tap"
+# Both references must be in force in func: the mean register arrival, which
+# the constraints resolve to the register clock pin nearest it, and the tap.
+if {$mode eq "func"} {
+    if {![info exists ::feedback_tap]} {
+        fail "the constraints $::env(FLAT_SDC) give no port delays from the feedback tap"
+    } else {
+        lappend lines "" "Port reference: feedback tap [get_full_name $::feedback_tap]"
+    }
+    set mean_pin ""
+    if {[info exists ::core_outside]} {
+        set at [lsearch -exact $::core_outside -reference_pin]
+        if {$at >= 0} {
+            set reference [lindex $::core_outside $at+1]
+            if {[catch {get_full_name $reference} mean_pin]} {
+                set mean_pin $reference
+            }
+        }
+    }
+    if {$mean_pin eq ""} {
+        fail "the constraints $::env(FLAT_SDC) give no port delays from the mean register arrival"
+    } else {
+        lappend lines "Port reference: mean register arrival, at $mean_pin"
+    }
 }
 
 if {$mode eq "func"} {
