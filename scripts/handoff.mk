@@ -19,6 +19,19 @@ HANDOFF_PARTITION_VIEWS   = $(HANDOFF_PARTITION_DIR)/views
 HANDOFF_MODES   = func bypass
 HANDOFF_CORNERS = ss tt ff
 
+# The constraints go out for both grades. The layouts are closed at the build
+# grade, whose constraints the timing views and the budgets are taken from.
+HANDOFF_GRADES     = fast standard
+HANDOFF_VIEW_GRADE = $(GRADE)
+
+# $(call grade_signoff,LEVEL,GRADE): the level's sign-off configuration
+grade_signoff = signoff/$(1)$(if $(filter fast,$(2)),_1125).toml
+
+# $(call handoff_sdc_grade,FILE): the grade folder that holds a constraint
+# file, or both for the bodies that every grade's mode files source
+handoff_sdc_grade = $(if $(findstring /,$(patsubst constraints/%,%,$(1))),$(firstword $(subst /, ,$(patsubst constraints/%,%,$(1)))),both)
+HANDOFF_PROJECT_SDCS = $(wildcard constraints/*.sdc $(foreach grade,$(HANDOFF_GRADES),constraints/$(grade)/*.sdc))
+
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # ==============================================================================
@@ -40,21 +53,24 @@ endif
 # Copied views
 # ==============================================================================
 
-# FILE|VIEW|SOURCE, FILE in the hand-off folder
+# FILE|VIEW|GRADE|SOURCE, FILE in the hand-off folder. GRADE is that of a
+# timing view, both where it serves either grade, and - for the rest. The
+# partition's views are written from the build grade's constraints, and the
+# PLL's state no frequency.
 HANDOFF_COPIES = \
-    $(TOP_PARTITION).gds|GDS|$(HANDOFF_PARTITION_DIR)/final.gds \
-    $(TOP).gds|GDS|$(HANDOFF_TOP_DIR)/final.gds \
-    $(TOP_PARTITION).lef|LEF|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_PARTITION)_$(corner).lib|Liberty|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_$(corner).lib) \
-    $(TOP_PARTITION).v|netlist|$(HANDOFF_PARTITION_DIR)/final.v \
-    $(TOP).v|netlist|$(HANDOFF_TOP_DIR)/final.v \
-    $(TOP_PARTITION).spef|SPEF|$(HANDOFF_PARTITION_DIR)/final.spef \
-    $(TOP).spef|SPEF|$(HANDOFF_TOP_DIR)/final.spef \
-    $(foreach sdc,$(wildcard constraints/*.sdc),$(sdc)|SDC|$(sdc)) \
-    deskew_pll.lef|LEF|views/deskew_pll.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),deskew_pll_$(corner).lib|Liberty|views/deskew_pll_$(corner).lib) \
-    deskew_pll_model.sv|model|tb/models/deskew_pll_model.sv \
-    integration.rst|notes|doc/integration.rst
+    $(TOP_PARTITION).gds|GDS|-|$(HANDOFF_PARTITION_DIR)/final.gds \
+    $(TOP).gds|GDS|-|$(HANDOFF_TOP_DIR)/final.gds \
+    $(TOP_PARTITION).lef|LEF|-|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_PARTITION)_$(corner).lib|Liberty|$(HANDOFF_VIEW_GRADE)|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_$(corner).lib) \
+    $(TOP_PARTITION).v|netlist|-|$(HANDOFF_PARTITION_DIR)/final.v \
+    $(TOP).v|netlist|-|$(HANDOFF_TOP_DIR)/final.v \
+    $(TOP_PARTITION).spef|SPEF|-|$(HANDOFF_PARTITION_DIR)/final.spef \
+    $(TOP).spef|SPEF|-|$(HANDOFF_TOP_DIR)/final.spef \
+    $(foreach sdc,$(HANDOFF_PROJECT_SDCS),$(sdc)|SDC|$(call handoff_sdc_grade,$(sdc))|$(sdc)) \
+    deskew_pll.lef|LEF|-|views/deskew_pll.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),deskew_pll_$(corner).lib|Liberty|both|views/deskew_pll_$(corner).lib) \
+    deskew_pll_model.sv|model|-|tb/models/deskew_pll_model.sv \
+    integration.rst|notes|-|doc/integration.rst
 
 handoff_field = $(word $(2),$(subst |, ,$(1)))
 
@@ -63,20 +79,20 @@ $(HANDOFF_DIR)/$(1): $(2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call handoff_field,$(entry),1),$(call handoff_field,$(entry),3))))
+$(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call handoff_field,$(entry),1),$(call handoff_field,$(entry),4))))
 
 # ==============================================================================
 # Constraints for the views
 # ==============================================================================
 
 # The views are written from the constraints without their driving cells,
-# which would otherwise count into every arc, and the mode files source the
-# stripped shared file.
-HANDOFF_SDCS = $(patsubst constraints/%,$(HANDOFF_WORK)/sdc/%,$(wildcard constraints/*.sdc))
+# which would otherwise count into every arc, and the grade's mode files
+# source the stripped bodies.
+HANDOFF_SDCS = $(patsubst constraints/%,$(HANDOFF_WORK)/sdc/%,$(HANDOFF_PROJECT_SDCS))
 
 $(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $< | sed 's|source constraints/|source $(@D)/|' > $@
+	grep -v set_driving_cell $< | sed 's|source constraints/|source $(HANDOFF_WORK)/sdc/|' > $@
 
 # ==============================================================================
 # Top-level abstract
@@ -115,7 +131,7 @@ $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_TOP
 	$(HANDOFF_LAYOUT_ENV) \
 	    HANDOFF_CELL_LIBS='$(call corner_libs,$(call handoff_upper,$(2)))' \
 	    HANDOFF_MACRO_LIBS='$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_$(2).lib views/deskew_pll_$(2).lib' \
-	    HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(TOP)_$(1).sdc HANDOFF_TOP_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(HANDOFF_VIEW_GRADE)/$(TOP)_$(1).sdc HANDOFF_TOP_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
 	    HANDOFF_LIBRARY=$(TOP)_$(1)_$(2) HANDOFF_LIB=$$@ HANDOFF_CLOCKS=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2).clocks \
 	    $$(call run_layout,scripts/handoff_top_timing.tcl,$(HANDOFF_WORK)/timing_$(1)_$(2).log)
 endef
@@ -195,14 +211,16 @@ $(HANDOFF_DIR)/$(TOP)_flat.v: $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_WORK)/flat
 # Resolved constraints
 # ==============================================================================
 
-# Each mode of each level, resolved on the routed layout so that it needs
-# neither the sign-off command's helper nor the project's shared files, and
-# read back in a fresh session, which must give the same slacks.
+# Each mode of each level at each grade, resolved on the routed layout so
+# that it needs neither the sign-off command's helper nor the project's
+# shared files, and read back in a fresh session, which must give the same
+# slacks.
 HANDOFF_RESOLVED_MODES = $(TOP)_func $(TOP)_bypass $(TOP)_shift $(TOP_PARTITION)_func $(TOP_PARTITION)_shift
 HANDOFF_RESOLVED       = $(HANDOFF_WORK)/resolved
+HANDOFF_RESOLVED_FILES = $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(grade)/,$(HANDOFF_RESOLVED_MODES)))
 
-# $(call handoff_resolved_env,LEVEL-MODE)
-handoff_resolved_env = $(if $(filter $(TOP)_%,$(1)),$(handoff_resolved_top),$(handoff_resolved_partition)) \
+# $(call handoff_resolved_env,GRADE/LEVEL-MODE)
+handoff_resolved_env = $(if $(filter $(TOP)_%,$(notdir $(1))),$(handoff_resolved_top),$(handoff_resolved_partition)) \
     HANDOFF_SDC=constraints/$(1).sdc HANDOFF_SDC_WRITTEN=$(HANDOFF_RESOLVED)/$(1).sdc \
     HANDOFF_SDC_SLACKS=$(HANDOFF_RESOLVED)/$(1).slacks
 
@@ -215,12 +233,12 @@ handoff_resolved_partition = HANDOFF_SDC_DEF=$(HANDOFF_PARTITION_DIR)/final.def 
     HANDOFF_SDC_SPEF=$(HANDOFF_PARTITION_DIR)/final.spef HANDOFF_SDC_LEFS='$(ADDITIONAL_LEFS)' \
     HANDOFF_SDC_SLOW_LIBS='$(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)' HANDOFF_SDC_FAST_LIBS='$(FAST_LIB_FILES) $(ADDITIONAL_LIBS)'
 
-handoff_level_dir = $(if $(filter $(TOP)_%,$(1)),$(HANDOFF_TOP_DIR),$(HANDOFF_PARTITION_DIR))
+handoff_level_dir = $(if $(filter $(TOP)_%,$(notdir $(1))),$(HANDOFF_TOP_DIR),$(HANDOFF_PARTITION_DIR))
 
-# $(call handoff_resolved,LEVEL-MODE)
+# $(call handoff_resolved,GRADE/LEVEL-MODE)
 define handoff_resolved
 $(HANDOFF_RESOLVED)/$(1).slacks: $(call handoff_level_dir,$(1))/final.def $(call handoff_level_dir,$(1))/final.spef \
-        $(wildcard constraints/*.sdc) $(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_ss.lib scripts/handoff_sdc.tcl
+        $(HANDOFF_PROJECT_SDCS) $(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_ss.lib scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D)
 	$(call handoff_resolved_env,$(1)) HANDOFF_SDC_STEP=write \
 	    $$(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF_RESOLVED)/$(1)_write.log)
@@ -232,22 +250,28 @@ $(HANDOFF_RESOLVED)/$(1).check: $(HANDOFF_RESOLVED)/$(1).slacks
 
 $(HANDOFF_DIR)/sdc/$(1).sdc: $(HANDOFF_RESOLVED)/$(1).check
 	@mkdir -p $$(@D)
-	{ echo "# Constraints of $(1), resolved on the routed layout by scripts/handoff_sdc.tcl"; \
-	  echo "# from constraints/$(1).sdc, whose comments give the reasons. Generated: do not edit."; \
+	{ echo "# Constraints of $(notdir $(1)) at the $(patsubst %/,%,$(dir $(1))) grade, resolved on the routed layout by"; \
+	  echo "# scripts/handoff_sdc.tcl from constraints/$(1).sdc, whose comments give the reasons."; \
+	  echo "# Generated: do not edit."; \
 	  cat $(HANDOFF_RESOLVED)/$(1).sdc; } > $$@
 endef
-$(foreach mode,$(HANDOFF_RESOLVED_MODES),$(eval $(call handoff_resolved,$(mode))))
+$(foreach file,$(HANDOFF_RESOLVED_FILES),$(eval $(call handoff_resolved,$(file))))
 
 # ==============================================================================
 # Partition budgets
 # ==============================================================================
 
-HANDOFF_BUDGET_INPUTS = constraints/$(TOP_PARTITION)_func.sdc signoff/$(TOP_PARTITION).toml $(HANDOFF_PARTITION_DIR)/final.v
+# The budgets that the partition is closed to, at the build grade. They are
+# tighter than the standard grade's, so they serve both.
+HANDOFF_BUDGET_SDC     = constraints/$(HANDOFF_VIEW_GRADE)/$(TOP_PARTITION)_func.sdc
+HANDOFF_BUDGET_SIGNOFF = $(call grade_signoff,$(TOP_PARTITION),$(HANDOFF_VIEW_GRADE))
+HANDOFF_BUDGET_INPUTS  = $(HANDOFF_BUDGET_SDC) $(GRADE_PERIOD_SDC) constraints/$(TOP_PARTITION)_func.sdc \
+                         $(HANDOFF_BUDGET_SIGNOFF) $(HANDOFF_PARTITION_DIR)/final.v
 
 $(HANDOFF_DIR)/$(TOP_PARTITION)_budgets.csv: $(HANDOFF_BUDGET_INPUTS) scripts/partition_budgets.py
 	@mkdir -p $(@D)
-	python3 scripts/partition_budgets.py --sdc constraints/$(TOP_PARTITION)_func.sdc \
-	    --signoff signoff/$(TOP_PARTITION).toml --netlist $(HANDOFF_PARTITION_DIR)/final.v \
+	python3 scripts/partition_budgets.py --sdc $(HANDOFF_BUDGET_SDC) \
+	    --signoff $(HANDOFF_BUDGET_SIGNOFF) --netlist $(HANDOFF_PARTITION_DIR)/final.v \
 	    --module $(TOP_PARTITION) --output $@
 
 # ==============================================================================
@@ -276,14 +300,14 @@ $(HANDOFF_DIR)/$(TOP)_spares.csv: $(HANDOFF_TOP_DIR)/final.def scripts/spare_map
 
 # Generated views name their script and its inputs, joined by +.
 HANDOFF_MADE = \
-    $(TOP).lef|LEF|scripts/handoff_top_abstract.tcl+$(HANDOFF_TOP_DIR)/final.def \
-    $(foreach lib,$(HANDOFF_TOP_LIBS),$(lib)|Liberty|scripts/handoff_top_timing.tcl+$(HANDOFF_TOP_DIR)/final.def+$(HANDOFF_TOP_DIR)/final.spef) \
-    $(TOP)_forwarded_clocks.txt|clock-latency|scripts/check_timing_views.py+$(TOP)_*.lib \
-    $(TOP)_flat.v|netlist|scripts/flatten_netlist.py+$(HANDOFF_TOP_DIR)/final.v+$(HANDOFF_PARTITION_DIR)/final.v \
-    $(TOP_PARTITION)_budgets.csv|budgets|scripts/partition_budgets.py+constraints/$(TOP_PARTITION)_func.sdc+signoff/$(TOP_PARTITION).toml \
-    $(TOP_PARTITION)_spares.csv|spare-map|scripts/spare_map.py+$(HANDOFF_PARTITION_DIR)/final.def \
-    $(TOP)_spares.csv|spare-map|scripts/spare_map.py+$(HANDOFF_TOP_DIR)/final.def$(if $(HANDOFF_TOP_USED_SPARES),+$(HANDOFF_TOP_USED_SPARES)) \
-    $(foreach mode,$(HANDOFF_RESOLVED_MODES),sdc/$(mode).sdc|SDC|scripts/handoff_sdc.tcl+constraints/$(mode).sdc+$(call handoff_level_dir,$(mode))/final.def)
+    $(TOP).lef|LEF|-|scripts/handoff_top_abstract.tcl+$(HANDOFF_TOP_DIR)/final.def \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib|Liberty|$(HANDOFF_VIEW_GRADE)|scripts/handoff_top_timing.tcl+$(HANDOFF_TOP_DIR)/final.def+$(HANDOFF_TOP_DIR)/final.spef+constraints/$(HANDOFF_VIEW_GRADE)/$(TOP)_$(mode).sdc)) \
+    $(TOP)_forwarded_clocks.txt|clock-latency|$(HANDOFF_VIEW_GRADE)|scripts/check_timing_views.py+$(TOP)_*.lib \
+    $(TOP)_flat.v|netlist|-|scripts/flatten_netlist.py+$(HANDOFF_TOP_DIR)/final.v+$(HANDOFF_PARTITION_DIR)/final.v \
+    $(TOP_PARTITION)_budgets.csv|budgets|$(HANDOFF_VIEW_GRADE)|scripts/partition_budgets.py+$(HANDOFF_BUDGET_SDC)+$(HANDOFF_BUDGET_SIGNOFF) \
+    $(TOP_PARTITION)_spares.csv|spare-map|-|scripts/spare_map.py+$(HANDOFF_PARTITION_DIR)/final.def \
+    $(TOP)_spares.csv|spare-map|-|scripts/spare_map.py+$(HANDOFF_TOP_DIR)/final.def$(if $(HANDOFF_TOP_USED_SPARES),+$(HANDOFF_TOP_USED_SPARES)) \
+    $(foreach file,$(HANDOFF_RESOLVED_FILES),sdc/$(file).sdc|SDC|$(patsubst %/,%,$(dir $(file)))|scripts/handoff_sdc.tcl+constraints/$(file).sdc+$(call handoff_level_dir,$(file))/final.def)
 
 HANDOFF_ENTRIES = $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(subst |,:,$(entry)))
 HANDOFF_FILES   = $(addprefix $(HANDOFF_DIR)/,$(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),\
@@ -291,7 +315,7 @@ HANDOFF_FILES   = $(addprefix $(HANDOFF_DIR)/,$(foreach entry,$(HANDOFF_COPIES) 
 
 # Every file that a copied mode file sources must be in the folder too.
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
-	@cd $(HANDOFF_DIR) && for sdc in constraints/*.sdc; do \
+	@cd $(HANDOFF_DIR) && for sdc in constraints/*.sdc constraints/*/*.sdc; do \
 	    for sourced in $$(sed -n 's|^ *source \(constraints/[^ ]*\).*|\1|p' $$sdc); do \
 	        [ -s $$sourced ] || { echo "FAIL  $$sdc sources $$sourced, which is not handed off"; exit 1; }; \
 	    done; \
@@ -302,7 +326,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 	@cat $(HANDOFF_WORK)/abstract_check.txt $(HANDOFF_WORK)/flat_equivalence.txt $(HANDOFF_WORK)/flat_proof.txt
-	@cat $(foreach mode,$(HANDOFF_RESOLVED_MODES),$(HANDOFF_RESOLVED)/$(mode).check)
+	@cat $(foreach file,$(HANDOFF_RESOLVED_FILES),$(HANDOFF_RESOLVED)/$(file).check)
 	@cat $(HANDOFF_DIR)/$(TOP)_forwarded_clocks.txt
 
 # ==============================================================================
@@ -331,16 +355,19 @@ $(HANDOFF_FAULTS)/flat_proof.txt:
 HANDOFF_FAULT_SDC_PORT = north_sc0_sof
 
 $(HANDOFF_FAULTS)/sdc_check.txt:
-	$(call handoff_resolved_env,$(TOP)_func) HANDOFF_SDC_WRITTEN=$(HANDOFF_FAULTS)/$(TOP)_func.sdc HANDOFF_SDC_STEP=check \
+	$(call handoff_resolved_env,$(HANDOFF_VIEW_GRADE)/$(TOP)_func) HANDOFF_SDC_WRITTEN=$(HANDOFF_FAULTS)/$(TOP)_func.sdc \
+	    HANDOFF_SDC_STEP=check \
 	    $(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF_FAULTS)/sdc_check_layout.log)
 
 handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDOFF_WORK)/$(TOP)_func_ss.lib \
-                $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_RESOLVED)/$(TOP)_func.check $(HANDOFF_PARTITION_DIR)/final.def
+                $(HANDOFF_WORK)/$(TOP)_flat.v $(HANDOFF_RESOLVED)/$(HANDOFF_VIEW_GRADE)/$(TOP)_func.check \
+                $(HANDOFF_PARTITION_DIR)/final.def
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/views
 
 	@echo "resolved constraints without the delays of $(HANDOFF_FAULT_SDC_PORT)"
-	grep -v "get_ports {$(HANDOFF_FAULT_SDC_PORT)}" $(HANDOFF_RESOLVED)/$(TOP)_func.sdc > $(HANDOFF_FAULTS)/$(TOP)_func.sdc
-	@! cmp -s $(HANDOFF_RESOLVED)/$(TOP)_func.sdc $(HANDOFF_FAULTS)/$(TOP)_func.sdc \
+	grep -v "get_ports {$(HANDOFF_FAULT_SDC_PORT)}" $(HANDOFF_RESOLVED)/$(HANDOFF_VIEW_GRADE)/$(TOP)_func.sdc \
+	    > $(HANDOFF_FAULTS)/$(TOP)_func.sdc
+	@! cmp -s $(HANDOFF_RESOLVED)/$(HANDOFF_VIEW_GRADE)/$(TOP)_func.sdc $(HANDOFF_FAULTS)/$(TOP)_func.sdc \
 	  || { echo "FAIL  no delay of $(HANDOFF_FAULT_SDC_PORT) found to leave out"; exit 1; }
 	$(call handoff_expect_fail,resolved constraints without the delays of one port,\
 	    $(MAKE) --no-print-directory $(HANDOFF_FAULTS)/sdc_check.txt,$(HANDOFF_FAULTS)/sdc_check.log,FAIL .*$(HANDOFF_FAULT_SDC_PORT))
@@ -379,10 +406,12 @@ handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDO
 	    $(HANDOFF_FAULTS)/timing.log,no arc from ref_clk to south_valid)
 
 	@echo "sign-off entries with the subcarrier input setup budget 1 ns longer"
-	sed '/^name *= *\["sc_\*"/{n;s/^\(input_ns *= *\[[^,]*, *\)0\./\11./}' signoff/$(TOP_PARTITION).toml \
+	sed '/^name *= *\["sc_\*"/{n;s/^\(input_ns *= *\[[^,]*, *\)0\./\11./}' $(HANDOFF_BUDGET_SIGNOFF) \
 	    > $(HANDOFF_FAULTS)/$(TOP_PARTITION).toml
+	@! cmp -s $(HANDOFF_BUDGET_SIGNOFF) $(HANDOFF_FAULTS)/$(TOP_PARTITION).toml \
+	  || { echo "FAIL  no subcarrier input budget found to lengthen"; exit 1; }
 	$(call handoff_expect_fail,budgets against other sign-off entries,python3 scripts/partition_budgets.py \
-	    --sdc constraints/$(TOP_PARTITION)_func.sdc --signoff $(HANDOFF_FAULTS)/$(TOP_PARTITION).toml \
+	    --sdc $(HANDOFF_BUDGET_SDC) --signoff $(HANDOFF_FAULTS)/$(TOP_PARTITION).toml \
 	    --netlist $(HANDOFF_PARTITION_DIR)/final.v --module $(TOP_PARTITION) \
 	    --output $(HANDOFF_FAULTS)/budgets.csv,$(HANDOFF_FAULTS)/budgets.log,sc_data: input delay)
 
@@ -397,5 +426,11 @@ handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDO
 	@echo "hand-off folder with an empty and a missing file"
 	mkdir -p $(HANDOFF_FAULTS)/folder && touch $(HANDOFF_FAULTS)/folder/$(TOP).spef
 	$(call handoff_expect_fail,folder with an empty and a missing file,python3 scripts/handoff_manifest.py \
-	    --dir $(HANDOFF_FAULTS)/folder --entry '$(TOP).spef:SPEF:empty' --entry '$(TOP).gds:GDS:missing',\
+	    --dir $(HANDOFF_FAULTS)/folder --entry '$(TOP).spef:SPEF:-:empty' --entry '$(TOP).gds:GDS:-:missing',\
 	    $(HANDOFF_FAULTS)/manifest.log,$(TOP).gds: missing)
+
+	@echo "hand-off folder with a resolved constraint file of no grade"
+	mkdir -p $(HANDOFF_FAULTS)/graded/sdc && echo "# resolved" > $(HANDOFF_FAULTS)/graded/sdc/$(TOP)_func.sdc
+	$(call handoff_expect_fail,timing view of no grade,python3 scripts/handoff_manifest.py \
+	    --dir $(HANDOFF_FAULTS)/graded --entry 'sdc/$(TOP)_func.sdc:SDC:-:resolved',\
+	    $(HANDOFF_FAULTS)/grade.log,sdc/$(TOP)_func.sdc: timing view of no grade)

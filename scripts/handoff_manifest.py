@@ -9,6 +9,10 @@ import hashlib
 import sys
 from pathlib import Path
 
+# Views whose figures hold at one clock period, and the grades they can name
+TIMING_VIEWS = {"SDC", "Liberty", "budgets", "clock-latency"}
+GRADES = {"fast", "standard", "both"}
+
 
 def checksum(path):
     digest = hashlib.sha256()
@@ -21,8 +25,9 @@ def checksum(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="the hand-off folder")
-    parser.add_argument("--entry", action="append", default=[], metavar="FILE:VIEW:SOURCE",
-                        help="a file of the folder, its view and where it came from, with + between sources")
+    parser.add_argument("--entry", action="append", default=[], metavar="FILE:VIEW:GRADE:SOURCE",
+                        help="a file of the folder, its view, the speed grade of a timing view (- for others) "
+                             "and where it came from, with + between sources")
     parser.add_argument("--output", help="manifest to write; without it the folder is only checked")
     args = parser.parse_args()
 
@@ -30,18 +35,22 @@ def main():
     failures = []
     rows = []
     for entry in args.entry:
-        parts = entry.split(":", 2)
-        if len(parts) != 3:
+        parts = entry.split(":", 3)
+        if len(parts) != 4:
             failures.append(f"unreadable entry '{entry}'")
             continue
-        name, view, source = parts
+        name, view, grade, source = parts
         path = folder / name
-        if not path.is_file():
+        if view in TIMING_VIEWS and grade not in GRADES:
+            failures.append(f"{name}: timing view of no grade ('{grade}', one of {', '.join(sorted(GRADES))})")
+        elif view not in TIMING_VIEWS and grade != "-":
+            failures.append(f"{name}: grade '{grade}' given to a {view} view")
+        elif not path.is_file():
             failures.append(f"{name}: missing")
         elif path.stat().st_size == 0:
             failures.append(f"{name}: empty")
         else:
-            rows.append((name, view, source.replace("+", ", "), path.stat().st_size, checksum(path)))
+            rows.append((name, view, grade, source.replace("+", ", "), path.stat().st_size, checksum(path)))
     if not args.entry:
         failures.append("no expected files")
 
@@ -58,10 +67,11 @@ def main():
 
     if args.output:
         width = max(len(row[0]) for row in rows)
-        lines = [f"# Written by scripts/handoff_manifest.py. Checksums are SHA-256.",
-                 f"{'file':{width}}  {'view':22}  {'bytes':>11}  {'sha256':64}  source"]
-        lines += [f"{name:{width}}  {view:22}  {size:11d}  {digest}  {source}"
-                  for name, view, source, size, digest in rows]
+        lines = ["# Written by scripts/handoff_manifest.py. Checksums are SHA-256. A timing view's grade is the",
+                 "# speed grade whose clock period it holds, or both where it serves either.",
+                 f"{'file':{width}}  {'view':14}  {'grade':8}  {'bytes':>11}  {'sha256':64}  source"]
+        lines += [f"{name:{width}}  {view:14}  {grade:8}  {size:11d}  {digest}  {source}"
+                  for name, view, grade, source, size, digest in rows]
         Path(args.output).write_text("\n".join(lines) + "\n")
     print(f"PASS  {len(rows)} files present and not empty")
     return 0

@@ -123,11 +123,13 @@ foreach want $expected have $measured {
     }
 }
 
+# The grade's folder and the file
+set written [file join {*}[lrange [file split $::env(HANDOFF_SDC_WRITTEN)] end-1 end]]
 set ports [llength [lsearch -all -index 0 $measured port]]
 if {[llength $failures]} {
-    puts "FAIL  [file tail $::env(HANDOFF_SDC_WRITTEN)]: [llength $failures] slacks differ from the project's\
+    puts "FAIL  $written: [llength $failures] slacks differ from the project's\
           constraints, such as [join [lrange $failures 0 2] {; }]"
     exit 1
 }
-puts "PASS  [file tail $::env(HANDOFF_SDC_WRITTEN)]: the slacks of all $ports ports and of the level equal\
+puts "PASS  $written: the slacks of all $ports ports and of the level equal\
       those of the project's constraints at both corners"

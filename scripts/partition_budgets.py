@@ -17,6 +17,7 @@ PORT_SET = re.compile(r"^set\s+(\w+)\s+\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
 REFERENCE = re.compile(r"^set\s+(\w+)\s+\[(at_mean_arrival\s+\w+)\]\s*$")
 DELAY = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$(\w+)\s+(?:-(max|min)\s+)?(-?[\d.]+)\s+"
                    r"(\$\w+|\[get_ports\s+(?:\{[^}]*\}|\S+)\])\s*$")
+SOURCE = re.compile(r"^source\s+(\S+)$")
 SDC_COMMANDS = ("set_input_delay", "set_output_delay")
 
 
@@ -61,43 +62,53 @@ def matching(patterns, ports):
     return names
 
 
+def sdc_lines(path):
+    """(file, line number, text) of an SDC and of the project's files that it
+    sources, in the order read. The sign-off command's helper is left out."""
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#")[0].strip()
+            if found := SOURCE.match(line):
+                if not found.group(1).startswith("/"):
+                    yield from sdc_lines(found.group(1))
+                continue
+            if line:
+                yield path, number, line
+
+
 def read_sdc(path, ports):
     """{(direction, port): {'min': ps, 'max': ps, 'reference': text}}"""
     port_sets = {}
     references = {}
     budgets = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.split("#")[0].strip()
-            if not line:
-                continue
-            if found := PORT_SET.match(line):
-                port_sets[found.group(1)] = patterns_of(found.group(2))
-                continue
-            if found := REFERENCE.match(line):
-                references[found.group(1)] = found.group(2)
-                continue
-            if not line.startswith(SDC_COMMANDS):
-                continue
-            found = DELAY.match(line)
-            if not found:
-                raise BudgetError(f"{path}:{number}: unread port delay: {line}")
-            direction, reference, side, value, target = found.groups()
-            if reference not in references:
-                raise BudgetError(f"{path}:{number}: no reference ${reference}")
-            if target.startswith("$"):
-                if target[1:] not in port_sets:
-                    raise BudgetError(f"{path}:{number}: no port set {target}")
-                patterns = port_sets[target[1:]]
-            else:
-                patterns = patterns_of(target[len("[get_ports"):-1].strip())
-            names = matching(patterns, ports)
-            if not names:
-                raise BudgetError(f"{path}:{number}: {' '.join(patterns)} matches no port")
-            for name in names:
-                entry = budgets.setdefault((direction, name), {"reference": references[reference]})
-                for key in ([side] if side else ["min", "max"]):
-                    entry[key] = float(value)
+    for file, number, line in sdc_lines(path):
+        if found := PORT_SET.match(line):
+            port_sets[found.group(1)] = patterns_of(found.group(2))
+            continue
+        if found := REFERENCE.match(line):
+            references[found.group(1)] = found.group(2)
+            continue
+        if not line.startswith(SDC_COMMANDS):
+            continue
+        found = DELAY.match(line)
+        if not found:
+            raise BudgetError(f"{file}:{number}: unread port delay: {line}")
+        direction, reference, side, value, target = found.groups()
+        if reference not in references:
+            raise BudgetError(f"{file}:{number}: no reference ${reference}")
+        if target.startswith("$"):
+            if target[1:] not in port_sets:
+                raise BudgetError(f"{file}:{number}: no port set {target}")
+            patterns = port_sets[target[1:]]
+        else:
+            patterns = patterns_of(target[len("[get_ports"):-1].strip())
+        names = matching(patterns, ports)
+        if not names:
+            raise BudgetError(f"{file}:{number}: {' '.join(patterns)} matches no port")
+        for name in names:
+            entry = budgets.setdefault((direction, name), {"reference": references[reference]})
+            for key in ([side] if side else ["min", "max"]):
+                entry[key] = float(value)
     return budgets
 
 
