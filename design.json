@@ -103,7 +103,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/furling_acq_func.sdc"
+      "constraints/fast/furling_acq_func.sdc"
     ]
   },
   "goal": {

@@ -63,7 +63,7 @@
   "flow": {
     "config": "flow/common.mk",
     "sdc": [
-      "constraints/acq_subcarrier_func.sdc"
+      "constraints/fast/acq_subcarrier_func.sdc"
     ]
   },
   "goal": {
