@@ -47,11 +47,17 @@ step model-tests python3 -m pytest -q model
 # Sources, benches and mutants
 # ==============================================================================
 
+# The layouts are closed at the 1,125 MHz grade, so CI judges them with that
+# grade's sign-off configurations.
+partition_config=signoff/acq_subcarrier_1125.toml
+top_config=signoff/furling_acq_1125.toml
+cores=8
+
 step lock signoff lock
-signoff_step partition-bench signoff/acq_subcarrier.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/acq_subcarrier.bench
-signoff_step top-bench signoff/furling_acq.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/furling_acq.bench
+signoff_step partition-bench "$partition_config" --only lock,design,bench,coverage,mutants -j "$cores" \
+    --out build/signoff/acq_subcarrier_1125.bench
+signoff_step top-bench "$top_config" --only lock,design,bench,coverage,mutants -j "$cores" \
+    --out build/signoff/furling_acq_1125.bench
 
 # ==============================================================================
 # The held flag: every bench run in four states, and the runs that must fail
@@ -70,9 +76,9 @@ step partition-flow make ci-flow abstract
 # Early sign-off of every level
 # ==============================================================================
 
-signoff_step partition-early signoff/acq_subcarrier.toml --early build/acq_subcarrier/global_place.def
+signoff_step partition-early "$partition_config" --early build/acq_subcarrier/global_place.def -j "$cores"
 step top-synthesis make synth-top
-signoff_step top-early signoff/furling_acq.toml --early build/furling_acq/synth.v
+signoff_step top-early "$top_config" --early build/furling_acq/synth.v -j "$cores"
 
 # ==============================================================================
 # Floorplan, scan and threshold-voltage targets
