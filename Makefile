@@ -215,8 +215,8 @@ views: $(PARTITION_DIR)/views/$(PARTITION)_tt.lib
 # Whole sign-off of the routed partition
 # at both speed grades. -k carries on to the second after a miss in the first.
 partition-signoff: $(PARTITION_DIR)/final.gds views
-	signoff run signoff/$(PARTITION)_1125.toml --out build/signoff/$(PARTITION)_1125; fast=$$?; \
-	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION); standard=$$?; \
+	signoff run signoff/$(PARTITION)_1125.toml -j $(THREADS) --out build/signoff/$(PARTITION)_1125; fast=$$?; \
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out build/signoff/$(PARTITION); standard=$$?; \
 	exit $$(( fast || standard ))
 
 # The same checks in shift mode

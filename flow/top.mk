@@ -305,8 +305,8 @@ $(eval $(call top_stage_key,$(TOP_DIR)/signoff.key,$(TOP_SIGNOFF_INPUTS),,$(TOP_
 
 $(TOP_DIR)/signoff.pass: $(TOP_DIR)/signoff.key $(TOP_DIR)/final.gds $(TOP_DIR)/skew.pass
 	@rm -f $@
-	signoff run signoff/$(TOP)_1125.toml --out build/signoff/$(TOP)_1125; fast=$$?; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP); standard=$$?; \
+	signoff run signoff/$(TOP)_1125.toml -j $(THREADS) --out build/signoff/$(TOP)_1125; fast=$$?; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP); standard=$$?; \
 	exit $$(( fast || standard ))
 	@touch $@
 
