@@ -324,7 +324,7 @@ pictures: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
 # grades
 own-checks: scan-shift scan-shift-top flat-timing flat-timing-standard skew-top check-floorplan-partition \
             check-floorplan-top check-floorplan-routed \
-            xcheck check-vt test-checks
+            xcheck check-vt check-vt-routed test-checks check-vt-routed-fault
 
 # Every level from the sources to GDS, the sign-off command on each, then the
 # own scripts. -k carries on past a failure so that every miss is reported.

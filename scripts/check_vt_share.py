@@ -12,6 +12,11 @@ from collections import Counter
 SLVT_LIMIT = 28.0
 
 VT_SUFFIX = re.compile(r"_ASAP7_\w+?_(SL|L|R)$")
+
+# Fill, tap and decap cells carry no logic and take no threshold swap. In a
+# routed netlist the fill cells alone outnumber the rest, so they are left
+# out of the share.
+PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 KEYWORDS = {
     "module", "endmodule", "input", "output", "inout", "wire", "reg", "logic", "assign", "supply0",
     "supply1", "tri", "wand", "wor", "parameter", "localparam", "defparam", "specify", "endspecify",
@@ -116,7 +121,7 @@ def main():
     others = Counter()
     for master, number in cells.items():
         match = VT_SUFFIX.search(master)
-        if match:
+        if match and not PHYSICAL_ONLY.match(master):
             by_vt[match.group(1)] += number
         else:
             others[master] += number
@@ -128,7 +133,7 @@ def main():
     share = 100.0 * by_vt["SL"] / total
     print(f"{top}: {total} standard cells, SLVT {by_vt['SL']}, LVT {by_vt['L']}, RVT {by_vt['R']}")
     if others:
-        print(f"{top}: {sum(others.values())} other instances not counted "
+        print(f"{top}: {sum(others.values())} other instances, macros and physical cells, not counted "
               f"({', '.join(f'{number} {master}' for master, number in sorted(others.items()))})")
     passed = share <= args.limit
     print(f"{'PASS' if passed else 'FAIL'}  SLVT share {share:.2f} % of cells (limit {args.limit:g} %)")

@@ -121,6 +121,23 @@ check-vt:
 	$(if $(wildcard $(CHECK_TOP_NETLIST)),python3 scripts/check_vt_share.py --top furling_acq \
 	    $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),@echo "INFO  top netlist not built yet, whole design not counted")
 
+# The same on the routed netlists, after the threshold swaps of the clock
+# tree and routing stages
+.PHONY: check-vt-routed check-vt-routed-fault
+check-vt-routed:
+	$(MAKE) check-vt CHECK_PARTITION_NETLIST=build/acq_subcarrier/final.v CHECK_TOP_NETLIST=build/furling_acq/final.v
+
+# The routed partition with every logic cell's RVT renamed to SLVT must fail,
+# though its fill cells alone would bring the share under the limit.
+check-vt-routed-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@sed -E '/^ *(FILLER|TAPCELL)/! s/(_ASAP7_75t_)R\b/\1SL/g' build/acq_subcarrier/final.v \
+	    > $(CHECKS_DIR)/slvt_routed_netlist.v
+	@if python3 scripts/check_vt_share.py $(CHECKS_DIR)/slvt_routed_netlist.v; then \
+	    echo "FAIL  SLVT check passed a routed netlist of mostly SLVT logic cells"; exit 1; \
+	fi; \
+	echo "PASS  SLVT check fails on the routed logic cells, fill cells left out"
+
 # ==============================================================================
 # The checks seen to fail
 # ==============================================================================
