@@ -16,7 +16,7 @@ include tools/tools.mk
 -include scripts/handoff.mk
 -include scripts/bench_faults.mk
 
-.PHONY: FORCE synth floorplan pdn place cts route gds views abstract equivalence ci-flow partition-script \
+.PHONY: FORCE synth floorplan pdn place cts swap route gds views abstract equivalence ci-flow partition-script \
         partition-signoff
 
 FORCE:
@@ -45,6 +45,7 @@ PARTITION_DIR ?= build/$(PARTITION)
 PARTITION_SDC ?= constraints/$(GRADE)/$(PARTITION)_func.sdc
 PARTITION_SDC_BODY   = constraints/$(PARTITION)_func.sdc
 PARTITION_SDC_INPUTS = $(PARTITION_SDC) $(GRADE_PERIOD_SDC) $(PARTITION_SDC_BODY)
+PARTITION_SYNTH_SDC  = constraints/$(SYNTH_GRADE)/$(PARTITION)_func.sdc
 
 PARTITION_JSON := designs/$(PARTITION).json
 ifneq ($(wildcard $(PARTITION_JSON)),)
@@ -78,13 +79,13 @@ PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  SPARE_GRID='$(PARTITION_SPARE_GRID)' SPARE_REGIONS='$(PARTITION_SPARE_REGIONS)'
 
 # Synthesis
-SYNTH_SETTINGS = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(CORR_BITS)
-$(eval $(call stage_key,$(SYNTH_RUN_DIR)/synth.key,$(PARTITION_FILES) $(PARTITION_SDC_INPUTS) tools/synth.tcl,$(SYNTH_SETTINGS)))
+SYNTH_SETTINGS = $(SYNTH_SLOW_LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(CORR_BITS)
+$(eval $(call stage_key,$(SYNTH_RUN_DIR)/synth.key,$(PARTITION_FILES) $(PARTITION_SYNTH_SDC) constraints/$(SYNTH_GRADE)/clock_period.sdc $(PARTITION_SDC_BODY) tools/synth.tcl,$(SYNTH_SETTINGS)))
 
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_TOP    = $(PARTITION)
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_FILES  = $(PARTITION_FILES)
-$(SYNTH_RUN_DIR)/synth.v: SYNTH_LIBS   = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
-$(SYNTH_RUN_DIR)/synth.v: SYNTH_SDC    = $(PARTITION_SDC)
+$(SYNTH_RUN_DIR)/synth.v: SYNTH_LIBS   = $(SYNTH_SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
+$(SYNTH_RUN_DIR)/synth.v: SYNTH_SDC    = $(PARTITION_SYNTH_SDC)
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_PARAMS = $(if $(CORR_BITS),CORR_BITS=$(CORR_BITS))
 $(SYNTH_RUN_DIR)/synth.v: SYNTH_DIR    = $(SYNTH_RUN_DIR)
 $(SYNTH_RUN_DIR)/synth.v: $(SYNTH_RUN_DIR)/synth.key
@@ -156,26 +157,44 @@ $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
 
 cts: $(PARTITION_DIR)/cts.odb
 
+# Threshold swap on the clock tree database
+$(eval $(call stage_key,$(PARTITION_DIR)/swap.key,flow/partition/swap.tcl flow/common/vt_swap.tcl \
+    $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS),$(PARTITION_DIR)/cts.key))
+
+$(PARTITION_DIR)/swap.odb: $(PARTITION_DIR)/swap.key $(PARTITION_DIR)/cts.odb
+	$(PARTITION_ENV) $(call run_layout,flow/partition/swap.tcl,$(PARTITION_DIR)/swap.log)
+	@grep -h "^swap " $(PARTITION_DIR)/swap.log
+
+swap: $(PARTITION_DIR)/swap.odb
+
 # Routing
 ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) $(DROUTE_TIME_LIMIT) $(FILL_CELLS) \
                  $(RCX_RULES)
 $(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl $(PARTITION_LOAD) \
-    flow/common/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/cts.key))
+    flow/common/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/swap.key))
 
-$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/cts.odb
+$(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/swap.odb
 	$(PARTITION_ENV) $(call run_layout,flow/partition/route.tcl,$(PARTITION_DIR)/route.log)
 	@grep -h "^router violations\|^route \(slow\|fast\)\|^worst slack\|^tns\|^Design area" \
 	    $(PARTITION_DIR)/route.log | tail -8
 	@cat $(PARTITION_DIR)/reports/route_clock.txt
 
+# Threshold swap on the routed database, which gives the final layout
+$(eval $(call stage_key,$(PARTITION_DIR)/route_swap.key,flow/partition/route_swap.tcl flow/common/vt_swap.tcl \
+    flow/common/route.tcl $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS) $(RCX_RULES),$(PARTITION_DIR)/route.key))
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route_swap.key $(PARTITION_DIR)/routed.odb
+	$(PARTITION_ENV) $(call run_layout,flow/partition/route_swap.tcl,$(PARTITION_DIR)/route_swap.log)
+	@grep -h "^swap \|^final \(slow\|fast\)" $(PARTITION_DIR)/route_swap.log
+
 route: $(PARTITION_DIR)/final.odb
 
 # GDS of the routed partition, with the kit's cell layouts. The SRAMs have
 # no layout and stay as empty black boxes.
-PARTITION_GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+PARTITION_GDS_FILES = $(SC_GDS)
 PARTITION_BLACK_BOXES = fakeregfile_64x64 fakeram_256x64
 $(eval $(call stage_key,$(PARTITION_DIR)/gds.key,flow/gds.py,$(PARTITION_GDS_FILES) \
-    $(PARTITION_BLACK_BOXES),$(PARTITION_DIR)/route.key))
+    $(PARTITION_BLACK_BOXES),$(PARTITION_DIR)/route_swap.key))
 
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/gds.key $(PARTITION_DIR)/final.odb
 	python3 flow/gds.py --def $(PARTITION_DIR)/final.def \
@@ -197,7 +216,7 @@ gds: $(PARTITION_DIR)/final.gds
 VIEW_CORNERS      = slow:ss typical:tt fast:ff
 VIEW_SUPPLY_PIECE = 5.4
 $(eval $(call stage_key,$(PARTITION_DIR)/views.key,flow/partition/views.tcl $(PARTITION_LOAD) \
-    $(PARTITION_SDC_INPUTS) $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS) $(VIEW_SUPPLY_PIECE),$(PARTITION_DIR)/route.key))
+    $(PARTITION_SDC_INPUTS) $(PARTITION_DIR)/abstract.key,$(VIEW_CORNERS) $(VIEW_SUPPLY_PIECE),$(PARTITION_DIR)/route_swap.key))
 
 $(PARTITION_DIR)/views/$(PARTITION)_tt.lib: $(PARTITION_DIR)/views.key $(PARTITION_DIR)/final.odb \
                                             $(PARTITION_DIR)/views/$(PARTITION).lef
