@@ -112,7 +112,7 @@ FLAT_TOP_ESTIMATE = $(call flat_top_spef)
 endif
 
 # Kit cells of one corner, then the SRAMs and the PLL
-flat_libs = $(call corner_libs,$(1)) $(ADDITIONAL_LIBS) views/deskew_pll_$(if $(filter SS,$(1)),ss,ff).lib
+flat_libs = $(call corner_libs,$(1),$(LAYOUT_VT)) $(ADDITIONAL_LIBS) views/deskew_pll_$(if $(filter SS,$(1)),ss,ff).lib
 
 # func is timed with the tap's port delays added to the sign-off ones
 flat_sdc = constraints/$(FLAT_GRADE)/furling_acq_$(1)$(if $(filter func,$(1)),_tap).sdc

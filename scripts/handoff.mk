@@ -129,7 +129,7 @@ $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_TOP
         views/deskew_pll_$(2).lib scripts/handoff_top_timing.tcl
 	@mkdir -p $$(@D)
 	$(HANDOFF_LAYOUT_ENV) \
-	    HANDOFF_CELL_LIBS='$(call corner_libs,$(call handoff_upper,$(2)))' \
+	    HANDOFF_CELL_LIBS='$(call corner_libs,$(call handoff_upper,$(2)),$(LAYOUT_VT))' \
 	    HANDOFF_MACRO_LIBS='$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_$(2).lib views/deskew_pll_$(2).lib' \
 	    HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(HANDOFF_VIEW_GRADE)/$(TOP)_$(1).sdc HANDOFF_TOP_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
 	    HANDOFF_LIBRARY=$(TOP)_$(1)_$(2) HANDOFF_LIB=$$@ HANDOFF_CLOCKS=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2).clocks \
