@@ -239,8 +239,8 @@ views: $(PARTITION_DIR)/views/$(PARTITION)_tt.lib
 # Whole sign-off of the routed partition
 # at both speed grades. -k carries on to the second after a miss in the first.
 partition-signoff: $(PARTITION_DIR)/final.gds views
-	signoff run signoff/$(PARTITION)_1125.toml --out build/signoff/$(PARTITION)_1125; fast=$$?; \
-	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION); standard=$$?; \
+	signoff run signoff/$(PARTITION)_1125.toml -j $(THREADS) --out build/signoff/$(PARTITION)_1125; fast=$$?; \
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out build/signoff/$(PARTITION); standard=$$?; \
 	exit $$(( fast || standard ))
 
 # The same checks in shift mode
@@ -344,10 +344,11 @@ pictures: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
 
 .PHONY: signoff own-checks
 
-# The project's own scripts beside the sign-off command
-own-checks: scan-shift scan-shift-top flat-timing skew-top check-floorplan-partition check-floorplan-top \
-            check-floorplan-routed \
-            xcheck check-vt test-checks
+# The project's own scripts beside the sign-off command, flat timing at both
+# grades
+own-checks: scan-shift scan-shift-top flat-timing flat-timing-standard skew-top check-floorplan-partition \
+            check-floorplan-top check-floorplan-routed \
+            xcheck check-vt check-vt-routed test-checks check-vt-routed-fault
 
 # Every level from the sources to GDS, the sign-off command on each, then the
 # own scripts. -k carries on past a failure so that every miss is reported.
