@@ -21,6 +21,8 @@ name = "acq_subcarrier"
 lef  = "build/acq_subcarrier/views/acq_subcarrier.lef"
 gds  = "build/acq_subcarrier/final.gds"
 lib  = { slow = "build/acq_subcarrier/views/acq_subcarrier_ss.lib", typical = "build/acq_subcarrier/views/acq_subcarrier_tt.lib", fast = "build/acq_subcarrier/views/acq_subcarrier_ff.lib" }
+# The partition's own run at this grade, whose verdict and power this level takes
+report = "build/signoff/acq_subcarrier/report.json"
 
 [[macro]]
 name  = "deskew_pll"
