@@ -18,7 +18,10 @@ come from the first review and rows R2-1 to R2-6 from a second reading of the
 fixed plan. Rows FC-1 to FC-5 come from the review of the change that forwards
 the core clock for PLL bypass, which answered R2-3. Rows L-1 to L-3 are faults
 that later runs found, and rows L-4 and L-5 findings on release 1.2 that
-release 1.3 answers. Rows SP-1 to SP-9 come from the review of the spare-cell
+release 1.3 answers, L-4 closed at release 1.4. Rows SG-1 to SG-5 come from
+the review of the 1,125 MHz speed grade (section 5.3 of the specification),
+which one reviewer who had no part in it read for budgets and limits across
+both levels, corners and modes. Rows SP-1 to SP-9 come from the review of the spare-cell
 plan of release 1.2 (section 8.5 of the specification), which a reviewer who
 had no part in it read with the requirements alone, before the release's
 layout. Every test named below passes in the simulator on the
@@ -348,9 +351,12 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
        anew scatters the port's flops over 17 runs of scan chain 32. Every
        exception names only ports and clocks, so no constraint changes.
        Keeping the port's flops in one run of their chain is listed for the
-       next base-layer release.
+       next base-layer release. Closed at release 1.4: the stitching gathers
+       the 36 flops clocked through the register port's scan mux into one
+       run at the head of chain 32.
      - Run 32 (the check's own counts reproduced on both layouts, endpoint
-       lists compared), and release 1.3's count of 1,340 in run 33.
+       lists compared), release 1.3's count of 1,340 in run 33, and release
+       1.4's 1,212 in run 36, near the 1,208 that run 32 estimated.
    * - L-5
      - The spare reach limits rest on the formula of section 8.5, and no
        fix had measured a rewired stage against it.
@@ -458,3 +464,77 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
        spares' cells, and section 8.5 lists the count and share of each
        kind.
      - Section 8 and 12 of the specification.
+   * - SG-1
+     - The plan changed only the core clock's period, while ``ref_clk`` was
+       defined at 941.176 ps. With the PLL at one to one, ``core_clk``
+       derived from it inherits that period, and flat timing shows +33.9 ps
+       where the fast grade has −18.4 ps. Kept as separate clocks of 941.176
+       and 888.889 ps, the north inputs counted from the tap get a 52.3 ps
+       setup relation and all fail.
+     - high
+     - ``ref_clk``, ``core_clk`` in func and bypass and the forwarded clocks
+       all take the grade's period from one ``clock_period.sdc`` in each
+       grade's constraint folder, which every mode file of the grade reads
+       first. The fast grade's locked limits give every one of them
+       888.889 ps, and the integration notes give the PLL a lock range of
+       1.0625 to 1.125 GHz.
+     - Sign-off of both fast configurations (their clock periods in the
+       constraint report), and flat timing at 888.889 ps, which prints the
+       period of every clock that it reads and fails when the family's
+       periods differ (runs 36 and 38).
+   * - SG-2
+     - An SLVT swap judged at placement on ideal clocks, with a hold gate at
+       FF alone, passes a cell with 22 ps of hold that 25 ps of capture skew
+       and OCV after the clock tree take negative. Hold repair then pads the
+       paths that were swapped for setup, and SS hold on the SRAM read paths
+       with the early SRAM clock is never checked.
+     - medium
+     - The swap is a stage of its own after clock tree synthesis on
+       propagated clocks and again on the routed database. A cell is swapped
+       only while every path through it keeps 20 ps of hold at SS and FF,
+       checked in func and, at the top, in bypass, and the design is timed
+       again after each batch, with reverts. SRAM read paths pass the same
+       guard at SS. The stage reports its batches, the shares of each
+       threshold and the hold buffers that repair adds after it.
+     - The swap reports of runs 36 to 38, and sign-off hold at SS and FF in
+       every mode of both grades (run 38).
+   * - SG-3
+     - The fast grade kept the macro powers of 2.0, 2.5 and 5 mW, which
+       belong to 1.0625 GHz, understating the partition's macro power by
+       0.6 mW and the PLL rail's current by 5.9%.
+     - medium
+     - The fast grade's locked limits take 2.12, 2.65 and 5.3 mW. The
+       workload bench runs at 888.889 ps through its period argument, named
+       in the fast configurations, and the leakage is that of the routed
+       cells with their thresholds.
+     - IR and power of both fast configurations, and the PLL rail's drop at
+       both grades (run 38).
+   * - SG-4
+     - The north ports in func keep +6.4 ps from the tap at 888.889 ps and
+       no step targets them. OCV of 5% falls on both the tap and register
+       branches, about 47 ps, so each picosecond of added insertion costs
+       0.1 ps, and 600 ps of insertion would leave −6.6 ps. The south ports
+       from the tap were missing from the table.
+     - high
+     - Insertion is held at release 1.2's 486 ps or less. The north and
+       south ports are judged from the tap at every step. The partition's
+       north budgets carry the derates of the top's part of both branches,
+       31 ps at SS and 19 ps at FF (section 11.2 of the specification), so
+       the partition closes its inputs for them and no late port clock was
+       needed.
+     - Flat timing in func at SS and FF with both references on the
+       layouts of runs 36 and 38: north ports +25.2 ps from the tap on
+       run 36's layouts, south ports +23.2 ps of hold at FF, insertion
+       467.4 ps at SS.
+   * - SG-5
+     - The plan named no area for the cells that sizing and hold repair add,
+       and the measured outline leaves 69 um² at the top and 19 um² in the
+       partition below their die-area goals.
+     - low
+     - The outline is release 1.2's, fixed in the flow's settings. The
+       floorplan check holds the routed partition within one point of 52%,
+       and synthesis keeps the standard grade's constraints, because at the
+       fast grade it upsized the netlist to 53.0%, at the window's edge.
+       Threshold swaps add no area.
+     - The floorplan check at every step of runs 35 to 38 (52.4% and then
+       52.8%), and the die-area goals in both fast sign-offs.

@@ -17,25 +17,19 @@ flat spine and the deskew PLL. Its function, floorplan and budgets are given in
 the Furling-ACQ Specification, and its ports and registers in the Furling-ACQ
 Interface Description.
 
-The figures in these notes come from release 1.3, release 1.2's routed
-partition of run 29 and its routed top with the metal-only ECO of run 33,
-unless a row names another run. The block measures 825.8 x 138.0 um.
+The figures in these notes come from release 1.4, the routed layouts of
+runs 36 to 38 with their sign-off at both grades, unless a row names another
+run. The block measures 825.8 x 138.0 um.
 
-Release 1.3 adds the sticky flag ``HELD`` as ``STATUS`` bit 11 (revision
-1.2 of the Interface Description). It is made from nine spare cells of the
-spine on the metal and via layers M1 to M5 and V1 to V4 alone. The
-partition's views are the files of release 1.2, and the block's cells,
-places, fill, pins, outline, clock tree and every layer from V5 up are
-release 1.2's, so the abstract and the pin positions below hold for both
-releases.
-
-Release 1.2 is a new base-layer release. It has revision 1.1's function,
-where the south results hold the last good values that release 1.0 drove to
-zero, and it adds spare cells to both levels for later metal-only fixes
-(section 9). The partition is 0.54 um wider than in release 1.0, so the
-block is 4.5 um wider, and every pin of the north edge and of the spine's
-south edge has moved with its partition or with the spine. Pin order, edges,
-layers, clocks, modes and budgets are those of release 1.0.
+Release 1.4 is a new base-layer release that serves two speed grades from
+one layout: 1.0625 GHz (941.176 ps) and 1.125 GHz (888.889 ps). Its
+function is revision 1.3's, with the sticky flag ``HELD`` in ``STATUS`` bit
+11 (revision 1.2 of the Interface Description), now built as ordinary logic
+of the spine. Its outline, partition slots, pins, pin order, edges, layers,
+clocks, modes and budgets are those of release 1.2 and 1.3, so a chip
+floorplan for either fits it. The partition's views, the block's cells and
+its timing views are new. Both levels carry spare cells for later metal-only
+fixes (section 9).
 
 
 2 Pins
@@ -87,11 +81,20 @@ The clocks to be connected are listed below.
 ==============  ===========  ==============================================================================
 Pin             Frequency    Connection
 ==============  ===========  ==============================================================================
-``ref_clk``     1.0625 GHz   the demultiplexer's clock, delivered in phase with the clock that launches the
-                             north data and captures the south data
+``ref_clk``     1.0625 or    the demultiplexer's clock, delivered in phase with the clock that launches the
+                1.125 GHz    north data and captures the south data, at the grade that the chip runs
 ``reg_clk``     250 MHz      the register host's clock, any phase
 ``scan_clk``    100 MHz      the chip's scan shift clock
 ==============  ===========  ==============================================================================
+
+The block is closed at 1.125 GHz and signed off at both grades. The PLL
+multiplies by one, so ``core_clk`` and the forwarded clocks take the period
+of ``ref_clk``. Both grades assume of the PLL that it locks over 1.0625 to
+1.125 GHz and that its jitter stays within the 28 ps setup uncertainty of
+the core clock at either end. The PLL's views state no frequency, so that
+range is the clocking team's to confirm. The block's constraints for each
+grade stand in a folder of their own, and only the clock period differs
+between them (section 8).
 
 3.1 Functional Mode
 -------------------
@@ -100,16 +103,17 @@ In func the PLL locks to ``ref_clk`` with its feedback taken from a branch of
 the block's own tree, so the feedback tap arrives in phase with ``ref_clk`` at
 its pin and the tree's insertion is cancelled. The neighbours keep their own
 clock, and the north and south budgets hold against the clock that arrives
-at ``ref_clk``. On the routed block the tap arrives 16.5 ps after the mean
-of the port registers at the slow corner and 3.2 ps after it at the fast
+at ``ref_clk``. On the routed block the tap arrives 13.7 ps after the mean
+of the port registers at the slow corner and 0.9 ps before it at the fast
 corner. The block's sign-off counts the north and south budgets from the
 mean arrival, and its flat timing counts them from the tap as well, with the
 worse of the two binding. Flat timing is the check of record for the tap,
 because the sign-off reads every port delay against the mean register
 arrival and cannot take a second reference (Furling-ACQ Design Review, row
-R2-2). Counted from the tap, it gives the north ports 58.7 ps of setup at
-the slow corner (lane 0, whose port registers stand 34.3 ps before the tap)
-and the south ports 29.8 ps of hold at the fast corner. The forwarded clock
+R2-2). Counted from the tap at 1.125 GHz, it gives the north ports 47.2 ps
+of setup at the slow corner (lane 0, whose port registers stand 27.9 ps
+before the tap) and the south ports 26.2 ps of hold at the fast corner. At
+1.0625 GHz the setup margins are 52.3 ps larger and hold is the same. The forwarded clock
 outputs are held low in this mode.
 
 3.2 Bypass
@@ -117,7 +121,8 @@ outputs are held low in this mode.
 
 In bypass ``ref_clk`` drives the core tree directly and nothing removes the
 tree's insertion, so the port registers are clocked about 520 ps after
-``ref_clk`` at the slow corner (517 ps on average in run 29). The block
+``ref_clk`` at the slow corner (523 ps on average over the north port
+registers). The block
 therefore forwards its core clock on nine outputs, one for each subcarrier
 lane and one for the results, and the budgets of bypass count from these
 clocks at their pins. The neighbours must do the following in bypass:
@@ -141,7 +146,7 @@ shift ends. The exact cycles are given in the Interface Description, section
 1.2.
 
 Each forwarded clock's latency from the edge at ``ref_clk`` is listed below,
-measured by flat timing across both levels on the routed layout of run 29.
+measured by flat timing across both levels on the routed layout of run 38.
 It is taken at the port buffer under the pin, as the mean of the early and
 late arrivals, which leaves out the 5% derates that sign-off applies. The
 last column gives the clock's offset from the mean arrival at the registers
@@ -152,27 +157,27 @@ budgets with these offsets.
 Clock                       SS           FF           After its port registers'
                                                       mean, SS and FF
 ==========================  ===========  ===========  ==============================
-``north_sc0_clk_out``       527.0 ps     300.3 ps     23.8 and 7.6 ps
-``north_sc1_clk_out``       548.8 ps     308.2 ps     25.5 and 9.0 ps
-``north_sc2_clk_out``       538.7 ps     299.6 ps     26.5 and 9.5 ps
-``north_sc3_clk_out``       549.0 ps     302.6 ps     26.8 and 9.7 ps
-``north_sc4_clk_out``       548.3 ps     302.3 ps     26.5 and 9.3 ps
-``north_sc5_clk_out``       538.4 ps     299.2 ps     26.6 and 9.6 ps
-``north_sc6_clk_out``       545.7 ps     307.0 ps     24.5 and 8.2 ps
-``north_sc7_clk_out``       547.7 ps     312.2 ps     26.7 and 9.6 ps
-``south_clk_out``           509.8 ps     282.0 ps     −29.0 and −20.6 ps
+``north_sc0_clk_out``       528.5 ps     299.1 ps     18.8 and 1.4 ps
+``north_sc1_clk_out``       550.4 ps     308.8 ps     20.0 and 2.4 ps
+``north_sc2_clk_out``       533.8 ps     296.9 ps     18.8 and 1.7 ps
+``north_sc3_clk_out``       550.5 ps     304.4 ps     22.4 and 3.9 ps
+``north_sc4_clk_out``       548.9 ps     303.1 ps     20.7 and 2.5 ps
+``north_sc5_clk_out``       536.7 ps     298.5 ps     22.1 and 3.7 ps
+``north_sc6_clk_out``       544.5 ps     305.5 ps     18.0 and 1.0 ps
+``north_sc7_clk_out``       548.3 ps     312.2 ps     19.0 and 1.7 ps
+``south_clk_out``           483.8 ps     266.5 ps     −45.8 and −31.6 ps
 ==========================  ===========  ===========  ==============================
 
 The block's timing views for bypass carry each forwarded clock's latency as
 an early and a late arc from ``ref_clk`` to its port (section 8). The views
-built from run 29 give the ranges below, and every latency of the table
+built from run 38 give the ranges below, and every latency of the table
 above lies inside its clock's range.
 
 ==========================  ====================  ====================  ====================
 Clocks                      SS                    TT                    FF
 ==========================  ====================  ====================  ====================
-``north_sc<k>_clk_out``     478.1 to 573.1 ps     348.0 to 412.9 ps     273.5 to 323.6 ps
-``south_clk_out``           466.2 to 528.8 ps     335.9 to 380.2 ps     260.0 to 293.6 ps
+``north_sc<k>_clk_out``     481.2 to 573.2 ps     350.0 to 414.1 ps     273.2 to 324.7 ps
+``south_clk_out``           442.1 to 501.7 ps     317.9 to 360.1 ps     245.7 to 277.5 ps
 ==========================  ====================  ====================  ====================
 
 3.3 Shift
@@ -206,7 +211,7 @@ Ports                                     Setup                Hold             
 An input budget is the latest arrival of the data after the edge, and an
 output budget the time that the neighbour needs before its own capturing
 edge. In func flat timing holds the north and south ports to both
-references and meets both on run 29, so the neighbours can count from
+references and meets both at both grades on run 38, so the neighbours can count from
 ``ref_clk`` (section 3.1). The project's mode files of the SDC define the
 mean-arrival references with a procedure of the sign-off installation
 (``at_mean_arrival``), which names the port register clock pin nearest the
@@ -250,10 +255,11 @@ mesh, which must be fed from the bumps above it. The PLL has its own rail,
 joined to ``VDD``. Its M9 pin has two stripes over the PLL, at x = 410.7 um
 and x = 416.1 um, from y = 115.6 to 133.6 um. Inside the block ``VDD_PLL`` runs on M8 straps over the
 PLL and its halo, where the core's M8 straps stop, and rises to M9 there. The
-PLL shares ``VSS`` with the core and is taken to draw 5 mW (7.1 mA). The
-drop analysis of run 29 loads ``VDD_PLL`` with 10 mW, the PLL view's 5 mW of
-leakage and the 5 mW that the specification adds, so the rail's drop below
-is taken at twice the stated load.
+PLL shares ``VSS`` with the core and is taken to draw 5 mW (7.1 mA) at
+1.0625 GHz and 5.3 mW (7.6 mA) at 1.125 GHz. The drop analysis of run 38
+loads ``VDD_PLL`` with the PLL view's 5 mW of leakage and the grade's 5 or
+5.3 mW on top, so the rail's drop below is taken at about twice the stated
+load.
 
 The static IR limit of 3% on the core rail is shared between the levels,
 because their drops add: 1% inside a partition and 2% in the top level's
@@ -265,21 +271,22 @@ the bumps as ideal and spread over every M9 strap. They rest on the
 typical-only SRAM models and on the PLL's assumed power, so they are
 estimates.
 
-==============================  ===================  ==========  ========
-Drop                            Measured             Limit       Run
-==============================  ===================  ==========  ========
-``VDD``, top-level grid         1.01% (7.06 mV)      2%          29
-``VSS``, top-level grid         1.68% (11.8 mV)      2%          29
-``VDD_PLL``, top-level grid     0.28% (1.95 mV)      2%          29
-Inside a partition              0.82% (5.74 mV)      1%          29
-==============================  ===================  ==========  ========
+==============================  ===================  ===================  ==========  ========
+Drop                            1.125 GHz            1.0625 GHz           Limit       Run
+==============================  ===================  ===================  ==========  ========
+``VDD``, top-level grid         0.57% (3.95 mV)      0.53% (3.73 mV)      2%          38
+``VSS``, top-level grid         1.73% (12.1 mV)      1.68% (11.8 mV)      2%          38
+``VDD_PLL``, top-level grid     0.29% (2.01 mV)      0.28% (1.95 mV)      2%          38
+Inside a partition              0.87% (6.08 mV)      0.82% (5.73 mV)      1%          38
+==============================  ===================  ===================  ==========  ========
 
 The top-level grid dropped at most 0.30% at the partitions' supply pins in
 run 20, so a partition cell saw at most 1.12% of the core rail inside the
-block. That figure was not measured again for release 1.2, whose worst
-top-level drop is 0.18 points higher. The worst ``VSS`` drop lies at the PLL, whose current leaves through
-the ``VSS`` straps over it. The whole block draws 473.5 mW on the workload
-(run 29, an estimate).
+block. That figure was not measured again for release 1.2 or 1.4. The worst
+``VSS`` drop lies at the PLL, whose current leaves through the ``VSS``
+straps over it. The whole block draws 506.5 mW on the workload at 1.125 GHz
+and 478.2 mW at 1.0625 GHz (run 38, estimates), with the partitions' SLVT
+cells in.
 
 The partition's LEF cuts each M5 supply pin into 5.4 um pieces, counted from
 the partition's origin. A chip that places the partition itself must cross
@@ -335,12 +342,13 @@ Netlist                         both levels                 one flat netlist of 
                                                             two levels together by an equivalence run and
                                                             checked to connect the same pins (run 22)
 SPEF                            each level                  extracted parasitics of the routed layout
-SDC                             both levels                 every mode of each level, and the port and crossing
+SDC                             both levels                 every mode of each level at each grade, the grade's
+                                                            clock period file, and the port and crossing
                                                             constraints that the block's func and bypass share,
                                                             as the project writes them, with their reasons
 SDC, resolved                   both levels                 func, bypass and shift of the block, func and shift
-                                                            of the partition, each resolved on the routed
-                                                            layout and standing alone (section 4)
+                                                            of the partition at each grade, each resolved on the
+                                                            routed layout and standing alone (section 4)
 Partition budgets               ``acq_subcarrier``          the port budgets of the partition, checked against its
                                                             sign-off configuration
 Spare cell map                  each level                  every spare gate and flop with its place, tied inputs
@@ -349,6 +357,10 @@ PLL views                       ``deskew_pll``              LEF, Liberty at the 
                                                             and the behavioural model
 Integration notes               ``furling_acq``             this document
 ==============================  ==========================  ======================================================
+
+The manifest names the grade of every timing view. The Liberty views, the
+SPEF and the partition budgets hold at both grades, since only the period
+differs, and are written at 1.125 GHz.
 
 The PLL views are written by the project and stand in for the PLL until the
 clocking team's own views arrive. The chip can time the block from its
@@ -373,13 +385,14 @@ partition's own frame.
 
 The groups of each level and the largest distance from the standard-cell
 rows to the nearest spare of any kind are listed below, as the floorplan
-check measured them on the routed layouts of release 1.2.
+check measured them on the routed layouts of release 1.4. The limits follow
+the 1.125 GHz grade (Specification, section 8.5).
 
 ==================  ======  ===========  ================================
 Level               Groups  Reach limit  Largest distance
 ==================  ======  ===========  ================================
-``acq_subcarrier``  23      27 um        25.8 um (buf)
-``furling_acq``     13      69 um        26.4 um (inv), in the spine
+``acq_subcarrier``  23      29 um        25.4 um (buf)
+``furling_acq``     13      62 um        26.5 um (flop), in the spine
 ==================  ======  ===========  ================================
 
 The spare cell map of each level (``acq_subcarrier_spares.csv`` and
@@ -400,13 +413,9 @@ uses the map as follows:
 A fix inside the partition changes the partition's layout, and therefore all
 eight copies of it.
 
-Release 1.3 has used nine spine spares in this way for the held flag: the
-two inverters, the NAND, the NOR, the OAI22, the AO22 and the flop of
-``spare_g11``, and the buffers of ``spare_g00`` and ``spare_g04``. Release
-1.3's map of the block marks them in its ``used`` column and gives the net
-on each of their pins in place of the tie cells. With them taken, the
-largest distance from the spine's rows to a free spare of each kind is 35.8
-um (buf), within the limit of 69 um. The partition's spares are all unused.
+Release 1.3 used nine spine spares in this way for the held flag. Release
+1.4 builds the flag as ordinary logic on new base layers, so every spare of
+both levels is free again.
 
 
 10 Runs and Estimates
@@ -417,40 +426,37 @@ The checks that stand behind these notes are listed below.
 ==========================================  =====  ==================================================================
 Check                                       Run    Result
 ==========================================  =====  ==================================================================
-Sign-off of the partition                   29     SIGNOFF PASS, setup +34.0 ps at SS, hold +9.1 ps at FF, die
-                                                   11,681 um², with its 23 spare groups
-Sign-off of the block                       29     OPEN once the figures were recorded (run 30). Every check
-                                                   passes except mutants, where the main testbench alone
-                                                   catches 25 of 30 (83.3% against 85%) and the control logic
-                                                   20 of 20. Setup +66.0 ps in func and bypass at SS, hold
-                                                   +8.8 ps in shift at FF, DRC clean. The 12 testbench runs
-                                                   and the gate-level runs pass.
-Flat timing, func and bypass, SS and FF     29     passes, worst setup +33.9 ps at SS (inside the partitions)
-                                                   and worst hold +9.1 ps at FF
-Clock skew check, SS, TT and FF             29     passes, skew 45.9 ps and insertion 485.7 ps at SS
+Sign-off of the partition                   38     SIGNOFF PASS at both grades, setup +28.5 ps at 1.125 GHz and
+                                                   +80.8 ps at 1.0625 GHz at SS, hold +7.2 ps at FF, die
+                                                   11,681 um², with its 23 spare groups; release run PASS at
+                                                   1.125 GHz
+Sign-off of the block                       38     OPEN at both grades. Every check passes except mutants,
+                                                   where the main testbench alone catches 25 of 30 (83.3%
+                                                   against 85%) and the control logic 20 of 20. Setup +47.9 ps
+                                                   at 1.125 GHz and +100.2 ps at 1.0625 GHz at SS, hold
+                                                   +10.7 ps at FF, DRC clean. The release run at 1.125 GHz
+                                                   fails on mutants alone
+Flat timing, func and bypass, SS and FF     38     passes at both grades, worst setup +29.0 ps at 1.125 GHz
+                                                   and +81.3 ps at 1.0625 GHz at SS (inside the partitions),
+                                                   worst hold +9.2 ps at FF, every clock of the core family
+                                                   at the grade's period
+Clock skew check, SS, TT and FF             38     passes, skew 41.8 ps and insertion 477.0 ps at SS
 Four-state simulation                       RTL    every control output known after reset, and the nine
                                                    forwarded clocks known in func and bypass
-Floorplan and spare check, routed           29     passes at both levels, spare reach 25.8 um (limit 27 um)
-                                                   and 26.4 um (limit 69 um), every spare input tied
-Hand-off views                              29     built, with the forwarded clocks' arcs of section 3.2 and
-                                                   the spare cell maps of section 9
-Resolved constraints, five modes            29     each gives the same slack at every port and for the
-                                                   level at SS and FF as the project's constraints (the
-                                                   read-back was seen to fail with one port's delays left out
-                                                   in run 23)
-Flat netlist against the two levels         29     equal by an equivalence run, register by register, with the
+Floorplan and spare check, routed           38     passes at both levels, spare reach 25.4 um (limit 29 um)
+                                                   and 26.5 um (limit 62 um), every spare input tied,
+                                                   partition utilization 52.8%
+SLVT share, routed netlists                 38     0.42% of the partition's cells, 0.37% of all levels
+Hand-off views                              38     built, with the forwarded clocks' arcs of section 3.2, the
+                                                   spare cell maps of section 9 and the grade of each timing
+                                                   view in the manifest
+Resolved constraints, ten files             38     five modes at two grades, each giving the same slack at
+                                                   every port and for the level at SS and FF as the
+                                                   project's constraints
+Flat netlist against the two levels         38     equal by an equivalence run, register by register, with the
                                                    pins of the 40 SRAMs and the PLL compared and glitches on
                                                    clocks and resets not looked for; and the same instances
-                                                   and connections. The run was seen to fail on a flat
-                                                   netlist with one inverter input tied low in run 22
-ECO of release 1.3, sign-off                33     OPEN, on mutants alone (25 of 30, release 1.2's five survivors).
-                                                   Frozen: no cell added, removed, resized or moved, base layers,
-                                                   pins, outline, clock tree and V5 to Pad unchanged, 21 nets
-                                                   rerouted. Timing as release 1.2 in every mode and corner
-ECO of release 1.3, own checks              33     scan shift, flat timing, skew, floorplan and spare items with
-                                                   the used spares, four-state simulation and the SLVT share pass
-Hand-off of release 1.3                     33     the partition's and the PLL's views, the block's LEF and the
-                                                   constraints equal release 1.2's file by file
+                                                   and connections
 ==========================================  =====  ==================================================================
 
 The following were not run: flat timing at the typical corner, flat timing

@@ -34,7 +34,7 @@ Name                            Dir    Width  Clock         Meaning
 ``north_sc<k>_valid``           in     1      core_clk      the word is accepted when high
 ``north_sc<k>_sof``             in     1      core_clk      superframe marker, taken only with valid high
 ``north_sc<k>_clk_out``         out    1      (clock)       lane k's forwarded core clock, running in bypass only (section 1.2)
-``ref_clk``                     in     1      (clock)       1.0625 GHz reference from the demultiplexer
+``ref_clk``                     in     1      (clock)       1.0625 or 1.125 GHz reference from the demultiplexer, by grade
 ``south_valid``                 out    1      core_clk      one-cycle pulse per result
 ``south_dispersion``            out    24     core_clk      fitted slope (section 3)
 ``south_freq_offset``           out    16     core_clk      weighted mean phase (section 3)
@@ -414,4 +414,7 @@ Revision  Change
           of ``STATUS`` or a core reset. A read in the cycle of such a result returns the flag as it
           stood, and the flag stays set (sections 4.4, 6.1 and 6.2). Ports, addresses, latencies,
           bits [10:0] of ``STATUS`` and the other registers are unchanged.
+1.3       the 1,125 MHz speed grade: ``ref_clk`` and with it the core clock and the forwarded
+          clocks may run at 1.125 GHz as well as 1.0625 GHz. Ports, registers, cycle counts and
+          the budgets in picoseconds are those of revision 1.2.
 ========  =========================================================================================

@@ -1496,7 +1496,8 @@ Revision  Change
 1.3       ``STATUS`` bit 11 ``HELD``, a sticky flag of a held result (section 3.5, and revision 1.2
           of the Interface Description), made on release 1.2's base layers from nine spine spares
           (section 8.5). Ports, pins, outline, partitions and the other registers are unchanged.
-1.4       the 1,125 MHz speed grade (section 5.3): one new layout of both levels, closed at
+1.4       the 1,125 MHz speed grade (section 5.3, and revision 1.3 of the Interface
+          Description): one new layout of both levels, closed at
           888.889 ps and signed off at both grades, with the held flag of revision 1.3 in the RTL
           and its register an ordinary scan flop. The partition's north budgets carry the derates
           of the tap and register branches (section 11.2), the spare reach limits follow the fast

@@ -45,6 +45,10 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 32   furling_acq     excepted endpoints  +66.0 ps  0      +8.8 ps   ``-``     ``-``  release 1.2's layout
 33   furling_acq     ECO, sign-off OPEN  +66.0 ps  0      +8.8 ps   0         0      die 113,931 um², 0 cells added
 34   both levels     clean release 1.3   +34.0 ps  0      +8.8 ps   0         0      as runs 29 and 33
+35   acq_subcarrier  sign-off FAIL       −1.3 ps   −2.4   +1.9 ps   0         0      6,089 um² cells, fast synthesis
+36   both levels     sign-off, 888.9 ps  +15.0 ps  0      +9.2 ps   0         0      52.4% of 11,562 um²
+37   acq_subcarrier  routed, regions     +21.6 ps  0      +6.9 ps   0         0      52.8% of 11,562 um², 0.42% SLVT
+38   both levels     release 1.4         +28.5 ps  0      +7.2 ps   0         0      die 11,681 and 113,931 um²
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -79,4 +83,11 @@ routing trials of release 1.3's metal-only ECO, which hold its nets below
 M6, and run 32 the trace of the top's excepted endpoints on release 1.2.
 Run 33 is release 1.3, the ECO that adds the held flag from spine spares on
 release 1.2's routed top, open only on its mutant score. Run 34 rebuilds
-release 1.2 and the ECO from a clean checkout, with the same layouts.
+release 1.2 and the ECO from a clean checkout, with the same layouts. Runs
+35 to 38 build release 1.4 at 888.889 ps: run 35 times release 1.2's
+layouts at the new period and gives the first partition's failed sign-off
+on its north inputs, run 36 closes both levels and gives the partition's
+fast sign-off, run 37 the routed partition after the spare regions' swap,
+in the routing stage's own figures, and run 38 the release at both grades,
+whose row gives the fast grade's partition setup and hold, the worse of
+each.
