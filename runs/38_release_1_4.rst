@@ -24,7 +24,7 @@ Configuration                  Verdict                                          
 =============================  ==================================================  ==============
 ``acq_subcarrier_1125``        SIGNOFF PASS, 28 passed                             SIGNOFF PASS
 ``acq_subcarrier``             SIGNOFF PASS, 28 passed                             not run
-``furling_acq_1125``           SIGNOFF OPEN, 28 passed, open: mutants              @TOPRELEASE@
+``furling_acq_1125``           SIGNOFF OPEN, 28 passed, open: mutants              SIGNOFF FAIL
 ``furling_acq``                SIGNOFF OPEN, 28 passed, open: mutants              not run
 =============================  ==================================================  ==============
 
