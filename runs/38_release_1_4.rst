@@ -41,9 +41,42 @@ Top IR VSS, VDD, VDD_PLL (estimates)    1.73, 0.57, 0.29%   1.68, 0.53, 0.28%
 Timed and excepted endpoints, top       26,743 and 1,212    26,743 and 1,212
 ======================================  ==================  ==================
 
+Setup and hold by mode and corner, from the sign-off reports of both grades,
+are listed below beside release 1.2's top (run 33's table of run 29). The
+partition's release 1.2 figures were kept only as the worst of each, +34.0
+and +9.1 ps.
+
+=========  ======  =====  ======  ===========  ==========  ==========
+Level      Mode    Check  Corner  1.2 (ps)     1.4 fast    1.4 std
+=========  ======  =====  ======  ===========  ==========  ==========
+top        func    setup  SS      +66.0        +47.9       +100.2
+top        func    setup  FF      +308.3       +270.2      +322.5
+top        func    hold   SS      +34.6        +34.2       +34.2
+top        func    hold   FF      +11.4        +10.7       +10.7
+top        bypass  setup  SS      +66.0        +47.9       +100.2
+top        bypass  setup  FF      +328.5       +232.7      +285.0
+top        bypass  hold   SS      +34.6        +34.2       +34.2
+top        bypass  hold   FF      +11.4        +10.7       +10.7
+top        shift   setup  SS      +5632.7      +5655.1     +5655.1
+top        shift   setup  FF      +6256.6      +6287.0     +6287.0
+top        shift   hold   SS      +22.0        +34.2       +34.2
+top        shift   hold   FF      +8.8         +10.7       +10.7
+partition  func    setup  SS      ``-``        +28.5       +80.8
+partition  func    setup  FF      ``-``        +186.7      +238.9
+partition  func    hold   SS      ``-``        +30.9       +30.9
+partition  func    hold   FF      ``-``        +7.2        +7.2
+partition  shift   setup  SS      ``-``        +693.8      +746.1
+partition  shift   setup  FF      ``-``        +772.9      +825.2
+partition  shift   hold   SS      ``-``        +30.9       +30.9
+partition  shift   hold   FF      ``-``        +7.2        +7.2
+=========  ======  =====  ======  ===========  ==========  ==========
+
 Against release 1.2 (run 29) at 941.176 ps the partition gains 46.8 ps of
-setup and the top 34.2 ps, since both are now closed at 888.889 ps. Hold falls by 1.9 ps in the
-partition and rises by 1.9 ps at the top. The top's open item is release
+setup and the top 34.2 ps, since both are now closed at 888.889 ps. Hold
+falls by 1.9 ps in the partition and rises by 1.9 ps at the top, where the
+worst hold in shift, which release 1.2 had on a scan link between the
+register port's tree and the core's, rose from +8.8 to +10.7 ps, the same as
+in func. Which path sets it now was not traced. The top's open item is release
 1.0's mutant score, 25 of 30 against 26, with the same five survivors at
 both grades::
 
