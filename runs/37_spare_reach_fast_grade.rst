@@ -46,8 +46,11 @@ floorplan check's test on the routed top showed. Spare groups now stand
 
 On the new layouts the pass took 86 cells after the clock tree and 118 on
 the routed partition, 24 held back and 9 reverted by the guard, and 125
-cells (0.42%) are SLVT. The tenth percentiles and the limits are listed
-below.
+cells (0.42%) are SLVT. The hold repair of the routing stage after the swap
+added 408 hold buffers to the partition and 659 to the top, as the stage's
+reports count them, and the top's swap after its clock tree took 15 cells
+from +7.4 to +10.9 ps, none reverted in bypass. The tenth percentiles and
+the limits are listed below.
 
 =======================================  ==================  ==================
 Figure                                   Partition           Spine
