@@ -536,5 +536,6 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
        and synthesis keeps the standard grade's constraints, because at the
        fast grade it upsized the netlist to 53.0%, at the window's edge.
        Threshold swaps add no area.
-     - The floorplan check at every step of runs 35 to 38 (52.4% and then
-       52.8%), and the die-area goals in both fast sign-offs.
+     - The floorplan check on the routed partition at each step of runs 36
+       to 38 (53.0%, 52.4% and 52.8%), and the die-area goals in both fast
+       sign-offs.
