@@ -49,6 +49,7 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 36   both levels     sign-off, 888.9 ps  +15.0 ps  0      +9.2 ps   0         0      52.4% of 11,562 um²
 37   acq_subcarrier  routed, regions     +21.6 ps  0      +6.9 ps   0         0      52.8% of 11,562 um², 0.42% SLVT
 38   both levels     release 1.4         +28.5 ps  0      +7.2 ps   0         0      die 11,681 and 113,931 um²
+39   both levels     clean release 1.4   +28.5 ps  0      +7.2 ps   0         0      as run 38
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -90,4 +91,5 @@ on its north inputs, run 36 closes both levels and gives the partition's
 fast sign-off, run 37 the routed partition after the spare regions' swap,
 in the routing stage's own figures, and run 38 the release at both grades,
 whose row gives the fast grade's partition setup and hold, the worse of
-each.
+each. Run 39 rebuilds release 1.4 from a clean checkout, with the same
+layouts.
