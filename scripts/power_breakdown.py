@@ -41,6 +41,11 @@ from flatten_netlist import NetlistError, bits, read_netlist  # noqa: E402
 
 TOLERANCE = 0.001
 KINDS = ("clock", "register", "combinational", "macro")
+
+# Clock cells whose every sink lies in one unit, which a gate at that unit
+# stops. The rest of the tree also feeds other units.
+UNSHARED = "unshared clock"
+COLUMNS = ("clock", UNSHARED, "register", "combinational", "macro")
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 PORTS = "(ports)"
@@ -60,7 +65,8 @@ RULE = ("The units are the module instances of the level's RTL, and the SRAM, cl
         "cells away, then to the unit named first in the RTL. A cell that reaches output ports alone "
         "goes to (ports), and one that reaches nothing to (unconnected). The clock network is every "
         "clock gate, every cell in the fan-in of a clock pin, and the buffers and inverters that carry "
-        "clock nets on to ports and macros.")
+        "clock nets on to ports and macros. Its unshared part is the cells whose every sink lies in the "
+        "unit, which a clock gate for that unit would stop.")
 
 
 class BreakdownError(Exception):
@@ -559,24 +565,28 @@ def milliwatts(value):
     return f"{value * 1000:.3f}"
 
 
+def total_of(row):
+    return sum(row[kind] for kind in KINDS)
+
+
 def unit_rows(table, order, registers, sinks):
     rows = []
-    totals = defaultdict(float)
+    totals = dict.fromkeys(COLUMNS, 0.0)
     for unit in order:
-        if unit not in table:
+        # Fill and tap cells carry no power and make a row of zeros
+        if unit not in table or not (any(table[unit].values()) or registers.get(unit) or sinks.get(unit)):
             continue
         power = table[unit]
-        total = sum(power[kind] for kind in KINDS)
-        rows.append([unit] + [milliwatts(power[kind]) for kind in KINDS] + [milliwatts(total),
+        rows.append([unit] + [milliwatts(power[column]) for column in COLUMNS] + [milliwatts(total_of(power)),
                     f"{registers.get(unit, 0):,}", f"{sinks.get(unit, 0):,}"])
-        for kind in KINDS:
-            totals[kind] += power[kind]
-    rows.append(["Total"] + [milliwatts(totals[kind]) for kind in KINDS]
-                + [milliwatts(sum(totals.values())), f"{sum(registers.values()):,}", f"{sum(sinks.values()):,}"])
+        for column in COLUMNS:
+            totals[column] += power[column]
+    rows.append(["Total"] + [milliwatts(totals[column]) for column in COLUMNS]
+                + [milliwatts(total_of(totals)), f"{sum(registers.values()):,}", f"{sum(sinks.values()):,}"])
     return rows, totals
 
 
-UNIT_HEADERS = ["Unit", "Clock (mW)", "Registers (mW)", "Comb. (mW)", "Macros (mW)", "Total (mW)",
+UNIT_HEADERS = ["Unit", "Clock (mW)", "Unshared (mW)", "Registers (mW)", "Comb. (mW)", "Macros (mW)", "Total (mW)",
                 "Registers", "Clock sinks"]
 
 
@@ -590,7 +600,7 @@ def read_partition_csv(path):
         raise BreakdownError(f"{path}: no rows")
     try:
         cell = rows[0]["level"]
-        units = [(row["unit"], {kind: float(row[f"{kind}_mw"]) / 1000 for kind in KINDS},
+        units = [(row["unit"], {column: float(row[f"{column.replace(' ', '_')}_mw"]) / 1000 for column in COLUMNS},
                   int(row["registers"]), int(row["clock_sinks"])) for row in rows if row["unit"] != "(allowances)"]
         allowance = sum(float(row["macro_mw"]) / 1000 for row in rows if row["unit"] == "(allowances)")
     except (KeyError, ValueError) as error:
@@ -602,9 +612,9 @@ def read_partition_csv(path):
 # Breakdown
 # ==============================================================================
 
-def breakdown(level, power, unit_of, clock):
+def breakdown(level, power, unit_of, clock, votes):
     """Power (W) by unit and kind, register and clock sink counts."""
-    table = defaultdict(lambda: dict.fromkeys(KINDS, 0.0))
+    table = defaultdict(lambda: dict.fromkeys(COLUMNS, 0.0))
     registers = Counter()
     sinks = Counter()
     counts = Counter()
@@ -628,6 +638,8 @@ def breakdown(level, power, unit_of, clock):
             sinks[unit_of[index]] += level.clock_pins[index]
         table[unit_of[index]][category] += total
         counts[category] += 1
+        if category == "clock" and (index not in votes or 0 < votes[index][1] == votes[index][2]):
+            table[unit_of[index]][UNSHARED] += total
     return table, registers, sinks, counts, failures
 
 
@@ -635,7 +647,7 @@ def whole_block(table, registers, sinks, unit_order, module_of, partition, copie
     """The top's units, its instances of one module on one row, then the partition's units times
     its copies, then the allowances of both levels."""
     _, partition_units, partition_allowance = partition
-    block = defaultdict(lambda: dict.fromkeys(KINDS, 0.0))
+    block = defaultdict(lambda: dict.fromkeys(COLUMNS, 0.0))
     block_registers = Counter()
     block_sinks = Counter()
     order = []
@@ -649,15 +661,15 @@ def whole_block(table, registers, sinks, unit_order, module_of, partition, copie
         name = unit if len(siblings) < 2 else f"{siblings[0]} to {siblings[-1]}"
         if name not in order:
             order.append(name)
-        for kind in KINDS:
-            block[name][kind] += table[unit][kind]
+        for column in COLUMNS:
+            block[name][column] += table[unit][column]
         block_registers[name] += registers.get(unit, 0)
         block_sinks[name] += sinks.get(unit, 0)
     for unit, row, count, sink_count in partition_units:
         name = f"{copies} x {unit}"
         order.append(name)
-        for kind in KINDS:
-            block[name][kind] = copies * row[kind]
+        for column in COLUMNS:
+            block[name][column] = copies * row[column]
         block_registers[name] = copies * count
         block_sinks[name] = copies * sink_count
     order.append("Macro allowances")
@@ -739,11 +751,11 @@ def main():
     except BreakdownError as error:
         print(f"FAIL  {error}")
         return 1
-    table, registers, sinks, kind_counts, failures = breakdown(level, power, unit_of, clock)
+    table, registers, sinks, kind_counts, failures = breakdown(level, power, unit_of, clock, votes)
 
     checks = []
     listed_total = sum(total for _, total in power.values())
-    table_total = sum(sum(row.values()) for row in table.values())
+    table_total = sum(total_of(row) for row in table.values())
     check(checks, failures, "table", table_total, listed_total, "the table does not sum to the power table")
 
     # Allowances and the sign-off figure
@@ -760,7 +772,7 @@ def main():
             failures.append(f"macro {level.names[index]} has no power in the table, no allowance and no breakdown")
     level_total = listed_total + allowance
     if partition:
-        level_total += copies * (sum(sum(row.values()) for _, row, _, _ in partition[1]) + partition[2])
+        level_total += copies * (sum(total_of(row) for _, row, _, _ in partition[1]) + partition[2])
     if figure is not None:
         check(checks, failures, "power table, allowances" + (" and partitions" if partition else ""),
               level_total, figure, "the breakdown does not meet the sign-off figure")
@@ -799,7 +811,7 @@ def main():
     if partition:
         block_rows, block_totals = whole_block(table, registers, sinks, unit_order, dict(units), partition,
                                                copies, allowance)
-        block_total = sum(block_totals.values())
+        block_total = total_of(block_totals)
         block_logic = block_totals["clock"] + block_totals["register"] + block_totals["combinational"]
         heading = f"Whole block at {label}"
         text += [heading, "-" * len(heading), "",
@@ -824,10 +836,10 @@ def main():
     text += [f"    {elapsed:.1f} s", ""]
 
     # Six decimals, so that eight copies of the partition still meet the top's figure
-    csv_rows = [[level.top, unit] + [f"{table[unit][kind] * 1000:.6f}" for kind in KINDS]
-                + [f"{sum(table[unit].values()) * 1000:.6f}", registers.get(unit, 0), sinks.get(unit, 0)]
+    csv_rows = [[level.top, unit] + [f"{table[unit][column] * 1000:.6f}" for column in COLUMNS]
+                + [f"{total_of(table[unit]) * 1000:.6f}", registers.get(unit, 0), sinks.get(unit, 0)]
                 for unit in unit_order if unit in table]
-    csv_rows.append([level.top, "(allowances)", "0", "0", "0", f"{allowance * 1000:.6f}",
+    csv_rows.append([level.top, "(allowances)", "0", "0", "0", "0", f"{allowance * 1000:.6f}",
                      f"{allowance * 1000:.6f}", 0, 0])
     try:
         Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
@@ -835,7 +847,7 @@ def main():
         if args.csv:
             with open(args.csv, "w", newline="") as handle:
                 writer = csv.writer(handle)
-                writer.writerow(["level", "unit"] + [f"{kind}_mw" for kind in KINDS]
+                writer.writerow(["level", "unit"] + [f"{column.replace(' ', '_')}_mw" for column in COLUMNS]
                                 + ["total_mw", "registers", "clock_sinks"])
                 writer.writerows(csv_rows)
     except OSError as error:
