@@ -15,6 +15,7 @@ include tools/tools.mk
 -include scripts/flat.mk
 -include scripts/handoff.mk
 -include scripts/bench_faults.mk
+-include scripts/lockstep.mk
 -include scripts/power.mk
 
 .PHONY: FORCE synth floorplan pdn place cts swap route gds views abstract equivalence ci-flow partition-script \
