@@ -67,6 +67,13 @@ step bench-four-state make bench-four-state
 step bench-held-faults make bench-held-faults
 
 # ==============================================================================
+# Release 1.4 against the working tree, and the runs that must fail
+# ==============================================================================
+
+step lockstep make lockstep
+step lockstep-faults make lockstep-faults
+
+# ==============================================================================
 # Partition flow through global placement, and equivalence
 # ==============================================================================
 
