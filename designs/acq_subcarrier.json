@@ -2,6 +2,7 @@
   "top": "acq_subcarrier",
   "files": [
     "rtl/common/sync_reset.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/sram_1r1w_64x64.sv",
     "rtl/common/sram_1p_256x64.sv",
     "rtl/partition/acq_input.sv",

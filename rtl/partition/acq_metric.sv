@@ -11,16 +11,19 @@ module acq_metric #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      advance,
   input  logic [4*SUM_WIDTH-1:0]    sum_re,
   input  logic [4*SUM_WIDTH-1:0]    sum_im,
   input  logic [4*ENERGY_WIDTH-1:0] sum_energy,
+  input  logic                      window_early,
   input  logic                      window_in,
   input  logic                      first_in,
   input  logic                      last_in,
   output logic [63:0]               metric,
   output logic [4*SUM_WIDTH-1:0]    metric_re,
   output logic [4*SUM_WIDTH-1:0]    metric_im,
+  output logic                      window_late,
   output logic                      window_out,
   output logic                      first_out,
   output logic                      last_out
@@ -43,6 +46,9 @@ module acq_metric #(
     return {index, fraction};
   endfunction
 
+  // Data registers' clock, gated at the end of this file
+  logic data_clk;
+
   // ---------------------------------------------------------------------------
   // Absolute values and energy logarithm
   // ---------------------------------------------------------------------------
@@ -63,7 +69,7 @@ module acq_metric #(
     assign value_im = sum_im[s*SUM_WIDTH +: SUM_WIDTH];
     assign energy   = sum_energy[s*ENERGY_WIDTH +: ENERGY_WIDTH];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (advance) begin
         abs_re[s]     <= ABS_WIDTH'(value_re[SUM_WIDTH-1] ? -value_re : value_re);
         abs_im[s]     <= ABS_WIDTH'(value_im[SUM_WIDTH-1] ? -value_im : value_im);
@@ -105,7 +111,7 @@ module acq_metric #(
     assign part_re   = (ABS_WIDTH - 1)'(abs_re[s] >> 2) + (ABS_WIDTH - 1)'(abs_re[s] >> 3);
     assign part_im   = (ABS_WIDTH - 1)'(abs_im[s] >> 2) + (ABS_WIDTH - 1)'(abs_im[s] >> 3);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (advance) begin
         larger[s]        <= re_larger ? abs_re[s] : abs_im[s];
         smaller_part[s]  <= re_larger ? part_im : part_re;
@@ -135,7 +141,7 @@ module acq_metric #(
   logic [2:0]              tags3;
 
   for (genvar s = 0; s < 4; s++) begin : g_stage3
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (advance) begin
         magnitude[s]      <= SUM_WIDTH'(larger[s]) + SUM_WIDTH'(smaller_part[s]);
         energy_offset3[s] <= energy_offset[s];
@@ -167,7 +173,7 @@ module acq_metric #(
   logic [2:0]              tags4;
 
   for (genvar s = 0; s < 4; s++) begin : g_stage4
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (advance) begin
         log_magnitude[s]  <= log_code(32'(magnitude[s]));
         energy_offset4[s] <= energy_offset3[s];
@@ -202,7 +208,7 @@ module acq_metric #(
     assign difference = signed'(17'(log_magnitude[s])) + energy_offset4[s];
     assign value      = 16'((26'({1'b1, difference[9:0]}) << difference[13:10]) >> 10);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (advance) begin
         if (magnitude_zero[s] || difference[16]) begin
           ratio[s] <= '0;
@@ -225,6 +231,34 @@ module acq_metric #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Clock gate of the data registers
+  // ---------------------------------------------------------------------------
+
+  // Only words of the search window use the metric, so the data registers of
+  // the five stages take the clock only while a window bit is at a stage's
+  // input or one stage ahead of the pipeline: through the window and its
+  // drain. The window, first and last bits stay on the free-running clock, so
+  // a closing stage still passes its bits on. The enable is a register of the
+  // cycle before, forced on while the reset is asserted so that the gated
+  // registers see every reset cycle, and scan shift opens the gate.
+  logic data_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_open <= 1'b0;
+    end else begin
+      data_open <= window_early | window_in | tags1[2] | tags2[2] | tags3[2] | tags4[2];
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clock       (clk),
+    .enable      (data_open | !rst_n),
+    .test_enable (scan_en),
+    .clock_out   (data_clk)
+  );
+
   // Outputs
   for (genvar s = 0; s < 4; s++) begin : g_output
     assign metric[16*s +: 16]                   = ratio[s];
@@ -232,8 +266,9 @@ module acq_metric #(
     assign metric_im[s*SUM_WIDTH +: SUM_WIDTH]  = stage5_im[s];
   end
 
-  assign window_out = tags5[2];
-  assign first_out  = tags5[1];
-  assign last_out   = tags5[0];
+  assign window_late = tags4[2];
+  assign window_out  = tags5[2];
+  assign first_out   = tags5[1];
+  assign last_out    = tags5[0];
 
 endmodule

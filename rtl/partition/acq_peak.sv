@@ -10,10 +10,12 @@ module acq_peak #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  logic [63:0]            metric,
   input  logic [4*SUM_WIDTH-1:0] metric_re,
   input  logic [4*SUM_WIDTH-1:0] metric_im,
+  input  logic                   window_late,
   input  logic                   window_in,
   input  logic                   first_in,
   input  logic                   last_in,
@@ -21,6 +23,7 @@ module acq_peak #(
   input  logic                   trace_read,
   input  logic [7:0]             trace_address,
   output logic [63:0]            trace_data,
+  output logic                   closing,
   output logic                   closed,
   output logic [9:0]             peak_index,
   output logic [15:0]            peak_metric,
@@ -28,6 +31,35 @@ module acq_peak #(
   output logic [SUM_WIDTH-1:0]   peak_im,
   output logic [10:0]            peak_window_start
 );
+
+  // ---------------------------------------------------------------------------
+  // Clock gate of the data registers
+  // ---------------------------------------------------------------------------
+
+  // The word and peak registers and the trace address are used only for
+  // words of the search window, so they take the clock only while a window
+  // bit is one stage ahead, at the input or in the word stage. The window,
+  // first and last bits and the closing flag stay on the free-running clock.
+  // The enable is a register of the cycle before, forced on in reset, and
+  // scan shift opens the gate. The trace SRAM's clock is not gated.
+  logic data_open;
+  logic data_clk;
+  logic [2:0] tags_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_open <= 1'b0;
+    end else begin
+      data_open <= window_late | window_in | tags_word[2];
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clock       (clk),
+    .enable      (data_open | !rst_n),
+    .test_enable (scan_en),
+    .clock_out   (data_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Metric trace
@@ -40,7 +72,7 @@ module acq_peak #(
   assign trace_write   = advance & window_in;
   assign write_address = first_in ? 8'd0 : word_address;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (trace_write) begin
       word_address <= write_address + 8'd1;
     end
@@ -85,9 +117,8 @@ module acq_peak #(
   logic [9:0]           word_index;
   logic [SUM_WIDTH-1:0] word_re;
   logic [SUM_WIDTH-1:0] word_im;
-  logic [2:0]           tags_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (advance) begin
       word_metric <= upper_wins ? high_metric : low_metric;
       word_index  <= {write_address, lane};
@@ -114,7 +145,7 @@ module acq_peak #(
 
   // A marker that arrives while this window's first word is in the pipeline
   // abandons the window, so the shadow copy taken here belongs to it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (take) begin
       peak_metric <= word_metric;
       peak_index  <= word_index;
@@ -133,5 +164,9 @@ module acq_peak #(
       closed <= advance & tags_word[2] & tags_word[0];
     end
   end
+
+  // The flag's next value, from which the refinement's gate opens a cycle
+  // early
+  assign closing = rst_n & advance & tags_word[2] & tags_word[0];
 
 endmodule

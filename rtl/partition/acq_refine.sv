@@ -10,6 +10,8 @@ module acq_refine #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 closing,
   input  logic                 closed,
   input  logic [9:0]           peak_index,
   input  logic [15:0]          peak_metric,
@@ -60,6 +62,36 @@ module acq_refine #(
   end
 
   // ---------------------------------------------------------------------------
+  // Clock gate of the data registers
+  // ---------------------------------------------------------------------------
+
+  // The data registers change only in the cycle of the closing flag and
+  // while busy, so they take the clock only then; the sequence registers
+  // above stay on the free-running clock. The enable is a register of the
+  // cycle before, set from the closing flag's and the busy flag's next
+  // values, forced on in reset, and scan shift opens the gate.
+  logic busy_next;
+  logic data_open;
+  logic data_clk;
+
+  assign busy_next = closed | (busy & (step != STEP_LAST));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_open <= 1'b0;
+    end else begin
+      data_open <= closing | busy_next;
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clock       (clk),
+    .enable      (data_open | !rst_n),
+    .test_enable (scan_en),
+    .clock_out   (data_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Neighbour reads
   // ---------------------------------------------------------------------------
 
@@ -74,7 +106,7 @@ module acq_refine #(
   assign trace_read    = closed | (busy && step == STEP_NEIGHBOUR_B);
   assign trace_address = closed ? word_before : word_after;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (closed) begin
       index    <= peak_index;
       centre   <= peak_metric;
@@ -90,7 +122,7 @@ module acq_refine #(
   assign lane_before = index[1:0] - 2'd1;
   assign lane_after  = index[1:0] + 2'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (busy && step == STEP_CAPTURE_A) begin
       metric_before <= trace_data[16*lane_before +: 16];
     end
@@ -118,7 +150,7 @@ module acq_refine #(
   assign spread    = metric_after > metric_before ? metric_after - metric_before : metric_before - metric_after;
   assign trial     = {remainder, 1'b0} - {1'b0, divisor};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (busy && step == STEP_SETUP) begin
       remainder      <= 18'(spread);
       divisor        <= 18'(-curvature) << 1;
@@ -153,7 +185,7 @@ module acq_refine #(
 
   assign next_step = closed ? 4'd0 : step + 4'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     case (next_step)
       4'd0:    angle <= 16'd8192;
       4'd1:    angle <= 16'd4836;
@@ -173,7 +205,7 @@ module acq_refine #(
   end
 
   // A vector in the left half plane is first turned by half a revolution
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (closed) begin
       x <= start_x[XY_WIDTH-1] ? -start_x : start_x;
       y <= start_x[XY_WIDTH-1] ? -start_y : start_y;

@@ -27,6 +27,7 @@ module acq_running_sum #(
   output logic [4*SUM_WIDTH-1:0]    sum_re,
   output logic [4*SUM_WIDTH-1:0]    sum_im,
   output logic [4*ENERGY_WIDTH-1:0] sum_energy,
+  output logic                      window_early,
   output logic                      window_out,
   output logic                      first_out,
   output logic                      last_out
@@ -171,7 +172,10 @@ module acq_running_sum #(
     assign sum_energy[s*ENERGY_WIDTH +: ENERGY_WIDTH] = running_energy[s];
   end
 
-  assign window_out = tags_sum[2];
+  // The window bit one stage ahead of the outputs, from which the metric
+  // decides a cycle early whether its data registers need the clock
+  assign window_early = tags_prefix[2];
+  assign window_out   = tags_sum[2];
   assign first_out  = tags_sum[1];
   assign last_out   = tags_sum[0];
 

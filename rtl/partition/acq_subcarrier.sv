@@ -18,8 +18,8 @@ module acq_subcarrier #(
   output logic [15:0]  rpt_metric,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   scan_in,
-  input  logic         scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         scan_en,
   output logic [3:0]   scan_out,
   input  logic         scan_mode
 );
@@ -166,6 +166,7 @@ module acq_subcarrier #(
   logic [4*SUM_WIDTH-1:0]    sum_re;
   logic [4*SUM_WIDTH-1:0]    sum_im;
   logic [4*ENERGY_WIDTH-1:0] sum_energy;
+  logic                      window6;
   logic                      window7;
   logic                      first7;
   logic                      last7;
@@ -189,6 +190,7 @@ module acq_subcarrier #(
     .sum_re       (sum_re),
     .sum_im       (sum_im),
     .sum_energy   (sum_energy),
+    .window_early (window6),
     .window_out   (window7),
     .first_out    (first7),
     .last_out     (last7)
@@ -197,6 +199,7 @@ module acq_subcarrier #(
   logic [63:0]            metric;
   logic [4*SUM_WIDTH-1:0] metric_re;
   logic [4*SUM_WIDTH-1:0] metric_im;
+  logic                   window10;
   logic                   window11;
   logic                   first11;
   logic                   last11;
@@ -204,21 +207,24 @@ module acq_subcarrier #(
   acq_metric #(
     .CORR_BITS (CORR_BITS)
   ) u_metric (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .advance    (advance),
-    .sum_re     (sum_re),
-    .sum_im     (sum_im),
-    .sum_energy (sum_energy),
-    .window_in  (window7),
-    .first_in   (first7),
-    .last_in    (last7),
-    .metric     (metric),
-    .metric_re  (metric_re),
-    .metric_im  (metric_im),
-    .window_out (window11),
-    .first_out  (first11),
-    .last_out   (last11)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .scan_en      (scan_en),
+    .advance      (advance),
+    .sum_re       (sum_re),
+    .sum_im       (sum_im),
+    .sum_energy   (sum_energy),
+    .window_early (window6),
+    .window_in    (window7),
+    .first_in     (first7),
+    .last_in      (last7),
+    .metric       (metric),
+    .metric_re    (metric_re),
+    .metric_im    (metric_im),
+    .window_late  (window10),
+    .window_out   (window11),
+    .first_out    (first11),
+    .last_out     (last11)
   );
 
   // ---------------------------------------------------------------------------
@@ -228,6 +234,7 @@ module acq_subcarrier #(
   logic                 trace_read;
   logic [7:0]           trace_address;
   logic [63:0]          trace_data;
+  logic                 closing;
   logic                 closed;
   logic [9:0]           peak_index;
   logic [15:0]          peak_metric;
@@ -240,10 +247,12 @@ module acq_subcarrier #(
   ) u_peak (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .advance           (advance),
     .metric            (metric),
     .metric_re         (metric_re),
     .metric_im         (metric_im),
+    .window_late       (window10),
     .window_in         (window11),
     .first_in          (first11),
     .last_in           (last11),
@@ -251,6 +260,7 @@ module acq_subcarrier #(
     .trace_read        (trace_read),
     .trace_address     (trace_address),
     .trace_data        (trace_data),
+    .closing           (closing),
     .closed            (closed),
     .peak_index        (peak_index),
     .peak_metric       (peak_metric),
@@ -269,6 +279,8 @@ module acq_subcarrier #(
   ) u_refine (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
+    .closing           (closing),
     .closed            (closed),
     .peak_index        (peak_index),
     .peak_metric       (peak_metric),
@@ -287,6 +299,7 @@ module acq_subcarrier #(
   acq_report u_report (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .result_valid  (result_valid),
     .result_delay  (result_delay),
     .result_phase  (result_phase),

@@ -10,6 +10,7 @@ module acq_spine (
   input  logic             pll_bypass,
   input  logic             scan_clk,
   input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             core_rst_n,
   output logic             core_clk,
   output logic             fb_clk,
@@ -72,6 +73,7 @@ module acq_spine (
   // --------------------------------------------------------------------------
 
   logic             close;
+  logic             capture_active;
   logic [7:0]       set_present;
   logic [7:0][21:0] set_delay;
   logic [7:0][15:0] set_phase;
@@ -80,19 +82,21 @@ module acq_spine (
   logic             publish;
 
   spine_capture u_capture (
-    .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .report_valid  (report_valid),
-    .report_delay  (report_delay),
-    .report_phase  (report_phase),
-    .report_metric (report_metric),
-    .publish       (publish),
-    .close         (close),
-    .set_present   (set_present),
-    .set_delay     (set_delay),
-    .set_phase     (set_phase),
-    .set_metric    (set_metric),
-    .late          (late)
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .report_valid   (report_valid),
+    .report_delay   (report_delay),
+    .report_phase   (report_phase),
+    .report_metric  (report_metric),
+    .publish        (publish),
+    .close          (close),
+    .active         (capture_active),
+    .set_present    (set_present),
+    .set_delay      (set_delay),
+    .set_phase      (set_phase),
+    .set_metric     (set_metric),
+    .late           (late)
   );
 
   // --------------------------------------------------------------------------
@@ -106,10 +110,13 @@ module acq_spine (
   logic [15:0]      phase_reference;
   logic             degenerate;
   logic             zero_weight;
+  logic             fit_running;
 
   spine_fit u_fit (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .may_start       (capture_active),
     .start           (close),
     .set_present     (set_present),
     .set_delay       (set_delay),
@@ -122,7 +129,8 @@ module acq_spine (
     .phase_reference (phase_reference),
     .publish         (publish),
     .degenerate      (degenerate),
-    .zero_weight     (zero_weight)
+    .zero_weight     (zero_weight),
+    .running         (fit_running)
   );
 
   // --------------------------------------------------------------------------
@@ -134,6 +142,8 @@ module acq_spine (
   spine_output u_output (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
+    .fit_running       (fit_running),
     .out_valid         (out_valid),
     .out_slot          (out_slot),
     .out_value         (out_value),

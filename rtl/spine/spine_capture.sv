@@ -6,12 +6,14 @@
 module spine_capture (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       report_valid,
   input  logic [7:0][21:0] report_delay,
   input  logic [7:0][15:0] report_phase,
   input  logic [7:0][15:0] report_metric,
   input  logic             publish,
   output logic             close,
+  output logic             active,
   output logic [7:0]       set_present,
   output logic [7:0][21:0] set_delay,
   output logic [7:0][15:0] set_phase,
@@ -67,6 +69,28 @@ module spine_capture (
   end
 
   // --------------------------------------------------------------------------
+  //  Clock gate of the report buffers
+  // --------------------------------------------------------------------------
+
+  // The buffers change only when a report arrives and when the set closes,
+  // and a set closes only while collecting or on a report's arrival, so they
+  // take the clock only then. The enable is formed from registers of the
+  // cycle before alone (the collecting flag and the transport's valid bits),
+  // forced on in reset, and scan shift opens the gate. The window state and
+  // the present bits stay on the free-running clock. The fit's gate takes
+  // the same condition for the cycle in which the fit starts.
+  logic data_clk;
+
+  assign active = collecting | (report_valid != 8'd0);
+
+  clock_gate u_data_gate (
+    .clock       (clk),
+    .enable      (active | !rst_n),
+    .test_enable (scan_en),
+    .clock_out   (data_clk)
+  );
+
+  // --------------------------------------------------------------------------
   //  Collection buffer
   // --------------------------------------------------------------------------
 
@@ -85,7 +109,7 @@ module spine_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     collect_delay  <= delay_next;
     collect_phase  <= phase_next;
     collect_metric <= metric_next;
@@ -103,7 +127,7 @@ module spine_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (close) begin
       set_delay  <= delay_next;
       set_phase  <= phase_next;

@@ -99,16 +99,18 @@ module spine_clock (
   // drop, and one for the results, which hangs on the spine's tree.
   for (genvar lane = 0; lane < 8; lane++) begin : g_north
     clock_gate u_gate (
-      .clock     (core_clk),
-      .enable    (forward_enable),
-      .clock_out (north_clk_out[lane])
+      .clock       (core_clk),
+      .enable      (forward_enable),
+      .test_enable (1'b0),
+      .clock_out   (north_clk_out[lane])
     );
   end
 
   clock_gate u_south_gate (
-    .clock     (core_clk),
-    .enable    (forward_enable),
-    .clock_out (south_clk_out)
+    .clock       (core_clk),
+    .enable      (forward_enable),
+    .test_enable (1'b0),
+    .clock_out   (south_clk_out)
   );
 
 endmodule

@@ -6,6 +6,8 @@
 module spine_fit (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             may_start,
   input  logic             start,
   input  logic [7:0]       set_present,
   input  logic [7:0][21:0] set_delay,
@@ -18,7 +20,8 @@ module spine_fit (
   output logic [15:0]      phase_reference,
   output logic             publish,
   output logic             degenerate,
-  output logic             zero_weight
+  output logic             zero_weight,
+  output logic             running
 );
 
   localparam logic [3:0] DET_ENTRY = 4'd12;
@@ -75,7 +78,36 @@ module spine_fit (
     .out_src    (out_src),
     .out_slot   (out_slot),
     .check_det  (check_det),
-    .publish    (publish)
+    .publish    (publish),
+    .running    (running)
+  );
+
+  // --------------------------------------------------------------------------
+  //  Clock gate of the datapath and its operands
+  // --------------------------------------------------------------------------
+
+  // The fit runs 136 cycles of a superframe, and its schedule writes every
+  // result before its last step, so the operators, the register file, the
+  // frequency copy and the guards take the clock only while the fit runs,
+  // while results are in flight, and in any cycle in which it may start (the
+  // capture's condition, since a fit starts as the set closes). The enable
+  // is formed from registers of the cycle before alone, forced on in reset,
+  // and scan shift opens the gate. The sequencer and the valid bits of the
+  // result tags stay on the free-running clock.
+  logic [1:0] conv_tag_valid;
+  logic [3:0] mul_tag_valid;
+  logic [4:0] add_tag_valid;
+  logic       data_open;
+  logic       data_clk;
+
+  assign data_open = running | may_start | (conv_tag_valid != 2'd0) | (mul_tag_valid != 4'd0) |
+                     (add_tag_valid != 5'd0);
+
+  clock_gate u_data_gate (
+    .clock       (clk),
+    .enable      (data_open | !rst_n),
+    .test_enable (scan_en),
+    .clock_out   (data_clk)
   );
 
   // --------------------------------------------------------------------------
@@ -84,7 +116,7 @@ module spine_fit (
 
   logic [7:0][15:0] freq_copy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (start) begin
       freq_copy <= freq;
     end
@@ -112,7 +144,7 @@ module spine_fit (
   assign scan_weight = weight[scan_index];
   assign scan_freq   = freq_copy[scan_index];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       best_weight   <= 16'd0;
       reference     <= 3'd0;
@@ -198,28 +230,28 @@ module spine_fit (
   logic        div_done;
 
   spine_itof u_itof (
-    .clk       (clk),
+    .clk       (data_clk),
     .value     (conv_value),
     .fraction8 (conv_fraction8),
     .result    (conv_result)
   );
 
   spine_fmul u_fmul (
-    .clk       (clk),
+    .clk       (data_clk),
     .operand_a (mul_a_value),
     .operand_b (mul_b_value),
     .result    (mul_result)
   );
 
   spine_fadd u_fadd (
-    .clk       (clk),
+    .clk       (data_clk),
     .operand_a (add_a_value),
     .operand_b (add_b_value),
     .result    (add_result)
   );
 
   spine_fdiv u_fdiv (
-    .clk       (clk),
+    .clk       (data_clk),
     .rst_n     (rst_n),
     .start     (div_issue),
     .operand_a (mul_a_value),
@@ -230,11 +262,8 @@ module spine_fit (
 
   // Tags hold the entry within the class of the result, which keeps them
   // to three bits.
-  logic [1:0]      conv_tag_valid;
   logic [1:0][2:0] conv_tag_dst;
-  logic [3:0]      mul_tag_valid;
   logic [3:0][2:0] mul_tag_dst;
-  logic [4:0]      add_tag_valid;
   logic [4:0][2:0] add_tag_dst;
   logic [2:0]      div_tag_dst;
 
@@ -250,7 +279,7 @@ module spine_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     conv_tag_dst <= {conv_tag_dst[0], conv_dst};
     mul_tag_dst  <= {mul_tag_dst[2:0], 3'(mul_dst - MUL_BASE)};
     add_tag_dst  <= {add_tag_dst[3:0], 3'(add_dst - ADD_BASE)};
@@ -265,7 +294,7 @@ module spine_fit (
 
   // Entries 0 to 4 take conversions, 5 to 9 products and quotients and
   // 10 to 15 sums, so no entry needs more than two write sources.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int i = 0; i < 5; i++) begin
       if (conv_tag_valid[1] && (conv_tag_dst[1] == 3'(i))) begin
         register_file[i] <= conv_result;
@@ -293,7 +322,7 @@ module spine_fit (
 
   logic det_bad;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       det_bad <= 1'b0;
     end else if (check_det) begin

@@ -6,6 +6,8 @@
 module spine_output (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              fit_running,
   input  logic              out_valid,
   input  logic [3:0]        out_slot,
   input  logic [31:0]       out_value,
@@ -24,6 +26,26 @@ module spine_output (
 
   localparam logic [3:0] SLOT_DISPERSION  = 4'd8;
   localparam logic [3:0] SLOT_FREQ_OFFSET = 4'd9;
+
+  // --------------------------------------------------------------------------
+  //  Clock gate of the conversion and staging registers
+  // --------------------------------------------------------------------------
+
+  // Results are issued only while the fit runs, so the conversion pipeline,
+  // the slot tags and the staging registers take the clock only then and
+  // while a result is in flight. The enable is formed from registers of the
+  // cycle before alone, forced on in reset, and scan shift opens the gate.
+  // The valid tags and the south registers stay on the free-running clock,
+  // so south_clk_out stays matched to the port registers.
+  logic [2:0] tag_valid;
+  logic       data_clk;
+
+  clock_gate u_data_gate (
+    .clock       (clk),
+    .enable      (fit_running | (tag_valid != 3'd0) | !rst_n),
+    .test_enable (scan_en),
+    .clock_out   (data_clk)
+  );
 
   // --------------------------------------------------------------------------
   //  Conversion
@@ -46,14 +68,13 @@ module spine_output (
   end
 
   spine_ftoi u_ftoi (
-    .clk            (clk),
+    .clk            (data_clk),
     .value          (out_value),
     .fraction_bytes (fraction_bytes),
     .offset         (offset),
     .result         (fixed_value)
   );
 
-  logic [2:0]      tag_valid;
   logic [2:0][3:0] tag_slot;
 
   always_ff @(posedge clk) begin
@@ -64,7 +85,7 @@ module spine_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     tag_slot <= {tag_slot[1:0], out_slot};
   end
 
@@ -76,7 +97,7 @@ module spine_output (
   logic [15:0]      staged_freq_offset;
   logic [7:0][23:0] staged_deskew;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (tag_valid[2]) begin
       if (tag_slot[2] == SLOT_DISPERSION) begin
         staged_dispersion <= fixed_value;

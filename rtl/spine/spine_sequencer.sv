@@ -28,7 +28,8 @@ module spine_sequencer (
   output logic [3:0] out_src,
   output logic [3:0] out_slot,
   output logic       check_det,
-  output logic       publish
+  output logic       publish,
+  output logic       running
 );
 
   // --------------------------------------------------------------------------
@@ -72,7 +73,6 @@ module spine_sequencer (
   //  Step, slot and iteration counters
   // --------------------------------------------------------------------------
 
-  logic       running;
   logic [7:0] step;
   logic [2:0] slot;
   logic [3:0] iteration;

@@ -141,6 +141,7 @@ module furling_acq (
     .south_clk_out     (south_clk_out),
     .partition_rst_n   (partition_rst_n),
     .core_rst_sync_n   (core_rst_sync_n),
+    .scan_en           (scan_en),
     .report_valid      (stage_valid),
     .report_delay      (stage_delay),
     .report_phase      (stage_phase),
@@ -206,6 +207,7 @@ module furling_acq (
   acq_report_stage u_report_stage0 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .rpt_valid    (rpt_valid[0]),
     .rpt_delay    (rpt_delay[0]),
     .rpt_phase    (rpt_phase[0]),
@@ -236,6 +238,7 @@ module furling_acq (
   acq_report_stage u_report_stage1 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .rpt_valid    (rpt_valid[1]),
     .rpt_delay    (rpt_delay[1]),
     .rpt_phase    (rpt_phase[1]),
@@ -266,6 +269,7 @@ module furling_acq (
   acq_report_stage u_report_stage2 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .rpt_valid    (rpt_valid[2]),
     .rpt_delay    (rpt_delay[2]),
     .rpt_phase    (rpt_phase[2]),
@@ -296,6 +300,7 @@ module furling_acq (
   acq_report_stage u_report_stage3 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .rpt_valid    (rpt_valid[3]),
     .rpt_delay    (rpt_delay[3]),
     .rpt_phase    (rpt_phase[3]),
@@ -326,6 +331,7 @@ module furling_acq (
   acq_report_stage u_report_stage4 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .rpt_valid    (rpt_valid[4]),
     .rpt_delay    (rpt_delay[4]),
     .rpt_phase    (rpt_phase[4]),
@@ -356,6 +362,7 @@ module furling_acq (
   acq_report_stage u_report_stage5 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .rpt_valid    (rpt_valid[5]),
     .rpt_delay    (rpt_delay[5]),
     .rpt_phase    (rpt_phase[5]),
@@ -386,6 +393,7 @@ module furling_acq (
   acq_report_stage u_report_stage6 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .rpt_valid    (rpt_valid[6]),
     .rpt_delay    (rpt_delay[6]),
     .rpt_phase    (rpt_phase[6]),
@@ -416,6 +424,7 @@ module furling_acq (
   acq_report_stage u_report_stage7 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .rpt_valid    (rpt_valid[7]),
     .rpt_delay    (rpt_delay[7]),
     .rpt_phase    (rpt_phase[7]),
