@@ -90,6 +90,7 @@ set partition_pins {}
 set register_pins {}
 set feedback_pin {}
 set forward_gates {}
+set register_gates {}
 foreach iterm [$core_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
@@ -100,6 +101,8 @@ foreach iterm [$core_net getITerms] {
         set feedback_pin $pin_name
     } elseif {[regexp {^u_spine\.u_clock\.(g_north\\?\[(\d+)\\?\]\.u_gate|u_south_gate)\.} [$inst getName] -> gate lane]} {
         dict set forward_gates [expr {$lane eq "" ? "south" : "u_sc$lane"}] $inst
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend register_gates $inst
     } elseif {[[$inst getMaster] isBlock]} {
         lassign [$iterm getAvgXY] found x y
         lappend partition_pins [list [$inst getName] $pin_name [microns $x] [microns $y]]
@@ -114,7 +117,8 @@ if {$feedback_pin eq "" || [llength $partition_pins] != [llength $partitions]} {
 if {[dict size $forward_gates] != [llength $partitions] + 1} {
     error "core clock net has [dict size $forward_gates] forwarded clock gates"
 }
-puts "core clock sinks: [llength $partition_pins] partitions, [llength $register_pins] registers, $feedback_pin"
+puts "core clock sinks: [llength $partition_pins] partitions, [llength $register_pins] registers,\
+    [llength $register_gates] register clock gates, $feedback_pin"
 
 # ==============================================================================
 # Trunk
@@ -229,6 +233,59 @@ foreach source $tap_sources {
         lappend tree_nets [[output_net $tap] getName]
     }
     puts [format "register tap %-8s %5d registers at %.1f %.1f" $name [llength $members] $centre_x $centre_y]
+}
+
+# ==============================================================================
+# Gated register groups
+# ==============================================================================
+
+# Each register clock gate of the spine and of the report transport heads a
+# group of its own. The gate moves to the centre of its registers, a head
+# buffer beside it hangs on the nearest trunk point along the strip, and the
+# tree builder builds the gated net. The tree builder does not balance a
+# listed gated net against the others, so the branch is balanced here by its
+# registers' mean like a tap group, with its delay buffers ahead of the head.
+foreach gate $register_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    set members {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        lappend members "[$inst getName]/[[$iterm getMTerm] getName]"
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
+    }
+    if {[llength $members] == 0} {
+        error "register clock gate [$gate getName] drives no register"
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    $gate setLocation [dbu $centre_x] [dbu $centre_y]
+    $gate setPlacementStatus PLACED
+
+    set best {}
+    foreach source $tap_sources {
+        set distance [expr {abs($centre_x - [lindex $source 2])}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $source 1]]
+        }
+    }
+    regsub {\.u_data_gate\.u_cell$} [$gate getName] {} label
+    regsub {^(u_spine\.)?u_} $label {} label
+    set head [add_buffer $trunk_buffer [get_pins [$gate getName]/CLK] clock_gate_head_$label \
+        $centre_x $centre_y]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect [output_net [lindex $best 1]]
+    dict set branches gate_$label [list registers $head $members]
+    lappend tree_nets [$gated_net getName]
+    puts [format "register clock gate %-14s %5d registers at %.1f %.1f" $label [llength $members] \
+        $centre_x $centre_y]
 }
 
 # ==============================================================================
