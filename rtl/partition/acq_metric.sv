@@ -46,8 +46,25 @@ module acq_metric #(
     return {index, fraction};
   endfunction
 
-  // Data registers' clock, gated at the end of this file
+  // Data registers' clock and its enable, formed at the end of this file
   logic data_clk;
+  logic data_open;
+
+  // ---------------------------------------------------------------------------
+  // Operand holding
+  // ---------------------------------------------------------------------------
+
+  // The running sums change with every word, so outside the window the first
+  // stage's logic would switch for nothing. Its operands are held at zero
+  // while the data registers' gate is closed; whenever the gate is open they
+  // pass unchanged.
+  logic [4*SUM_WIDTH-1:0]    held_re;
+  logic [4*SUM_WIDTH-1:0]    held_im;
+  logic [4*ENERGY_WIDTH-1:0] held_energy;
+
+  assign held_re     = sum_re & {(4 * SUM_WIDTH){data_open}};
+  assign held_im     = sum_im & {(4 * SUM_WIDTH){data_open}};
+  assign held_energy = sum_energy & {(4 * ENERGY_WIDTH){data_open}};
 
   // ---------------------------------------------------------------------------
   // Absolute values and energy logarithm
@@ -65,9 +82,9 @@ module acq_metric #(
     logic signed [SUM_WIDTH-1:0] value_im;
     logic [ENERGY_WIDTH-1:0]     energy;
 
-    assign value_re = sum_re[s*SUM_WIDTH +: SUM_WIDTH];
-    assign value_im = sum_im[s*SUM_WIDTH +: SUM_WIDTH];
-    assign energy   = sum_energy[s*ENERGY_WIDTH +: ENERGY_WIDTH];
+    assign value_re = held_re[s*SUM_WIDTH +: SUM_WIDTH];
+    assign value_im = held_im[s*SUM_WIDTH +: SUM_WIDTH];
+    assign energy   = held_energy[s*ENERGY_WIDTH +: ENERGY_WIDTH];
 
     always_ff @(posedge data_clk) begin
       if (advance) begin
@@ -242,8 +259,6 @@ module acq_metric #(
   // a closing stage still passes its bits on. The enable is a register of the
   // cycle before, forced on while the reset is asserted so that the gated
   // registers see every reset cycle, and scan shift opens the gate.
-  logic data_open;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_open <= 1'b0;
