@@ -228,8 +228,10 @@ proc take_spare_flops_off_clock {} {
 # Each spare flop on the leaf net of the register tree whose driver is
 # nearest, so that a fix can use it with the tree as built. Leaf nets are
 # found from ROOT_NET through buffers and inverters only, so no flop lands on
-# an SRAM tap, a clock gate's branch or another clock's tree. Once on the
-# tree the flops are held like the other spares.
+# an SRAM tap, a clock gate's branch or another clock's tree. A clock gate,
+# sequential though it is, does not make the net that feeds it a leaf, or the
+# flops would hang near the root. Once on the tree the flops are held like
+# the other spares.
 proc hang_spare_flops {iterms root_net} {
     set tree [list $root_net]
     set leaves {}
@@ -248,7 +250,8 @@ proc hang_spare_flops {iterms root_net} {
                 if {$next ne "NULL" && $next ni $tree} {
                     lappend tree $next
                 }
-            } elseif {[$master isSequential] && ![$master isBlock] && ![string match spare_g* [$inst getName]]} {
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] \
+                          && ![string match spare_g* [$inst getName]]} {
                 incr registers
             }
         }
