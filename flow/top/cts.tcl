@@ -240,11 +240,21 @@ foreach source $tap_sources {
 # ==============================================================================
 
 # Each register clock gate of the spine and of the report transport heads a
-# group of its own. The gate moves to the centre of its registers, a head
-# buffer beside it hangs on the nearest trunk point along the strip, and the
-# tree builder builds the gated net. The tree builder does not balance a
-# listed gated net against the others, so the branch is balanced here by its
-# registers' mean like a tap group, with its delay buffers ahead of the head.
+# group of its own. The gate moves to the centre of its registers, and a head
+# buffer beside it hangs on the nearest register tap, not on the trunk: the
+# partitions' branches are the latest and set the insertion, and heads on the
+# trunk points slowed them by about 15 ps (run 41). The tree builder builds
+# the gated net but does not balance a listed gated net against the others,
+# so the branch is balanced here by its registers' mean like a tap group,
+# with its delay buffers ahead of the head.
+set tap_buffers {}
+dict for {name branch} $branches {
+    if {[string match tap_* $name]} {
+        set tap [lindex $branch 1]
+        lassign [$tap getLocation] x y
+        lappend tap_buffers [list $tap [microns $x] [microns $y]]
+    }
+}
 foreach gate $register_gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     $gated_net setSigType CLOCK
@@ -270,10 +280,11 @@ foreach gate $register_gates {
     $gate setPlacementStatus PLACED
 
     set best {}
-    foreach source $tap_sources {
-        set distance [expr {abs($centre_x - [lindex $source 2])}]
+    foreach entry $tap_buffers {
+        lassign $entry tap tap_x tap_y
+        set distance [expr {abs($centre_x - $tap_x) + abs($centre_y - $tap_y)}]
         if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance [lindex $source 1]]
+            set best [list $distance $tap]
         }
     }
     regsub {\.u_data_gate\.u_cell$} [$gate getName] {} label
