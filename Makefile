@@ -150,21 +150,15 @@ $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.key $(PARTITION_DIR)/pdn.odb
 
 place: $(PARTITION_DIR)/place.odb
 
-# Clock tree. The partition's tree takes SLVT buffers, whose shorter delay
-# makes room for the level that the register clock gates add: with the LVT
-# buffers the gates raised the partition's insertion by about 20 ps, which the
-# top's insertion would carry over its 486 ps limit.
-PARTITION_CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-PARTITION_CTS_ROOT_BUF = BUFx12f_ASAP7_75t_SL
-CTS_SETTINGS = $(PARTITION_CTS_BUF_LIST) $(PARTITION_CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) $(SRAM_CLOCK_BUF) \
+# Clock tree
+CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_WIRE_LAYER) $(SRAM_CLOCK_BUF) \
                $(SRAM_CLOCK_BUF_DELAY) $(SRAM_CLOCK_OFFSET) $(MIN_CLK_ROUTING_LAYER) \
                $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
 $(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_LOAD) \
     flow/common/spares.tcl $(PARTITION_SDC_INPUTS),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
 
 $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
-	$(PARTITION_ENV) CTS_BUF_LIST='$(PARTITION_CTS_BUF_LIST)' CTS_ROOT_BUF=$(PARTITION_CTS_ROOT_BUF) \
-	    $(call run_layout,flow/partition/cts.tcl,$(PARTITION_DIR)/cts.log)
+	$(PARTITION_ENV) $(call run_layout,flow/partition/cts.tcl,$(PARTITION_DIR)/cts.log)
 	@cat $(PARTITION_DIR)/reports/cts_clock.txt
 	@grep -h "^worst slack\|^tns\|^Design area" $(PARTITION_DIR)/cts.log
 

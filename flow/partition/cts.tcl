@@ -48,16 +48,11 @@ set spare_clocks [take_spare_flops_off_clock]
 # Register tree
 # ==============================================================================
 
-# The tree's buffers may be of a threshold that is dont_use elsewhere, so
-# they are freed for the tree builder alone.
-set tree_buffers [get_lib_cells [concat $::env(CTS_BUF_LIST) $::env(CTS_ROOT_BUF)]]
-unset_dont_use $tree_buffers
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUF_LIST) \
     -root_buf $::env(CTS_ROOT_BUF) \
     -max_skew $::env(CTS_MAX_SKEW) \
     -no_inverters
-set_dont_use $::env(SWAP_DONT_USE)
 
 estimate_parasitics -placement
 
