@@ -176,10 +176,13 @@ place-top: $(TOP_DIR)/place.odb
 
 # Trunk on M6 from the root on the spine axis to a point in front of each
 # partition's clock pin, and delay buffers of about TOP_PAD_DELAY ps (slow
-# corner) that bring every branch to the latest one.
+# corner) that bring every branch to the latest one. The trunk, its drops,
+# taps and heads are SLVT: the partitions' register clock gates add a level
+# to their trees, and the shorter trunk keeps the insertion within 486 ps.
 TOP_TRUNK_LAYER  ?= M6
 TOP_TRUNK_OFFSET ?= 3.0
-TOP_DROP_BUF     ?= BUFx4_ASAP7_75t_L
+TOP_TRUNK_BUF    ?= BUFx12f_ASAP7_75t_SL
+TOP_DROP_BUF     ?= BUFx4_ASAP7_75t_SL
 TOP_PAD_BUF      ?= BUFx4_ASAP7_75t_L
 TOP_PAD_DELAY    ?= 25
 TOP_TAP_MIN_TREE ?= 12
@@ -193,7 +196,7 @@ TOP_NORTH_CLOCK_LATE  ?= 30
 TOP_SOUTH_CLOCK_EARLY ?= 35
 
 TOP_ENV += TOP_TRUNK_LAYER=$(TOP_TRUNK_LAYER) TOP_TRUNK_OFFSET=$(TOP_TRUNK_OFFSET) \
-           TOP_DROP_BUF=$(TOP_DROP_BUF) TOP_PAD_BUF=$(TOP_PAD_BUF) TOP_PAD_DELAY=$(TOP_PAD_DELAY) \
+           TOP_TRUNK_BUF=$(TOP_TRUNK_BUF) TOP_DROP_BUF=$(TOP_DROP_BUF) TOP_PAD_BUF=$(TOP_PAD_BUF) TOP_PAD_DELAY=$(TOP_PAD_DELAY) \
            TOP_TAP_MIN_TREE=$(TOP_TAP_MIN_TREE) TOP_PORT_CLOCK_STEP=$(TOP_PORT_CLOCK_STEP) \
            TOP_NORTH_CLOCK_LATE=$(TOP_NORTH_CLOCK_LATE) TOP_SOUTH_CLOCK_EARLY=$(TOP_SOUTH_CLOCK_EARLY)
 
@@ -205,7 +208,7 @@ TOP_ENV += TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD
 TOP_CTS_INPUTS   = flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/clock.tcl flow/common/spares.tcl $(TOP_LOAD) $(TOP_SDC) \
                    $(TOP_SDC_INCLUDES) $(TOP_SHIFT_SDC) $(TOP_SLOW_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
 TOP_CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(MIN_CLK_ROUTING_LAYER) $(TOP_TRUNK_LAYER) \
-                   $(TOP_TRUNK_OFFSET) $(TOP_DROP_BUF) $(TOP_PAD_BUF) $(TOP_PAD_DELAY) $(TOP_TAP_MIN_TREE) \
+                   $(TOP_TRUNK_OFFSET) $(TOP_TRUNK_BUF) $(TOP_DROP_BUF) $(TOP_PAD_BUF) $(TOP_PAD_DELAY) $(TOP_TAP_MIN_TREE) \
                    $(TOP_PORT_CLOCK_STEP) $(TOP_NORTH_CLOCK_LATE) $(TOP_SOUTH_CLOCK_EARLY) $(TOP_SHIFT_HOLD_MARGIN) \
                    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
 $(eval $(call top_stage_key,$(TOP_DIR)/cts.key,$(TOP_CTS_INPUTS),$(TOP_CTS_SETTINGS),$(TOP_DIR)/place.key))

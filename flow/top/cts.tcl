@@ -15,7 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYE
 set_wire_rc -clock -layer $::env(TOP_TRUNK_LAYER)
 
 set block [ord::get_db_block]
-set trunk_buffer $::env(CTS_ROOT_BUF)
+set trunk_buffer $::env(TOP_TRUNK_BUF)
 set drop_buffer  $::env(TOP_DROP_BUF)
 
 # ==============================================================================
