@@ -240,21 +240,16 @@ foreach source $tap_sources {
 # ==============================================================================
 
 # Each register clock gate of the spine and of the report transport heads a
-# group of its own. The gate moves to the centre of its registers, and a head
-# buffer beside it hangs on the nearest register tap, not on the trunk: the
-# partitions' branches are the latest and set the insertion, and heads on the
-# trunk points slowed them by about 15 ps (run 41). The tree builder builds
-# the gated net but does not balance a listed gated net against the others,
-# so the branch is balanced here by its registers' mean like a tap group,
-# with its delay buffers ahead of the head.
-set tap_buffers {}
-dict for {name branch} $branches {
-    if {[string match tap_* $name]} {
-        set tap [lindex $branch 1]
-        lassign [$tap getLocation] x y
-        lappend tap_buffers [list $tap [microns $x] [microns $y]]
-    }
-}
+# group of its own. The gate moves to the centre of its registers with a head
+# buffer beside it, and the heads of the gates nearest one trunk point along
+# the strip share a feeder buffer there. The partitions' branches are the
+# latest and set the insertion, so the trunk takes one feeder load a point:
+# a head on the trunk each slowed them by about 15 ps, and heads on the
+# register taps took the taps' delay buffers too (run 41). The tree builder
+# builds the gated nets but does not balance a listed gated net against the
+# others, so each branch is balanced here by its registers' mean like a tap
+# group, with its delay buffers ahead of its head, below the feeder.
+set feeder_heads {}
 foreach gate $register_gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     $gated_net setSigType CLOCK
@@ -280,23 +275,28 @@ foreach gate $register_gates {
     $gate setPlacementStatus PLACED
 
     set best {}
-    foreach entry $tap_buffers {
-        lassign $entry tap tap_x tap_y
-        set distance [expr {abs($centre_x - $tap_x) + abs($centre_y - $tap_y)}]
+    foreach source $tap_sources {
+        set distance [expr {abs($centre_x - [lindex $source 2])}]
         if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance $tap]
+            set best [list $distance $source]
         }
     }
     regsub {\.u_data_gate\.u_cell$} [$gate getName] {} label
     regsub {^(u_spine\.)?u_} $label {} label
     set head [add_buffer $trunk_buffer [get_pins [$gate getName]/CLK] clock_gate_head_$label \
         $centre_x $centre_y]
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect [output_net [lindex $best 1]]
+    dict lappend feeder_heads [lindex $best 1] $head
     dict set branches gate_$label [list registers $head $members]
     lappend tree_nets [$gated_net getName]
-    puts [format "register clock gate %-14s %5d registers at %.1f %.1f" $label [llength $members] \
-        $centre_x $centre_y]
+    puts [format "register clock gate %-14s %5d registers at %.1f %.1f, fed from %s" $label \
+        [llength $members] $centre_x $centre_y [lindex $best 1 0]]
+}
+dict for {source heads} $feeder_heads {
+    lassign $source name driver x
+    set feeder [add_buffer $trunk_buffer [get_pins [lmap head $heads {string cat [$head getName] /A}]] \
+        clock_gate_feed_$name $x [expr {$trunk_y + 3.0}]]
+    [$feeder findITerm A] disconnect
+    [$feeder findITerm A] connect [output_net $driver]
 }
 
 # ==============================================================================
