@@ -54,39 +54,6 @@ clock_tree_synthesis \
     -max_skew $::env(CTS_MAX_SKEW) \
     -no_inverters
 
-# The register clock gates add a level to their branches, which the tree
-# builder balances by delaying the rest, so the insertion grew by 15 to 27 ps
-# on LVT buffers (run 41). The buffers above the leaves, a fifth of the tree,
-# take the SLVT cell of their size: every branch passes as many of them, so
-# the balance holds, and the leaves, which switch most of the tree's load,
-# stay LVT. A tree of SLVT buffers throughout cost 0.4 mW a partition.
-set tree_buffers {}
-set upper_swaps 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $::env(CTS_BUF_LIST) && $master ne $::env(CTS_ROOT_BUF)} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    lappend tree_buffers $inst
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        set load [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [$load isSequential] && ![string match ICG* [$load getName]]} {
-            set leaf 1
-        }
-    }
-    if {!$leaf} {
-        regsub {_L$} $master {_SL} upper_master
-        $inst swapMaster [[ord::get_db] findMaster $upper_master]
-        incr upper_swaps
-    }
-}
-puts "clock tree: [llength $tree_buffers] buffers, $upper_swaps above the leaves on SLVT"
-
 estimate_parasitics -placement
 
 # ==============================================================================
@@ -109,8 +76,15 @@ set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $regis
 set tap_target [expr {$mean_arrival - $::env(SRAM_CLOCK_OFFSET) - $::env(SRAM_CLOCK_BUF_DELAY)}]
 
 set tree_drivers {}
-foreach inst $tree_buffers {
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::env(CTS_BUF_LIST) && $master ne $::env(CTS_ROOT_BUF)} {
+        continue
+    }
     set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+    }
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
     lappend tree_drivers [list [expr {abs($arrival - $tap_target)}] $inst]
 }
