@@ -39,6 +39,15 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ==============================================================================
+# Power
+# ==============================================================================
+
+# Release 1.5's power goal: 90% of release 1.4's 478.18 mW at 941.176 ps, rounded down
+[[goal]]
+figure = "power_mw"
+max    = 430.36
+
+# ==============================================================================
 # Modes
 # ==============================================================================
 

@@ -42,6 +42,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 # Power
 # ==============================================================================
 
+# Release 1.5's power goal: 90% of release 1.4's 506.55 mW at 888.889 ps, rounded down
+[[goal]]
+figure = "power_mw"
+max    = 455.89
+
 # The workload runs at the grade's period, which the bench takes as an argument.
 [power]
 workload = "test=workload +period_ns=0.888889"
