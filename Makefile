@@ -17,6 +17,7 @@ include tools/tools.mk
 -include scripts/bench_faults.mk
 -include scripts/lockstep.mk
 -include scripts/power.mk
+-include scripts/clock_outputs.mk
 
 .PHONY: FORCE synth floorplan pdn place cts swap route gds views abstract equivalence ci-flow partition-script \
         partition-signoff
