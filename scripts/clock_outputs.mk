@@ -6,7 +6,7 @@
 include tools/simulation.mk
 include tools/own_checks.mk
 
-.PHONY: clock-outputs clock-outputs-rtl clock-outputs-routed
+.PHONY: clock-outputs clock-outputs-rtl clock-outputs-routed clock-outputs-fault
 
 CLOCK_OUTPUTS_DIR   = build/clock_outputs
 CLOCK_OUTPUTS_BENCH = tests/clock_outputs/forwarded_clocks_tb.sv
@@ -81,3 +81,42 @@ clock-outputs-routed:
 	    $(call gate_simulation,$(CLOCK_OUTPUTS_DIR)/routed/files.f,$(CLOCK_OUTPUTS_TOP),$$log) || status=$$?; \
 	echo "routed run $$((SECONDS - start)) s"; \
 	$(call clock_outputs_check,clock outputs on the routed netlists,$$log,$$status)
+
+# ==============================================================================
+# Runs that must fail
+# ==============================================================================
+
+# Each patch gives the forwarded clocks' gates a connection that the register
+# gates have, and the RTL run on that copy must fail with its first error in
+# the phase given after the colon. The target fails when a patch does not
+# apply, a run passes or a run ends without its closing line.
+CLOCK_OUTPUTS_FAULTS = test_enable:shift reset_force:func
+
+clock-outputs-fault:
+	@failed=0; \
+	for fault in $(CLOCK_OUTPUTS_FAULTS); do \
+	    name=$${fault%%:*}; \
+	    phase=$${fault#*:}; \
+	    patch=tests/cases/clock_outputs_$$name.patch; \
+	    tree=$(CLOCK_OUTPUTS_DIR)/faults/$$name; \
+	    log=$$tree.log; \
+	    rm -rf $$tree && mkdir -p $$tree && cp -r rtl $$tree/; \
+	    if ! patch -p1 --quiet --no-backup-if-mismatch -d $$tree < $$patch; then \
+	        echo "FAIL  $$name: the patch does not apply"; failed=1; continue; \
+	    fi; \
+	    $(call clock_outputs_list,$$tree/rtl,$$tree.f); \
+	    status=0; \
+	    timeout $(CLOCK_OUTPUTS_RTL_SECONDS) \
+	        $(call four_state_simulation,$$tree.f,$(CLOCK_OUTPUTS_TOP),1,,$$log) || status=$$?; \
+	    first=$$(grep -m 1 -o -E "(func|bypass|shift|shift exit) at [0-9.]+ ns: .*" $$log); \
+	    if grep -q "^CLOCK OUTPUTS PASS" $$log; then \
+	        echo "FAIL  $$name: the run passed, see $$log"; failed=1; \
+	    elif ! grep -q "^CLOCK OUTPUTS FAIL" $$log || [ $$status -eq 0 ]; then \
+	        echo "FAIL  $$name: the run did not finish (exit status $$status), see $$log"; failed=1; \
+	    elif [[ "$$first" != "$$phase at "* ]]; then \
+	        echo "FAIL  $$name: first error outside $$phase: $$first"; failed=1; \
+	    else \
+	        echo "PASS  $$name fails in $$phase, first: $$first"; \
+	    fi; \
+	done; \
+	exit $$failed
