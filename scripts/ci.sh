@@ -74,6 +74,15 @@ step lockstep make lockstep
 step lockstep-faults make lockstep-faults
 
 # ==============================================================================
+# Forwarded clocks on the RTL, and the runs that must fail
+# ==============================================================================
+
+# CI builds no routed netlist, so the netlist run of make clock-outputs is
+# left to the routed layouts.
+step clock-outputs make clock-outputs-rtl
+step clock-outputs-fault make clock-outputs-fault
+
+# ==============================================================================
 # Partition flow through global placement, and equivalence
 # ==============================================================================
 
