@@ -8,7 +8,11 @@
 gated clock reaches through the clock tree's buffers and inverters, counted
 by the unit that their names keep, and the registers on no gate.
 
-    clock_gate_census.py NETLIST [--top MODULE] [--rst FILE]
+    clock_gate_census.py NETLIST [--top MODULE] [--activity FILE] [--rst FILE]
+
+With --activity, the sign-off power check's activity file of the same
+netlist, each gate gets its duty in the workload: the toggle rate of its
+gated clock over that of its clock pin.
 
 The script fails on a netlist that it cannot read, on a gate whose gated
 clock reaches no register, and when the registers behind gates and those on
@@ -106,14 +110,46 @@ def census(cells, outputs):
     return gates, free, len(all_registers)
 
 
+ACTIVITY = re.compile(r'^set\s+"::so::activity\((.+)\)"\s+\{(\S+)\s+(\S+)\}\s*$')
+
+
+def read_activity(path):
+    rates = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            if line.startswith("foreach "):
+                # the annotation loop that closes the file
+                break
+            found = ACTIVITY.match(line)
+            if not found:
+                raise CensusError(f"{path}:{number}: unparsed line")
+            rates[found.group(1).replace("\\", "")] = float(found.group(2))
+    if not rates:
+        raise CensusError(f"{path}: no activity read")
+    return rates
+
+
+def duty(rates, gate):
+    clock = rates.get(f"{gate}.CLK")
+    gated = rates.get(f"{gate}.GCLK")
+    if clock is None or gated is None:
+        raise CensusError(f"no activity of {gate}'s clock pins")
+    return 0.0 if clock == 0 else gated / clock
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("netlist")
     parser.add_argument("--top")
+    parser.add_argument("--activity", help="the power check's activity file, for each gate's duty")
     parser.add_argument("--rst", help="write the table as RST too")
     args = parser.parse_args()
     try:
         gates, free, total = census(*read_netlist(args.netlist, args.top))
+        rates = read_activity(args.activity) if args.activity else None
+        duties = {name: duty(rates, name) for name in gates} if rates else {}
     except (CensusError, OSError) as error:
         print(f"FAIL  {error}")
         return 1
@@ -122,11 +158,11 @@ def main():
     for name, (master, enable, test_enable, units) in gates.items():
         count = sum(units.values())
         where = ", ".join(unit if unit.startswith("port ") else f"{unit} {n}" for unit, n in sorted(units.items()))
-        rows.append((name, master, str(count), where))
-    rows.append(("(no gate)", "-", str(sum(free.values())),
+        rows.append((name, master, str(count), f"{100 * duties[name]:.2f}%" if duties else "-", where))
+    rows.append(("(no gate)", "-", str(sum(free.values())), "-",
                  ", ".join(f"{unit} {n}" for unit, n in sorted(free.items()))))
-    header = ("Gate", "Cell", "Registers", "Units")
-    widths = [max(len(row[i]) for row in rows + [header]) for i in range(4)]
+    header = ("Gate", "Cell", "Registers", "Duty", "Units")
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(5)]
     rule = "  ".join("=" * w for w in widths)
     table = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
     table += ["  ".join(c.ljust(w) for c, w in zip(row, widths)) for row in rows]
