@@ -52,6 +52,7 @@ clock_tree_synthesis \
     -buf_list $::env(CTS_BUF_LIST) \
     -root_buf $::env(CTS_ROOT_BUF) \
     -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) \
     -no_inverters
 
 estimate_parasitics -placement
