@@ -261,18 +261,23 @@ $(foreach file,$(HANDOFF_RESOLVED_FILES),$(eval $(call handoff_resolved,$(file))
 # Partition budgets
 # ==============================================================================
 
-# The budgets that the partition is closed to, at the build grade. They are
-# tighter than the standard grade's, so they serve both.
+# The budgets that the partition is closed to, at each grade: the grade's
+# constraints checked against that grade's sign-off entries. The budgets do
+# not depend on the period, so the two files differ only in their sources.
 HANDOFF_BUDGET_SDC     = constraints/$(HANDOFF_VIEW_GRADE)/$(TOP_PARTITION)_func.sdc
 HANDOFF_BUDGET_SIGNOFF = $(call grade_signoff,$(TOP_PARTITION),$(HANDOFF_VIEW_GRADE))
-HANDOFF_BUDGET_INPUTS  = $(HANDOFF_BUDGET_SDC) $(GRADE_PERIOD_SDC) constraints/$(TOP_PARTITION)_func.sdc \
-                         $(HANDOFF_BUDGET_SIGNOFF) $(HANDOFF_PARTITION_DIR)/final.v
 
-$(HANDOFF_DIR)/$(TOP_PARTITION)_budgets.csv: $(HANDOFF_BUDGET_INPUTS) scripts/partition_budgets.py
-	@mkdir -p $(@D)
-	python3 scripts/partition_budgets.py --sdc $(HANDOFF_BUDGET_SDC) \
-	    --signoff $(HANDOFF_BUDGET_SIGNOFF) --netlist $(HANDOFF_PARTITION_DIR)/final.v \
-	    --module $(TOP_PARTITION) --output $@
+# $(call handoff_budgets,GRADE)
+define handoff_budgets
+$(HANDOFF_DIR)/$(TOP_PARTITION)_budgets_$(1).csv: constraints/$(1)/$(TOP_PARTITION)_func.sdc \
+        constraints/$(1)/clock_period.sdc constraints/$(TOP_PARTITION)_func.sdc \
+        $(call grade_signoff,$(TOP_PARTITION),$(1)) $(HANDOFF_PARTITION_DIR)/final.v scripts/partition_budgets.py
+	@mkdir -p $$(@D)
+	python3 scripts/partition_budgets.py --sdc constraints/$(1)/$(TOP_PARTITION)_func.sdc \
+	    --signoff $(call grade_signoff,$(TOP_PARTITION),$(1)) --netlist $(HANDOFF_PARTITION_DIR)/final.v \
+	    --module $(TOP_PARTITION) --output $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_budgets,$(grade))))
 
 # ==============================================================================
 # Spare cell maps
@@ -304,7 +309,7 @@ HANDOFF_MADE = \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib|Liberty|$(HANDOFF_VIEW_GRADE)|scripts/handoff_top_timing.tcl+$(HANDOFF_TOP_DIR)/final.def+$(HANDOFF_TOP_DIR)/final.spef+constraints/$(HANDOFF_VIEW_GRADE)/$(TOP)_$(mode).sdc)) \
     $(TOP)_forwarded_clocks.txt|clock-latency|$(HANDOFF_VIEW_GRADE)|scripts/check_timing_views.py+$(TOP)_*.lib \
     $(TOP)_flat.v|netlist|-|scripts/flatten_netlist.py+$(HANDOFF_TOP_DIR)/final.v+$(HANDOFF_PARTITION_DIR)/final.v \
-    $(TOP_PARTITION)_budgets.csv|budgets|$(HANDOFF_VIEW_GRADE)|scripts/partition_budgets.py+$(HANDOFF_BUDGET_SDC)+$(HANDOFF_BUDGET_SIGNOFF) \
+    $(foreach grade,$(HANDOFF_GRADES),$(TOP_PARTITION)_budgets_$(grade).csv|budgets|$(grade)|scripts/partition_budgets.py+constraints/$(grade)/$(TOP_PARTITION)_func.sdc+$(call grade_signoff,$(TOP_PARTITION),$(grade))) \
     $(TOP_PARTITION)_spares.csv|spare-map|-|scripts/spare_map.py+$(HANDOFF_PARTITION_DIR)/final.def \
     $(TOP)_spares.csv|spare-map|-|scripts/spare_map.py+$(HANDOFF_TOP_DIR)/final.def$(if $(HANDOFF_TOP_USED_SPARES),+$(HANDOFF_TOP_USED_SPARES)) \
     $(foreach file,$(HANDOFF_RESOLVED_FILES),sdc/$(file).sdc|SDC|$(patsubst %/,%,$(dir $(file)))|scripts/handoff_sdc.tcl+constraints/$(file).sdc+$(call handoff_level_dir,$(file))/final.def)

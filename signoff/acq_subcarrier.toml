@@ -41,8 +41,11 @@ sdc  = ["constraints/standard/acq_subcarrier_shift.sdc"]
 
 # Derived from the top level's budgets in the specification, section on timing
 # budgets. Setup adds the top's buffer and wire delay and the later of the
-# feedback tap (func) and the lane's north clock (bypass), hold takes off the
-# largest lateness.
+# feedback tap with the derates on the top's part of the tap and register
+# branches (func) and the lane's north clock (bypass), hold takes off the
+# largest lateness and the same derates at FF. Nothing in them depends on the
+# period, so both grades judge the partition against the budgets that its
+# constraints hold, and the hand-off gives them for each grade.
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
@@ -50,7 +53,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name     = ["sc_*", "scan_in*"]
-input_ns = [-0.050, 0.476]
+input_ns = [-0.069, 0.497]
 
 [[timing.port]]
 name     = ["cfg_*"]
