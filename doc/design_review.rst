@@ -21,7 +21,10 @@ that later runs found, and rows L-4 and L-5 findings on release 1.2 that
 release 1.3 answers, L-4 closed at release 1.4. Rows SG-1 to SG-5 come from
 the review of the 1,125 MHz speed grade (section 5.3 of the specification),
 which one reviewer who had no part in it read for budgets and limits across
-both levels, corners and modes. Rows SP-1 to SP-9 come from the review of the spare-cell
+both levels, corners and modes. Rows PR-1 to PR-5 come from the review of
+the power recovery of release 1.5 (section 10 of the specification), which
+one reviewer who had no part in it read for ordinary operation, resets and
+mode changes, and the budgets. Rows SP-1 to SP-9 come from the review of the spare-cell
 plan of release 1.2 (section 8.5 of the specification), which a reviewer who
 had no part in it read with the requirements alone, before the release's
 layout. Every test named below passes in the simulator on the
@@ -539,3 +542,73 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
      - The floorplan check on the routed partition at each step of runs 36
        to 38 (53.0%, 52.4% and 52.8%), and the die-area goals in both fast
        sign-offs.
+   * - PR-1
+     - Forcing every gate's enable on in reset and tying every gate's test
+       enable to ``scan_en`` would reach the nine forwarded clocks too, which
+       pass the same wrapper: they would toggle at the unlocked PLL output
+       through a func reset and carry the 100 MHz scan clock to the
+       neighbours in shift.
+     - high
+     - The wrapper has a test enable port and no logic of its own. Each new
+       register gate takes ``scan_en`` as test enable and an enable formed
+       from registers of the cycle before, ORed with its domain's inverted
+       synchronized reset, all as connections of the instance. The
+       forwarded clocks' gates keep section 5.2's enable with the test
+       enable tied low.
+     - The forwarded clocks' testbench, in four states on the RTL and on
+       the routed netlists of run 42: the nine outputs exactly low through
+       a func reset, through bypass in reset, in shift and when
+       ``scan_mode`` falls, and pulsing after a bypass release. It fails
+       with the test enable tied to ``scan_en`` and with the enable forced
+       on in reset (``make clock-outputs-fault``). Scan shift through every
+       chain of both routed levels (run 42).
+   * - PR-2
+     - Gates and a rebuilt tree move the partition's insertion, and the
+       feedback tap copies the trunk and that insertion, so a tap left
+       unmatched moves the north ports' margin one for one. Gating the south
+       output data while ``south_valid`` runs free would split the south
+       port group across a gate stage, against the early south clock.
+     - high
+     - North and south port registers stay on the free-running clock. The
+       top's tree balances every branch, gated groups included, to the
+       latest one at the slow corner in the clock tree stage and again on
+       the global routes, so the tap, the north clocks, the south clock and
+       the mirrored drops follow the routed insertion. The north budgets
+       were derived again from the new insertion and stand.
+     - The skew check and flat timing of run 42: skew 41.3 ps, insertion
+       468.7 ps at SS; north ports +30.7 ps from the tap at SS, south ports
+       +27.0 ps of hold from the tap at FF; bypass rows in the record.
+   * - PR-3
+     - A lockstep run that varies only markers, stalls and resets never
+       writes the configuration or reads a register, so a fit operand gate
+       one cycle late, or a shared window-or-drain enable that closes inside
+       a window opening just after the last, could pass it.
+     - medium
+     - A lockstep run of release 1.4's RTL, taken from its commit at build
+       time, against the working tree compares every output port in every
+       cycle, ``reg_rdata`` and the forwarded clocks between edges included,
+       on the top-level cases, random runs with register writes aimed at
+       fits' first cycles and status reads after each reset, and directed
+       marker spacings around the drain, abandoned windows and the
+       refinement.
+     - ``make lockstep`` in CI, and ``make lockstep-faults``: the metric's
+       gate, the fit's gate and the fit's start condition each one cycle
+       late, and the forwarded clocks' gates one cycle late, all fail it.
+   * - PR-4
+     - Gating removes hold multiplexers and downsizing removes more, so a
+       fixed outline falls toward the 51% floor, for which the plan had no
+       rule.
+     - medium
+     - Each measure's area is estimated at synthesis before it is taken,
+       and the floorplan check holds the floor at synthesis, placement and
+       route. The rule to narrow the partition was not needed: the gates
+       left the hold multiplexers of ``advance`` in place.
+     - Synthesis of the partition: 5,247.6 um² at release 1.4, 5,230.8
+       with the gates and 5,265.0 with operand holding (run 41); routed
+       utilization in the floorplan check of run 42.
+   * - PR-5
+     - The goals were written as 455.9 and 430.4 mW, which a result
+       taking 9.996% off would pass.
+     - low
+     - The goals are 455.89 mW and 430.36 mW, rounded down.
+     - The ``power_mw`` goals of both top configurations' sign-off.

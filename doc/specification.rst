@@ -554,7 +554,9 @@ captures the results on ``south_clk_out``.
 
 Each forwarded clock passes the clock-gate wrapper, which holds a kit
 integrated clock gate, so the enable is latched while the clock is low and the
-output carries only whole pulses. The nine gates share one enable:
+output carries only whole pulses. The wrapper's test enable is tied low on
+these nine gates, unlike the register gates of section 10.3, so ``scan_en``
+never opens them. The nine gates share one enable:
 
 ::
 
@@ -1102,6 +1104,23 @@ trunk point, and each group has a tap buffer at its centre with a tree of its
 own below it. The register port's tree hangs from its own mux beside the core
 clock's mux.
 
+From release 1.5 the spine and the report transport hold register clock
+gates (section 10.3). Each gate stands at the centre of its registers with a
+head buffer beside it, the heads of the gates nearest one trunk point share a
+feeder buffer at that point, and the tree builder builds each gated net. A
+gated group is a branch of its own, balanced by its registers' mean like a
+tap group, with its delay buffers between the feeder and its head. The trunk
+therefore carries one feeder load a point: heads on the trunk itself slowed
+the partitions' branches, which set the insertion, by about 15 ps, and heads
+on the register taps took the taps' delay buffers too (run 41). The trunk,
+its drops, taps, feeders and heads are SLVT buffers, which take back the
+level that the partitions' gates add to their trees.
+
+The partition's tree is built by the tree builder, which balances the
+branches behind the partition's four gates against the rest. Its leaves aim
+at 55 ps of slew at the slow corner, which builds the tree from fewer
+buffers (run 41).
+
 The feedback tap is a branch of the same tree. It starts at the root and
 ends in a buffer under the PLL's ``fb_clk`` pin, and the ``ref_clk`` pin gets
 the same buffer at the same distance. Every branch is padded with delay
@@ -1218,6 +1237,9 @@ and hold is met.
 10 Power
 ========
 
+10.1 Supply and Drop
+--------------------
+
 The core rail (``VDD`` and ``VSS``) is fed from bumps through an M8 and M9
 mesh, with stacked vias down to the partitions' M5 straps and to the spine's
 grid. The PLL has its own rail, ``VDD_PLL`` at 0.7 V, from dedicated bumps,
@@ -1269,6 +1291,108 @@ A partition cell therefore sees at most 1.12% of the core rail, against the
 3% limit. The worst ``VSS`` drop lies at the PLL, whose current leaves
 through the ``VSS`` straps on M8 over the PLL and their vias to the M9 mesh.
 
+10.2 Where the Power Goes
+-------------------------
+
+The power figure of sign-off is that of the workload bench at the grade's
+period: the top level's workload test, and at each partition its own
+continuous test, run on the routed netlist with extracted parasitics at the
+typical corner. A hardened partition enters the top's figure with its own
+run's power, and the locked macro allowances come on top. Release 1.4 drew
+506.55 mW at 888.889 ps and 478.18 mW at 941.176 ps (run 38). Its breakdown
+by unit and kind (run 40) is summarised below at the fast grade.
+
+=====================================================  ==========  ===========
+Part                                                   888.889 ps  941.176 ps
+=====================================================  ==========  ===========
+SRAMs' Liberty power, 40 macros                        224.34 mW   211.77 mW
+SRAM allowances                                        89.04 mW    84.00 mW
+PLL, Liberty and allowance                             10.30 mW    10.00 mW
+Logic of the eight partitions                          174.30 mW   164.34 mW
+Logic of the top level                                 8.57 mW     8.06 mW
+Whole block                                            506.55 mW   478.18 mW
+=====================================================  ==========  ===========
+
+The SRAMs' Liberty power is the energy of their clock pins alone, whatever
+their enables, and their clocks are not gated, so the first three rows are
+fixed. The goals of 455.89 mW and 430.36 mW (90% of release 1.4's figures,
+rounded down) therefore take 27.7% of the logic's power at both grades.
+
+In a partition the correlator, the running sums, the input and the delay
+line hold two thirds of the logic's power, and every word counts in them.
+The metric pipeline held 5.7 mW of the partition's 21.8 mW of logic
+(registers, their clock and the logic in front of them), although only the
+256 words of the search window use it. In the spine the fit, the capture
+and the output conversion held 6.4 mW of the top's 8.6 mW, and are busy for
+136, up to 128 and 139 cycles of a superframe.
+
+10.3 Clock Gates
+----------------
+
+Release 1.5 gates the clock of the data registers of the units below,
+through the clock-gate wrapper. Each gate's enable is formed in the cycle
+before from registers alone, and is ORed with the inverse of its domain's
+synchronized reset, so that the gated registers see every reset cycle. Each
+gate's test enable is ``scan_en``, so shift clocks every flop and capture
+cycles test the enables. Both are connections of the instance; the wrapper
+holds the kit cell alone. The window, first, last and valid bits of every
+pipeline stay on the free-running clock, so a stage that closes still
+passes its closing bit on, and so do the north and south port registers,
+the input, the delay line, the correlator, the product history, the running
+sums, the synchronizers, the register handshake and the SRAM clock pins.
+
+======================  =========  ==============================================  ==========  ========
+Gate                    Registers  Enable, from registers of the cycle before      Duty        Workload
+======================  =========  ==============================================  ==========  ========
+``u_metric``            1,752      a window bit one stage ahead or in any stage    12.8%       17.4%
+``u_peak``              163        a window bit at the metric's last stage, at      12.6%       17.2%
+                                   its output or in the word stage
+``u_refine``            200        the closing flag or busy                        0.7%        1.4%
+``u_report``            54         the refinement's result valid                   0.05%       0.5%
+``u_report_stage<k>``   54 each    the partition's ``rpt_valid``                   0.05%       @DUTY_STAGE@
+``u_spine.u_capture``   864        collecting, or any transport valid bit          up to 6.3%  @DUTY_CAPTURE@
+``u_spine.u_fit``       1,493      the fit running, results in flight, or the      up to 13%   @DUTY_FIT@
+                                   capture's condition, in which a fit may start
+``u_spine.u_output``    381        the fit running or a conversion in flight       6.8%        @DUTY_OUTPUT@
+======================  =========  ==============================================  ==========  ========
+
+Duty is that of one superframe by sections 2 and 3, and Workload the share
+of clock edges that each gate passed in the sign-off workload of run 42,
+reset cycles included; the partition's continuous test opens three windows
+in 4,612 cycles. The refinement's enable register takes the closing flag and
+the busy flag as they will stand, so it equals closed or busy exactly. The
+fit's gate opens in any cycle in which the set may close, because the fit
+starts in the cycle the set closes and copies the frequency table then.
+
+The metric's first stage holds its operands at zero while its gate is
+closed, because the running sums change with every word. The partition's
+clock tree aims at 55 ps of slew at its leaves, which builds it from 118
+buffers in place of 147. Synthesis with a price on power and the layout's
+power-priced placement and sizing were tried and gave under 0.1 mW a
+partition (run 41), so they were not taken.
+
+10.4 Figures
+------------
+
+The power of release 1.5 against release 1.4 is listed below, at each grade
+(runs 38 and 42). The partition's logic is its figure less its SRAMs'
+Liberty power and allowances, and the top's logic its own cells less the
+PLL's Liberty power.
+
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 1.4, fast    1.5, fast    1.4, std     1.5, std
+=====================================  ===========  ===========  ===========  ===========
+One partition                          60.96 mW     55.14 mW     57.51 mW     52.02 mW
+Logic of one partition                 21.79 mW     15.97 mW     20.54 mW     15.06 mW
+Clock network of one partition         2.81 mW      1.62 mW      2.65 mW      1.53 mW
+Registers of one partition             10.08 mW     6.62 mW      9.50 mW      6.24 mW
+Logic of the top level                 8.57 mW      @TOPL_F@      8.06 mW      @TOPL_S@
+Whole block                            506.55 mW    @BLOCK_F@    478.18 mW    @BLOCK_S@
+Goal                                   n/a          455.89 mW    n/a          430.36 mW
+=====================================  ===========  ===========  ===========  ===========
+
+The figures rest on the typical-only SRAM views and the scaled macro powers,
+so they are estimates.
 
 11 Timing Budgets
 =================
@@ -1352,9 +1476,15 @@ for hold, from release 1.2's insertion of 486 ps and the partition's own
 176 ps at SS. The budgets were derived so for release 1.4 at 888.889 ps,
 where they leave the north ports in func 25 ps from the tap where the
 budgets without derates left 6 ps. Nothing in them depends on the period,
-so both grades use them. Release 1.2 had 476 ps and −50 ps, and the
-standard grade's sign-off configuration keeps those as its bars, which the
-new budgets meet.
+so both grades use them. Release 1.2 had 476 ps and −50 ps. From release
+1.5 the standard grade's sign-off configuration takes the budgets that the
+constraints hold, as the fast grade's does.
+
+Release 1.5's gates and rebuilt trees moved the insertions (Furling-ACQ
+Design Review, row PR-2), so the derates were derived again from its routed
+layouts (run 42): the top's insertion of 468.7 ps at SS less the partition's
+185.1 ps leaves 283.6 ps on the top's part of each branch, and 5% of twice
+that is 28.4 ps, within the 31 ps that the budgets carry. The budgets stand.
 
 The report path runs from the partition's report register through the
 transport register in the channel to the spine's capture register, one cycle
@@ -1477,6 +1607,19 @@ first cycle after each reset. One read is aimed so that its core access
 falls in exactly the cycle that sets the flag, and the testbench checks
 from the ports that it did.
 
+Revision 1.5 changes no function, and the testbenches stay as they stood for
+release 1.4. A lockstep run compares release 1.4's RTL, taken from its
+commit when the run is built, with the working tree's at every output port
+in every cycle, ``reg_rdata`` and the forwarded clocks between clock edges
+included. It plays every top-level case, random runs in func and bypass with
+markers, stalls, both resets, register writes aimed at the first cycle of a
+fit and status reads in the first cycle after each reset, and directed
+marker spacings around the drain of a window, abandoned windows and the
+refinement. It fails on each gate of section 10.3 made to open one cycle
+late. A second testbench holds the nine forwarded clocks exactly low through
+a func reset and in shift, on the RTL in four states and on the routed
+netlists.
+
 
 14 Revisions
 ============
@@ -1503,4 +1646,9 @@ Revision  Change
           of the tap and register branches (section 11.2), the spare reach limits follow the fast
           grade (section 8.5), and the register port's flops stand in one run of their scan chain.
           Function, ports, pins, outline, cycle counts and registers are those of revision 1.3.
+1.5       power recovery: one new layout of both levels with register clock gates in the
+          partition and the spine, operand holding in the metric and a clock tree of fewer
+          buffers (section 10), so that the whole block draws at most 455.89 mW at 888.889 ps
+          and 430.36 mW at 941.176 ps. The function is revision 1.4's at every port in every
+          cycle; ports, pins, outline, cycle counts and registers are unchanged.
 ========  =========================================================================================
