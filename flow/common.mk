@@ -140,7 +140,7 @@ export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_7
 export CTS_ROOT_BUF         = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW         = 30
 # The partition's leaves aim at a slew of 55 ps at the slow corner, which
-# builds its tree from fewer buffers: 118 against 147, with 0.16 mW less
+# builds its tree from fewer buffers: 118 against 157, with 0.16 mW less
 # clock power, 20 ps less insertion and 43 ps of slew at typical, where
 # sign-off's limit is 60 ps (run 41).
 export CTS_MAX_SLEW         = 55
