@@ -17,19 +17,21 @@ flat spine and the deskew PLL. Its function, floorplan and budgets are given in
 the Furling-ACQ Specification, and its ports and registers in the Furling-ACQ
 Interface Description.
 
-The figures in these notes come from release 1.4, the routed layouts of
-runs 36 to 38 with their sign-off at both grades, unless a row names another
-run. The block measures 825.8 x 138.0 um.
+The figures in these notes come from release 1.5, the routed layouts of
+run 42 with their sign-off at both grades, unless a row names another run.
+The block measures 825.8 x 138.0 um.
 
-Release 1.4 is a new base-layer release that serves two speed grades from
-one layout: 1.0625 GHz (941.176 ps) and 1.125 GHz (888.889 ps). Its
-function is revision 1.3's, with the sticky flag ``HELD`` in ``STATUS`` bit
-11 (revision 1.2 of the Interface Description), now built as ordinary logic
-of the spine. Its outline, partition slots, pins, pin order, edges, layers,
-clocks, modes and budgets are those of release 1.2 and 1.3, so a chip
-floorplan for either fits it. The partition's views, the block's cells and
-its timing views are new. Both levels carry spare cells for later metal-only
-fixes (section 9).
+Release 1.5 is a new base-layer release that recovers power: register clock
+gates in the partitions and the spine stop the units that idle most of a
+superframe, so that the block draws 454.6 mW at 1.125 GHz and 429.2 mW at
+1.0625 GHz on its workload, 10% under release 1.4 (estimates). Its function
+is release 1.4's at every port in every cycle, and it serves the same two
+speed grades, 1.0625 GHz (941.176 ps) and 1.125 GHz (888.889 ps), from one
+layout. Its outline, partition slots, pins, pin order, edges, layers,
+clocks, modes and budgets are those of releases 1.2 to 1.4, so a chip
+floorplan for any of them fits it. The partition's views, the block's cells
+and its timing views are new. Both levels carry spare cells for later
+metal-only fixes (section 9).
 
 
 2 Pins
@@ -146,7 +148,7 @@ shift ends. The exact cycles are given in the Interface Description, section
 1.2.
 
 Each forwarded clock's latency from the edge at ``ref_clk`` is listed below,
-measured by flat timing across both levels on the routed layout of run 38.
+measured by flat timing across both levels on the routed layout of run 42.
 It is taken at the port buffer under the pin, as the mean of the early and
 late arrivals, which leaves out the 5% derates that sign-off applies. The
 last column gives the clock's offset from the mean arrival at the registers
@@ -157,27 +159,27 @@ budgets with these offsets.
 Clock                       SS           FF           After its port registers'
                                                       mean, SS and FF
 ==========================  ===========  ===========  ==============================
-``north_sc0_clk_out``       528.5 ps     299.1 ps     18.8 and 1.4 ps
-``north_sc1_clk_out``       550.4 ps     308.8 ps     20.0 and 2.4 ps
-``north_sc2_clk_out``       533.8 ps     296.9 ps     18.8 and 1.7 ps
-``north_sc3_clk_out``       550.5 ps     304.4 ps     22.4 and 3.9 ps
-``north_sc4_clk_out``       548.9 ps     303.1 ps     20.7 and 2.5 ps
-``north_sc5_clk_out``       536.7 ps     298.5 ps     22.1 and 3.7 ps
-``north_sc6_clk_out``       544.5 ps     305.5 ps     18.0 and 1.0 ps
-``north_sc7_clk_out``       548.3 ps     312.2 ps     19.0 and 1.7 ps
-``south_clk_out``           483.8 ps     266.5 ps     −45.8 and −31.6 ps
+``north_sc0_clk_out``       521.3 ps     303.6 ps     19.8 and 3.1 ps
+``north_sc1_clk_out``       522.3 ps     299.7 ps     20.6 and 3.6 ps
+``north_sc2_clk_out``       514.7 ps     291.8 ps     21.8 and 4.3 ps
+``north_sc3_clk_out``       535.3 ps     299.9 ps     23.3 and 5.3 ps
+``north_sc4_clk_out``       515.8 ps     287.0 ps     22.0 and 4.2 ps
+``north_sc5_clk_out``       519.8 ps     293.3 ps     21.7 and 4.0 ps
+``north_sc6_clk_out``       522.2 ps     298.8 ps     20.1 and 3.1 ps
+``north_sc7_clk_out``       519.2 ps     302.6 ps     20.3 and 3.5 ps
+``south_clk_out``           481.3 ps     267.3 ps     −33.6 and −25.5 ps
 ==========================  ===========  ===========  ==============================
 
 The block's timing views for bypass carry each forwarded clock's latency as
 an early and a late arc from ``ref_clk`` to its port (section 8). The views
-built from run 38 give the ranges below, and every latency of the table
+built from run 42 give the ranges below, and every latency of the table
 above lies inside its clock's range.
 
 ==========================  ====================  ====================  ====================
 Clocks                      SS                    TT                    FF
 ==========================  ====================  ====================  ====================
-``north_sc<k>_clk_out``     481.2 to 573.2 ps     350.0 to 414.1 ps     273.2 to 324.7 ps
-``south_clk_out``           442.1 to 501.7 ps     317.9 to 360.1 ps     245.7 to 277.5 ps
+``north_sc<k>_clk_out``     467.6 to 554.8 ps     339.6 to 401.1 ps     264.6 to 317.5 ps
+``south_clk_out``           437.6 to 496.6 ps     316.5 to 358.2 ps     245.8 to 277.7 ps
 ==========================  ====================  ====================  ====================
 
 3.3 Shift
@@ -349,8 +351,8 @@ SDC                             both levels                 every mode of each l
 SDC, resolved                   both levels                 func, bypass and shift of the block, func and shift
                                                             of the partition at each grade, each resolved on the
                                                             routed layout and standing alone (section 4)
-Partition budgets               ``acq_subcarrier``          the port budgets of the partition, checked against its
-                                                            sign-off configuration
+Partition budgets               ``acq_subcarrier``          the port budgets of the partition at each grade, checked
+                                                            against that grade's sign-off configuration
 Spare cell map                  each level                  every spare gate and flop with its place, tied inputs
                                                             and clock, from the routed layout (section 9)
 PLL views                       ``deskew_pll``              LEF, Liberty at the slow, typical and fast corners,
@@ -358,9 +360,10 @@ PLL views                       ``deskew_pll``              LEF, Liberty at the 
 Integration notes               ``furling_acq``             this document
 ==============================  ==========================  ======================================================
 
-The manifest names the grade of every timing view. The Liberty views, the
-SPEF and the partition budgets hold at both grades, since only the period
-differs, and are written at 1.125 GHz.
+The manifest names the grade of every timing view. The Liberty views and
+the SPEF hold at both grades, since only the period differs, and are written
+at 1.125 GHz. The partition budgets come for each grade; they do not depend
+on the period, so the two files hold the same budgets.
 
 The PLL views are written by the project and stand in for the PLL until the
 clocking team's own views arrive. The chip can time the block from its

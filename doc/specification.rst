@@ -1345,15 +1345,15 @@ sums, the synchronizers, the register handshake and the SRAM clock pins.
 Gate                    Registers  Enable, from registers of the cycle before      Duty        Workload
 ======================  =========  ==============================================  ==========  ========
 ``u_metric``            1,752      a window bit one stage ahead or in any stage    12.8%       17.4%
-``u_peak``              163        a window bit at the metric's last stage, at      12.6%       17.2%
+``u_peak``              163        a window bit at the metric's last stage, at     12.6%       17.2%
                                    its output or in the word stage
 ``u_refine``            200        the closing flag or busy                        0.7%        1.4%
 ``u_report``            54         the refinement's result valid                   0.05%       0.5%
-``u_report_stage<k>``   54 each    the partition's ``rpt_valid``                   0.05%       @DUTY_STAGE@
-``u_spine.u_capture``   864        collecting, or any transport valid bit          up to 6.3%  @DUTY_CAPTURE@
-``u_spine.u_fit``       1,493      the fit running, results in flight, or the      up to 13%   @DUTY_FIT@
+``u_report_stage<k>``   54 each    the partition's ``rpt_valid``                   0.05%       1.2%
+``u_spine.u_capture``   864        collecting, or any transport valid bit          up to 6.3%  1.2%
+``u_spine.u_fit``       1,493      the fit running, results in flight, or the      up to 13%   8.7%
                                    capture's condition, in which a fit may start
-``u_spine.u_output``    381        the fit running or a conversion in flight       6.8%        @DUTY_OUTPUT@
+``u_spine.u_output``    381        the fit running or a conversion in flight       6.8%        8.6%
 ======================  =========  ==============================================  ==========  ========
 
 Duty is that of one superframe by sections 2 and 3, and Workload the share
@@ -1367,7 +1367,7 @@ starts in the cycle the set closes and copies the frequency table then.
 The metric's first stage holds its operands at zero while its gate is
 closed, because the running sums change with every word. The partition's
 clock tree aims at 55 ps of slew at its leaves, which builds it from 118
-buffers in place of 147. Synthesis with a price on power and the layout's
+buffers in place of 157. Synthesis with a price on power and the layout's
 power-priced placement and sizing were tried and gave under 0.1 mW a
 partition (run 41), so they were not taken.
 
@@ -1386,8 +1386,8 @@ One partition                          60.96 mW     55.14 mW     57.51 mW     52
 Logic of one partition                 21.79 mW     15.97 mW     20.54 mW     15.06 mW
 Clock network of one partition         2.81 mW      1.62 mW      2.65 mW      1.53 mW
 Registers of one partition             10.08 mW     6.62 mW      9.50 mW      6.24 mW
-Logic of the top level                 8.57 mW      @TOPL_F@      8.06 mW      @TOPL_S@
-Whole block                            506.55 mW    @BLOCK_F@    478.18 mW    @BLOCK_S@
+Logic of the top level                 8.57 mW      3.18 mW      8.06 mW      3.00 mW
+Whole block                            506.55 mW    454.59 mW    478.18 mW    429.19 mW
 Goal                                   n/a          455.89 mW    n/a          430.36 mW
 =====================================  ===========  ===========  ===========  ===========
 

@@ -49,7 +49,7 @@ above the leaves to SLVT after the tree was built; its global route after
 repair left 3 tracks of overflow on M5 beside the trace SRAM's clock tap, and
 it was reverted. Step f aimed the leaves at 55 ps of slew at SS (43 ps at
 typical, under sign-off's 60 ps), which built the tree from 118 buffers
-instead of 147, took 0.16 mW off the clock network and 22 ps off the
+instead of 157, took 0.16 mW off the clock network and 22 ps off the
 insertion. Step f is release 1.5's partition.
 
 Three more measures were tried on step d and not taken:
