@@ -1,58 +1,58 @@
 name,figure,value
-acq_subcarrier,cell_area_um2,4418.34
+acq_subcarrier,cell_area_um2,4381.12
 acq_subcarrier,core_area_um2,11561.9
 acq_subcarrier,die_area_um2,11680.8
 acq_subcarrier,excepted_endpoints,8
 acq_subcarrier,exceptions,8
-acq_subcarrier,hold_slack_ns,0.007224
+acq_subcarrier,hold_slack_ns,0.006297
 acq_subcarrier,max_delays_ns,0.941176
 acq_subcarrier,period_ns,0.941176
-acq_subcarrier,power_mw,57.5118
-acq_subcarrier,setup_slack_ns,0.080795
-acq_subcarrier,synth_cells,25682
-acq_subcarrier,timed_endpoints,19344
-acq_subcarrier,wire_length_um,146964
-acq_subcarrier_1125,cell_area_um2,4418.34
+acq_subcarrier,power_mw,52.0236
+acq_subcarrier,setup_slack_ns,0.069121
+acq_subcarrier,synth_cells,25569
+acq_subcarrier,timed_endpoints,19364
+acq_subcarrier,wire_length_um,145909
+acq_subcarrier_1125,cell_area_um2,4381.12
 acq_subcarrier_1125,core_area_um2,11561.9
 acq_subcarrier_1125,die_area_um2,11680.8
 acq_subcarrier_1125,excepted_endpoints,8
 acq_subcarrier_1125,exceptions,8
-acq_subcarrier_1125,hold_slack_ns,0.007224
+acq_subcarrier_1125,hold_slack_ns,0.006297
 acq_subcarrier_1125,max_delays_ns,0.888889
 acq_subcarrier_1125,period_ns,0.888889
-acq_subcarrier_1125,power_mw,60.9605
-acq_subcarrier_1125,setup_slack_ns,0.028508
-acq_subcarrier_1125,synth_cells,25682
-acq_subcarrier_1125,timed_endpoints,19344
-acq_subcarrier_1125,wire_length_um,146964
+acq_subcarrier_1125,power_mw,55.1386
+acq_subcarrier_1125,setup_slack_ns,0.016834
+acq_subcarrier_1125,synth_cells,25569
+acq_subcarrier_1125,timed_endpoints,19364
+acq_subcarrier_1125,wire_length_um,145909
 furling_acq,bench_acquisition_cycles,2048
-furling_acq,cell_area_um2,3582.93
+furling_acq,cell_area_um2,3740.94
 furling_acq,core_area_um2,113411
 furling_acq,die_area_um2,113931
 furling_acq,excepted_endpoints,1212
 furling_acq,exceptions,29
-furling_acq,hold_slack_ns,0.010708
+furling_acq,hold_slack_ns,0.01119
 furling_acq,max_delays_ns,15.8824
 furling_acq,period_ns,0.941176
-furling_acq,power_mw,478.175
-furling_acq,setup_slack_ns,0.100195
-furling_acq,synth_cells,14737
-furling_acq,timed_endpoints,26743
-furling_acq,wire_length_um,266863
+furling_acq,power_mw,429.19
+furling_acq,setup_slack_ns,0.084764
+furling_acq,synth_cells,14570
+furling_acq,timed_endpoints,26776
+furling_acq,wire_length_um,269797
 furling_acq_1125,bench_acquisition_cycles,2048
-furling_acq_1125,cell_area_um2,3582.93
+furling_acq_1125,cell_area_um2,3740.94
 furling_acq_1125,core_area_um2,113411
 furling_acq_1125,die_area_um2,113931
 furling_acq_1125,excepted_endpoints,1212
 furling_acq_1125,exceptions,29
-furling_acq_1125,hold_slack_ns,0.010708
+furling_acq_1125,hold_slack_ns,0.01119
 furling_acq_1125,max_delays_ns,15.7778
 furling_acq_1125,period_ns,0.888889
-furling_acq_1125,power_mw,506.55
-furling_acq_1125,setup_slack_ns,0.047908
-furling_acq_1125,synth_cells,14737
-furling_acq_1125,timed_endpoints,26743
-furling_acq_1125,wire_length_um,266863
+furling_acq_1125,power_mw,454.585
+furling_acq_1125,setup_slack_ns,0.032477
+furling_acq_1125,synth_cells,14570
+furling_acq_1125,timed_endpoints,26776
+furling_acq_1125,wire_length_um,269797
 furling_acq_eco,bench_acquisition_cycles,2048
 furling_acq_eco,cell_area_um2,3569.18
 furling_acq_eco,core_area_um2,113411
