@@ -50,6 +50,9 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 37   acq_subcarrier  routed, regions     +21.6 ps  0      +6.9 ps   0         0      52.8% of 11,562 um², 0.42% SLVT
 38   both levels     release 1.4         +28.5 ps  0      +7.2 ps   0         0      die 11,681 and 113,931 um²
 39   both levels     clean release 1.4   +28.5 ps  0      +7.2 ps   0         0      as run 38
+40   both levels     power breakdown     ``-``     ``-``  ``-``     ``-``     ``-``  as run 38, 506.55 mW
+41   both levels     trials, power       +25.9 ps  0      +2.5 ps   0         0      55.30 mW a partition, step d
+42   both levels     release 1.5         +16.8 ps  0      +6.3 ps   0         0      52.5%, 454.59 mW
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -92,4 +95,9 @@ fast sign-off, run 37 the routed partition after the spare regions' swap,
 in the routing stage's own figures, and run 38 the release at both grades,
 whose row gives the fast grade's partition setup and hold, the worse of
 each. Run 39 rebuilds release 1.4 from a clean checkout, with the same
-layouts.
+layouts. Run 40 breaks release 1.4's power down by unit and kind at both
+grades, before any change of release 1.5. Run 41 is the trial layouts of
+release 1.5's power recovery at the fast grade, and its row gives the
+partition of its signed-off top, step d. Run 42 is release 1.5 at both
+grades, whose row gives the fast grade's partition setup and hold and the
+whole block's power at that grade.
