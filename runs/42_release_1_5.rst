@@ -21,14 +21,22 @@ SRAM views: power, IR drop and the SRAM paths.
 1. Sign-Off
 ===========
 
-=============================  ==================================================
-Configuration                  Verdict
-=============================  ==================================================
-``acq_subcarrier_1125``        SIGNOFF PASS, 28 passed
-``acq_subcarrier``             SIGNOFF PASS, 28 passed, with either budgets
-``furling_acq_1125``           SIGNOFF PASS, 29 passed, power goal met
-``furling_acq``                SIGNOFF PASS, 29 passed, power goal met
-=============================  ==================================================
+=============================  ==============================================  ==============
+Configuration                  Verdict with ``--record``                       Release run
+=============================  ==============================================  ==============
+``acq_subcarrier_1125``        SIGNOFF PASS, 28 passed                         SIGNOFF PASS
+``acq_subcarrier``             SIGNOFF PASS, 28 passed, with either budgets    SIGNOFF PASS
+``furling_acq_1125``           SIGNOFF PASS, 29 passed, power goal met         SIGNOFF PASS
+``furling_acq``                SIGNOFF PASS, 29 passed, power goal met         SIGNOFF PASS
+=============================  ==============================================  ==============
+
+The release runs compared every figure with the recorded ones, so their
+record check passed too (29 and 30 passed). The verdict lines::
+
+    SIGNOFF PASS acq_subcarrier_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acq_subcarrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS furling_acq_1125: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS furling_acq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's mutants are drawn from the new RTL: 26 of 30 caught (86.7%, 2 more
 proved equivalent) and 19 of 20 in control logic (95%, 4 more proved
@@ -122,15 +130,18 @@ u_report_stage0 to 7       0.427 / 0.347       0.604 / 0.019       0.002 / 0.003
 Top, own cells             2.982 / 1.642       5.057 / 1.006       0.525 / 0.528
 =========================  ==================  ==================  ==================
 
-All figures are in mW. The partition's logic fell from 21.79 to 15.97 mW
-at the fast grade and from 20.54 to 15.06 mW at the standard one, the top's
-own logic from 8.57 to 3.18 and from 8.06 to 3.00 mW. The whole block is
-454.59 mW, 1.30 mW (0.3%) under the fast goal, and 429.19 mW, 1.17 mW under
-the standard one. The output conversion keeps most of its clock, because its
-south port registers stay on the free-running clock, and so does the
-register port. The gates with their registers and their share of clock
-edges in the workload (``scripts/clock_gate_census.py`` with the power
-check's activity file):
+All figures are in mW. At the standard grade the partition's clock network,
+registers and combinational logic draw 2.645, 9.504 and 8.391 mW at release
+1.4 and 1.530, 6.244 and 7.282 mW at release 1.5, and the top's own cells
+2.808, 4.768 and 0.504 mW against 1.553, 0.949 and 0.499 mW. The partition's
+logic fell from 21.79 to 15.97 mW at the fast grade and from 20.54 to 15.06
+mW at the standard one, the top's own logic from 8.57 to 3.18 and from 8.06
+to 3.00 mW. The whole block is 454.59 mW, 1.30 mW (0.3%) under the fast
+goal, and 429.19 mW, 1.17 mW under the standard one. The output conversion
+keeps most of its clock, because its south port registers stay on the
+free-running clock, and so does the register port. The gates with their
+registers and their share of clock edges in the workload
+(``scripts/clock_gate_census.py`` with the power check's activity file):
 
 =======================================  =========  ==================
 Gate                                     Registers  Workload, fast
