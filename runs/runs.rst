@@ -53,6 +53,7 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 40   both levels     power breakdown     ``-``     ``-``  ``-``     ``-``     ``-``  as run 38, 506.55 mW
 41   both levels     trials, power       +25.9 ps  0      +2.5 ps   0         0      55.30 mW a partition, step d
 42   both levels     release 1.5         +16.8 ps  0      +6.3 ps   0         0      52.5%, 454.59 mW
+43   both levels     clean release 1.5   +16.8 ps  0      +6.3 ps   0         0      as run 42
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -100,4 +101,5 @@ grades, before any change of release 1.5. Run 41 is the trial layouts of
 release 1.5's power recovery at the fast grade, and its row gives the
 partition of its signed-off top, step d. Run 42 is release 1.5 at both
 grades, whose row gives the fast grade's partition setup and hold and the
-whole block's power at that grade.
+whole block's power at that grade. Run 43 rebuilds release 1.5 from a clean
+checkout, with the same layouts.
