@@ -213,7 +213,7 @@ Ports                                     Setup                Hold             
 An input budget is the latest arrival of the data after the edge, and an
 output budget the time that the neighbour needs before its own capturing
 edge. In func flat timing holds the north and south ports to both
-references and meets both at both grades on run 38, so the neighbours can count from
+references and meets both at both grades on run 42, so the neighbours can count from
 ``ref_clk`` (section 3.1). The project's mode files of the SDC define the
 mean-arrival references with a procedure of the sign-off installation
 (``at_mean_arrival``), which names the port register clock pin nearest the
@@ -258,7 +258,7 @@ joined to ``VDD``. Its M9 pin has two stripes over the PLL, at x = 410.7 um
 and x = 416.1 um, from y = 115.6 to 133.6 um. Inside the block ``VDD_PLL`` runs on M8 straps over the
 PLL and its halo, where the core's M8 straps stop, and rises to M9 there. The
 PLL shares ``VSS`` with the core and is taken to draw 5 mW (7.1 mA) at
-1.0625 GHz and 5.3 mW (7.6 mA) at 1.125 GHz. The drop analysis of run 38
+1.0625 GHz and 5.3 mW (7.6 mA) at 1.125 GHz. The drop analysis of run 42
 loads ``VDD_PLL`` with the PLL view's 5 mW of leakage and the grade's 5 or
 5.3 mW on top, so the rail's drop below is taken at about twice the stated
 load.
@@ -276,19 +276,20 @@ estimates.
 ==============================  ===================  ===================  ==========  ========
 Drop                            1.125 GHz            1.0625 GHz           Limit       Run
 ==============================  ===================  ===================  ==========  ========
-``VDD``, top-level grid         0.57% (3.95 mV)      0.53% (3.73 mV)      2%          38
-``VSS``, top-level grid         1.73% (12.1 mV)      1.68% (11.8 mV)      2%          38
-``VDD_PLL``, top-level grid     0.29% (2.01 mV)      0.28% (1.95 mV)      2%          38
-Inside a partition              0.87% (6.08 mV)      0.82% (5.73 mV)      1%          38
+``VDD``, top-level grid         0.70% (4.89 mV)      0.66% (4.61 mV)      2%          42
+``VSS``, top-level grid         1.73% (12.1 mV)      1.68% (11.8 mV)      2%          42
+``VDD_PLL``, top-level grid     0.29% (2.01 mV)      0.28% (1.95 mV)      2%          42
+Inside a partition              0.87% (6.08 mV)      0.82% (5.74 mV)      1%          42
 ==============================  ===================  ===================  ==========  ========
 
 The top-level grid dropped at most 0.30% at the partitions' supply pins in
 run 20, so a partition cell saw at most 1.12% of the core rail inside the
-block. That figure was not measured again for release 1.2 or 1.4. The worst
+block. That figure was not measured again for releases 1.2 to 1.5. The worst
 ``VSS`` drop lies at the PLL, whose current leaves through the ``VSS``
-straps over it. The whole block draws 506.5 mW on the workload at 1.125 GHz
-and 478.2 mW at 1.0625 GHz (run 38, estimates), with the partitions' SLVT
-cells in.
+straps over it. The whole block draws 454.6 mW on the workload at 1.125 GHz
+and 429.2 mW at 1.0625 GHz (run 42, estimates), against 506.5 and 478.2 mW
+at release 1.4, with the register clock gates of the Furling-ACQ
+Specification, section 10, stopping the units that idle.
 
 The partition's LEF cuts each M5 supply pin into 5.4 um pieces, counted from
 the partition's origin. A chip that places the partition itself must cross
@@ -388,14 +389,14 @@ partition's own frame.
 
 The groups of each level and the largest distance from the standard-cell
 rows to the nearest spare of any kind are listed below, as the floorplan
-check measured them on the routed layouts of release 1.4. The limits follow
+check measured them on the routed layouts of release 1.5. The limits follow
 the 1.125 GHz grade (Specification, section 8.5).
 
 ==================  ======  ===========  ================================
 Level               Groups  Reach limit  Largest distance
 ==================  ======  ===========  ================================
 ``acq_subcarrier``  23      29 um        25.4 um (buf)
-``furling_acq``     13      62 um        26.5 um (flop), in the spine
+``furling_acq``     13      62 um        26.6 um (flop), in the spine
 ==================  ======  ===========  ================================
 
 The spare cell map of each level (``acq_subcarrier_spares.csv`` and
@@ -429,34 +430,38 @@ The checks that stand behind these notes are listed below.
 ==========================================  =====  ==================================================================
 Check                                       Run    Result
 ==========================================  =====  ==================================================================
-Sign-off of the partition                   38     SIGNOFF PASS at both grades, setup +28.5 ps at 1.125 GHz and
-                                                   +80.8 ps at 1.0625 GHz at SS, hold +7.2 ps at FF, die
-                                                   11,681 um², with its 23 spare groups; release run PASS at
-                                                   1.125 GHz
-Sign-off of the block                       38     OPEN at both grades. Every check passes except mutants,
-                                                   where the main testbench alone catches 25 of 30 (83.3%
-                                                   against 85%) and the control logic 20 of 20. Setup +47.9 ps
-                                                   at 1.125 GHz and +100.2 ps at 1.0625 GHz at SS, hold
-                                                   +10.7 ps at FF, DRC clean. The release run at 1.125 GHz
-                                                   fails on mutants alone
-Flat timing, func and bypass, SS and FF     38     passes at both grades, worst setup +29.0 ps at 1.125 GHz
-                                                   and +81.3 ps at 1.0625 GHz at SS (inside the partitions),
-                                                   worst hold +9.2 ps at FF, every clock of the core family
+Sign-off of the partition                   42     SIGNOFF PASS at both grades, setup +16.8 ps at 1.125 GHz and
+                                                   +69.1 ps at 1.0625 GHz at SS, hold +6.3 ps at FF, die
+                                                   11,681 um², with its 23 spare groups and four register
+                                                   clock gates; release runs PASS at both grades
+Sign-off of the block                       42     SIGNOFF PASS at both grades, setup +32.5 ps at 1.125 GHz
+                                                   and +84.8 ps at 1.0625 GHz at SS, hold +11.2 ps at FF,
+                                                   DRC clean, power 454.59 and 429.19 mW against the goals
+                                                   of 455.89 and 430.36 mW (estimates), mutants 26 of 30
+                                                   and 19 of 20 in control logic; release runs PASS at both
+                                                   grades, and a clean checkout gave the same (run 43)
+Flat timing, func and bypass, SS and FF     42     passes at both grades, worst setup +25.1 ps at 1.125 GHz
+                                                   and +77.4 ps at 1.0625 GHz at SS (inside the partitions),
+                                                   worst hold +8.9 ps at FF, every clock of the core family
                                                    at the grade's period
-Clock skew check, SS, TT and FF             38     passes, skew 41.8 ps and insertion 477.0 ps at SS
+Clock skew check, SS, TT and FF             42     passes, skew 41.3 ps and insertion 468.7 ps at SS
 Four-state simulation                       RTL    every control output known after reset, and the nine
-                                                   forwarded clocks known in func and bypass
-Floorplan and spare check, routed           38     passes at both levels, spare reach 25.4 um (limit 29 um)
-                                                   and 26.5 um (limit 62 um), every spare input tied,
-                                                   partition utilization 52.8%
-SLVT share, routed netlists                 38     0.42% of the partition's cells, 0.37% of all levels
-Hand-off views                              38     built, with the forwarded clocks' arcs of section 3.2, the
-                                                   spare cell maps of section 9 and the grade of each timing
-                                                   view in the manifest
-Resolved constraints, ten files             38     five modes at two grades, each giving the same slack at
+                                                   forwarded clocks known in func and bypass, and exactly
+                                                   low through a func reset and in shift, also on the
+                                                   routed netlists
+Lockstep with release 1.4                   RTL    every port equal in every cycle over 202,267 cycles
+Floorplan and spare check, routed           42     passes at both levels, spare reach 25.4 um (limit 29 um)
+                                                   and 26.6 um (limit 62 um), every spare input tied,
+                                                   partition utilization 52.5%
+SLVT share, routed netlists                 42     0.62% of the partition's cells, 0.57% of all levels
+Hand-off views                              42     built, 60 files, with the forwarded clocks' arcs of
+                                                   section 3.2, the spare cell maps of section 9, the
+                                                   partition budgets for each grade and the grade of each
+                                                   timing view in the manifest
+Resolved constraints, ten files             42     five modes at two grades, each giving the same slack at
                                                    every port and for the level at SS and FF as the
                                                    project's constraints
-Flat netlist against the two levels         38     equal by an equivalence run, register by register, with the
+Flat netlist against the two levels         42     equal by an equivalence run, register by register, with the
                                                    pins of the 40 SRAMs and the PLL compared and glitches on
                                                    clocks and resets not looked for; and the same instances
                                                    and connections
