@@ -29,3 +29,7 @@ check, the floorplan and spare checks, the four-state run and the SLVT
 share, and each of their fault runs failed where it must. The GDS files
 differ from run 42's byte for byte; the difference was not traced, and this
 build's GDS passed the sign-off's LVS and DRC of all four configurations.
+
+CI (``.ci/run``) on a fresh clone of commit ``69c1f4e`` with an empty HOME
+passed all 18 steps in 10.2 minutes, the lockstep run, its four fault runs,
+the forwarded clocks' testbench and its two fault runs included.
