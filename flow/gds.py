@@ -225,7 +225,13 @@ def main():
         print(f"cells without a layout: {' '.join(missing)}", file=sys.stderr)
         return 1
 
-    layout.write(arguments.output)
+    # GDS records the time of writing in the library's and every cell's
+    # header unless told not to, which made two writes of one layout differ
+    # (run 44). Without it the file follows from its inputs alone.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(arguments.output, save)
     print(f"wrote {arguments.output}")
 
     for picture, width in arguments.picture:
