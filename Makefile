@@ -8,6 +8,21 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+# base is the strip of 138 um that releases 1.2 to 1.5 built. b is the strip
+# of at most 120 um (specification, section on outline B), from the same
+# sources with its own settings, into its own folders under build/b.
+OUTLINE ?= base
+ifeq ($(OUTLINE),b)
+include flow/outline_b.mk
+else ifneq ($(OUTLINE),base)
+$(error OUTLINE is base or b, not $(OUTLINE))
+endif
+BUILD ?= build
+
 include flow/common.mk
 include tools/tools.mk
 -include flow/top.mk
@@ -44,11 +59,11 @@ endef
 # ==============================================================================
 
 PARTITION     := acq_subcarrier
-PARTITION_DIR ?= build/$(PARTITION)
+PARTITION_DIR ?= $(BUILD)/$(PARTITION)
 PARTITION_SDC ?= constraints/$(GRADE)/$(PARTITION)_func.sdc
-PARTITION_SDC_BODY   = constraints/$(PARTITION)_func.sdc
+PARTITION_SDC_BODY  ?= constraints/$(PARTITION)_func.sdc
 PARTITION_SDC_INPUTS = $(PARTITION_SDC) $(GRADE_PERIOD_SDC) $(PARTITION_SDC_BODY)
-PARTITION_SYNTH_SDC  = constraints/$(SYNTH_GRADE)/$(PARTITION)_func.sdc
+PARTITION_SYNTH_SDC ?= constraints/$(SYNTH_GRADE)/$(PARTITION)_func.sdc
 
 PARTITION_JSON := designs/$(PARTITION).json
 ifneq ($(wildcard $(PARTITION_JSON)),)
@@ -68,9 +83,9 @@ endif
 # Spare groups: a grid of columns and rows over the core, and one more group
 # at the registers of each region named. The reach (um) is the floorplan
 # check's limit.
-PARTITION_SPARE_GRID    = 4 5
-PARTITION_SPARE_REGIONS = u_peak u_refine u_report
-PARTITION_SPARE_REACH   = 29
+PARTITION_SPARE_GRID   ?= 4 5
+PARTITION_SPARE_REGIONS ?= u_peak u_refine u_report
+PARTITION_SPARE_REACH  ?= 29
 
 # The spare regions' tenth percentile of setup slack at SS (ps), which the
 # threshold swap raises so that the spares keep their reach at 888.889 ps
@@ -78,7 +93,7 @@ PARTITION_SWAP_REGION_TARGET = 130
 
 # Release 1.2's core (sites, rows), kept for the 1,125 MHz grade, so that the
 # partitions keep their places in the strip
-PARTITION_FIXED_CORE = 1625 488
+PARTITION_FIXED_CORE ?= 1625 488
 
 PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  SDC_FILE=$(PARTITION_SDC) FLOW_DIR=flow \
@@ -114,7 +129,8 @@ FLOORPLAN_INPUTS   = flow/floorplan_partition.py flow/floorplan_common.py flow/p
                      flow/common/floorplan.tcl $(PARTITION_LOAD) flow/scan_swap.tcl
 FLOORPLAN_SETTINGS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(FAST_LIB_FILES) $(PLACE_SITE) \
                      $(CORE_UTILIZATION) $(CORE_GROWTH) $(TAP_CELL_NAME) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) \
-                     $(SPARE_SETTINGS) $(PARTITION_SPARE_GRID) $(PARTITION_SPARE_REGIONS) $(PARTITION_FIXED_CORE)
+                     $(SPARE_SETTINGS) $(PARTITION_SPARE_GRID) $(PARTITION_SPARE_REGIONS) $(PARTITION_FIXED_CORE) \
+                     $(PARTITION_FLOORPLAN_ARGS)
 $(eval $(call stage_key,$(PARTITION_DIR)/floorplan.key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS),$(PARTITION_DIR)/synth/synth.key))
 
 $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/synth/synth.v
@@ -123,7 +139,7 @@ $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.key $(PARTITION_DIR)/
 	    --cell-report $(PARTITION_DIR)/synth/synth_cells.txt \
 	    --lef $(ADDITIONAL_LEFS) \
 	    --utilization $(CORE_UTILIZATION) --growth $(CORE_GROWTH) --fixed-core $(PARTITION_FIXED_CORE) \
-	    $(SPARE_FLOORPLAN_ARGS) --spare-grid '$(PARTITION_SPARE_GRID)' \
+	    $(PARTITION_FLOORPLAN_ARGS) $(SPARE_FLOORPLAN_ARGS) --spare-grid '$(PARTITION_SPARE_GRID)' \
 	    --spare-regions '$(PARTITION_SPARE_REGIONS)' \
 	    --output $(PARTITION_DIR)/footprint.tcl
 	$(PARTITION_ENV) $(call run_layout,flow/partition/floorplan.tcl,$(PARTITION_DIR)/floorplan.log)
@@ -230,7 +246,7 @@ $(PARTITION_DIR)/views/$(PARTITION)_tt.lib: $(PARTITION_DIR)/views.key $(PARTITI
                                             $(PARTITION_DIR)/views/$(PARTITION).lef
 	@mkdir -p $(@D)
 	cat $(GRADE_PERIOD_SDC) > $(@D)/$(PARTITION)_views.sdc
-	grep -v set_driving_cell $(PARTITION_SDC_BODY) >> $(@D)/$(PARTITION)_views.sdc
+	cat $(PARTITION_SDC_BODY) | grep -v set_driving_cell >> $(@D)/$(PARTITION)_views.sdc
 	$(foreach view,$(VIEW_CORNERS), \
 	    $(PARTITION_ENV) CORNERS=$(word 1,$(subst :, ,$(view))) VIEW_SUFFIX=$(word 2,$(subst :, ,$(view))) \
 	    VIEW_SDC=$(@D)/$(PARTITION)_views.sdc VIEW_SUPPLY_PIECE=$(VIEW_SUPPLY_PIECE) \
@@ -241,10 +257,15 @@ views: $(PARTITION_DIR)/views/$(PARTITION)_tt.lib
 
 # Whole sign-off of the routed partition
 # at both speed grades. -k carries on to the second after a miss in the first.
+PARTITION_SIGNOFF_CONFIGS ?= $(PARTITION)_1125 $(PARTITION)
+
 partition-signoff: $(PARTITION_DIR)/final.gds views
-	signoff run signoff/$(PARTITION)_1125.toml -j $(THREADS) --out build/signoff/$(PARTITION)_1125; fast=$$?; \
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out build/signoff/$(PARTITION); standard=$$?; \
-	exit $$(( fast || standard ))
+	@failed=0; \
+	for config in $(PARTITION_SIGNOFF_CONFIGS); do \
+	    echo "signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config"; \
+	    signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || failed=1; \
+	done; \
+	exit $$failed
 
 # The same checks in shift mode
 PARTITION_SHIFT_SDC ?= constraints/$(GRADE)/$(PARTITION)_shift.sdc
@@ -265,7 +286,7 @@ $(eval $(call stage_key,$(PARTITION_DIR)/abstract.key,flow/partition/abstract.tc
 $(PARTITION_DIR)/views/$(PARTITION).lef: $(PARTITION_DIR)/abstract.key $(PARTITION_DIR)/place.odb
 	@mkdir -p $(@D)
 	cat $(GRADE_PERIOD_SDC) > $(@D)/$(PARTITION)_abstract.sdc
-	grep -v set_driving_cell $(PARTITION_SDC_BODY) >> $(@D)/$(PARTITION)_abstract.sdc
+	cat $(PARTITION_SDC_BODY) | grep -v set_driving_cell >> $(@D)/$(PARTITION)_abstract.sdc
 	$(PARTITION_ENV) CORNERS=fast ABSTRACT_SDC=$(@D)/$(PARTITION)_abstract.sdc \
 	    $(call run_layout,flow/partition/abstract.tcl,$(PARTITION_DIR)/abstract_fast.log)
 	$(PARTITION_ENV) CORNERS=slow ABSTRACT_SDC=$(@D)/$(PARTITION)_abstract.sdc \
@@ -333,11 +354,11 @@ ci:
 # flops blue, on the partition and on the spine with its neighbours.
 pictures: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
 	cp $(TOP_DIR)/$(TOP).png doc/images/layout.png
-	@mkdir -p build/pictures
+	@mkdir -p $(BUILD)/pictures
 	python3 scripts/spare_picture.py --gds $(PARTITION_DIR)/final.gds --def $(PARTITION_DIR)/final.def \
-	    --picture doc/images/spares_partition.png --width 480 --scratch build/pictures/partition_marked.gds
+	    --picture doc/images/spares_partition.png --width 480 --scratch $(BUILD)/pictures/partition_marked.gds
 	python3 scripts/spare_picture.py --gds $(TOP_DIR)/final.gds --def $(TOP_DIR)/final.def \
-	    --picture doc/images/spares_spine.png --width 480 --scratch build/pictures/top_marked.gds \
+	    --picture doc/images/spares_spine.png --width 480 --scratch $(BUILD)/pictures/top_marked.gds \
 	    --window $$(sed -n 's/^set footprint(spine) *{\([^}]*\)}/\1/p' $(TOP_DIR)/footprint.tcl | \
 	        awk '{print $$1 - 12, $$2 - 0.3, $$3 + 12, $$4 + 0.3}')
 
@@ -347,18 +368,35 @@ pictures: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
 
 .PHONY: signoff own-checks
 
-# The project's own scripts beside the sign-off command, flat timing at both
-# grades
-own-checks: scan-shift scan-shift-top flat-timing flat-timing-standard skew-top check-floorplan-partition \
+# The project's own scripts beside the sign-off command, flat timing at each
+# grade that the outline is signed off at: both for the base, the standard
+# grade for outline B, whose GRADE is that one
+OWN_FLAT_TIMING ?= flat-timing flat-timing-standard
+own-checks: scan-shift scan-shift-top $(OWN_FLAT_TIMING) skew-top check-floorplan-partition \
             check-floorplan-top check-floorplan-routed \
             xcheck check-vt check-vt-routed test-checks check-vt-routed-fault
 
-# Every level from the sources to GDS, the sign-off command on each, then the
-# own scripts. -k carries on past a failure so that every miss is reported.
-# The top takes the partition's routed views, and flat timing the top's
-# sign-off parasitics, only where they exist when make reads its settings, so
-# each level and then the own scripts run in a make of their own.
+# Every level of both outlines from the sources to GDS, the sign-off command
+# on each, then the own scripts. -k carries on past a failure so that every
+# miss is reported. The top takes the partition's routed views, and flat
+# timing the top's sign-off parasitics, only where they exist when make reads
+# its settings, so each level and then the own scripts run in a make of their
+# own. signoff-base and signoff-b do one outline alone.
+.PHONY: signoff-base signoff-b signoff-outline
 signoff: prerequisites
+	$(MAKE) OUTLINE=base signoff-outline; base=$$?; \
+	$(MAKE) OUTLINE=b signoff-outline; b=$$?; \
+	echo "sign-off build: base outline $$( ((base)) && echo failed || echo passed)," \
+	     "outline B $$( ((b)) && echo failed || echo passed)"; \
+	exit $$(( base || b ))
+
+signoff-base: prerequisites
+	$(MAKE) OUTLINE=base signoff-outline
+
+signoff-b: prerequisites
+	$(MAKE) OUTLINE=b signoff-outline
+
+signoff-outline:
 	$(MAKE) -k partition-signoff; partition=$$?; \
 	$(MAKE) -k top-signoff; top=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \

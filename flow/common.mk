@@ -143,7 +143,7 @@ export CTS_MAX_SKEW         = 30
 # builds its tree from fewer buffers: 118 against 157, with 0.16 mW less
 # clock power, 20 ps less insertion and 43 ps of slew at typical, where
 # sign-off's limit is 60 ps (run 41).
-export CTS_MAX_SLEW         = 55
+export CTS_MAX_SLEW        ?= 55
 export CTS_WIRE_LAYER       = M5
 export SRAM_CLOCK_BUF       = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_BUF_DELAY = 35

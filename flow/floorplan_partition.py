@@ -8,8 +8,9 @@ import argparse
 import math
 import sys
 
-from floorplan_common import (M3_OFFSET, M3_PITCH, M4_OFFSET, M4_PITCH, ROW_HEIGHT, SITE_WIDTH, add_spare_arguments,
-                              read_cell_report, read_lef, read_ports, snap_down, snap_up, spare_area, spread, write_pins)
+from floorplan_common import (M3_OFFSET, M3_PITCH, M4_OFFSET, M4_PITCH, M5_PITCH, ROW_HEIGHT, SITE_WIDTH,
+                              add_spare_arguments, read_cell_report, read_lef, read_ports, snap_down, snap_up,
+                              spare_area, spread, write_pins)
 
 
 def main():
@@ -33,6 +34,11 @@ def main():
     parser.add_argument("--core-space", type=float, default=0.27)
     parser.add_argument("--fixed-core", type=int, nargs=2, metavar=("SITES", "ROWS"),
                         help="keep an earlier release's core in place of the derived one")
+    parser.add_argument("--columns", type=int, default=1,
+                        help="register file columns against the west edge, side by side")
+    parser.add_argument("--channel-share", type=float, default=0.5,
+                        help="share of the M3 and M5 tracks of the channel between two columns that the "
+                             "outer column's nets may take")
     add_spare_arguments(parser)
     args = parser.parse_args()
 
@@ -64,7 +70,10 @@ def main():
     column = macros[args.column_macro]
     edge = macros[args.edge_macro]
     column_count = macro_count.get(args.column_macro, 0)
-    column_height = column_count * column["height"] + (column_count - 1) * args.macro_gap
+    if args.columns < 1 or column_count % args.columns:
+        sys.exit(f"{column_count} {args.column_macro} do not make {args.columns} equal columns")
+    per_column = column_count // args.columns
+    column_height = per_column * column["height"] + (per_column - 1) * args.macro_gap
     # Rows must remain below the column, where its M5 straps meet the core grid
     height = max(height, column_height + args.below_column)
 
@@ -93,9 +102,32 @@ def main():
     column_orient = "MY" if column["pins_on_left"] else "R0"
     column_slots = []
     top = snap_down(margin + height - column["height"], M4_PITCH)
-    for index in range(column_count):
-        y = snap_down(top - index * (column["height"] + args.macro_gap), M4_PITCH)
-        column_slots.append((margin, y, column_orient))
+    channel = 0.0
+    if args.columns == 1:
+        for index in range(column_count):
+            y = snap_down(top - index * (column["height"] + args.macro_gap), M4_PITCH)
+            column_slots.append((margin, y, column_orient))
+    else:
+        # Columns side by side from the west edge, every one with its pins
+        # facing east. The nets of each column but the last run north and
+        # south on M3 and M5 in the channel east of it, to the rows between
+        # its macros, so the channel is sized from the macro's signal pins.
+        # In each column the first macro stands at the north end of the core
+        # and the last at its south end, and slots are listed row by row
+        # from the north, west to east, so that the delay lines, which the
+        # floorplan stage takes first, fill the north row.
+        if per_column != 2:
+            sys.exit(f"columns of {per_column} macros: only columns of two are laid out")
+        # Each column's west edge stands on the site grid.
+        pins = len(column["pins"])
+        least = pins / (args.channel_share * (1 / M3_PITCH + 1 / M5_PITCH))
+        offsets = [snap_up(index * (column["width"] + least), SITE_WIDTH) for index in range(args.columns)]
+        channel = offsets[1] - column["width"]
+        bottom = snap_up(margin, M4_PITCH)
+        for y in (top, bottom):
+            for offset in offsets:
+                column_slots.append((round(margin + offset, 3), y, column_orient))
+    columns_width = (offsets[-1] if args.columns > 1 else 0.0) + column["width"]
 
     # Trace SRAM at the south end of the east edge, pins facing west
     edge_orient = "R0" if edge["pins_on_left"] else "MY"
@@ -109,7 +141,7 @@ def main():
     north_control = [name for name in north if not name.startswith("sc_data")]
     middle = len(north_data) // 2
     north = north_data[:middle] + north_control + north_data[middle:]
-    north_low = margin + column["width"] + args.pin_keepout
+    north_low = margin + columns_width + args.pin_keepout
     north_high = margin + width - args.pin_keepout
     pins = []
     for name, x in zip(north, spread(len(north), north_low, north_high)):
@@ -137,6 +169,8 @@ def main():
         f"core                     {width:.3f} x {height:.3f} um ({sites} sites, {rows} rows)",
         f"die                      {die_width:.3f} x {die_height:.3f} um",
         f"estimated utilization    {utilization:.1f} %",
+        *([f"register file columns    {args.columns}, channel {channel:.3f} um for "
+           f"{len(column['pins'])} signal pins"] if args.columns > 1 else []),
         f"strip                    {strip_width:.1f} x {strip_height:.1f} um, {strip_width / strip_height:.2f}:1",
     ]
 

@@ -6,13 +6,13 @@
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top swap-top route-top gds-top skew-top top-signoff top-script
 
 TOP     := furling_acq
-TOP_DIR ?= build/$(TOP)
+TOP_DIR ?= $(BUILD)/$(TOP)
 
 # Partition views and the PLL views. The routed partition's views are taken
 # where they exist. Where the partition is only placed, as in CI, the placed
 # abstract stands in, so that the top can still be synthesized and placed.
 TOP_PARTITION       := acq_subcarrier
-TOP_PARTITION_VIEWS ?= build/$(TOP_PARTITION)/views
+TOP_PARTITION_VIEWS ?= $(BUILD)/$(TOP_PARTITION)/views
 ifneq ($(wildcard $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION)_ss.lib $(TOP_PARTITION_VIEWS)/$(TOP_PARTITION)_ff.lib),)
 TOP_VIEW_SOURCE := routed
 TOP_VIEW_SLOW   := ss
@@ -258,13 +258,17 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.key $(TOP_DIR)/swap.odb
 	    $(TOP_DIR)/route.log | tail -9
 
 # Threshold swap on the routed database, which gives the final layout
-$(eval $(call top_stage_key,$(TOP_DIR)/route_swap.key,$(TOP_SWAP_INPUTS),$(SWAP_SETTINGS) $(RCX_RULES),\
-    $(TOP_DIR)/route.key))
+# Then the scan control nets' slew, which case analysis hides from repair,
+# is mended by threshold swaps of their drivers where it is over the limit.
+$(eval $(call top_stage_key,$(TOP_DIR)/route_swap.key,$(TOP_SWAP_INPUTS) flow/top/scan_control_slew.tcl $(TOP_SHIFT_SDC),\
+    $(SWAP_SETTINGS) $(RCX_RULES),$(TOP_DIR)/route.key))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/route_swap.key $(TOP_DIR)/routed.odb
 	$(TOP_ENV) SWAP_STAGE=route $(call run_layout,flow/top/swap.tcl,$(TOP_DIR)/route_swap.log)
 	$(TOP_ENV) SWAP_STAGE=route $(call run_layout,flow/top/swap_bypass.tcl,$(TOP_DIR)/route_swap_bypass.log)
 	@grep -h "^swap \|^final_bypass \(slow\|fast\)" $(TOP_DIR)/route_swap.log $(TOP_DIR)/route_swap_bypass.log
+	$(TOP_ENV) CORNERS=slow $(call run_layout,flow/top/scan_control_slew.tcl,$(TOP_DIR)/scan_control_slew.log)
+	@grep -h "^scan control" $(TOP_DIR)/scan_control_slew.log
 
 route-top: $(TOP_DIR)/final.odb
 
@@ -274,7 +278,7 @@ route-top: $(TOP_DIR)/final.odb
 
 # The top's DEF with the kit's cell layouts and the routed partition's GDS.
 # The PLL and the SRAMs have no layout and stay empty black boxes.
-TOP_PARTITION_GDS ?= build/$(TOP_PARTITION)/final.gds
+TOP_PARTITION_GDS ?= $(BUILD)/$(TOP_PARTITION)/final.gds
 TOP_GDS_FILES      = $(SC_GDS)
 TOP_BLACK_BOXES    = deskew_pll fakeregfile_64x64 fakeram_256x64
 $(eval $(call top_stage_key,$(TOP_DIR)/gds.key,flow/gds.py $(TOP_PARTITION_GDS),$(TOP_GDS_FILES) \
@@ -304,7 +308,7 @@ TOP_SKEW_LIMIT      ?= 100
 TOP_INSERTION_LIMIT ?= 600
 TOP_SKEW_CORNERS     = slow:ss typical:tt fast:ff
 TOP_SKEW_INPUTS      = flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_SDC_INCLUDES) \
-                       build/$(TOP_PARTITION)/final.v build/$(TOP_PARTITION)/final.spef
+                       $(BUILD)/$(TOP_PARTITION)/final.v $(BUILD)/$(TOP_PARTITION)/final.spef
 $(eval $(call top_stage_key,$(TOP_DIR)/skew.key,$(TOP_SKEW_INPUTS),$(TOP_SKEW_LIMIT) $(TOP_INSERTION_LIMIT) \
     $(TOP_SKEW_CORNERS),$(TOP_DIR)/route_swap.key))
 
@@ -315,8 +319,8 @@ $(TOP_DIR)/skew.pass: $(TOP_DIR)/skew.key $(TOP_DIR)/final.odb
 	    $(TOP_ENV) CORNERS=$(word 1,$(subst :, ,$(corner))) \
 	    SKEW_LIMIT=$(TOP_SKEW_LIMIT) INSERTION_LIMIT=$(TOP_INSERTION_LIMIT) \
 	    SKEW_TOP_NETLIST=$(TOP_DIR)/final.v SKEW_TOP_SPEF=$(TOP_DIR)/final.spef \
-	    SKEW_PARTITION_NETLIST=build/$(TOP_PARTITION)/final.v \
-	    SKEW_PARTITION_SPEF=build/$(TOP_PARTITION)/final.spef \
+	    SKEW_PARTITION_NETLIST=$(BUILD)/$(TOP_PARTITION)/final.v \
+	    SKEW_PARTITION_SPEF=$(BUILD)/$(TOP_PARTITION)/final.spef \
 	    SKEW_PLL_LIB=views/deskew_pll_$(word 2,$(subst :, ,$(corner))).lib \
 	    SKEW_REPORT=$(TOP_DIR)/reports/skew_$(word 2,$(subst :, ,$(corner))).txt \
 	    $(call run_layout,flow/top/clock_skew.tcl,$(TOP_DIR)/skew_$(word 2,$(subst :, ,$(corner))).log) \
@@ -331,16 +335,20 @@ skew-top: $(TOP_DIR)/skew.pass
 # ==============================================================================
 
 # The layout's own files are covered by the keys of the stages that made them.
-TOP_SIGNOFF_INPUTS = signoff/$(TOP).toml signoff/$(TOP).limits.toml signoff/$(TOP)_1125.toml \
-                     signoff/$(TOP)_1125.limits.toml design.json $(wildcard constraints/$(TOP)_*.sdc constraints/*/$(TOP)_*.sdc \
+TOP_SIGNOFF_CONFIGS ?= $(TOP)_1125 $(TOP)
+TOP_SIGNOFF_INPUTS = $(foreach config,$(TOP_SIGNOFF_CONFIGS),signoff/$(config).toml) \
+                     $(wildcard $(foreach config,$(TOP_SIGNOFF_CONFIGS),signoff/$(config).limits.toml)) design.json $(wildcard constraints/$(TOP)_*.sdc constraints/*/$(TOP)_*.sdc \
                      constraints/*/clock_period.sdc)
 $(eval $(call top_stage_key,$(TOP_DIR)/signoff.key,$(TOP_SIGNOFF_INPUTS),,$(TOP_DIR)/gds.key))
 
 $(TOP_DIR)/signoff.pass: $(TOP_DIR)/signoff.key $(TOP_DIR)/final.gds $(TOP_DIR)/skew.pass
 	@rm -f $@
-	signoff run signoff/$(TOP)_1125.toml -j $(THREADS) --out build/signoff/$(TOP)_1125; fast=$$?; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP); standard=$$?; \
-	exit $$(( fast || standard ))
+	@failed=0; \
+	for config in $(TOP_SIGNOFF_CONFIGS); do \
+	    echo "signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config"; \
+	    signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || failed=1; \
+	done; \
+	exit $$failed
 	@touch $@
 
 top-signoff: $(TOP_DIR)/signoff.pass

@@ -5,7 +5,7 @@
 
 .PHONY: bench-four-state bench-held-faults
 
-BENCH_DIR   = build/bench
+BENCH_DIR   = $(BUILD)/bench
 BENCH_TESTS = $(shell python3 -c 'import json, sys; \
     print(" ".join(run.split()[0].split("=")[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
     design.json)

@@ -97,6 +97,20 @@ step top-synthesis make synth-top
 signoff_step top-early "$top_config" --early build/furling_acq/synth.v -j "$cores"
 
 # ==============================================================================
+# Outline B: its partition through placement with its equivalence proof, its
+# top placed, the early sign-off of both levels and the floorplan check of
+# both, at the standard grade at which B is signed off
+# ==============================================================================
+
+step partition-flow-b make OUTLINE=b ci-flow abstract
+signoff_step partition-early-b signoff/acq_subcarrier_b.toml --early build/b/acq_subcarrier/global_place.def \
+    -j "$cores" --out build/b/signoff/acq_subcarrier_b.early
+step top-place-b make OUTLINE=b place-top
+signoff_step top-early-b signoff/furling_acq_b.toml --early build/b/furling_acq/synth.v -j "$cores" \
+    --out build/b/signoff/furling_acq_b.early
+step floorplan-b make OUTLINE=b check-floorplan
+
+# ==============================================================================
 # Floorplan, scan and threshold-voltage targets
 # ==============================================================================
 

@@ -8,12 +8,12 @@ include tools/own_checks.mk
 
 .PHONY: clock-outputs clock-outputs-rtl clock-outputs-routed clock-outputs-fault
 
-CLOCK_OUTPUTS_DIR   = build/clock_outputs
+CLOCK_OUTPUTS_DIR   = $(BUILD)/clock_outputs
 CLOCK_OUTPUTS_BENCH = tests/clock_outputs/forwarded_clocks_tb.sv
 CLOCK_OUTPUTS_TOP   = forwarded_clocks_tb
 
-CLOCK_OUTPUTS_TOP_NETLIST       ?= build/furling_acq/final.v
-CLOCK_OUTPUTS_PARTITION_NETLIST ?= build/acq_subcarrier/final.v
+CLOCK_OUTPUTS_TOP_NETLIST       ?= $(BUILD)/furling_acq/final.v
+CLOCK_OUTPUTS_PARTITION_NETLIST ?= $(BUILD)/acq_subcarrier/final.v
 
 # Both runs take seconds, so a run past these many has hung.
 CLOCK_OUTPUTS_RTL_SECONDS    = 120

@@ -12,12 +12,12 @@ include tools/own_checks.mk
 # Scan shift
 # ==============================================================================
 
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= $(BUILD)/scan
 
 # The top level's latest netlist, routed once it is
-SCAN_PARTITION_NETLIST ?= build/acq_subcarrier/final.v
-SCAN_TOP_NETLIST       ?= $(firstword $(wildcard build/furling_acq/final.v build/furling_acq/cts.v) \
-                                      build/furling_acq/place.v)
+SCAN_PARTITION_NETLIST ?= $(BUILD)/acq_subcarrier/final.v
+SCAN_TOP_NETLIST       ?= $(firstword $(wildcard $(BUILD)/furling_acq/final.v $(BUILD)/furling_acq/cts.v) \
+                                      $(BUILD)/furling_acq/place.v)
 
 SCAN_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
                    $(wildcard $(PLATFORM_DIR)/verilog/stdcell/empty.v)
@@ -64,14 +64,14 @@ scan-shift-fault:
 # ==============================================================================
 
 FLAT_GRADE   ?= $(GRADE)
-FLAT_DIR     ?= build/flat$(if $(filter-out fast,$(FLAT_GRADE)),_$(FLAT_GRADE))
+FLAT_DIR     ?= $(BUILD)/flat$(if $(filter-out fast,$(FLAT_GRADE)),_$(FLAT_GRADE))
 FLAT_MODES   ?= func bypass
 FLAT_CORNERS ?= SS FF
 
 # The fast grade's sign-off runs. Both grades' runs extract the same layouts
 # alike, so either one's parasitics serve both.
-FLAT_PARTITION_SIGNOFF ?= build/signoff/acq_subcarrier_1125
-FLAT_TOP_SIGNOFF       ?= build/signoff/furling_acq_1125
+FLAT_PARTITION_SIGNOFF ?= $(BUILD)/signoff/acq_subcarrier_1125
+FLAT_TOP_SIGNOFF       ?= $(BUILD)/signoff/furling_acq_1125
 
 # Every clock of the core family must take the grade's period.
 # $(call grade_period,GRADE): the period that the grade's clock_period.sdc sets
@@ -84,15 +84,15 @@ ifneq ($(wildcard $(FLAT_PARTITION_SIGNOFF)/parasitics/SS.spef),)
 FLAT_PARTITION_NETLIST = $(FLAT_PARTITION_SIGNOFF)/layout/final.v
 flat_partition_spef    = $(FLAT_PARTITION_SIGNOFF)/parasitics/$(1).spef
 else
-FLAT_PARTITION_NETLIST = build/acq_subcarrier/final.v
-flat_partition_spef    = build/acq_subcarrier/final.spef
+FLAT_PARTITION_NETLIST = $(BUILD)/acq_subcarrier/final.v
+flat_partition_spef    = $(BUILD)/acq_subcarrier/final.spef
 endif
 
 # The routed top as its sign-off extracted it, else as the router's own
 # extraction left it, else its latest placed database with wires estimated
 # from the placement
-FLAT_TOP_ROUTED ?= build/furling_acq
-FLAT_TOP_PLACED ?= $(firstword $(wildcard build/furling_acq/cts.odb) build/furling_acq/place.odb)
+FLAT_TOP_ROUTED ?= $(BUILD)/furling_acq
+FLAT_TOP_PLACED ?= $(firstword $(wildcard $(BUILD)/furling_acq/cts.odb) $(BUILD)/furling_acq/place.odb)
 
 ifneq ($(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef),)
 FLAT_TOP_STAGE    = routed
@@ -126,7 +126,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT_DIR=$(FLAT_DIR) \
            FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
            FLAT_PARTITION_SPEF=$(call flat_partition_spef,$(2))
 
-$(FLAT_DIR)/furling_acq_%.spef: build/furling_acq/%.odb
+$(FLAT_DIR)/furling_acq_%.spef: $(BUILD)/furling_acq/%.odb
 	@mkdir -p $(@D)
 	$(call flat_env,func,SS) FLAT_ESTIMATE_FROM=$< FLAT_TOP_SPEF=$@ \
 	    $(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate_$*.log)

@@ -9,7 +9,7 @@ include tools/simulation.mk
 
 LOCKSTEP_RELEASE = 5e4ea77
 LOCKSTEP_PREFIX  = r14_
-LOCKSTEP_DIR     = build/lockstep
+LOCKSTEP_DIR     = $(BUILD)/lockstep
 LOCKSTEP_BENCH   = tests/lockstep/furling_acq_lockstep_tb.sv
 LOCKSTEP_TOP     = furling_acq_lockstep_tb
 LOCKSTEP_SEED   ?= 1

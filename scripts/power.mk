@@ -5,11 +5,11 @@
 
 .PHONY: power-breakdown
 
-POWER_DIR ?= build/power
+POWER_DIR ?= $(BUILD)/power
 
 # The sign-off runs and routed levels that the breakdown reads. Pointed at
 # another build, they are only read.
-POWER_SIGNOFF_DIR ?= build/signoff
+POWER_SIGNOFF_DIR ?= $(BUILD)/signoff
 POWER_LAYOUT_DIR  ?= build
 
 POWER_PARTITION = $(or $(TOP_PARTITION),acq_subcarrier)
