@@ -32,6 +32,14 @@ PARTITION_SHIFT_SDC = constraints/standard/acq_subcarrier_b_shift.sdc
 # the base's twenty groups.
 PARTITION_SPARE_GRID = 5 4
 
+# Reach limits (um) derived again from B's region slack at the standard grade
+# by the formula of the specification's section on spare cells: the tenth
+# percentile of the regions' setup slack at SS on B's first routed layouts is
+# 152.1 ps in the partition and 197.4 ps in the spine (run 46), which lets the
+# mux kind reach 38.0 um in the partition and the XOR kind 55.9 um at the top.
+PARTITION_SPARE_REACH = 38
+TOP_SPARE_REACH       = 55
+
 PARTITION_SIGNOFF_CONFIGS = acq_subcarrier_b
 
 # The tree's leaves aim at 45 ps of slew at the slow corner against the
@@ -51,6 +59,7 @@ CTS_MAX_SLEW = 45
 TOP_FIXED_SPINE = 52.542
 
 TOP_SIGNOFF_CONFIGS = furling_acq_b
+
 
 # ==============================================================================
 # Own checks

@@ -113,9 +113,9 @@ TOP_FIXED_SPINE ?= 45.630
 # Spare groups in the spine: a grid of columns and rows, and one more group
 # at the registers of each region named. The reach (um) is the floorplan
 # check's limit.
-TOP_SPARE_GRID    = 2 5
-TOP_SPARE_REGIONS = u_spine.u_fit.u_sequencer u_spine.u_regs u_spine.u_output.south_
-TOP_SPARE_REACH   = 62
+TOP_SPARE_GRID    ?= 2 5
+TOP_SPARE_REGIONS ?= u_spine.u_fit.u_sequencer u_spine.u_regs u_spine.u_output.south_
+TOP_SPARE_REACH   ?= 62
 
 TOP_FLOORPLAN_INPUTS   = flow/floorplan_top.py flow/floorplan_common.py flow/top/floorplan.tcl \
                          flow/common/floorplan.tcl $(TOP_LOAD) flow/scan_swap.tcl $(TOP_MACRO_LEFS)
