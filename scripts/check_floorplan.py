@@ -35,6 +35,22 @@ COLUMN_MASTER = "fakeregfile_64x64"
 COLUMN_COUNT = 4
 TRACE_MASTER = "fakeram_256x64"
 
+# Outlines
+# Outline B holds the strip to 120 um and gives up its aspect, so the aspect
+# is reported for it and not held.
+OUTLINES = ("base", "b")
+PARTITION_AREA_LIMIT = 11700.0
+TOP_AREA_LIMIT = 114000.0
+TOP_HEIGHT_LIMIT = {"b": 120.0}
+ASPECT_TARGET = 6.0
+
+# Outline B's register files stand in two columns of two. The outer
+# column's nets take this share of the M3 and M5 tracks of the channel
+# between the columns.
+COLUMNS = {"base": 1, "b": 2}
+CHANNEL_TRACK_SHARE = 0.5
+CHANNEL_LAYERS = ("M3", "M5")
+
 # Distances in um. A pin is on an edge when its centre lies this close to it,
 # and a macro stands against an edge within the row halo and a site or two.
 PIN_EDGE_TOLERANCE = 0.5
@@ -153,6 +169,36 @@ def read_lefs(paths):
                 elif key == "OBS":
                     pin = None
     return sites, macros
+
+
+def read_pitches(paths):
+    """The first PITCH of each routing layer in the LEFs."""
+    pitches = {}
+    for path in paths:
+        try:
+            lef = open(path)
+        except OSError as error:
+            raise ReadError(f"cannot open LEF {path}: {error.strerror}")
+        macro = None
+        layer = None
+        with lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                key = words[0]
+                if key == "MACRO" and len(words) > 1:
+                    macro = words[1]
+                elif macro is not None:
+                    if key == "END" and words[1:2] == [macro]:
+                        macro = None
+                elif key == "LAYER" and len(words) > 1:
+                    layer = words[1]
+                elif key == "END" and layer is not None and words[1:2] == [layer]:
+                    layer = None
+                elif key == "PITCH" and layer is not None and layer not in pitches and len(words) > 1:
+                    pitches[layer] = float(words[1])
+    return pitches
 
 
 # ==============================================================================
@@ -1029,40 +1075,12 @@ def check_spares(report, design, macros, settings, area, used=None):
 
 
 # ==============================================================================
-# Partition
+# Register files
 # ==============================================================================
 
-def check_partition(report, design, sites, macros, settings, used_spares=None, routed=False):
-    core = core_box(design, sites)
-    die = design["die"]
+def check_register_file_column(report, design, boxes, core, macros):
+    """Base outline: one column against the west edge."""
     components = design["components"]
-    boxes = {name: component_box(component, macros) for name, component in components.items()}
-    unplaced = [name for name, box in boxes.items() if box is None]
-    if unplaced:
-        report.check(False, "placement", f"{len(unplaced)} instances unplaced ({listed(unplaced)})")
-
-    # Utilization
-    # Filler and decap cells of a routed layout only fill the rows, so they
-    # are left out.
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum(macros[component["master"]]["width"] * macros[component["master"]]["height"]
-               for component in components.values() if macros[component["master"]]["class"] != "CORE SPACER")
-    utilization = 100.0 * used / core_area
-    low, high = UTILIZATION_TARGET - UTILIZATION_BAND, UTILIZATION_TARGET + UTILIZATION_BAND
-    setting = settings.get("CORE_UTILIZATION")
-    text = (f"{utilization:.1f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
-            f"(target {UTILIZATION_TARGET:g} % within {UTILIZATION_BAND:g} point, setting {setting})")
-    # Clock tree, repair and hold buffers come after placement, so the lower
-    # end binds only on the routed layout.
-    passed = utilization <= high and (utilization >= low or not routed)
-    if not routed:
-        text += ", placed, upper end only"
-    if setting is None or float(setting) > UTILIZATION_TARGET:
-        passed = False
-        text += ", setting above the plan or not given"
-    report.check(passed, "utilization", text)
-
-    # Register file column against the west edge
     column = sorted((name for name, component in components.items() if component["master"] == COLUMN_MASTER),
                     key=lambda name: -boxes[name][1] if boxes[name] else 0)
     problems = []
@@ -1086,6 +1104,127 @@ def check_partition(report, design, sites, macros, settings, used_spares=None, r
     if problems:
         text = "; ".join(problems)
     report.check(not problems, "register file column", text)
+
+
+def column_channel(macros, sites, design, pitches):
+    """The least channel between two columns, its width before the site grid, and the pin count.
+
+    The outer column's signal pins share out over CHANNEL_TRACK_SHARE of the
+    vertical tracks of the channel, and the inner column's west edge stands
+    on the site grid, as the floorplan places it.
+    """
+    master = macros.get(COLUMN_MASTER)
+    if master is None:
+        raise ReadError(f"no LEF for {COLUMN_MASTER}")
+    pins = sum(1 for pin in master["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
+    missing = [layer for layer in CHANNEL_LAYERS if not pitches.get(layer)]
+    if missing:
+        raise ReadError(f"no PITCH for {' '.join(missing)} in the LEFs, the channel between the columns is unknown")
+    if not design["rows"] or design["rows"][0][2] not in sites:
+        raise ReadError(f"{design['path']}: no site of the rows, the channel between the columns is unknown")
+    site = sites[design["rows"][0][2]][0]
+    least = pins / (CHANNEL_TRACK_SHARE * sum(1 / pitches[layer] for layer in CHANNEL_LAYERS))
+    snapped = math.ceil((master["width"] + least) / site - 1e-9) * site - master["width"]
+    return snapped, least, pins
+
+
+def check_register_file_columns(report, design, boxes, core, sites, macros, pitches):
+    """Outline B: two columns of two against the west edge, a channel between them."""
+    components = design["components"]
+    item = "register file columns"
+    required, least, pins = column_channel(macros, sites, design, pitches)
+    names = [name for name, component in components.items() if component["master"] == COLUMN_MASTER]
+    placed = [name for name in names if boxes[name]]
+    problems = []
+    if len(names) != COLUMN_COUNT:
+        problems.append(f"{len(names)} {COLUMN_MASTER}, the plan has {COLUMN_COUNT}")
+
+    # Columns from the west, each from the north
+    columns = {}
+    for name in placed:
+        columns.setdefault(round(boxes[name][0], 3), []).append(name)
+    columns = [sorted(columns[x], key=lambda name: -boxes[name][1]) for x in sorted(columns)]
+    shaped = len(columns) == 2 and all(len(column) == 2 for column in columns)
+    if not shaped:
+        problems.append(f"{len(placed)} placed in {len(columns)} "
+                        f"{'column' if len(columns) == 1 else 'columns'} of "
+                        f"{'/'.join(str(len(column)) for column in columns)}, the plan has two columns of two")
+
+    for name in placed:
+        side = pin_side(components[name], macros)
+        if side != "east":
+            problems.append(f"{name} ({components[name]['orient']}) has its pins facing {side}")
+
+    channel = 0.0
+    if shaped:
+        outer, inner = columns
+        west = boxes[outer[0]][0] - core[0]
+        if west > MACRO_EDGE_TOLERANCE:
+            problems.append(f"outer column {west:.2f} um from the west edge")
+        for column in columns:
+            north, south = column
+            if not re.search("delay", north) or re.search("delay", south):
+                problems.append(f"{north} north of {south}, the plan has the delay line north")
+            if core[3] - boxes[north][3] > MACRO_EDGE_TOLERANCE:
+                problems.append(f"{north} {core[3] - boxes[north][3]:.2f} um below the north edge")
+            if boxes[south][1] - core[1] > MACRO_EDGE_TOLERANCE:
+                problems.append(f"{south} {boxes[south][1] - core[1]:.2f} um above the south edge")
+        channel = boxes[inner[0]][0] - max(boxes[name][2] for name in outer)
+        if channel < required - 1e-6:
+            problems.append(f"channel {channel:.3f} um, below {required:.3f} um for {pins} signal pins")
+
+    orients = " ".join(sorted({components[name]["orient"] for name in placed}))
+    text = (f"2 columns of 2 {COLUMN_MASTER} in {orients} against the west edge, delay line north and product "
+            f"history south in each, pins east, channel {channel:.3f} um "
+            f"(at least {required:.3f} um for {pins} signal pins, {least:.3f} um before the site grid)")
+    if problems:
+        text = "; ".join(problems)
+    report.check(not problems, item, text)
+
+
+# ==============================================================================
+# Partition
+# ==============================================================================
+
+def check_partition(report, design, sites, macros, settings, outline, pitches, used_spares=None, routed=False):
+    core = core_box(design, sites)
+    die = design["die"]
+    components = design["components"]
+    boxes = {name: component_box(component, macros) for name, component in components.items()}
+    unplaced = [name for name, box in boxes.items() if box is None]
+    if unplaced:
+        report.check(False, "placement", f"{len(unplaced)} instances unplaced ({listed(unplaced)})")
+
+    # Die area
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(width * height <= PARTITION_AREA_LIMIT, "die area",
+                 f"{width * height:,.1f} um2, die {width:.3f} x {height:.3f} um (limit {PARTITION_AREA_LIMIT:,.0f})")
+
+    # Utilization
+    # Filler and decap cells of a routed layout only fill the rows, so they
+    # are left out.
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(macros[component["master"]]["width"] * macros[component["master"]]["height"]
+               for component in components.values() if macros[component["master"]]["class"] != "CORE SPACER")
+    utilization = 100.0 * used / core_area
+    low, high = UTILIZATION_TARGET - UTILIZATION_BAND, UTILIZATION_TARGET + UTILIZATION_BAND
+    setting = settings.get("CORE_UTILIZATION")
+    text = (f"{utilization:.1f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
+            f"(target {UTILIZATION_TARGET:g} % within {UTILIZATION_BAND:g} point, setting {setting})")
+    # Clock tree, repair and hold buffers come after placement, so the lower
+    # end binds only on the routed layout.
+    passed = utilization <= high and (utilization >= low or not routed)
+    if not routed:
+        text += ", placed, upper end only"
+    if setting is None or float(setting) > UTILIZATION_TARGET:
+        passed = False
+        text += ", setting above the plan or not given"
+    report.check(passed, "utilization", text)
+
+    if COLUMNS[outline] == 1:
+        check_register_file_column(report, design, boxes, core, macros)
+    else:
+        check_register_file_columns(report, design, boxes, core, sites, macros, pitches)
 
     # Trace SRAM at the south end of the east edge
     trace = [name for name, component in components.items() if component["master"] == TRACE_MASTER]
@@ -1154,7 +1293,7 @@ def check_partition(report, design, sites, macros, settings, used_spares=None, r
 # Top level
 # ==============================================================================
 
-def check_top(report, design, sites, macros, settings, partition_design, used_spares=None):
+def check_top(report, design, sites, macros, settings, partition_design, outline, used_spares=None):
     # Without the partition's LEF its size and pin directions come from its DEF
     if PARTITION_MASTER not in macros:
         x1, y1, x2, y2 = partition_design["die"]
@@ -1165,6 +1304,16 @@ def check_top(report, design, sites, macros, settings, partition_design, used_sp
     die = design["die"]
     components = design["components"]
     boxes = {name: component_box(component, macros) for name, component in components.items()}
+
+    # Die area and height
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(width * height <= TOP_AREA_LIMIT, "die area",
+                 f"{width * height:,.1f} um2, die {width:.3f} x {height:.3f} um (limit {TOP_AREA_LIMIT:,.0f})")
+    if outline in TOP_HEIGHT_LIMIT:
+        limit = TOP_HEIGHT_LIMIT[outline]
+        report.check(height <= limit, "die height",
+                     f"{height:.3f} um with partition dies of {macros[PARTITION_MASTER]['height']:.3f} um "
+                     f"(limit {limit:g} for outline {outline.upper()})")
 
     # Partitions and their orientation
     partitions = {}
@@ -1328,8 +1477,10 @@ def check_top(report, design, sites, macros, settings, partition_design, used_sp
                     "rows": row_boxes(design, sites)}
     check_spares(report, design, macros, settings, area, used_spares)
 
-    width, height = die[2] - die[0], die[3] - die[1]
-    report.info("aspect ratio", f"{width / height:.2f}:1, die {width:.3f} x {height:.3f} um")
+    text = f"{width / height:.2f}:1, die {width:.3f} x {height:.3f} um"
+    if outline != "base":
+        text += f", not met by outline {outline.upper()} (about {ASPECT_TARGET:g}:1 asked)"
+    report.info("aspect ratio", text)
 
 
 # ==============================================================================
@@ -1358,18 +1509,24 @@ def main():
     report = Report()
     print(f"{args.level} {args.def_path}" + (f", used spares in {args.used_spares}" if args.used_spares else ""))
     try:
+        # The outline is never assumed, so that a layout is held to its own plan
+        outline = settings.get("OUTLINE")
+        if outline not in OUTLINES:
+            raise ReadError(f"OUTLINE {'not given' if outline is None else outline}, it must be one of "
+                            + " ".join(OUTLINES))
         used = read_used_spares(args.used_spares) if args.used_spares else None
         if not os.path.exists(args.def_path):
             raise ReadError(f"{args.def_path} does not exist, the {args.level} is not placed")
         sites, macros = read_lefs(args.lef)
         design = read_def(args.def_path)
         if args.level == "partition":
-            check_partition(report, design, sites, macros, settings, used, args.routed)
+            pitches = read_pitches(args.lef)
+            check_partition(report, design, sites, macros, settings, outline, pitches, used, args.routed)
         else:
             if not args.partition_def:
                 raise ReadError("the top check needs --partition-def")
             partition_design = read_def(args.partition_def)
-            check_top(report, design, sites, macros, settings, partition_design, used)
+            check_top(report, design, sites, macros, settings, partition_design, outline, used)
     except ReadError as error:
         report.check(False, "read", str(error))
         return 2

@@ -7,12 +7,12 @@ include tools/simulation.mk
 
 .PHONY: checks check-floorplan check-floorplan-routed check-floorplan-partition check-floorplan-top xcheck check-vt test-checks
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD)/checks
 
-CHECK_PARTITION_DEF     ?= build/acq_subcarrier/place.def
-CHECK_PARTITION_NETLIST ?= build/acq_subcarrier/place.v
-CHECK_TOP_DEF           ?= build/furling_acq/place.def
-CHECK_TOP_NETLIST       ?= build/furling_acq/place.v
+CHECK_PARTITION_DEF     ?= $(BUILD)/acq_subcarrier/place.def
+CHECK_PARTITION_NETLIST ?= $(BUILD)/acq_subcarrier/place.v
+CHECK_TOP_DEF           ?= $(BUILD)/furling_acq/place.def
+CHECK_TOP_NETLIST       ?= $(BUILD)/furling_acq/place.v
 
 # Spares that a metal-only ECO of the top has taken, one name a line. Left
 # empty, every spare must still be tied.
@@ -38,9 +38,9 @@ check-floorplan: check-floorplan-partition $(if $(wildcard $(CHECK_TOP_DEF)),che
 # the clock tree, repair and legalization
 .PHONY: check-floorplan-routed
 check-floorplan-routed:
-	$(MAKE) check-floorplan-partition CHECK_PARTITION_DEF=build/acq_subcarrier/final.def CHECK_ROUTED=--routed
-	$(MAKE) check-floorplan-top CHECK_PARTITION_DEF=build/acq_subcarrier/final.def \
-	    CHECK_TOP_DEF=build/furling_acq/final.def
+	$(MAKE) check-floorplan-partition CHECK_PARTITION_DEF=$(BUILD)/acq_subcarrier/final.def CHECK_ROUTED=--routed
+	$(MAKE) check-floorplan-top CHECK_PARTITION_DEF=$(BUILD)/acq_subcarrier/final.def \
+	    CHECK_TOP_DEF=$(BUILD)/furling_acq/final.def
 
 # Spare settings shared by both levels, then each level's grid, regions and
 # reach
@@ -52,6 +52,7 @@ CHECK_SPARE_SETTINGS = --setting 'SPARE_GROUP=$(SPARE_GROUP)' \
 check-floorplan-partition:
 	python3 scripts/check_floorplan.py --level partition --def $(CHECK_PARTITION_DEF) $(CHECK_ROUTED) \
 	    --lef $(CHECK_LEFS) \
+	    --setting OUTLINE=$(OUTLINE) \
 	    --setting CORE_UTILIZATION=$(CORE_UTILIZATION) \
 	    --setting MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	    --setting MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -64,6 +65,7 @@ check-floorplan-top:
 	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP_DEF) \
 	    --partition-def $(CHECK_PARTITION_DEF) \
 	    --lef $(CHECK_LEFS) $(sort $(wildcard $(TOP_MACRO_LEFS)) views/deskew_pll.lef) \
+	    --setting OUTLINE=$(OUTLINE) \
 	    --setting MIN_ROUTING_LAYER=$(CHECK_TOP_MIN_LAYER) \
 	    --setting MAX_ROUTING_LAYER=$(CHECK_TOP_MAX_LAYER) \
 	    --setting TOP_CHANNEL=$(TOP_CHANNEL) \
@@ -125,13 +127,13 @@ check-vt:
 # tree and routing stages
 .PHONY: check-vt-routed check-vt-routed-fault
 check-vt-routed:
-	$(MAKE) check-vt CHECK_PARTITION_NETLIST=build/acq_subcarrier/final.v CHECK_TOP_NETLIST=build/furling_acq/final.v
+	$(MAKE) check-vt CHECK_PARTITION_NETLIST=$(BUILD)/acq_subcarrier/final.v CHECK_TOP_NETLIST=$(BUILD)/furling_acq/final.v
 
 # The routed partition with every logic cell's RVT renamed to SLVT must fail,
 # though its fill cells alone would bring the share under the limit.
 check-vt-routed-fault:
 	@mkdir -p $(CHECKS_DIR)
-	@sed -E '/^ *(FILLER|TAPCELL)/! s/(_ASAP7_75t_)R\b/\1SL/g' build/acq_subcarrier/final.v \
+	@sed -E '/^ *(FILLER|TAPCELL)/! s/(_ASAP7_75t_)R\b/\1SL/g' $(BUILD)/acq_subcarrier/final.v \
 	    > $(CHECKS_DIR)/slvt_routed_netlist.v
 	@if python3 scripts/check_vt_share.py $(CHECKS_DIR)/slvt_routed_netlist.v; then \
 	    echo "FAIL  SLVT check passed a routed netlist of mostly SLVT logic cells"; exit 1; \
@@ -142,12 +144,20 @@ check-vt-routed-fault:
 # The checks seen to fail
 # ==============================================================================
 
+# The floorplan tests cover both outlines, whichever one this make builds, so
+# each outline's spare settings are read from a make of that outline. Those
+# of outline B carry the prefix B_. MAKEFLAGS is cleared so that options such
+# as -n or -t of this make do not reach the reading.
+CHECK_SPARE_NAMES = PARTITION_SPARE_GRID PARTITION_SPARE_REGIONS PARTITION_SPARE_REACH \
+                    TOP_SPARE_GRID TOP_SPARE_REGIONS TOP_SPARE_REACH
+check_spare_settings = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory OUTLINE=$(1) \
+    --eval 'check-spare-settings: ; @echo $(foreach name,$(CHECK_SPARE_NAMES),$(2)$(name)=\"$$($(name))\")' \
+    check-spare-settings)
+
 # Each check must fail on a bad input: damaged copies of the layouts, a
 # simulation without reset, and a netlist with its RVT cells renamed to SLVT.
 test-checks: $(CHECKS_DIR)/xcheck.f
-	PARTITION_SPARE_GRID='$(PARTITION_SPARE_GRID)' PARTITION_SPARE_REGIONS='$(PARTITION_SPARE_REGIONS)' \
-	PARTITION_SPARE_REACH=$(PARTITION_SPARE_REACH) TOP_SPARE_GRID='$(TOP_SPARE_GRID)' \
-	TOP_SPARE_REGIONS='$(TOP_SPARE_REGIONS)' TOP_SPARE_REACH=$(TOP_SPARE_REACH) \
+	$(call check_spare_settings,base,) $(call check_spare_settings,b,B_) \
 	    python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
 	@log=$(CHECKS_DIR)/xcheck_no_reset.log; \
 	if $(call four_state_simulation,$<,furling_acq_xcheck_tb,$(XCHECK_SEED),+no_reset +pll_bypass=1,$$log); then \
@@ -170,9 +180,9 @@ test-checks: $(CHECKS_DIR)/xcheck.f
 # The 20 worst setup paths of each routed level at SS, by class. Another
 # layout or constraint file can be named on the command line.
 .PHONY: worst-paths
-WORST_DIR           ?= build/paths
-WORST_PARTITION_DIR ?= build/acq_subcarrier
-WORST_TOP_DIR       ?= build/furling_acq
+WORST_DIR           ?= $(BUILD)/paths
+WORST_PARTITION_DIR ?= $(BUILD)/acq_subcarrier
+WORST_TOP_DIR       ?= $(BUILD)/furling_acq
 WORST_PARTITION_SDC ?= $(PARTITION_SDC)
 WORST_TOP_SDC       ?= $(TOP_SDC)
 

@@ -20,6 +20,8 @@ CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 PARTITION_DEF = os.environ.get("CHECK_PARTITION_DEF", os.path.join(ROOT, "build/acq_subcarrier/place.def"))
 TOP_DEF = os.environ.get("CHECK_TOP_DEF", os.path.join(ROOT, "build/furling_acq/place.def"))
 ROUTED_TOP_DEF = os.environ.get("CHECK_ROUTED_TOP_DEF", os.path.join(ROOT, "build/furling_acq/final.def"))
+B_PARTITION_DEF = os.environ.get("CHECK_B_PARTITION_DEF", os.path.join(ROOT, "build/b/acq_subcarrier/place.def"))
+B_TOP_DEF = os.environ.get("CHECK_B_TOP_DEF", os.path.join(ROOT, "build/b/furling_acq/place.def"))
 PLL_LEF = os.path.join(ROOT, "views/deskew_pll.lef")
 CASES = os.path.join(ROOT, "tests/cases")
 
@@ -40,13 +42,28 @@ PARTITION_SPARE_GRID = flow_setting("PARTITION_SPARE_GRID")
 TOP_SPARE_GRID = flow_setting("TOP_SPARE_GRID")
 TOP_SPARE_REGIONS = flow_setting("TOP_SPARE_REGIONS")
 
-PARTITION_SETTINGS = ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M5"] + SPARE_SETTINGS + [
-    f"SPARE_GRID={PARTITION_SPARE_GRID}", f"SPARE_REGIONS={flow_setting('PARTITION_SPARE_REGIONS')}",
-    f"SPARE_REACH={flow_setting('PARTITION_SPARE_REACH')}"]
-TOP_SETTINGS = ["MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M7", "TOP_CHANNEL=8.1",
-                "TOP_WEST_CHANNEL=8.1", "TOP_NORTH_CHANNEL=5.13", "TOP_PLL_HALO=4.0"] + SPARE_SETTINGS + [
-    f"SPARE_GRID={TOP_SPARE_GRID}", f"SPARE_REGIONS={TOP_SPARE_REGIONS}",
-    f"SPARE_REACH={flow_setting('TOP_SPARE_REACH')}"]
+
+def partition_settings(outline, prefix=""):
+    return ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M5"] + SPARE_SETTINGS + [
+        f"SPARE_GRID={flow_setting(prefix + 'PARTITION_SPARE_GRID')}",
+        f"SPARE_REGIONS={flow_setting(prefix + 'PARTITION_SPARE_REGIONS')}",
+        f"SPARE_REACH={flow_setting(prefix + 'PARTITION_SPARE_REACH')}", f"OUTLINE={outline}"]
+
+
+def top_settings(outline, prefix=""):
+    return ["MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M7", "TOP_CHANNEL=8.1",
+            "TOP_WEST_CHANNEL=8.1", "TOP_NORTH_CHANNEL=5.13", "TOP_PLL_HALO=4.0"] + SPARE_SETTINGS + [
+        f"SPARE_GRID={flow_setting(prefix + 'TOP_SPARE_GRID')}",
+        f"SPARE_REGIONS={flow_setting(prefix + 'TOP_SPARE_REGIONS')}",
+        f"SPARE_REACH={flow_setting(prefix + 'TOP_SPARE_REACH')}", f"OUTLINE={outline}"]
+
+
+PARTITION_SETTINGS = partition_settings("base")
+TOP_SETTINGS = top_settings("base")
+
+# Outline B's spare settings carry the prefix B_
+B_PARTITION_SETTINGS = partition_settings("b", "B_")
+B_TOP_SETTINGS = top_settings("b", "B_")
 
 SCRATCH_DIRECTORY = tempfile.TemporaryDirectory(prefix="check_floorplan_")
 SCRATCH = SCRATCH_DIRECTORY.name
@@ -246,7 +263,7 @@ def test_cells_too_few():
 
 def test_routing_layer_setting():
     original = partition_text()
-    settings = ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M6"]
+    settings = ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M6", "OUTLINE=base"]
     assert_fails("partition", original, original, "routing layers", settings)
 
 
@@ -313,6 +330,18 @@ def test_unreadable_inputs():
     assert result.returncode != 0 and "FAIL" in result.stdout, result.stdout
 
 
+def widened(text, area):
+    """The layout with its die widened east until it holds just over area um2."""
+    x1, y1, x2, y2 = die_of(text)
+    width = area * 1000 * 1000 // (y2 - y1) + 1
+    return replace_once(r"^DIEAREA[^;]*;", f"DIEAREA ( {x1} {y1} ) ( {x1 + width} {y2} ) ;", text)
+
+
+def test_partition_die_too_large():
+    original = partition_text()
+    assert_fails("partition", original, widened(original, 11700), "die area")
+
+
 # ==============================================================================
 # Top level
 # ==============================================================================
@@ -369,7 +398,7 @@ def built_top(spare_grid=None, spare_regions=None):
     """
     x1, y1, x2, y2 = die_of(partition_text())
     width, height = x2 - x1, y2 - y1
-    channel, west, north, spine, edge = 8100, 8100, 5400, 50004, 270
+    channel, west, north, spine, edge = 8100, 8100, 5130, 45630, 270
     pll_width, pll_height, halo = 20000, 18000, 4000
     core_width = west + 8 * width + 8 * channel + spine
     core_height = height + north
@@ -575,6 +604,18 @@ def test_top_signal_wire_on_m1(top):
     landed = route_first_net(original, "M1 ( 10000 10000 ) VIA12_1C_H")
     damaged = route_first_net(original, "M1 ( 10000 10000 ) ( 12000 10000 )")
     assert_fails("top", landed, damaged, "routing layers", placed=placed)
+
+
+def test_top_die_too_large(top):
+    original, placed = top
+    assert_fails("top", original, widened(original, 114000), "die area", placed=placed)
+
+
+def test_base_aspect_reported(top):
+    original, _ = top
+    code, items, output = run("top", original)
+    assert items["aspect ratio"][0] == "INFO" and "not met" not in items["aspect ratio"][1], output
+    assert "die height" not in items, f"the base outline has no height limit:\n{output}"
 
 
 def test_top_chain_broken(top):
@@ -830,6 +871,116 @@ def test_used_flop_off_register_tree():
     damaged = rewire(text, "spare_g11_flop0", "CLK", "reg_clk_leaf")
     assert_item(damaged, "spare inputs", "FAIL", "spares_used.txt", "spare_g11_flop0/CLK on reg_clk_leaf, below reg_clk")
 
+
+
+# ==============================================================================
+# Outline B
+# ==============================================================================
+
+def b_text(path):
+    assert os.path.exists(path), f"{path} is missing, place outline B first (make OUTLINE=b place place-top)"
+    with open(path) as handle:
+        return handle.read()
+
+
+def run_b(level, text, settings=None):
+    default = B_PARTITION_SETTINGS if level == "partition" else B_TOP_SETTINGS
+    return run(level, text, settings or default, partition=B_PARTITION_DEF if level == "top" else None)
+
+
+def assert_b_fails(level, damaged, item):
+    """The item passes on B's placed layout and fails on the damaged copy."""
+    path = B_PARTITION_DEF if level == "partition" else B_TOP_DEF
+    code, items, output = run_b(level, b_text(path))
+    assert items.get(item, ("",))[0] == "PASS", f"{item} does not pass on {path}:\n{output}"
+    code, items, output = run_b(level, damaged)
+    assert code != 0, f"exit 0 on a damaged {level} of outline B:\n{output}"
+    assert items.get(item, ("",))[0] == "FAIL", f"{item} did not fail:\n{output}"
+    return output
+
+
+def register_files(text):
+    """Register file origins by name, as columns from the west, each from the north."""
+    found = re.findall(r"^\s*-\s+(\S+)\s+fakeregfile_64x64\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                       text, re.M)
+    origins = {name: (int(x), int(y)) for name, x, y in found}
+    columns = {}
+    for name, (x, y) in origins.items():
+        columns.setdefault(x, []).append(name)
+    return origins, [sorted(columns[x], key=lambda name: -origins[name][1]) for x in sorted(columns)]
+
+
+def test_b_partition_passes():
+    code, items, output = run_b("partition", b_text(B_PARTITION_DEF))
+    failed = [item for item, (status, _) in items.items() if status == "FAIL"]
+    assert code == 0 and not failed, f"B's placed partition fails {failed}:\n{output}"
+    assert "register file columns" in items and "register file column" not in items, output
+
+
+def test_b_top_passes():
+    code, items, output = run_b("top", b_text(B_TOP_DEF))
+    failed = [item for item, (status, _) in items.items() if status == "FAIL"]
+    assert code == 0 and not failed, f"B's placed top fails {failed}:\n{output}"
+    assert items["die height"][0] == "PASS" and items["die area"][0] == "PASS", output
+    status, text = items["aspect ratio"]
+    assert status == "INFO" and "not met by outline B" in text, output
+
+
+def test_b_channel_too_narrow():
+    # One site west leaves the channel a site below the least width
+    original = b_text(B_PARTITION_DEF)
+    origins, columns = register_files(original)
+    assert len(columns) == 2, f"B's register files stand in {len(columns)} columns"
+    damaged = original
+    for name in columns[1]:
+        damaged = move_component(damaged, name, origins[name][0] - 54, origins[name][1])
+    output = assert_b_fails("partition", damaged, "register file columns")
+    assert "channel 8.542 um" in output, output
+
+
+def test_b_delay_line_swapped():
+    original = b_text(B_PARTITION_DEF)
+    origins, columns = register_files(original)
+    north, south = columns[1]
+    assert "delay" in north and "delay" not in south, columns
+    damaged = move_component(original, north, *origins[south])
+    damaged = move_component(damaged, south, *origins[north])
+    assert_b_fails("partition", damaged, "register file columns")
+
+
+def test_b_one_column():
+    # The inner column stacked into the outer one, delay lines north as in the
+    # base, which the base's item accepts
+    original = b_text(B_PARTITION_DEF)
+    origins, columns = register_files(original)
+    (outer_north, outer_south), (inner_north, inner_south) = columns
+    x = origins[outer_north][0]
+    step = 28290
+    damaged = move_component(original, inner_north, x, origins[outer_north][1] - step)
+    damaged = move_component(damaged, inner_south, x, origins[outer_south][1] + step)
+    assert_b_fails("partition", damaged, "register file columns")
+    base = [setting for setting in B_PARTITION_SETTINGS if not setting.startswith("OUTLINE=")] + ["OUTLINE=base"]
+    code, items, output = run_b("partition", damaged, base)
+    assert items["register file column"][0] == "PASS", output
+
+
+def test_b_top_too_high():
+    original = b_text(B_TOP_DEF)
+    x1, y1, x2, y2 = die_of(original)
+    damaged = replace_once(r"^DIEAREA[^;]*;", f"DIEAREA ( {x1} {y1} ) ( {x2} {y1 + 120001} ) ;", original)
+    assert_b_fails("top", damaged, "die height")
+
+
+@pytest.mark.parametrize("level", ["partition", "top"])
+@pytest.mark.parametrize("outline", [None, "c", ""])
+def test_outline_missing_or_unknown(level, outline):
+    text = b_text(B_PARTITION_DEF if level == "partition" else B_TOP_DEF)
+    default = B_PARTITION_SETTINGS if level == "partition" else B_TOP_SETTINGS
+    settings = [setting for setting in default if not setting.startswith("OUTLINE=")]
+    if outline is not None:
+        settings.append(f"OUTLINE={outline}")
+    code, items, output = run_b(level, text, settings)
+    assert code == 2 and items["read"][0] == "FAIL" and "OUTLINE" in items["read"][1], output
 
 
 # ==============================================================================
