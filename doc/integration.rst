@@ -371,6 +371,42 @@ clocking team's own views arrive. The chip can time the block from its
 timing views, or flat through the PLL views with the netlists and SPEF of
 both levels, which is how the block's own flat timing runs.
 
+8.1 Views of Outline B
+----------------------
+
+Outline B, the layout of both levels for a strip of at most 120 um, is handed
+off as a set of its own. ``make OUTLINE=b handoff`` collects it from B's
+routed layouts into ``build/b/handoff``, and the base outline's set stays in
+``build/handoff``. Outline B is signed off at 1.0625 GHz alone, so its timing
+views, resolved constraints and partition budgets are given at that grade
+only. Its constraints are the standard grade's mode files of the block, the
+partition's mode files of outline B (``acq_subcarrier_b_func.sdc`` and
+``acq_subcarrier_b_shift.sdc``) and every file that they source, which
+includes B's partition budgets (``acq_subcarrier_b_budgets.sdc``). The
+partition budgets of B are checked against ``signoff/acq_subcarrier_b.toml``.
+The base outline's set holds none of B's constraint files.
+
+Most files have the same name in both sets, and a resolved partition file of
+B keeps the level and mode in its name (``sdc/standard/acq_subcarrier_func.sdc``)
+although it comes from B's constraints. Each manifest therefore names the
+outline of every view, as ``base`` or ``b``, and a view must be used with the
+other views of its own set. The files below serve both outlines and are
+marked ``both`` in either manifest.
+
+==============================  ==========================  ======================================================
+File                            Level                       Content
+==============================  ==========================  ======================================================
+``deskew_pll.lef``              ``deskew_pll``              abstract of the PLL
+``deskew_pll_<corner>.lib``     ``deskew_pll``              timing views at the slow (``ss``), typical (``tt``) and
+                                                            fast (``ff``) corners
+``deskew_pll_model.sv``         ``deskew_pll``              behavioural model
+``integration.rst``             ``furling_acq``             this document
+==============================  ==========================  ======================================================
+
+Every other file is taken from one outline's layouts or written for them.
+Outline B's set holds 48 files and the base outline's 60, besides each
+manifest, because B's set carries one grade.
+
 
 9 Spare Cells
 =============

@@ -5,13 +5,13 @@
 
 .PHONY: handoff handoff-views handoff-faults
 
-HANDOFF_DIR  ?= build/handoff
-HANDOFF_WORK ?= build/handoff_work
+HANDOFF_DIR  ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
 
 # The routed levels that the views are taken from. Pointed at another build,
 # they are only read, and make stops at the first file missing there. The
 # names come from the top's flow, which is read before this file.
-HANDOFF_OWN_PARTITION_DIR = build/$(TOP_PARTITION)
+HANDOFF_OWN_PARTITION_DIR = $(BUILD)/$(TOP_PARTITION)
 HANDOFF_PARTITION_DIR    ?= $(HANDOFF_OWN_PARTITION_DIR)
 HANDOFF_TOP_DIR          ?= $(TOP_DIR)
 HANDOFF_PARTITION_VIEWS   = $(HANDOFF_PARTITION_DIR)/views
@@ -19,18 +19,39 @@ HANDOFF_PARTITION_VIEWS   = $(HANDOFF_PARTITION_DIR)/views
 HANDOFF_MODES   = func bypass
 HANDOFF_CORNERS = ss tt ff
 
-# The constraints go out for both grades. The layouts are closed at the build
+# The base outline's constraints go out for both grades, and outline B's for
+# the one grade that it is signed off at. The layouts are closed at the build
 # grade, whose constraints the timing views and the budgets are taken from.
-HANDOFF_GRADES     = fast standard
+HANDOFF_GRADES     = $(if $(filter base,$(OUTLINE)),fast standard,$(GRADE))
 HANDOFF_VIEW_GRADE = $(GRADE)
 
+# Partition constraints and sign-off configurations of an outline other than
+# the base carry its name (acq_subcarrier_b_func.sdc, acq_subcarrier_b.toml).
+# The top's constraints are the grade's own in every outline.
+HANDOFF_SUFFIX = $(if $(filter-out base,$(OUTLINE)),_$(OUTLINE))
+
 # $(call grade_signoff,LEVEL,GRADE): the level's sign-off configuration
-grade_signoff = signoff/$(1)$(if $(filter fast,$(2)),_1125).toml
+grade_signoff = signoff/$(1)$(if $(filter fast,$(2)),_1125)$(HANDOFF_SUFFIX).toml
+
+# $(call handoff_partition_sdc,GRADE,MODE): the partition's mode file
+handoff_partition_sdc = constraints/$(1)/$(TOP_PARTITION)$(HANDOFF_SUFFIX)_$(2).sdc
+
+# The mode files of both levels at each grade, and every project file that
+# they source, so that no other outline's files go out.
+HANDOFF_MODE_SDCS = $(foreach grade,$(HANDOFF_GRADES),\
+    $(foreach mode,func func_tap bypass shift,constraints/$(grade)/$(TOP)_$(mode).sdc) \
+    $(foreach mode,func shift,$(call handoff_partition_sdc,$(grade),$(mode))))
+handoff_sourced = $(foreach file,$(1),$(file) \
+    $(call handoff_sourced,$(shell sed -n 's|^ *source \(constraints/[^ ]*\).*|\1|p' $(file))))
+HANDOFF_SOURCED_SDCS := $(sort $(call handoff_sourced,$(HANDOFF_MODE_SDCS)))
+HANDOFF_PROJECT_SDCS := $(foreach file,$(HANDOFF_SOURCED_SDCS),$(if $(findstring /,$(patsubst constraints/%,%,$(file))),,$(file))) \
+                        $(foreach grade,$(HANDOFF_GRADES),$(filter constraints/$(grade)/%,$(HANDOFF_SOURCED_SDCS)))
 
 # $(call handoff_sdc_grade,FILE): the grade folder that holds a constraint
-# file, or both for the bodies that every grade's mode files source
-handoff_sdc_grade = $(if $(findstring /,$(patsubst constraints/%,%,$(1))),$(firstword $(subst /, ,$(patsubst constraints/%,%,$(1)))),both)
-HANDOFF_PROJECT_SDCS = $(wildcard constraints/*.sdc $(foreach grade,$(HANDOFF_GRADES),constraints/$(grade)/*.sdc))
+# file, or for the bodies that every grade's mode files source, both grades
+# or the outline's one
+HANDOFF_BODY_GRADE = $(if $(word 2,$(HANDOFF_GRADES)),both,$(HANDOFF_GRADES))
+handoff_sdc_grade  = $(if $(findstring /,$(patsubst constraints/%,%,$(1))),$(firstword $(subst /, ,$(patsubst constraints/%,%,$(1)))),$(HANDOFF_BODY_GRADE))
 
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
@@ -53,24 +74,25 @@ endif
 # Copied views
 # ==============================================================================
 
-# FILE|VIEW|GRADE|SOURCE, FILE in the hand-off folder. GRADE is that of a
-# timing view, both where it serves either grade, and - for the rest. The
-# partition's views are written from the build grade's constraints, and the
-# PLL's state no frequency.
+# FILE|VIEW|GRADE|OUTLINE|SOURCE, FILE in the hand-off folder. GRADE is that
+# of a timing view, both where it serves either grade, and - for the rest.
+# OUTLINE is the one built, or both for the PLL's views and model and the
+# notes, which serve either. The partition's views are written from the build
+# grade's constraints, and the PLL's state no frequency.
 HANDOFF_COPIES = \
-    $(TOP_PARTITION).gds|GDS|-|$(HANDOFF_PARTITION_DIR)/final.gds \
-    $(TOP).gds|GDS|-|$(HANDOFF_TOP_DIR)/final.gds \
-    $(TOP_PARTITION).lef|LEF|-|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_PARTITION)_$(corner).lib|Liberty|$(HANDOFF_VIEW_GRADE)|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_$(corner).lib) \
-    $(TOP_PARTITION).v|netlist|-|$(HANDOFF_PARTITION_DIR)/final.v \
-    $(TOP).v|netlist|-|$(HANDOFF_TOP_DIR)/final.v \
-    $(TOP_PARTITION).spef|SPEF|-|$(HANDOFF_PARTITION_DIR)/final.spef \
-    $(TOP).spef|SPEF|-|$(HANDOFF_TOP_DIR)/final.spef \
-    $(foreach sdc,$(HANDOFF_PROJECT_SDCS),$(sdc)|SDC|$(call handoff_sdc_grade,$(sdc))|$(sdc)) \
-    deskew_pll.lef|LEF|-|views/deskew_pll.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),deskew_pll_$(corner).lib|Liberty|both|views/deskew_pll_$(corner).lib) \
-    deskew_pll_model.sv|model|-|tb/models/deskew_pll_model.sv \
-    integration.rst|notes|-|doc/integration.rst
+    $(TOP_PARTITION).gds|GDS|-|$(OUTLINE)|$(HANDOFF_PARTITION_DIR)/final.gds \
+    $(TOP).gds|GDS|-|$(OUTLINE)|$(HANDOFF_TOP_DIR)/final.gds \
+    $(TOP_PARTITION).lef|LEF|-|$(OUTLINE)|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_PARTITION)_$(corner).lib|Liberty|$(HANDOFF_VIEW_GRADE)|$(OUTLINE)|$(HANDOFF_PARTITION_VIEWS)/$(TOP_PARTITION)_$(corner).lib) \
+    $(TOP_PARTITION).v|netlist|-|$(OUTLINE)|$(HANDOFF_PARTITION_DIR)/final.v \
+    $(TOP).v|netlist|-|$(OUTLINE)|$(HANDOFF_TOP_DIR)/final.v \
+    $(TOP_PARTITION).spef|SPEF|-|$(OUTLINE)|$(HANDOFF_PARTITION_DIR)/final.spef \
+    $(TOP).spef|SPEF|-|$(OUTLINE)|$(HANDOFF_TOP_DIR)/final.spef \
+    $(foreach sdc,$(HANDOFF_PROJECT_SDCS),$(sdc)|SDC|$(call handoff_sdc_grade,$(sdc))|$(OUTLINE)|$(sdc)) \
+    deskew_pll.lef|LEF|-|both|views/deskew_pll.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),deskew_pll_$(corner).lib|Liberty|both|both|views/deskew_pll_$(corner).lib) \
+    deskew_pll_model.sv|model|-|both|tb/models/deskew_pll_model.sv \
+    integration.rst|notes|-|both|doc/integration.rst
 
 handoff_field = $(word $(2),$(subst |, ,$(1)))
 
@@ -79,7 +101,7 @@ $(HANDOFF_DIR)/$(1): $(2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call handoff_field,$(entry),1),$(call handoff_field,$(entry),4))))
+$(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call handoff_field,$(entry),1),$(call handoff_field,$(entry),5))))
 
 # ==============================================================================
 # Constraints for the views
@@ -219,9 +241,15 @@ HANDOFF_RESOLVED_MODES = $(TOP)_func $(TOP)_bypass $(TOP)_shift $(TOP_PARTITION)
 HANDOFF_RESOLVED       = $(HANDOFF_WORK)/resolved
 HANDOFF_RESOLVED_FILES = $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(grade)/,$(HANDOFF_RESOLVED_MODES)))
 
+HANDOFF_OUTLINE_NAME = $(if $(filter b,$(OUTLINE)),outline B,the base outline)
+
+# $(call handoff_mode_sdc,GRADE/LEVEL-MODE): the project's mode file
+handoff_mode_sdc = $(strip $(if $(filter $(TOP)_%,$(notdir $(1))),constraints/$(1).sdc,\
+    $(call handoff_partition_sdc,$(patsubst %/,%,$(dir $(1))),$(patsubst $(TOP_PARTITION)_%,%,$(notdir $(1))))))
+
 # $(call handoff_resolved_env,GRADE/LEVEL-MODE)
 handoff_resolved_env = $(if $(filter $(TOP)_%,$(notdir $(1))),$(handoff_resolved_top),$(handoff_resolved_partition)) \
-    HANDOFF_SDC=constraints/$(1).sdc HANDOFF_SDC_WRITTEN=$(HANDOFF_RESOLVED)/$(1).sdc \
+    HANDOFF_SDC=$(call handoff_mode_sdc,$(1)) HANDOFF_SDC_WRITTEN=$(HANDOFF_RESOLVED)/$(1).sdc \
     HANDOFF_SDC_SLACKS=$(HANDOFF_RESOLVED)/$(1).slacks
 
 handoff_resolved_top = HANDOFF_SDC_DEF=$(HANDOFF_TOP_DIR)/final.def HANDOFF_SDC_SPEF=$(HANDOFF_TOP_DIR)/final.spef \
@@ -250,8 +278,9 @@ $(HANDOFF_RESOLVED)/$(1).check: $(HANDOFF_RESOLVED)/$(1).slacks
 
 $(HANDOFF_DIR)/sdc/$(1).sdc: $(HANDOFF_RESOLVED)/$(1).check
 	@mkdir -p $$(@D)
-	{ echo "# Constraints of $(notdir $(1)) at the $(patsubst %/,%,$(dir $(1))) grade, resolved on the routed layout by"; \
-	  echo "# scripts/handoff_sdc.tcl from constraints/$(1).sdc, whose comments give the reasons."; \
+	{ echo "# Constraints of $(notdir $(1)) at the $(patsubst %/,%,$(dir $(1))) grade, resolved on the routed layout of"; \
+	  echo "# $(HANDOFF_OUTLINE_NAME) by scripts/handoff_sdc.tcl from $(call handoff_mode_sdc,$(1)),"; \
+	  echo "# whose comments give the reasons."; \
 	  echo "# Generated: do not edit."; \
 	  cat $(HANDOFF_RESOLVED)/$(1).sdc; } > $$@
 endef
@@ -264,16 +293,15 @@ $(foreach file,$(HANDOFF_RESOLVED_FILES),$(eval $(call handoff_resolved,$(file))
 # The budgets that the partition is closed to, at each grade: the grade's
 # constraints checked against that grade's sign-off entries. The budgets do
 # not depend on the period, so the two files differ only in their sources.
-HANDOFF_BUDGET_SDC     = constraints/$(HANDOFF_VIEW_GRADE)/$(TOP_PARTITION)_func.sdc
+HANDOFF_BUDGET_SDC     = $(call handoff_partition_sdc,$(HANDOFF_VIEW_GRADE),func)
 HANDOFF_BUDGET_SIGNOFF = $(call grade_signoff,$(TOP_PARTITION),$(HANDOFF_VIEW_GRADE))
 
 # $(call handoff_budgets,GRADE)
 define handoff_budgets
-$(HANDOFF_DIR)/$(TOP_PARTITION)_budgets_$(1).csv: constraints/$(1)/$(TOP_PARTITION)_func.sdc \
-        constraints/$(1)/clock_period.sdc constraints/$(TOP_PARTITION)_func.sdc \
+$(HANDOFF_DIR)/$(TOP_PARTITION)_budgets_$(1).csv: $(HANDOFF_PROJECT_SDCS) \
         $(call grade_signoff,$(TOP_PARTITION),$(1)) $(HANDOFF_PARTITION_DIR)/final.v scripts/partition_budgets.py
 	@mkdir -p $$(@D)
-	python3 scripts/partition_budgets.py --sdc constraints/$(1)/$(TOP_PARTITION)_func.sdc \
+	python3 scripts/partition_budgets.py --sdc $(call handoff_partition_sdc,$(1),func) \
 	    --signoff $(call grade_signoff,$(TOP_PARTITION),$(1)) --netlist $(HANDOFF_PARTITION_DIR)/final.v \
 	    --module $(TOP_PARTITION) --output $$@
 endef
@@ -305,14 +333,14 @@ $(HANDOFF_DIR)/$(TOP)_spares.csv: $(HANDOFF_TOP_DIR)/final.def scripts/spare_map
 
 # Generated views name their script and its inputs, joined by +.
 HANDOFF_MADE = \
-    $(TOP).lef|LEF|-|scripts/handoff_top_abstract.tcl+$(HANDOFF_TOP_DIR)/final.def \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib|Liberty|$(HANDOFF_VIEW_GRADE)|scripts/handoff_top_timing.tcl+$(HANDOFF_TOP_DIR)/final.def+$(HANDOFF_TOP_DIR)/final.spef+constraints/$(HANDOFF_VIEW_GRADE)/$(TOP)_$(mode).sdc)) \
-    $(TOP)_forwarded_clocks.txt|clock-latency|$(HANDOFF_VIEW_GRADE)|scripts/check_timing_views.py+$(TOP)_*.lib \
-    $(TOP)_flat.v|netlist|-|scripts/flatten_netlist.py+$(HANDOFF_TOP_DIR)/final.v+$(HANDOFF_PARTITION_DIR)/final.v \
-    $(foreach grade,$(HANDOFF_GRADES),$(TOP_PARTITION)_budgets_$(grade).csv|budgets|$(grade)|scripts/partition_budgets.py+constraints/$(grade)/$(TOP_PARTITION)_func.sdc+$(call grade_signoff,$(TOP_PARTITION),$(grade))) \
-    $(TOP_PARTITION)_spares.csv|spare-map|-|scripts/spare_map.py+$(HANDOFF_PARTITION_DIR)/final.def \
-    $(TOP)_spares.csv|spare-map|-|scripts/spare_map.py+$(HANDOFF_TOP_DIR)/final.def$(if $(HANDOFF_TOP_USED_SPARES),+$(HANDOFF_TOP_USED_SPARES)) \
-    $(foreach file,$(HANDOFF_RESOLVED_FILES),sdc/$(file).sdc|SDC|$(patsubst %/,%,$(dir $(file)))|scripts/handoff_sdc.tcl+constraints/$(file).sdc+$(call handoff_level_dir,$(file))/final.def)
+    $(TOP).lef|LEF|-|$(OUTLINE)|scripts/handoff_top_abstract.tcl+$(HANDOFF_TOP_DIR)/final.def \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib|Liberty|$(HANDOFF_VIEW_GRADE)|$(OUTLINE)|scripts/handoff_top_timing.tcl+$(HANDOFF_TOP_DIR)/final.def+$(HANDOFF_TOP_DIR)/final.spef+constraints/$(HANDOFF_VIEW_GRADE)/$(TOP)_$(mode).sdc)) \
+    $(TOP)_forwarded_clocks.txt|clock-latency|$(HANDOFF_VIEW_GRADE)|$(OUTLINE)|scripts/check_timing_views.py+$(TOP)_*.lib \
+    $(TOP)_flat.v|netlist|-|$(OUTLINE)|scripts/flatten_netlist.py+$(HANDOFF_TOP_DIR)/final.v+$(HANDOFF_PARTITION_DIR)/final.v \
+    $(foreach grade,$(HANDOFF_GRADES),$(TOP_PARTITION)_budgets_$(grade).csv|budgets|$(grade)|$(OUTLINE)|scripts/partition_budgets.py+$(call handoff_partition_sdc,$(grade),func)+$(call grade_signoff,$(TOP_PARTITION),$(grade))) \
+    $(TOP_PARTITION)_spares.csv|spare-map|-|$(OUTLINE)|scripts/spare_map.py+$(HANDOFF_PARTITION_DIR)/final.def \
+    $(TOP)_spares.csv|spare-map|-|$(OUTLINE)|scripts/spare_map.py+$(HANDOFF_TOP_DIR)/final.def$(if $(HANDOFF_TOP_USED_SPARES),+$(HANDOFF_TOP_USED_SPARES)) \
+    $(foreach file,$(HANDOFF_RESOLVED_FILES),sdc/$(file).sdc|SDC|$(patsubst %/,%,$(dir $(file)))|$(OUTLINE)|scripts/handoff_sdc.tcl+$(call handoff_mode_sdc,$(file))+$(call handoff_level_dir,$(file))/final.def)
 
 HANDOFF_ENTRIES = $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),$(subst |,:,$(entry)))
 HANDOFF_FILES   = $(addprefix $(HANDOFF_DIR)/,$(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_MADE),\
@@ -325,9 +353,9 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	        [ -s $$sourced ] || { echo "FAIL  $$sdc sources $$sourced, which is not handed off"; exit 1; }; \
 	    done; \
 	done
-	@echo "python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --output $@ ($(words $(HANDOFF_ENTRIES)) files)"
-	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) $(foreach entry,$(HANDOFF_ENTRIES),--entry '$(entry)') \
-	    --output $@
+	@echo "python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --outline $(OUTLINE) --output $@ ($(words $(HANDOFF_ENTRIES)) files)"
+	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --outline $(OUTLINE) \
+	    $(foreach entry,$(HANDOFF_ENTRIES),--entry '$(entry)') --output $@
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
 	@cat $(HANDOFF_WORK)/abstract_check.txt $(HANDOFF_WORK)/flat_equivalence.txt $(HANDOFF_WORK)/flat_proof.txt
@@ -339,7 +367,8 @@ handoff-views: $(HANDOFF_DIR)/manifest.txt
 # ==============================================================================
 
 # Each check must fail on an input that is wrong in one known way.
-HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
+HANDOFF_FAULTS        = $(HANDOFF_WORK)/faults
+HANDOFF_OTHER_OUTLINE = $(if $(filter b,$(OUTLINE)),base,b)
 
 # $(call handoff_expect_fail,LABEL,COMMAND,LOG,EXPECTED LINE)
 define handoff_expect_fail
@@ -431,11 +460,23 @@ handoff-faults: $(HANDOFF_WORK)/$(TOP).lef $(HANDOFF_WORK)/linked_pair.v $(HANDO
 	@echo "hand-off folder with an empty and a missing file"
 	mkdir -p $(HANDOFF_FAULTS)/folder && touch $(HANDOFF_FAULTS)/folder/$(TOP).spef
 	$(call handoff_expect_fail,folder with an empty and a missing file,python3 scripts/handoff_manifest.py \
-	    --dir $(HANDOFF_FAULTS)/folder --entry '$(TOP).spef:SPEF:-:empty' --entry '$(TOP).gds:GDS:-:missing',\
-	    $(HANDOFF_FAULTS)/manifest.log,$(TOP).gds: missing)
+	    --dir $(HANDOFF_FAULTS)/folder --outline $(OUTLINE) --entry '$(TOP).spef:SPEF:-:$(OUTLINE):empty' \
+	    --entry '$(TOP).gds:GDS:-:$(OUTLINE):missing',$(HANDOFF_FAULTS)/manifest.log,$(TOP).gds: missing)
 
 	@echo "hand-off folder with a resolved constraint file of no grade"
 	mkdir -p $(HANDOFF_FAULTS)/graded/sdc && echo "# resolved" > $(HANDOFF_FAULTS)/graded/sdc/$(TOP)_func.sdc
 	$(call handoff_expect_fail,timing view of no grade,python3 scripts/handoff_manifest.py \
-	    --dir $(HANDOFF_FAULTS)/graded --entry 'sdc/$(TOP)_func.sdc:SDC:-:resolved',\
+	    --dir $(HANDOFF_FAULTS)/graded --outline $(OUTLINE) --entry 'sdc/$(TOP)_func.sdc:SDC:-:$(OUTLINE):resolved',\
 	    $(HANDOFF_FAULTS)/grade.log,sdc/$(TOP)_func.sdc: timing view of no grade)
+
+	@echo "hand-off folder with a view of no outline, one of an unknown outline and one of the other outline"
+	mkdir -p $(HANDOFF_FAULTS)/outlined && echo "# netlist" > $(HANDOFF_FAULTS)/outlined/$(TOP).v
+	$(call handoff_expect_fail,view of no outline,python3 scripts/handoff_manifest.py \
+	    --dir $(HANDOFF_FAULTS)/outlined --outline $(OUTLINE) --entry '$(TOP).v:netlist:-:netlist',\
+	    $(HANDOFF_FAULTS)/no_outline.log,$(TOP).v: no outline)
+	$(call handoff_expect_fail,view of an unknown outline,python3 scripts/handoff_manifest.py \
+	    --dir $(HANDOFF_FAULTS)/outlined --outline $(OUTLINE) --entry '$(TOP).v:netlist:-:c:netlist',\
+	    $(HANDOFF_FAULTS)/unknown_outline.log,$(TOP).v: outline 'c' is not one of)
+	$(call handoff_expect_fail,view of the other outline,python3 scripts/handoff_manifest.py \
+	    --dir $(HANDOFF_FAULTS)/outlined --outline $(OUTLINE) --entry '$(TOP).v:netlist:-:$(HANDOFF_OTHER_OUTLINE):netlist',\
+	    $(HANDOFF_FAULTS)/other_outline.log,$(TOP).v: a view of outline $(HANDOFF_OTHER_OUTLINE))

@@ -13,6 +13,11 @@ from pathlib import Path
 TIMING_VIEWS = {"SDC", "Liberty", "budgets", "clock-latency"}
 GRADES = {"fast", "standard", "both"}
 
+# Layouts that a folder can be handed off from, and the outline of the views
+# that serve either
+OUTLINES = {"base": "the base outline", "b": "outline B"}
+SHARED = "both"
+
 
 def checksum(path):
     digest = hashlib.sha256()
@@ -25,9 +30,12 @@ def checksum(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="the hand-off folder")
-    parser.add_argument("--entry", action="append", default=[], metavar="FILE:VIEW:GRADE:SOURCE",
-                        help="a file of the folder, its view, the speed grade of a timing view (- for others) "
-                             "and where it came from, with + between sources")
+    parser.add_argument("--outline", required=True, choices=sorted(OUTLINES),
+                        help="the outline that the folder is of")
+    parser.add_argument("--entry", action="append", default=[], metavar="FILE:VIEW:GRADE:OUTLINE:SOURCE",
+                        help="a file of the folder, its view, the speed grade of a timing view (- for others), "
+                             f"its outline ({SHARED} where it serves either) and where it came from, "
+                             "with + between sources")
     parser.add_argument("--output", help="manifest to write; without it the folder is only checked")
     args = parser.parse_args()
 
@@ -35,13 +43,20 @@ def main():
     failures = []
     rows = []
     for entry in args.entry:
-        parts = entry.split(":", 3)
-        if len(parts) != 4:
+        parts = entry.split(":", 4)
+        if len(parts) == 4:
+            failures.append(f"{parts[0]}: no outline")
+            continue
+        if len(parts) != 5:
             failures.append(f"unreadable entry '{entry}'")
             continue
-        name, view, grade, source = parts
+        name, view, grade, outline, source = parts
         path = folder / name
-        if view in TIMING_VIEWS and grade not in GRADES:
+        if outline not in [*OUTLINES, SHARED]:
+            failures.append(f"{name}: outline '{outline}' is not one of {', '.join([*OUTLINES, SHARED])}")
+        elif outline not in (args.outline, SHARED):
+            failures.append(f"{name}: a view of outline {outline} in the hand-off of outline {args.outline}")
+        elif view in TIMING_VIEWS and grade not in GRADES:
             failures.append(f"{name}: timing view of no grade ('{grade}', one of {', '.join(sorted(GRADES))})")
         elif view not in TIMING_VIEWS and grade != "-":
             failures.append(f"{name}: grade '{grade}' given to a {view} view")
@@ -50,7 +65,8 @@ def main():
         elif path.stat().st_size == 0:
             failures.append(f"{name}: empty")
         else:
-            rows.append((name, view, grade, source.replace("+", ", "), path.stat().st_size, checksum(path)))
+            rows.append((name, view, grade, outline, source.replace("+", ", "), path.stat().st_size,
+                         checksum(path)))
     if not args.entry:
         failures.append("no expected files")
 
@@ -67,13 +83,15 @@ def main():
 
     if args.output:
         width = max(len(row[0]) for row in rows)
-        lines = ["# Written by scripts/handoff_manifest.py. Checksums are SHA-256. A timing view's grade is the",
-                 "# speed grade whose clock period it holds, or both where it serves either.",
-                 f"{'file':{width}}  {'view':14}  {'grade':8}  {'bytes':>11}  {'sha256':64}  source"]
-        lines += [f"{name:{width}}  {view:14}  {grade:8}  {size:11d}  {digest}  {source}"
-                  for name, view, grade, source, size, digest in rows]
+        lines = [f"# Hand-off views of {OUTLINES[args.outline]}.",
+                 "# Written by scripts/handoff_manifest.py. Checksums are SHA-256. A timing view's grade is the",
+                 "# speed grade whose clock period it holds, or both where it serves either. A view's outline is",
+                 "# the layout that it is taken from or written for, or both where it serves either outline.",
+                 f"{'file':{width}}  {'view':14}  {'grade':8}  {'outline':7}  {'bytes':>11}  {'sha256':64}  source"]
+        lines += [f"{name:{width}}  {view:14}  {grade:8}  {outline:7}  {size:11d}  {digest}  {source}"
+                  for name, view, grade, outline, source, size, digest in rows]
         Path(args.output).write_text("\n".join(lines) + "\n")
-    print(f"PASS  {len(rows)} files present and not empty")
+    print(f"PASS  {len(rows)} files of {OUTLINES[args.outline]} present and not empty")
     return 0
 
 
