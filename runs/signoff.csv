@@ -25,6 +25,19 @@ acq_subcarrier_1125,setup_slack_ns,0.016834
 acq_subcarrier_1125,synth_cells,25569
 acq_subcarrier_1125,timed_endpoints,19364
 acq_subcarrier_1125,wire_length_um,145909
+acq_subcarrier_b,cell_area_um2,4395.2
+acq_subcarrier_b,core_area_um2,11564.3
+acq_subcarrier_b,die_area_um2,11680.9
+acq_subcarrier_b,excepted_endpoints,8
+acq_subcarrier_b,exceptions,8
+acq_subcarrier_b,hold_slack_ns,0.006588
+acq_subcarrier_b,max_delays_ns,0.941176
+acq_subcarrier_b,period_ns,0.941176
+acq_subcarrier_b,power_mw,52.1937
+acq_subcarrier_b,setup_slack_ns,0.025964
+acq_subcarrier_b,synth_cells,25569
+acq_subcarrier_b,timed_endpoints,19364
+acq_subcarrier_b,wire_length_um,157014
 furling_acq,bench_acquisition_cycles,2048
 furling_acq,cell_area_um2,3740.94
 furling_acq,core_area_um2,113411
