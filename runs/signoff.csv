@@ -66,6 +66,20 @@ furling_acq_1125,setup_slack_ns,0.032477
 furling_acq_1125,synth_cells,14570
 furling_acq_1125,timed_endpoints,26776
 furling_acq_1125,wire_length_um,269797
+furling_acq_b,bench_acquisition_cycles,2048
+furling_acq_b,cell_area_um2,3639.04
+furling_acq_b,core_area_um2,112622
+furling_acq_b,die_area_um2,113196
+furling_acq_b,excepted_endpoints,1212
+furling_acq_b,exceptions,29
+furling_acq_b,hold_slack_ns,0.004384
+furling_acq_b,max_delays_ns,15.8824
+furling_acq_b,period_ns,0.941176
+furling_acq_b,power_mw,430.42
+furling_acq_b,setup_slack_ns,0.041698
+furling_acq_b,synth_cells,14684
+furling_acq_b,timed_endpoints,26776
+furling_acq_b,wire_length_um,287705
 furling_acq_eco,bench_acquisition_cycles,2048
 furling_acq_eco,cell_area_um2,3569.18
 furling_acq_eco,core_area_um2,113411
