@@ -362,6 +362,13 @@ pictures: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
 	    --window $$(sed -n 's/^set footprint(spine) *{\([^}]*\)}/\1/p' $(TOP_DIR)/footprint.tcl | \
 	        awk '{print $$1 - 12, $$2 - 0.3, $$3 + 12, $$4 + 0.3}')
 
+# Outline B's pictures, the routed strip and partition that its GDS stages
+# draw: make OUTLINE=b pictures-b
+.PHONY: pictures-b
+pictures-b: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
+	cp $(TOP_DIR)/$(TOP).png doc/images/layout_b.png
+	cp $(PARTITION_DIR)/$(PARTITION)_small.png doc/images/partition_b.png
+
 # ==============================================================================
 # Sign-off of every level
 # ==============================================================================

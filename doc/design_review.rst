@@ -24,7 +24,9 @@ which one reviewer who had no part in it read for budgets and limits across
 both levels, corners and modes. Rows PR-1 to PR-5 come from the review of
 the power recovery of release 1.5 (section 10 of the specification), which
 one reviewer who had no part in it read for ordinary operation, resets and
-mode changes, and the budgets. Rows SP-1 to SP-9 come from the review of the spare-cell
+mode changes, and the budgets. Rows OB-1 and OB-2 come from the review of
+outline B of release 1.6 (section 14 of the specification), which one
+reviewer who had no part in it read against its budgets and geometry. Rows SP-1 to SP-9 come from the review of the spare-cell
 plan of release 1.2 (section 8.5 of the specification), which a reviewer who
 had no part in it read with the requirements alone, before the release's
 layout. Every test named below passes in the simulator on the
@@ -612,3 +614,31 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
      - low
      - The goals are 455.89 mW and 430.36 mW, rounded down.
      - The ``power_mw`` goals of both top configurations' sign-off.
+   * - OB-1
+     - The requirements place the strip at about 6:1. Outline B's eight
+       partition dies are 818 um wide at 114.2 um, so with the spine
+       (52.5 um) and nine channels (73.4 um) the strip is at least about
+       944 x 120 um, 7.9:1. A strip of 6:1 at 120 um is about 720 um wide
+       and holds 86,400 um², 24% less than the design needs at 52%
+       utilization. The plan had claimed that every requirement held for B.
+     - high
+     - Outline B lists the aspect as not met, with this derivation, in the
+       README's table of B, in this row and in section 14.1 of the
+       specification. No other requirement is eased for B, and the base
+       outline keeps 5.99:1.
+     - The floorplan check's aspect item on B's routed top, which reports
+       7.88:1 (run 47) as not met by outline B; the README's table of B.
+   * - OB-2
+     - The partition's ``cfg_*`` and ``rpt_*`` budgets hold 220 ps for the
+       repeated wire across three partitions, derived for 297 um. B's
+       crossing is 339 um, about 251 ps at the same rate. A B partition
+       closed to the base's ``cfg_*`` setup budget of 370 ps passes its
+       own sign-off while the flat path needs 401 + 543 + 28 = 972 ps
+       against 941.2 ps.
+     - medium
+     - The budgets are derived again from B's distances: 401 ps for
+       ``cfg_*`` setup and 376 ps for ``rpt_*`` setup, hold unchanged
+       (section 14.4 of the specification). B's partition constraints and
+       ``signoff/acq_subcarrier_b.toml`` carry them.
+     - B's partition sign-off with the derived budgets, and flat timing of
+       B across both levels at SS and FF (run 47: +25.3 ps of setup at SS and +6.6 ps of hold at FF, every class and mode passing).

@@ -1621,7 +1621,180 @@ a func reset and in shift, on the RTL in four states and on the routed
 netlists.
 
 
-14 Revisions
+14 Outline B
+============
+
+Release 1.6 adds outline B, a second layout of both levels from the same
+RTL for a host that leaves a strip at most 120.0 um high. The base outline
+of sections 8 to 12 stays as release 1.5 built it. Outline B is closed and
+signed off at the standard grade, 941.176 ps, alone: its flow reads the
+standard grade's constraints, and its sign-off configurations are
+``signoff/acq_subcarrier_b.toml`` and ``signoff/furling_acq_b.toml``. Function,
+ports, pin order, cycle counts, registers, clocks, modes and every bar of
+the requirements are the base's, except the aspect (section 14.1).
+
+14.1 Aspect
+-----------
+
+The requirements place the strip at about 6:1. Outline B cannot keep it.
+Eight partition dies of release 1.5's core area at the strip's height are
+8 x 102.28 = 818 um wide, and with the spine (52.5 um) and nine channels
+(73.4 um) the strip is about 944 x 120 um, 7.9:1. A strip of 6:1 at 120 um
+is about 720 um wide and holds 86,400 um², 24% less than the design needs
+at 52% utilization. Outline B is therefore made for the host's height and
+does not meet the aspect; nothing else is eased for it (Furling-ACQ Design
+Review, row OB-1). The base outline keeps 5.99:1.
+
+14.2 Sizes
+----------
+
+The height of 120.0 um is shared as in the base: a north channel of
+5.13 um, 0.54 um of core margins and the partition die. A partition die of
+at most 114.3 um holds 421 rows, 113.67 um of core. The partition keeps
+release 1.5's core area, 1,625 sites by 488 rows or 11,562 um², so its core
+is 1,884 sites wide::
+
+    core    11,562 / 113.67 = 101.7 um, 1,884 sites = 101.736 um
+            101.736 x 113.670 um = 11,564 um² (1,884 sites, 421 rows)
+    die     core + 0.27 um on each side = 102.276 x 114.210 um = 11,681 um²,
+            against the goal of at most 11,700 um²
+
+The core is fixed in the settings (``PARTITION_FIXED_CORE``), not derived at
+run time, since the die leaves 19 um² under its goal. The spine keeps its
+area: 45.630 x 137.430 um over B's core height of 119.340 um gives
+52.542 um (973 sites). Derived again from the first top of B, the spine's
+own routed cells take 2,373 um², which at the 50% of section 8.3 with the
+PLL block (728 um²) would need 45.9 um. The 52.542 um are kept: they leave
+the spine at 42.8% routed utilization (40.9% in the base), and the die
+within its goal. The die is the sum of eight partition dies, the spine,
+eight channels and the west channel of 8.1 um and the margins, with each
+slot moved east by a few sites to put the partition's pins on the top's
+tracks.
+
+=====================================  ==========================  ==========================  ==========================
+Item                                   Base (release 1.5)          Plan of outline B           Built (release 1.6)
+=====================================  ==========================  ==========================  ==========================
+Partition core                         87.75 x 131.76 um           101.74 x 113.67 um          101.736 x 113.670 um
+Partition die                          88.29 x 132.3 um,           102.28 x 114.21 um,         102.276 x 114.210 um,
+                                       11,681 um²                  11,681 um²                  11,681 um²
+Spine                                  45.63 x 137.4 um            about 52.5 x 119.4 um       52.542 x 119.340 um
+Channels (between, west, north)        8.1 to 8.2, 8.1, 5.1 um     the same                    8.1 to 8.15, 8.1, 5.13 um
+Die                                    825.8 x 138.0 um,           about 944.6 x 120.0 um,     944.244 x 119.880 um,
+                                       113,931 um², 5.99:1         about 113,350 um², 7.9:1    113,196 um², 7.88:1
+=====================================  ==========================  ==========================  ==========================
+
+14.3 Partition Floorplan
+------------------------
+
+Four register files of 28 um need 112 um in one column, and with their
+spacing and the power straps they no longer fit 113.67 um. They stand in two
+columns of two against the west edge, pins facing east: in each column the
+delay line at the north end of the core and the product history at its
+south end, so that the rows between them, about 55 um, join the west edge to
+the logic. The outer column's nets run north and south in the channel
+between the columns, on M3 and M5, to those rows. The channel is sized from
+the register file's 208 signal pins, with half of its M3 and M5 tracks given
+to them::
+
+    208 / (0.5 x (1 / 0.036 + 1 / 0.048)) = 8.56 um, 8.596 um on the site grid
+
+The trace SRAM stays at the south end of the east edge, pins facing west,
+and the report, configuration, clock, reset and scan pins keep the east edge
+above it (about 65 um). The sample inputs keep the north edge, east of the
+two columns. The spare grid is five columns by four rows, the base's twenty
+groups, for the wider and lower core. The floorplan is written by the base's
+scripts with the outline as their input (``flow/floorplan_partition.py
+--columns 2``), and the power grid, pins and spare regions follow by query.
+
+The tree's leaves aim at 45 ps of slew at SS in B against the base's 55 ps.
+On B's first routed partition one leaf of 61 registers along the north edge
+routed to 74.9 ps at SS against 55.1 ps estimated, and to 65.5 ps at TT
+against sign-off's 60 ps. TT runs at 0.875 of SS there, so 60 ps at TT
+allows 68.6 ps routed at SS, and with the 19.8 ps that the routes added,
+48.8 ps estimated; the setting is 45 ps.
+
+14.4 Budgets of the Partition
+-----------------------------
+
+The ``cfg_*`` and ``rpt_*`` budgets of section 11.2 hold 220 ps for the
+repeated wire across up to three partitions, derived for
+3 x 88.29 + 4 x 8.15 = 297 um. Outline B's crossing is
+3 x 102.28 + 4 x 8.15 = 339 um, which at the same rate of 220 / 297 ps/um
+takes 251 ps. Left at the base's budgets, a partition of B could use 31 ps
+that the top cannot give: the flat ``cfg_*`` path would need
+401 + 543 + 28 = 972 ps against 941.2 ps (Furling-ACQ Design Review, row
+OB-2). Of the two remedies, B derives the budgets again rather than placing
+the outer transport registers to shorten the hop, since the configuration
+bus has no transport register to move and the partition's paths from these
+ports have several hundred picoseconds to spare:
+
+==========================  ===================================================  ========  ==========
+Port group and check        Terms                                                Base      Outline B
+==========================  ===================================================  ========  ==========
+``cfg_*`` input, setup      50 spine clock to output + wire + 100 skew           370 ps    401 ps
+``cfg_*`` input, hold       15 spine clock to output at FF − 100 skew            −85 ps    −85 ps
+``rpt_*`` output, setup     wire + 25 transport register setup + 100 skew        350 ps    376 ps
+``rpt_*`` output, hold      15 port buffer at FF − 10 hold − 100 skew            −95 ps    −95 ps
+==========================  ===================================================  ========  ==========
+
+The scan outputs keep the report ports' budgets in func. B's constraints
+(``constraints/acq_subcarrier_b_budgets.sdc``, read after the partition's
+own in both modes) and ``signoff/acq_subcarrier_b.toml`` carry them. Flat
+timing of B across both levels at SS and FF is the check.
+
+The north budgets stand by the rule of section 11.2: B's insertion of
+460.3 ps at SS less the partition's own 175.6 ps leaves 284.7 ps on the
+top's part of each branch, and 5% of twice that is 28.5 ps, within the 31 ps
+that the budgets carry (run 46).
+
+14.5 Top Floorplan, Clock and Power
+-----------------------------------
+
+The strip holds P0 to P3 in R0, the spine and P4 to P7 in MY, with the PLL
+at the north end of the spine under ``ref_clk`` with its halo. The transport
+registers are placed by the placer in the channels, and each hop fits its
+cycle (the report reaches the spine in 2 cycles, as in the base). A B
+partition offers about 1,780 M6 tracks against the crossing demand of about
+308 nets over P3, 17%.
+
+The tree is built as in section 9, and its figures are in run 46. The
+registers of P7 come out 51.8 ps ahead of the tap at SS against the 50 ps
+that section 9.3 allows, with the skew over all partition registers, the
+south port registers and the tap at 51.9 ps against 100 ps; flat timing
+from the tap is the check of the north ports, and it passes. A trial that
+let the balance round a branch short by more than half a pad up to a whole
+pad raised the insertion to 487.4 ps and left P7's registers 50.8 ps ahead
+of the tap, so it was not taken (run 46).
+
+scan_en and scan_mode are held by case analysis in every mode, so the
+flow's repair never sees the slew of the nets that they reach. On B's first
+top two buffers of the scan enable tree drove 76 scan flop pins to 331 ps at
+SS against the limit of 320 ps. A stage on the routed top therefore lifts
+the case analysis, finds the pins over their limit and swaps their drivers
+to the next lower threshold of the same footprint, which needs no new
+routing; it takes only drivers of the two ports' trees, whose nets are
+constant in every mode, so no timed path changes. On the base it finds
+nothing and writes nothing.
+
+The spare reach limits are derived again by the formula of section 8.5 from
+B's region slack at the standard grade: the tenth percentile of the regions'
+setup slack at SS on B's first routed layouts is 152.1 ps in the partition
+and 197.4 ps in the spine, which lets the mux kind reach 38.0 um in the
+partition and the XOR kind 55.9 um at the top. The limits are 38 um and
+55 um.
+
+14.6 Build and Hand-off
+-----------------------
+
+``make OUTLINE=b`` builds outline B into ``build/b`` from the same sources
+with the settings of ``flow/outline_b.mk``, and ``make OUTLINE=b handoff``
+gives its own hand-off set under ``build/b/handoff``, at the standard grade,
+with a manifest that names the outline of each view. ``make signoff``
+builds and signs off both outlines; ``make signoff-base`` and
+``make signoff-b`` do one each.
+
+
+15 Revisions
 ============
 
 The revisions of the design are listed below.
@@ -1651,4 +1824,7 @@ Revision  Change
           buffers (section 10), so that the whole block draws at most 455.89 mW at 888.889 ps
           and 430.36 mW at 941.176 ps. The function is revision 1.4's at every port in every
           cycle; ports, pins, outline, cycle counts and registers are unchanged.
+1.6       outline B, a second layout of both levels for a strip of at most 120 um, signed off at
+          1,062.5 MHz (section 14). The RTL, ports, pins of each level, cycle counts and registers
+          are those of revision 1.5, and the base outline is release 1.5's.
 ========  =========================================================================================

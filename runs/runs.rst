@@ -54,6 +54,10 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 41   both levels     trials, power       +25.9 ps  0      +2.5 ps   0         0      55.30 mW a partition, step d
 42   both levels     release 1.5         +16.8 ps  0      +6.3 ps   0         0      52.5%, 454.59 mW
 43   both levels     clean release 1.5   +16.8 ps  0      +6.3 ps   0         0      as run 42
+44   both levels     base rebuilt        +16.8 ps  0      +6.3 ps   0         0      as run 42, DEFs bit for bit
+45   partition, B    sign-off PASS       +26.0 ps  0      +6.6 ps   0         0      52.7% of 11,564 um², 52.19 mW
+46   top level, B    sign-off PASS       +41.7 ps  0      +4.4 ps   0         0      die 113,196 um², 119.88 um high
+47   both levels, B  release 1.6         +26.0 ps  0      +4.4 ps   0         0      430.42 mW at 941.176 ps
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -102,4 +106,8 @@ release 1.5's power recovery at the fast grade, and its row gives the
 partition of its signed-off top, step d. Run 42 is release 1.5 at both
 grades, whose row gives the fast grade's partition setup and hold and the
 whole block's power at that grade. Run 43 rebuilds release 1.5 from a clean
-checkout, with the same layouts.
+checkout, with the same layouts. Run 44 traces run 43's GDS
+differences to time stamps and rebuilds the base's layouts with outline B's
+scripts, bit for bit. Runs 45 to 47 are outline B at the standard grade: its
+partition, its top level, and its release runs with B against the base, the
+own checks and power. The setup and hold of B's rows are at 941.176 ps.
