@@ -21,7 +21,10 @@ typical-only views (power, IR drop) are estimates.
 ::
 
     SIGNOFF PASS acq_subcarrier_b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    @TOPREL@
+    SIGNOFF PASS furling_acq_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs compared every recorded figure with the record, so their
+record check passed too.
 
 2. B Against the Base by Mode and Corner
 ========================================

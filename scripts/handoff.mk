@@ -61,7 +61,14 @@ handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # Each level is built in a make of its own, so that the top is read with
 # the routed partition's views that the first one leaves.
+# make handoff gives both outlines' sets, each outline in a make of its own;
+# handoff-outline gives the set of the outline named by OUTLINE.
+.PHONY: handoff-outline
 handoff:
+	$(MAKE) OUTLINE=base handoff-outline
+	$(MAKE) OUTLINE=b handoff-outline
+
+handoff-outline:
 ifeq ($(HANDOFF_PARTITION_DIR),$(HANDOFF_OWN_PARTITION_DIR))
 	$(MAKE) gds views
 endif
