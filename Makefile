@@ -388,26 +388,35 @@ own-checks: scan-shift scan-shift-top $(OWN_FLAT_TIMING) skew-top check-floorpla
 # miss is reported. The top takes the partition's routed views, and flat
 # timing the top's sign-off parasitics, only where they exist when make reads
 # its settings, so each level and then the own scripts run in a make of their
-# own. signoff-base and signoff-b do one outline alone.
-.PHONY: signoff-base signoff-b signoff-outline
+# own. The floorplan check's tests read both outlines' placed layouts, so both
+# outlines' levels come before either's own scripts; signoff-base and
+# signoff-b, which do one outline, place the other first.
+.PHONY: signoff-base signoff-b signoff-levels
 signoff: prerequisites
-	$(MAKE) OUTLINE=base signoff-outline; base=$$?; \
-	$(MAKE) OUTLINE=b signoff-outline; b=$$?; \
-	echo "sign-off build: base outline $$( ((base)) && echo failed || echo passed)," \
-	     "outline B $$( ((b)) && echo failed || echo passed)"; \
-	exit $$(( base || b ))
+	$(MAKE) OUTLINE=base signoff-levels; base=$$?; \
+	$(MAKE) OUTLINE=b signoff-levels; b=$$?; \
+	$(MAKE) -k OUTLINE=base own-checks; base_own=$$?; \
+	$(MAKE) -k OUTLINE=b own-checks; b_own=$$?; \
+	echo "sign-off build: base outline $$( ((base || base_own)) && echo failed || echo passed)," \
+	     "outline B $$( ((b || b_own)) && echo failed || echo passed)"; \
+	exit $$(( base || b || base_own || b_own ))
 
 signoff-base: prerequisites
-	$(MAKE) OUTLINE=base signoff-outline
+	$(MAKE) OUTLINE=base signoff-levels; levels=$$?; \
+	$(MAKE) OUTLINE=b place place-top; other=$$?; \
+	$(MAKE) -k OUTLINE=base own-checks; own=$$?; \
+	exit $$(( levels || other || own ))
 
 signoff-b: prerequisites
-	$(MAKE) OUTLINE=b signoff-outline
+	$(MAKE) OUTLINE=b signoff-levels; levels=$$?; \
+	$(MAKE) OUTLINE=base place place-top; other=$$?; \
+	$(MAKE) -k OUTLINE=b own-checks; own=$$?; \
+	exit $$(( levels || other || own ))
 
-signoff-outline:
+signoff-levels:
 	$(MAKE) -k partition-signoff; partition=$$?; \
 	$(MAKE) -k top-signoff; top=$$?; \
-	$(MAKE) -k own-checks; own=$$?; \
-	exit $$(( partition || top || own ))
+	exit $$(( partition || top ))
 
 # Everything that the sign-off build calls, looked for before it starts, so
 # that a missing program stops it at once and not after the layouts
