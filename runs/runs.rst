@@ -58,6 +58,7 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 45   partition, B    sign-off PASS       +26.0 ps  0      +6.6 ps   0         0      52.7% of 11,564 um², 52.19 mW
 46   top level, B    sign-off PASS       +41.7 ps  0      +4.4 ps   0         0      die 113,196 um², 119.88 um high
 47   both levels, B  release 1.6         +26.0 ps  0      +4.4 ps   0         0      430.42 mW at 941.176 ps
+48   both outlines   clean release 1.6   +16.8 ps  0      +4.4 ps   0         0      as runs 42 and 47
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -110,4 +111,6 @@ checkout, with the same layouts. Run 44 traces run 43's GDS
 differences to time stamps and rebuilds the base's layouts with outline B's
 scripts, bit for bit. Runs 45 to 47 are outline B at the standard grade: its
 partition, its top level, and its release runs with B against the base, the
-own checks and power. The setup and hold of B's rows are at 941.176 ps.
+own checks and power. The setup and hold of B's rows are at 941.176 ps. Run 48 rebuilds both
+outlines from a clean checkout, with the same layouts; its row gives the
+worst setup of the base's fast grade and the worst hold of B.
