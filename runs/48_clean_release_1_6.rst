@@ -77,3 +77,7 @@ five new steps place B's partition with its equivalence proof and its
 abstract (47 s), run B's partition's early sign-off (64 s), place B's top
 (42 s), run its early sign-off (68 s) and check both B levels' floorplans
 (7 s). ``d30282e`` differs from ``c5414e1`` in run records alone.
+
+On the final commit of this release, ``8af4d54``, ``.ci/run`` on a fresh
+clone with an empty HOME and the machine otherwise idle passed all 23 steps
+in 13.5 minutes.
