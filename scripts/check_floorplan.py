@@ -9,6 +9,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 # ==============================================================================
 # Plan targets
@@ -36,19 +37,21 @@ COLUMN_COUNT = 4
 TRACE_MASTER = "fakeram_256x64"
 
 # Outlines
-# Outline B holds the strip to 120 um and gives up its aspect, so the aspect
-# is reported for it and not held.
+# Outline B holds the strip to the host's height and gives up its aspect, so
+# the aspect is reported for it and not held. The die goals are those of the
+# locked limits of every sign-off configuration of the level, and outline B's
+# top must have a height goal there.
 OUTLINES = ("base", "b")
-PARTITION_AREA_LIMIT = 11700.0
-TOP_AREA_LIMIT = 114000.0
-TOP_HEIGHT_LIMIT = {"b": 120.0}
+HEIGHT_OUTLINES = ("b",)
+AREA_GOAL = "die_area_um2"
+HEIGHT_GOAL = "die_height_um"
 ASPECT_TARGET = 6.0
 
-# Outline B's register files stand in two columns of two. The outer
-# column's nets take this share of the M3 and M5 tracks of the channel
-# between the columns.
-COLUMNS = {"base": 1, "b": 2}
-CHANNEL_TRACK_SHARE = 0.5
+# Register file columns and the outer column's share of the M3 and M5 tracks
+# of the channel between two columns, as PARTITION_FLOORPLAN_ARGS gives them
+# to the floorplan. An option left out takes the floorplan script's default.
+FLOORPLAN_OPTIONS = {"--columns": ("columns", int, 1), "--channel-share": ("channel_share", float, 0.5)}
+FLOORPLAN_SETTING = "PARTITION_FLOORPLAN_ARGS"
 CHANNEL_LAYERS = ("M3", "M5")
 
 # Distances in um. A pin is on an edge when its centre lies this close to it,
@@ -105,6 +108,77 @@ def listed(names, limit=4):
     if len(names) > limit:
         text += f" and {len(names) - limit} more"
     return text
+
+
+# ==============================================================================
+# Limits and floorplan options
+# ==============================================================================
+
+def read_goals(paths, required, optional=()):
+    """{figure: (max, files giving it)}, the least max of each goal over the limits files."""
+    if not paths:
+        raise ReadError("no limits file given, the die goals are unknown")
+    goals = {}
+    for path in paths:
+        try:
+            with open(path, "rb") as handle:
+                limits = tomllib.load(handle)
+        except OSError as error:
+            raise ReadError(f"cannot open limits {path}: {error.strerror}")
+        except tomllib.TOMLDecodeError as error:
+            raise ReadError(f"{path} is not TOML: {error}")
+        entries = limits.get("goal", [])
+        if not isinstance(entries, list) or not all(isinstance(entry, dict) for entry in entries):
+            raise ReadError(f"{path}: goal is not an array of tables")
+        found = {}
+        for entry in entries:
+            figure = entry.get("figure")
+            if figure not in required and figure not in optional:
+                continue
+            if figure in found:
+                raise ReadError(f"{path}: goal {figure} is given twice")
+            value = entry.get("max")
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or not 0 < value < math.inf:
+                raise ReadError(f"{path}: goal {figure} has no max that the check can read ({value!r})")
+            found[figure] = float(value)
+        missing = [figure for figure in required if figure not in found]
+        if missing:
+            raise ReadError(f"{path}: no goal {' '.join(missing)}")
+        for figure, value in found.items():
+            if figure not in goals or value < goals[figure][0]:
+                goals[figure] = (value, [path])
+            elif value == goals[figure][0]:
+                goals[figure][1].append(path)
+    return {figure: (value, " and ".join(files)) for figure, (value, files) in goals.items()}
+
+
+def floorplan_options(text, column_count):
+    """Register file columns and channel share from the floorplan's options."""
+    options = {key: default for key, _, default in FLOORPLAN_OPTIONS.values()}
+    words = text.split()
+    while words:
+        name, _, value = words.pop(0).partition("=")
+        if name not in FLOORPLAN_OPTIONS:
+            raise ReadError(f"{FLOORPLAN_SETTING} '{text}': {name} is not an option that the check reads")
+        if not value:
+            if not words:
+                raise ReadError(f"{FLOORPLAN_SETTING} '{text}': {name} has no value")
+            value = words.pop(0)
+        key, kind, _ = FLOORPLAN_OPTIONS[name]
+        try:
+            options[key] = kind(value)
+        except ValueError:
+            raise ReadError(f"{FLOORPLAN_SETTING} '{text}': {name} {value} is not a number")
+    columns = options["columns"]
+    if columns < 1 or column_count % columns:
+        raise ReadError(f"{FLOORPLAN_SETTING} '{text}': {columns} columns do not split the {column_count} "
+                        "register files evenly")
+    if columns > 1 and column_count // columns != 2:
+        raise ReadError(f"{FLOORPLAN_SETTING} '{text}': {columns} columns, the floorplan lays out columns of two")
+    if not 0 < options["channel_share"] <= 1:
+        raise ReadError(f"{FLOORPLAN_SETTING} '{text}': channel share {options['channel_share']:g} "
+                        "is not a share of the tracks")
+    return options
 
 
 # ==============================================================================
@@ -1106,10 +1180,10 @@ def check_register_file_column(report, design, boxes, core, macros):
     report.check(not problems, "register file column", text)
 
 
-def column_channel(macros, sites, design, pitches):
+def column_channel(macros, sites, design, pitches, share):
     """The least channel between two columns, its width before the site grid, and the pin count.
 
-    The outer column's signal pins share out over CHANNEL_TRACK_SHARE of the
+    The outer column's signal pins share out over the given share of the
     vertical tracks of the channel, and the inner column's west edge stands
     on the site grid, as the floorplan places it.
     """
@@ -1123,16 +1197,17 @@ def column_channel(macros, sites, design, pitches):
     if not design["rows"] or design["rows"][0][2] not in sites:
         raise ReadError(f"{design['path']}: no site of the rows, the channel between the columns is unknown")
     site = sites[design["rows"][0][2]][0]
-    least = pins / (CHANNEL_TRACK_SHARE * sum(1 / pitches[layer] for layer in CHANNEL_LAYERS))
+    least = pins / (share * sum(1 / pitches[layer] for layer in CHANNEL_LAYERS))
     snapped = math.ceil((master["width"] + least) / site - 1e-9) * site - master["width"]
     return snapped, least, pins
 
 
-def check_register_file_columns(report, design, boxes, core, sites, macros, pitches):
-    """Outline B: two columns of two against the west edge, a channel between them."""
+def check_register_file_columns(report, design, boxes, core, sites, macros, pitches, floorplan):
+    """Outline B: columns of two against the west edge, a channel between each two."""
     components = design["components"]
     item = "register file columns"
-    required, least, pins = column_channel(macros, sites, design, pitches)
+    count = floorplan["columns"]
+    required, least, pins = column_channel(macros, sites, design, pitches, floorplan["channel_share"])
     names = [name for name, component in components.items() if component["master"] == COLUMN_MASTER]
     placed = [name for name in names if boxes[name]]
     problems = []
@@ -1144,11 +1219,12 @@ def check_register_file_columns(report, design, boxes, core, sites, macros, pitc
     for name in placed:
         columns.setdefault(round(boxes[name][0], 3), []).append(name)
     columns = [sorted(columns[x], key=lambda name: -boxes[name][1]) for x in sorted(columns)]
-    shaped = len(columns) == 2 and all(len(column) == 2 for column in columns)
+    shaped = len(columns) == count and all(len(column) == 2 for column in columns)
     if not shaped:
         problems.append(f"{len(placed)} placed in {len(columns)} "
                         f"{'column' if len(columns) == 1 else 'columns'} of "
-                        f"{'/'.join(str(len(column)) for column in columns)}, the plan has two columns of two")
+                        f"{'/'.join(str(len(column)) for column in columns)}, {FLOORPLAN_SETTING} gives "
+                        f"{count} columns of 2")
 
     for name in placed:
         side = pin_side(components[name], macros)
@@ -1157,8 +1233,7 @@ def check_register_file_columns(report, design, boxes, core, sites, macros, pitc
 
     channel = 0.0
     if shaped:
-        outer, inner = columns
-        west = boxes[outer[0]][0] - core[0]
+        west = boxes[columns[0][0]][0] - core[0]
         if west > MACRO_EDGE_TOLERANCE:
             problems.append(f"outer column {west:.2f} um from the west edge")
         for column in columns:
@@ -1169,12 +1244,13 @@ def check_register_file_columns(report, design, boxes, core, sites, macros, pitc
                 problems.append(f"{north} {core[3] - boxes[north][3]:.2f} um below the north edge")
             if boxes[south][1] - core[1] > MACRO_EDGE_TOLERANCE:
                 problems.append(f"{south} {boxes[south][1] - core[1]:.2f} um above the south edge")
-        channel = boxes[inner[0]][0] - max(boxes[name][2] for name in outer)
+        channel = min(boxes[inner[0]][0] - max(boxes[name][2] for name in outer)
+                      for outer, inner in zip(columns, columns[1:]))
         if channel < required - 1e-6:
             problems.append(f"channel {channel:.3f} um, below {required:.3f} um for {pins} signal pins")
 
     orients = " ".join(sorted({components[name]["orient"] for name in placed}))
-    text = (f"2 columns of 2 {COLUMN_MASTER} in {orients} against the west edge, delay line north and product "
+    text = (f"{count} columns of 2 {COLUMN_MASTER} in {orients} against the west edge, delay line north and product "
             f"history south in each, pins east, channel {channel:.3f} um "
             f"(at least {required:.3f} um for {pins} signal pins, {least:.3f} um before the site grid)")
     if problems:
@@ -1186,7 +1262,8 @@ def check_register_file_columns(report, design, boxes, core, sites, macros, pitc
 # Partition
 # ==============================================================================
 
-def check_partition(report, design, sites, macros, settings, outline, pitches, used_spares=None, routed=False):
+def check_partition(report, design, sites, macros, settings, goals, floorplan, pitches, used_spares=None,
+                    routed=False):
     core = core_box(design, sites)
     die = design["die"]
     components = design["components"]
@@ -1197,8 +1274,9 @@ def check_partition(report, design, sites, macros, settings, outline, pitches, u
 
     # Die area
     width, height = die[2] - die[0], die[3] - die[1]
-    report.check(width * height <= PARTITION_AREA_LIMIT, "die area",
-                 f"{width * height:,.1f} um2, die {width:.3f} x {height:.3f} um (limit {PARTITION_AREA_LIMIT:,.0f})")
+    limit, source = goals[AREA_GOAL]
+    report.check(width * height <= limit, "die area",
+                 f"{width * height:,.1f} um2, die {width:.3f} x {height:.3f} um (limit {limit:,.10g} in {source})")
 
     # Utilization
     # Filler and decap cells of a routed layout only fill the rows, so they
@@ -1221,10 +1299,10 @@ def check_partition(report, design, sites, macros, settings, outline, pitches, u
         text += ", setting above the plan or not given"
     report.check(passed, "utilization", text)
 
-    if COLUMNS[outline] == 1:
+    if floorplan["columns"] == 1:
         check_register_file_column(report, design, boxes, core, macros)
     else:
-        check_register_file_columns(report, design, boxes, core, sites, macros, pitches)
+        check_register_file_columns(report, design, boxes, core, sites, macros, pitches, floorplan)
 
     # Trace SRAM at the south end of the east edge
     trace = [name for name, component in components.items() if component["master"] == TRACE_MASTER]
@@ -1293,7 +1371,7 @@ def check_partition(report, design, sites, macros, settings, outline, pitches, u
 # Top level
 # ==============================================================================
 
-def check_top(report, design, sites, macros, settings, partition_design, outline, used_spares=None):
+def check_top(report, design, sites, macros, settings, partition_design, outline, goals, used_spares=None):
     # Without the partition's LEF its size and pin directions come from its DEF
     if PARTITION_MASTER not in macros:
         x1, y1, x2, y2 = partition_design["die"]
@@ -1307,13 +1385,14 @@ def check_top(report, design, sites, macros, settings, partition_design, outline
 
     # Die area and height
     width, height = die[2] - die[0], die[3] - die[1]
-    report.check(width * height <= TOP_AREA_LIMIT, "die area",
-                 f"{width * height:,.1f} um2, die {width:.3f} x {height:.3f} um (limit {TOP_AREA_LIMIT:,.0f})")
-    if outline in TOP_HEIGHT_LIMIT:
-        limit = TOP_HEIGHT_LIMIT[outline]
+    limit, source = goals[AREA_GOAL]
+    report.check(width * height <= limit, "die area",
+                 f"{width * height:,.1f} um2, die {width:.3f} x {height:.3f} um (limit {limit:,.10g} in {source})")
+    if HEIGHT_GOAL in goals:
+        limit, source = goals[HEIGHT_GOAL]
         report.check(height <= limit, "die height",
                      f"{height:.3f} um with partition dies of {macros[PARTITION_MASTER]['height']:.3f} um "
-                     f"(limit {limit:g} for outline {outline.upper()})")
+                     f"(limit {limit:g} for outline {outline.upper()} in {source})")
 
     # Partitions and their orientation
     partitions = {}
@@ -1495,14 +1574,18 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[], help="technology, cell and macro LEFs")
     parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
                         help="a flow setting held to the plan")
+    parser.add_argument("--limits", action="append", default=[], metavar="FILE",
+                        help="locked limits of a sign-off configuration of the level, for its die goals")
     parser.add_argument("--routed", action="store_true", help="the layout is routed")
     parser.add_argument("--used-spares", metavar="FILE",
                         help="spare gates and flops that a metal-only ECO has taken, one name a line")
     args = parser.parse_args()
 
     settings = {}
+    given = set()
     for setting in args.setting:
         name, _, value = setting.partition("=")
+        given.add(name.strip())
         if value.strip():
             settings[name.strip()] = value.strip()
 
@@ -1514,6 +1597,13 @@ def main():
         if outline not in OUTLINES:
             raise ReadError(f"OUTLINE {'not given' if outline is None else outline}, it must be one of "
                             + " ".join(OUTLINES))
+        # An empty option list is the base's single column, so only a missing
+        # one is an error.
+        if args.level == "partition" and FLOORPLAN_SETTING not in given:
+            raise ReadError(f"{FLOORPLAN_SETTING} not given, the register file columns are unknown")
+        floorplan = floorplan_options(settings.get(FLOORPLAN_SETTING, ""), COLUMN_COUNT)
+        required = (AREA_GOAL, HEIGHT_GOAL) if args.level == "top" and outline in HEIGHT_OUTLINES else (AREA_GOAL,)
+        goals = read_goals(args.limits, required, (HEIGHT_GOAL,) if args.level == "top" else ())
         used = read_used_spares(args.used_spares) if args.used_spares else None
         if not os.path.exists(args.def_path):
             raise ReadError(f"{args.def_path} does not exist, the {args.level} is not placed")
@@ -1521,12 +1611,12 @@ def main():
         design = read_def(args.def_path)
         if args.level == "partition":
             pitches = read_pitches(args.lef)
-            check_partition(report, design, sites, macros, settings, outline, pitches, used, args.routed)
+            check_partition(report, design, sites, macros, settings, goals, floorplan, pitches, used, args.routed)
         else:
             if not args.partition_def:
                 raise ReadError("the top check needs --partition-def")
             partition_design = read_def(args.partition_def)
-            check_top(report, design, sites, macros, settings, partition_design, outline, used)
+            check_top(report, design, sites, macros, settings, partition_design, outline, goals, used)
     except ReadError as error:
         report.check(False, "read", str(error))
         return 2

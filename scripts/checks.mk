@@ -18,6 +18,11 @@ CHECK_TOP_NETLIST       ?= $(BUILD)/furling_acq/place.v
 # empty, every spare must still be tied.
 CHECK_TOP_USED_SPARES   ?=
 
+# The die goals come from the locked limits of each sign-off configuration
+# of the level.
+CHECK_PARTITION_LIMITS  ?= $(foreach config,$(PARTITION_SIGNOFF_CONFIGS),signoff/$(config).limits.toml)
+CHECK_TOP_LIMITS        ?= $(foreach config,$(TOP_SIGNOFF_CONFIGS),signoff/$(config).limits.toml)
+
 checks: check-floorplan xcheck check-vt test-checks
 
 # ==============================================================================
@@ -52,7 +57,9 @@ CHECK_SPARE_SETTINGS = --setting 'SPARE_GROUP=$(SPARE_GROUP)' \
 check-floorplan-partition:
 	python3 scripts/check_floorplan.py --level partition --def $(CHECK_PARTITION_DEF) $(CHECK_ROUTED) \
 	    --lef $(CHECK_LEFS) \
+	    $(addprefix --limits ,$(CHECK_PARTITION_LIMITS)) \
 	    --setting OUTLINE=$(OUTLINE) \
+	    --setting 'PARTITION_FLOORPLAN_ARGS=$(PARTITION_FLOORPLAN_ARGS)' \
 	    --setting CORE_UTILIZATION=$(CORE_UTILIZATION) \
 	    --setting MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	    --setting MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -65,6 +72,7 @@ check-floorplan-top:
 	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP_DEF) \
 	    --partition-def $(CHECK_PARTITION_DEF) \
 	    --lef $(CHECK_LEFS) $(sort $(wildcard $(TOP_MACRO_LEFS)) views/deskew_pll.lef) \
+	    $(addprefix --limits ,$(CHECK_TOP_LIMITS)) \
 	    --setting OUTLINE=$(OUTLINE) \
 	    --setting MIN_ROUTING_LAYER=$(CHECK_TOP_MIN_LAYER) \
 	    --setting MAX_ROUTING_LAYER=$(CHECK_TOP_MAX_LAYER) \
@@ -145,19 +153,21 @@ check-vt-routed-fault:
 # ==============================================================================
 
 # The floorplan tests cover both outlines, whichever one this make builds, so
-# each outline's spare settings are read from a make of that outline. Those
-# of outline B carry the prefix B_. MAKEFLAGS is cleared so that options such
-# as -n or -t of this make do not reach the reading.
-CHECK_SPARE_NAMES = PARTITION_SPARE_GRID PARTITION_SPARE_REGIONS PARTITION_SPARE_REACH \
-                    TOP_SPARE_GRID TOP_SPARE_REGIONS TOP_SPARE_REACH
-check_spare_settings = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory OUTLINE=$(1) \
-    --eval 'check-spare-settings: ; @echo $(foreach name,$(CHECK_SPARE_NAMES),$(2)$(name)=\"$$($(name))\")' \
-    check-spare-settings)
+# each outline's spare settings, floorplan options and limits files are read
+# from a make of that outline. Those of outline B carry the prefix B_.
+# MAKEFLAGS is cleared so that options such as -n or -t of this make do not
+# reach the reading.
+CHECK_OUTLINE_NAMES = PARTITION_SPARE_GRID PARTITION_SPARE_REGIONS PARTITION_SPARE_REACH \
+                      TOP_SPARE_GRID TOP_SPARE_REGIONS TOP_SPARE_REACH \
+                      PARTITION_FLOORPLAN_ARGS CHECK_PARTITION_LIMITS CHECK_TOP_LIMITS
+check_outline_settings = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory OUTLINE=$(1) \
+    --eval 'check-outline-settings: ; @echo $(foreach name,$(CHECK_OUTLINE_NAMES),$(2)$(name)=\"$$($(name))\")' \
+    check-outline-settings)
 
 # Each check must fail on a bad input: damaged copies of the layouts, a
 # simulation without reset, and a netlist with its RVT cells renamed to SLVT.
 test-checks: $(CHECKS_DIR)/xcheck.f
-	$(call check_spare_settings,base,) $(call check_spare_settings,b,B_) \
+	$(call check_outline_settings,base,) $(call check_outline_settings,b,B_) \
 	    python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
 	@log=$(CHECKS_DIR)/xcheck_no_reset.log; \
 	if $(call four_state_simulation,$<,furling_acq_xcheck_tb,$(XCHECK_SEED),+no_reset +pll_bypass=1,$$log); then \

@@ -12,6 +12,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 import pytest
 
@@ -26,13 +27,14 @@ PLL_LEF = os.path.join(ROOT, "views/deskew_pll.lef")
 CASES = os.path.join(ROOT, "tests/cases")
 
 
-def flow_setting(name):
+def flow_setting(name, empty=False):
     value = os.environ.get(name, "").strip()
-    assert value, f"{name} is not set, the spare settings come from make test-checks"
+    assert name in os.environ and (value or empty), f"{name} is not set, the flow's settings come from make test-checks"
     return value
 
 
-# The spare settings are the flow's, passed in by make
+# The spare settings, floorplan options and limits files are the flow's,
+# passed in by make
 SPARE_GROUP = flow_setting("SPARE_GROUP")
 SPARE_TIE_CELL = flow_setting("SPARE_TIE_CELL")
 SPARE_TIES = int(flow_setting("SPARE_TIES"))
@@ -44,7 +46,9 @@ TOP_SPARE_REGIONS = flow_setting("TOP_SPARE_REGIONS")
 
 
 def partition_settings(outline, prefix=""):
-    return ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M5"] + SPARE_SETTINGS + [
+    floorplan = flow_setting(prefix + "PARTITION_FLOORPLAN_ARGS", empty=True)
+    return ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M5",
+            f"PARTITION_FLOORPLAN_ARGS={floorplan}"] + SPARE_SETTINGS + [
         f"SPARE_GRID={flow_setting(prefix + 'PARTITION_SPARE_GRID')}",
         f"SPARE_REGIONS={flow_setting(prefix + 'PARTITION_SPARE_REGIONS')}",
         f"SPARE_REACH={flow_setting(prefix + 'PARTITION_SPARE_REACH')}", f"OUTLINE={outline}"]
@@ -58,12 +62,18 @@ def top_settings(outline, prefix=""):
         f"SPARE_REACH={flow_setting(prefix + 'TOP_SPARE_REACH')}", f"OUTLINE={outline}"]
 
 
+def limits_files(name):
+    return tuple(os.path.join(ROOT, path) for path in flow_setting(name).split())
+
+
 PARTITION_SETTINGS = partition_settings("base")
 TOP_SETTINGS = top_settings("base")
+LIMITS = {"partition": limits_files("CHECK_PARTITION_LIMITS"), "top": limits_files("CHECK_TOP_LIMITS")}
 
-# Outline B's spare settings carry the prefix B_
+# Outline B's settings carry the prefix B_
 B_PARTITION_SETTINGS = partition_settings("b", "B_")
 B_TOP_SETTINGS = top_settings("b", "B_")
+B_LIMITS = {"partition": limits_files("B_CHECK_PARTITION_LIMITS"), "top": limits_files("B_CHECK_TOP_LIMITS")}
 
 SCRATCH_DIRECTORY = tempfile.TemporaryDirectory(prefix="check_floorplan_")
 SCRATCH = SCRATCH_DIRECTORY.name
@@ -91,10 +101,11 @@ def partition_text():
 RUNS = {}
 
 
-def run(level, text, settings=None, partition=None, used=None, routed=False):
+def run(level, text, settings=None, partition=None, used=None, routed=False, limits=None):
     """Exit code, items and output of one check, the routed top's kept for the next test."""
     settings = settings or (PARTITION_SETTINGS if level == "partition" else TOP_SETTINGS)
-    key = (level, hashlib.sha1(text.encode()).hexdigest(), tuple(settings), partition, used, routed)
+    limits = LIMITS[level] if limits is None else tuple(limits)
+    key = (level, hashlib.sha1(text.encode()).hexdigest(), tuple(settings), partition, used, routed, limits)
     if key in RUNS:
         return RUNS[key]
     path = os.path.join(SCRATCH, f"{level}.def")
@@ -103,6 +114,8 @@ def run(level, text, settings=None, partition=None, used=None, routed=False):
     command = [sys.executable, CHECK, "--level", level, "--def", path, "--lef"] + lef_files()
     if level == "top":
         command += ["--partition-def", partition or PARTITION_DEF]
+    for path in limits:
+        command += ["--limits", path]
     for setting in settings:
         command += ["--setting", setting]
     if used:
@@ -189,6 +202,33 @@ def net_loads(text, net):
     return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(1))
 
 
+def goal(files, figure):
+    """The least max of a goal over the limits files."""
+    values = []
+    for path in files:
+        with open(path, "rb") as handle:
+            values += [entry["max"] for entry in tomllib.load(handle).get("goal", []) if entry.get("figure") == figure]
+    assert values, f"no goal {figure} in {' '.join(files)}"
+    return min(values)
+
+
+def changed_limits(path, pattern, replacement, case):
+    """A copy of a limits file in a folder of the scratch area named after the case, with one change."""
+    with open(path) as handle:
+        changed = replace_once(pattern, replacement, handle.read())
+    folder = os.path.join(SCRATCH, case)
+    os.makedirs(folder, exist_ok=True)
+    copy = os.path.join(folder, os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write(changed)
+    return copy
+
+
+def goal_max(figure):
+    """The max line of one goal, after its figure line."""
+    return rf'(^figure\s*=\s*"{figure}"[^\n]*\n)max\s*=[^\n]*'
+
+
 def die_of(text):
     numbers = [int(value) for value in re.search(r"DIEAREA([^;]*);", text).group(1).split() if value.lstrip("-").isdigit()]
     return numbers[:4]
@@ -263,7 +303,8 @@ def test_cells_too_few():
 
 def test_routing_layer_setting():
     original = partition_text()
-    settings = ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M6", "OUTLINE=base"]
+    settings = ["CORE_UTILIZATION=52", "MIN_ROUTING_LAYER=M2", "MAX_ROUTING_LAYER=M6", "PARTITION_FLOORPLAN_ARGS=",
+                "OUTLINE=base"]
     assert_fails("partition", original, original, "routing layers", settings)
 
 
@@ -339,7 +380,7 @@ def widened(text, area):
 
 def test_partition_die_too_large():
     original = partition_text()
-    assert_fails("partition", original, widened(original, 11700), "die area")
+    assert_fails("partition", original, widened(original, goal(LIMITS["partition"], "die_area_um2")), "die area")
 
 
 # ==============================================================================
@@ -608,7 +649,7 @@ def test_top_signal_wire_on_m1(top):
 
 def test_top_die_too_large(top):
     original, placed = top
-    assert_fails("top", original, widened(original, 114000), "die area", placed=placed)
+    assert_fails("top", original, widened(original, goal(LIMITS["top"], "die_area_um2")), "die area", placed=placed)
 
 
 def test_base_aspect_reported(top):
@@ -883,9 +924,10 @@ def b_text(path):
         return handle.read()
 
 
-def run_b(level, text, settings=None):
+def run_b(level, text, settings=None, limits=None):
     default = B_PARTITION_SETTINGS if level == "partition" else B_TOP_SETTINGS
-    return run(level, text, settings or default, partition=B_PARTITION_DEF if level == "top" else None)
+    return run(level, text, settings or default, partition=B_PARTITION_DEF if level == "top" else None,
+               limits=B_LIMITS[level] if limits is None else limits)
 
 
 def assert_b_fails(level, damaged, item):
@@ -922,6 +964,7 @@ def test_b_top_passes():
     failed = [item for item, (status, _) in items.items() if status == "FAIL"]
     assert code == 0 and not failed, f"B's placed top fails {failed}:\n{output}"
     assert items["die height"][0] == "PASS" and items["die area"][0] == "PASS", output
+    assert all(B_LIMITS["top"][0] in items[item][1] for item in ("die height", "die area")), output
     status, text = items["aspect ratio"]
     assert status == "INFO" and "not met by outline B" in text, output
 
@@ -950,7 +993,7 @@ def test_b_delay_line_swapped():
 
 def test_b_one_column():
     # The inner column stacked into the outer one, delay lines north as in the
-    # base, which the base's item accepts
+    # base, which the item of one column accepts
     original = b_text(B_PARTITION_DEF)
     origins, columns = register_files(original)
     (outer_north, outer_south), (inner_north, inner_south) = columns
@@ -959,15 +1002,16 @@ def test_b_one_column():
     damaged = move_component(original, inner_north, x, origins[outer_north][1] - step)
     damaged = move_component(damaged, inner_south, x, origins[outer_south][1] + step)
     assert_b_fails("partition", damaged, "register file columns")
-    base = [setting for setting in B_PARTITION_SETTINGS if not setting.startswith("OUTLINE=")] + ["OUTLINE=base"]
-    code, items, output = run_b("partition", damaged, base)
+    single = [setting for setting in B_PARTITION_SETTINGS if not setting.startswith("PARTITION_FLOORPLAN_ARGS=")]
+    code, items, output = run_b("partition", damaged, single + ["PARTITION_FLOORPLAN_ARGS=--columns 1"])
     assert items["register file column"][0] == "PASS", output
 
 
 def test_b_top_too_high():
     original = b_text(B_TOP_DEF)
     x1, y1, x2, y2 = die_of(original)
-    damaged = replace_once(r"^DIEAREA[^;]*;", f"DIEAREA ( {x1} {y1} ) ( {x2} {y1 + 120001} ) ;", original)
+    limit = round(goal(B_LIMITS["top"], "die_height_um") * 1000)
+    damaged = replace_once(r"^DIEAREA[^;]*;", f"DIEAREA ( {x1} {y1} ) ( {x2} {y1 + limit + 1} ) ;", original)
     assert_b_fails("top", damaged, "die height")
 
 
@@ -981,6 +1025,117 @@ def test_outline_missing_or_unknown(level, outline):
         settings.append(f"OUTLINE={outline}")
     code, items, output = run_b(level, text, settings)
     assert code == 2 and items["read"][0] == "FAIL" and "OUTLINE" in items["read"][1], output
+
+
+# ==============================================================================
+# Die goals and floorplan options
+# ==============================================================================
+
+def layout(outline, level):
+    if outline == "b":
+        return b_text(B_PARTITION_DEF if level == "partition" else B_TOP_DEF)
+    if level == "partition":
+        return partition_text()
+    if not os.path.exists(TOP_DEF):
+        return built_top()
+    with open(TOP_DEF) as handle:
+        return handle.read()
+
+
+def run_outline(outline, level, text, settings=None, limits=None):
+    if outline == "b":
+        return run_b(level, text, settings, limits)
+    return run(level, text, settings, limits=limits)
+
+
+# The last limits file of the level is replaced by a copy with one goal
+# lowered below the layout's figure, so the base's other configuration still
+# gives the plan's figure.
+@pytest.mark.parametrize("outline, level, figure, value, item", [
+    ("base", "partition", "die_area_um2", "11600", "die area"),
+    ("base", "top", "die_area_um2", "110000", "die area"),
+    ("b", "partition", "die_area_um2", "11600", "die area"),
+    ("b", "top", "die_area_um2", "110000", "die area"),
+    ("b", "top", "die_height_um", "119.5", "die height"),
+])
+def test_goal_lowered(outline, level, figure, value, item):
+    text = layout(outline, level)
+    files = (B_LIMITS if outline == "b" else LIMITS)[level]
+    code, items, output = run_outline(outline, level, text)
+    assert items.get(item, ("",))[0] == "PASS", f"{item} does not pass with the locked limits:\n{output}"
+    lowered = changed_limits(files[-1], goal_max(figure), rf"\g<1>max = {value}", f"{outline}_{level}_{figure}")
+    code, items, output = run_outline(outline, level, text, limits=files[:-1] + (lowered,))
+    assert code != 0 and items.get(item, ("",))[0] == "FAIL", f"{item} did not fail at {value}:\n{output}"
+    assert f"(limit {float(value):,.10g} " in items[item][1] and lowered in items[item][1], output
+
+
+@pytest.mark.parametrize("level, damage", [
+    ("partition", "none given"),
+    ("partition", "absent"),
+    ("partition", "no area goal"),
+    ("top", "no height goal"),
+    ("top", "max as text"),
+    ("top", "min alone"),
+    ("top", "goal twice"),
+    ("top", "not TOML"),
+])
+def test_b_limits_unreadable(level, damage):
+    locked = B_LIMITS[level][0]
+    figure = "die_area_um2" if level == "partition" else "die_height_um"
+    if damage == "none given":
+        limits = ()
+    elif damage == "absent":
+        limits = (os.path.join(SCRATCH, "absent", os.path.basename(locked)),)
+    elif damage in ("no area goal", "no height goal"):
+        limits = (changed_limits(locked, rf'^\[\[goal\]\]\s*\nfigure\s*=\s*"{figure}"[^\n]*\nmax[^\n]*\n?', "",
+                                 damage.replace(" ", "_")),)
+    elif damage == "max as text":
+        limits = (changed_limits(locked, goal_max(figure), r'\g<1>max = "120.0"', "max_as_text"),)
+    elif damage == "min alone":
+        limits = (changed_limits(locked, goal_max(figure), r"\g<1>min = 100.0", "min_alone"),)
+    elif damage == "goal twice":
+        limits = (changed_limits(locked, r"\Z", f'\n[[goal]]\nfigure = "{figure}"\nmax = 121.0\n', "goal_twice"),)
+    else:
+        limits = (changed_limits(locked, goal_max(figure), r"\g<1>max = 120.0 um", "not_toml"),)
+    code, items, output = run_b(level, b_text(B_PARTITION_DEF if level == "partition" else B_TOP_DEF), limits=limits)
+    assert code == 2 and items["read"][0] == "FAIL", output
+    assert damage == "none given" or limits[0] in items["read"][1], output
+
+
+@pytest.mark.parametrize("options", ["", "--columns 1"])
+def test_b_columns_setting_one(options):
+    # B's two columns against a setting of one column
+    settings = [setting for setting in B_PARTITION_SETTINGS if not setting.startswith("PARTITION_FLOORPLAN_ARGS=")]
+    settings.append(f"PARTITION_FLOORPLAN_ARGS={options}")
+    code, items, output = run_b("partition", b_text(B_PARTITION_DEF), settings)
+    assert code != 0 and items["register file column"][0] == "FAIL", output
+    assert "not in one column" in items["register file column"][1], output
+    assert "register file columns" not in items, output
+
+
+def test_b_channel_share_setting():
+    # B's floorplan takes the default share of one half, and a smaller share
+    # asks for a wider channel than B's
+    assert "--channel-share" not in flow_setting("B_PARTITION_FLOORPLAN_ARGS")
+    code, items, output = run_b("partition", b_text(B_PARTITION_DEF))
+    least = re.search(r"(\d+\.\d+) um before the site grid", items["register file columns"][1])
+    assert items["register file columns"][0] == "PASS" and least, output
+    settings = [setting for setting in B_PARTITION_SETTINGS if not setting.startswith("PARTITION_FLOORPLAN_ARGS=")]
+    settings.append("PARTITION_FLOORPLAN_ARGS=--columns 2 --channel-share 0.4")
+    code, items, output = run_b("partition", b_text(B_PARTITION_DEF), settings)
+    assert code != 0 and items["register file columns"][0] == "FAIL", output
+    required = re.search(r"below (\d+\.\d+) um", items["register file columns"][1])
+    assert required and float(required.group(1)) >= float(least.group(1)) * 0.5 / 0.4, output
+
+
+@pytest.mark.parametrize("options", [None, "--columns two", "--columns 3", "--columns 4", "--columns",
+                                     "--pin-keepout 4", "--columns 2 --channel-share 0"])
+def test_b_floorplan_options_unreadable(options):
+    settings = [setting for setting in B_PARTITION_SETTINGS if not setting.startswith("PARTITION_FLOORPLAN_ARGS=")]
+    if options is not None:
+        settings.append(f"PARTITION_FLOORPLAN_ARGS={options}")
+    code, items, output = run_b("partition", b_text(B_PARTITION_DEF), settings)
+    assert code == 2 and items["read"][0] == "FAIL" and "PARTITION_FLOORPLAN_ARGS" in items["read"][1], output
 
 
 # ==============================================================================
