@@ -347,27 +347,30 @@ ci:
 # Pictures
 # ==============================================================================
 
-.PHONY: pictures
+.PHONY: pictures pictures-b
 
-# The README's picture is the routed strip that the top's GDS stage draws.
-# The spare pictures mark the spare gates and tie cells red and the spare
-# flops blue, on the partition and on the spine with its neighbours.
-pictures: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
-	cp $(TOP_DIR)/$(TOP).png doc/images/layout.png
-	@mkdir -p $(BUILD)/pictures
-	python3 scripts/spare_picture.py --gds $(PARTITION_DIR)/final.gds --def $(PARTITION_DIR)/final.def \
-	    --picture doc/images/spares_partition.png --width 480 --scratch $(BUILD)/pictures/partition_marked.gds
-	python3 scripts/spare_picture.py --gds $(TOP_DIR)/final.gds --def $(TOP_DIR)/final.def \
-	    --picture doc/images/spares_spine.png --width 480 --scratch $(BUILD)/pictures/top_marked.gds \
-	    --window $$(sed -n 's/^set footprint(spine) *{\([^}]*\)}/\1/p' $(TOP_DIR)/footprint.tcl | \
-	        awk '{print $$1 - 12, $$2 - 0.3, $$3 + 12, $$4 + 0.3}')
+# Every picture is a floorplan drawn by scripts/floorplan_picture.py from the
+# routed DEF, with the cells' and macros' LEF, and no routing.
+PICTURE       = python3 scripts/floorplan_picture.py --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(TOP_MACRO_LEFS) \
+                    --legend 11
+PICTURE_TOP   = --def $(TOP_DIR)/final.def --block $(PARTITION) $(PARTITION_DIR)/final.def \
+                    --footprint $(TOP_DIR)/footprint.tcl
+PICTURE_SPINE = $$(sed -n 's/^set footprint(spine) *{\([^}]*\)}/\1/p' $(TOP_DIR)/footprint.tcl | \
+                    awk '{print $$1 - 12, $$2 - 0.3, $$3 + 12, $$4 + 0.3}')
 
-# Outline B's pictures, the routed strip and partition that its GDS stages
-# draw: make OUTLINE=b pictures-b
-.PHONY: pictures-b
-pictures-b: $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
-	cp $(TOP_DIR)/$(TOP).png doc/images/layout_b.png
-	cp $(PARTITION_DIR)/$(PARTITION)_small.png doc/images/partition_b.png
+# The README's strip and the partition, and the spare maps of the partition
+# and of the spine with its neighbours: spare gates and tie cells red, spare
+# flops blue
+pictures: $(TOP_DIR)/final.odb $(PARTITION_DIR)/final.odb
+	$(PICTURE) $(PICTURE_TOP) --labels --width 1200 --picture doc/images/layout.png
+	$(PICTURE) --def $(PARTITION_DIR)/final.def --width 480 --picture doc/images/acq_subcarrier.png
+	$(PICTURE) --def $(PARTITION_DIR)/final.def --spares --width 480 --picture doc/images/spares_partition.png
+	$(PICTURE) $(PICTURE_TOP) --spares --width 480 --picture doc/images/spares_spine.png --window $(PICTURE_SPINE)
+
+# Outline B's strip and partition: make OUTLINE=b pictures-b
+pictures-b: $(TOP_DIR)/final.odb $(PARTITION_DIR)/final.odb
+	$(PICTURE) $(PICTURE_TOP) --labels --width 1200 --picture doc/images/layout_b.png
+	$(PICTURE) --def $(PARTITION_DIR)/final.def --width 480 --picture doc/images/partition_b.png
 
 # ==============================================================================
 # Sign-off of every level

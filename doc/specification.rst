@@ -771,6 +771,16 @@ spine-facing edge with its pins facing inward. The sample inputs enter across
 the north edge. The report, configuration, clock, reset and scan pins sit on
 the spine-facing edge above the span of the trace SRAM.
 
+The routed partition of the base outline is drawn below (release 1.5's
+layout, run 42), in R0 with the spine to the east. The four register files
+(orange) stand in the west column with their pins (dark bars) facing
+inward, the trace SRAM (green) at the south end of the east edge, and the
+placed cells in gray. The triangle marks the partition's origin. The
+picture is drawn by ``make pictures`` from the routed layout.
+
+.. image:: images/acq_subcarrier.png
+   :alt: Base partition: four register files in the west column, the trace SRAM at the south end of the east edge
+
 The top level's pins follow the data flow. Each subcarrier's inputs lie on the
 north edge above its partition's input pins. The forwarded clock of lane k,
 ``north_sc<k>_clk_out``, has its pin on the north edge above the channel on
@@ -999,6 +1009,18 @@ flop        23, 0.50% of regs  13, 0.35% of regs
 tie         92                 52
 All         345, 1.3%          195, 1.3%
 ==========  =================  =================
+
+The spare groups of the routed base partition and of the spine with its
+neighbours are drawn below (release 1.5's layouts, run 42): spare gates and
+tie cells red, spare flops blue, over the placed cells in gray, with the
+macros and the PLL's halo outlined. Both pictures are drawn by ``make
+pictures`` from the routed layouts.
+
+.. image:: images/spares_partition.png
+   :alt: Base partition with its 23 spare groups, gates and ties red, flops blue
+
+.. image:: images/spares_spine.png
+   :alt: The spine with its 13 spare groups between its neighbours, gates and ties red, flops blue
 
 The total of the partition is bounded by its die-area goal, since the
 spares must fit the 91 um² between the die of run 16 and the goal at 52%
@@ -1706,6 +1728,15 @@ groups, for the wider and lower core. The floorplan is written by the base's
 scripts with the outline as their input (``flow/floorplan_partition.py
 --columns 2``), and the power grid, pins and spare regions follow by query.
 
+Outline B's routed partition is drawn below (run 45), in R0 with the spine
+to the east: the register files (orange) in two columns of two with the
+channel between them, their pins (dark bars) facing east, the trace SRAM
+(green) at the south end of the east edge and the placed cells in gray. It
+is drawn by ``make OUTLINE=b pictures-b`` from the routed layout.
+
+.. image:: images/partition_b.png
+   :alt: Outline B's partition: register files in two columns of two against the west edge, the trace SRAM at the south end of the east edge
+
 The tree's leaves aim at 45 ps of slew at SS in B against the base's 55 ps.
 On B's first routed partition one leaf of 61 registers along the north edge
 routed to 74.9 ps at SS against 55.1 ps estimated, and to 65.5 ps at TT
@@ -1757,6 +1788,16 @@ cycle (the report reaches the spine in 2 cycles, as in the base). A B
 partition offers about 1,780 M6 tracks against the crossing demand of about
 308 nets over P3, 17%.
 
+Outline B's routed top is drawn below (run 46). Each partition is outlined
+in navy with a triangle at its own origin, lower left in R0 and lower right
+in MY, and its SRAMs are drawn through its placement. The spine is
+outlined in purple, the channels hatched in blue, and the PLL (red) stands
+in its 4 um halo (pink). It is drawn by ``make OUTLINE=b pictures-b`` from
+the routed layouts.
+
+.. image:: images/layout_b.png
+   :alt: Outline B's routed strip, 944 x 120 um, with four mirrored pairs of partitions about the spine
+
 The tree is built as in section 9, and its figures are in run 46. The
 registers of P7 come out 51.8 ps ahead of the tap at SS against the 50 ps
 that section 9.3 allows, with the skew over all partition registers, the
@@ -1787,9 +1828,10 @@ partition and the XOR kind 55.9 um at the top. The limits are 38 um and
 -----------------------
 
 ``make OUTLINE=b`` builds outline B into ``build/b`` from the same sources
-with the settings of ``flow/outline_b.mk``, and ``make OUTLINE=b handoff``
-gives its own hand-off set under ``build/b/handoff``, at the standard grade,
-with a manifest that names the outline of each view. ``make signoff``
+with the settings of ``flow/outline_b.mk``, and ``make OUTLINE=b
+handoff-outline`` gives its own hand-off set under ``build/b/handoff``, at
+the standard grade, with a manifest that names the outline of each view.
+``make handoff`` gives the hand-off sets of both outlines. ``make signoff``
 builds and signs off both outlines; ``make signoff-base`` and
 ``make signoff-b`` do one each.
 
