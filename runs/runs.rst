@@ -59,6 +59,8 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 46   top level, B    sign-off PASS       +41.7 ps  0      +4.4 ps   0         0      die 113,196 um², 119.88 um high
 47   both levels, B  release 1.6         +26.0 ps  0      +4.4 ps   0         0      430.42 mW at 941.176 ps
 48   both outlines   clean release 1.6   +16.8 ps  0      +4.4 ps   0         0      as runs 42 and 47
+49   top level       clock gate trace    +40.0 ps  0      +10.2 ps  ``-``     ``-``  as run 42, no layout change
+50   both outlines   floorplan check     ``-``     ``-``  ``-``     ``-``     ``-``  as runs 42 and 46
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -113,4 +115,9 @@ scripts, bit for bit. Runs 45 to 47 are outline B at the standard grade: its
 partition, its top level, and its release runs with B against the base, the
 own checks and power. The setup and hold of B's rows are at 941.176 ps. Run 48 rebuilds both
 outlines from a clean checkout, with the same layouts; its row gives the
-worst setup of the base's fast grade and the worst hold of B.
+worst setup of the base's fast grade and the worst hold of B. Run 49 traces
+why the top's register clock gates keep the RVT cells of synthesis, on
+copies of release 1.5's databases; its row gives the setup and hold of the
+copied tree stage. Run 50 makes the floorplan
+check read its die goals from the locked limits and its column plan from
+the outline's settings, on the layouts of both outlines.
