@@ -579,7 +579,8 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
        were derived again from the new insertion and stand.
      - The skew check and flat timing of run 42: skew 41.3 ps, insertion
        468.7 ps at SS; north ports +30.7 ps from the tap at SS, south ports
-       +27.0 ps of hold from the tap at FF; bypass rows in the record.
+       +27.0 ps of hold from the tap at FF; bypass rows in the record. The
+       clean builds of runs 48 and 51 read +31.4 and +27.3 ps.
    * - PR-3
      - A lockstep run that varies only markers, stalls and resets never
        writes the configuration or reads a register, so a fit operand gate

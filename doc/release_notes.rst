@@ -50,7 +50,7 @@ Release    Commit       Content                                              Run
 1.4        ``5e4ea77``  the 1,125 MHz speed grade                            35 to 39
 1.5        ``fe4282a``  power recovery by register clock gates               40 to 43
 1.6        ``c5414e1``  outline B, the strip of at most 120 um               44 to 48
-1.6.1      see 2.6      documents, pictures and checks; release 1.6's        49, 50
+1.6.1      ``8e7d47f``  documents, pictures and checks; release 1.6's        49 to 51
                         layouts
 =========  ===========  ===================================================  ========
 
@@ -159,6 +159,24 @@ read at the size shown, and settles the open points of release 1.6:
   of constants of its own, and was seen to fail on a wrong figure (run 50).
 * The cause of the top's RVT register clock gates is traced (run 49).
 
+A clean checkout of ``8e7d47f`` rebuilt every DEF and GDS of both outlines
+bit for bit with ``make signoff`` in 120 minutes, with SIGNOFF PASS for all
+six configurations and every own script of both outlines passing (run 51).
+Its figures were compared with every figure of the README and of section 3
+of these notes. Three of the base's flat timing figures at the fast grade
+differ from run 42's, by 0.3 to 0.7 ps, and run 48's clean build gave the
+same figures as run 51. The README gives the clean builds' figures, which
+are listed below against run 42's. Why run 42's differed was not traced,
+since its working build no longer exists.
+
+=====================================  ===============  ===============
+Figure, base, 1,125 MHz                Run 42           Runs 48 and 51
+=====================================  ===============  ===============
+North ports from the tap, setup at SS  +30.7 ps         +31.4 ps
+South ports from the tap, hold at FF   +27.0 ps         +27.3 ps
+South ports in bypass, setup at SS     +101.8 ps        +102.4 ps
+=====================================  ===============  ===============
+
 3 Figures and How They Are Measured
 ===================================
 
@@ -228,7 +246,7 @@ Outputs after the last report, time-out    264 cycles          264 cycles       
 --------------
 
 The SRAM paths are reported apart at both grades by ``make sram-paths``
-(estimates, run 42). They are listed below at SS for setup and FF for hold.
+(estimates, runs 42 and 51). They are listed below at SS for setup and FF for hold.
 
 =====================  ===========  ===========
 Path                   1,125 MHz    1,062.5 MHz
@@ -394,7 +412,8 @@ The following are written down and are not open items.
   superframe's 12.5%).
 * The partition's hold at FF is +6.3 ps at sign-off and its setup +16.8 ps
   at the fast grade, against +7.2 and +28.5 ps at release 1.4. The north
-  ports keep +30.7 ps from the tap at SS against +47.2 ps.
+  ports keep +31.4 ps from the tap at SS against +47.2 ps (run 42 read
+  +30.7 ps, see section 2.6).
 * The partition's placed utilization is 50.6%, under the 51% floor that the
   check holds on the routed layout alone (52.5%).
 * The gates' enables are ORs of registers where the fit starts on the
@@ -449,3 +468,11 @@ The following are written down and are not open items.
   script output (``footprint.tcl``), as the routed DEF holds no region for
   them. The picture script checks that its partition slots match the
   routed DEF's partitions.
+* Run 43 stated that every figure of run 42 held for its clean build
+  because the DEFs were the same, without comparing them. Run 51 compared
+  them and found three of run 42's fast-grade port figures 0.3 to 0.7 ps
+  off the clean builds' (section 2.6). The testbench's latencies (Run
+  ``tb``) are not printed by any report of ``make signoff`` and were not
+  compared.
+* The hand-off of release 1.6.1 is release 1.6's, checksum for checksum,
+  as run 51's checkout rebuilt it. Its fault runs were not repeated there.

@@ -61,6 +61,7 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 48   both outlines   clean release 1.6   +16.8 ps  0      +4.4 ps   0         0      as runs 42 and 47
 49   top level       clock gate trace    +40.0 ps  0      +10.2 ps  ``-``     ``-``  as run 42, no layout change
 50   both outlines   floorplan check     ``-``     ``-``  ``-``     ``-``     ``-``  as runs 42 and 46
+51   both outlines   clean 1.6.1         +16.8 ps  0      +4.4 ps   0         0      as runs 42 and 47
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -120,4 +121,7 @@ why the top's register clock gates keep the RVT cells of synthesis, on
 copies of release 1.5's databases; its row gives the setup and hold of the
 copied tree stage. Run 50 makes the floorplan
 check read its die goals from the locked limits and its column plan from
-the outline's settings, on the layouts of both outlines.
+the outline's settings, on the layouts of both outlines. Run 51 rebuilds release 1.6.1
+from a clean checkout, with release 1.6's layouts, and compares its figures
+with the README's; its row gives the worst setup of the base's fast grade
+and the worst hold of B.
