@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------------------
 # bench_faults.mk
-# The top testbench in four states, and its runs on the held flag's faults
+# The top testbench in four states, its runs on the held flag's faults, and the
+# read data bench with its run on the unmended spine
 # ------------------------------------------------------------------------------
 
 .PHONY: bench-four-state bench-held-faults
@@ -86,3 +87,52 @@ bench-held-faults: $(HELD_FAULT_PATCHES)
 	$(call held_fault_tree,reversed,tests/cases/held_read_new.patch)
 	$(call held_fault_run,removed,$(HELD_FAULT_REMOVED))
 	$(call held_fault_run,reversed,$(HELD_FAULT_REVERSED))
+
+# ==============================================================================
+# Read data against core resets, in four states, and the run that must fail
+# ==============================================================================
+
+# The read data bench on the RTL, and on the spine whose read word takes the
+# core reset and whose every acknowledge loads it. That run must end in BENCH
+# FAIL with its first error at a read of ID whose acknowledge met a core
+# reset, so the target fails when it passes or stops elsewhere.
+READ_RESET_BENCH = furling_acq_read_reset_tb
+READ_RESET_PATCH = tests/cases/read_word_core_reset.patch
+READ_RESET_FIRST = read of ID, core reset at access + [0-9]*, phase [0-3]: reg_ack rose with reg_rdata 00000000, expected 46410001
+
+# $(call read_reset_list,RTL_DIR,LIST)
+define read_reset_list
+	$(call bench_list,$(1),$(2))
+	@sed -i 's|^tb/furling_acq_tb\.sv$$|tb/$(READ_RESET_BENCH).sv|' $(2)
+endef
+
+.PHONY: bench-read-reset bench-read-reset-fault
+
+bench-read-reset:
+	$(call read_reset_list,rtl,$(BENCH_DIR)/read_reset/files.f)
+	@log=$(BENCH_DIR)/read_reset/run.log; \
+	$(call four_state_simulation,$(BENCH_DIR)/read_reset/files.f,$(READ_RESET_BENCH),1,+test=read_reset,$$log); \
+	if grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL\|^ERROR" $$log; then \
+	    echo "PASS  $$(grep '^read data:' $$log)"; \
+	else \
+	    echo "FAIL  read data bench, see $$log"; grep -m 3 "^ERROR" $$log; exit 1; \
+	fi
+
+bench-read-reset-fault: $(READ_RESET_PATCH)
+	@rm -rf $(BENCH_DIR)/faults/read_reset && mkdir -p $(BENCH_DIR)/faults/read_reset
+	@cp -r rtl $(BENCH_DIR)/faults/read_reset/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(BENCH_DIR)/faults/read_reset < $(READ_RESET_PATCH)
+	$(call read_reset_list,$(BENCH_DIR)/faults/read_reset/rtl,$(BENCH_DIR)/faults/read_reset.f)
+	@log=$(BENCH_DIR)/faults/read_reset.log; \
+	$(call four_state_simulation,$(BENCH_DIR)/faults/read_reset.f,$(READ_RESET_BENCH),1,+test=read_reset,$$log); \
+	first=$$(grep -m 1 "^ERROR" $$log); \
+	if grep -q "^BENCH PASS" $$log; then \
+	    echo "FAIL  read_reset: the bench passed on the unmended spine, see $$log"; exit 1; \
+	fi; \
+	if ! grep -q "^BENCH FAIL" $$log; then \
+	    echo "FAIL  read_reset: the bench did not finish, see $$log"; exit 1; \
+	fi; \
+	if ! grep -q "^ERROR: [^ ]*: $(READ_RESET_FIRST)$$" <<< "$$first"; then \
+	    echo "FAIL  read_reset: first error elsewhere: $$first"; exit 1; \
+	fi; \
+	echo "PASS  read_reset fails first at $$first"

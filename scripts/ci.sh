@@ -67,6 +67,13 @@ step bench-four-state make bench-four-state
 step bench-held-faults make bench-held-faults
 
 # ==============================================================================
+# Read data against core resets, in four states, and the run that must fail
+# ==============================================================================
+
+step bench-read-reset make bench-read-reset
+step bench-read-reset-fault make bench-read-reset-fault
+
+# ==============================================================================
 # Release 1.4 against the working tree, and the runs that must fail
 # ==============================================================================
 

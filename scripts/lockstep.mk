@@ -43,11 +43,15 @@ lockstep_run = timeout $(LOCKSTEP_SECONDS) \
 # Release 1.4
 # ==============================================================================
 
-# Taken from git at every run, never copied into the tree
-lockstep-reference:
+# Taken from git at every run, never copied into the tree, with the register
+# port's read data mend applied, which changes reg_rdata after core resets and
+# writes: the mend is the reverse of its fault input.
+LOCKSTEP_REFERENCE_MENDS = tests/cases/read_word_core_reset.patch
+
+lockstep-reference: $(LOCKSTEP_REFERENCE_MENDS)
 	@rm -rf $(LOCKSTEP_DIR)/r14
 	python3 scripts/lockstep_reference.py --commit $(LOCKSTEP_RELEASE) --prefix $(LOCKSTEP_PREFIX) \
-	    --keep $(LOCKSTEP_STUB) --out $(LOCKSTEP_DIR)/r14
+	    --keep $(LOCKSTEP_STUB) $(addprefix --reverse-patch ,$(LOCKSTEP_REFERENCE_MENDS)) --out $(LOCKSTEP_DIR)/r14
 
 # ==============================================================================
 # Lockstep run

@@ -9,6 +9,7 @@ import json
 import re
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
@@ -24,12 +25,34 @@ def git_show(commit, path):
     return result.stdout
 
 
+def reverse_patched(sources, patch):
+    with tempfile.TemporaryDirectory() as folder:
+        for path, text in sources.items():
+            target = Path(folder) / path
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.write_text(text)
+        with open(patch) as handle:
+            result = subprocess.run(["patch", "-p1", "-R", "--forward", "--no-backup-if-mismatch", "-d", folder],
+                                    stdin=handle, capture_output=True, text=True)
+        if result.returncode != 0:
+            sys.exit(f"lockstep_reference: the reverse of {patch} does not apply: "
+                     f"{(result.stdout + result.stderr).strip()}")
+        patched = {path: (Path(folder) / path).read_text() for path in sources}
+    changed = sorted(path for path in sources if patched[path] != sources[path])
+    if not changed:
+        sys.exit(f"lockstep_reference: the reverse of {patch} changed no file of the release")
+    print(f"lockstep_reference: reverse of {patch} applied to {', '.join(changed)}")
+    return patched
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a release's RTL with every module it defines renamed.")
     parser.add_argument("--commit", required=True, help="commit of the release")
     parser.add_argument("--prefix", required=True, help="prefix of every renamed module")
     parser.add_argument("--keep", action="append", default=[],
                         help="RTL file left out, because the bench supplies a shared model of it")
+    parser.add_argument("--reverse-patch", action="append", default=[],
+                        help="patch for patch -p1 whose reverse is applied to the release's files before renaming")
     parser.add_argument("--out", required=True, help="output folder")
     args = parser.parse_args()
 
@@ -53,6 +76,11 @@ def main():
         sys.exit("lockstep_reference: a module is defined twice")
     if design["top"] not in defined:
         sys.exit(f"lockstep_reference: top {design['top']} is not defined in the file list")
+
+    # Changes made since the release that the comparison is to follow, each
+    # given as the patch that undoes it, and each required to apply whole
+    for patch in args.reverse_patch:
+        sources = reverse_patched(sources, patch)
 
     # Kit cells, macros and models that the files only instantiate keep
     # their names, so both copies share them.

@@ -115,7 +115,7 @@ reason = "the host holds them from the rising request until the acknowledge, and
 scheme = "qualified"
 from   = ["u_spine.u_regs.read_data"]
 to     = ["u_spine.u_regs.reg_rdata"]
-reason = "the core holds the read word while its acknowledge is high, and the register side captures it on the synchronized acknowledge"
+reason = "read_data has no core reset and changes only at a read access; the register side captures it on a read's synchronized acknowledge within 3 reg_clk edges (12 ns) of that access, and the core makes its next access only after the request has fallen and risen again, or after a core reset of at least 16 cycles and its two synchronizers, over 17 ns later"
 
 # ==============================================================================
 # Structure
@@ -156,3 +156,11 @@ output_ns = [0.0, 3.0]
 top      = "furling_acq_regs_tb"
 files    = ["tb/furling_acq_regs_tb.sv"]
 plusargs = ["+test=regs"]
+
+# A read whose acknowledge is in flight when a core reset of the minimum
+# length begins, at every core cycle from the access to past the capture, and
+# writes acknowledged after a core reset, against the last read data
+[[extra_bench]]
+top      = "furling_acq_read_reset_tb"
+files    = ["tb/furling_acq_read_reset_tb.sv"]
+plusargs = ["+test=read_reset"]

@@ -61,8 +61,13 @@ module spine_regs (
     end
   end
 
+  // The read word is loaded on a read's acknowledge alone, so a write's
+  // acknowledge repeats the last read data. read_data is held from the read
+  // access until well after this capture (see the read data below).
   always_ff @(posedge reg_clk) begin
-    if (request && ack_seen && !reg_ack) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= 32'd0;
+    end else if (request && ack_seen && !reg_ack && !reg_write) begin
       reg_rdata <= read_data;
     end
   end
@@ -177,10 +182,14 @@ module spine_regs (
     endcase
   end
 
+  // The read word has no core reset, since the register side can still be
+  // capturing it when a core reset begins. It changes only at a read access,
+  // and after one the next comes only once the acknowledge has crossed back
+  // and the request has fallen and risen again, or after a core reset of at
+  // least 16 cycles and the two synchronizers behind it: in each case after
+  // the register side has captured it, within 3 reg_clk edges of the access.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-    end else if (access && !reg_write) begin
+    if (access && !reg_write) begin
       read_data <= selected;
     end
   end

@@ -206,12 +206,10 @@ module furling_acq_lockstep_tb;
   int      bench_errors = 0;
   int      shown      = 0;
   bit      x_armed    = 1'b0;
-  bit      rdata_armed = 1'b0;
 
   // The comparison starts at edge 8 of the first reset, which both resets
   // hold from time zero, since the outputs are defined only from the first
-  // core edge of a core reset. reg_rdata has no reset and is defined only
-  // from the first acknowledge.
+  // core edge of a core reset.
   bit      compare_armed = 1'b0;
 
   always @(posedge ref_clk) begin
@@ -260,7 +258,7 @@ module furling_acq_lockstep_tb;
     compare_port("south_deskew", instant, 1'b1, south_deskew[REFERENCE], south_deskew[DESIGN]);
     compare_port("south_status", instant, 1'b1, south_status[REFERENCE], south_status[DESIGN]);
     compare_port("reg_ack", instant, 1'b1, reg_ack[REFERENCE], reg_ack[DESIGN]);
-    compare_port("reg_rdata", instant, rdata_armed, reg_rdata[REFERENCE], reg_rdata[DESIGN]);
+    compare_port("reg_rdata", instant, 1'b1, reg_rdata[REFERENCE], reg_rdata[DESIGN]);
     compare_port("scan_out", instant, 1'b1, scan_out[REFERENCE], scan_out[DESIGN]);
   endtask
 
@@ -279,12 +277,6 @@ module furling_acq_lockstep_tb;
     #(period_ns / 4.0);
     if (compare_armed) begin
       compare_outputs("after the falling edge");
-    end
-  end
-
-  always @(posedge reg_ack[REFERENCE]) begin
-    if (x_armed) begin
-      rdata_armed = 1'b1;
     end
   end
 
