@@ -124,8 +124,8 @@ p occupies bits [16j+15:16j], with I in bits [16j+7:16j] and Q in bits
 earliest) and p the polarization (0 is X, 1 is Y). The top-level data ports
 carry the same layout.
 
-``cfg_window_start`` is static between markers and is copied into the
-partition at each accepted marker. The report outputs are registered, are zero
+``cfg_window_start`` may change in any cycle, and only its value in the cycle
+of an accepted marker is copied. The report outputs are registered, are zero
 after a core reset and hold their value until the next report.
 
 
@@ -160,7 +160,7 @@ Bit         Set when
 Bit 10 of a result covers the reports discarded at the capture input from the
 cycle before the previous ``south_valid`` up to two cycles before this one. A
 report discarded in the cycle just before ``south_valid`` counts toward the
-next result.
+next result. A core reset clears a discard that no result has shown.
 
 A result that cannot be computed holds the last good one. The fields that
 each status bit holds are listed below. Every other field is updated as
@@ -228,7 +228,9 @@ Shortest access                        9 ``reg_clk`` cycles                for a
 
 Only bits [15:0] of ``reg_wdata`` are used. The address, write flag and write
 data are sampled in the core domain, so they must stay stable from the edge
-that raises ``reg_req`` until ``reg_ack`` has fallen.
+that raises ``reg_req`` until ``reg_ack`` has fallen. Where ``reg_rst_n`` ends
+a request before ``reg_ack`` rose, the bus stays stable until the first
+``reg_clk`` edge after ``reg_rst_n`` falls.
 
 4.3 Register Map
 ----------------
@@ -383,12 +385,12 @@ of one period to the reset synchronizer.
 ======================================  =============  =============  ===========================
 Ports                                   Setup (max)    Hold (min)     Mode
 ======================================  =============  =============  ===========================
-``sc_data``, ``sc_valid``, ``sc_sof``   476 ps input   −50 ps input   func and shift
+``sc_data``, ``sc_valid``, ``sc_sof``   497 ps input   −69 ps input   func and shift
 ``cfg_window_start``                    370 ps input   −85 ps input   func and shift
 ``rpt_*``                               350 ps output  −95 ps output  func and shift
-``scan_in``                             476 ps input   −50 ps input   func, idle
+``scan_in``                             497 ps input   −69 ps input   func, idle
 ``scan_out``                            350 ps output  −95 ps output  func, idle
-``scan_in``                             5 ns input     −50 ps input   shift
+``scan_in``                             5 ns input     −69 ps input   shift
 ``scan_out``                            5 ns output    −95 ps output  shift
 ======================================  =============  =============  ===========================
 

@@ -161,8 +161,9 @@ The SRAMs have no reset and keep old words through a core reset. The read
 data of both 1R1W pairs is therefore forced to zero until 64 valid words have
 been written since the reset. Without this, the sums would subtract 256
 products and energies that were never added and carry a permanent offset. The
-partition counts as primed once these 64 words have been written. A window
-opens only on a primed word (section 2.7), so the first report after a reset
+partition counts as primed once these 64 words have been written. The first
+primed word is the 65th accepted after the reset. A window opens only on a
+primed word (section 2.7), so the first report after a reset
 rests on a whole window of valid data. The reference model applies the same
 rule.
 
@@ -276,8 +277,11 @@ is set by the pipeline depth below.
 Quantity                       Value    Definition
 =============================  =======  ==================================================================
 Pipeline depth                 13       accepted words after the window's last word before the refinement starts
-Refinement latency             18       cycles from accepting that thirteenth word to ``rpt_valid``
-Report latency                 31       cycles from the window's last word to ``rpt_valid`` with continuous input
+Refinement latency             18       cycles from the cycle in which the thirteenth word is on ``sc_data``
+                                        to the cycle in which ``rpt_valid`` is high
+Report latency                 31       cycles from the cycle in which the window's last word is on
+                                        ``sc_data`` to the cycle in which ``rpt_valid`` is high, with
+                                        continuous input
 =============================  =======  ==================================================================
 
 A stall before the thirteenth word delays the report by its length. A stall
@@ -669,7 +673,8 @@ Both resets are asserted asynchronously at the pins and released through
 2-flop synchronizers in each domain. Internal resets are synchronous, so every
 functional flop can be a scan flop. The core reset that reaches the partitions
 and the spine is ``core_rst_n`` AND (``pll_bypass`` OR lock), so in func the
-core domain stays in reset until the PLL reports lock. It is synchronized
+core domain stays in reset until the PLL reports lock. The PLL has no reset,
+so a core reset leaves lock as it stands. It is synchronized
 separately in each partition and in the spine. ``reg_rst_n`` resets only the
 register side of the register port. In shift mode ``scan_mode`` holds every
 synchronized reset inactive.
