@@ -16,3 +16,13 @@ POPPY ?= poppy
 # repeatable, and the benches are short.
 four_state_simulation = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads 1 \
                         $(4) > $(5) 2>&1
+
+# ==============================================================================
+# Activity dump
+# ==============================================================================
+
+# $(call vcd_simulation,FILE_LIST,TOP,PLUSARGS,VCD,LOG)
+# The same four-state run, with every signal of the design written to VCD.
+# The file's header carries no date, so a run repeats byte for byte.
+vcd_simulation = $(POPPY) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 1 \
+                 -vcd $(4) $(3) > $(5) 2>&1

@@ -46,6 +46,10 @@ endef
 # Layout
 # ==============================================================================
 
+# Layout hook that has the partition's stages price the power of a test of
+# its ports; the flow gives it POWER_TEST_VCD and POWER_TEST_SCOPE.
+POWER_TEST_HOOK := $(TOOLS_DIR)/power_test.tcl
+
 # $(call run_layout,SCRIPT,LOG): one stage script in a fresh session
 define run_layout
 	$(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
