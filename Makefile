@@ -34,7 +34,7 @@ include tools/tools.mk
 -include scripts/power.mk
 -include scripts/clock_outputs.mk
 
-.PHONY: FORCE synth floorplan pdn place cts swap route gds views abstract equivalence ci-flow partition-script \
+.PHONY: FORCE synth floorplan pdn place cts swap route gds views abstract equivalence ci-flow partition-script power-test \
         partition-signoff
 
 FORCE:
@@ -94,6 +94,34 @@ PARTITION_SWAP_REGION_TARGET = 130
 # Release 1.2's core (sites, rows), kept for the 1,125 MHz grade, so that the
 # partitions keep their places in the strip
 PARTITION_FIXED_CORE ?= 1625 488
+
+# Power test: the partition bench's continuous test, the run whose activity
+# the sign-off power check takes, dumped at the grade's period. Placement,
+# clock tree, threshold swaps and routing price the power of its ports'
+# activity. The dump is remade when the RTL, the bench or its cases change.
+PARTITION_POWER_TEST  = continuous
+PARTITION_POWER_VCD   = $(PARTITION_DIR)/power_test/$(PARTITION_POWER_TEST).vcd
+PARTITION_POWER_BENCH = tb/acq_subcarrier_tb.sv
+PARTITION_POWER_PERIOD = $(shell sed -n 's/^set core_period *\([0-9.]*\).*/\1/p' $(GRADE_PERIOD_SDC))
+
+$(PARTITION_POWER_VCD): $(PARTITION_FILES) $(PARTITION_POWER_BENCH) tb/models/fakeregfile_64x64.sv \
+        tb/models/fakeram_256x64.sv $(wildcard tests/cases/*.hex) $(GRADE_PERIOD_SDC)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(PARTITION_FILES) tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x64.sv \
+	    $(PARTITION_POWER_BENCH) '+incdir+.' > $(@D)/files.f
+	@printf -- '-v %s\n' $(XCHECK_CELL_MODELS) >> $(@D)/files.f
+	$(call vcd_simulation,$(@D)/files.f,acq_subcarrier_tb,+test=$(PARTITION_POWER_TEST) \
+	    +period_ns=$$(awk '{printf "%.6f", $$1 / 1000}' <<< "$(PARTITION_POWER_PERIOD)"),$@,$(@D)/run.log) || \
+	    { rm -f $@; tail -5 $(@D)/run.log; exit 1; }
+	@grep -q "^BENCH PASS" $(@D)/run.log || { rm -f $@; echo "FAIL  power test run, see $(@D)/run.log"; exit 1; }
+
+power-test: $(PARTITION_POWER_VCD)
+
+# The stages from placement to the post-route swap take the test.
+PARTITION_POWER_ENV = CONSTRAINT_HOOKS=$(POWER_TEST_HOOK) POWER_TEST_VCD=$(PARTITION_POWER_VCD) \
+                      POWER_TEST_SCOPE=acq_subcarrier_tb/dut
+
+$(foreach stage,place cts swap route route_swap,$(eval $(PARTITION_DIR)/$(stage).key: $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK)))
 
 PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  SDC_FILE=$(PARTITION_SDC) FLOW_DIR=flow \
@@ -158,11 +186,11 @@ pdn: $(PARTITION_DIR)/pdn.odb
 PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) \
                  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_SETTINGS) $(PARTITION_SPARE_GRID) \
                  $(PARTITION_SPARE_REGIONS)
-$(eval $(call stage_key,$(PARTITION_DIR)/place.key,flow/partition/place.tcl $(PARTITION_LOAD) \
+$(eval $(call stage_key,$(PARTITION_DIR)/place.key,flow/partition/place.tcl $(PARTITION_LOAD) $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
     flow/scan_stitch.tcl flow/common/scan.tcl flow/common/spares.tcl flow/checks.tcl,$(PLACE_SETTINGS),$(PARTITION_DIR)/pdn.key))
 
 $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.key $(PARTITION_DIR)/pdn.odb
-	$(PARTITION_ENV) $(call run_layout,flow/partition/place.tcl,$(PARTITION_DIR)/place.log)
+	$(PARTITION_ENV) $(PARTITION_POWER_ENV) $(call run_layout,flow/partition/place.tcl,$(PARTITION_DIR)/place.log)
 	@grep -h "^worst slack\|^tns\|^Design area" $(PARTITION_DIR)/place.log
 
 place: $(PARTITION_DIR)/place.odb
@@ -171,22 +199,22 @@ place: $(PARTITION_DIR)/place.odb
 CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_WIRE_LAYER) $(SRAM_CLOCK_BUF) \
                $(SRAM_CLOCK_BUF_DELAY) $(SRAM_CLOCK_OFFSET) $(MIN_CLK_ROUTING_LAYER) \
                $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
-$(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_LOAD) \
+$(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_LOAD) $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
     flow/common/spares.tcl $(PARTITION_SDC_INPUTS),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
 
 $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
-	$(PARTITION_ENV) $(call run_layout,flow/partition/cts.tcl,$(PARTITION_DIR)/cts.log)
+	$(PARTITION_ENV) $(PARTITION_POWER_ENV) $(call run_layout,flow/partition/cts.tcl,$(PARTITION_DIR)/cts.log)
 	@cat $(PARTITION_DIR)/reports/cts_clock.txt
 	@grep -h "^worst slack\|^tns\|^Design area" $(PARTITION_DIR)/cts.log
 
 cts: $(PARTITION_DIR)/cts.odb
 
 # Threshold swap on the clock tree database
-$(eval $(call stage_key,$(PARTITION_DIR)/swap.key,flow/partition/swap.tcl flow/common/vt_swap.tcl \
+$(eval $(call stage_key,$(PARTITION_DIR)/swap.key,flow/partition/swap.tcl flow/common/vt_swap.tcl $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
     $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS) $(PARTITION_SWAP_REGION_TARGET),$(PARTITION_DIR)/cts.key))
 
 $(PARTITION_DIR)/swap.odb: $(PARTITION_DIR)/swap.key $(PARTITION_DIR)/cts.odb
-	$(PARTITION_ENV) $(call run_layout,flow/partition/swap.tcl,$(PARTITION_DIR)/swap.log)
+	$(PARTITION_ENV) $(PARTITION_POWER_ENV) $(call run_layout,flow/partition/swap.tcl,$(PARTITION_DIR)/swap.log)
 	@grep -h "^swap " $(PARTITION_DIR)/swap.log
 
 swap: $(PARTITION_DIR)/swap.odb
@@ -194,21 +222,21 @@ swap: $(PARTITION_DIR)/swap.odb
 # Routing
 ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) $(DROUTE_TIME_LIMIT) $(FILL_CELLS) \
                  $(RCX_RULES)
-$(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl $(PARTITION_LOAD) \
+$(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl $(PARTITION_LOAD) $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
     flow/common/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/swap.key))
 
 $(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/swap.odb
-	$(PARTITION_ENV) $(call run_layout,flow/partition/route.tcl,$(PARTITION_DIR)/route.log)
+	$(PARTITION_ENV) $(PARTITION_POWER_ENV) $(call run_layout,flow/partition/route.tcl,$(PARTITION_DIR)/route.log)
 	@grep -h "^router violations\|^route \(slow\|fast\)\|^worst slack\|^tns\|^Design area" \
 	    $(PARTITION_DIR)/route.log | tail -8
 	@cat $(PARTITION_DIR)/reports/route_clock.txt
 
 # Threshold swap on the routed database, which gives the final layout
-$(eval $(call stage_key,$(PARTITION_DIR)/route_swap.key,flow/partition/route_swap.tcl flow/common/vt_swap.tcl \
+$(eval $(call stage_key,$(PARTITION_DIR)/route_swap.key,flow/partition/route_swap.tcl flow/common/vt_swap.tcl $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
     flow/common/route.tcl $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS) $(PARTITION_SWAP_REGION_TARGET) $(RCX_RULES),$(PARTITION_DIR)/route.key))
 
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route_swap.key $(PARTITION_DIR)/routed.odb
-	$(PARTITION_ENV) $(call run_layout,flow/partition/route_swap.tcl,$(PARTITION_DIR)/route_swap.log)
+	$(PARTITION_ENV) $(PARTITION_POWER_ENV) $(call run_layout,flow/partition/route_swap.tcl,$(PARTITION_DIR)/route_swap.log)
 	@grep -h "^swap \|^final \(slow\|fast\)" $(PARTITION_DIR)/route_swap.log
 
 route: $(PARTITION_DIR)/final.odb
@@ -257,13 +285,16 @@ views: $(PARTITION_DIR)/views/$(PARTITION)_tt.lib
 
 # Whole sign-off of the routed partition
 # at both speed grades. -k carries on to the second after a miss in the first.
+# SIGNOFF_ARGS=--record renews the figures of runs/signoff.csv after a change
+# that moves them.
 PARTITION_SIGNOFF_CONFIGS ?= $(PARTITION)_1125 $(PARTITION)
+SIGNOFF_ARGS ?=
 
 partition-signoff: $(PARTITION_DIR)/final.gds views
 	@failed=0; \
 	for config in $(PARTITION_SIGNOFF_CONFIGS); do \
-	    echo "signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config"; \
-	    signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || failed=1; \
+	    echo "signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config $(SIGNOFF_ARGS)"; \
+	    signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	exit $$failed
 

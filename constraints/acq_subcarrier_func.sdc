@@ -87,7 +87,7 @@ set_input_delay {*}$outside -min -85 $config_inputs
 # Hold: 15 for the top's port buffer at the fast corner, less 10 hold of the
 # transport register and 100 for the skew window.
 set report_outputs [get_ports {rpt_valid rpt_delay[*] rpt_phase[*] rpt_metric[*]}]
-set_output_delay {*}$outside -max 350 $report_outputs
+set_output_delay {*}$outside -max 345 $report_outputs
 set_output_delay {*}$outside -min -95 $report_outputs
 
 # ==============================================================================
@@ -99,7 +99,7 @@ set_output_delay {*}$outside -min -95 $report_outputs
 # report ports.
 set_input_delay {*}$outside -max 497 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -69 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 350 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 345 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -95 [get_ports {scan_out[*]}]
 
 # ==============================================================================

@@ -78,7 +78,7 @@ set_input_delay {*}$outside -max 370 $config_inputs
 set_input_delay {*}$outside -min -85 $config_inputs
 
 set report_outputs [get_ports {rpt_valid rpt_delay[*] rpt_phase[*] rpt_metric[*]}]
-set_output_delay {*}$outside -max 350 $report_outputs
+set_output_delay {*}$outside -max 345 $report_outputs
 set_output_delay {*}$outside -min -95 $report_outputs
 
 # ==============================================================================

@@ -387,9 +387,9 @@ Ports                                   Setup (max)    Hold (min)     Mode
 ======================================  =============  =============  ===========================
 ``sc_data``, ``sc_valid``, ``sc_sof``   497 ps input   −69 ps input   func and shift
 ``cfg_window_start``                    370 ps input   −85 ps input   func and shift
-``rpt_*``                               350 ps output  −95 ps output  func and shift
+``rpt_*``                               345 ps output  −95 ps output  func and shift
 ``scan_in``                             497 ps input   −69 ps input   func, idle
-``scan_out``                            350 ps output  −95 ps output  func, idle
+``scan_out``                            345 ps output  −95 ps output  func, idle
 ``scan_in``                             5 ns input     −69 ps input   shift
 ``scan_out``                            5 ns output    −95 ps output  shift
 ======================================  =============  =============  ===========================

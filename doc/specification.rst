@@ -1485,7 +1485,7 @@ Port group and check        Terms                                               
 ``cfg_*`` input, setup      50 spine clock to output + 220 repeated wire across three    370 ps
                             partitions + 100 skew between the two ends
 ``cfg_*`` input, hold       15 spine clock to output at the fast corner − 100 skew       −85 ps
-``rpt_*`` output, setup     220 repeated wire + 25 setup of the transport register       350 ps
+``rpt_*`` output, setup     220 repeated wire + 25 setup of the transport register       345 ps
                             + 100 skew between the two ends
 ``rpt_*`` output, hold      15 top port buffer at the fast corner − 10 hold of the       −95 ps
                             transport register − 100 skew
@@ -1769,7 +1769,7 @@ Port group and check        Terms                                               
 ==========================  ===================================================  ========  ==========
 ``cfg_*`` input, setup      50 spine clock to output + wire + 100 skew           370 ps    401 ps
 ``cfg_*`` input, hold       15 spine clock to output at FF − 100 skew            −85 ps    −85 ps
-``rpt_*`` output, setup     wire + 25 transport register setup + 100 skew        350 ps    376 ps
+``rpt_*`` output, setup     wire + 25 transport register setup + 100 skew        345 ps    376 ps
 ``rpt_*`` output, hold      15 port buffer at FF − 10 hold − 100 skew            −95 ps    −95 ps
 ==========================  ===================================================  ========  ==========
 

@@ -345,8 +345,8 @@ $(TOP_DIR)/signoff.pass: $(TOP_DIR)/signoff.key $(TOP_DIR)/final.gds $(TOP_DIR)/
 	@rm -f $@
 	@failed=0; \
 	for config in $(TOP_SIGNOFF_CONFIGS); do \
-	    echo "signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config"; \
-	    signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || failed=1; \
+	    echo "signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config $(SIGNOFF_ARGS)"; \
+	    signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	exit $$failed
 	@touch $@

@@ -61,7 +61,7 @@ input_ns = [-0.085, 0.370]
 
 [[timing.port]]
 name      = ["rpt_*", "scan_out*"]
-output_ns = [-0.095, 0.350]
+output_ns = [-0.095, 0.345]
 
 # ==============================================================================
 # Scan

@@ -12,6 +12,14 @@ proc read_constraints {} {
     source $::env(SET_RC_TCL)
     set_dont_use $::env(DONT_USE_CELLS)
     set_dont_use $::env(SWAP_DONT_USE)
+    # The hooks that the flow names for the level (the partition's power
+    # test) run after the constraints in every stage, since their settings
+    # end with the session.
+    if {[info exists ::env(CONSTRAINT_HOOKS)]} {
+        foreach hook $::env(CONSTRAINT_HOOKS) {
+            source $hook
+        }
+    }
 }
 
 proc save_stage {name} {
