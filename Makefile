@@ -98,11 +98,20 @@ PARTITION_FIXED_CORE ?= 1625 488
 # Power test: the partition bench's continuous test, the run whose activity
 # the sign-off power check takes, dumped at the grade's period. Placement,
 # clock tree, threshold swaps and routing price the power of its ports'
-# activity. The dump is remade when the RTL, the bench or its cases change.
-PARTITION_POWER_TEST  = continuous
-PARTITION_POWER_VCD   = $(PARTITION_DIR)/power_test/$(PARTITION_POWER_TEST).vcd
-PARTITION_POWER_BENCH = tb/acq_subcarrier_tb.sv
+# activity, so that the base's power goals keep their margin. The dump is
+# remade when the RTL, the bench or its cases change. An outline that sets
+# PARTITION_POWER_TEST empty lays out without it.
+PARTITION_POWER_TEST  ?= continuous
+PARTITION_POWER_BENCH  = tb/acq_subcarrier_tb.sv
 PARTITION_POWER_PERIOD = $(shell sed -n 's/^set core_period *\([0-9.]*\).*/\1/p' $(GRADE_PERIOD_SDC))
+
+ifneq ($(PARTITION_POWER_TEST),)
+PARTITION_POWER_VCD    = $(PARTITION_DIR)/power_test/$(PARTITION_POWER_TEST).vcd
+PARTITION_POWER_INPUTS = $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK)
+
+# The stages from placement to the post-route swap take the test.
+PARTITION_POWER_ENV = CONSTRAINT_HOOKS=$(POWER_TEST_HOOK) POWER_TEST_VCD=$(PARTITION_POWER_VCD) \
+                      POWER_TEST_SCOPE=acq_subcarrier_tb/dut
 
 $(PARTITION_POWER_VCD): $(PARTITION_FILES) $(PARTITION_POWER_BENCH) tb/models/fakeregfile_64x64.sv \
         tb/models/fakeram_256x64.sv $(wildcard tests/cases/*.hex) $(GRADE_PERIOD_SDC)
@@ -117,11 +126,11 @@ $(PARTITION_POWER_VCD): $(PARTITION_FILES) $(PARTITION_POWER_BENCH) tb/models/fa
 
 power-test: $(PARTITION_POWER_VCD)
 
-# The stages from placement to the post-route swap take the test.
-PARTITION_POWER_ENV = CONSTRAINT_HOOKS=$(POWER_TEST_HOOK) POWER_TEST_VCD=$(PARTITION_POWER_VCD) \
-                      POWER_TEST_SCOPE=acq_subcarrier_tb/dut
-
-$(foreach stage,place cts swap route route_swap,$(eval $(PARTITION_DIR)/$(stage).key: $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK)))
+$(foreach stage,place cts swap route route_swap,$(eval $(PARTITION_DIR)/$(stage).key: $(PARTITION_POWER_INPUTS)))
+else
+power-test:
+	@echo "power test: none for this outline"
+endif
 
 PARTITION_ENV := DESIGN_NAME=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) \
                  SDC_FILE=$(PARTITION_SDC) FLOW_DIR=flow \
@@ -186,7 +195,7 @@ pdn: $(PARTITION_DIR)/pdn.odb
 PLACE_SETTINGS = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) \
                  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_SETTINGS) $(PARTITION_SPARE_GRID) \
                  $(PARTITION_SPARE_REGIONS)
-$(eval $(call stage_key,$(PARTITION_DIR)/place.key,flow/partition/place.tcl $(PARTITION_LOAD) $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
+$(eval $(call stage_key,$(PARTITION_DIR)/place.key,flow/partition/place.tcl $(PARTITION_LOAD) $(PARTITION_POWER_INPUTS) \
     flow/scan_stitch.tcl flow/common/scan.tcl flow/common/spares.tcl flow/checks.tcl,$(PLACE_SETTINGS),$(PARTITION_DIR)/pdn.key))
 
 $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.key $(PARTITION_DIR)/pdn.odb
@@ -199,7 +208,7 @@ place: $(PARTITION_DIR)/place.odb
 CTS_SETTINGS = $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_WIRE_LAYER) $(SRAM_CLOCK_BUF) \
                $(SRAM_CLOCK_BUF_DELAY) $(SRAM_CLOCK_OFFSET) $(MIN_CLK_ROUTING_LAYER) \
                $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(TNS_END_PERCENT)
-$(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_LOAD) $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
+$(eval $(call stage_key,$(PARTITION_DIR)/cts.key,flow/partition/cts.tcl $(PARTITION_LOAD) $(PARTITION_POWER_INPUTS) \
     flow/common/spares.tcl $(PARTITION_SDC_INPUTS),$(CTS_SETTINGS),$(PARTITION_DIR)/place.key))
 
 $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
@@ -210,7 +219,7 @@ $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.key $(PARTITION_DIR)/place.odb
 cts: $(PARTITION_DIR)/cts.odb
 
 # Threshold swap on the clock tree database
-$(eval $(call stage_key,$(PARTITION_DIR)/swap.key,flow/partition/swap.tcl flow/common/vt_swap.tcl $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
+$(eval $(call stage_key,$(PARTITION_DIR)/swap.key,flow/partition/swap.tcl flow/common/vt_swap.tcl $(PARTITION_POWER_INPUTS) \
     $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS) $(PARTITION_SWAP_REGION_TARGET),$(PARTITION_DIR)/cts.key))
 
 $(PARTITION_DIR)/swap.odb: $(PARTITION_DIR)/swap.key $(PARTITION_DIR)/cts.odb
@@ -222,7 +231,7 @@ swap: $(PARTITION_DIR)/swap.odb
 # Routing
 ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENT) $(LATE_ADJUSTMENT_STEP) $(ROUTE_SLACK_GUARD) $(DROUTE_TIME_LIMIT) $(FILL_CELLS) \
                  $(RCX_RULES)
-$(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl $(PARTITION_LOAD) $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
+$(eval $(call stage_key,$(PARTITION_DIR)/route.key,flow/partition/route.tcl $(PARTITION_LOAD) $(PARTITION_POWER_INPUTS) \
     flow/common/route.tcl,$(ROUTE_SETTINGS),$(PARTITION_DIR)/swap.key))
 
 $(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/swap.odb
@@ -232,7 +241,7 @@ $(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/route.key $(PARTITION_DIR)/swap.od
 	@cat $(PARTITION_DIR)/reports/route_clock.txt
 
 # Threshold swap on the routed database, which gives the final layout
-$(eval $(call stage_key,$(PARTITION_DIR)/route_swap.key,flow/partition/route_swap.tcl flow/common/vt_swap.tcl $(PARTITION_POWER_VCD) $(POWER_TEST_HOOK) \
+$(eval $(call stage_key,$(PARTITION_DIR)/route_swap.key,flow/partition/route_swap.tcl flow/common/vt_swap.tcl $(PARTITION_POWER_INPUTS) \
     flow/common/route.tcl $(PARTITION_LOAD) $(PARTITION_SDC_INPUTS),$(SWAP_SETTINGS) $(PARTITION_SWAP_REGION_TARGET) $(RCX_RULES),$(PARTITION_DIR)/route.key))
 
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/route_swap.key $(PARTITION_DIR)/routed.odb

@@ -42,6 +42,11 @@ TOP_SPARE_REACH       = 55
 
 PARTITION_SIGNOFF_CONFIGS = acq_subcarrier_b
 
+# B's configuration carries no power goal, so its partition is laid out
+# without the base's power test. With the test, B's first partition of
+# release 1.7 missed hold by 1.3 ps at FF on scan_in[0] at sign-off (run 52).
+PARTITION_POWER_TEST =
+
 # The tree's leaves aim at 45 ps of slew at the slow corner against the
 # base's 55. On B's first routed partition one leaf of 61 registers along the
 # north edge routed to 74.9 ps at SS against 55.1 ps estimated, and 65.5 ps
