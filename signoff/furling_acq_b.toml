@@ -108,8 +108,16 @@ reason = "request and acknowledge levels of the register handshake, each through
 
 [[crossing]]
 scheme = "qualified"
-from   = ["reg_addr", "reg_write", "reg_wdata"]
+from   = ["reg_addr", "reg_wdata"]
 reason = "the host holds them from the rising request until the acknowledge, and the core samples them only on the access that the synchronized request enables"
+
+# reg_write also enables reg_rdata's load in its own domain, so only its
+# captures in the core are named.
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write"]
+to     = ["u_spine.u_regs.freq", "u_spine.u_regs.held", "u_spine.u_regs.read_data", "u_spine.u_regs.window_start"]
+reason = "the host holds it from the rising request until the acknowledge, and the core samples it only on the access that the synchronized request enables"
 
 [[crossing]]
 scheme = "qualified"
