@@ -220,7 +220,13 @@ the mutant score, where the main testbench alone catches 25 of 30 mutants
        whose request was held until ``reg_ack`` rose, so that an access whose
        acknowledge the reset cleared after the host had seen it ran again
        and answered the next request. The request now follows ``reg_req``,
-       and the bench passes.
+       and the bench passes. ``furling_acq_read_reset_tb`` meets a read of
+       ``ID`` with a core reset of the minimum length at every core cycle
+       from its access to 24 cycles after it, at four clock phases, and
+       checks ``reg_rdata`` at every acknowledge, the following write's
+       included. It passes, and fails on release 1.6.1's spine, whose core
+       reset cleared the word that the register side still captured
+       (``make bench-read-reset-fault``).
    * - R2-6
      - The fit guard still allowed 0/0 in the mean phase, and a zero or
        rounding-residue determinant when all frequencies were equal.

@@ -17,20 +17,21 @@ flat spine and the deskew PLL. Its function, floorplan and budgets are given in
 the Furling-ACQ Specification, and its ports and registers in the Furling-ACQ
 Interface Description.
 
-The figures in these notes come from release 1.5, the routed layouts of
-run 42 with their sign-off at both grades, unless a row names another run.
+The figures in these notes come from release 1.7, the routed layouts of
+run 52 with their sign-off at both grades, unless a row names another run.
 The block measures 825.8 x 138.0 um.
 
-Release 1.5 is a new base-layer release that recovers power: register clock
-gates in the partitions and the spine stop the units that idle most of a
-superframe, so that the block draws 454.6 mW at 1.125 GHz and 429.2 mW at
-1.0625 GHz on its workload, 10% under release 1.4 (estimates). Its function
-is release 1.4's at every port in every cycle, and it serves the same two
-speed grades, 1.0625 GHz (941.176 ps) and 1.125 GHz (888.889 ps), from one
-layout. Its outline, partition slots, pins, pin order, edges, layers,
-clocks, modes and budgets are those of releases 1.2 to 1.4, so a chip
-floorplan for any of them fits it. The partition's views, the block's cells
-and its timing views are new. Both levels carry spare cells for later
+Release 1.7 is a new base-layer release. Register clock gates in the
+partitions and the spine stop the units that idle most of a superframe, so
+that the block draws 454.8 mW at 1.125 GHz and 429.4 mW at 1.0625 GHz on its
+workload (estimates). The register port returns a read's data to the host
+also when a core reset meets its acknowledge, and ``reg_rdata`` is zero
+after ``reg_rst_n`` until a read (Interface Description, revision 1.4). It
+serves two speed grades, 1.0625 GHz (941.176 ps) and 1.125 GHz (888.889 ps),
+from one layout. Its outline, partition slots, pins, pin order, edges,
+layers, clocks, modes and block budgets are those of releases 1.2 to 1.6, so
+a chip floorplan for any of them fits it. The partition's views, the block's
+cells and its timing views are new. Both levels carry spare cells for later
 metal-only fixes (section 9).
 
 
@@ -105,16 +106,16 @@ In func the PLL locks to ``ref_clk`` with its feedback taken from a branch of
 the block's own tree, so the feedback tap arrives in phase with ``ref_clk`` at
 its pin and the tree's insertion is cancelled. The neighbours keep their own
 clock, and the north and south budgets hold against the clock that arrives
-at ``ref_clk``. On the routed block the tap arrives 13.7 ps after the mean
-of the port registers at the slow corner and 0.9 ps before it at the fast
-corner. The block's sign-off counts the north and south budgets from the
+at ``ref_clk``. On the routed block the tap arrives 24.5 ps after the mean
+arrival at the block's registers at the slow corner and 3.2 ps after it at
+the fast corner. The block's sign-off counts the north and south budgets from the
 mean arrival, and its flat timing counts them from the tap as well, with the
 worse of the two binding. Flat timing is the check of record for the tap,
 because the sign-off reads every port delay against the mean register
 arrival and cannot take a second reference (Furling-ACQ Design Review, row
-R2-2). Counted from the tap at 1.125 GHz, it gives the north ports 47.2 ps
-of setup at the slow corner (lane 0, whose port registers stand 27.9 ps
-before the tap) and the south ports 26.2 ps of hold at the fast corner. At
+R2-2). Counted from the tap at 1.125 GHz, it gives the north ports 34.7 ps
+of setup at the slow corner (lane 2, whose port registers stand 30.7 ps
+before the tap) and the south ports 19.4 ps of hold at the fast corner. At
 1.0625 GHz the setup margins are 52.3 ps larger and hold is the same. The forwarded clock
 outputs are held low in this mode.
 
@@ -122,8 +123,8 @@ outputs are held low in this mode.
 ----------
 
 In bypass ``ref_clk`` drives the core tree directly and nothing removes the
-tree's insertion, so the port registers are clocked about 520 ps after
-``ref_clk`` at the slow corner (523 ps on average over the north port
+tree's insertion, so the port registers are clocked about 490 ps after
+``ref_clk`` at the slow corner (488.5 ps on average over the north port
 registers). The block
 therefore forwards its core clock on nine outputs, one for each subcarrier
 lane and one for the results, and the budgets of bypass count from these
@@ -148,7 +149,7 @@ shift ends. The exact cycles are given in the Interface Description, section
 1.2.
 
 Each forwarded clock's latency from the edge at ``ref_clk`` is listed below,
-measured by flat timing across both levels on the routed layout of run 42.
+measured by flat timing across both levels on the routed layout of run 52.
 It is taken at the port buffer under the pin, as the mean of the early and
 late arrivals, which leaves out the 5% derates that sign-off applies. The
 last column gives the clock's offset from the mean arrival at the registers
@@ -159,27 +160,27 @@ budgets with these offsets.
 Clock                       SS           FF           After its port registers'
                                                       mean, SS and FF
 ==========================  ===========  ===========  ==============================
-``north_sc0_clk_out``       521.3 ps     303.6 ps     19.8 and 3.1 ps
-``north_sc1_clk_out``       522.3 ps     299.7 ps     20.6 and 3.6 ps
-``north_sc2_clk_out``       514.7 ps     291.8 ps     21.8 and 4.3 ps
-``north_sc3_clk_out``       535.3 ps     299.9 ps     23.3 and 5.3 ps
-``north_sc4_clk_out``       515.8 ps     287.0 ps     22.0 and 4.2 ps
-``north_sc5_clk_out``       519.8 ps     293.3 ps     21.7 and 4.0 ps
-``north_sc6_clk_out``       522.2 ps     298.8 ps     20.1 and 3.1 ps
-``north_sc7_clk_out``       519.2 ps     302.6 ps     20.3 and 3.5 ps
-``south_clk_out``           481.3 ps     267.3 ps     −33.6 and −25.5 ps
+``north_sc0_clk_out``       504.1 ps     293.5 ps     21.1 and 3.8 ps
+``north_sc1_clk_out``       506.9 ps     290.1 ps     20.8 and 3.6 ps
+``north_sc2_clk_out``       502.7 ps     283.7 ps     22.1 and 4.3 ps
+``north_sc3_clk_out``       519.3 ps     289.8 ps     23.2 and 5.1 ps
+``north_sc4_clk_out``       525.0 ps     292.0 ps     22.3 and 4.5 ps
+``north_sc5_clk_out``       506.4 ps     287.2 ps     22.0 and 4.4 ps
+``north_sc6_clk_out``       510.5 ps     294.4 ps     21.0 and 3.8 ps
+``north_sc7_clk_out``       506.2 ps     296.4 ps     20.4 and 3.4 ps
+``south_clk_out``           463.8 ps     256.7 ps     −37.3 and −27.1 ps
 ==========================  ===========  ===========  ==============================
 
 The block's timing views for bypass carry each forwarded clock's latency as
 an early and a late arc from ``ref_clk`` to its port (section 8). The views
-built from run 42 give the ranges below, and every latency of the table
+built from run 52 give the ranges below, and every latency of the table
 above lies inside its clock's range.
 
 ==========================  ====================  ====================  ====================
 Clocks                      SS                    TT                    FF
 ==========================  ====================  ====================  ====================
-``north_sc<k>_clk_out``     467.6 to 554.8 ps     339.6 to 401.1 ps     264.6 to 317.5 ps
-``south_clk_out``           437.6 to 496.6 ps     316.5 to 358.2 ps     245.8 to 277.7 ps
+``north_sc<k>_clk_out``     456.4 to 545.3 ps     331.5 to 392.2 ps     260.1 to 305.0 ps
+``south_clk_out``           421.7 to 478.6 ps     303.8 to 343.9 ps     235.3 to 266.0 ps
 ==========================  ====================  ====================  ====================
 
 3.3 Shift
@@ -213,7 +214,7 @@ Ports                                     Setup                Hold             
 An input budget is the latest arrival of the data after the edge, and an
 output budget the time that the neighbour needs before its own capturing
 edge. In func flat timing holds the north and south ports to both
-references and meets both at both grades on run 42, so the neighbours can count from
+references and meets both at both grades on run 52, so the neighbours can count from
 ``ref_clk`` (section 3.1). The project's mode files of the SDC define the
 mean-arrival references with a procedure of the sign-off installation
 (``at_mean_arrival``), which names the port register clock pin nearest the
@@ -222,7 +223,7 @@ resolved on the routed layout (section 8): every budget is written there
 with its value and that reference pin, and the file needs nothing else. Each
 resolved file was read back on the routed layout and gave the same setup and
 hold slack at every port, and the same worst and total slacks, as the
-project's constraints at SS and FF (run 23). A change of the layout moves the
+project's constraints at SS and FF (run 52). A change of the layout moves the
 mean, so the resolved files hold for this layout alone.
 
 
@@ -258,7 +259,7 @@ joined to ``VDD``. Its M9 pin has two stripes over the PLL, at x = 410.7 um
 and x = 416.1 um, from y = 115.6 to 133.6 um. Inside the block ``VDD_PLL`` runs on M8 straps over the
 PLL and its halo, where the core's M8 straps stop, and rises to M9 there. The
 PLL shares ``VSS`` with the core and is taken to draw 5 mW (7.1 mA) at
-1.0625 GHz and 5.3 mW (7.6 mA) at 1.125 GHz. The drop analysis of run 42
+1.0625 GHz and 5.3 mW (7.6 mA) at 1.125 GHz. The drop analysis of run 52
 loads ``VDD_PLL`` with the PLL view's 5 mW of leakage and the grade's 5 or
 5.3 mW on top, so the rail's drop below is taken at about twice the stated
 load.
@@ -276,18 +277,18 @@ estimates.
 ==============================  ===================  ===================  ==========  ========
 Drop                            1.125 GHz            1.0625 GHz           Limit       Run
 ==============================  ===================  ===================  ==========  ========
-``VDD``, top-level grid         0.70% (4.89 mV)      0.66% (4.61 mV)      2%          42
-``VSS``, top-level grid         1.73% (12.1 mV)      1.68% (11.8 mV)      2%          42
-``VDD_PLL``, top-level grid     0.29% (2.01 mV)      0.28% (1.95 mV)      2%          42
-Inside a partition              0.87% (6.08 mV)      0.82% (5.74 mV)      1%          42
+``VDD``, top-level grid         0.75% (5.22 mV)      0.70% (4.93 mV)      2%          52
+``VSS``, top-level grid         1.73% (12.1 mV)      1.68% (11.8 mV)      2%          52
+``VDD_PLL``, top-level grid     0.29% (2.01 mV)      0.28% (1.95 mV)      2%          52
+Inside a partition              0.87% (6.08 mV)      0.82% (5.74 mV)      1%          52
 ==============================  ===================  ===================  ==========  ========
 
 The top-level grid dropped at most 0.30% at the partitions' supply pins in
 run 20, so a partition cell saw at most 1.12% of the core rail inside the
-block. That figure was not measured again for releases 1.2 to 1.5. The worst
+block. That figure was not measured again for releases 1.2 to 1.7. The worst
 ``VSS`` drop lies at the PLL, whose current leaves through the ``VSS``
-straps over it. The whole block draws 454.6 mW on the workload at 1.125 GHz
-and 429.2 mW at 1.0625 GHz (run 42, estimates), against 506.5 and 478.2 mW
+straps over it. The whole block draws 454.8 mW on the workload at 1.125 GHz
+and 429.4 mW at 1.0625 GHz (run 52, estimates), against 506.5 and 478.2 mW
 at release 1.4, with the register clock gates of the Furling-ACQ
 Specification, section 10, stopping the units that idle.
 
@@ -343,7 +344,7 @@ Clock latencies                 ``furling_acq``             each forwarded clock
 Netlist                         each level                  Verilog of the partition and of the block
 Netlist                         both levels                 one flat netlist of the block, proved equal to the
                                                             two levels together by an equivalence run and
-                                                            checked to connect the same pins (run 22)
+                                                            checked to connect the same pins (run 52)
 SPEF                            each level                  extracted parasitics of the routed layout
 SDC                             both levels                 every mode of each level at each grade, the grade's
                                                             clock period file, and the port and crossing
@@ -425,14 +426,14 @@ partition's own frame.
 
 The groups of each level and the largest distance from the standard-cell
 rows to the nearest spare of any kind are listed below, as the floorplan
-check measured them on the routed layouts of release 1.5. The limits follow
+check measured them on the routed layouts of release 1.7. The limits follow
 the 1.125 GHz grade (Specification, section 8.5).
 
 ==================  ======  ===========  ================================
 Level               Groups  Reach limit  Largest distance
 ==================  ======  ===========  ================================
 ``acq_subcarrier``  23      29 um        25.4 um (buf)
-``furling_acq``     13      62 um        26.6 um (flop), in the spine
+``furling_acq``     13      62 um        26.5 um (buf), in the spine
 ==================  ======  ===========  ================================
 
 The spare cell map of each level (``acq_subcarrier_spares.csv`` and
@@ -466,38 +467,42 @@ The checks that stand behind these notes are listed below.
 ==========================================  =====  ==================================================================
 Check                                       Run    Result
 ==========================================  =====  ==================================================================
-Sign-off of the partition                   42     SIGNOFF PASS at both grades, setup +16.8 ps at 1.125 GHz and
-                                                   +69.1 ps at 1.0625 GHz at SS, hold +6.3 ps at FF, die
+Sign-off of the partition                   52     SIGNOFF PASS at both grades, setup +10.5 ps at 1.125 GHz and
+                                                   +62.8 ps at 1.0625 GHz at SS, hold +8.0 ps at FF, die
                                                    11,681 um², with its 23 spare groups and four register
-                                                   clock gates; release runs PASS at both grades
-Sign-off of the block                       42     SIGNOFF PASS at both grades, setup +32.5 ps at 1.125 GHz
-                                                   and +84.8 ps at 1.0625 GHz at SS, hold +11.2 ps at FF,
-                                                   DRC clean, power 454.59 and 429.19 mW against the goals
+                                                   clock gates
+Sign-off of the block                       52     SIGNOFF PASS at both grades, setup +59.1 ps at 1.125 GHz
+                                                   and +111.4 ps at 1.0625 GHz at SS, hold +10.3 ps at FF,
+                                                   DRC clean, power 454.82 and 429.41 mW against the goals
                                                    of 455.89 and 430.36 mW (estimates), mutants 26 of 30
-                                                   and 19 of 20 in control logic; release runs PASS at both
-                                                   grades, and a clean checkout gave the same (run 43)
-Flat timing, func and bypass, SS and FF     42     passes at both grades, worst setup +25.1 ps at 1.125 GHz
-                                                   and +77.4 ps at 1.0625 GHz at SS (inside the partitions),
-                                                   worst hold +8.9 ps at FF, every clock of the core family
-                                                   at the grade's period
-Clock skew check, SS, TT and FF             42     passes, skew 41.3 ps and insertion 468.7 ps at SS
+                                                   and 19 of 20 in control logic; a clean checkout gave the
+                                                   same (run 53)
+Flat timing, func and bypass, SS and FF     52     passes at both grades, worst setup +23.3 ps at 1.125 GHz
+                                                   and +75.6 ps at 1.0625 GHz at SS, worst hold +8.1 ps at
+                                                   FF, every clock of the core family at the grade's period
+Clock skew check, SS, TT and FF             52     passes, skew 40.2 ps and insertion 459.6 ps at SS
 Four-state simulation                       RTL    every control output known after reset, and the nine
                                                    forwarded clocks known in func and bypass, and exactly
                                                    low through a func reset and in shift, also on the
                                                    routed netlists
-Lockstep with release 1.4                   RTL    every port equal in every cycle over 202,267 cycles
-Floorplan and spare check, routed           42     passes at both levels, spare reach 25.4 um (limit 29 um)
-                                                   and 26.6 um (limit 62 um), every spare input tied,
-                                                   partition utilization 52.5%
-SLVT share, routed netlists                 42     0.62% of the partition's cells, 0.57% of all levels
-Hand-off views                              42     built, 60 files, with the forwarded clocks' arcs of
+Lockstep with release 1.4                   RTL    every port equal in every cycle over 202,267 cycles, with
+                                                   release 1.7's read data rule in release 1.4's register
+                                                   port
+Register reads against core resets          RTL    ``reg_rdata`` right at every acknowledge with a core reset
+                                                   of the minimum length at each core cycle from a read's
+                                                   access to 24 cycles after it, at four phases
+Floorplan and spare check, routed           52     passes at both levels, spare reach 25.4 um (limit 29 um)
+                                                   and 26.5 um (limit 62 um), every spare input tied,
+                                                   partition utilization 52.6%
+SLVT share, routed netlists                 52     1.26% of the partition's cells, 1.14% of all levels
+Hand-off views                              52     built, 60 files, with the forwarded clocks' arcs of
                                                    section 3.2, the spare cell maps of section 9, the
                                                    partition budgets for each grade and the grade of each
                                                    timing view in the manifest
-Resolved constraints, ten files             42     five modes at two grades, each giving the same slack at
+Resolved constraints, ten files             52     five modes at two grades, each giving the same slack at
                                                    every port and for the level at SS and FF as the
                                                    project's constraints
-Flat netlist against the two levels         42     equal by an equivalence run, register by register, with the
+Flat netlist against the two levels         52     equal by an equivalence run, register by register, with the
                                                    pins of the 40 SRAMs and the PLL compared and glitches on
                                                    clocks and resets not looked for; and the same instances
                                                    and connections

@@ -221,8 +221,9 @@ Output delay of ``reg_ack``,           1.8 ns                              requi
 ``reg_req`` low to ``reg_ack`` low     3 ``reg_clk`` edges, 4 at most
 Access in the core                     3rd ``core_clk`` edge, 4th at most  a write takes effect, a read samples
                                                                            the register
-``reg_rdata``                          loaded as ``reg_ack`` rises         held until the next acknowledge, and after
-                                                                           a write it repeats the last read data
+``reg_rdata``                          loaded as ``reg_ack`` rises after   held through write acknowledges, which
+                                       a read                              repeat the last read data; zero after
+                                                                           ``reg_rst_n`` until a read
 Shortest access                        9 ``reg_clk`` cycles                for a host that answers on its next edge
 =====================================  ==================================  ==========================================
 
@@ -419,4 +420,8 @@ Revision  Change
 1.3       the 1,125 MHz speed grade: ``ref_clk`` and with it the core clock and the forwarded
           clocks may run at 1.125 GHz as well as 1.0625 GHz. Ports, registers, cycle counts and
           the budgets in picoseconds are those of revision 1.2.
+1.4       ``reg_rdata`` is loaded on a read's acknowledge alone and is zero after ``reg_rst_n``
+          until a read, and a core reset leaves it unchanged (section 4.2). The partition's
+          ``rpt_*`` and func ``scan_out`` setup budgets are 345 ps (section 7). Ports, registers,
+          addresses and cycle counts are unchanged.
 ========  =========================================================================================

@@ -52,6 +52,8 @@ Release    Commit       Content                                              Run
 1.6        ``c5414e1``  outline B, the strip of at most 120 um               44 to 48
 1.6.1      ``8e7d47f``  documents, pictures and checks; release 1.6's        49 to 51
                         layouts
+1.7        ``b5b3eaf``  the register port's read word, the report budget,    52
+                        new layouts of both outlines
 =========  ===========  ===================================================  ========
 
 ``make signoff`` and ``make handoff`` at commit ``dd03cc5`` give release
@@ -177,6 +179,36 @@ South ports from the tap, hold at FF   +27.0 ps         +27.3 ps
 South ports in bypass, setup at SS     +101.8 ps        +102.4 ps
 =====================================  ===============  ===============
 
+2.7 Release 1.7
+---------------
+
+Release 1.7 is revision 1.7 of the specification and revision 1.4 of the
+Interface Description, in new layouts of both levels in both outlines:
+
+* The register port's read word. The core-side word ``read_data`` has no
+  core reset and changes only at a read access, and ``reg_rdata`` loads
+  only on a read's acknowledge and is cleared by the register side's reset.
+  A read whose acknowledge is in flight when a core reset begins reaches
+  the host with its data, and a write's acknowledge repeats the last read
+  data after a core reset as well. The qualified crossing of the read word
+  is stable while the register side captures it: the next read access
+  comes at least 20 core cycles (17.8 ns at the fast grade) after the
+  last, against a capture within 3 ``reg_clk`` edges (12 ns). ``reg_write``,
+  which the load enable now takes in the register side's own domain, has
+  a crossing entry of its own for its captures in the core.
+* The partition's ``rpt_*`` setup budget, and that of ``scan_out`` in
+  func, is its terms' sum, 345 ps (section 11.2 of the specification).
+* The base's partition layout prices the power of the partition bench's
+  continuous test, the run that the power check plays (``make
+  power-test``), which keeps both power goals met on the new netlist.
+  Outline B's partition, whose configuration carries no power goal, is
+  laid out without it.
+
+Its testbench ``tb/furling_acq_read_reset_tb.sv`` runs in sign-off as an
+extra bench of the three top configurations and in CI in four states, and
+fails on release 1.6.1's spine (``make bench-read-reset-fault``). The
+lockstep run's release 1.4 reference takes the same read data rule.
+
 3 Figures and How They Are Measured
 ===================================
 
@@ -199,8 +231,9 @@ Where the power goes, each clock gate with its enable and duty, and the
 figures before and after are in section 10 of the specification. ``make
 power-breakdown`` splits each configuration's power by unit and kind, and
 ``scripts/clock_gate_census.py`` lists each gate's registers and duty. A
-partition's power at release 1.5 is 55.14 mW at 888.889 ps and 52.02 mW at
-941.176 ps, against 60.96 and 57.51 mW at release 1.4 (run 42).
+partition's power at release 1.7 is 55.19 mW at 888.889 ps and 52.07 mW at
+941.176 ps (run 52), against 55.14 and 52.02 mW at release 1.5 (run 42) and
+60.96 and 57.51 mW at release 1.4.
 
 The README's latency rows come from the testbenches: a partition's report
 reaches the spine in 2 cycles, and the outputs follow the last report in
@@ -209,7 +242,8 @@ with its only report in the window's opening cycle (section 3.6 of the
 specification).
 
 Outline B's partition budgets for ``cfg_*`` and ``rpt_*`` are derived for
-its longer crossing (401 and 376 ps, section 14.4 of the specification),
+its longer crossing (401 and 376 ps against the base's 370 and 345 ps,
+section 14.4 of the specification),
 and its insertion line of 485 ps is the base's rule on B's partition
 insertion. B's throughput, report and output latencies are the base's,
 since its RTL and testbenches are the same.
@@ -221,7 +255,7 @@ The README's tables give one figure a cell. The conditions behind them are
 these. Setup is timed at SS (0.63 V, 100 C) against the period and hold at
 SS and FF, both with 5% derates and the clock uncertainty of 28 ps for
 setup and 10 ps for hold. Every hold figure of the tables is at FF, and
-outline B's top hold of +4.4 ps is in shift. The skew is taken over the
+outline B's top hold of +9.3 ps is in shift. The skew is taken over the
 partitions' registers, the south ports' registers and the PLL's feedback
 tap at SS. The clock insertion runs from the PLL's output at SS, under the
 project's line of 486 ps (485 ps for outline B) within the limit of 600 ps.
@@ -233,27 +267,28 @@ of its row in the README.
 =========================================  ==================  ==================  ==================
 Figure                                     Base, 1,125 MHz     Base, 1,062.5 MHz   B, 1,062.5 MHz
 =========================================  ==================  ==================  ==================
-North ports in bypass, hold at FF          +90.0 ps            +90.0 ps            +102.1 ps
-South ports in bypass, hold at FF          +57.4 ps            +57.4 ps            +60.5 ps
-Static IR drop, top, VDD                   0.70%               0.66%               0.35%
-SLVT share of the partition's cells        0.62%               0.62%               0.29%
-Power, one partition                       55.14 mW            52.02 mW            ``-``
-Power against the base's                   ``-``               ``-``               +0.29%
+North ports in bypass, hold at FF          +95.8 ps            +95.8 ps            +106.6 ps
+South ports in bypass, hold at FF          +51.3 ps            +51.3 ps            +50.7 ps
+Static IR drop, top, VDD                   0.75%               0.70%               0.67%
+SLVT share of the partition's cells        1.26%               1.26%               0.18%
+Power, one partition                       55.19 mW            52.07 mW            52.28 mW
+Power against the base's                   ``-``               ``-``               +0.41%
 Outputs after the last report, time-out    264 cycles          264 cycles          264 cycles
 =========================================  ==================  ==================  ==================
 
 3.3 SRAM Paths
 --------------
 
-The SRAM paths are reported apart at both grades by ``make sram-paths``
-(estimates, runs 42 and 51). They are listed below at SS for setup and FF for hold.
+The SRAM paths of the base's partition are reported apart at both grades
+by ``make sram-paths`` (estimates, run 52). They are listed below at SS for
+setup and FF for hold.
 
 =====================  ===========  ===========
 Path                   1,125 MHz    1,062.5 MHz
 =====================  ===========  ===========
-Reads, setup at SS     +83.6 ps     +135.8 ps
-Writes, setup at SS    +140.1 ps    +192.3 ps
-Hold at FF             +15.2 ps     +15.2 ps
+Reads, setup at SS     +37.2 ps     +89.5 ps
+Writes, setup at SS    +106.1 ps    +158.4 ps
+Hold at FF             +15.3 ps     +15.3 ps
 =====================  ===========  ===========
 
 4 Build Targets
@@ -285,8 +320,10 @@ view that is wrong in one known way.
 The test command, ``make ci``, runs the reference model's tests, the
 benches, coverage and mutants of both levels, every run of the top
 testbench in four states, its runs on a spine without the held flag and on
-a reversed collision rule, which must fail, the lockstep run of release
-1.4's RTL against the working tree's and its fault runs, the forwarded
+a reversed collision rule, which must fail, the register port's read data
+bench in four states and its run on release 1.6.1's spine, which must fail,
+the lockstep run of release 1.4's RTL against the working tree's and its
+fault runs, the forwarded
 clocks' testbench in four states and its fault runs, the partition flow of
 both outlines through global placement with its equivalence proof, the
 early sign-off of both levels, and the project's own floorplan (spare
@@ -330,6 +367,11 @@ Target                        Result
                               reset and in shift, on the RTL and the routed
                               netlists
 ``make power-breakdown``      each configuration's power by unit and kind
+``make power-test``           the partition bench's continuous test as a VCD,
+                              whose power the base's partition stages price
+``make bench-read-reset``     the read data bench in four states;
+                              ``bench-read-reset-fault`` must fail on release
+                              1.6.1's spine
 ============================  ==================================================
 
 The repository's folders hold the following.
@@ -355,7 +397,8 @@ Folder                 Contents
 ===================
 
 The mutant draw of the top level's RTL leaves 4 of 30 survivors (86.7%,
-release 1.5). Three are release 1.0's: the spare add's issue in the fit
+releases 1.5 to 1.7), and 1 of 20 in control logic (95.0%), the same at
+release 1.7 as at release 1.5. Three are release 1.0's: the spare add's issue in the fit
 sequencer, ``set_present``'s reset in the capture and the multiplier's
 ``s3_inf`` stuck at 0. They were tried at release 1.0 with several port
 sequences without showing. The fourth, also release 1.0's, is a bit of
@@ -476,3 +519,34 @@ The following are written down and are not open items.
   compared.
 * The hand-off of release 1.6.1 is release 1.6's, checksum for checksum,
   as run 51's checkout rebuilt it. Its fault runs were not repeated there.
+
+6.5 Release 1.7
+---------------
+
+* The power goals are met by 1.07 mW at the fast grade and 0.95 mW at the
+  standard grade (454.82 and 429.41 mW, run 52), on typical-only SRAM
+  estimates. The changed constraints gave a new netlist, whose partition
+  drew 0.18 mW more than release 1.5's without the power test.
+* The base partition's setup at the fast grade is +10.5 ps, against +16.8
+  ps at release 1.5, and its SLVT share 1.26% against 0.62%. Its SRAM reads
+  keep +37.2 ps of setup at SS, against +83.6 ps, on the typical-only SRAM
+  views derated by 10%.
+* The power test is applied to the base's partition alone. With it, B's
+  first partition of this release missed hold at FF by 1.3 ps at sign-off
+  on ``scan_in[0]`` while the layout's own timing read +0.5 ps: the
+  partition flow repairs hold on global routes and not after detailed
+  routing, so a layout can end within about 2 ps of hold at sign-off. B's
+  partition hold is +5.4 ps, the lowest of the six configurations.
+* B's skew is 62.7 ps against 100, and its registers stand at most 49.3 ps
+  ahead of the tap at SS, against the clock plan's 50 ps.
+* The read word's stability while the register side captures it rests on
+  reasoning: the next read access comes at least 20 core cycles after the
+  last, a core reset of the minimum length and its synchronizers included,
+  and the capture lies within 3 ``reg_clk`` edges. The crossing check
+  judges only the structure of the capture enable, and the read data bench
+  runs on the RTL without delays at four phases.
+* The locked four-state testbench's comment says that ``reg_rdata`` has no
+  reset, which no longer holds; its check, known from the first
+  acknowledge on, passes.
+* The layouts were not run with ``--release``.
+

@@ -776,8 +776,8 @@ spine-facing edge with its pins facing inward. The sample inputs enter across
 the north edge. The report, configuration, clock, reset and scan pins sit on
 the spine-facing edge above the span of the trace SRAM.
 
-The routed partition of the base outline is drawn below (release 1.5's
-layout, run 42), in R0 with the spine to the east. The four register files
+The routed partition of the base outline is drawn below (release 1.7's
+layout, run 52), in R0 with the spine to the east. The four register files
 (orange) stand in the west column with their pins (dark bars) facing
 inward, the trace SRAM (green) at the south end of the east edge, and the
 placed cells in gray. The triangle marks the partition's origin. The
@@ -1016,7 +1016,7 @@ All         345, 1.3%          195, 1.3%
 ==========  =================  =================
 
 The spare groups of the routed base partition and of the spine with its
-neighbours are drawn below (release 1.5's layouts, run 42): spare gates and
+neighbours are drawn below (release 1.7's layouts, run 52): spare gates and
 tie cells red, spare flops blue, over the placed cells in gray, with the
 macros and the PLL's halo outlined. Both pictures are drawn by ``make
 pictures`` from the routed layouts.
@@ -1512,6 +1512,9 @@ Design Review, row PR-2), so the derates were derived again from its routed
 layouts (run 42): the top's insertion of 468.7 ps at SS less the partition's
 185.1 ps leaves 283.6 ps on the top's part of each branch, and 5% of twice
 that is 28.4 ps, within the 31 ps that the budgets carry. The budgets stand.
+On release 1.7's layouts (run 52) the top's insertion is 459.6 ps at SS and
+the partition's mean 177.0 ps, which gives 28.3 ps, and outline B's 479.4
+and 180.8 ps give 29.9 ps, so they stand in both outlines.
 
 The report path runs from the partition's report register through the
 transport register in the channel to the spine's capture register, one cycle
@@ -1636,8 +1639,8 @@ from the ports that it did.
 
 Revision 1.5 changes no function, and the testbenches stay as they stood for
 release 1.4. A lockstep run compares release 1.4's RTL, taken from its
-commit when the run is built, with the working tree's at every output port
-in every cycle, ``reg_rdata`` and the forwarded clocks between clock edges
+commit when the run is built and given revision 1.7's read data rule of the
+register port, with the working tree's at every output port in every cycle, ``reg_rdata`` and the forwarded clocks between clock edges
 included. It plays every top-level case, random runs in func and bypass with
 markers, stalls, both resets, register writes aimed at the first cycle of a
 fit and status reads in the first cycle after each reset, and directed
@@ -1646,6 +1649,14 @@ refinement. It fails on each gate of section 10.3 made to open one cycle
 late. A second testbench holds the nine forwarded clocks exactly low through
 a func reset and in shift, on the RTL in four states and on the routed
 netlists.
+
+From revision 1.7 a register port testbench meets a read of ``ID`` with a
+core reset of the minimum length a quarter period before each core edge
+from its access to 24 cycles after it, at four phases of the core clock
+against ``reg_clk``, and checks ``reg_rdata`` at every acknowledge, each
+following write's included, against the last read data. It also holds
+``reg_rdata`` through a core reset with no access in flight and checks it
+after ``reg_rst_n``.
 
 
 14 Outline B
@@ -1733,7 +1744,7 @@ groups, for the wider and lower core. The floorplan is written by the base's
 scripts with the outline as their input (``flow/floorplan_partition.py
 --columns 2``), and the power grid, pins and spare regions follow by query.
 
-Outline B's routed partition is drawn below (run 45), in R0 with the spine
+Outline B's routed partition is drawn below (run 52), in R0 with the spine
 to the east: the register files (orange) in two columns of two with the
 channel between them, their pins (dark bars) facing east, the trace SRAM
 (green) at the south end of the east edge and the placed cells in gray. It
@@ -1793,7 +1804,7 @@ cycle (the report reaches the spine in 2 cycles, as in the base). A B
 partition offers about 1,780 M6 tracks against the crossing demand of about
 308 nets over P3, 17%.
 
-Outline B's routed top is drawn below (run 46). Each partition is outlined
+Outline B's routed top is drawn below (run 52). Each partition is outlined
 in navy with a triangle at its own origin, lower left in R0 and lower right
 in MY, and its SRAMs are drawn through its placement. The spine is
 outlined in purple, the channels hatched in blue, and the PLL (red) stands
@@ -1803,11 +1814,12 @@ the routed layouts.
 .. image:: images/layout_b.png
    :alt: Outline B's routed strip, 944 x 120 um, with four mirrored pairs of partitions about the spine
 
-The tree is built as in section 9, and its figures are in run 46. The
-registers of P7 come out 51.8 ps ahead of the tap at SS against the 50 ps
-that section 9.3 allows, with the skew over all partition registers, the
-south port registers and the tap at 51.9 ps against 100 ps; flat timing
-from the tap is the check of the north ports, and it passes. A trial that
+The tree is built as in section 9. On release 1.7's layouts (run 52) the
+registers stand at most 49.3 ps ahead of the tap at SS, within the 50 ps
+that section 9.3 allows, and the skew over all partition registers, the
+south port registers and the tap is 62.7 ps against 100 ps; flat timing
+from the tap is the check of the north ports, and it passes. On release
+1.6's layouts P7's registers came out 51.8 ps ahead (run 46). A trial that
 let the balance round a branch short by more than half a pad up to a whole
 pad raised the insertion to 487.4 ps and left P7's registers 50.8 ps ahead
 of the tap, so it was not taken (run 46).
@@ -1874,4 +1886,10 @@ Revision  Change
 1.6       outline B, a second layout of both levels for a strip of at most 120 um, signed off at
           1,062.5 MHz (section 14). The RTL, ports, pins of each level, cycle counts and registers
           are those of revision 1.5, and the base outline is release 1.5's.
+1.7       the register port's read word: the core-side word has no core reset and changes only at
+          a read access, and ``reg_rdata`` loads only on a read's acknowledge under the register
+          side's reset (revision 1.4 of the Interface Description). The ``rpt_*`` setup budget is
+          its terms' sum, 345 ps (section 11.2), and the partition's layout prices the power of its
+          continuous test. New layouts of both levels in both outlines. Ports, pins, cycle counts
+          and registers are those of revision 1.6.
 ========  =========================================================================================
