@@ -470,13 +470,13 @@ Check                                       Run    Result
 Sign-off of the partition                   52     SIGNOFF PASS at both grades, setup +10.5 ps at 1.125 GHz and
                                                    +62.8 ps at 1.0625 GHz at SS, hold +8.0 ps at FF, die
                                                    11,681 um², with its 23 spare groups and four register
-                                                   clock gates
+                                                   clock gates; release runs PASS at both grades
 Sign-off of the block                       52     SIGNOFF PASS at both grades, setup +59.1 ps at 1.125 GHz
                                                    and +111.4 ps at 1.0625 GHz at SS, hold +10.3 ps at FF,
                                                    DRC clean, power 454.82 and 429.41 mW against the goals
                                                    of 455.89 and 430.36 mW (estimates), mutants 26 of 30
-                                                   and 19 of 20 in control logic; a clean checkout gave the
-                                                   same (run 53)
+                                                   and 19 of 20 in control logic; release runs PASS at both
+                                                   grades, and a clean checkout gave the same (run 53)
 Flat timing, func and bypass, SS and FF     52     passes at both grades, worst setup +23.3 ps at 1.125 GHz
                                                    and +75.6 ps at 1.0625 GHz at SS, worst hold +8.1 ps at
                                                    FF, every clock of the core family at the grade's period

@@ -52,7 +52,7 @@ Release    Commit       Content                                              Run
 1.6        ``c5414e1``  outline B, the strip of at most 120 um               44 to 48
 1.6.1      ``8e7d47f``  documents, pictures and checks; release 1.6's        49 to 51
                         layouts
-1.7        ``b5b3eaf``  the register port's read word, the report budget,    52
+1.7        ``b5b3eaf``  the register port's read word, the report budget,    52, 53
                         new layouts of both outlines
 =========  ===========  ===================================================  ========
 
@@ -203,6 +203,12 @@ Interface Description, in new layouts of both levels in both outlines:
   power-test``), which keeps both power goals met on the new netlist.
   Outline B's partition, whose configuration carries no power goal, is
   laid out without it.
+
+All six configurations give SIGNOFF PASS with and without ``--release``
+(run 52), and a clean checkout of ``b5b3eaf`` rebuilt every DEF and GDS of
+both outlines bit for bit with ``make signoff``, with SIGNOFF PASS for all
+six configurations and every own script passing, and ``make handoff`` gave
+the same manifests (run 53).
 
 Its testbench ``tb/furling_acq_read_reset_tb.sv`` runs in sign-off as an
 extra bench of the three top configurations and in CI in four states, and
@@ -548,5 +554,4 @@ The following are written down and are not open items.
 * The locked four-state testbench's comment says that ``reg_rdata`` has no
   reset, which no longer holds; its check, known from the first
   acknowledge on, passes.
-* The layouts were not run with ``--release``.
 

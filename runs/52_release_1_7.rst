@@ -108,7 +108,17 @@ that release 1.6's flow gives on the new netlist.
     SIGNOFF PASS acq_subcarrier_b: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS furling_acq_b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The record check is not applicable in a run that writes the record.
+The record check is not applicable in a run that writes the record. Each
+configuration was then run with ``--release`` on the same build, into a
+folder of its own, at 4 threads two at a time, and compared its figures
+with the new record::
+
+    SIGNOFF PASS acq_subcarrier_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acq_subcarrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS furling_acq_1125: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS furling_acq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS acq_subcarrier_b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS furling_acq_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 =====================  ==========  ==========  =========  =========  ===========
 Configuration          Setup SS    Hold FF     Power      IR drop    Wire length
@@ -176,5 +186,5 @@ passed 12 of 12 for each outline.
 6. Not Checked
 ==============
 
-No run with ``--release`` was made on these layouts. The timing of the read
-word against a core reset was not simulated with delays.
+The timing of the read word against a core reset was not simulated with
+delays.

@@ -63,6 +63,7 @@ Run  Level           Stage reached       Setup     TNS    Hold      Overflow  DR
 50   both outlines   floorplan check     ``-``     ``-``  ``-``     ``-``     ``-``  as runs 42 and 46
 51   both outlines   clean 1.6.1         +16.8 ps  0      +4.4 ps   0         0      as runs 42 and 47
 52   both outlines   release 1.7         +10.5 ps  0      +5.4 ps   0         0      454.82 mW at 888.889 ps
+53   both outlines   clean release 1.7   +10.5 ps  0      +5.4 ps   0         0      as run 52, DEFs bit for bit
 ===  ==============  ==================  ========  =====  ========  ========  =====  ============================
 
 Run 11 first failed at −2,487 ps with a merged clock mux, and its record gives
@@ -129,4 +130,5 @@ and the worst hold of B. Run 52 is release 1.7, new layouts of both levels
 in both outlines with the read word's mend, the report budget of 345 ps and
 the base partition's power test; its row gives the worst setup of the
 base's fast grade, the worst hold of all six configurations (B's
-partition) and the base's power at the fast grade.
+partition) and the base's power at the fast grade. Run 53 rebuilds release
+1.7 from a clean checkout, with the same layouts.
